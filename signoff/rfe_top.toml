@@ -9,3 +9,20 @@ gds = "build/rfe_top/final/6_final.gds"
 [[macro]]
 name = "fakeram7_64x28"
 model = ["tb/models/fakeram7_64x28.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rfe_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rfe_top_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the flops and are stitched into chains after synthesis, in the lanes too"

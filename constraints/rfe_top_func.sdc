@@ -1,0 +1,82 @@
+# rfe_top functional mode
+
+# Load the port budget helper
+if {[info commands at_mean_arrival] eq ""} {
+    source $::env(RFE_SDC_HELPER)
+}
+
+# Core clock
+create_clock -name clk -period 909 [get_ports clk]
+set_clock_uncertainty -setup 27 [get_clocks clk]
+set_clock_uncertainty -hold 5 [get_clocks clk]
+
+# Register clock, made from clk outside the block and timed with it
+create_clock -name lite_clk -period 1818 -waveform {0 909} [get_ports lite_clk]
+set_clock_uncertainty -setup 27 [get_clocks lite_clk]
+set_clock_uncertainty -hold 5 [get_clocks lite_clk]
+
+# Scan shift is off in this mode, so the scan inputs of the flops carry no functional path.
+set_case_analysis 0 [get_ports scan_en]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+set_max_transition 100 [current_design]
+
+# On-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# The SRAMs have a typical view only, so they take twice the derate.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram*]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram*]
+
+set core [at_mean_arrival clk]
+set lite [at_mean_arrival lite_clk]
+
+# Request link
+set_input_delay {*}$core -max 410 [get_ports {req_valid req_data*}]
+set_input_delay {*}$core -min 0 [get_ports {req_valid req_data*}]
+set_output_delay {*}$core -max 410 [get_ports req_ready]
+set_output_delay {*}$core -min 0 [get_ports req_ready]
+
+# AXI4 read master
+set axi_in [get_ports -filter "direction == input" axi_*]
+set axi_out [get_ports -filter "direction == output" axi_*]
+set_input_delay {*}$core -max 500 $axi_in
+set_input_delay {*}$core -min 0 $axi_in
+set_output_delay {*}$core -max 500 $axi_out
+set_output_delay {*}$core -min 0 $axi_out
+
+# Footprint rows
+set_input_delay {*}$core -max 320 [get_ports row_ready*]
+set_input_delay {*}$core -min 0 [get_ports row_ready*]
+set rows [get_ports {row_valid* row_data* row_tag* row_last*}]
+set_output_delay {*}$core -max 320 $rows
+set_output_delay {*}$core -min 0 $rows
+
+# Core reset
+set_input_delay {*}$core -max 455 [get_ports rst_n]
+set_input_delay {*}$core -min 0 [get_ports rst_n]
+
+# AXI4-Lite slave and register reset
+set lite_in [get_ports -filter "direction == input" {lite_aw* lite_w* lite_b* lite_ar* lite_r*}]
+set lite_out [get_ports -filter "direction == output" lite_*]
+set_input_delay {*}$lite -max 900 $lite_in
+set_input_delay {*}$lite -min 0 $lite_in
+set_output_delay {*}$lite -max 900 $lite_out
+set_output_delay {*}$lite -min 0 $lite_out
+
+# Scan chains, chain 3 on the register clock
+set scan_core_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[1?]}]
+set scan_core_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[1?]}]
+set_input_delay {*}$core -max 455 $scan_core_in
+set_input_delay {*}$core -min 0 $scan_core_in
+set_output_delay {*}$core -max 455 $scan_core_out
+set_output_delay {*}$core -min 0 $scan_core_out
+set_input_delay {*}$lite -max 455 [get_ports {scan_in[3]}]
+set_input_delay {*}$lite -min 0 [get_ports {scan_in[3]}]
+set_output_delay {*}$lite -max 455 [get_ports {scan_out[3]}]
+set_output_delay {*}$lite -min 0 [get_ports {scan_out[3]}]
