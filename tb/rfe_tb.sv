@@ -1,0 +1,1263 @@
+// Daventry-RFE top-level testbench
+
+`timescale 1ns / 1ps
+
+module rfe_tb;
+  import rfe_tb_pkg::*;
+
+  // Clocks and resets
+  logic clk = 0;
+  logic lite_clk = 0;
+  bit lite_edge = 0;
+  logic rst_n = 0;
+  logic lite_rst_n = 0;
+
+  // Request port
+  logic req_valid = 0;
+  logic req_ready;
+  logic [95:0] req_data = '0;
+
+  // AXI4 read port
+  logic axi_arvalid;
+  logic axi_arready;
+  logic [39:0] axi_araddr;
+  logic [7:0] axi_arlen;
+  logic [3:0] axi_arid;
+  logic axi_rvalid;
+  logic axi_rready;
+  logic [255:0] axi_rdata;
+  logic [3:0] axi_rid;
+  logic [1:0] axi_rresp;
+  logic axi_rlast;
+
+  // Row ports
+  logic [3:0] row_valid;
+  logic [3:0] row_ready = '0;
+  logic [959:0] row_data;
+  logic [47:0] row_tag;
+  logic [3:0] row_last;
+
+  // AXI4-Lite port
+  logic lite_awvalid = 0;
+  logic lite_awready;
+  logic [11:0] lite_awaddr = '0;
+  logic lite_wvalid = 0;
+  logic lite_wready;
+  logic [31:0] lite_wdata = '0;
+  logic [3:0] lite_wstrb = '0;
+  logic lite_bvalid;
+  logic lite_bready = 0;
+  logic [1:0] lite_bresp;
+  logic lite_arvalid = 0;
+  logic lite_arready;
+  logic [11:0] lite_araddr = '0;
+  logic lite_rvalid;
+  logic lite_rready = 0;
+  logic [31:0] lite_rdata;
+  logic [1:0] lite_rresp;
+
+  logic scan_en = 0;
+  logic [19:0] scan_in = '0;
+  logic [19:0] scan_out;
+
+  rfe_top dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .lite_clk(lite_clk),
+    .lite_rst_n(lite_rst_n),
+    .req_valid(req_valid),
+    .req_ready(req_ready),
+    .req_data(req_data),
+    .axi_arvalid(axi_arvalid),
+    .axi_arready(axi_arready),
+    .axi_araddr(axi_araddr),
+    .axi_arlen(axi_arlen),
+    .axi_arid(axi_arid),
+    .axi_rvalid(axi_rvalid),
+    .axi_rready(axi_rready),
+    .axi_rdata(axi_rdata),
+    .axi_rid(axi_rid),
+    .axi_rresp(axi_rresp),
+    .axi_rlast(axi_rlast),
+    .row_valid(row_valid),
+    .row_ready(row_ready),
+    .row_data(row_data),
+    .row_tag(row_tag),
+    .row_last(row_last),
+    .lite_awvalid(lite_awvalid),
+    .lite_awready(lite_awready),
+    .lite_awaddr(lite_awaddr),
+    .lite_wvalid(lite_wvalid),
+    .lite_wready(lite_wready),
+    .lite_wdata(lite_wdata),
+    .lite_wstrb(lite_wstrb),
+    .lite_bvalid(lite_bvalid),
+    .lite_bready(lite_bready),
+    .lite_bresp(lite_bresp),
+    .lite_arvalid(lite_arvalid),
+    .lite_arready(lite_arready),
+    .lite_araddr(lite_araddr),
+    .lite_rvalid(lite_rvalid),
+    .lite_rready(lite_rready),
+    .lite_rdata(lite_rdata),
+    .lite_rresp(lite_rresp),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // Run settings
+  string test_name = "workload";
+  real period_ns = 0.909;
+  int seed = 1;
+  int memory_latency = 100;
+  int memory_depth = 16;
+  int watchdog_cycles = 400000;
+  int superblocks = 4;
+
+  // Memory model controls
+  int ar_stall_permille = 0;
+  int r_stall_permille = 0;
+  int error_permille = 0;
+  int generation = 0;
+  bit interleave = 0;
+  int memory_outstanding;
+  longint memory_beats;
+  longint memory_error_beats;
+
+  rfe_axi_memory u_memory (
+    .clk(clk),
+    .rst_n(rst_n),
+    .latency(memory_latency),
+    .max_outstanding(memory_depth),
+    .ar_stall_permille(ar_stall_permille),
+    .r_stall_permille(r_stall_permille),
+    .error_permille(error_permille),
+    .generation(generation),
+    .interleave(interleave),
+    .arvalid(axi_arvalid),
+    .arready(axi_arready),
+    .araddr(axi_araddr),
+    .arlen(axi_arlen),
+    .arid(axi_arid),
+    .rvalid(axi_rvalid),
+    .rready(axi_rready),
+    .rdata(axi_rdata),
+    .rid(axi_rid),
+    .rresp(axi_rresp),
+    .rlast(axi_rlast),
+    .outstanding(memory_outstanding),
+    .beats(memory_beats),
+    .error_beats(memory_error_beats)
+  );
+
+  // Generate clk and lite_clk from one process so that both rise in the same step
+  initial begin
+    int period_ps;
+    int high_ps;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    period_ps = int'(period_ns * 1000.0);
+    high_ps = period_ps / 2;
+    forever begin
+      #((period_ps - high_ps) * 1ps);
+      lite_edge = 1;
+      clk = 1;
+      lite_clk = 1;
+      #(high_ps * 1ps);
+      clk = 0;
+      #((period_ps - high_ps) * 1ps);
+      lite_edge = 0;
+      clk = 1;
+      lite_clk = 0;
+      #(high_ps * 1ps);
+      clk = 0;
+    end
+  end
+
+  // Bench state
+
+  longint cycle = 0;
+  int errors = 0;
+  string first_error = "";
+
+  // Reset drivers and arming
+  int core_reset_remaining = 15;
+  int lite_reset_remaining = 7;
+  bit core_armed = 0;
+  bit lite_armed = 0;
+  int core_low_samples = 0;
+  int lite_low_samples = 0;
+  int core_high_samples = 0;
+  longint core_resets = 0;
+  longint lite_resets = 0;
+  bit scramble = 0;
+
+  // Shadow of the configuration
+  layout_t layout_shadow;
+  bit layout_known = 0;
+  bit enable_shadow = 0;
+  longint enable_cleared_cycle = 0;
+  logic [55:0] bounds_now [64];
+  logic [55:0] bounds_next [64];
+  bit bounds_written [64];
+  bit bounds_pending [64];
+  logic [31:0] register_shadow [int];
+  bit invalidate_pending = 0;
+  longint invalidate_w_cycle = 0;
+  bit invalidate_bvalid_seen = 0;
+  longint invalidate_b_cycle = -1;
+  int generation_after_invalidate = -1;
+  int invalidate_count = 0;
+
+  // Scoreboard
+  expected_request lane_queue [4][$];
+  int serial = 0;
+  longint requests_accepted = 0;
+  longint rows_checked = 0;
+  longint rows_data_checked = 0;
+  longint rows_open = 0;
+  longint last_row_cycle = 0;
+  longint first_accept_cycle = -1;
+  longint last_progress_cycle = 0;
+  longint rows_promised = 0;
+  longint minimum_rows = -1;
+  int hit_latency_max = -1;
+  int edge_latency_max = -1;
+  int hit_latency_count = 0;
+  int edge_latency_count = 0;
+  logic [3:0] row_valid_q = '0;
+  logic [3:0] row_ready_q = '0;
+  logic [959:0] row_data_q;
+  logic [47:0] row_tag_q;
+  logic [3:0] row_last_q;
+
+  // AXI read monitor
+  longint reads_issued = 0;
+  longint reads_unchecked = 0;
+  longint read_last_cycle [logic [39:0]];
+  bit ar_pending_q = 0;
+  logic [39:0] araddr_q;
+  logic [7:0] arlen_q;
+  logic [3:0] arid_q;
+  bit check_reads = 1;
+
+  // Request driver
+  typedef struct {
+    logic [95:0] data;
+    int kind;
+  } pending_t;
+  pending_t pending [$];
+  bit request_gate = 1;
+  int request_gap_permille = 0;
+  int tag_counter = 0;
+
+  // Row ready driver
+  int row_ready_mode = 0;
+  int row_ready_permille = 1000;
+  int spell_left [4] = '{0, 0, 0, 0};
+  bit spell_high [4] = '{1, 1, 1, 1};
+
+  // AXI4-Lite master
+  typedef struct {
+    int kind;
+    logic [11:0] address;
+    logic [31:0] data;
+    logic [3:0] strobe;
+    int w_lag;
+    int ready_lag;
+  } lite_op_t;
+  lite_op_t lite_ops [$];
+  lite_op_t lite_op;
+  bit lite_active = 0;
+  int lite_serial = 0;
+  int lite_issued = 0;
+  int lite_finished = 0;
+  logic [31:0] lite_read_data [int];
+  bit lite_aborted [int];
+  longint lite_w_cycle [int];
+  longint lite_b_cycle [int];
+  int lite_aw_wait;
+  int lite_w_wait;
+  int lite_ready_wait;
+  bit lite_aw_done;
+  bit lite_w_done;
+  bit lite_ar_done;
+  bit lite_b_done;
+  bit lite_r_done;
+  bit lite_bvalid_q = 0;
+  bit lite_rvalid_q = 0;
+  logic [31:0] lite_rdata_q;
+  int lite_random_lag = 0;
+
+  // Reporting
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors == 1)
+      first_error = message;
+    if (errors <= 20)
+      $display("ERROR cycle %0d: %s", cycle, message);
+  endfunction
+
+  function automatic bit chance(int permille);
+    return permille > 0 && ($urandom % 1000) < permille;
+  endfunction
+
+  function automatic int lanes_pending();
+    int total = 0;
+    for (int lane = 0; lane < 4; lane++)
+      total += lane_queue[lane].size();
+    return total;
+  endfunction
+
+  // Configuration shadow
+
+  function automatic void apply_write(logic [11:0] address, logic [31:0] data, logic [3:0] strobe);
+    logic [31:0] value;
+    logic [31:0] old;
+    if (address >= BOUNDS && address < BOUNDS + 12'd512) begin
+      int entry = int'(address - BOUNDS) / 8;
+      logic [55:0] next_value = bounds_now[entry];
+      if (address[2])
+        next_value[55:28] = {data[29:16], data[13:0]};
+      else
+        next_value[27:0] = {data[29:16], data[13:0]};
+      bounds_next[entry] = next_value;
+      bounds_pending[entry] = 1;
+      return;
+    end
+    old = register_shadow.exists(int'(address)) ? register_shadow[int'(address)] : 32'd0;
+    for (int b = 0; b < 4; b++)
+      value[8*b +: 8] = strobe[b] ? data[8*b +: 8] : old[8*b +: 8];
+    case (address)
+      CTRL: begin
+        register_shadow[int'(CTRL)] = {31'd0, value[0]};
+        if (strobe[0] && data[1]) begin
+          invalidate_pending = 1;
+          invalidate_w_cycle = cycle;
+          invalidate_bvalid_seen = 0;
+        end
+        if (enable_shadow && !value[0])
+          enable_cleared_cycle = cycle;
+        enable_shadow = value[0];
+      end
+      LUMA_STRIDE: begin
+        register_shadow[int'(address)] = value & 32'hFFFF;
+        layout_shadow.luma_stride = value & 32'hFFFF;
+      end
+      CHROMA_STRIDE: begin
+        register_shadow[int'(address)] = value & 32'hFFFF;
+        layout_shadow.chroma_stride = value & 32'hFFFF;
+      end
+      CB_OFFSET: begin
+        register_shadow[int'(address)] = value;
+        layout_shadow.cb_offset = value;
+      end
+      CR_OFFSET: begin
+        register_shadow[int'(address)] = value;
+        layout_shadow.cr_offset = value;
+      end
+      default: begin
+        if (address >= REF_BASE && address < REF_BASE + 12'h40 && address[1:0] == 0) begin
+          register_shadow[int'(address)] = value;
+          layout_shadow.ref_base[int'(address - REF_BASE) / 4] = value;
+        end
+      end
+    endcase
+  endfunction
+
+  function automatic void commit_write(logic [11:0] address);
+    if (address >= BOUNDS && address < BOUNDS + 12'd512) begin
+      int entry = int'(address - BOUNDS) / 8;
+      bounds_now[entry] = bounds_next[entry];
+      bounds_pending[entry] = 0;
+      bounds_written[entry] = 1;
+    end
+  endfunction
+
+  function automatic void clear_configuration();
+    register_shadow.delete();
+    layout_shadow = '0;
+    if (enable_shadow)
+      enable_cleared_cycle = cycle;
+    enable_shadow = 0;
+    invalidate_pending = 0;
+  endfunction
+
+  // Monitor steps, called in this order at every clk edge
+
+  function automatic void accept_request();
+    expected_request e;
+    request_t q = unpack_request(req_data);
+    int entry = q.tile;
+    e = new(req_data, pending[0].kind, serial, cycle);
+    serial++;
+    requests_accepted++;
+    if (first_accept_cycle < 0)
+      first_accept_cycle = cycle;
+    if (!bounds_written[entry] && !bounds_pending[entry])
+      fail($sformatf("bench error: request uses entry %0d, which was never written", entry));
+    if (bounds_pending[entry]) begin
+      e.add_alternative(bounds_now[entry], layout_shadow, generation);
+      e.add_alternative(bounds_next[entry], layout_shadow, generation);
+    end else begin
+      e.add_alternative(bounds_now[entry], layout_shadow, generation);
+    end
+    if (!enable_shadow && cycle > enable_cleared_cycle + 8)
+      fail($sformatf("request tag %03h accepted while CTRL.enable is clear", q.tag));
+    if (invalidate_pending && cycle > invalidate_w_cycle + 8)
+      fail($sformatf("request tag %03h accepted during an invalidate", q.tag));
+    lane_queue[e.lane].push_back(e);
+    pending.pop_front();
+  endfunction
+
+  function automatic void check_row(int lane);
+    logic [239:0] data = row_data[240*lane +: 240];
+    int tag = int'(row_tag[12*lane +: 12]);
+    bit last = row_last[lane];
+    expected_request e;
+    bit matched = 0;
+    rows_checked++;
+    last_row_cycle = cycle;
+    if (rows_checked % 20000 == 0)
+      $display("progress: cycle %0d, %0d requests accepted, %0d rows checked", cycle, requests_accepted, rows_checked);
+    if (lane_queue[lane].size() == 0) begin
+      fail($sformatf("lane %0d returned a row (tag %03h) that no request expects", lane, tag));
+      return;
+    end
+    e = lane_queue[lane][0];
+    if (tag != e.tag)
+      fail($sformatf("lane %0d row %0d: tag %03h, expected %03h", lane, e.next_row, tag, e.tag));
+    if (last != (e.next_row == e.rows - 1))
+      fail($sformatf("lane %0d tag %03h row %0d: row_last %0d, expected %0d", lane, e.tag, e.next_row,
+                     last, e.next_row == e.rows - 1));
+    if (e.open) begin
+      rows_open++;
+    end else begin
+      rows_data_checked++;
+      for (int a = 0; a < e.alternatives; a++) begin
+        if (e.alive[a] && data != e.row[a][e.next_row])
+          e.alive[a] = 0;
+        matched |= e.alive[a];
+      end
+      if (!matched) begin
+        logic [239:0] expected = e.row[0][e.next_row];
+        int p = 0;
+        while (p < 23 && data[10*p +: 10] == expected[10*p +: 10])
+          p++;
+        fail($sformatf("lane %0d tag %03h (%024h) row %0d sample %0d: got %03h, expected %03h",
+                       lane, e.tag, e.data, e.next_row, p, data[10*p +: 10], expected[10*p +: 10]));
+        e.alive[0] = 1;
+      end
+    end
+    if (e.next_row == 0) begin
+      e.latency = int'(cycle - e.accept_cycle);
+      if (e.kind == 1) begin
+        hit_latency_count++;
+        $display("hit latency lane %0d tag %03h: %0d cycles", lane, e.tag, e.latency);
+        if (e.latency > hit_latency_max)
+          hit_latency_max = e.latency;
+      end
+      if (e.kind == 2) begin
+        edge_latency_count++;
+        $display("edge latency lane %0d tag %03h: %0d cycles", lane, e.tag, e.latency);
+        if (e.latency > edge_latency_max)
+          edge_latency_max = e.latency;
+      end
+    end
+    e.next_row++;
+    if (e.next_row == e.rows)
+      void'(lane_queue[lane].pop_front());
+  endfunction
+
+  function automatic void check_read();
+    int beats = int'(axi_arlen) + 1;
+    int id = int'(axi_arid);
+    int lane = id % 4;
+    bit found = 0;
+    bit open = 0;
+    reads_issued++;
+    read_last_cycle[axi_araddr] = cycle;
+    if (axi_araddr[4:0] != 0)
+      fail($sformatf("read address %010h is not 32-byte aligned", axi_araddr));
+    if (id > 7)
+      fail($sformatf("read id %0d is not a requester", id));
+    if (id < 4 && (axi_arlen != 7 || axi_araddr[7:0] != 0))
+      fail($sformatf("line read id %0d: address %010h length %0d", id, axi_araddr, axi_arlen));
+    if (id >= 4 && axi_arlen > 1)
+      fail($sformatf("edge read id %0d: length %0d", id, axi_arlen));
+    if (id >= 4 && axi_arlen == 1 && axi_araddr[5:0] != 0)
+      fail($sformatf("edge row read at %010h leaves its block row", axi_araddr));
+    if (!check_reads)
+      return;
+    for (int i = 0; i < lane_queue[lane].size(); i++) begin
+      expected_request e = lane_queue[lane][i];
+      request_t q = unpack_request(e.data);
+      if (e.open)
+        open = 1;
+      else if (q.plane != 3)
+        for (int a = 0; a < e.alternatives; a++)
+          if (read_touches(e.layout, q.ref_slot, q.plane, e.area[a], axi_araddr, beats))
+            found = 1;
+    end
+    if (open)
+      reads_unchecked++;
+    else if (!found)
+      fail($sformatf("read %010h (id %0d, %0d beats) holds no sample that a request in flight on lane %0d needs",
+                     axi_araddr, id, beats, lane));
+  endfunction
+
+  // AXI4-Lite master steps
+
+  function automatic void lite_sample_address();
+    if (lite_awvalid && lite_awready)
+      lite_aw_done = 1;
+    if (lite_wvalid && lite_wready) begin
+      lite_w_done = 1;
+      lite_w_cycle[lite_serial] = cycle;
+      apply_write(lite_op.address, lite_op.data, lite_op.strobe);
+    end
+    if (lite_arvalid && lite_arready)
+      lite_ar_done = 1;
+  endfunction
+
+  function automatic void lite_sample_response();
+    if (lite_bvalid_q && !lite_bvalid)
+      fail("lite_bvalid fell before its transfer");
+    if (lite_rvalid_q && (!lite_rvalid || lite_rdata != lite_rdata_q))
+      fail("lite_rvalid or lite_rdata changed before the transfer");
+    lite_bvalid_q = lite_bvalid && !lite_bready;
+    lite_rvalid_q = lite_rvalid && !lite_rready;
+    lite_rdata_q = lite_rdata;
+    if (lite_bvalid && invalidate_pending && !invalidate_bvalid_seen) begin
+      invalidate_bvalid_seen = 1;
+      if (lanes_pending() != 0)
+        fail($sformatf("invalidate response with %0d requests still returning rows", lanes_pending()));
+      if (memory_outstanding != 0)
+        fail($sformatf("invalidate response with %0d reads outstanding", memory_outstanding));
+    end
+    if (lite_bvalid && lite_bready) begin
+      if (!lite_active || lite_op.kind == 1 || !lite_aw_done || !lite_w_done)
+        fail("lite B response without a write");
+      if (lite_bresp != 2'b00)
+        fail($sformatf("lite write to %03h: response %0d", lite_op.address, lite_bresp));
+      lite_b_done = 1;
+      lite_b_cycle[lite_serial] = cycle;
+      commit_write(lite_op.address);
+      if (lite_op.address == CTRL && lite_op.strobe[0] && lite_op.data[1]) begin
+        invalidate_pending = 0;
+        invalidate_b_cycle = cycle;
+        invalidate_count++;
+        if (generation_after_invalidate >= 0) begin
+          generation <= generation_after_invalidate;
+          generation_after_invalidate = -1;
+        end
+      end
+    end
+    if (lite_rvalid && lite_rready) begin
+      if (!lite_active || lite_op.kind == 0 || !lite_ar_done)
+        fail("lite R response without a read");
+      if (lite_rresp != 2'b00)
+        fail($sformatf("lite read of %03h: response %0d", lite_op.address, lite_rresp));
+      lite_r_done = 1;
+      lite_read_data[lite_serial] = lite_rdata;
+      if (lite_op.kind == 2 && !lite_b_done)
+        fail($sformatf("lite read of %03h served before the write issued with it", lite_op.address));
+    end
+  endfunction
+
+  function automatic void lite_drive(bit running);
+    if (!running) begin
+      if (lite_active) begin
+        lite_aborted[lite_serial] = 1;
+        lite_finished = lite_serial;
+        lite_active = 0;
+      end
+      lite_awvalid <= 0;
+      lite_wvalid <= 0;
+      lite_arvalid <= 0;
+      lite_bready <= 0;
+      lite_rready <= 0;
+      return;
+    end
+    if (lite_active && (lite_op.kind == 1 || lite_b_done) && (lite_op.kind == 0 || lite_r_done)) begin
+      lite_finished = lite_serial;
+      lite_active = 0;
+    end
+    if (!lite_active && lite_ops.size() > 0) begin
+      lite_op = lite_ops.pop_front();
+      lite_serial++;
+      lite_active = 1;
+      lite_aw_wait = lite_op.w_lag < 0 ? -lite_op.w_lag : 0;
+      lite_w_wait = lite_op.w_lag > 0 ? lite_op.w_lag : 0;
+      lite_ready_wait = lite_op.ready_lag;
+      lite_aw_done = 0;
+      lite_w_done = 0;
+      lite_ar_done = 0;
+      lite_b_done = 0;
+      lite_r_done = 0;
+    end
+    if (!lite_active) begin
+      lite_awvalid <= 0;
+      lite_wvalid <= 0;
+      lite_arvalid <= 0;
+      lite_bready <= 0;
+      lite_rready <= 0;
+      lite_awaddr <= 12'($urandom);
+      lite_araddr <= 12'($urandom);
+      lite_wdata <= $urandom;
+      return;
+    end
+    lite_awaddr <= lite_op.address;
+    lite_araddr <= lite_op.address;
+    lite_wdata <= lite_op.data;
+    lite_wstrb <= lite_op.strobe;
+    lite_awvalid <= lite_op.kind != 1 && !lite_aw_done && lite_aw_wait == 0;
+    lite_wvalid <= lite_op.kind != 1 && !lite_w_done && lite_w_wait == 0;
+    lite_arvalid <= lite_op.kind != 0 && !lite_ar_done;
+    if (lite_aw_wait > 0)
+      lite_aw_wait--;
+    if (lite_w_wait > 0)
+      lite_w_wait--;
+    if ((lite_op.kind == 1 || (lite_aw_done && lite_w_done)) && (lite_op.kind == 0 || lite_ar_done) &&
+        lite_ready_wait > 0)
+      lite_ready_wait--;
+    lite_bready <= lite_op.kind != 1 && lite_aw_done && lite_w_done && !lite_b_done && lite_ready_wait == 0;
+    lite_rready <= lite_op.kind != 0 && lite_ar_done && !lite_r_done && lite_ready_wait == 0;
+  endfunction
+
+  // Monitor
+
+  always @(posedge clk) begin
+    bit core_next;
+    bit lite_next;
+    cycle = cycle + 1;
+
+    // Core reset state
+    if (!rst_n) begin
+      core_low_samples++;
+      core_high_samples = 0;
+      if (core_low_samples == 1)
+        core_resets++;
+      if (core_low_samples >= 2) begin
+        core_armed = 1;
+        if (req_ready)
+          fail("req_ready high while rst_n is low");
+        if (axi_arvalid)
+          fail("axi_arvalid high while rst_n is low");
+        if (axi_rready)
+          fail("axi_rready high while rst_n is low");
+        if (row_valid != 0)
+          fail($sformatf("row_valid %b while rst_n is low", row_valid));
+      end
+    end else begin
+      core_low_samples = 0;
+      core_high_samples++;
+      if (core_armed && core_high_samples <= 4 && req_ready)
+        fail($sformatf("req_ready high %0d cycles after rst_n rose", core_high_samples));
+    end
+
+    // Register reset state
+    if (lite_edge) begin
+      if (!lite_rst_n) begin
+        lite_low_samples++;
+        if (lite_low_samples == 1) begin
+          lite_resets++;
+          clear_configuration();
+          for (int lane = 0; lane < 4; lane++)
+            for (int i = 0; i < lane_queue[lane].size(); i++)
+              lane_queue[lane][i].open = 1;
+        end
+        if (lite_low_samples >= 2) begin
+          lite_armed = 1;
+          if (lite_awready || lite_wready || lite_arready || lite_bvalid || lite_rvalid)
+            fail("AXI4-Lite ready or valid high while lite_rst_n is low");
+        end
+      end else begin
+        lite_low_samples = 0;
+      end
+    end
+
+    // Register writes and reads taking their address or data
+    if (lite_edge && lite_rst_n && lite_active)
+      lite_sample_address();
+
+    // Requests
+    if (core_armed && rst_n && req_valid && req_ready)
+      accept_request();
+
+    // Rows
+    if (core_armed && (rst_n || core_low_samples == 1)) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        if (rst_n && row_valid_q[lane] && !row_ready_q[lane]) begin
+          if (!row_valid[lane])
+            fail($sformatf("lane %0d dropped row_valid before the transfer", lane));
+          else if (row_data[240*lane +: 240] != row_data_q[240*lane +: 240] ||
+                   row_tag[12*lane +: 12] != row_tag_q[12*lane +: 12] || row_last[lane] != row_last_q[lane])
+            fail($sformatf("lane %0d changed its row before the transfer", lane));
+        end
+        if (row_valid[lane] && row_ready[lane])
+          check_row(lane);
+      end
+    end
+    row_valid_q = rst_n ? row_valid : '0;
+    row_ready_q = row_ready;
+    row_data_q = row_data;
+    row_tag_q = row_tag;
+    row_last_q = row_last;
+
+    // Flush the scoreboard once the core reset has acted
+    if (!rst_n && core_low_samples == 1)
+      for (int lane = 0; lane < 4; lane++)
+        lane_queue[lane].delete();
+
+    // Memory reads
+    if (core_armed && rst_n) begin
+      if (ar_pending_q && (!axi_arvalid || axi_araddr != araddr_q || axi_arlen != arlen_q || axi_arid != arid_q))
+        fail("axi_arvalid or its address changed before the transfer");
+      if (axi_arvalid && axi_arready)
+        check_read();
+      if (axi_rvalid && !axi_rready)
+        fail("axi_rready low with a beat offered");
+      if (memory_outstanding > 16)
+        fail($sformatf("%0d reads outstanding", memory_outstanding));
+    end
+    ar_pending_q = rst_n && axi_arvalid && !axi_arready;
+    araddr_q = axi_araddr;
+    arlen_q = axi_arlen;
+    arid_q = axi_arid;
+
+    // Register responses
+    if (lite_edge && lite_rst_n && lite_armed && lite_active)
+      lite_sample_response();
+    else if (lite_edge) begin
+      lite_bvalid_q = 0;
+      lite_rvalid_q = 0;
+    end
+
+    // Drive the resets
+    core_next = 1;
+    if (core_reset_remaining > 0) begin
+      core_reset_remaining--;
+      core_next = 0;
+    end
+    rst_n <= core_next;
+    lite_next = lite_rst_n;
+    if (lite_edge) begin
+      lite_next = 1;
+      if (lite_reset_remaining > 0) begin
+        lite_reset_remaining--;
+        lite_next = 0;
+      end
+      lite_rst_n <= lite_next;
+    end
+
+    // Drive the inputs for the next cycle
+    if (scramble) begin
+      req_valid <= 1'($urandom);
+      req_data <= {$urandom, $urandom, $urandom};
+      row_ready <= 4'($urandom);
+      if (lite_edge) begin
+        lite_awvalid <= 1'($urandom);
+        lite_wvalid <= 1'($urandom);
+        lite_arvalid <= 1'($urandom);
+        lite_bready <= 1'($urandom);
+        lite_rready <= 1'($urandom);
+        lite_awaddr <= 12'($urandom);
+        lite_araddr <= 12'($urandom);
+        lite_wdata <= $urandom;
+        lite_wstrb <= 4'($urandom);
+      end
+    end else begin
+      drive_request(core_next);
+      drive_row_ready();
+      if (lite_edge)
+        lite_drive(lite_next);
+    end
+  end
+
+  function automatic void drive_request(bit running);
+    bit accepted = core_armed && rst_n && req_valid && req_ready;
+    if (!running) begin
+      req_valid <= 0;
+    end else if (req_valid && !accepted && pending.size() > 0) begin
+      req_valid <= 1;
+    end else if (pending.size() > 0 && request_gate && !chance(request_gap_permille)) begin
+      req_valid <= 1;
+      req_data <= pending[0].data;
+    end else begin
+      req_valid <= 0;
+      req_data <= {$urandom, $urandom, $urandom};
+    end
+  endfunction
+
+  function automatic void drive_row_ready();
+    logic [3:0] ready;
+    for (int lane = 0; lane < 4; lane++) begin
+      case (row_ready_mode)
+        0: ready[lane] = 1;
+        1: ready[lane] = chance(row_ready_permille);
+        default: begin
+          if (spell_left[lane] == 0) begin
+            spell_high[lane] = !spell_high[lane];
+            spell_left[lane] = spell_high[lane] ? 1 + $urandom % 300 : 1 + $urandom % 400;
+          end
+          spell_left[lane]--;
+          ready[lane] = spell_high[lane] && chance(row_ready_permille);
+        end
+      endcase
+    end
+    row_ready <= ready;
+  endfunction
+
+  // Tasks for the tests
+
+  task automatic cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic lite_access(int kind, logic [11:0] address, logic [31:0] data, logic [3:0] strobe,
+                             output logic [31:0] read_data, output bit aborted);
+    lite_op_t op;
+    int number;
+    op.kind = kind;
+    op.address = address;
+    op.data = data;
+    op.strobe = strobe;
+    op.w_lag = lite_random_lag ? int'($urandom % 5) - 2 : 0;
+    op.ready_lag = lite_random_lag ? int'($urandom % 3) : 0;
+    lite_issued++;
+    number = lite_issued;
+    lite_ops.push_back(op);
+    wait (lite_finished >= number);
+    aborted = lite_aborted.exists(number);
+    read_data = lite_read_data.exists(number) ? lite_read_data[number] : 32'd0;
+  endtask
+
+  task automatic lite_write(logic [11:0] address, logic [31:0] data, logic [3:0] strobe = 4'hF);
+    logic [31:0] unused;
+    bit aborted;
+    lite_access(0, address, data, strobe, unused, aborted);
+    if (aborted)
+      fail($sformatf("register write to %03h cut short", address));
+  endtask
+
+  task automatic lite_read(logic [11:0] address, output logic [31:0] data);
+    bit aborted;
+    lite_access(1, address, 32'd0, 4'h0, data, aborted);
+    if (aborted)
+      fail($sformatf("register read of %03h cut short", address));
+  endtask
+
+  task automatic check_register(logic [11:0] address, logic [31:0] expected, logic [31:0] mask, string what);
+    logic [31:0] value;
+    lite_read(address, value);
+    if ((value & mask) != (expected & mask))
+      fail($sformatf("%s: register %03h reads %08h, expected %08h (mask %08h)", what, address, value, expected, mask));
+  endtask
+
+  task automatic write_bounds(int entry, int x_min, int x_max, int y_min, int y_max);
+    lite_write(BOUNDS + 12'(8 * entry), {2'b0, 14'(x_max), 2'b0, 14'(x_min)});
+    lite_write(BOUNDS + 12'(8 * entry + 4), {2'b0, 14'(y_max), 2'b0, 14'(y_min)});
+  endtask
+
+  // Bench layout: planes and references are spread so that every reference differs
+  task automatic configure(bit model_layout);
+    lite_write(LUMA_STRIDE, 512);
+    lite_write(CHROMA_STRIDE, 256);
+    lite_write(CB_OFFSET, 32'h100000);
+    lite_write(CR_OFFSET, 32'h180000);
+    for (int n = 0; n < 16; n++)
+      lite_write(REF_BASE + 12'(4 * n), model_layout ? 32'h1000000 * (n + 1) : 32'h200000 * (n + 1) + 32'h31 * n);
+  endtask
+
+  task automatic set_enable(bit value);
+    lite_write(CTRL, {31'd0, value});
+  endtask
+
+  task automatic wait_core_reset_done();
+    wait (core_reset_remaining == 0);
+    @(posedge clk);
+    while (!rst_n)
+      @(posedge clk);
+  endtask
+
+  task automatic wait_lite_reset_done();
+    wait (lite_reset_remaining == 0);
+    @(posedge clk);
+    while (!lite_rst_n)
+      @(posedge clk);
+  endtask
+
+  task automatic bring_up(bit model_layout = 0);
+    wait_core_reset_done();
+    wait_lite_reset_done();
+    $display("cycle %0d: resets released", cycle);
+    configure(model_layout);
+    set_enable(1);
+  endtask
+
+  task automatic send(logic [95:0] data, int kind = 0);
+    pending.push_back('{data: data, kind: kind});
+    rows_promised += footprint_height(data);
+  endtask
+
+  function automatic int next_tag();
+    tag_counter = (tag_counter + 1) % 4096;
+    return tag_counter;
+  endfunction
+
+  task automatic wait_drained(int limit = 100000);
+    longint start = cycle;
+    while ((pending.size() > 0 || lanes_pending() > 0 || memory_outstanding > 0) && cycle - start < limit)
+      @(posedge clk);
+    if (cycle - start >= limit)
+      fail($sformatf("traffic did not drain in %0d cycles: %0d requests unsent, %0d in flight, %0d reads",
+                     limit, pending.size(), lanes_pending(), memory_outstanding));
+  endtask
+
+  task automatic wait_idle();
+    logic [31:0] status;
+    wait_drained();
+    cycles(8);
+    lite_read(STATUS, status);
+    if (status[0])
+      fail($sformatf("STATUS.busy set with the engine idle (STATUS %08h)", status));
+  endtask
+
+  function automatic logic [95:0] make_request(int x, int y, int mv_x, int mv_y, int width, int height, int taps,
+                                               int plane, int ref_slot, int tile, int tile_col);
+    request_t r;
+    r.x = x;
+    r.y = y;
+    r.mv_x = mv_x;
+    r.mv_y = mv_y;
+    r.width = width;
+    r.height = height;
+    r.taps = taps;
+    r.plane = plane;
+    r.ref_slot = ref_slot;
+    r.tile = tile;
+    r.tile_col = tile_col;
+    r.tag = next_tag();
+    return pack_request(r);
+  endfunction
+
+  // Throughput workload
+
+  task automatic test_workload();
+    int pan_x [2];
+    int pan_y [2];
+    int tile_x0 = 1024;
+    int tile_y0 = 512;
+    longint rows_before;
+    longint start_cycle;
+    int blocks = 0;
+    bring_up();
+    for (int column = 0; column < 4; column++)
+      write_bounds(column, tile_x0 + 128 * column, tile_x0 + 128 * column + 127, tile_y0, tile_y0 + 127);
+    for (int r = 0; r < 2; r++) begin
+      pan_x[r] = int'($urandom % 65) - 32;
+      pan_y[r] = int'($urandom % 65) - 32;
+    end
+    $display("workload: %0d superblocks per tile, pan (%0d, %0d) and (%0d, %0d)", superblocks,
+             pan_x[0], pan_y[0], pan_x[1], pan_y[1]);
+
+    for (int sb = 0; sb < superblocks; sb++)
+      for (int z = 0; z < 64; z++)
+        for (int column = 0; column < 4; column++) begin
+          int bx = 0;
+          int by = 0;
+          for (int bit_index = 0; bit_index < 3; bit_index++) begin
+            bx |= ((z >> (2 * bit_index)) & 1) << bit_index;
+            by |= ((z >> (2 * bit_index + 1)) & 1) << bit_index;
+          end
+          bx = tile_x0 + 128 * column + 64 * (sb % 2) + 8 * bx;
+          by = tile_y0 + 64 * (sb / 2) + 8 * by;
+          for (int r = 0; r < 2; r++) begin
+            int mv_x = pan_x[r] + int'($urandom % 3) - 1;
+            int mv_y = pan_y[r] + int'($urandom % 3) - 1;
+            send(make_request(bx, by, mv_x, mv_y, 2, 2, 3, 0, r, column, column));
+            send(make_request(bx / 2, by / 2, mv_x >>> 1, mv_y >>> 1, 1, 1, 1, 1, r, column, column));
+            send(make_request(bx / 2, by / 2, mv_x >>> 1, mv_y >>> 1, 1, 1, 1, 2, r, column, column));
+          end
+          blocks++;
+        end
+
+    rows_before = rows_checked;
+    first_accept_cycle = -1;
+    wait_drained(watchdog_cycles);
+    begin
+      longint rows = rows_checked - rows_before;
+      longint span = last_row_cycle - first_accept_cycle + 1;
+      $display("workload: %0d blocks, %0d rows in %0d cycles, %0d reads, %0d beats", blocks, rows, span,
+               reads_issued, memory_beats);
+      $display("FIGURE rows_per_kcycle %0d", rows * 1000 / span);
+      if (rows != 58 * blocks)
+        fail($sformatf("workload returned %0d rows, expected %0d", rows, 58 * blocks));
+    end
+  endtask
+
+  // Latency of hits and of the edge path
+
+  task automatic measure(logic [95:0] request, int kind);
+    send(request, 0);
+    wait_idle();
+    send({request[95:84] ^ 12'h800, request[83:0]}, kind);
+    wait_idle();
+  endtask
+
+  task automatic test_latency();
+    bring_up();
+    for (int lane = 0; lane < 4; lane++) begin
+      int x_min = 256 + 384 * lane;
+      int y_min = 128 + 64 * lane;
+      write_bounds(lane, x_min, x_min + 127, y_min, y_min + 127);
+    end
+    for (int lane = 0; lane < 4; lane++) begin
+      int x_min = 256 + 384 * lane;
+      int y_min = 128 + 64 * lane;
+      $display("latency: lane %0d", lane);
+      // Hits: inside, above the tile, largest footprint, chroma, smallest
+      measure(make_request(x_min + 40, y_min + 40, 3, -2, 2, 2, 3, 0, 0, lane, lane), 1);
+      measure(make_request(x_min + 16, y_min, 0, 0, 2, 2, 3, 0, 1, lane, lane + 4), 1);
+      measure(make_request(x_min + 21, y_min + 50, 0, 0, 3, 3, 3, 0, 2, lane, lane + 8), 1);
+      measure(make_request(x_min / 2 + 12, y_min / 2 + 9, -1, 1, 1, 1, 1, 1, 0, lane, lane), 1);
+      measure(make_request(x_min / 2 + 30, y_min / 2 + 20, 2, 0, 1, 1, 1, 2, 3, lane, lane), 1);
+      measure(make_request(x_min + 100, y_min + 100, 0, 0, 0, 0, 0, 0, 0, lane, lane), 1);
+      // Edge path: wholly outside above, below, left, right and at a corner
+      measure(make_request(x_min + 20, y_min, 0, -40, 2, 2, 3, 0, 0, lane, lane), 2);
+      measure(make_request(x_min + 70, y_min + 120, 0, 30, 2, 2, 3, 0, 1, lane, lane), 2);
+      measure(make_request(x_min, y_min + 60, -50, 0, 2, 2, 3, 0, 0, lane, lane), 2);
+      measure(make_request(x_min + 120, y_min + 33, 25, 0, 2, 3, 3, 0, 0, lane, lane), 2);
+      measure(make_request(x_min, y_min, -30, -30, 1, 1, 3, 0, 1, lane, lane), 2);
+    end
+    $display("FIGURE hit_latency_cycles %0d", hit_latency_max);
+    $display("FIGURE edge_latency_cycles %0d", edge_latency_max);
+    if (hit_latency_count != 24 || edge_latency_count != 20)
+      fail($sformatf("latency measured on %0d hits and %0d edge requests", hit_latency_count, edge_latency_count));
+    if (hit_latency_max > 12)
+      fail($sformatf("hit latency %0d cycles, more than 12", hit_latency_max));
+    if (edge_latency_max > 16)
+      fail($sformatf("edge-path latency %0d cycles, more than 16", edge_latency_max));
+  endtask
+
+  // Cases from the reference model
+
+  localparam int CASE_WORDS = 1 << 16;
+  logic [255:0] case_words [CASE_WORDS];
+
+  task automatic test_cases();
+    string path = "tests/cases/footprints.memh";
+    int file;
+    int index = 64;
+    int count = 0;
+    int disagreements = 0;
+    longint expected_rows = 0;
+    logic [55:0] table_bounds [64];
+    layout_t model_layout;
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      fail($sformatf("%s is missing", path));
+      return;
+    end
+    $fclose(file);
+    for (int i = 0; i < CASE_WORDS; i++)
+      case_words[i] = '1;
+    $readmemh(path, case_words);
+    bring_up(1);
+    model_layout = layout_shadow;
+
+    // Bounds table
+    for (int e = 0; e < 64; e++) begin
+      logic [255:0] word = case_words[e];
+      if (word[255:248] != 8'h5B || int'(word[247:240]) != e) begin
+        fail($sformatf("case file word %0d is not the bounds of entry %0d", e, e));
+        return;
+      end
+      table_bounds[e] = word[55:0];
+      write_bounds(e, int'(word[13:0]), int'(word[27:14]), int'(word[41:28]), int'(word[55:42]));
+    end
+
+    // Compare the bench's rows with the model's, then queue the case
+    while (index < CASE_WORDS && case_words[index] != '1) begin
+      logic [255:0] head = case_words[index];
+      logic [95:0] request = head[175:80];
+      logic [55:0] bounds = head[231:176];
+      int rows = int'(head[239:232]);
+      request_t q = unpack_request(request);
+      if (head[255:248] != 8'hA5 || rows != footprint_height(request) || bounds != table_bounds[q.tile]) begin
+        fail($sformatf("case %0d at word %0d: malformed head %064h", count, index, head));
+        return;
+      end
+      for (int r = 0; r < rows; r++) begin
+        logic [239:0] bench_row = footprint_row(request, bounds, model_layout, 0, r);
+        if (bench_row != case_words[index + 1 + r][239:0]) begin
+          disagreements++;
+          if (disagreements <= 5)
+            fail($sformatf("case %0d row %0d: model %060h, bench %060h", count, r,
+                           case_words[index + 1 + r][239:0], bench_row));
+        end
+      end
+      send(request, 0);
+      expected_rows += rows;
+      index += 1 + rows;
+      count++;
+    end
+    if (index >= CASE_WORDS)
+      fail("case file has no end word");
+    $display("cases: %0d cases, %0d rows, %0d disagreements between model and bench", count, expected_rows,
+             disagreements);
+    if (disagreements > 0)
+      fail($sformatf("model and bench disagree on %0d rows", disagreements));
+    if (count == 0)
+      fail("case file holds no case");
+    wait_drained();
+  endtask
+
+  // Edges, clamps and request codes
+
+  task automatic test_edges();
+    int x_min = 261;
+    int x_max = 389;
+    int y_min = 133;
+    int y_max = 250;
+    bring_up();
+    write_bounds(5, x_min, x_max, y_min, y_max);
+    write_bounds(6, 0, 3839, 0, 2159);
+    write_bounds(7, 16000, 16383, 16200, 16383);
+    write_bounds(8, 300, 300, 40, 40);
+    check_register(STATUS, 32'd0, 32'h300, "STATUS error bits after reset");
+
+    // Every side and corner, wholly and partly outside
+    $display("edges: sides and corners");
+    for (int side_x = -1; side_x <= 1; side_x++)
+      for (int side_y = -1; side_y <= 1; side_y++)
+        for (int depth = 0; depth < 4; depth++)
+          for (int plane = 0; plane < 3; plane++) begin
+            int shift = plane == 0 ? 0 : 1;
+            int low_x = x_min >> shift;
+            int high_x = x_max >> shift;
+            int low_y = y_min >> shift;
+            int high_y = y_max >> shift;
+            int distance [4] = '{1, 3, 9, 40};
+            int x;
+            int y;
+            int width = $urandom % 4;
+            int height = $urandom % 4;
+            int taps = $urandom % 4;
+            x = side_x < 0 ? low_x - distance[depth] - block_samples(width) :
+                side_x > 0 ? high_x + distance[depth] : low_x + int'($urandom % 40);
+            y = side_y < 0 ? low_y - distance[depth] - block_samples(height) :
+                side_y > 0 ? high_y + distance[depth] : low_y + int'($urandom % 40);
+            send(make_request(x, y, 0, 0, width, height, taps, plane, $urandom % 16, 5, $urandom % 64));
+            send(make_request(x, y, 0, 0, 3, 3, 3, plane, $urandom % 16, 5, $urandom % 64));
+          end
+    wait_drained();
+
+    // Every width, height and taps code near the tile
+    $display("edges: request codes");
+    for (int code = 0; code < 64; code++)
+      for (int plane = 0; plane < 3; plane++) begin
+        int shift = plane == 0 ? 0 : 1;
+        int x = (x_min >> shift) - 30 + int'($urandom % ((x_max - x_min) / (shift + 1) + 60));
+        int y = (y_min >> shift) - 30 + int'($urandom % ((y_max - y_min) / (shift + 1) + 60));
+        send(make_request(x, y, int'($urandom % 9) - 4, int'($urandom % 9) - 4, code % 4, (code / 4) % 4, code / 16,
+                          plane, $urandom % 16, 5, $urandom % 64));
+      end
+    wait_drained();
+
+    // One-sample tile, far corner of the coordinate range, HEVC-range vectors
+    $display("edges: large vectors and extreme tiles");
+    send(make_request(3008, 1000, -2500, 4, 2, 2, 3, 0, 0, 6, 1));
+    send(make_request(3008, 1000, 2500, -1500, 2, 2, 3, 0, 0, 6, 2));
+    send(make_request(1504, 500, -1250, 700, 1, 1, 1, 1, 0, 6, 3));
+    send(make_request(100, 2000, -32768, 32767, 3, 3, 3, 0, 1, 6, 0));
+    send(make_request(16376, 16376, 32767, 32767, 3, 3, 3, 0, 2, 7, 5));
+    send(make_request(16200, 16300, 100, -90, 2, 2, 3, 0, 2, 7, 6));
+    send(make_request(8100, 8150, 40, 0, 1, 1, 1, 2, 2, 7, 7));
+    send(make_request(300, 40, 0, 0, 3, 3, 3, 0, 4, 8, 8));
+    send(make_request(150, 20, -3, 5, 1, 1, 1, 1, 4, 8, 9));
+    wait_drained();
+
+    // Plane 3
+    $display("edges: plane 3");
+    check_register(STATUS, 32'd0, 32'h200, "STATUS.bad_plane before a plane-3 request");
+    send(make_request(300, 150, 0, 0, 2, 2, 3, 3, 0, 5, 1));
+    send(make_request(300, 150, 0, 0, 0, 1, 0, 3, 0, 5, 2));
+    wait_drained();
+    cycles(8);
+    check_register(STATUS, 32'h200, 32'h200, "STATUS.bad_plane after a plane-3 request");
+    lite_write(STATUS, 32'h200);
+    check_register(STATUS, 32'd0, 32'h200, "STATUS.bad_plane after its clear");
+  endtask
+
+  // Run control
+
+  task automatic finish_run();
+    wait_drained();
+    cycles(20);
+    if (lanes_pending() != 0)
+      fail($sformatf("%0d requests still owe rows at the end", lanes_pending()));
+    if (minimum_rows < 0)
+      minimum_rows = rows_promised;
+    if (rows_checked < minimum_rows)
+      fail($sformatf("%0d rows seen, expected at least %0d", rows_checked, minimum_rows));
+    $display("summary: %0d cycles, %0d requests, %0d rows (%0d compared, %0d open), %0d reads (%0d unchecked), %0d error beats",
+             cycle, requests_accepted, rows_checked, rows_data_checked, rows_open, reads_issued, reads_unchecked,
+             memory_error_beats);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors, first: %s", errors, first_error);
+      $error("BENCH FAIL: %s", first_error);
+    end
+    $finish;
+  endtask
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("latency=%d", memory_latency));
+    void'($value$plusargs("outstanding=%d", memory_depth));
+    void'($value$plusargs("watchdog=%d", watchdog_cycles));
+    void'($value$plusargs("superblocks=%d", superblocks));
+    void'($urandom(seed));
+    for (int e = 0; e < 64; e++) begin
+      bounds_written[e] = 0;
+      bounds_pending[e] = 0;
+    end
+    layout_shadow = '0;
+    $display("test %s, seed %0d, clk period %0.3f ns, memory latency %0d", test_name, seed, period_ns,
+             memory_latency);
+    case (test_name)
+      "workload": test_workload();
+      "latency": test_latency();
+      "cases": test_cases();
+      "edges": test_edges();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+  // Watchdog
+  initial begin
+    longint last_rows = 0;
+    longint quiet = 0;
+    forever begin
+      cycles(1000);
+      if (rows_checked == last_rows && lanes_pending() > 0)
+        quiet += 1000;
+      else
+        quiet = 0;
+      last_rows = rows_checked;
+      if (cycle > watchdog_cycles || quiet >= 20000) begin
+        $display("BENCH FAIL: watchdog at cycle %0d (%0d requests owe rows, %0d unsent, %0d reads outstanding)",
+                 cycle, lanes_pending(), pending.size(), memory_outstanding);
+        $error("watchdog");
+        $finish;
+      end
+    end
+  end
+
+endmodule
