@@ -5,7 +5,6 @@ import argparse
 import collections
 import multiprocessing
 import random
-import sys
 import time
 
 LANES = 4
@@ -22,7 +21,7 @@ SUPERBLOCK = 64
 
 
 # Line index candidates
-# Every candidate keeps col[0] and row[2:0] apart inside one footprint, and
+# Every candidate keeps col[0] and row[2:0] apart inside one footprint. An
 # XOR with a value that is constant over a footprint keeps that property.
 
 def index_plain(ref, plane, col, row):
@@ -35,18 +34,8 @@ def index_fold(ref, plane, col, row):
     return index_plain(ref, plane, col, row) ^ fold
 
 
-def index_fold_rows(ref, plane, col, row):
-    chroma = (plane ^ plane >> 1) & 1
-    fold = (ref & 1) << 5 | chroma << 4 | (plane >> 1 & 1) << 3
-    base = (col & 1) | (row & 7) << 1 | ((row >> 3) ^ (col >> 2)) << 4 & 16 | ((col >> 1) ^ (row >> 4)) << 5 & 32
-    return base ^ fold
-
-
-def index_fold_col(ref, plane, col, row):
-    chroma = (plane ^ plane >> 1) & 1
-    fold = (ref & 1) << 5 | chroma << 4 | (plane >> 1 & 1) << 3
-    base = (col & 1) | (row & 7) << 1 | (col >> 1 & 1) << 4 | (row >> 3 & 1) << 5
-    return base ^ fold
+def index_fold_high(ref, plane, col, row):
+    return index_fold(ref, plane, col, row) ^ (col >> 2 & 1) << 4 ^ (row >> 4 & 1) << 5
 
 
 HASH_TABLE = [0x00, 0x2D, 0x1A, 0x37, 0x26, 0x0B, 0x3C, 0x11,
@@ -57,53 +46,23 @@ def index_hash(ref, plane, col, row):
     return index_plain(ref, plane, col, row) ^ HASH_TABLE[(ref & 3) << 2 | plane]
 
 
-def index_page(ref, plane, col, row):
-    chroma = (plane ^ plane >> 1) & 1
-    return (col & 1) | ((row & 7) ^ (plane >> 1 & 1) << 2) << 1 | (ref & 1) << 4 | chroma << 5
-
-
-def index_page_ref(ref, plane, col, row):
-    chroma = (plane ^ plane >> 1) & 1
-    shift = (plane >> 1 ^ ref >> 1) & 1
-    return (col & 1) | ((row & 7) ^ shift << 2) << 1 | (ref & 1) << 4 | chroma << 5
-
-
-def index_page_ref1(ref, plane, col, row):
-    chroma = (plane ^ plane >> 1) & 1
-    return (col & 1) | ((row & 7) ^ (plane >> 1 & 1) << 2 ^ (ref >> 1 & 1) << 1) << 1 | (ref & 1) << 4 | chroma << 5
-
-
 def index_line(ref, plane, col, row):
     chroma = (plane ^ plane >> 1) & 1
     shift = ((plane >> 1 ^ ref >> 2) & 1) << 2 | (ref >> 1 & 1) << 1 | (ref >> 3 & 1)
     return (col & 1) | ((row ^ shift) & 7) << 1 | (ref & 1) << 4 | chroma << 5
 
 
-def index_page_row3(ref, plane, col, row):
-    return index_page(ref, plane, col, row) ^ (row >> 3 & 1) << 4
-
-
-def index_page_col1(ref, plane, col, row):
-    return index_page(ref, plane, col, row) ^ (col >> 1 & 1) << 5
-
-
-def index_page_both(ref, plane, col, row):
-    return index_page(ref, plane, col, row) ^ (row >> 3 & 1) << 4 ^ (col >> 1 & 1) << 5
+def index_line_row3(ref, plane, col, row):
+    return index_line(ref, plane, col, row) ^ (row >> 3 & 1) << 4
 
 
 INDEX_FUNCTIONS = {
     "plain": index_plain,
     "fold": index_fold,
-    "fold_rows": index_fold_rows,
-    "fold_col": index_fold_col,
+    "fold_high": index_fold_high,
     "hash": index_hash,
-    "page": index_page,
-    "page_ref": index_page_ref,
-    "page_ref1": index_page_ref1,
+    "line_row3": index_line_row3,
     "line": index_line,
-    "page_row3": index_page_row3,
-    "page_col1": index_page_col1,
-    "page_both": index_page_both,
 }
 
 
@@ -173,7 +132,7 @@ class Request:
         self.pinned = []
         self.edge_issued = False
         self.edge_ready = None
-        self.edge_words = []
+        self.edge_words = 0
         self.edge_pending = 0
         self.next_row = 0
         self.lines_done = 0
@@ -199,9 +158,9 @@ def make_workload(motion, seed, tile_rows, index, references=(0, 1)):
             tile_y = tile_row * TILE
             bounds = (tile_x, tile_x + TILE - 1, tile_y, tile_y + TILE - 1)
             entry = []
-            for sb in range((TILE // SUPERBLOCK) ** 2):
-                sb_x = tile_x + (sb % (TILE // SUPERBLOCK)) * SUPERBLOCK
-                sb_y = tile_y + (sb // (TILE // SUPERBLOCK)) * SUPERBLOCK
+            for superblock in range((TILE // SUPERBLOCK) ** 2):
+                sb_x = tile_x + (superblock % (TILE // SUPERBLOCK)) * SUPERBLOCK
+                sb_y = tile_y + (superblock // (TILE // SUPERBLOCK)) * SUPERBLOCK
                 for number in range(64):
                     bx, by = z_order(number)
                     entry.append((lane, sb_x + 8 * bx, sb_y + 8 * by, bounds, (sb_x, sb_y)))
@@ -211,14 +170,14 @@ def make_workload(motion, seed, tile_rows, index, references=(0, 1)):
                 blocks.append(per_lane[lane][number])
 
     requests = []
-    for lane, x, y, bounds, sb in blocks:
+    for lane, x, y, bounds, origin in blocks:
         for ref in range(2):
             if motion == "pan":
                 base = pan[ref]
             else:
-                if (sb, ref) not in superblock_vectors:
-                    superblock_vectors[(sb, ref)] = (rng.randint(-512, 512), rng.randint(-512, 512))
-                base = superblock_vectors[(sb, ref)]
+                if (origin, ref) not in superblock_vectors:
+                    superblock_vectors[(origin, ref)] = (rng.randint(-512, 512), rng.randint(-512, 512))
+                base = superblock_vectors[(origin, ref)]
             vx = base[0] + rng.randint(-16, 16)
             vy = base[1] + rng.randint(-16, 16)
             slot = references[ref]
@@ -231,7 +190,8 @@ def make_workload(motion, seed, tile_rows, index, references=(0, 1)):
 # Memory port
 
 class Port:
-    def __init__(self, stats):
+    def __init__(self, stats, latency):
+        self.latency = latency
         self.queues = [collections.deque() for _ in range(2 * LANES)]
         self.pointer = 0
         self.outstanding = 0
@@ -251,7 +211,7 @@ class Port:
             queue = self.queues[requester]
             if queue and queue[0][0] <= now:
                 ready, port_beats, lane_beats, target = queue.popleft()
-                start = max(now + MEMORY_LATENCY, self.channel_free)
+                start = max(now + self.latency, self.channel_free)
                 self.channel_free = start + port_beats
                 for beat in range(lane_beats):
                     self.events[start + TRANSPORT + beat * port_beats // lane_beats].append((target, beat))
@@ -265,10 +225,21 @@ class Port:
 
 # Lane
 
+class EdgeFill:
+    __slots__ = ("beats", "keys", "waiters")
+
+    def __init__(self, beats, keys):
+        self.beats = beats
+        self.keys = keys
+        self.waiters = []
+
+
 class Lane:
-    def __init__(self, number, order, port, stats, line_beats):
+    def __init__(self, number, order, edge_mode, holds, port, stats, line_beats):
         self.number = number
         self.order = order
+        self.edge_mode = edge_mode
+        self.holds = holds
         self.port = port
         self.stats = stats
         self.line_beats = line_beats
@@ -280,11 +251,16 @@ class Lane:
         self.buffers = [collections.deque() for _ in range(4)]
         self.look_wait = 0
         self.parked = []
-        self.hold_owner = None
+        self.hold_owners = []
         self.edge_store = collections.OrderedDict()
         self.shadow = collections.OrderedDict()
         self.seen = set()
         self.freed = 0
+
+    def arrive(self, request, now):
+        self.queue.append(request)
+        if request.edge is not None and self.edge_mode == "dispatch":
+            self.edge_fetch(request, now)
 
     def fill_beat(self, slot, beat):
         half = beat & 1
@@ -328,9 +304,10 @@ class Lane:
         if self.order == "parking" and self.retry_parked(now):
             return
         for request in self.queue:
-            if request.looked or request.lines_done == len(request.lines):
-                if not request.looked:
-                    self.finish_if_looked(request)
+            if request.looked:
+                continue
+            if request.lines_done == len(request.lines):
+                self.finish_if_looked(request)
                 continue
             key, slot = request.lines[request.lines_done]
             if self.order == "in_order":
@@ -341,9 +318,9 @@ class Lane:
                     self.stats["lookahead_stalls"] += 1
                 return
             request.lines_done += 1
-            if any(s == slot for _, _, s in self.parked) or not self.look_up(request, key, slot, now):
+            if any(parked_slot == slot for _, _, parked_slot in self.parked) or not self.look_up(request, key, slot, now):
                 self.parked.append((request, key, slot))
-                self.stats["lookahead_parks"] += 1
+                self.stats["lookahead_stalls"] += 1
             self.finish_if_looked(request)
             return
 
@@ -365,55 +342,75 @@ class Lane:
             if not any(owner is request for owner, _, _ in self.parked):
                 request.looked = True
 
-    # start the next edge footprint once the hold register is free
+    # find the words of an edge footprint and read the missing ones
+    def edge_fetch(self, request, now):
+        side, fixed, first, last = request.edge
+        request.edge_words = last - first + 1
+        request.edge_pending = 0
+        waiting = []
+        missing = []
+        for word in range(first, last + 1):
+            key = (request.ref, request.plane, side, fixed, word)
+            entry = self.edge_store.get(key)
+            if entry is None:
+                missing.append(word)
+            else:
+                self.edge_store.move_to_end(key)
+                if entry is not True and entry not in waiting:
+                    waiting.append(entry)
+        if side < 2:
+            for piece in sorted(set(word >> 2 for word in missing)):
+                keys = [(request.ref, request.plane, side, fixed, word) for word in range(4 * piece, 4 * piece + 4)]
+                fill = EdgeFill(2, keys)
+                self.port.request(LANES + self.number, now + TRANSPORT, 2, 2, (fill, self))
+                waiting.append(fill)
+                for key in keys:
+                    self.edge_insert(key, fill)
+        else:
+            for word in missing:
+                key = (request.ref, request.plane, side, fixed, word)
+                fill = EdgeFill(8, [key])
+                for row in range(8):
+                    self.port.request(LANES + self.number, now + TRANSPORT, 1, 1, (fill, self))
+                waiting.append(fill)
+                self.edge_insert(key, fill)
+        for fill in waiting:
+            fill.waiters.append(request)
+        request.edge_pending = len(waiting)
+        self.stats["edge_misses" if waiting else "edge_hits"] += 1
+
+    def edge_insert(self, key, fill):
+        self.edge_store[key] = fill
+        self.edge_store.move_to_end(key)
+        if len(self.edge_store) > EDGE_WORDS:
+            self.edge_store.popitem(last=False)
+
+    def edge_beat(self, fill, now):
+        fill.beats -= 1
+        if fill.beats:
+            return
+        for key in fill.keys:
+            if self.edge_store.get(key) is fill:
+                self.edge_store[key] = True
+        for request in fill.waiters:
+            request.edge_pending -= 1
+            if request.edge_pending == 0 and request.edge_issued:
+                request.edge_ready = max(request.edge_ready, now + TRANSPORT + request.edge_words)
+
+    # start the next edge footprint once a hold register is free
     def edge_issue(self, now):
-        if self.hold_owner is not None:
+        if len(self.hold_owners) >= self.holds:
             return
         for request in self.queue:
             if request.edge is not None and not request.edge_issued:
                 break
         else:
             return
+        if self.edge_mode == "demand":
+            self.edge_fetch(request, now)
         request.edge_issued = True
-        self.hold_owner = request
-        side, fixed, first, last = request.edge
-        request.edge_words = last - first + 1
-        missing = []
-        for word in range(first, last + 1):
-            key = (request.ref, request.plane, side, fixed, word)
-            if key in self.edge_store:
-                self.edge_store.move_to_end(key)
-            else:
-                missing.append(word)
-        if not missing:
-            request.edge_ready = now + EDGE_HIT_DELAY
-            self.stats["edge_hits"] += 1
-            return
-        self.stats["edge_misses"] += 1
-        if side < 2:
-            pieces = sorted(set(word >> 2 for word in missing))
-            for piece in pieces:
-                request.edge_pending += 2
-                self.port.request(LANES + self.number, now + TRANSPORT, 2, 2, (request, None))
-                for word in range(4 * piece, 4 * piece + 4):
-                    self.edge_insert((request.ref, request.plane, side, fixed, word))
-        else:
-            for word in missing:
-                for row in range(8):
-                    request.edge_pending += 1
-                    self.port.request(LANES + self.number, now + TRANSPORT, 1, 1, (request, None))
-                self.edge_insert((request.ref, request.plane, side, fixed, word))
-
-    def edge_insert(self, key):
-        self.edge_store[key] = True
-        self.edge_store.move_to_end(key)
-        if len(self.edge_store) > EDGE_WORDS:
-            self.edge_store.popitem(last=False)
-
-    def edge_beat(self, request, now):
-        request.edge_pending -= 1
-        if request.edge_pending == 0:
-            request.edge_ready = now + TRANSPORT + request.edge_words
+        self.hold_owners.append(request)
+        request.edge_ready = now + EDGE_HIT_DELAY
 
     # send one row, then drain the write buffers into idle banks
     def row_step(self, now):
@@ -426,7 +423,7 @@ class Lane:
             request = self.queue[0]
             sent = False
             if request.edge is not None:
-                if request.edge_ready is not None and request.edge_ready <= now:
+                if request.edge_issued and not request.edge_pending and request.edge_ready <= now:
                     sent = True
                 else:
                     self.stats["stall_edge"] += 1
@@ -445,8 +442,8 @@ class Lane:
                 if request.next_row == request.rows:
                     for slot in request.pinned:
                         self.pins[slot] -= 1
-                    if request is self.hold_owner:
-                        self.hold_owner = None
+                    if request in self.hold_owners:
+                        self.hold_owners.remove(request)
                     self.queue.popleft()
                     self.freed += 1
 
@@ -460,11 +457,12 @@ class Lane:
 
 # Engine
 
-def simulate(depth, index_name, motion, order, tile_rows, seed, line_beats=8, references=(0, 1)):
+def simulate(depth=8, index_name="line", motion="pan", order="in_order", tile_rows=1, seed=1, line_beats=8,
+             references=(0, 1), edge_mode="demand", holds=1, memory_latency=MEMORY_LATENCY):
     requests, blocks = make_workload(motion, seed, tile_rows, INDEX_FUNCTIONS[index_name], references)
     stats = collections.Counter()
-    port = Port(stats)
-    lanes = [Lane(number, order, port, stats, line_beats) for number in range(LANES)]
+    port = Port(stats, memory_latency)
+    lanes = [Lane(number, order, edge_mode, holds, port, stats, line_beats) for number in range(LANES)]
     credits = [depth] * LANES
     arrivals = collections.defaultdict(list)
     next_request = 0
@@ -480,11 +478,11 @@ def simulate(depth, index_name, motion, order, tile_rows, seed, line_beats=8, re
             elif isinstance(target[0], Lane):
                 target[0].fill_beat(target[1], beat)
             else:
-                lanes[target[0].lane].edge_beat(target[0], now)
+                target[1].edge_beat(target[0], now)
 
         # accept one request when its lane has a credit
         for request in arrivals.pop(now, ()):
-            lanes[request.lane].queue.append(request)
+            lanes[request.lane].arrive(request, now)
         if next_request < len(requests):
             lane = requests[next_request].lane
             if credits[lane]:
@@ -507,7 +505,8 @@ def simulate(depth, index_name, motion, order, tile_rows, seed, line_beats=8, re
     pixels = 64 * blocks
     result = {
         "depth": depth, "index": index_name, "motion": motion, "order": order,
-        "line_beats": line_beats, "references": references, "blocks": blocks, "cycles": now, "rows": total_rows,
+        "line_beats": line_beats, "references": references, "edge_mode": edge_mode,
+        "holds": holds, "blocks": blocks, "cycles": now, "rows": total_rows,
         "rows_per_kcycle": 1000.0 * total_rows / now,
         "samples_per_pixel": (128 * stats["misses"] + 16 * stats["edge_beats"]) / pixels,
         "cache_use": stats["cache_beats"] / now,
@@ -520,44 +519,161 @@ def simulate(depth, index_name, motion, order, tile_rows, seed, line_beats=8, re
     return result
 
 
+# Report
+
+ROWS_PER_BLOCK = 58
+GOAL = 3257
+COUNTS = ("rows", "cycles", "blocks", "misses", "conflict_misses", "capacity_misses", "cache_beats",
+          "edge_beats", "lookahead_stalls", "stall_fill", "stall_edge", "stall_buffer", "stall_empty",
+          "stall_lookahead", "dispatch_blocked", "edge_hits", "edge_misses")
+
+
 def run_case(case):
-    return simulate(*case)
+    settings, seed = case
+    return settings, simulate(seed=seed, **settings)
+
+
+# sum the counts of every picture of one setting
+def combine(results):
+    total = collections.Counter()
+    for result in results:
+        for name in COUNTS:
+            total[name] += result.get(name, 0)
+    blocks = total["blocks"]
+    cycles = total["cycles"]
+    lane_cycles = LANES * cycles
+    return {
+        "rows_per_kcycle": 1000.0 * total["rows"] / cycles,
+        "samples_per_pixel": (128 * total["misses"] + 16 * total["edge_beats"]) / (64 * blocks),
+        "cache_use": total["cache_beats"] / cycles,
+        "edge_use": total["edge_beats"] / cycles,
+        "lines_per_block": total["misses"] / blocks,
+        "beats_per_block": (total["cache_beats"] + total["edge_beats"]) / blocks,
+        "edge_beats_per_block": total["edge_beats"] / blocks,
+        "conflicts_per_kblock": 1000.0 * total["conflict_misses"] / blocks,
+        "port_bound": 1000.0 * ROWS_PER_BLOCK * blocks / (total["cache_beats"] + total["edge_beats"]),
+        "row_share": total["rows"] / lane_cycles,
+        "fill_share": total["stall_fill"] / lane_cycles,
+        "edge_share": total["stall_edge"] / lane_cycles,
+        "other_share": (total["stall_buffer"] + total["stall_empty"] + total["stall_lookahead"]) / lane_cycles,
+        "blocks": blocks,
+    }
+
+
+def table(title, header, rows):
+    lines = [f".. list-table:: {title}", "   :header-rows: 1", ""]
+    for row in [header] + rows:
+        lines.append(f"   * - {row[0]}")
+        lines.extend(f"     - {cell}" for cell in row[1:])
+    return "\n".join(lines) + "\n"
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Daventry-RFE lane throughput model")
-    parser.add_argument("--tile-rows", type=int, default=2)
-    parser.add_argument("--seed", type=int, default=1)
+    parser = argparse.ArgumentParser(description="Daventry-RFE throughput model")
+    parser.add_argument("--pictures", type=int, default=8, help="pictures (seeds) for each setting")
+    parser.add_argument("--tile-rows", type=int, default=1, help="128-row tile rows per lane and picture")
     parser.add_argument("--threads", type=int, default=2)
-    parser.add_argument("--depths", default="4,8,12,16")
-    parser.add_argument("--indexes", default=",".join(INDEX_FUNCTIONS))
-    parser.add_argument("--motions", default="pan,superblock")
-    parser.add_argument("--orders", default="in_order")
-    parser.add_argument("--line-beats", type=int, default=8)
-    parser.add_argument("--references", default="0,1")
+    parser.add_argument("--output", default=None, help="also write the tables to this file")
     arguments = parser.parse_args()
 
-    cases = []
-    for motion in arguments.motions.split(","):
-        for order in arguments.orders.split(","):
-            for index in arguments.indexes.split(","):
-                for depth in map(int, arguments.depths.split(",")):
-                    cases.append((depth, index, motion, order, arguments.tile_rows,
-                                  arguments.seed, arguments.line_beats,
-                                  tuple(map(int, arguments.references.split(",")))))
+    depths = (4, 8, 12, 16)
+    motions = ("pan", "superblock")
+    base = {"index_name": "line", "order": "in_order", "tile_rows": arguments.tile_rows}
 
-    print(f"running {len(cases)} cases on {arguments.threads} threads, "
-          f"{arguments.tile_rows} tile rows per lane", flush=True)
+    settings = []
+    for motion in motions:
+        for depth in depths:
+            settings.append((dict(base, motion=motion, depth=depth), arguments.pictures))
+    for motion in motions:
+        for depth in (8, 16):
+            for index in INDEX_FUNCTIONS:
+                if index != "line":
+                    settings.append((dict(base, motion=motion, depth=depth, index_name=index),
+                                     arguments.pictures))
+            settings.append((dict(base, motion=motion, depth=depth, order="parking"), arguments.pictures))
+            settings.append((dict(base, motion=motion, depth=depth, line_beats=5), arguments.pictures))
+            settings.append((dict(base, motion=motion, depth=depth, edge_mode="dispatch"), arguments.pictures))
+            settings.append((dict(base, motion=motion, depth=depth, edge_mode="dispatch", holds=2),
+                             arguments.pictures))
+            settings.append((dict(base, motion=motion, depth=depth, references=(0, 2)), arguments.pictures))
+            settings.append((dict(base, motion=motion, depth=depth, memory_latency=0), arguments.pictures))
+
+    cases = [(setting, seed) for setting, pictures in settings for seed in range(1, pictures + 1)]
+    print(f"{len(settings)} settings, {len(cases)} runs on {arguments.threads} threads, "
+          f"{arguments.tile_rows} tile row(s) of {TILE} luma rows per lane and picture", flush=True)
     start = time.time()
-    columns = ("motion", "order", "index", "depth", "rows_per_kcycle", "samples_per_pixel",
-               "cache_use", "edge_use", "beats_per_block", "lines_per_block",
-               "conflict_misses", "capacity_misses", "misses", "lookahead_stalls",
-               "stall_fill", "stall_edge", "stall_buffer", "dispatch_blocked", "cycles", "blocks")
-    print("\t".join(columns), flush=True)
+    results = collections.defaultdict(list)
     with multiprocessing.Pool(arguments.threads) as pool:
-        for result in pool.imap(run_case, cases):
-            print("\t".join(f"{result.get(name, 0):.3f}" if isinstance(result.get(name, 0), float)
-                            else str(result.get(name, 0)) for name in columns), flush=True)
+        for done, (setting, result) in enumerate(pool.imap_unordered(run_case, cases), 1):
+            results[tuple(sorted(setting.items()))].append(result)
+            if done % 20 == 0 or done == len(cases):
+                print(f"  {done}/{len(cases)} runs, {time.time() - start:.0f} s", flush=True)
+
+    def figures(**changes):
+        return combine(results[tuple(sorted(dict(base, **changes).items()))])
+
+    report = []
+    blocks = figures(motion="pan", depth=8)["blocks"]
+    print(f"{blocks} blocks ({blocks * ROWS_PER_BLOCK} rows) per setting", flush=True)
+
+    # depth table
+    rows = []
+    for motion in motions:
+        for depth in depths:
+            f = figures(motion=motion, depth=depth)
+            rows.append([motion, depth, f"{f['rows_per_kcycle']:,.0f}", f"{f['samples_per_pixel']:.2f}",
+                         f"{100 * f['cache_use']:.1f}", f"{100 * f['edge_use']:.1f}",
+                         f"{f['beats_per_block']:.1f}", f"{f['conflicts_per_kblock']:,.0f}",
+                         f"{f['port_bound']:,.0f}"])
+    report.append(table("Rows and port use against queue depth",
+                        ["motion", "depth", "rows per 1,000 cycles", "fetched samples per luma pixel",
+                         "port use, lines (%)", "port use, edge (%)", "beats per block",
+                         "conflict misses per 1,000 blocks", "port bound (rows per 1,000 cycles)"], rows))
+
+    # lane time
+    rows = []
+    for motion in motions:
+        for depth in depths:
+            f = figures(motion=motion, depth=depth)
+            rows.append([motion, depth, f"{100 * f['row_share']:.0f}", f"{100 * f['fill_share']:.0f}",
+                         f"{100 * f['edge_share']:.0f}", f"{100 * f['other_share']:.0f}"])
+    report.append(table("Lane cycles at each depth (%)", ["motion", "depth", "row sent", "waiting for a line fill",
+                                            "waiting for edge words", "queue empty or other"], rows))
+
+    # index, order and what-if tables
+    def side_rows(variants):
+        rows = []
+        for label, changes in variants:
+            for motion in motions:
+                cells = [label, motion]
+                for depth in (8, 16):
+                    f = figures(motion=motion, depth=depth, **changes)
+                    cells.append(f"{f['rows_per_kcycle']:,.0f}")
+                f = figures(motion=motion, depth=16, **changes)
+                cells += [f"{f['lines_per_block']:.2f}", f"{f['conflicts_per_kblock']:,.0f}",
+                          f"{f['beats_per_block']:.1f}", f"{f['port_bound']:,.0f}"]
+                rows.append(cells)
+        return rows
+
+    header = ["variant", "motion", "depth 8", "depth 16", "lines per block", "conflict misses per 1,000 blocks",
+              "beats per block", "port bound"]
+    variants = [(name, {"index_name": name}) for name in INDEX_FUNCTIONS]
+    report.append(table("Line index candidates (rows per 1,000 cycles)", header, side_rows(variants)))
+    variants = [("in order", {}), ("parking", {"order": "parking"})]
+    report.append(table("Lookahead order (rows per 1,000 cycles)", header, side_rows(variants)))
+    variants = [("P010, edge fills on demand, one hold register", {}),
+                ("packed 10-bit samples, 5 beats per line", {"line_beats": 5}),
+                ("edge fills started at dispatch", {"edge_mode": "dispatch"}),
+                ("edge fills at dispatch, two hold registers", {"edge_mode": "dispatch", "holds": 2}),
+                ("references 0 and 2 (same bit 0)", {"references": (0, 2)}),
+                ("memory latency 0 instead of 100 cycles", {"memory_latency": 0})]
+    report.append(table("What-if (rows per 1,000 cycles)", header, side_rows(variants)))
+
+    text = "\n".join(report)
+    print(text, flush=True)
+    if arguments.output:
+        with open(arguments.output, "w") as output:
+            output.write(text)
     print(f"done in {time.time() - start:.0f} s", flush=True)
 
 
