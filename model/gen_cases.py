@@ -6,7 +6,7 @@ import os
 import random
 import sys
 
-from rfe_model import Bounds, Config, Model, Request
+from rfe_model import Bounds, Config, Model, Request, footprint
 
 LUMA_STRIDE = 512
 CHROMA_STRIDE = 256
@@ -33,26 +33,26 @@ def bounds_word(bounds):
 def make_table(rng):
     table = []
 
-    # regular 128x128 tiles in a 4x4 block of the picture
+    # add regular 128x128 tiles in a 4x4 block of the picture
     for row in range(4):
         for column in range(4):
             x = 1024 + 128 * column
             y = 512 + 128 * row
             table.append(Bounds(x, x + 127, y, y + 127))
 
-    # whole-picture and large tiles
+    # add the whole picture and large tiles
     table.append(Bounds(0, PICTURE_WIDTH - 1, 0, PICTURE_HEIGHT - 1))
     table.append(Bounds(0, 3839, 0, 2159))
     table.append(Bounds(3840, 7679, 2160, 4319))
     table.append(Bounds(PICTURE_WIDTH - 256, PICTURE_WIDTH - 1, PICTURE_HEIGHT - 256, PICTURE_HEIGHT - 1))
 
-    # odd bounds, so that chroma halving rounds
+    # add odd bounds, which chroma halving rounds down
     table.append(Bounds(129, 255, 257, 383))
     table.append(Bounds(131, 1001, 77, 595))
     table.append(Bounds(1, 8191, 3, 4095))
     table.append(Bounds(4097, 4223, 2049, 2111))
 
-    # narrow tiles down to a single sample
+    # add narrow tiles down to a single sample
     table.append(Bounds(200, 200, 300, 300))
     table.append(Bounds(200, 201, 300, 301))
     table.append(Bounds(64, 71, 64, 71))
@@ -60,7 +60,7 @@ def make_table(rng):
     table.append(Bounds(100, 900, 640, 640))
     table.append(Bounds(33, 62, 5, 9))
 
-    # random tiles
+    # fill the table with random tiles
     while len(table) < 64:
         width = rng.choice((16, 64, 128, 256, 512, 1000, 1920))
         height = rng.choice((16, 64, 128, 256, 512, 1080))
@@ -140,7 +140,7 @@ def make_requests(table, rng):
     cases = CaseList(table, rng)
     sides = ("before", "partly_before", "inside", "partly_after", "after")
 
-    # every side and corner, wholly and partly outside, in each plane
+    # cover every side and corner, wholly and partly outside, in each plane
     for plane in (0, 1, 2):
         for horizontal in sides:
             for vertical in sides:
@@ -149,7 +149,7 @@ def make_requests(table, rng):
                           3 if plane == 0 else 1, horizontal, vertical)
     print(f"  sides and corners: {len(cases.requests)}", flush=True)
 
-    # every width, height and taps code
+    # cover every width, height and taps code
     for width_code in range(4):
         for height_code in range(4):
             for taps_code in range(4):
@@ -157,12 +157,12 @@ def make_requests(table, rng):
                           rng.choice(sides), rng.choice(sides))
     print(f"  sizes and taps: {len(cases.requests)}", flush=True)
 
-    # plane 3 with every size
+    # add plane 3 requests
     for code in range(4):
         cases.add(rng.randrange(64), 3, code, 3 - code, code)
     print(f"  plane 3: {len(cases.requests)}", flush=True)
 
-    # large vectors, including the HEVC case and the field limits
+    # add large vectors, the HEVC case and the field limits
     large = [(3008, 64, -2500, 0), (3008, 64, -3100, 0), (100, 2000, 2500, -1800),
              (8000, 4000, 32767, 32767), (8000, 4000, -32768, -32768), (0, 0, -32768, 32767),
              (16368, 8184, 32767, -32768), (16383, 8191, 0, 0), (0, 0, 0, 0)]
@@ -173,14 +173,14 @@ def make_requests(table, rng):
                       vector=(min(x // scale, 16383), min(y // scale, 16383), mv_x, mv_y))
     print(f"  large vectors: {len(cases.requests)}", flush=True)
 
-    # narrow and odd tiles, every side
+    # place footprints around the narrow and odd tiles
     for entry in range(20, 30):
         for plane in (0, 1, 2):
             cases.add(entry, plane, rng.randrange(4), rng.randrange(4), rng.randrange(4),
                       rng.choice(sides), rng.choice(sides))
     print(f"  narrow and odd tiles: {len(cases.requests)}", flush=True)
 
-    # random requests over every entry
+    # fill up with random requests over every entry
     while len(cases.requests) < 640:
         entry = len(cases.requests) % 64
         plane = rng.choice((0, 0, 0, 1, 2, 1, 2, 3)) if rng.random() < 0.98 else 3
@@ -210,7 +210,10 @@ def write_cases(path, table, requests):
         words += 1
 
     rows_total = 0
+    sides = [0] * 5
     for request in requests:
+        side = footprint(request, table[request.tile]).outside()
+        sides[4 if side is None else side] += 1
         rows = model.rows(request)
         header = (CASE_MARK << 248 | len(rows) << 232 | bounds_word(table[request.tile]) << 176
                   | request.encode() << 80)
@@ -219,6 +222,8 @@ def write_cases(path, table, requests):
         words += 1 + len(rows)
         rows_total += len(rows)
 
+    print(f"  wholly outside: {sides[0]} above, {sides[1]} below, {sides[2]} left, {sides[3]} right; "
+          f"{sides[4]} overlapping", flush=True)
     lines.append("f" * 64)
     words += 1
     lines.insert(7, f"// {len(requests)} cases, {rows_total} rows, {words} words")

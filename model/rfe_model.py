@@ -106,7 +106,7 @@ class Footprint:
         return clamp(self.y0 + number, self.bounds.y_min, self.bounds.y_max)
 
     def outside(self):
-        # side of a footprint wholly outside its tile, rows first, or None
+        # find the side of a footprint wholly outside its tile, rows first
         if self.y0 + self.height - 1 < self.bounds.y_min:
             return 0
         if self.y0 > self.bounds.y_max:

@@ -102,7 +102,7 @@ class Request:
             fixed = x_min if side == 2 else x_max
             self.edge = (side, fixed, rows[0] >> 3, rows[-1] >> 3)
 
-        # lines in row order, left line first
+        # list the lines in row order, left line first
         left = columns[0] >> 5
         right = columns[-1] >> 5
         self.lines = []
@@ -296,7 +296,7 @@ class Lane:
                 self.shadow.popitem(last=False)
         return True
 
-    # one tag access per cycle, two for a miss
+    # take one tag access per cycle, two for a miss
     def lookahead(self, now):
         if self.look_wait:
             self.look_wait -= 1
@@ -616,7 +616,7 @@ def main():
     blocks = figures(motion="pan", depth=8)["blocks"]
     print(f"{blocks} blocks ({blocks * ROWS_PER_BLOCK} rows) per setting", flush=True)
 
-    # depth table
+    # tabulate rows against depth
     rows = []
     for motion in motions:
         for depth in depths:
@@ -630,7 +630,7 @@ def main():
                          "port use, lines (%)", "port use, edge (%)", "beats per block",
                          "conflict misses per 1,000 blocks", "port bound (rows per 1,000 cycles)"], rows))
 
-    # lane time
+    # split the lane cycles
     rows = []
     for motion in motions:
         for depth in depths:
@@ -640,7 +640,7 @@ def main():
     report.append(table("Lane cycles at each depth (%)", ["motion", "depth", "row sent", "waiting for a line fill",
                                             "waiting for edge words", "queue empty or other"], rows))
 
-    # index, order and what-if tables
+    # compare variants at depths 8 and 16
     def side_rows(variants):
         rows = []
         for label, changes in variants:
