@@ -453,7 +453,9 @@ in-order lookahead.
 What-if
 -------
 
-Each row changes one thing against the design at depths 8 and 16.
+The first variant is the design, and each other variant changes one thing
+in it. In this table and the two above, the columns after depth 16 are
+taken at depth 16.
 
 .. list-table:: What-if (rows per 1,000 cycles)
    :header-rows: 1
