@@ -1,0 +1,402 @@
+// AXI4 read master
+
+module rfe_axi_read (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         core_rst_n,
+  input  logic         scan_en,
+
+  input  logic [511:0] ref_base,
+  input  logic [31:0]  cb_offset,
+  input  logic [31:0]  cr_offset,
+  input  logic [15:0]  luma_stride,
+  input  logic [15:0]  chroma_stride,
+
+  input  logic [3:0]   miss_valid,
+  output logic [3:0]   miss_ready,
+  input  logic [15:0]  miss_ref,
+  input  logic [7:0]   miss_plane,
+  input  logic [35:0]  miss_col,
+  input  logic [47:0]  miss_row,
+  input  logic [23:0]  miss_slot,
+
+  input  logic [3:0]   edge_read_valid,
+  output logic [3:0]   edge_read_ready,
+  input  logic [15:0]  edge_read_ref,
+  input  logic [7:0]   edge_read_plane,
+  input  logic [35:0]  edge_read_col,
+  input  logic [47:0]  edge_read_row,
+  input  logic [11:0]  edge_read_offset,
+  input  logic [3:0]   edge_read_long,
+
+  output logic         axi_arvalid,
+  input  logic         axi_arready,
+  output logic [39:0]  axi_araddr,
+  output logic [7:0]   axi_arlen,
+  output logic [3:0]   axi_arid,
+  input  logic         axi_rvalid,
+  output logic         axi_rready,
+  input  logic [255:0] axi_rdata,
+  input  logic [3:0]   axi_rid,
+  input  logic [1:0]   axi_rresp,
+
+  output logic [3:0]   fill_valid,
+  output logic [23:0]  fill_slot,
+  output logic [11:0]  fill_beat,
+  output logic [255:0] fill_data,
+  output logic [3:0]   edge_beat_valid,
+
+  output logic         reads_none,
+  output logic         axi_error_event
+);
+
+  localparam int REQUESTERS = 8;
+  localparam int MAX_OUTSTANDING = 16;
+  localparam int PIPE_SLOTS = 3;
+
+  logic [31:0]           base [16];
+  logic [REQUESTERS-1:0] request_valid;
+  logic [3:0]            request_ref [REQUESTERS];
+  logic [1:0]            request_plane [REQUESTERS];
+  logic [8:0]            request_col [REQUESTERS];
+  logic [11:0]           request_row [REQUESTERS];
+  logic [2:0]            request_offset [REQUESTERS];
+  logic                  request_long [REQUESTERS];
+
+  for (genvar reference = 0; reference < 16; reference++) begin : g_base
+    assign base[reference] = ref_base[32*reference +: 32];
+  end
+
+  // Gather the requesters, lane misses first
+  for (genvar lane = 0; lane < 4; lane++) begin : g_requester
+    assign request_valid[lane] = miss_valid[lane];
+    assign request_ref[lane] = miss_ref[4*lane +: 4];
+    assign request_plane[lane] = miss_plane[2*lane +: 2];
+    assign request_col[lane] = miss_col[9*lane +: 9];
+    assign request_row[lane] = miss_row[12*lane +: 12];
+    assign request_offset[lane] = 3'd0;
+    assign request_long[lane] = 1'b0;
+
+    assign request_valid[4 + lane] = edge_read_valid[lane];
+    assign request_ref[4 + lane] = edge_read_ref[4*lane +: 4];
+    assign request_plane[4 + lane] = edge_read_plane[2*lane +: 2];
+    assign request_col[4 + lane] = edge_read_col[9*lane +: 9];
+    assign request_row[4 + lane] = edge_read_row[12*lane +: 12];
+    assign request_offset[4 + lane] = edge_read_offset[3*lane +: 3];
+    assign request_long[4 + lane] = edge_read_long[lane];
+  end
+
+  // Arbitration
+  logic [REQUESTERS-1:0] grant;
+  logic                  grant_valid;
+  logic [2:0]            grant_id;
+  logic [REQUESTERS-1:0] eligible;
+  logic [2:0]            last_id;
+  logic                  pick_valid;
+  logic [2:0]            pick_id;
+  logic [4:0]            outstanding;
+  logic [1:0]            pipe_count;
+  logic                  room;
+  logic                  complete;
+  logic                  ar_taken;
+
+  assign room = (outstanding < 5'(MAX_OUTSTANDING)) & (pipe_count < 2'(PIPE_SLOTS));
+  assign eligible = request_valid & ~grant & {REQUESTERS{room}};
+
+  // Pick the first eligible requester after the last one granted
+  always_comb begin
+    pick_valid = 1'b0;
+    pick_id = 3'd0;
+    for (int step = 1; step <= REQUESTERS; step++) begin
+      if (!pick_valid && eligible[3'(last_id + 3'(step))]) begin
+        pick_valid = 1'b1;
+        pick_id = 3'(last_id + 3'(step));
+      end
+    end
+  end
+
+  // Grant as a register, so ready is taken in the next cycle while valid holds
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      grant <= '0;
+      grant_valid <= 1'b0;
+      grant_id <= 3'd0;
+      last_id <= 3'(REQUESTERS - 1);
+    end else begin
+      grant <= pick_valid ? (REQUESTERS'(1) << pick_id) : '0;
+      grant_valid <= pick_valid;
+      grant_id <= pick_id;
+      if (pick_valid) begin
+        last_id <= pick_id;
+      end
+    end
+  end
+
+  assign miss_ready = grant[3:0];
+  assign edge_read_ready = grant[7:4];
+
+  // Count reads from grant to last beat, and requests in the address pipeline
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      outstanding <= 5'd0;
+      pipe_count <= 2'd0;
+    end else begin
+      outstanding <= outstanding + 5'(pick_valid) - 5'(complete);
+      pipe_count <= pipe_count + 2'(pick_valid) - 2'(ar_taken);
+    end
+  end
+
+  assign reads_none = outstanding == 5'd0;
+
+  // Address pipeline
+  logic        record_valid;
+  logic [2:0]  record_id;
+  logic [3:0]  record_ref;
+  logic [1:0]  record_plane;
+  logic [8:0]  record_col;
+  logic [11:0] record_row;
+  logic [2:0]  record_offset;
+  logic        record_long;
+  logic        stage_valid;
+  logic [2:0]  stage_id;
+  logic [8:0]  stage_col;
+  logic [2:0]  stage_offset;
+  logic        stage_long;
+  logic [31:0] stage_base;
+  logic [21:0] stage_low;
+  logic [21:0] stage_high;
+  logic [31:0] plane_offset;
+  logic [15:0] plane_stride;
+  logic [31:0] block;
+  logic        ar_free;
+  logic        stage_free;
+  logic        record_free;
+
+  assign ar_taken = axi_arvalid & axi_arready;
+  assign ar_free = ~axi_arvalid | axi_arready;
+  assign stage_free = ~stage_valid | ar_free;
+  assign record_free = ~record_valid | stage_free;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      record_valid <= 1'b0;
+    end else if (record_free) begin
+      record_valid <= grant_valid;
+    end
+  end
+
+  logic record_clock;
+  logic stage_clock;
+  logic ar_clock;
+
+  rfe_clock_gate u_record_gate (
+    .clk(clk),
+    .enable(grant_valid),
+    .scan_en(scan_en),
+    .gclk(record_clock)
+  );
+
+  always_ff @(posedge record_clock) begin
+    record_id <= grant_id;
+    record_ref <= request_ref[grant_id];
+    record_plane <= request_plane[grant_id];
+    record_col <= request_col[grant_id];
+    record_row <= request_row[grant_id];
+    record_offset <= request_offset[grant_id];
+    record_long <= request_long[grant_id];
+  end
+
+  // Base, plane offset and the two halves of the row product
+  always_comb begin
+    case (record_plane)
+      2'd1:    plane_offset = cb_offset;
+      2'd2:    plane_offset = cr_offset;
+      default: plane_offset = 32'd0;
+    endcase
+  end
+
+  assign plane_stride = (record_plane == 2'd0) ? luma_stride : chroma_stride;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      stage_valid <= 1'b0;
+    end else if (stage_free) begin
+      stage_valid <= record_valid;
+    end
+  end
+
+  rfe_clock_gate u_stage_gate (
+    .clk(clk),
+    .enable(stage_free & record_valid),
+    .scan_en(scan_en),
+    .gclk(stage_clock)
+  );
+
+  always_ff @(posedge stage_clock) begin
+    stage_id <= record_id;
+    stage_col <= record_col;
+    stage_offset <= record_offset;
+    stage_long <= record_long;
+    stage_base <= base[record_ref] + plane_offset;
+    stage_low <= record_row[5:0] * plane_stride;
+    stage_high <= record_row[11:6] * plane_stride;
+  end
+
+  // Block address, modulo 2^32
+  assign block = stage_base + 32'({stage_high, 6'd0}) + 32'(stage_low) + 32'(stage_col);
+
+  // AR register; its valid follows the port reset directly
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      axi_arvalid <= 1'b0;
+    end else if (ar_free) begin
+      axi_arvalid <= stage_valid;
+    end
+  end
+
+  rfe_clock_gate u_ar_gate (
+    .clk(clk),
+    .enable(ar_free & stage_valid),
+    .scan_en(scan_en),
+    .gclk(ar_clock)
+  );
+
+  always_ff @(posedge ar_clock) begin
+    axi_araddr <= {block, stage_offset, 5'd0};
+    axi_arlen <= stage_id[2] ? {7'd0, stage_long} : 8'd7;
+    axi_arid <= {1'b0, stage_id};
+  end
+
+  // Read data register
+  logic         beat_valid;
+  logic [3:0]   beat_id;
+  logic [1:0]   beat_resp;
+  logic         data_clock;
+
+  always_ff @(posedge clk) begin
+    axi_rready <= rst_n;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      beat_valid <= 1'b0;
+    end else begin
+      beat_valid <= axi_rvalid & axi_rready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    beat_id <= axi_rid;
+    beat_resp <= axi_rresp;
+  end
+
+  rfe_clock_gate u_data_gate (
+    .clk(clk),
+    .enable(axi_rvalid),
+    .scan_en(scan_en),
+    .gclk(data_clock)
+  );
+
+  always_ff @(posedge data_clock) begin
+    fill_data <= axi_rdata;
+  end
+
+  assign axi_error_event = beat_valid & (beat_resp != 2'b00);
+
+  // Per-ID order: the lane slot of each line read, the length of each edge read
+  logic [5:0] slot_queue [4][MAX_OUTSTANDING];
+  logic [3:0] slot_write [4];
+  logic [3:0] slot_read [4];
+  logic       long_queue [4][MAX_OUTSTANDING];
+  logic [3:0] long_write [4];
+  logic [3:0] long_read [4];
+  logic [2:0] beat_count [REQUESTERS];
+  logic [REQUESTERS-1:0] beat_last;
+  logic       push;
+
+  assign push = grant_valid;
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_queue
+    always_ff @(posedge clk) begin
+      if (!core_rst_n) begin
+        slot_write[lane] <= 4'd0;
+        long_write[lane] <= 4'd0;
+      end else begin
+        if (push && grant_id == 3'(lane)) begin
+          slot_write[lane] <= slot_write[lane] + 4'd1;
+        end
+        if (push && grant_id == 3'(4 + lane)) begin
+          long_write[lane] <= long_write[lane] + 4'd1;
+        end
+      end
+    end
+
+    // Slot entries are clock gated, one gate each
+    for (genvar entry = 0; entry < MAX_OUTSTANDING; entry++) begin : g_entry
+      logic       entry_clock;
+      logic [5:0] entry_slot;
+
+      rfe_clock_gate u_gate (
+        .clk(clk),
+        .enable(push & (grant_id == 3'(lane)) & (slot_write[lane] == 4'(entry))),
+        .scan_en(scan_en),
+        .gclk(entry_clock)
+      );
+
+      always_ff @(posedge entry_clock) begin
+        entry_slot <= miss_slot[6*lane +: 6];
+      end
+
+      assign slot_queue[lane][entry] = entry_slot;
+    end
+
+    always_ff @(posedge clk) begin
+      if (push && grant_id == 3'(4 + lane)) begin
+        long_queue[lane][long_write[lane]] <= edge_read_long[lane];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!core_rst_n) begin
+        slot_read[lane] <= 4'd0;
+        long_read[lane] <= 4'd0;
+      end else begin
+        if (fill_valid[lane] && beat_last[lane]) begin
+          slot_read[lane] <= slot_read[lane] + 4'd1;
+        end
+        if (edge_beat_valid[lane] && beat_last[4 + lane]) begin
+          long_read[lane] <= long_read[lane] + 4'd1;
+        end
+      end
+    end
+
+    assign fill_valid[lane] = beat_valid & (beat_id == 4'(lane));
+    assign edge_beat_valid[lane] = beat_valid & (beat_id == 4'(4 + lane));
+    assign fill_slot[6*lane +: 6] = slot_queue[lane][slot_read[lane]];
+    assign fill_beat[3*lane +: 3] = beat_count[lane];
+    assign beat_last[lane] = beat_count[lane] == 3'd7;
+    assign beat_last[4 + lane] = beat_count[4 + lane] == {2'd0, long_queue[lane][long_read[lane]]};
+  end
+
+  // Count the beats of each ID
+  for (genvar id = 0; id < REQUESTERS; id++) begin : g_beat
+    always_ff @(posedge clk) begin
+      if (!core_rst_n) begin
+        beat_count[id] <= 3'd0;
+      end else if (beat_valid && beat_id == 4'(id)) begin
+        beat_count[id] <= beat_last[id] ? 3'd0 : beat_count[id] + 3'd1;
+      end
+    end
+  end
+
+  assign complete = beat_valid & ~beat_id[3] & beat_last[beat_id[2:0]];
+
+  // A grant is always taken, because the pipeline keeps room for it
+  always_ff @(posedge clk) begin
+    if (core_rst_n && grant_valid) begin
+      assert (record_free);
+      assert (request_valid[grant_id]);
+    end
+  end
+
+endmodule

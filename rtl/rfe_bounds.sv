@@ -1,0 +1,94 @@
+// Tile bounds table
+
+module rfe_bounds (
+  input  logic        clk,
+  input  logic        reg_rst_n,
+  input  logic        read_valid,
+  input  logic [5:0]  read_entry,
+  output logic [27:0] read_x,
+  output logic [27:0] read_y,
+  input  logic        access_valid,
+  input  logic        access_write,
+  input  logic        access_y,
+  input  logic [5:0]  access_entry,
+  input  logic [27:0] access_wdata,
+  output logic        access_claim,
+  output logic        access_done,
+  output logic [27:0] access_rdata
+);
+
+  typedef enum logic [2:0] {
+    IDLE,
+    CLAIM,
+    GAP,
+    TAKE,
+    CAPTURE,
+    DONE
+  } access_state_t;
+
+  access_state_t state;
+  logic          take_x;
+  logic          take_y;
+  logic          x_ce;
+  logic          y_ce;
+  logic [5:0]    address;
+
+  // Step a register access through the gap that req_ready leaves
+  always_ff @(posedge clk) begin
+    if (!reg_rst_n) begin
+      state <= IDLE;
+    end else begin
+      case (state)
+        IDLE:    state <= access_valid ? CLAIM : IDLE;
+        CLAIM:   state <= GAP;
+        GAP:     state <= TAKE;
+        TAKE:    state <= CAPTURE;
+        CAPTURE: state <= DONE;
+        default: state <= IDLE;
+      endcase
+    end
+  end
+
+  assign access_claim = state == CLAIM;
+  assign access_done = state == DONE;
+
+  // Share the SRAM port
+  assign take_x = (state == TAKE) & ~access_y;
+  assign take_y = (state == TAKE) & access_y;
+  assign x_ce = read_valid | take_x;
+  assign y_ce = read_valid | take_y;
+  assign address = (state == TAKE) ? access_entry : read_entry;
+
+  rfe_sram_64x28 u_x_table (
+    .clk(clk),
+    .ce(x_ce),
+    .we(take_x & access_write),
+    .addr(address),
+    .wdata(access_wdata),
+    .rdata(read_x)
+  );
+
+  rfe_sram_64x28 u_y_table (
+    .clk(clk),
+    .ce(y_ce),
+    .we(take_y & access_write),
+    .addr(address),
+    .wdata(access_wdata),
+    .rdata(read_y)
+  );
+
+  // Capture the read-back
+  always_ff @(posedge clk) begin
+    if (state == CAPTURE) begin
+      access_rdata <= access_y ? read_y : read_x;
+    end
+  end
+
+  // The held req_ready leaves the dispatcher's read stage empty here
+  always_ff @(posedge clk) begin
+    if (reg_rst_n && state == TAKE) begin
+      assert (!read_valid);
+    end
+  end
+
+endmodule
