@@ -1,0 +1,32 @@
+`verilator_config
+
+// The kit's bank model has a timing check block and its notifier
+lint_off -rule SPECIFYIGN -file "*/fakeram_256x128.v"
+lint_off -rule UNUSEDSIGNAL -file "*/fakeram_256x128.v" -match "*notifier*"
+
+// The cell model is named after the kit's cell
+lint_off -rule DECLFILENAME -file "*/icg_model.sv"
+
+// Scan chains are stitched after synthesis, so scan_in has no load in RTL
+lint_off -rule UNUSEDSIGNAL -file "*/rfe_lane.sv" -match "*scan_in*"
+
+// Bank words use bits 79:0 of the 128-bit macro
+lint_off -rule UNUSEDSIGNAL -file "*/rfe_lane.sv" -match "*read_word*"
+
+// tile and tile_col are the dispatcher's, and low coordinate bits are dropped
+lint_off -rule UNUSEDSIGNAL -file "*/rfe_footprint.sv" -match "*'request'*"
+lint_off -rule UNUSEDSIGNAL -file "*/rfe_footprint.sv" -match "*'column_first'*"
+lint_off -rule UNUSEDSIGNAL -file "*/rfe_footprint.sv" -match "*'column_last'*"
+lint_off -rule UNUSEDSIGNAL -file "*/rfe_footprint.sv" -match "*'row_last'*"
+
+// The lookahead and the edge request use a few fields of a queue entry
+lint_off -rule UNUSEDSIGNAL -file "*/rfe_tag_lookup.sv" -match "*'look_entry'*"
+lint_off -rule UNUSEDSIGNAL -file "*/rfe_tag_lookup.sv" -match "*'miss_skid'*"
+lint_off -rule UNUSEDSIGNAL -file "*/rfe_tag_lookup.sv" -match "*'token'*"
+lint_off -rule UNUSEDSIGNAL -file "*/rfe_row_stream.sv" -match "*'raise_source'*"
+
+// Tag bit 27 is written as zero and never compared
+lint_off -rule UNUSEDSIGNAL -file "*/rfe_tag_lookup.sv" -match "*'check_tag'*"
+
+// The index takes whole coordinates so that its function can change alone
+lint_off -rule UNUSEDSIGNAL -file "*/rfe_line_index.sv"

@@ -1,0 +1,16 @@
+#!/bin/sh
+# Build and run the lane smoke test with Verilator.
+set -e
+cd "$(dirname "$0")/../.."
+build=build/lane_test
+mkdir -p "$build"
+echo "building in $build"
+verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -j 2 \
+  --top-module lane_tb -Mdir "$build" -o lane_tb \
+  $(cat tests/lane/files.txt) \
+  tests/lane/icg_model.sv \
+  tb/models/fakeram7_64x28.v \
+  "$FLOW_HOME/platforms/asap7/verilog/fakeram_256x128.v" \
+  tests/lane/lane_tb.sv > "$build/build.log" 2>&1 || { tail -30 "$build/build.log"; exit 1; }
+echo "running"
+"$build/lane_tb" "$@"
