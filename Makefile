@@ -4,7 +4,7 @@ SHELL := /bin/bash
 PYTHON ?= python3
 SIGNOFF ?= signoff
 
-.PHONY: all test model model-test bench bench-mutants lane-ci top-ci early-ci signoff clean
+.PHONY: all test xprop model model-test bench bench-mutants lane-ci top-ci early-ci signoff clean
 
 all: flow-lane flow-top
 
@@ -18,6 +18,10 @@ model-test:
 model:
 	$(MAKE) -C model/murphi all
 	$(PYTHON) model/traffic.py --output build/model/throughput_tables.rst
+
+# Four-state reset simulation in Icarus
+xprop:
+	tests/xprop/run.sh
 
 # Bench on the RTL, through the sign-off command
 bench:
@@ -37,7 +41,7 @@ top-ci: build/rfe_top/synth/1_synth.v
 	$(SIGNOFF) run signoff/rfe_top.toml --early build/rfe_top/synth/1_synth.v --out build/signoff/early_top
 
 # Everything that CI runs
-test: model-test bench-mutants lane-ci top-ci
+test: model-test xprop bench-mutants lane-ci top-ci
 
 clean:
 	rm -rf build/rfe_lane build/rfe_top build/signoff build/model
