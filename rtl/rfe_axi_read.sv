@@ -163,6 +163,7 @@ module rfe_axi_read (
   logic [2:0]  stage_offset;
   logic        stage_long;
   logic [31:0] stage_base;
+  logic [31:0] stage_plane_offset;
   logic [21:0] stage_low;
   logic [21:0] stage_high;
   logic [31:0] plane_offset;
@@ -206,7 +207,7 @@ module rfe_axi_read (
     record_long <= request_long[grant_id];
   end
 
-  // Base, plane offset and the two halves of the row product
+  // Select base and plane offset, and form the two halves of the row product
   always_comb begin
     case (record_plane)
       2'd1:    plane_offset = cb_offset;
@@ -237,13 +238,14 @@ module rfe_axi_read (
     stage_col <= record_col;
     stage_offset <= record_offset;
     stage_long <= record_long;
-    stage_base <= base[record_ref] + plane_offset;
+    stage_base <= base[record_ref];
+    stage_plane_offset <= plane_offset;
     stage_low <= record_row[5:0] * plane_stride;
     stage_high <= record_row[11:6] * plane_stride;
   end
 
   // Block address, modulo 2^32
-  assign block = stage_base + 32'({stage_high, 6'd0}) + 32'(stage_low) + 32'(stage_col);
+  assign block = stage_base + stage_plane_offset + 32'({stage_high, 6'd0}) + 32'(stage_low) + 32'(stage_col);
 
   // AR register; its valid follows the port reset directly
   always_ff @(posedge clk) begin
