@@ -102,7 +102,7 @@ Top-level ports
    * - ``scan_in``, ``scan_out``
      - in, out
      - 20, 20
-     - scan chains: 4 to 15 for lane ``(n-4)/4``, 0 to 3 for the top's own flops (chain 3 holds the ``lite_clk`` flops)
+     - scan chains: 0 to 3 for the top's own flops (chain 3 holds the ``lite_clk`` flops), 4L+4 to 4L+7 for lane L
 
 AXI4 ARSIZE is 32 bytes and ARBURST is INCR for every read, which are the
 protocol's defaults for a 256-bit port, so both are left out.
@@ -219,9 +219,12 @@ sample). At most 16 reads are outstanding. Each requester uses its own ID
 and has its reads returned in order. ``axi_rready`` stays high whenever
 ``rst_n`` is released, so the memory side never has to wait.
 
-The engine reads only addresses formed as above from clamped sample
-positions, so it never reads outside the tiles that the bounds table
-describes. A beat whose ``axi_rresp`` is not OKAY is used like any other,
+Every read holds at least one sample inside the tile of the request that
+caused it. A cache line is a whole block, which may also hold samples beside
+the tile. An edge row read is one block row of 32 samples. An edge column
+read is one beat of one row, and only rows inside the tile are read, so a
+column word that crosses the tile's top or bottom bound is read again for
+each request that needs it. A beat whose ``axi_rresp`` is not OKAY is used like any other,
 and sets ``STATUS.axi_error``. ``axi_rlast`` is not checked; the engine
 counts beats.
 
@@ -346,9 +349,10 @@ accepted before it are never returned. The configuration registers, the
 bounds table and ``CTRL.enable`` keep their values, and an AXI4-Lite access
 in progress completes normally. ``req_ready`` is low while ``rst_n`` is low
 and for 4 cycles after it rises, while the reset is released through the
-lanes. ``axi_arvalid``, ``axi_rready`` and every ``row_valid`` are low
-while ``rst_n`` is low, and the memory side drops the reads that were
-outstanding.
+lanes. ``axi_arvalid`` and ``axi_rready`` are low from the second cycle of
+the reset, and every ``row_valid`` from the fourth, because the reset
+reaches the lanes through the reset pipeline. The memory side drops the reads
+that were outstanding.
 
 A register reset alone clears the AXI4-Lite slave, the configuration
 registers and ``CTRL.enable``. ``lite_awready``, ``lite_wready`` and

@@ -102,6 +102,10 @@ Ports
      - out
      - 3
      - words wanted, 1 to 4, each 8 samples along the edge
+   * - ``edge_req_low``, ``edge_req_high``
+     - out
+     - 14, 14
+     - the tile's first and last sample along the edge (``x_min`` and ``x_max`` for sides 0 and 1, ``y_min`` and ``y_max`` for sides 2 and 3, in samples of the plane); the store reads no sample outside them
    * - ``edge_data_valid``, ``edge_data``
      - in
      - 1, 80
