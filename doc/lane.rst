@@ -105,7 +105,7 @@ Ports
    * - ``edge_req_low``, ``edge_req_high``
      - out
      - 14, 14
-     - the tile's first and last sample along the edge (``x_min`` and ``x_max`` for sides 0 and 1, ``y_min`` and ``y_max`` for sides 2 and 3, in samples of the plane); the store reads no sample outside them
+     - for sides 2 and 3, the tile's ``y_min`` and ``y_max`` in samples of the plane; the store reads no row outside them, and keeps a word that crosses them only for the request that asked for it
    * - ``edge_data_valid``, ``edge_data``
      - in
      - 1, 80
