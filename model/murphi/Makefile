@@ -6,7 +6,7 @@ LIMIT ?= 300
 MODELS := messages lookup
 
 # planted faults, model:number, each of which must be found
-FAULTS := messages:1 messages:2 messages:3 messages:4
+FAULTS := messages:1 messages:2 messages:3 messages:4 lookup:1 lookup:2 lookup:3 lookup:4
 
 .PHONY: all faults clean
 .SECONDARY:
