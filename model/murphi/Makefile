@@ -6,7 +6,7 @@ LIMIT ?= 300
 MODELS := messages lookup
 
 # planted faults, model:number, each of which must be found
-FAULTS := messages:1 messages:2 messages:3 messages:4 lookup:1 lookup:2 lookup:3 lookup:4
+FAULTS := messages:1 messages:2 messages:3 messages:4 messages:5 lookup:1 lookup:2 lookup:3 lookup:4 lookup:5
 
 .PHONY: all faults clean
 .SECONDARY:
@@ -46,7 +46,7 @@ faults: | $(BUILD)
 	  rumur --threads $(THREADS) --deadlock-detection stuck $(BUILD)/$$name.m -o $(BUILD)/$$name.c > /dev/null \
 	    && cc -O2 -mcx16 -o $(BUILD)/$$name $(BUILD)/$$name.c -lpthread || { failed=1; continue; }; \
 	  timeout $(LIMIT) $(BUILD)/$$name > $(BUILD)/$$name.log 2>&1; status=$$?; \
-	  message=$$(grep -m1 -iE "failed|deadlock" $(BUILD)/$$name.log | sed 's/^[[:space:]]*//'); \
+	  message=$$(grep -m1 -iE "failed|violated|deadlock" $(BUILD)/$$name.log | sed 's/^[[:space:]]*//'); \
 	  if [ $$status -ne 0 ] && [ $$status -ne 124 ] && [ -n "$$message" ]; then \
 	    echo "$$name found: $$message"; \
 	  else \

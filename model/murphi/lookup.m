@@ -243,7 +243,7 @@ ruleset dispatch : 0..8; fill : 0..SLOTS; row_ready : boolean do
         assert slot[s].pins < DEPTH "pin count overflow";
         next_slot[s].pins := slot[s].pins + 1;
         queue[entry].looked := row + 1;
-      elsif (slot[s].pins = 0 | FAULT = 3) & !slot[s].pending then
+      elsif (slot[s].pins = 0 | FAULT = 3) & !slot[s].pending & (FAULT != 5 | !slot[s].valid) then
         assert slot[s].pins < DEPTH "pin count overflow";
         next_slot[s].valid := false;
         next_slot[s].pending := true;

@@ -315,7 +315,7 @@ begin
   r := lane[l].queue[i].looked;
   alias slot : lane[l].slot[r] do
     return slot.state != INVALID & slot.tag = lane[l].queue[i].line[r]
-      | slot.pins = 0 & slot.state != PENDING;
+      | slot.pins = 0 & slot.state != PENDING & (FAULT != 5 | slot.state = INVALID);
   end;
 end;
 
