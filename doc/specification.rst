@@ -226,3 +226,41 @@ Budgets
      - 1.0%
      - 2.0%
      - 3%
+
+Lane port budgets
+-----------------
+
+The lane's ``disp_``, ``miss_``, ``fill_``, ``edge_`` and ``ctl_`` ports
+are registered on the lane's side, so the lane needs only the wire from a
+pin to its first register or from its last register to a pin. The rest of
+the cycle belongs to the top. Its registers at the far end stand in the west
+column, and the longest route, from the dispatcher in the north-west to
+lane 3, is about 350 um. A repeated M5 or M6 wire at the slow corner takes
+about 45 ps per 100 um, so that route costs about 160 ps. A register's
+clock-to-output of about 55 ps, a port buffer at each end and a quarter
+more wire for detours around the keep-out bring the top's share to about
+280 ps, which is rounded up to 330 ps. The lane then keeps
+909 - 27 - 330 = 552 ps for its own side.
+
+Rows leave the lane at its east edge, 5 um from the top's ``row_`` ports,
+whose own budget is 320 ps. One buffer in the strip between them takes
+about 30 ps, so the lane's ``row_`` ports get 350 ps. The lane's ``rst_n``
+comes from the top's reset pipeline and is treated like ``disp_``. The scan
+ports take 40% of the shift period, as at the top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 30
+
+   * - lane ports
+     - func
+     - shift
+     - counted from
+   * - ``disp_*``, ``miss_*``, ``fill_*``, ``edge_*``, ``ctl_*``, ``rst_n``, ``scan_in``, ``scan_out``
+     - 330 ps
+     - 4 ns
+     - mean ``clk`` arrival
+   * - ``row_*``
+     - 350 ps
+     - 4 ns
+     - mean ``clk`` arrival

@@ -1,0 +1,179 @@
+# rfe_top floorplan
+
+source flow/open.tcl
+set dbu [$block getDefUnits]
+
+# Find the lanes and SRAMs, in name order
+proc by_name {a b} {
+    return [string compare [$a getName] [$b getName]]
+}
+set lanes {}
+set edge_banks {}
+set bounds {}
+foreach inst [$block getInsts] {
+    switch [[$inst getMaster] getName] {
+        rfe_lane { lappend lanes $inst }
+        fakeram_256x128 { lappend edge_banks $inst }
+        fakeram7_64x28 { lappend bounds $inst }
+    }
+}
+set lanes [lsort -command by_name $lanes]
+set edge_banks [lsort -command by_name $edge_banks]
+set bounds [lsort -command by_name $bounds]
+if {[llength $lanes] != 4 || [llength $edge_banks] != 4 || [llength $bounds] != 2} {
+    error "expected four lanes, four edge-store banks and two bounds SRAMs"
+}
+proc size_of {inst} {
+    global dbu
+    set master [$inst getMaster]
+    return [list [expr {[$master getWidth] / double($dbu)}] [expr {[$master getHeight] / double($dbu)}]]
+}
+lassign [size_of [lindex $lanes 0]] lane_width lane_height
+lassign [size_of [lindex $edge_banks 0]] bank_width bank_height
+lassign [size_of [lindex $bounds 0]] bounds_width bounds_height
+
+# Size the die from the lane column, the west column and the row buffer strip
+set west_column 50.0
+set channel 10.08
+set strip 5.0
+set end_gap 4.86
+set margin 0.54
+set die_width [expr {round(($west_column + $lane_width + $strip) / 0.216) * 0.216}]
+set die_height [expr {round((4 * $lane_height + 3 * $channel + 2 * $end_gap) / 0.27) * 0.27}]
+initialize_floorplan -site asap7sc7p5t \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]]
+source $::env(FLOW_HOME)/platforms/asap7/openRoad/make_tracks.tcl
+puts "rfe: die [format %.2f $die_width] x [format %.2f $die_height] um, lanes [format %.2f $lane_width] x [format %.2f $lane_height] um"
+
+# Stack the lanes against the east edge, lane 0 at the north
+set lane_x [expr {$die_width - $strip - $lane_width}]
+set lane_y {}
+foreach lane $lanes index {0 1 2 3} {
+    set y [expr {$die_height - $end_gap - ($index + 1) * $lane_height - $index * $channel}]
+    set y [expr {round($y / 0.27) * 0.27}]
+    lappend lane_y $y
+    place_macro -macro_name [$lane getName] -location [list $lane_x $y] -orientation R0
+}
+
+# Put each edge-store bank beside its lane, pins facing east
+set bank_x [expr {round(($lane_x - 8.0 - $bank_width) / 0.216) * 0.216}]
+foreach bank $edge_banks y $lane_y {
+    set y [expr {round(($y + ($lane_height - $bank_height) / 2) / 0.27) * 0.27}]
+    place_macro -macro_name [$bank getName] -location [list $bank_x $y] -orientation MY
+}
+
+# Put the bounds SRAMs in the north-west under the request pins, pins facing the dispatcher
+set y [expr {round(($die_height - $end_gap - $bounds_height - 2.0) / 0.27) * 0.27}]
+foreach table $bounds {
+    place_macro -macro_name [$table getName] -location [list 2.16 $y] -orientation MY
+    set y [expr {round(($y - $bounds_height - 3.0) / 0.27) * 0.27}]
+}
+foreach inst [concat $lanes $edge_banks $bounds] {
+    $inst setPlacementStatus FIRM
+}
+
+# Reserve the keep-out in the west column between lanes 1 and 2, left of centre
+# The cluster beneath allows no cells and no routing on M1 to M7, so the grid below M8 stays out too.
+set keepout_size 25.0
+set keepout_y [expr {([lindex $lane_y 1] + [lindex $lane_y 2] + $lane_height) / 2 - $keepout_size / 2}]
+set keepout [list 6.0 $keepout_y [expr {6.0 + $keepout_size}] [expr {$keepout_y + $keepout_size}]]
+set keepout_dbu [lmap value $keepout { expr {round($value * $dbu)} }]
+odb::dbBlockage_create $block {*}$keepout_dbu
+foreach layer {M1 M2 M3 M4 M5 M6 M7} {
+    odb::dbObstruction_create $block [[$db getTech] findLayer $layer] {*}$keepout_dbu
+}
+puts "rfe: keep-out at [format {%.1f %.1f %.1f %.1f} {*}$keepout] um"
+
+# Keep rows clear of the macro edges and the keep-out, and place taps
+# cut_rows leaves the rows under a placement blockage, so the keep-out's rows are split by hand.
+cut_rows -halo_width_x 1.08 -halo_width_y 1.08
+lassign [lmap value $keepout { expr {round($value * $dbu)} }] west south east north
+set halo [expr {round(1.08 * $dbu)}]
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] <= $south || [$box yMin] >= $north || [$box xMax] <= $west - $halo || [$box xMin] >= $east + $halo} continue
+    set site [$row getSite]
+    set pitch [$site getWidth]
+    lassign [$row getOrigin] origin_x origin_y
+    set count [$row getSiteCount]
+    set name [$row getName]
+    set orient [$row getOrient]
+    set west_count [expr {max(0, ($west - $halo - $origin_x) / $pitch)}]
+    set east_start [expr {min($count, int(ceil(($east + $halo - $origin_x) / double($pitch))))}]
+    odb::dbRow_destroy $row
+    if {$west_count > 0} {
+        odb::dbRow_create $block ${name}_west $site $origin_x $origin_y $orient HORIZONTAL $west_count $pitch
+    }
+    if {$east_start < $count} {
+        odb::dbRow_create $block ${name}_east $site [expr {$origin_x + $east_start * $pitch}] $origin_y $orient HORIZONTAL \
+            [expr {$count - $east_start}] $pitch
+    }
+}
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R
+
+# Swap the flops for scan flops
+source flow/scan_replace.tcl
+
+# Build the mesh up to M9 and join the lanes' M6 straps from M7
+# The kit's rules give M8 and M9 no resistance, and the drop analysis stops without one.
+set_layer_rc -layer M8 -resistance 0.0084
+set_layer_rc -layer M9 -resistance 0.0089
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+# M7 straps are 21.6 um apart, so that the dispatch and fill trunks over the lanes keep most of the layer's tracks.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.256 -pitch 21.6 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.8 -pitch 20.0 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.8 -pitch 25.0 -offset 4.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+# Wider cut pitches on V6 and V8, since the default arrays break the deck's cut spacing.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+define_pdn_grid -name lanes -voltage_domains CORE -macro -cells rfe_lane -halo {0.5 0.5 0.5 0.5}
+add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch {0.34 0.08}
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram_256x128 fakeram7_64x28} -orient {R0 MY} \
+    -halo {1.0 1.0 1.0 1.0}
+add_pdn_connect -grid sram -layers {M4 M5}
+pdngen
+
+# Place pins by interface
+# Each lane's row ports stand beside it in the lane's own pin order, north to south.
+# An ordered group is placed from the south end of an edge, hence the reversed lists.
+foreach index {0 1 2 3} y [lreverse $lane_y] lane [lreverse $lanes] {
+    set index [expr {3 - $index}]
+    set names [list "row_valid\[$index\]" "row_ready\[$index\]" "row_last\[$index\]"]
+    for {set bit 11} {$bit >= 0} {incr bit -1} { lappend names "row_tag\[[expr {12 * $index + $bit}]\]" }
+    for {set bit 239} {$bit >= 0} {incr bit -1} { lappend names "row_data\[[expr {240 * $index + $bit}]\]" }
+    set_io_pin_constraint -region right:$y-[expr {$y + $lane_height}] -group -order -pin_names [lreverse $names]
+}
+set north {}
+set west {}
+set south {}
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[[$bterm getNet] getSigType] in {POWER GROUND} || $name eq "clk"} continue
+    switch -glob $name {
+        req_* { lappend north $name }
+        axi_* - rst_n { lappend west $name }
+        lite_* - scan_* { lappend south $name }
+    }
+}
+place_pin -pin_name clk -layer M4 -location [list 0 [expr {$die_height / 2}]] -pin_size {0.024 0.192}
+set_io_pin_constraint -region top:0-[expr {$west_column + 40.0}] -pin_names $north
+set_io_pin_constraint -region left:* -pin_names $west
+set_io_pin_constraint -region bottom:0-[expr {$west_column + 40.0}] -pin_names $south
+place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2 -min_distance 0.192
+
+# Save
+puts "rfe: [llength [$block getInsts]] instances after taps"
+write_db $::env(RFE_OUTPUT)

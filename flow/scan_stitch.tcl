@@ -1,0 +1,142 @@
+# Scan chain stitching
+
+source flow/open.tcl
+
+# Find the clock port behind a clock pin, through buffers, inverters and clock gates
+proc clock_source {iterm} {
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
+        }
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} { set driver $candidate }
+        }
+        if {$driver eq ""} { return "" }
+        set inst [$driver getInst]
+        set input [$inst findITerm CLK]
+        if {$input eq "NULL"} { set input [$inst findITerm A] }
+        if {$input eq "NULL"} { return "" }
+        set net [$input getNet]
+    }
+    return ""
+}
+
+# Sort the scan flops by clock
+set by_clock [dict create]
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    dict lappend by_clock [clock_source [$inst findITerm CLK]] $inst
+}
+dict for {clock flops} $by_clock {
+    puts "rfe: [llength $flops] scan flops on '$clock'"
+}
+
+# Deal each clock's flops to its chains in horizontal bands, then order each band as a snake
+set chain_clocks $::env(RFE_CHAINS)
+set chains [dict create]
+foreach clock [lsort -unique $chain_clocks] {
+    if {![dict exists $by_clock $clock]} { error "no scan flops on $clock" }
+    set indices [lsearch -all $chain_clocks $clock]
+    set flops [lsort -command {apply {{a b} {expr {[lindex [$a getLocation] 1] - [lindex [$b getLocation] 1]}}}} [dict get $by_clock $clock]]
+    set count [llength $indices]
+    set size [expr {int(ceil([llength $flops] / double($count)))}]
+    foreach index $indices slice [lsearch -all [lrepeat $count x] x] {
+        set band [lrange $flops [expr {$slice * $size}] [expr {($slice + 1) * $size - 1}]]
+        set ordered {}
+        set rows [expr {max(2, 2 * int(ceil([llength $band] / 400.0)))}]
+        set row_size [expr {int(ceil([llength $band] / double($rows)))}]
+        for {set row 0} {$row < $rows} {incr row} {
+            set members [lrange $band [expr {$row * $row_size}] [expr {($row + 1) * $row_size - 1}]]
+            set members [lsort -command {apply {{a b} {expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}}}} $members]
+            if {$row % 2} { set members [lreverse $members] }
+            lappend ordered {*}$members
+        }
+        dict set chains $index $ordered
+    }
+}
+foreach clock [dict keys $by_clock] {
+    if {$clock ni $chain_clocks} { error "scan flops on '$clock' have no chain" }
+}
+
+# Keep a synchronizer's first stage off the end of a chain: such a flop takes an input port on its D pin
+proc fed_by_port {inst} {
+    set net [[$inst findITerm D] getNet]
+    if {$net eq "NULL"} { return 0 }
+    if {[llength [$net getBTerms]]} { return 1 }
+    foreach iterm [$net getITerms] {
+        set driver [$iterm getInst]
+        if {[$iterm isOutputSignal] && [string match BUF* [[$driver getMaster] getName]]} {
+            set input [[$driver findITerm A] getNet]
+            return [expr {$input ne "NULL" && [llength [$input getBTerms]] > 0}]
+        }
+    }
+    return 0
+}
+
+# Put a buffer between a scan port and a net, beside the port
+proc port_buffer {bterm net name} {
+    global block db
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] $name]
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    set port_net [$bterm getNet]
+    if {[$bterm getIoType] eq "INPUT"} {
+        [$buffer findITerm A] connect $port_net
+        [$buffer findITerm Y] connect $net
+    } else {
+        # Drop the tie cell that held the port low
+        $bterm disconnect
+        foreach iterm [$port_net getITerms] {
+            set tie [$iterm getInst]
+            if {[string match TIE* [[$tie getMaster] getName]]} {
+                $iterm disconnect
+                if {[llength [$port_net getITerms]] == 0} { odb::dbInst_destroy $tie }
+            }
+        }
+        if {![llength [$port_net getITerms]] && ![llength [$port_net getBTerms]]} {
+            odb::dbNet_destroy $port_net
+        }
+        set port_net [odb::dbNet_create $block "[$bterm getName]_port"]
+        $bterm connect $port_net
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $port_net
+    }
+}
+
+# Stitch each chain from scan_in to scan_out, and record its order in a file and in the database
+set record [open $::env(RFE_BUILD)/scan_chains.txt w]
+dict for {index flops} [lsort -stride 2 -integer -index 0 $chains] {
+    # A chain over the limit is stitched all the same, so that placement goes on, and the floorplan check fails it.
+    if {[llength $flops] > 1600} {
+        puts "rfe: warning, chain $index holds [llength $flops] flops, over the limit of 1600"
+    }
+    set last [lindex $flops end]
+    if {[fed_by_port $last]} {
+        set flops [linsert [lrange $flops 0 end-1] end-1 $last]
+    }
+    set net [odb::dbNet_create $block "scan_chain_${index}_in"]
+    port_buffer [$block findBTerm "scan_in\[$index\]"] $net "scan_in_buffer_$index"
+    foreach inst $flops {
+        [$inst findITerm SI] connect $net
+        set net [[$inst findITerm QN] getNet]
+        if {$net eq "NULL"} {
+            set net [odb::dbNet_create $block "scan_net_[$inst getId]"]
+            [$inst findITerm QN] connect $net
+        }
+    }
+    port_buffer [$block findBTerm "scan_out\[$index\]"] $net "scan_out_buffer_$index"
+    set header "chain $index clock [lindex $chain_clocks $index] length [llength $flops] scan_in\[$index\] scan_out\[$index\]"
+    set names [lmap inst $flops { $inst getName }]
+    puts $record $header
+    foreach name $names {
+        puts $record "  $name"
+    }
+    odb::dbStringProperty_create $block "scan_chain_$index" [join [concat [list $header] $names] \n]
+    puts "rfe: chain $index on [lindex $chain_clocks $index], [llength $flops] flops"
+}
+close $record
+
+write_db $::env(RFE_OUTPUT)

@@ -1,0 +1,33 @@
+# Lane views for the top
+
+source flow/open.tcl
+estimate_parasitics -placement
+
+# Write the abstract and the slow timing model
+# The clock port's driving cell would be counted into every arc, so it is set to an ideal drive here.
+set_drive 0 [get_ports clk]
+write_abstract_lef -bloat_occupied_layers $::env(RFE_BUILD)/views/rfe_lane.lef
+set model $::env(RFE_BUILD)/views/rfe_lane_slow.lib
+write_timing_model -library_name rfe_lane_slow -cell_name rfe_lane $model
+
+# Drop the clock insertion arcs until the lane has its tree
+# Before the tree, they hold the delay of one unbuffered net to every flop, which the top would take as latency.
+set file [open $model]
+set lines [split [read $file] \n]
+close $file
+set kept {}
+set removed 0
+for {set index 0} {$index < [llength $lines]} {incr index} {
+    set line [lindex $lines $index]
+    if {[string trim $line] eq "timing() \{" && [string match "*_clock_tree_path;*" [lindex $lines [expr {$index + 2}]]]} {
+        set indent [string range $line 0 [expr {[string first t $line] - 1}]]
+        while {[lindex $lines $index] ne "$indent\}"} { incr index }
+        incr removed
+        continue
+    }
+    lappend kept $line
+}
+set file [open $model w]
+puts -nonewline $file [join $kept \n]
+close $file
+puts "rfe: removed $removed clock insertion arcs from the placed lane model"
