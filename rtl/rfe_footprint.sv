@@ -1,179 +1,124 @@
-// Request footprint
+// Footprint corners
 
 module rfe_footprint
   import rfe_lane_pkg::*;
 (
   input  logic [151:0] request,
-  output request_t     descriptor
+  output request_t     corners
 );
 
   logic [13:0]        x;
   logic [13:0]        y;
-  logic [15:0]        vector_x;
-  logic [15:0]        vector_y;
-  logic [1:0]         width_code;
-  logic [1:0]         height_code;
+  logic [17:0]        vector_x;
+  logic [17:0]        vector_y;
   logic [1:0]         taps_code;
   logic [1:0]         plane;
-  logic [13:0]        tile_x_min;
-  logic [13:0]        tile_x_max;
-  logic [13:0]        tile_y_min;
-  logic [13:0]        tile_y_max;
-  logic               chroma;
-  logic [13:0]        x_min;
-  logic [13:0]        x_max;
-  logic [13:0]        y_min;
-  logic [13:0]        y_max;
-  logic signed [17:0] x_low;
-  logic signed [17:0] x_high;
-  logic signed [17:0] y_low;
-  logic signed [17:0] y_high;
-  logic [4:0]         block_width;
-  logic [4:0]         block_height;
-  logic [4:0]         last_column;
-  logic [4:0]         last_row;
-  logic signed [17:0] x_first;
-  logic signed [17:0] x_last;
-  logic signed [17:0] y_first;
-  logic signed [17:0] y_last;
-  logic               x_first_low;
-  logic               x_first_high;
-  logic               x_last_low;
-  logic               x_last_high;
-  logic               y_first_low;
-  logic               y_first_high;
-  logic               y_last_low;
-  logic               y_last_high;
-  logic [13:0]        column_first;
-  logic [13:0]        column_last;
-  logic [13:0]        row_first;
-  logic [13:0]        row_last;
-  logic [4:0]         low_distance;
-  logic [4:0]         high_distance;
-  logic [4:0]         top_distance;
-  logic [2:0]         column_word_span;
-  logic [2:0]         row_word_span;
-  logic [3:0]         bank_mask;
-  logic               outside;
-  logic [1:0]         edge_side;
+  logic [17:0]        x_min;
+  logic [17:0]        x_max;
+  logic [17:0]        y_min;
+  logic [17:0]        y_max;
+  logic [17:0]        taps;
+  logic [17:0]        x_span;
+  logic [17:0]        y_span;
+  logic [17:0]        x_first;
+  logic [17:0]        x_last;
+  logic [17:0]        y_first;
+  logic [17:0]        y_last;
+  logic [17:0]        x_first_below;
+  logic [17:0]        x_first_above;
+  logic [17:0]        x_last_below;
+  logic [17:0]        x_last_above;
+  logic [17:0]        y_first_below;
+  logic [17:0]        y_first_above;
+  logic [17:0]        y_last_below;
+  logic [17:0]        y_last_above;
 
-  // unpack request and bounds
+  // Add four operands and a small constant through two carry-save levels
+  // and one adder. The constant fills the empty low bits of the carries,
+  // which saves an incrementer on a bound.
+  function automatic logic [17:0] sum4(input logic [17:0] a, input logic [17:0] b, input logic [17:0] c, input logic [17:0] d, input logic [1:0] plus);
+    logic [17:0] sum_one;
+    logic [17:0] carry_one;
+    logic [17:0] sum_two;
+    logic [17:0] carry_two;
+    sum_one = a ^ b ^ c;
+    carry_one = {(a[16:0] & b[16:0]) | (a[16:0] & c[16:0]) | (b[16:0] & c[16:0]), plus[0]};
+    sum_two = sum_one ^ carry_one ^ d;
+    carry_two = {(sum_one[16:0] & carry_one[16:0]) | (sum_one[16:0] & d[16:0]) | (carry_one[16:0] & d[16:0]), plus[1]};
+    return sum_two + carry_two;
+  endfunction
+
+  // unpack the request
   assign x = request[13:0];
   assign y = request[27:14];
-  assign vector_x = request[43:28];
-  assign vector_y = request[59:44];
-  assign width_code = request[61:60];
-  assign height_code = request[63:62];
+  assign vector_x = {{2{request[43]}}, request[43:28]};
+  assign vector_y = {{2{request[59]}}, request[59:44]};
   assign taps_code = request[65:64];
   assign plane = request[67:66];
-  assign tile_x_min = request[109:96];
-  assign tile_x_max = request[123:110];
-  assign tile_y_min = request[137:124];
-  assign tile_y_max = request[151:138];
 
-  // halve the bounds for chroma
-  assign chroma = plane == 2'd1 || plane == 2'd2;
-  assign x_min = chroma ? {1'b0, tile_x_min[13:1]} : tile_x_min;
-  assign x_max = chroma ? {1'b0, tile_x_max[13:1]} : tile_x_max;
-  assign y_min = chroma ? {1'b0, tile_y_min[13:1]} : tile_y_min;
-  assign y_max = chroma ? {1'b0, tile_y_max[13:1]} : tile_y_max;
-  assign x_low = {4'b0000, x_min};
-  assign x_high = {4'b0000, x_max};
-  assign y_low = {4'b0000, y_min};
-  assign y_high = {4'b0000, y_max};
+  // take the bounds, already in samples of the plane
+  assign x_min = {4'b0000, request[109:96]};
+  assign x_max = {4'b0000, request[123:110]};
+  assign y_min = {4'b0000, request[137:124]};
+  assign y_max = {4'b0000, request[151:138]};
 
-  // size the footprint
-  assign block_width = 5'd2 << width_code;
-  assign block_height = 5'd2 << height_code;
-  assign last_column = block_width + {2'b00, taps_code, 1'b0};
-  assign last_row = block_height + {2'b00, taps_code, 1'b0};
+  // size the footprint beyond its origin
+  assign taps = {16'b0, taps_code};
+  assign x_span = {13'b0, 5'd2 << request[61:60]} + {15'b0, taps_code, 1'b0};
+  assign y_span = {13'b0, 5'd2 << request[63:62]} + {15'b0, taps_code, 1'b0};
 
-  // place the footprint
-  assign x_first = {4'b0000, x} + {{2{vector_x[15]}}, vector_x} - {16'b0, taps_code};
-  assign y_first = {4'b0000, y} + {{2{vector_y[15]}}, vector_y} - {16'b0, taps_code};
-  assign x_last = x_first + {13'b0, last_column};
-  assign y_last = y_first + {13'b0, last_row};
+  // place the corners
+  assign x_first = {4'b0000, x} + vector_x - taps;
+  assign y_first = {4'b0000, y} + vector_y - taps;
+  assign x_last = {4'b0000, x} + vector_x - taps + x_span;
+  assign y_last = {4'b0000, y} + vector_y - taps + y_span;
 
-  // compare against the tile
-  assign x_first_low = x_first < x_low;
-  assign x_first_high = x_first > x_high;
-  assign x_last_low = x_last < x_low;
-  assign x_last_high = x_last > x_high;
-  assign y_first_low = y_first < y_low;
-  assign y_first_high = y_first > y_high;
-  assign y_last_low = y_last < y_low;
-  assign y_last_high = y_last > y_high;
+  // Each bound compare is a sum of its own, so that it runs beside the
+  // corner adders instead of after them.
+  assign x_first_below = sum4({4'b0000, x}, vector_x, ~taps, ~x_min, 2'b11);
+  assign x_first_above = sum4(x_max, ~{4'b0000, x}, ~vector_x, taps, 2'b11);
+  assign x_last_below = sum4({4'b0000, x}, vector_x, x_span - taps, ~x_min, 2'b01);
+  assign x_last_above = sum4(x_max, ~{4'b0000, x}, ~vector_x, taps - x_span, 2'b11);
+  assign y_first_below = sum4({4'b0000, y}, vector_y, ~taps, ~y_min, 2'b11);
+  assign y_first_above = sum4(y_max, ~{4'b0000, y}, ~vector_y, taps, 2'b11);
+  assign y_last_below = sum4({4'b0000, y}, vector_y, y_span - taps, ~y_min, 2'b01);
+  assign y_last_above = sum4(y_max, ~{4'b0000, y}, ~vector_y, taps - y_span, 2'b11);
 
-  // clamp the corners
-  assign column_first = x_first_low ? x_min : (x_first_high ? x_max : x_first[13:0]);
-  assign column_last = x_last_low ? x_min : (x_last_high ? x_max : x_last[13:0]);
-  assign row_first = y_first_low ? y_min : (y_first_high ? y_max : y_first[13:0]);
-  assign row_last = y_last_low ? y_min : (y_last_high ? y_max : y_last[13:0]);
-
-  // count clamped outputs and rows
-  assign low_distance = x_min[4:0] - x_first[4:0];
-  assign high_distance = x_max[4:0] - x_first[4:0] + 5'd1;
-  assign top_distance = y_min[4:0] - y_first[4:0];
-
-  // mark the banks that a row reads
-  assign column_word_span = column_last[5:3] - column_first[5:3];
-  assign row_word_span = row_last[5:3] - row_first[5:3];
+  // fill the queue entry
   always_comb begin
-    for (int bank = 0; bank < 4; bank++) begin
-      bank_mask[bank] = 2'(bank - int'(column_first[4:3])) <= column_word_span[1:0];
-    end
-  end
-
-  // pick the edge for footprints outside the tile
-  assign outside = y_last_low || y_first_high || x_last_low || x_first_high;
-  always_comb begin
-    if (y_last_low) begin
-      edge_side = 2'd0;
-    end else if (y_first_high) begin
-      edge_side = 2'd1;
-    end else if (x_last_low) begin
-      edge_side = 2'd2;
+    corners.tag = request[95:84];
+    corners.ref_slot = request[71:68];
+    corners.plane = plane;
+    corners.width_code = request[61:60];
+    corners.height_code = request[63:62];
+    corners.taps_code = taps_code;
+    corners.x_first_low = x_first_below[17];
+    corners.x_first_high = x_first_above[17];
+    corners.x_last_low = x_last_below[17];
+    corners.x_last_high = x_last_above[17];
+    corners.y_first_low = y_first_below[17];
+    corners.y_first_high = y_first_above[17];
+    corners.y_last_low = y_last_below[17];
+    corners.y_last_high = y_last_above[17];
+    corners.x_first = x_first[4:0];
+    corners.y_first = y_first[4:0];
+    corners.column_first = x_first_below[17] ? x_min[13:0] : (x_first_above[17] ? x_max[13:0] : x_first[13:0]);
+    corners.column_last = x_last_below[17] ? x_min[5:3] : (x_last_above[17] ? x_max[5:3] : x_last[5:3]);
+    corners.row_first = y_first_below[17] ? y_min[13:0] : (y_first_above[17] ? y_max[13:0] : y_first[13:0]);
+    corners.row_last = y_last_below[17] ? y_min[5:2] : (y_last_above[17] ? y_max[5:2] : y_last[5:2]);
+    corners.x_min = x_min[4:0];
+    corners.x_max = x_max[4:0];
+    corners.y_min = y_min[4:0];
+    corners.y_max = y_max[13:0];
+    if (y_last_below[17]) begin
+      corners.edge_fixed = y_min[13:0];
+    end else if (y_first_above[17]) begin
+      corners.edge_fixed = y_max[13:0];
+    end else if (x_last_below[17]) begin
+      corners.edge_fixed = x_min[13:0];
     end else begin
-      edge_side = 2'd3;
+      corners.edge_fixed = x_max[13:0];
     end
-  end
-
-  // fill the descriptor
-  always_comb begin
-    descriptor.tag = request[95:84];
-    descriptor.ref_slot = request[71:68];
-    descriptor.plane = plane;
-    if (plane == 2'd3) begin
-      descriptor.kind = KIND_ZERO;
-    end else if (outside) begin
-      descriptor.kind = KIND_EDGE;
-    end else begin
-      descriptor.kind = KIND_CACHE;
-    end
-    descriptor.last_row = last_row;
-    descriptor.first_row = row_first;
-    descriptor.top_rows = y_first_low ? top_distance : 5'd0;
-    descriptor.row_max = y_max;
-    descriptor.last_line_row = row_last[4:2] - row_first[4:2];
-    descriptor.line_col = column_first[13:5];
-    descriptor.two_lines = column_last[5] != column_first[5];
-    descriptor.first_bank = column_first[4:3];
-    descriptor.bank_mask = bank_mask;
-    descriptor.origin = x_first[4:0];
-    descriptor.last_column = last_column;
-    descriptor.low_count = x_last_low ? 5'd24 : (x_first_low ? low_distance : 5'd0);
-    descriptor.high_start = !x_last_high ? 5'd24 : (x_first_high ? 5'd0 : high_distance);
-    descriptor.low_sample = x_min[4:0];
-    descriptor.high_sample = x_max[4:0];
-    descriptor.edge_side = edge_side;
-    case (edge_side)
-      2'd0: descriptor.edge_fixed = y_min;
-      2'd1: descriptor.edge_fixed = y_max;
-      2'd2: descriptor.edge_fixed = x_min;
-      default: descriptor.edge_fixed = x_max;
-    endcase
-    descriptor.edge_start = edge_side[1] ? row_first[13:3] : column_first[13:3];
-    descriptor.edge_words = (edge_side[1] ? row_word_span : column_word_span) + 3'd1;
   end
 
 endmodule

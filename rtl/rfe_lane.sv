@@ -56,9 +56,11 @@ module rfe_lane #(
   logic                  reset_n;
   logic                  request_valid;
   logic [151:0]          request;
+  logic                  chroma;
+  logic [151:0]          plane_request;
   logic                  request_clock;
   logic                  clear;
-  request_t              descriptor;
+  request_t              corners;
   logic [INDEX_BITS:0]   queue_tail;
   logic [INDEX_BITS-1:0] queue_head;
   logic [COUNT_BITS-1:0] queue_count;
@@ -141,14 +143,23 @@ module rfe_lane #(
     .gclk    (request_clock)
   );
 
+  // The bounds are halved for chroma as the request is captured, which
+  // takes the plane decode out of the footprint stage.
+  assign chroma = disp_data[67:66] == 2'd1 || disp_data[67:66] == 2'd2;
+  assign plane_request[95:0] = disp_data[95:0];
+  assign plane_request[109:96] = chroma ? {1'b0, disp_data[109:97]} : disp_data[109:96];
+  assign plane_request[123:110] = chroma ? {1'b0, disp_data[123:111]} : disp_data[123:110];
+  assign plane_request[137:124] = chroma ? {1'b0, disp_data[137:125]} : disp_data[137:124];
+  assign plane_request[151:138] = chroma ? {1'b0, disp_data[151:139]} : disp_data[151:138];
+
   always_ff @(posedge request_clock) begin
-    request <= disp_data;
+    request <= plane_request;
   end
 
-  // compute the footprint and queue it
+  // clamp the footprint corners and queue them
   rfe_footprint u_footprint (
-    .request    (request),
-    .descriptor (descriptor)
+    .request (request),
+    .corners (corners)
   );
 
   rfe_req_queue #(
@@ -158,7 +169,7 @@ module rfe_lane #(
     .rst_n        (reset_n),
     .scan_en      (scan_en),
     .push         (request_valid),
-    .push_entry   (descriptor),
+    .push_entry   (corners),
     .pop          (retire),
     .tail         (queue_tail),
     .head         (queue_head),
@@ -178,6 +189,7 @@ module rfe_lane #(
     .ctl_clear          (clear),
     .queue_tail         (queue_tail),
     .queue_push         (request_valid),
+    .push_entry         (corners),
     .look_index         (look_index),
     .look_entry         (look_entry),
     .retire             (retire),
@@ -213,7 +225,6 @@ module rfe_lane #(
     .scan_en            (scan_en),
     .queue_count        (queue_count),
     .queue_head         (queue_head),
-    .queue_push         (request_valid),
     .stream_index       (stream_index),
     .stream_entry       (stream_entry),
     .retire             (retire),

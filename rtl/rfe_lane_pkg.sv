@@ -2,36 +2,33 @@
 
 package rfe_lane_pkg;
 
-  // row sources
-  localparam logic [1:0] KIND_CACHE = 2'd0;
-  localparam logic [1:0] KIND_EDGE = 2'd1;
-  localparam logic [1:0] KIND_ZERO = 2'd2;
-
-  // request after the footprint stage
+  // clamped footprint corners of a queued request
   typedef struct packed {
     logic [11:0] tag;
     logic [3:0]  ref_slot;
     logic [1:0]  plane;
-    logic [1:0]  kind;
-    logic [4:0]  last_row;
-    logic [13:0] first_row;
-    logic [4:0]  top_rows;
-    logic [13:0] row_max;
-    logic [2:0]  last_line_row;
-    logic [8:0]  line_col;
-    logic        two_lines;
-    logic [1:0]  first_bank;
-    logic [3:0]  bank_mask;
-    logic [4:0]  origin;
-    logic [4:0]  last_column;
-    logic [4:0]  low_count;
-    logic [4:0]  high_start;
-    logic [4:0]  low_sample;
-    logic [4:0]  high_sample;
-    logic [1:0]  edge_side;
+    logic [1:0]  width_code;
+    logic [1:0]  height_code;
+    logic [1:0]  taps_code;
+    logic        x_first_low;
+    logic        x_first_high;
+    logic        x_last_low;
+    logic        x_last_high;
+    logic        y_first_low;
+    logic        y_first_high;
+    logic        y_last_low;
+    logic        y_last_high;
+    logic [4:0]  x_first;
+    logic [4:0]  y_first;
+    logic [13:0] column_first;
+    logic [5:3]  column_last;
+    logic [13:0] row_first;
+    logic [5:2]  row_last;
+    logic [4:0]  x_min;
+    logic [4:0]  x_max;
+    logic [4:0]  y_min;
+    logic [13:0] y_max;
     logic [13:0] edge_fixed;
-    logic [10:0] edge_start;
-    logic [2:0]  edge_words;
   } request_t;
 
   // column selects of one row before expansion
@@ -45,5 +42,10 @@ package rfe_lane_pkg;
     logic [4:0] low_sample;
     logic [4:0] high_sample;
   } select_t;
+
+  // tell whether a footprint needs no cache line
+  function automatic logic needs_no_line(input request_t request);
+    return request.plane == 2'd3 || request.x_last_low || request.x_first_high || request.y_last_low || request.y_first_high;
+  endfunction
 
 endpackage

@@ -21,28 +21,29 @@ module rfe_merge
   output logic             merged_last
 );
 
-  logic [319:0]      bank_words;
-  logic [23:0][4:0]  column;
-  logic              first_valid;
-  logic              first_hold;
-  logic              first_zero;
-  logic              first_last;
-  logic [11:0]       first_tag;
-  logic [23:0][3:0]  low_select;
-  logic [23:0][3:0]  high_select;
-  logic [23:0]       half_select;
-  logic              first_clock;
-  logic [31:0][9:0]  samples;
-  logic [23:0][9:0]  low_sample;
-  logic [23:0][9:0]  high_sample;
-  logic              second_valid;
-  logic              second_zero;
-  logic              second_last;
-  logic [11:0]       second_tag;
-  logic [23:0]       second_half;
-  logic [23:0][9:0]  second_low;
-  logic [23:0][9:0]  second_high;
-  logic              second_clock;
+  // copies of the hold flag, one for each group of 40 samples
+  localparam int HOLD_COPIES = 8;
+
+  logic [319:0]                 bank_words;
+  logic [23:0][4:0]             column;
+  logic                         first_valid;
+  logic                         first_zero;
+  logic                         first_last;
+  logic [11:0]                  first_tag;
+  logic [HOLD_COPIES-1:0]       first_hold;
+  logic [23:0][4:0]             low_select;
+  logic [23:0][4:0]             high_select;
+  logic                         first_clock;
+  logic [31:0][9:0]             samples;
+  logic [23:0][9:0]             low_sample;
+  logic [23:0][9:0]             high_sample;
+  logic                         second_valid;
+  logic                         second_zero;
+  logic                         second_last;
+  logic [11:0]                  second_tag;
+  logic [23:0][9:0]             second_low;
+  logic [23:0][9:0]             second_high;
+  logic                         second_clock;
 
   // capture bank words in the cycle after every read
   always_ff @(posedge clk) begin
@@ -55,7 +56,7 @@ module rfe_merge
     .column (column)
   );
 
-  // register the row and its selects for the first stage
+  // register the row for the first stage
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       first_valid <= 1'b0;
@@ -72,41 +73,48 @@ module rfe_merge
   );
 
   always_ff @(posedge first_clock) begin
-    first_hold <= stage_hold;
     first_zero <= stage_zero;
     first_last <= stage_last;
     first_tag <= stage_tag;
-    for (int index = 0; index < 24; index++) begin
-      half_select[index] <= column[index][4];
-    end
   end
 
-  // Each half of the first stage has its own copy of the selects, placed
-  // beside its multiplexers. Keep stops synthesis from merging the copies.
+  // Each half of the first stage, and each group of samples, has its own
+  // copy of its select, placed beside the gates that it drives. Keep stops
+  // synthesis from merging the copies.
   (* keep *)
   always_ff @(posedge first_clock) begin
-    for (int index = 0; index < 24; index++) begin
-      low_select[index] <= column[index][3:0];
-    end
+    first_hold <= {HOLD_COPIES{stage_hold}};
   end
 
   (* keep *)
   always_ff @(posedge first_clock) begin
-    for (int index = 0; index < 24; index++) begin
-      high_select[index] <= column[index][3:0];
+    low_select <= column;
+  end
+
+  (* keep *)
+  always_ff @(posedge first_clock) begin
+    high_select <= column;
+  end
+
+  // pick the sample within each half of the 32
+  always_comb begin
+    for (int sample = 0; sample < 32; sample++) begin
+      samples[sample] = first_hold[sample * HOLD_COPIES / 32] ? hold_data[10 * sample +: 10] : bank_words[10 * sample +: 10];
     end
   end
 
-  // pick within each half of the 32 samples
-  assign samples = first_hold ? hold_data : bank_words;
   always_comb begin
     for (int index = 0; index < 24; index++) begin
-      low_sample[index] = samples[{1'b0, low_select[index]}];
-      high_sample[index] = samples[{1'b1, high_select[index]}];
+      low_sample[index] = 10'd0;
+      high_sample[index] = 10'd0;
+      for (int sample = 0; sample < 16; sample++) begin
+        low_sample[index] = low_sample[index] | (samples[sample] & {10{low_select[index] == 5'(sample)}});
+        high_sample[index] = high_sample[index] | (samples[16 + sample] & {10{high_select[index] == 5'(16 + sample)}});
+      end
     end
   end
 
-  assign hold_busy = first_valid && first_hold;
+  assign hold_busy = first_valid && first_hold[0];
 
   // register both halves for the second stage
   always_ff @(posedge clk) begin
@@ -128,15 +136,14 @@ module rfe_merge
     second_zero <= first_zero;
     second_last <= first_last;
     second_tag <= first_tag;
-    second_half <= half_select;
     second_low <= low_sample;
     second_high <= high_sample;
   end
 
-  // pick the half, or zero for plane 3
+  // join the halves, or give zero for plane 3
   always_comb begin
     for (int index = 0; index < 24; index++) begin
-      merged_data[10 * index +: 10] = second_zero ? 10'd0 : (second_half[index] ? second_high[index] : second_low[index]);
+      merged_data[10 * index +: 10] = (second_low[index] | second_high[index]) & {10{!second_zero}};
     end
   end
 

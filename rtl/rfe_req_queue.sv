@@ -51,7 +51,8 @@ module rfe_req_queue
 
   // write one entry through its clock gate
   for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
-    logic entry_clock;
+    logic     entry_clock;
+    request_t stored;
 
     rfe_clock_gate u_gate (
       .clk     (clk),
@@ -60,8 +61,6 @@ module rfe_req_queue
       .gclk    (entry_clock)
     );
 
-    request_t stored;
-
     always_ff @(posedge entry_clock) begin
       stored <= push_entry;
     end
@@ -69,8 +68,8 @@ module rfe_req_queue
     assign entries[entry] = stored;
   end
 
-  // read with bypass of the entry being written
-  assign look_entry = push && look_index == tail[INDEX_BITS-1:0] ? push_entry : entries[look_index];
-  assign stream_entry = push && stream_index == tail[INDEX_BITS-1:0] ? push_entry : entries[stream_index];
+  // read the lookahead's and the row stream's entries
+  assign look_entry = entries[look_index];
+  assign stream_entry = entries[stream_index];
 
 endmodule

@@ -13,7 +13,6 @@ module rfe_row_stream
 
   input  logic [COUNT_BITS-1:0] queue_count,
   input  logic [INDEX_BITS-1:0] queue_head,
-  input  logic                  queue_push,
   output logic [INDEX_BITS-1:0] stream_index,
   input  request_t              stream_entry,
   output logic                  retire,
@@ -60,58 +59,143 @@ module rfe_row_stream
   output logic                  busy
 );
 
-  request_t    current;
-  logic        current_valid;
-  logic        current_clock;
-  logic [4:0]  row;
-  logic [13:0] row_y;
-  logic        edge_sent;
-  logic        cache_row;
-  logic        edge_row;
-  logic        last;
-  logic        lines_ready;
-  logic        banks_free;
-  logic [3:0]  right_banks;
-  logic        source_ready;
-  logic [13:0] next_y;
-  logic        next_line;
-  logic        release_now;
-  logic        next_available;
-  logic        load;
-  logic        hold_busy;
-  logic        raise;
-  request_t    raise_source;
-  logic        stage_clock;
+  // the request whose rows are being issued
+  typedef struct packed {
+    logic        cache;
+    logic        edge_rows;
+    logic [11:0] tag;
+    logic [3:0]  ref_slot;
+    logic [1:0]  plane;
+    logic [4:0]  last_row;
+    logic [4:0]  top_rows;
+    logic [13:0] row_max;
+    logic [8:0]  line_col;
+    logic        two_lines;
+    logic [3:0]  right_banks;
+    logic [3:0]  bank_mask;
+    logic        by_row;
+    logic [4:0]  origin;
+    logic [4:0]  last_column;
+    logic [4:0]  low_count;
+    logic [4:0]  high_start;
+    logic [4:0]  low_sample;
+    logic [4:0]  high_sample;
+    logic [1:0]  edge_side;
+    logic [13:0] edge_fixed;
+    logic [10:0] edge_start;
+    logic [2:0]  edge_words;
+  } stream_request_t;
 
-  // classify the current row
-  assign cache_row = current.kind == KIND_CACHE;
-  assign edge_row = current.kind == KIND_EDGE;
-  assign last = row == current.last_row;
+  stream_request_t entry;
+  stream_request_t current;
+  logic            current_valid;
+  logic            current_clock;
+  logic [4:0]      row;
+  logic [13:0]     row_y;
+  logic            last;
+  logic            edge_sent;
+  logic            lines_ready;
+  logic            banks_free;
+  logic            source_ready;
+  logic [13:0]     next_y;
+  logic            next_line;
+  logic            release_now;
+  logic            next_available;
+  logic            load;
+  logic            hold_busy;
+  logic            raise;
+  logic            raise_on_load;
+  stream_request_t raise_source;
+  logic [5:0]      entry_left_slot;
+  logic [5:0]      entry_right_slot;
+  logic [5:0]      next_left_slot;
+  logic [5:0]      next_right_slot;
+  logic            stage_clock;
 
-  // find the slots of the row's lines
-  rfe_line_index u_left_index (
-    .ref_slot  (current.ref_slot),
-    .plane     (current.plane),
-    .column    (current.line_col),
-    .row       (row_y[13:2]),
-    .slot      (left_slot)
+  // derive the row stream's fields of the next queued request
+  logic [4:0] block_width;
+  logic [4:0] block_height;
+  logic [2:0] column_word_span;
+  logic [2:0] row_word_span;
+  logic       outside;
+
+  assign block_width = 5'd2 << stream_entry.width_code;
+  assign block_height = 5'd2 << stream_entry.height_code;
+  assign column_word_span = stream_entry.column_last[5:3] - stream_entry.column_first[5:3];
+  assign row_word_span = stream_entry.row_last[5:3] - stream_entry.row_first[5:3];
+  assign outside = stream_entry.x_last_low || stream_entry.x_first_high || stream_entry.y_last_low || stream_entry.y_first_high;
+
+  always_comb begin
+    entry.cache = !needs_no_line(stream_entry);
+    entry.edge_rows = stream_entry.plane != 2'd3 && outside;
+    entry.tag = stream_entry.tag;
+    entry.ref_slot = stream_entry.ref_slot;
+    entry.plane = stream_entry.plane;
+    entry.last_row = block_height + {2'b00, stream_entry.taps_code, 1'b0};
+    entry.top_rows = stream_entry.y_first_low ? stream_entry.y_min - stream_entry.y_first : 5'd0;
+    entry.row_max = stream_entry.y_max;
+    entry.line_col = stream_entry.column_first[13:5];
+    entry.two_lines = stream_entry.column_last[5] != stream_entry.column_first[5];
+    entry.right_banks = (4'b0001 << stream_entry.column_first[4:3]) - 4'b0001;
+    for (int bank = 0; bank < 4; bank++) begin
+      entry.bank_mask[bank] = 2'(bank - int'(stream_entry.column_first[4:3])) <= column_word_span[1:0];
+    end
+    entry.origin = stream_entry.x_first;
+    entry.last_column = block_width + {2'b00, stream_entry.taps_code, 1'b0};
+    if (stream_entry.x_last_low) begin
+      entry.low_count = 5'd24;
+    end else if (stream_entry.x_first_low) begin
+      entry.low_count = stream_entry.x_min - stream_entry.x_first;
+    end else begin
+      entry.low_count = 5'd0;
+    end
+    if (!stream_entry.x_last_high) begin
+      entry.high_start = 5'd24;
+    end else if (stream_entry.x_first_high) begin
+      entry.high_start = 5'd0;
+    end else begin
+      entry.high_start = stream_entry.x_max - stream_entry.x_first + 5'd1;
+    end
+    entry.low_sample = stream_entry.x_min;
+    entry.high_sample = stream_entry.x_max;
+    if (stream_entry.y_last_low) begin
+      entry.edge_side = 2'd0;
+    end else if (stream_entry.y_first_high) begin
+      entry.edge_side = 2'd1;
+    end else if (stream_entry.x_last_low) begin
+      entry.edge_side = 2'd2;
+    end else begin
+      entry.edge_side = 2'd3;
+    end
+    entry.by_row = entry.edge_side[1];
+    entry.edge_fixed = stream_entry.edge_fixed;
+    entry.edge_start = entry.edge_side[1] ? stream_entry.row_first[13:3] : stream_entry.column_first[13:3];
+    entry.edge_words = (entry.edge_side[1] ? row_word_span : column_word_span) + 3'd1;
+  end
+
+  rfe_line_index u_entry_left (
+    .ref_slot (stream_entry.ref_slot),
+    .plane    (stream_entry.plane),
+    .column   (stream_entry.column_first[13:5]),
+    .row      (stream_entry.row_first[13:2]),
+    .slot     (entry_left_slot)
   );
 
-  rfe_line_index u_right_index (
-    .ref_slot  (current.ref_slot),
-    .plane     (current.plane),
-    .column    (current.line_col + 9'd1),
-    .row       (row_y[13:2]),
-    .slot      (right_slot)
+  rfe_line_index u_entry_right (
+    .ref_slot (stream_entry.ref_slot),
+    .plane    (stream_entry.plane),
+    .column   (stream_entry.column_first[13:5] + 9'd1),
+    .row      (stream_entry.row_first[13:2]),
+    .slot     (entry_right_slot)
   );
 
   // decide whether the row can go
   assign lines_ready = line_row_ready && left_held && (right_held || !current.two_lines);
   assign banks_free = (bank_blocked & current.bank_mask) == 4'b0;
   always_comb begin
-    if (cache_row) begin
+    if (current.cache) begin
       source_ready = lines_ready && banks_free;
-    end else if (edge_row) begin
+    end else if (current.edge_rows) begin
       source_ready = edge_sent && hold_full;
     end else begin
       source_ready = 1'b1;
@@ -121,22 +205,50 @@ module rfe_row_stream
   assign retire = issue && last;
 
   // read one word from each bank that the row needs
-  assign right_banks = (4'b0001 << current.first_bank) - 4'b0001;
-
   for (genvar bank = 0; bank < 4; bank++) begin : g_bank
-    assign bank_read[bank] = issue && cache_row && current.bank_mask[bank];
-    assign bank_address[bank] = {right_banks[bank] ? right_slot : left_slot, row_y[1:0]};
+    assign bank_read[bank] = issue && current.cache && current.bank_mask[bank];
+    assign bank_address[bank] = {current.right_banks[bank] ? right_slot : left_slot, row_y[1:0]};
   end
 
   // walk the clamped rows
   assign next_y = row < current.top_rows || row_y == current.row_max ? row_y : row_y + 14'd1;
   assign next_line = next_y[2] != row_y[2];
-  assign release_now = cache_row && (last || next_line);
+  assign release_now = current.cache && (last || next_line);
+
+  rfe_line_index u_next_left (
+    .ref_slot (current.ref_slot),
+    .plane    (current.plane),
+    .column   (current.line_col),
+    .row      (row_y[13:2] + 12'd1),
+    .slot     (next_left_slot)
+  );
+
+  rfe_line_index u_next_right (
+    .ref_slot (current.ref_slot),
+    .plane    (current.plane),
+    .column   (current.line_col + 9'd1),
+    .row      (row_y[13:2] + 12'd1),
+    .slot     (next_right_slot)
+  );
 
   // load the next request from the queue
-  assign next_available = current_valid ? queue_count > COUNT_BITS'(1) || (queue_count == COUNT_BITS'(1) && queue_push) : queue_count != '0 || queue_push;
-  assign stream_index = !current_valid ? queue_head : (queue_head == INDEX_BITS'(DEPTH - 1) ? '0 : queue_head + 1'b1);
+  assign next_available = current_valid ? queue_count > COUNT_BITS'(1) : queue_count != '0;
   assign load = next_available && (!current_valid || retire);
+
+  // Keep the read index in a register of its own, because it drives the
+  // wide read multiplexer. It points at the head while no request is
+  // loaded, else at the entry after it.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stream_index <= '0;
+    end else if (load && !current_valid) begin
+      stream_index <= stream_index == INDEX_BITS'(DEPTH - 1) ? '0 : stream_index + 1'b1;
+    end else if (retire && !load) begin
+      stream_index <= queue_head == INDEX_BITS'(DEPTH - 1) ? '0 : queue_head + 1'b1;
+    end else if (retire) begin
+      stream_index <= stream_index == INDEX_BITS'(DEPTH - 1) ? '0 : stream_index + 1'b1;
+    end
+  end
 
   rfe_clock_gate u_current_gate (
     .clk     (clk),
@@ -146,7 +258,7 @@ module rfe_row_stream
   );
 
   always_ff @(posedge current_clock) begin
-    current <= stream_entry;
+    current <= entry;
   end
 
   always_ff @(posedge clk) begin
@@ -162,20 +274,30 @@ module rfe_row_stream
   always_ff @(posedge clk) begin
     if (load) begin
       row <= 5'd0;
-      row_y <= stream_entry.first_row;
+      row_y <= stream_entry.row_first;
       line_row <= 3'd0;
+      last <= entry.last_row == 5'd0;
+      left_slot <= entry_left_slot;
+      right_slot <= entry_right_slot;
     end else if (issue) begin
       row <= row + 5'd1;
       row_y <= next_y;
       line_row <= line_row + 3'(next_line);
+      last <= row + 5'd1 == current.last_row;
+      if (next_line) begin
+        left_slot <= next_left_slot;
+        right_slot <= next_right_slot;
+      end
     end
   end
 
   // The hold register is read in the first merge stage, so a new edge
-  // request waits until no row of the previous one is left before it.
-  assign hold_busy = (issue && edge_row) || (stage_valid && stage_hold) || merge_hold_busy;
-  assign raise_source = load ? stream_entry : current;
-  assign raise = load ? stream_entry.kind == KIND_EDGE && !hold_busy : current_valid && edge_row && !edge_sent && !hold_busy;
+  // request waits until no row of the previous one is left before it. An
+  // idle lane sends the request as it loads it.
+  assign hold_busy = (stage_valid && stage_hold) || merge_hold_busy;
+  assign raise_on_load = !current_valid && next_available && entry.edge_rows;
+  assign raise_source = raise_on_load ? entry : current;
+  assign raise = !hold_busy && (raise_on_load || (current_valid && current.edge_rows && !edge_sent));
   assign edge_start = raise;
   assign edge_first_word = raise_source.edge_start[1:0];
   assign edge_word_count = raise_source.edge_words;
@@ -228,11 +350,11 @@ module rfe_row_stream
   );
 
   always_ff @(posedge stage_clock) begin
-    stage_hold <= edge_row;
-    stage_zero <= !cache_row && !edge_row;
+    stage_hold <= current.edge_rows;
+    stage_zero <= !current.cache && !current.edge_rows;
     stage_last <= last;
     stage_tag <= current.tag;
-    stage_select.by_row <= edge_row && current.edge_side[1];
+    stage_select.by_row <= current.edge_rows && current.by_row;
     stage_select.row_sample <= row_y[4:0];
     stage_select.origin <= current.origin;
     stage_select.last_column <= current.last_column;

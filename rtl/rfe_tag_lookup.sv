@@ -14,6 +14,7 @@ module rfe_tag_lookup
 
   input  logic [INDEX_BITS:0]   queue_tail,
   input  logic                  queue_push,
+  input  request_t              push_entry,
   output logic [INDEX_BITS-1:0] look_index,
   input  request_t              look_entry,
 
@@ -44,16 +45,28 @@ module rfe_tag_lookup
   output logic                  busy
 );
 
-  // position of a line in the queued requests
+  // position of a line among the queued requests
   typedef struct packed {
     logic [INDEX_BITS:0] entry;
     logic [2:0]          line_row;
     logic                right;
   } position_t;
 
-  // one line lookup
+  // what the lookahead needs of a request
+  typedef struct packed {
+    logic        no_line;
+    logic [3:0]  ref_slot;
+    logic [1:0]  plane;
+    logic [8:0]  column;
+    logic        two_lines;
+    logic [11:0] row;
+    logic [2:0]  last_line_row;
+  } look_request_t;
+
+  // one line while its tag is read
   typedef struct packed {
     position_t   position;
+    logic        partial;
     logic        no_line;
     logic        last_of_row;
     logic        last_of_request;
@@ -65,14 +78,29 @@ module rfe_tag_lookup
   } token_t;
 
   position_t             look_position;
-  logic                  look_available;
-  logic [8:0]            look_column;
-  logic [11:0]           look_row;
-  logic [5:0]            look_slot;
+  logic                  advance;
+  position_t             base;
+  position_t             position;
+  request_t              current;
+  logic [INDEX_BITS:0]   current_entry;
+  logic                  current_valid;
+  look_request_t         fields;
+  token_t                first_token;
+  logic                  current_match;
+  logic                  first_last;
+  logic                  base_match;
+  logic                  bypass;
+  logic                  available;
+  logic                  issue;
+  logic                  preload;
+  logic                  reload;
+  logic [INDEX_BITS:0]   next_entry;
+  logic [5:0]            current_slot;
+  logic [5:0]            bypass_slot;
   token_t                look_token;
-  logic                  look_issue;
   logic                  read_valid;
   token_t                read_token;
+  token_t                read_line;
   logic                  check_valid;
   token_t                check_token;
   logic [27:0]           check_tag;
@@ -83,10 +111,12 @@ module rfe_tag_lookup
   logic                  allocate;
   logic                  pass;
   logic                  complete;
+  logic                  pin;
   logic                  flush;
+  logic                  flush_q;
+  logic                  allocate_q;
   logic                  forward;
   logic                  tag_ce;
-  logic                  tag_we;
   logic [5:0]            tag_address;
   logic [27:0]           tag_wdata;
   logic [27:0]           tag_rdata;
@@ -98,51 +128,147 @@ module rfe_tag_lookup
   logic                  miss_skid_valid;
   token_t                miss_skid;
 
-  // step to the line after a token
-  function automatic position_t next_position(input token_t token);
-    position_t position;
-    position = token.position;
-    if (token.last_of_request) begin
-      if (position.entry[INDEX_BITS-1:0] == INDEX_BITS'(DEPTH - 1)) begin
-        position.entry = {~position.entry[INDEX_BITS], {INDEX_BITS{1'b0}}};
-      end else begin
-        position.entry = position.entry + 1'b1;
-      end
-      position.line_row = 3'd0;
-      position.right = 1'b0;
-    end else if (token.last_of_row) begin
-      position.line_row = position.line_row + 3'd1;
-      position.right = 1'b0;
-    end else begin
-      position.right = 1'b1;
+  // step a queue pointer
+  function automatic logic [INDEX_BITS:0] next_pointer(input logic [INDEX_BITS:0] pointer);
+    if (pointer[INDEX_BITS-1:0] == INDEX_BITS'(DEPTH - 1)) begin
+      return {~pointer[INDEX_BITS], {INDEX_BITS{1'b0}}};
     end
-    return position;
+    return pointer + 1'b1;
   endfunction
 
-  // build the token of the next line
-  assign look_index = look_position.entry[INDEX_BITS-1:0];
-  assign look_available = look_position.entry != queue_tail || queue_push;
-  assign look_column = look_entry.line_col + {8'b0, look_position.right};
-  assign look_row = look_entry.first_row[13:2] + {9'b0, look_position.line_row};
+  // step to the line after a token
+  function automatic position_t next_position(input token_t token);
+    position_t step;
+    step = token.position;
+    if (token.last_of_request) begin
+      step.entry = next_pointer(step.entry);
+      step.line_row = 3'd0;
+      step.right = 1'b0;
+    end else if (token.last_of_row) begin
+      step.line_row = step.line_row + 3'd1;
+      step.right = 1'b0;
+    end else begin
+      step.right = 1'b1;
+    end
+    return step;
+  endfunction
 
-  rfe_line_index u_index (
-    .ref_slot  (look_entry.ref_slot),
-    .plane     (look_entry.plane),
-    .column    (look_column),
-    .row       (look_row),
-    .slot      (look_slot)
+  // take what the lookahead needs from a queue entry
+  function automatic look_request_t take(input request_t request);
+    look_request_t taken;
+    taken.no_line = needs_no_line(request);
+    taken.ref_slot = request.ref_slot;
+    taken.plane = request.plane;
+    taken.column = request.column_first[13:5];
+    taken.two_lines = request.column_last[5] != request.column_first[5];
+    taken.row = request.row_first[13:2];
+    taken.last_line_row = request.row_last[4:2] - request.row_first[4:2];
+    return taken;
+  endfunction
+
+  // make the token of a line of a request
+  function automatic token_t line_token(input look_request_t request, input position_t at, input logic [5:0] slot);
+    token_t token;
+    token.position = at;
+    token.partial = 1'b0;
+    token.no_line = request.no_line;
+    token.last_of_row = request.no_line || !request.two_lines || at.right;
+    token.last_of_request = request.no_line || (token.last_of_row && at.line_row == request.last_line_row);
+    token.slot = slot;
+    token.ref_slot = request.ref_slot;
+    token.plane = request.plane;
+    token.column = request.column;
+    token.row = request.row;
+    return token;
+  endfunction
+
+  // A request that arrives at an idle lookahead has its first tag read from
+  // the push bypass, before the request fields are known, and the position
+  // after that line is worked out in the next cycle from the request
+  // register. After an allocation or a blocked line the lookahead starts
+  // again behind the line in the check stage.
+  assign fields = take(current);
+  assign base = flush_q ? next_position(check_token) : look_position;
+  assign first_token = line_token(fields, base, 6'd0);
+  assign position = advance && !flush_q ? next_position(first_token) : base;
+
+  // find the request of this position
+  assign first_last = first_token.last_of_request;
+  assign current_match = advance && !flush_q ? !first_last : current_valid && current_entry == base.entry;
+  assign bypass = !current_match && !(advance && !flush_q) && position.entry == queue_tail && queue_push;
+  assign available = current_match || bypass;
+  assign issue = available && !flush_q;
+
+  // build the token of the next line
+  rfe_line_index u_current_index (
+    .ref_slot (fields.ref_slot),
+    .plane    (fields.plane),
+    .column   (fields.column + {8'b0, position.right}),
+    .row      (fields.row + {9'b0, position.line_row}),
+    .slot     (current_slot)
+  );
+
+  rfe_line_index u_bypass_index (
+    .ref_slot (push_entry.ref_slot),
+    .plane    (push_entry.plane),
+    .column   (push_entry.column_first[13:5]),
+    .row      (push_entry.row_first[13:2]),
+    .slot     (bypass_slot)
   );
 
   always_comb begin
-    look_token.position = look_position;
-    look_token.no_line = look_entry.kind != KIND_CACHE;
-    look_token.last_of_row = look_token.no_line || !look_entry.two_lines || look_position.right;
-    look_token.last_of_request = look_token.no_line || (look_token.last_of_row && look_position.line_row == look_entry.last_line_row);
-    look_token.slot = look_slot;
-    look_token.ref_slot = look_entry.ref_slot;
-    look_token.plane = look_entry.plane;
-    look_token.column = look_column;
-    look_token.row = look_row;
+    if (current_match) begin
+      look_token = line_token(fields, position, current_slot);
+    end else begin
+      look_token = '0;
+      look_token.position = position;
+      look_token.partial = 1'b1;
+      look_token.slot = bypass_slot;
+    end
+  end
+
+  // read the next request ahead of its first line
+  assign next_entry = next_pointer(current_entry);
+  assign preload = issue && current_match && look_token.last_of_request;
+  assign reload = !issue && !current_match && !(advance && !flush_q) && position.entry != queue_tail;
+
+  // The read index depends on registers only, because it drives the wide
+  // read multiplexer. A preload always reads the entry after the request
+  // register's one.
+  assign base_match = current_valid && current_entry == base.entry;
+  assign look_index = base_match ? next_entry[INDEX_BITS-1:0] : base.entry[INDEX_BITS-1:0];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      current_valid <= 1'b0;
+    end else if (preload) begin
+      current_valid <= next_entry != queue_tail || queue_push;
+    end else if (bypass || reload) begin
+      current_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (preload) begin
+      current <= next_entry == queue_tail ? push_entry : look_entry;
+      current_entry <= next_entry;
+    end else if (bypass) begin
+      current <= push_entry;
+      current_entry <= position.entry;
+    end else if (reload) begin
+      current <= look_entry;
+      current_entry <= base.entry;
+    end
+  end
+
+  // finish the line while its tag is read
+  always_comb begin
+    read_line = read_token;
+    if (read_token.partial) begin
+      read_line = line_token(fields, read_token.position, read_token.slot);
+    end
+    read_line.column = read_line.column + {8'b0, read_token.position.right};
+    read_line.row = read_line.row + {9'b0, read_token.position.line_row};
   end
 
   // judge the line whose tag has been read
@@ -153,23 +279,21 @@ module rfe_tag_lookup
   assign pass = check_valid && (check_token.no_line || hit);
   assign complete = pass || allocate;
 
-  // An allocation writes the tag SRAM and a blocked line waits in place, so
-  // the lines behind either are dropped and read again after it. This keeps
-  // every tag read later than any tag write to the same slot.
+  // An allocation writes its tag one cycle later, and a blocked line waits
+  // in place. The lines read behind either are dropped and read again, so
+  // that every tag read comes after any tag write to the same slot.
   assign flush = check_valid && !pass;
-  assign look_issue = look_available && !flush;
-  assign check_load = read_valid && !flush;
+  assign check_load = read_valid && !flush_q && (!check_valid || pass);
 
   // share the tag SRAM between reads and allocation
-  assign tag_ce = allocate || (look_issue && !look_token.no_line);
-  assign tag_we = allocate;
-  assign tag_address = allocate ? check_token.slot : look_slot;
+  assign tag_ce = allocate_q || (issue && !look_token.no_line);
+  assign tag_address = allocate_q ? check_token.slot : look_token.slot;
   assign tag_wdata = {1'b0, check_token.ref_slot, check_token.plane, check_token.column, check_token.row};
 
   rfe_sram_64x28 u_tags (
     .clk   (clk),
     .ce    (tag_ce),
-    .we    (tag_we),
+    .we    (allocate_q),
     .addr  (tag_address),
     .wdata (tag_wdata),
     .rdata (tag_rdata)
@@ -179,15 +303,23 @@ module rfe_tag_lookup
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       look_position <= '0;
+      advance <= 1'b0;
       read_valid <= 1'b0;
       check_valid <= 1'b0;
+      flush_q <= 1'b0;
+      allocate_q <= 1'b0;
     end else begin
-      if (flush) begin
-        look_position <= next_position(check_token);
-      end else if (look_issue) begin
+      if (issue && !current_match) begin
+        look_position <= position;
+      end else if (issue) begin
         look_position <= next_position(look_token);
+      end else begin
+        look_position <= position;
       end
-      read_valid <= look_issue;
+      advance <= issue && !current_match;
+      read_valid <= issue;
+      flush_q <= flush;
+      allocate_q <= allocate;
       if (check_load) begin
         check_valid <= 1'b1;
       end else if (complete) begin
@@ -197,14 +329,14 @@ module rfe_tag_lookup
   end
 
   always_ff @(posedge clk) begin
-    if (look_issue) begin
+    if (issue) begin
       read_token <= look_token;
     end
   end
 
   always_ff @(posedge clk) begin
     if (check_load) begin
-      check_token <= read_token;
+      check_token <= read_line;
       check_tag <= tag_rdata;
     end
   end
@@ -232,43 +364,46 @@ module rfe_tag_lookup
   assign left_held = line_valid[left_slot];
   assign right_held = line_valid[right_slot];
 
-  // keep valid, pending and pin count of every slot
-  for (genvar slot = 0; slot < 64; slot++) begin : g_slot
-    logic                pin_up;
-    logic                pin_down;
-    logic [PIN_BITS-1:0] pin_count;
+  // Keep valid, pending and pin count of every slot. The check stage's
+  // decision arrives late, so it selects between values prepared without it.
+  assign pin = hit || allocate;
 
-    assign pin_up = (hit || allocate) && check_token.slot == 6'(slot);
+  for (genvar slot = 0; slot < 64; slot++) begin : g_slot
+    logic                checked;
+    logic                pin_down;
+    logic                filled;
+    logic [PIN_BITS-1:0] pin_count;
+    logic [PIN_BITS-1:0] count_if_pinned;
+    logic [PIN_BITS-1:0] count_otherwise;
+
+    assign checked = check_token.slot == 6'(slot);
     assign pin_down = (release_left && release_left_slot == 6'(slot)) || (release_right && release_right_slot == 6'(slot));
+    assign filled = fill_done && fill_done_slot == 6'(slot);
+    assign count_if_pinned = pin_down ? pin_count : pin_count + 1'b1;
+    assign count_otherwise = pin_down ? pin_count - 1'b1 : pin_count;
     assign line_pinned[slot] = pin_count != '0;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         pin_count <= '0;
-      end else if (pin_up && !pin_down) begin
-        pin_count <= pin_count + 1'b1;
-      end else if (pin_down && !pin_up) begin
-        pin_count <= pin_count - 1'b1;
+      end else begin
+        pin_count <= pin && checked ? count_if_pinned : count_otherwise;
       end
     end
 
     always_ff @(posedge clk) begin
       if (!rst_n || ctl_clear) begin
         line_valid[slot] <= 1'b0;
-      end else if (allocate && check_token.slot == 6'(slot)) begin
-        line_valid[slot] <= 1'b0;
-      end else if (fill_done && fill_done_slot == 6'(slot)) begin
-        line_valid[slot] <= 1'b1;
+      end else begin
+        line_valid[slot] <= allocate && checked ? 1'b0 : line_valid[slot] || filled;
       end
     end
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         line_pending[slot] <= 1'b0;
-      end else if (allocate && check_token.slot == 6'(slot)) begin
-        line_pending[slot] <= 1'b1;
-      end else if (fill_done && fill_done_slot == 6'(slot)) begin
-        line_pending[slot] <= 1'b0;
+      end else begin
+        line_pending[slot] <= allocate && checked ? 1'b1 : line_pending[slot] && !filled;
       end
     end
   end

@@ -13,14 +13,14 @@ lint_off -rule UNUSEDSIGNAL -file "*/rfe_lane.sv" -match "*scan_in*"
 // Bank words use bits 79:0 of the 128-bit macro
 lint_off -rule UNUSEDSIGNAL -file "*/rfe_lane.sv" -match "*read_word*"
 
-// tile and tile_col are the dispatcher's, and low coordinate bits are dropped
-lint_off -rule UNUSEDSIGNAL -file "*/rfe_footprint.sv" -match "*'request'*"
-lint_off -rule UNUSEDSIGNAL -file "*/rfe_footprint.sv" -match "*'column_first'*"
-lint_off -rule UNUSEDSIGNAL -file "*/rfe_footprint.sv" -match "*'column_last'*"
-lint_off -rule UNUSEDSIGNAL -file "*/rfe_footprint.sv" -match "*'row_last'*"
+// tile and tile_col are the dispatcher's, a bound compare is its sum's sign,
+// and a corner keeps only the bits that its users need
+lint_off -rule UNUSEDSIGNAL -file "*/rfe_footprint.sv"
 
 // The lookahead and the edge request use a few fields of a queue entry
 lint_off -rule UNUSEDSIGNAL -file "*/rfe_tag_lookup.sv" -match "*'look_entry'*"
+lint_off -rule UNUSEDSIGNAL -file "*/rfe_tag_lookup.sv" -match "*'source'*"
+lint_off -rule UNUSEDSIGNAL -file "*/rfe_lane_pkg.sv" -match "*'request'*"
 lint_off -rule UNUSEDSIGNAL -file "*/rfe_tag_lookup.sv" -match "*'miss_skid'*"
 lint_off -rule UNUSEDSIGNAL -file "*/rfe_tag_lookup.sv" -match "*'token'*"
 lint_off -rule UNUSEDSIGNAL -file "*/rfe_row_stream.sv" -match "*'raise_source'*"
