@@ -52,6 +52,8 @@
   "bench": {
     "top": "rfe_tb",
     "files": [
+      "tb/rfe_tb_pkg.sv",
+      "tb/rfe_axi_memory.sv",
       "tb/rfe_tb.sv"
     ],
     "inc": [],
@@ -60,8 +62,20 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=latency",
+      "+test=cases",
+      "+test=edges",
+      "+test=regs",
+      "+test=invalidate",
+      "+test=backpressure",
+      "+test=reset_core",
+      "+test=reset_lite",
+      "+test=reset_both +verilator+rand+reset+2",
+      "+test=refs",
+      "+test=seed_random +seed=7"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/rfe_model.py",

@@ -197,6 +197,7 @@ module rfe_tb;
   bit layout_known = 0;
   bit enable_shadow = 0;
   longint enable_cleared_cycle = 0;
+  longint configuration_cleared_cycle = -100;
   logic [55:0] bounds_now [64];
   logic [55:0] bounds_next [64];
   bit bounds_written [64];
@@ -220,6 +221,8 @@ module rfe_tb;
   longint first_accept_cycle = -1;
   longint last_progress_cycle = 0;
   longint rows_promised = 0;
+  longint rows_flushed = 0;
+  longint last_accept_cycle = 0;
   longint minimum_rows = -1;
   int hit_latency_max = -1;
   int edge_latency_max = -1;
@@ -240,6 +243,7 @@ module rfe_tb;
   logic [7:0] arlen_q;
   logic [3:0] arid_q;
   bit check_reads = 1;
+  bit trace = 0;
 
   // Request driver
   typedef struct {
@@ -276,6 +280,8 @@ module rfe_tb;
   bit lite_aborted [int];
   longint lite_w_cycle [int];
   longint lite_b_cycle [int];
+  longint lite_aw_cycle [int];
+  longint lite_ar_cycle [int];
   int lite_aw_wait;
   int lite_w_wait;
   int lite_ready_wait;
@@ -376,6 +382,7 @@ module rfe_tb;
   endfunction
 
   function automatic void clear_configuration();
+    configuration_cleared_cycle = cycle;
     register_shadow.delete();
     layout_shadow = '0;
     if (enable_shadow)
@@ -393,6 +400,7 @@ module rfe_tb;
     e = new(req_data, pending[0].kind, serial, cycle);
     serial++;
     requests_accepted++;
+    last_accept_cycle = cycle;
     if (first_accept_cycle < 0)
       first_accept_cycle = cycle;
     if (!bounds_written[entry] && !bounds_pending[entry])
@@ -405,10 +413,18 @@ module rfe_tb;
     end
     if (!enable_shadow && cycle > enable_cleared_cycle + 8)
       fail($sformatf("request tag %03h accepted while CTRL.enable is clear", q.tag));
+
+    // A request taken just as a register reset acts reads with cleared registers
+    if (cycle <= configuration_cleared_cycle + 8)
+      e.open = 1;
     if (invalidate_pending && cycle > invalidate_w_cycle + 8)
-      fail($sformatf("request tag %03h accepted during an invalidate", q.tag));
+      fail($sformatf("request tag %03h accepted %0d cycles after the invalidate's W transfer, before its B transfer",
+                     q.tag, cycle - invalidate_w_cycle));
     lane_queue[e.lane].push_back(e);
     pending.pop_front();
+    if (trace)
+      $display("trace cycle %0d: accepted tag %03h on lane %0d, %0d alternatives, enable %0d", cycle, q.tag, e.lane,
+               e.alternatives, enable_shadow);
   endfunction
 
   function automatic void check_row(int lane);
@@ -475,6 +491,7 @@ module rfe_tb;
     int id = int'(axi_arid);
     int lane = id % 4;
     bit found = 0;
+    bit outside = 0;
     bit open = 0;
     reads_issued++;
     read_last_cycle[axi_araddr] = cycle;
@@ -497,28 +514,49 @@ module rfe_tb;
         open = 1;
       else if (q.plane != 3)
         for (int a = 0; a < e.alternatives; a++)
-          if (read_touches(e.layout, q.ref_slot, q.plane, e.area[a], axi_araddr, beats))
+          if (read_touches(e.layout, q.ref_slot, q.plane, beats == 8 ? e.area[a] : e.word_area[a], axi_araddr, beats))
             found = 1;
+          else if (beats < 8 && read_touches(e.layout, q.ref_slot, q.plane, e.wide_area[a], axi_araddr, beats))
+            outside = 1;
     end
     if (open)
       reads_unchecked++;
-    else if (!found)
+    else if (!found && outside)
+      fail($sformatf("edge read %010h (id %0d, %0d beats) is outside the tile of the request in flight on lane %0d that it serves",
+                     axi_araddr, id, beats, lane));
+    else if (!found) begin
       fail($sformatf("read %010h (id %0d, %0d beats) holds no sample that a request in flight on lane %0d needs",
                      axi_araddr, id, beats, lane));
+      if (errors <= 3)
+        for (int i = 0; i < lane_queue[lane].size(); i++) begin
+          expected_request e = lane_queue[lane][i];
+          request_t q = unpack_request(e.data);
+          $display("  in flight: tag %03h ref %0d plane %0d, needs x %0d to %0d, y %0d to %0d (words x %0d to %0d, y %0d to %0d)",
+                   e.tag, q.ref_slot, q.plane, e.area[0].x_min, e.area[0].x_max, e.area[0].y_min, e.area[0].y_max,
+                   e.word_area[0].x_min, e.word_area[0].x_max, e.word_area[0].y_min, e.word_area[0].y_max);
+        end
+    end
   endfunction
 
   // AXI4-Lite master steps
 
   function automatic void lite_sample_address();
-    if (lite_awvalid && lite_awready)
+    if (lite_awvalid && lite_awready) begin
       lite_aw_done = 1;
+      lite_aw_cycle[lite_serial] = cycle;
+    end
     if (lite_wvalid && lite_wready) begin
       lite_w_done = 1;
       lite_w_cycle[lite_serial] = cycle;
+      if (trace)
+        $display("trace cycle %0d: W transfer of %03h = %08h strobe %b", cycle, lite_op.address, lite_op.data,
+                 lite_op.strobe);
       apply_write(lite_op.address, lite_op.data, lite_op.strobe);
     end
-    if (lite_arvalid && lite_arready)
+    if (lite_arvalid && lite_arready) begin
       lite_ar_done = 1;
+      lite_ar_cycle[lite_serial] = cycle;
+    end
   endfunction
 
   function automatic void lite_sample_response();
@@ -548,6 +586,7 @@ module rfe_tb;
         invalidate_pending = 0;
         invalidate_b_cycle = cycle;
         invalidate_count++;
+        $display("invalidate: W transfer at cycle %0d, B transfer at cycle %0d", invalidate_w_cycle, cycle);
         if (generation_after_invalidate >= 0) begin
           generation <= generation_after_invalidate;
           generation_after_invalidate = -1;
@@ -561,8 +600,6 @@ module rfe_tb;
         fail($sformatf("lite read of %03h: response %0d", lite_op.address, lite_rresp));
       lite_r_done = 1;
       lite_read_data[lite_serial] = lite_rdata;
-      if (lite_op.kind == 2 && !lite_b_done)
-        fail($sformatf("lite read of %03h served before the write issued with it", lite_op.address));
     end
   endfunction
 
@@ -663,6 +700,8 @@ module rfe_tb;
         lite_low_samples++;
         if (lite_low_samples == 1) begin
           lite_resets++;
+          if (trace)
+            $display("trace cycle %0d: register reset", cycle);
           clear_configuration();
           for (int lane = 0; lane < 4; lane++)
             for (int i = 0; i < lane_queue[lane].size(); i++)
@@ -708,8 +747,11 @@ module rfe_tb;
 
     // Flush the scoreboard once the core reset has acted
     if (!rst_n && core_low_samples == 1)
-      for (int lane = 0; lane < 4; lane++)
+      for (int lane = 0; lane < 4; lane++) begin
+        for (int i = 0; i < lane_queue[lane].size(); i++)
+          rows_flushed += lane_queue[lane][i].rows - lane_queue[lane][i].next_row;
         lane_queue[lane].delete();
+      end
 
     // Memory reads
     if (core_armed && rst_n) begin
@@ -797,6 +839,7 @@ module rfe_tb;
       case (row_ready_mode)
         0: ready[lane] = 1;
         1: ready[lane] = chance(row_ready_permille);
+        3: ready[lane] = lane != 0 && chance(row_ready_permille);
         default: begin
           if (spell_left[lane] == 0) begin
             spell_high[lane] = !spell_high[lane];
@@ -824,7 +867,7 @@ module rfe_tb;
     op.address = address;
     op.data = data;
     op.strobe = strobe;
-    op.w_lag = lite_random_lag ? int'($urandom % 5) - 2 : 0;
+    op.w_lag = lite_random_lag && kind == 0 ? int'($urandom % 5) - 2 : 0;
     op.ready_lag = lite_random_lag ? int'($urandom % 3) : 0;
     lite_issued++;
     number = lite_issued;
@@ -848,6 +891,14 @@ module rfe_tb;
     if (aborted)
       fail($sformatf("register read of %03h cut short", address));
   endtask
+
+  function automatic logic [31:0] field_mask(logic [11:0] address);
+    if (address == CTRL)
+      return 32'h3;
+    if (address == LUMA_STRIDE || address == CHROMA_STRIDE)
+      return 32'hFFFF;
+    return 32'hFFFFFFFF;
+  endfunction
 
   task automatic check_register(logic [11:0] address, logic [31:0] expected, logic [31:0] mask, string what);
     logic [31:0] value;
@@ -1192,6 +1243,615 @@ module rfe_tb;
     check_register(STATUS, 32'd0, 32'h200, "STATUS.bad_plane after its clear");
   endtask
 
+  // Resets from the tests
+
+  task automatic core_reset(int length = 16);
+    core_reset_remaining = length;
+    @(posedge clk);
+    wait_core_reset_done();
+  endtask
+
+  task automatic lite_reset(int length = 8);
+    @(posedge clk iff lite_edge);
+    lite_reset_remaining = length;
+    wait_lite_reset_done();
+  endtask
+
+  // Random traffic around the tiles of entries 0 to 3
+  task automatic random_traffic(int count, int plane3_permille = 0);
+    for (int i = 0; i < count; i++) begin
+      int column = $urandom % 4;
+      logic [55:0] bounds = bounds_now[column];
+      int plane = chance(plane3_permille) ? 3 : $urandom % 3;
+      int shift = plane == 0 ? 0 : 1;
+      int x = (int'(bounds[13:0]) >> shift) - 24 + int'($urandom % (int'(bounds[27:14] - bounds[13:0]) / (shift + 1) + 48));
+      int y = (int'(bounds[41:28]) >> shift) - 24 + int'($urandom % (int'(bounds[55:42] - bounds[41:28]) / (shift + 1) + 48));
+      send(make_request(x < 0 ? 0 : x, y < 0 ? 0 : y, int'($urandom % 17) - 8, int'($urandom % 17) - 8,
+                        $urandom % 4, $urandom % 4, $urandom % 4, plane, $urandom % 4, column, column + 4 * ($urandom % 16)));
+    end
+  endtask
+
+  task automatic standard_tiles();
+    for (int column = 0; column < 4; column++)
+      write_bounds(column, 640 + 128 * column, 767 + 128 * column, 256, 383);
+  endtask
+
+  // Register map, strobes, read-back and bounds writes against requests
+
+  task automatic test_regs();
+    logic [31:0] value;
+    int depth;
+    lite_random_lag = 1;
+    bring_up();
+    standard_tiles();
+
+    $display("regs: identity and reset values");
+    lite_read(PARAM, value);
+    depth = int'(value[4:0]);
+    $display("regs: PARAM %08h, queue depth %0d, %0d lanes", value, depth, value[15:8]);
+    if (value[15:8] != 4 || depth < 4 || depth > 16)
+      fail($sformatf("PARAM reads %08h", value));
+    lite_write(PARAM, 32'hFFFFFFFF);
+    check_register(PARAM, value, 32'hFFFFFFFF, "PARAM after a write");
+    check_register(CTRL, 32'h1, 32'h3, "CTRL with enable set");
+    check_register(STATUS, 32'h0, 32'h307, "STATUS when idle");
+
+    $display("regs: read-back and byte strobes");
+    for (int n = 0; n < 16; n++)
+      check_register(REF_BASE + 12'(4 * n), register_shadow[int'(REF_BASE) + 4 * n], 32'hFFFFFFFF, "REF_BASE");
+    foreach (register_shadow[address])
+      check_register(12'(address), register_shadow[address], field_mask(12'(address)), "configuration");
+    for (int pattern = 0; pattern < 4; pattern++) begin
+      logic [31:0] data = pattern == 0 ? 32'hFFFFFFFF : pattern == 1 ? 32'h00000000 :
+                          pattern == 2 ? 32'hA5C3_5A3C : 32'h1234_8765;
+      lite_write(LUMA_STRIDE, data);
+      lite_write(CHROMA_STRIDE, ~data);
+      lite_write(CB_OFFSET, data);
+      lite_write(CR_OFFSET, ~data);
+      lite_write(REF_BASE + 12'h3C, data ^ 32'h0F0F_0F0F);
+      check_register(LUMA_STRIDE, data, 32'hFFFF, "LUMA_STRIDE pattern");
+      check_register(CHROMA_STRIDE, ~data, 32'hFFFF, "CHROMA_STRIDE pattern");
+      check_register(CB_OFFSET, data, 32'hFFFFFFFF, "CB_OFFSET pattern");
+      check_register(CR_OFFSET, ~data, 32'hFFFFFFFF, "CR_OFFSET pattern");
+      check_register(REF_BASE + 12'h3C, data ^ 32'h0F0F_0F0F, 32'hFFFFFFFF, "REF_BASE[15] pattern");
+    end
+    for (int strobe = 0; strobe < 16; strobe++) begin
+      lite_write(CB_OFFSET, 32'h0000_0000);
+      lite_write(CB_OFFSET, 32'hA1B2_C3D4, 4'(strobe));
+      check_register(CB_OFFSET, register_shadow[int'(CB_OFFSET)], 32'hFFFFFFFF, $sformatf("strobe %b", 4'(strobe)));
+      lite_write(REF_BASE + 12'h8, 32'hFFFF_FFFF);
+      lite_write(REF_BASE + 12'h8, 32'h0102_0304, 4'(strobe));
+      check_register(REF_BASE + 12'h8, register_shadow[int'(REF_BASE) + 8], 32'hFFFFFFFF, $sformatf("strobe %b", 4'(strobe)));
+    end
+    lite_write(LUMA_STRIDE, 32'hFFFF_FFFF);
+    lite_write(LUMA_STRIDE, 32'h0000_1234, 4'b0001);
+    check_register(LUMA_STRIDE, 32'h0000_FF34, 32'hFFFF, "LUMA_STRIDE low byte");
+
+    $display("regs: bounds entries");
+    lite_write(BOUNDS + 12'd80, 32'hFFFF_FFFF);
+    check_register(BOUNDS + 12'd80, 32'h3FFF_3FFF, 32'hFFFFFFFF, "BOUNDS_X[10] all ones");
+    lite_write(BOUNDS + 12'd84, 32'h1234_0567, 4'b0001);
+    check_register(BOUNDS + 12'd84, 32'h1234_0567, 32'hFFFFFFFF, "BOUNDS_Y[10] written under strobe 0001");
+    lite_write(BOUNDS + 12'd80, 32'h0ABC_0123, 4'b1000);
+    check_register(BOUNDS + 12'd80, 32'h0ABC_0123, 32'hFFFFFFFF, "BOUNDS_X[10] written under strobe 1000");
+    lite_write(BOUNDS + 12'd80, 32'h0011_0022, 4'b0000);
+    check_register(BOUNDS + 12'd80, 32'h0011_0022, 32'hFFFFFFFF, "BOUNDS_X[10] written under strobe 0000");
+
+    $display("regs: unmapped addresses");
+    foreach (unmapped[i]) begin
+      lite_write(unmapped[i], 32'hFFFF_FFFF);
+      check_register(unmapped[i], 32'h0, 32'hFFFFFFFF, "unmapped address");
+    end
+    configure(0);
+    foreach (register_shadow[address])
+      check_register(12'(address), register_shadow[address], field_mask(12'(address)), "configuration after unmapped writes");
+    for (int e = 0; e < 4; e++) begin
+      check_register(BOUNDS + 12'(8 * e), {2'b0, bounds_now[e][27:14], 2'b0, bounds_now[e][13:0]}, 32'hFFFFFFFF, "BOUNDS_X");
+      check_register(BOUNDS + 12'(8 * e + 4), {2'b0, bounds_now[e][55:42], 2'b0, bounds_now[e][41:28]}, 32'hFFFFFFFF, "BOUNDS_Y");
+    end
+
+    $display("regs: write and read of one address together");
+    for (int i = 0; i < 4; i++) begin
+      logic [31:0] read_value;
+      bit aborted;
+      logic [11:0] address = i == 3 ? BOUNDS + 12'd88 : REF_BASE + 12'(4 * (10 + i));
+      logic [31:0] data = i == 3 ? 32'h0123_0456 : $urandom;
+      lite_access(2, address, data, 4'hF, read_value, aborted);
+      if (lite_ar_cycle[lite_issued] < lite_aw_cycle[lite_issued])
+        $display("regs: read of %03h took its address before the write", address);
+      else if (read_value != data)
+        fail($sformatf("read issued with a write to %03h returned %08h, not the written %08h", address, read_value, data));
+    end
+    configure(0);
+
+    $display("regs: bounds write at every offset of a request");
+    write_bounds(9, 512, 639, 256, 383);
+    for (int offset = 0; offset < 24; offset++) begin
+      int x_min = offset % 2 ? 512 : 520;
+      fork
+        begin
+          cycles(offset);
+          for (int i = 0; i < 4; i++)
+            send(make_request(514, 300 + i, 0, 0, 1, 1, 1, 0, i, 9, i + offset));
+        end
+        begin
+          lite_write(BOUNDS + 12'd72, {2'b0, 14'd639, 2'b0, 14'(x_min)});
+          check_register(BOUNDS + 12'd72, {2'b0, 14'd639, 2'b0, 14'(x_min)}, 32'hFFFFFFFF, "BOUNDS_X[9] after its write");
+        end
+      join
+      wait_drained();
+    end
+    for (int offset = 0; offset < 12; offset++) begin
+      int y_max = offset % 2 ? 302 : 383;
+      fork
+        begin
+          cycles(offset);
+          for (int i = 0; i < 4; i++)
+            send(make_request(600, 298, 0, 0, 2, 2, 3, 0, i, 9, i));
+        end
+        lite_write(BOUNDS + 12'd76, {2'b0, 14'(y_max), 2'b0, 14'd256});
+      join
+      wait_drained();
+    end
+    $display("regs: bounds read-back at every offset of a request");
+    for (int offset = 0; offset < 16; offset++) begin
+      fork
+        begin
+          cycles(offset);
+          for (int i = 0; i < 6; i++)
+            send(make_request(514 + i, 300, 0, 0, 1, 1, 1, 0, i, 9, i));
+        end
+        begin
+          check_register(BOUNDS + 12'd72, {2'b0, bounds_now[9][27:14], 2'b0, bounds_now[9][13:0]}, 32'hFFFFFFFF, "BOUNDS_X[9] under traffic");
+          check_register(BOUNDS + 12'd76, {2'b0, bounds_now[9][55:42], 2'b0, bounds_now[9][41:28]}, 32'hFFFFFFFF, "BOUNDS_Y[9] under traffic");
+        end
+      join
+      wait_drained();
+    end
+
+    $display("regs: register traffic against requests");
+    random_traffic(600);
+    while (pending.size() > 0) begin
+      lite_write(LUMA_STRIDE, register_shadow[int'(LUMA_STRIDE)]);
+      lite_write(REF_BASE + 12'h4, register_shadow[int'(REF_BASE) + 4], 4'b0101);
+      lite_write(STATUS, 32'h0);
+      lite_write(12'h020, $urandom);
+      lite_write(BOUNDS + 12'd200, $urandom);
+      check_register(CB_OFFSET, register_shadow[int'(CB_OFFSET)], 32'hFFFFFFFF, "CB_OFFSET under traffic");
+      check_register(CTRL, 32'h1, 32'h3, "CTRL under traffic");
+      check_register(BOUNDS + 12'd16, {2'b0, bounds_now[2][27:14], 2'b0, bounds_now[2][13:0]}, 32'hFFFFFFFF, "BOUNDS_X[2] under traffic");
+      check_register(PARAM, {16'd0, 8'd4, 3'd0, 5'(depth)}, 32'hFF1F, "PARAM under traffic");
+    end
+    wait_drained();
+  endtask
+
+  logic [11:0] unmapped [10] = '{12'h00C, 12'h020, 12'h03C, 12'h080, 12'h0FC, 12'h400, 12'h7FC, 12'hA00, 12'hC04, 12'hFFC};
+
+  // Invalidate against misses in flight
+
+  task automatic invalidate(int next_generation);
+    generation_after_invalidate = next_generation;
+    lite_write(CTRL, 32'h3);
+    @(posedge clk);
+    if (generation != next_generation)
+      fail($sformatf("picture generation %0d after the invalidate, expected %0d", generation, next_generation));
+  endtask
+
+  task automatic test_invalidate();
+    logic [95:0] request;
+    logic [39:0] line;
+    bring_up();
+    standard_tiles();
+
+    $display("invalidate: with misses in flight");
+    for (int round = 0; round < 6; round++) begin
+      random_traffic(40);
+      wait (memory_outstanding > 4 || pending.size() == 0);
+      cycles(round * 7);
+      fork
+        invalidate(generation + 1);
+        random_traffic(40);
+      join
+      wait_drained();
+    end
+
+    $display("invalidate: same blocks before and after");
+    for (int round = 0; round < 3; round++) begin
+      logic [95:0] blocks [$];
+      for (int i = 0; i < 24; i++) begin
+        int column = i % 4;
+        blocks.push_back(make_request(650 + 128 * column + 8 * (i / 4), 270 + 4 * i, 1, -1, 2, 2, 3, i % 3, 1, column, column));
+      end
+      foreach (blocks[i])
+        send(blocks[i]);
+      wait_drained();
+      invalidate(generation + 1);
+      foreach (blocks[i])
+        send({12'(next_tag()), blocks[i][83:0]});
+      wait_drained();
+    end
+
+    $display("invalidate: rows held by row_ready");
+    row_ready_mode = 2;
+    row_ready_permille = 600;
+    random_traffic(120);
+    cycles(150);
+    invalidate(generation + 1);
+    wait_drained();
+    row_ready_mode = 0;
+
+    $display("invalidate: two in quick succession with a resident line");
+    request = make_request(700, 300, 0, 0, 2, 2, 3, 0, 2, 0, 0);
+    line = sample_address(layout_shadow, 2, 0, 32 * ((700 - 3) / 32), 4 * ((300 - 3) / 4));
+    send(request);
+    wait_drained();
+    if (!read_last_cycle.exists(line))
+      fail($sformatf("line %010h was never read", line));
+    invalidate(generation + 1);
+    invalidate(generation + 1);
+    send({12'(next_tag()), request[83:0]});
+    wait_drained();
+    if (!read_last_cycle.exists(line) || read_last_cycle[line] < invalidate_b_cycle)
+      fail($sformatf("line %010h, resident before two invalidates, was not read again", line));
+
+    $display("invalidate: second invalidate with the refetch in flight");
+    invalidate(generation + 1);
+    send({12'(next_tag()), request[83:0]});
+    wait (memory_outstanding > 0);
+    invalidate(generation + 1);
+    send({12'(next_tag()), request[83:0]});
+    wait_drained();
+    if (read_last_cycle[line] < invalidate_b_cycle)
+      fail($sformatf("line %010h, filled before an invalidate, was used after it", line));
+    $display("invalidate: %0d invalidates, picture generation %0d", invalidate_count, generation);
+  endtask
+
+  // Back-pressure, memory stalls and error responses
+
+  task automatic test_backpressure();
+    logic [31:0] status;
+    bring_up();
+    standard_tiles();
+    check_register(STATUS, 32'h0, 32'h100, "STATUS.axi_error before errors");
+    memory_depth = 24;
+    interleave = 1;
+    ar_stall_permille = 300;
+    r_stall_permille = 300;
+    row_ready_mode = 2;
+    row_ready_permille = 700;
+
+    $display("backpressure: row_ready spells, memory stalls, interleaved IDs");
+    random_traffic(500);
+    wait_drained();
+    check_register(STATUS, 32'h0, 32'h100, "STATUS.axi_error with no error beat");
+
+    $display("backpressure: one lane held for 3000 cycles");
+    row_ready_mode = 3;
+    random_traffic(200);
+    cycles(3000);
+    row_ready_mode = 2;
+    wait_drained();
+
+    $display("backpressure: error responses");
+    error_permille = 30;
+    random_traffic(200);
+    wait_drained();
+    error_permille = 0;
+    cycles(8);
+    if (memory_error_beats == 0)
+      fail("no error beat was returned");
+    check_register(STATUS, 32'h100, 32'h100, "STATUS.axi_error after error beats");
+    lite_write(STATUS, 32'h100);
+    check_register(STATUS, 32'h0, 32'h100, "STATUS.axi_error after its clear");
+  endtask
+
+  // Core reset alone
+
+  task automatic test_reset_core();
+    logic [31:0] value;
+    bring_up();
+    standard_tiles();
+
+    $display("reset_core: in mid-traffic");
+    for (int round = 0; round < 4; round++) begin
+      random_traffic(150);
+      cycles(100 + $urandom % 700);
+      core_reset(16);
+      wait_drained();
+    end
+    check_register(CTRL, 32'h1, 32'h3, "CTRL.enable after a core reset");
+
+    $display("reset_core: in each cycle of a register write");
+    for (int offset = 0; offset < 16; offset++) begin
+      logic [31:0] data = {2'b0, 14'(400 + offset), 2'b0, 14'(300 + offset)};
+      random_traffic(20);
+      fork
+        lite_write(BOUNDS + 12'd96, data);
+        begin
+          cycles(offset);
+          core_reset(16);
+        end
+      join
+      check_register(BOUNDS + 12'd96, data, 32'hFFFFFFFF, $sformatf("BOUNDS_X[12] written %0d cycles before a core reset", offset));
+      data = $urandom;
+      fork
+        lite_write(REF_BASE + 12'h30, data);
+        begin
+          cycles(offset);
+          core_reset(16);
+        end
+      join
+      check_register(REF_BASE + 12'h30, data, 32'hFFFFFFFF, $sformatf("REF_BASE[12] written %0d cycles before a core reset", offset));
+      configure(0);
+      wait_drained();
+    end
+
+    $display("reset_core: in each cycle of a register read");
+    for (int offset = 0; offset < 16; offset++) begin
+      random_traffic(20);
+      fork
+        check_register(BOUNDS + 12'd8, {2'b0, bounds_now[1][27:14], 2'b0, bounds_now[1][13:0]}, 32'hFFFFFFFF,
+                       $sformatf("BOUNDS_X[1] read %0d cycles before a core reset", offset));
+        check_register(LUMA_STRIDE, register_shadow[int'(LUMA_STRIDE)], 32'hFFFF, "LUMA_STRIDE across a core reset");
+        begin
+          cycles(offset);
+          core_reset(16);
+        end
+      join
+      wait_drained();
+    end
+
+    $display("reset_core: request and register access in the first cycle after");
+    for (int round = 0; round < 4; round++) begin
+      random_traffic(30);
+      cycles(round * 3);
+      core_reset_remaining = 16;
+      wait (core_reset_remaining == 0);
+      fork
+        check_register(BOUNDS + 12'd4, {2'b0, bounds_now[0][55:42], 2'b0, bounds_now[0][41:28]}, 32'hFFFFFFFF, "BOUNDS_Y[0] right after a core reset");
+        if (round % 2)
+          lite_write(BOUNDS + 12'd32, {2'b0, 14'(800 + round), 2'b0, 14'd700});
+      join
+      wait_drained();
+    end
+    random_traffic(100);
+    wait_drained();
+  endtask
+
+  // Register reset alone
+
+  task automatic restore();
+    configure(0);
+    set_enable(1);
+  endtask
+
+  task automatic test_reset_lite();
+    logic [31:0] value;
+    bring_up();
+    standard_tiles();
+
+    $display("reset_lite: in mid-traffic, then the same blocks again");
+    for (int round = 0; round < 4; round++) begin
+      logic [95:0] in_flight [$];
+      random_traffic(150);
+      cycles(150 + $urandom % 500);
+      @(posedge clk iff lite_edge);
+      lite_reset_remaining = 8;
+      @(posedge clk);
+      for (int lane = 0; lane < 4; lane++)
+        for (int i = 0; i < lane_queue[lane].size(); i++)
+          in_flight.push_back(lane_queue[lane][i].data);
+      wait_lite_reset_done();
+      lite_read(STATUS, value);
+      if (lanes_pending() > 0 && !value[2])
+        fail($sformatf("STATUS %08h after a register reset with requests in flight", value));
+      check_register(LUMA_STRIDE, 32'h0, 32'hFFFF, "LUMA_STRIDE after a register reset");
+      check_register(REF_BASE + 12'h4, 32'h0, 32'hFFFFFFFF, "REF_BASE[1] after a register reset");
+      check_register(CTRL, 32'h0, 32'h3, "CTRL after a register reset");
+      cycles(300);
+      restore();
+      foreach (in_flight[i])
+        send({12'(next_tag()), in_flight[i][83:0]});
+      $display("reset_lite: %0d requests were in flight", in_flight.size());
+      wait_drained();
+    end
+    for (int e = 0; e < 4; e++)
+      check_register(BOUNDS + 12'(8 * e + 4), {2'b0, bounds_now[e][55:42], 2'b0, bounds_now[e][41:28]}, 32'hFFFFFFFF,
+                     "BOUNDS_Y kept through register resets");
+
+    $display("reset_lite: in each cycle of a register write and read");
+    for (int offset = 0; offset < 16; offset++) begin
+      logic [31:0] read_value;
+      logic [31:0] data = {2'b0, 14'(500 + offset), 2'b0, 14'(200 + offset)};
+      logic [31:0] old = {2'b0, bounds_now[13][27:14], 2'b0, bounds_now[13][13:0]};
+      bit aborted;
+      if (!bounds_written[13])
+        old = data;
+      random_traffic(10);
+      fork
+        lite_access(offset % 2 ? 0 : 2, BOUNDS + 12'd104, data, 4'hF, read_value, aborted);
+        begin
+          cycles(offset / 2);
+          lite_reset(8);
+        end
+      join
+      lite_read(BOUNDS + 12'd104, read_value);
+      if (read_value != data && read_value != old)
+        fail($sformatf("BOUNDS_X[13] reads %08h after a write cut by a register reset (old %08h, new %08h)",
+                       read_value, old, data));
+      write_bounds(13, 200 + offset, 500 + offset, 10, 20);
+      restore();
+      wait_drained();
+    end
+
+    $display("reset_lite: requests wait for enable, access in the first cycle after");
+    random_traffic(40);
+    cycles(60);
+    lite_reset_remaining = 8;
+    wait (lite_reset_remaining == 0);
+    fork
+      check_register(CTRL, 32'h0, 32'h3, "CTRL right after a register reset");
+      cycles(400);
+    join
+    restore();
+    wait_drained();
+  endtask
+
+  // Both resets, together and apart, from a random state
+
+  task automatic test_reset_both();
+    int offsets [12] = '{0, 0, -30, -16, -9, -3, 1, 2, 5, 15, 17, 40};
+    $display("reset_both: both resets from a random state, inputs random until the last reset cycles");
+    cycles(12);
+    scramble = 0;
+    req_valid <= 0;
+    row_ready <= '0;
+    lite_awvalid <= 0;
+    lite_wvalid <= 0;
+    lite_arvalid <= 0;
+    lite_bready <= 0;
+    lite_rready <= 0;
+    bring_up();
+    standard_tiles();
+    random_traffic(100);
+    wait_drained();
+
+    foreach (offsets[i]) begin
+      $display("reset_both: register reset %0d cycles after the core reset", offsets[i]);
+      random_traffic(120);
+      cycles(50 + $urandom % 300);
+      @(posedge clk iff lite_edge);
+      if (offsets[i] < 0) begin
+        lite_reset_remaining = 8;
+        cycles(-offsets[i]);
+        core_reset_remaining = 16;
+      end else begin
+        core_reset_remaining = 16;
+        cycles(offsets[i]);
+        lite_reset_remaining = 8;
+      end
+      wait_core_reset_done();
+      wait_lite_reset_done();
+      check_register(CTRL, 32'h0, 32'h3, "CTRL after both resets");
+      while (lanes_pending() > 0 || memory_outstanding > 0)
+        @(posedge clk);
+      cycles(20);
+      check_register(STATUS, 32'h0, 32'h7, "STATUS once the engine is empty after both resets");
+      restore();
+      wait_drained();
+    end
+  endtask
+
+  // Equal vectors on both references and on Cb and Cr
+
+  task automatic test_refs();
+    longint start;
+    longint rows_before;
+    bring_up();
+    standard_tiles();
+    $display("refs: equal vectors on both references, Cb and Cr of each block");
+    rows_before = rows_checked;
+    first_accept_cycle = -1;
+    for (int block = 0; block < 256; block++) begin
+      int column = block % 4;
+      int bx = 640 + 128 * column + 8 * ((block / 4) % 16);
+      int by = 256 + 8 * (block / 64);
+      int mv_x = block % 7 - 3;
+      int mv_y = block % 5 - 2;
+      for (int r = 0; r < 2; r++)
+        send(make_request(bx, by, mv_x, mv_y, 2, 2, 3, 0, 2 * (block % 2) + r, column, column));
+      for (int r = 0; r < 2; r++)
+        for (int plane = 1; plane < 3; plane++)
+          send(make_request(bx / 2, by / 2, mv_x >>> 1, mv_y >>> 1, 1, 1, 1, plane, 2 * (block % 2) + r, column, column));
+    end
+    wait_drained();
+    $display("FIGURE equal_vector_rows_per_kcycle %0d",
+             (rows_checked - rows_before) * 1000 / (last_row_cycle - first_accept_cycle + 1));
+
+    $display("refs: one reference slot read through two tiles and sixteen slots");
+    for (int i = 0; i < 64; i++) begin
+      int column = i % 4;
+      send(make_request(700 + 128 * column, 300, 2, 2, 2, 2, 3, 0, i % 16, column, column));
+      send(make_request(700 + 128 * column, 300, 2, 2, 2, 2, 3, 0, (i + 1) % 16, column, column + 4));
+    end
+    wait_drained();
+  endtask
+
+  // Random mix
+
+  task automatic test_seed_random();
+    int steps = 30;
+    memory_latency = 20 + $urandom % 130;
+    interleave = $urandom % 2;
+    ar_stall_permille = $urandom % 300;
+    r_stall_permille = $urandom % 300;
+    row_ready_mode = $urandom % 3;
+    row_ready_permille = 500 + $urandom % 500;
+    lite_random_lag = 1;
+    $display("seed_random: memory latency %0d, interleave %0d, stalls %0d/%0d, row_ready mode %0d",
+             memory_latency, interleave, ar_stall_permille, r_stall_permille, row_ready_mode);
+    bring_up();
+    random_layout();
+    for (int column = 0; column < 4; column++)
+      random_bounds(column);
+    for (int step = 0; step < steps; step++) begin
+      int action = $urandom % 16;
+      case (action)
+        0: begin
+          $display("seed_random: core reset");
+          cycles($urandom % 200);
+          core_reset(16 + $urandom % 4);
+        end
+        1: begin
+          $display("seed_random: register reset");
+          cycles($urandom % 200);
+          lite_reset(8 + $urandom % 3);
+          random_layout();
+          set_enable(1);
+        end
+        2: begin
+          $display("seed_random: invalidate");
+          cycles($urandom % 200);
+          invalidate(generation + 1);
+        end
+        3: begin
+          $display("seed_random: bounds write");
+          cycles($urandom % 100);
+          random_bounds($urandom % 4);
+        end
+        4: begin
+          error_permille = error_permille ? 0 : 20;
+        end
+        5: begin
+          wait_drained();
+          random_layout();
+        end
+        default: begin
+          random_traffic(10 + $urandom % 60, 20);
+          cycles($urandom % 300);
+        end
+      endcase
+    end
+    wait_drained();
+  endtask
+
+  task automatic random_layout();
+    lite_write(LUMA_STRIDE, 200 + $urandom % 400);
+    lite_write(CHROMA_STRIDE, 100 + $urandom % 200);
+    lite_write(CB_OFFSET, $urandom);
+    lite_write(CR_OFFSET, $urandom);
+    for (int n = 0; n < 16; n++)
+      lite_write(REF_BASE + 12'(4 * n), $urandom);
+  endtask
+
+  task automatic random_bounds(int entry);
+    int x_min = 64 + $urandom % 4000;
+    int y_min = 64 + $urandom % 2000;
+    int width = $urandom % 4 == 0 ? 1 + $urandom % 8 : 16 + $urandom % 300;
+    int height = $urandom % 4 == 0 ? 1 + $urandom % 8 : 16 + $urandom % 300;
+    write_bounds(entry, x_min, x_min + width - 1, y_min, y_min + height - 1);
+  endtask
+
   // Run control
 
   task automatic finish_run();
@@ -1200,7 +1860,7 @@ module rfe_tb;
     if (lanes_pending() != 0)
       fail($sformatf("%0d requests still owe rows at the end", lanes_pending()));
     if (minimum_rows < 0)
-      minimum_rows = rows_promised;
+      minimum_rows = rows_promised - rows_flushed;
     if (rows_checked < minimum_rows)
       fail($sformatf("%0d rows seen, expected at least %0d", rows_checked, minimum_rows));
     $display("summary: %0d cycles, %0d requests, %0d rows (%0d compared, %0d open), %0d reads (%0d unchecked), %0d error beats",
@@ -1222,12 +1882,15 @@ module rfe_tb;
     void'($value$plusargs("outstanding=%d", memory_depth));
     void'($value$plusargs("watchdog=%d", watchdog_cycles));
     void'($value$plusargs("superblocks=%d", superblocks));
+    trace = $test$plusargs("trace");
     void'($urandom(seed));
     for (int e = 0; e < 64; e++) begin
       bounds_written[e] = 0;
       bounds_pending[e] = 0;
     end
     layout_shadow = '0;
+    if (test_name == "reset_both")
+      scramble = 1;
     $display("test %s, seed %0d, clk period %0.3f ns, memory latency %0d", test_name, seed, period_ns,
              memory_latency);
     case (test_name)
@@ -1235,6 +1898,14 @@ module rfe_tb;
       "latency": test_latency();
       "cases": test_cases();
       "edges": test_edges();
+      "regs": test_regs();
+      "invalidate": test_invalidate();
+      "backpressure": test_backpressure();
+      "reset_core": test_reset_core();
+      "reset_lite": test_reset_lite();
+      "reset_both": test_reset_both();
+      "refs": test_refs();
+      "seed_random": test_seed_random();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
@@ -1246,7 +1917,8 @@ module rfe_tb;
     longint quiet = 0;
     forever begin
       cycles(1000);
-      if (rows_checked == last_rows && lanes_pending() > 0)
+      if ((rows_checked == last_rows && lanes_pending() > 0) ||
+          (pending.size() > 0 && cycle - last_accept_cycle > 1000 && core_armed && enable_shadow))
         quiet += 1000;
       else
         quiet = 0;

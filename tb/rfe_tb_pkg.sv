@@ -179,6 +179,16 @@ package rfe_tb_pkg;
     return n;
   endfunction
 
+  // Edge words: the needed area widened to whole 8-sample words, kept inside the tile
+  function automatic rectangle_t edge_word_area(rectangle_t area, rectangle_t tile);
+    rectangle_t w;
+    w.x_min = clamp(area.x_min & ~7, tile.x_min, tile.x_max);
+    w.x_max = clamp(area.x_max | 7, tile.x_min, tile.x_max);
+    w.y_min = clamp(area.y_min & ~7, tile.y_min, tile.y_max);
+    w.y_max = clamp(area.y_max | 7, tile.y_min, tile.y_max);
+    return w;
+  endfunction
+
   // Whether a read burst covers samples of the area
   function automatic bit read_touches(layout_t layout, int ref_slot, int plane, rectangle_t area,
                                       logic [39:0] address, int beats);
@@ -214,6 +224,8 @@ package rfe_tb_pkg;
     bit alive [2];
     logic [55:0] bounds [2];
     rectangle_t area [2];
+    rectangle_t word_area [2];
+    rectangle_t wide_area [2];
     logic [239:0] row [2][23];
     layout_t layout;
     longint accept_cycle;
@@ -238,6 +250,8 @@ package rfe_tb_pkg;
       int a = alternatives;
       bounds[a] = bounds_value;
       area[a] = needed_area(data, bounds_value);
+      word_area[a] = edge_word_area(area[a], plane_bounds(bounds_value, unpack_request(data).plane));
+      wide_area[a] = edge_word_area(area[a], '{x_min: 0, x_max: 1 << 20, y_min: 0, y_max: 1 << 20});
       layout = layout_value;
       alive[a] = 1;
       for (int r = 0; r < rows; r++)
