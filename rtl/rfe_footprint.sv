@@ -4,7 +4,8 @@ module rfe_footprint
   import rfe_lane_pkg::*;
 (
   input  logic [151:0] request,
-  output request_t     corners
+  output request_t     corners,
+  output logic [5:0]   first_slot
 );
 
   logic [13:0]        x;
@@ -83,6 +84,38 @@ module rfe_footprint
   assign y_first_above = sum4(y_max, ~{4'b0000, y}, ~vector_y, taps, 2'b11);
   assign y_last_below = sum4({4'b0000, y}, vector_y, y_span - taps, ~y_min, 2'b01);
   assign y_last_above = sum4(y_max, ~{4'b0000, y}, ~vector_y, taps - y_span, 2'b11);
+
+  // The slot of the first line goes straight to the tag SRAM, so it is
+  // picked from slots worked out for each clamp case, and the bound
+  // compares come last.
+  logic [2:0][8:0]       column_case;
+  logic [2:0][11:0]      row_case;
+  logic [2:0][2:0][5:0]  slot_case;
+  logic [1:0]            column_choice;
+  logic [1:0]            row_choice;
+
+  assign column_case[0] = x_first[13:5];
+  assign column_case[1] = x_min[13:5];
+  assign column_case[2] = x_max[13:5];
+  assign row_case[0] = {y_first[13:2]};
+  assign row_case[1] = y_min[13:2];
+  assign row_case[2] = y_max[13:2];
+
+  for (genvar column = 0; column < 3; column++) begin : g_column_case
+    for (genvar row = 0; row < 3; row++) begin : g_row_case
+      rfe_line_index u_index (
+        .ref_slot (request[71:68]),
+        .plane    (plane),
+        .column   (column_case[column]),
+        .row      (row_case[row]),
+        .slot     (slot_case[column][row])
+      );
+    end
+  end
+
+  assign column_choice = x_first_below[17] ? 2'd1 : (x_first_above[17] ? 2'd2 : 2'd0);
+  assign row_choice = y_first_below[17] ? 2'd1 : (y_first_above[17] ? 2'd2 : 2'd0);
+  assign first_slot = slot_case[column_choice][row_choice];
 
   // fill the queue entry
   always_comb begin

@@ -61,6 +61,7 @@ module rfe_lane #(
   logic                  request_clock;
   logic                  clear;
   request_t              corners;
+  logic [5:0]            first_slot;
   logic [INDEX_BITS:0]   queue_tail;
   logic [INDEX_BITS-1:0] queue_head;
   logic [COUNT_BITS-1:0] queue_count;
@@ -158,8 +159,9 @@ module rfe_lane #(
 
   // clamp the footprint corners and queue them
   rfe_footprint u_footprint (
-    .request (request),
-    .corners (corners)
+    .request    (request),
+    .corners    (corners),
+    .first_slot (first_slot)
   );
 
   rfe_req_queue #(
@@ -190,6 +192,7 @@ module rfe_lane #(
     .queue_tail         (queue_tail),
     .queue_push         (request_valid),
     .push_entry         (corners),
+    .push_slot          (first_slot),
     .look_index         (look_index),
     .look_entry         (look_entry),
     .retire             (retire),

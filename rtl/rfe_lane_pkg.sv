@@ -31,6 +31,12 @@ package rfe_lane_pkg;
     logic [13:0] edge_fixed;
   } request_t;
 
+  // sources of a merge output
+  localparam logic [1:0] SOURCE_ROTATED = 2'd0;
+  localparam logic [1:0] SOURCE_LOW = 2'd1;
+  localparam logic [1:0] SOURCE_HIGH = 2'd2;
+  localparam logic [1:0] SOURCE_LAST = 2'd3;
+
   // column selects of one row before expansion
   typedef struct packed {
     logic       by_row;

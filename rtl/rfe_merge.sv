@@ -21,39 +21,52 @@ module rfe_merge
   output logic             merged_last
 );
 
-  // copies of the hold flag, one for each group of 40 samples
-  localparam int HOLD_COPIES = 8;
-
-  logic [319:0]                 bank_words;
-  logic [23:0][4:0]             column;
-  logic                         first_valid;
-  logic                         first_zero;
-  logic                         first_last;
-  logic [11:0]                  first_tag;
-  logic [HOLD_COPIES-1:0]       first_hold;
-  logic [23:0][4:0]             low_select;
-  logic [23:0][4:0]             high_select;
-  logic                         first_clock;
-  logic [31:0][9:0]             samples;
-  logic [23:0][9:0]             low_sample;
-  logic [23:0][9:0]             high_sample;
-  logic                         second_valid;
-  logic                         second_zero;
-  logic                         second_last;
-  logic [11:0]                  second_tag;
-  logic [23:0][9:0]             second_low;
-  logic [23:0][9:0]             second_high;
-  logic                         second_clock;
+  logic [319:0]           bank_words;
+  logic [4:0]             rotation;
+  logic [4:0]             low_select;
+  logic [4:0]             high_select;
+  logic [4:0]             last_select;
+  logic [23:0][1:0]       source;
+  logic                   first_valid;
+  logic                   first_zero;
+  logic                   first_last;
+  logic [11:0]            first_tag;
+  logic [23:0][1:0]       first_source;
+  logic [9:0]             first_hold;
+  logic [9:0][4:0]        first_rotation;
+  logic [9:0][4:0]        first_low;
+  logic [9:0][4:0]        first_high;
+  logic [9:0][4:0]        first_last_select;
+  logic                   first_clock;
+  logic [31:0][9:0]       samples;
+  logic [23:0][9:0]       rotated;
+  logic [9:0]             low_sample;
+  logic [9:0]             high_sample;
+  logic [9:0]             last_sample;
+  logic                   second_valid;
+  logic                   second_zero;
+  logic                   second_last;
+  logic [11:0]            second_tag;
+  logic [23:0][1:0]       second_source;
+  logic [23:0][9:0]       second_rotated;
+  logic [9:0]             second_low;
+  logic [9:0]             second_high;
+  logic [9:0]             second_last_sample;
+  logic                   second_clock;
 
   // capture bank words in the cycle after every read
   always_ff @(posedge clk) begin
     bank_words <= bank_data;
   end
 
-  // expand the selects of the row
+  // work out the selects of the row
   rfe_column_select u_select (
-    .select (stage_select),
-    .column (column)
+    .select      (stage_select),
+    .rotation    (rotation),
+    .low_select  (low_select),
+    .high_select (high_select),
+    .last_select (last_select),
+    .source      (source)
   );
 
   // register the row for the first stage
@@ -76,47 +89,60 @@ module rfe_merge
     first_zero <= stage_zero;
     first_last <= stage_last;
     first_tag <= stage_tag;
+    first_source <= source;
   end
 
-  // Each half of the first stage, and each group of samples, has its own
-  // copy of its select, placed beside the gates that it drives. Keep stops
-  // synthesis from merging the copies.
+  // Each bit of the samples has its own rotator and shared-sample picks,
+  // with their own copies of the selects and of the hold flag, placed
+  // beside them. Keep stops synthesis from merging the copies.
   (* keep *)
   always_ff @(posedge first_clock) begin
-    first_hold <= {HOLD_COPIES{stage_hold}};
+    first_hold <= {10{stage_hold}};
+    first_rotation <= {10{rotation}};
+    first_low <= {10{low_select}};
+    first_high <= {10{high_select}};
+    first_last_select <= {10{last_select}};
   end
 
-  (* keep *)
-  always_ff @(posedge first_clock) begin
-    low_select <= column;
-  end
-
-  (* keep *)
-  always_ff @(posedge first_clock) begin
-    high_select <= column;
-  end
-
-  // pick the sample within each half of the 32
+  // choose bank words or the hold register
   always_comb begin
     for (int sample = 0; sample < 32; sample++) begin
-      samples[sample] = first_hold[sample * HOLD_COPIES / 32] ? hold_data[10 * sample +: 10] : bank_words[10 * sample +: 10];
+      for (int bit_index = 0; bit_index < 10; bit_index++) begin
+        samples[sample][bit_index] = first_hold[bit_index] ? hold_data[10 * sample + bit_index] : bank_words[10 * sample + bit_index];
+      end
     end
   end
 
+  // rotate each bit plane of the 32 samples
   always_comb begin
-    for (int index = 0; index < 24; index++) begin
-      low_sample[index] = 10'd0;
-      high_sample[index] = 10'd0;
-      for (int sample = 0; sample < 16; sample++) begin
-        low_sample[index] = low_sample[index] | (samples[sample] & {10{low_select[index] == 5'(sample)}});
-        high_sample[index] = high_sample[index] | (samples[16 + sample] & {10{high_select[index] == 5'(16 + sample)}});
+    for (int bit_index = 0; bit_index < 10; bit_index++) begin
+      logic [31:0] bits;
+      for (int sample = 0; sample < 32; sample++) begin
+        bits[sample] = samples[sample][bit_index];
       end
+      for (int level = 0; level < 5; level++) begin
+        if (first_rotation[bit_index][level]) begin
+          bits = 32'({bits, bits} >> (1 << level));
+        end
+      end
+      for (int index = 0; index < 24; index++) begin
+        rotated[index][bit_index] = bits[index];
+      end
+    end
+  end
+
+  // pick the three shared samples
+  always_comb begin
+    for (int bit_index = 0; bit_index < 10; bit_index++) begin
+      low_sample[bit_index] = samples[first_low[bit_index]][bit_index];
+      high_sample[bit_index] = samples[first_high[bit_index]][bit_index];
+      last_sample[bit_index] = samples[first_last_select[bit_index]][bit_index];
     end
   end
 
   assign hold_busy = first_valid && first_hold[0];
 
-  // register both halves for the second stage
+  // register the rotated row and the shared samples
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       second_valid <= 1'b0;
@@ -136,14 +162,25 @@ module rfe_merge
     second_zero <= first_zero;
     second_last <= first_last;
     second_tag <= first_tag;
+    second_rotated <= rotated;
     second_low <= low_sample;
     second_high <= high_sample;
+    second_last_sample <= last_sample;
+    second_source <= first_source;
   end
 
-  // join the halves, or give zero for plane 3
+  // pick each output's source, or zero for plane 3
   always_comb begin
     for (int index = 0; index < 24; index++) begin
-      merged_data[10 * index +: 10] = (second_low[index] | second_high[index]) & {10{!second_zero}};
+      case (second_source[index])
+        SOURCE_ROTATED: merged_data[10 * index +: 10] = second_rotated[index];
+        SOURCE_LOW: merged_data[10 * index +: 10] = second_low;
+        SOURCE_HIGH: merged_data[10 * index +: 10] = second_high;
+        default: merged_data[10 * index +: 10] = second_last_sample;
+      endcase
+      if (second_zero) begin
+        merged_data[10 * index +: 10] = 10'd0;
+      end
     end
   end
 

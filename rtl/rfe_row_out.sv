@@ -22,12 +22,17 @@ module rfe_row_out (
   localparam int SKID_DEPTH = 4;
   localparam int CAPACITY = SKID_DEPTH + 1;
 
+  // copies of the one-hot read pointer, one for each group of 60 bits
+  localparam int READ_COPIES = 4;
+
   logic [2:0]                    occupancy;
   logic                          transfer;
   logic                          output_free;
   logic                          skid_empty;
   logic [1:0]                    skid_write;
   logic [1:0]                    skid_read;
+  logic [READ_COPIES-1:0][SKID_DEPTH-1:0] skid_select;
+  logic [239:0]                  skid_head;
   logic [2:0]                    skid_count;
   logic                          skid_push;
   logic                          skid_pop;
@@ -79,7 +84,27 @@ module rfe_row_out (
   );
 
   always_ff @(posedge output_clock) begin
-    row_data <= skid_empty ? merged_data : skid_data[skid_read];
+    row_data <= skid_empty ? merged_data : skid_head;
+  end
+
+  // Read the skid buffer through one-hot copies of the read pointer, each
+  // driving a quarter of the row, to keep the pointer's load small.
+  always_comb begin
+    for (int bit_index = 0; bit_index < 240; bit_index++) begin
+      skid_head[bit_index] = 1'b0;
+      for (int entry = 0; entry < SKID_DEPTH; entry++) begin
+        skid_head[bit_index] = skid_head[bit_index] | (skid_data[entry][bit_index] & skid_select[bit_index * READ_COPIES / 240][entry]);
+      end
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      skid_select <= {READ_COPIES{SKID_DEPTH'(1)}};
+    end else if (skid_pop) begin
+      skid_select <= {READ_COPIES{SKID_DEPTH'(1) << (skid_read + 2'd1)}};
+    end
   end
 
   // keep rows that arrive while the port is held

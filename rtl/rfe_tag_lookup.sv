@@ -15,6 +15,7 @@ module rfe_tag_lookup
   input  logic [INDEX_BITS:0]   queue_tail,
   input  logic                  queue_push,
   input  request_t              push_entry,
+  input  logic [5:0]            push_slot,
   output logic [INDEX_BITS-1:0] look_index,
   input  request_t              look_entry,
 
@@ -112,6 +113,9 @@ module rfe_tag_lookup
   logic                  pass;
   logic                  complete;
   logic                  pin;
+  logic                  pin_q;
+  logic [5:0]            pin_slot_q;
+  logic                  pinned_now;
   logic                  flush;
   logic                  flush_q;
   logic                  allocate_q;
@@ -122,7 +126,13 @@ module rfe_tag_lookup
   logic [27:0]           tag_rdata;
   logic [63:0]           line_valid;
   logic [63:0]           line_pending;
-  logic [63:0]           line_pinned;
+  logic [63:0]           valid_next;
+  logic [63:0]           pending_next;
+  logic [63:0]           pinned_next;
+  logic [5:0]            state_slot;
+  logic                  check_state_valid;
+  logic                  check_state_pending;
+  logic                  check_state_pinned;
   logic [COUNT_BITS-1:0] requests_ahead;
   logic [2:0]            rows_done;
   logic                  miss_skid_valid;
@@ -208,13 +218,7 @@ module rfe_tag_lookup
     .slot     (current_slot)
   );
 
-  rfe_line_index u_bypass_index (
-    .ref_slot (push_entry.ref_slot),
-    .plane    (push_entry.plane),
-    .column   (push_entry.column_first[13:5]),
-    .row      (push_entry.row_first[13:2]),
-    .slot     (bypass_slot)
-  );
+  assign bypass_slot = push_slot;
 
   always_comb begin
     if (current_match) begin
@@ -274,8 +278,8 @@ module rfe_tag_lookup
   // judge the line whose tag has been read
   assign check_line = check_valid && !check_token.no_line;
   assign tag_match = check_tag[26:0] == {check_token.ref_slot, check_token.plane, check_token.column, check_token.row};
-  assign hit = check_line && tag_match && (line_valid[check_token.slot] || line_pending[check_token.slot]);
-  assign allocate = check_line && !hit && !line_pinned[check_token.slot] && !line_pending[check_token.slot] && !miss_skid_valid;
+  assign hit = check_line && tag_match && (check_state_valid || check_state_pending);
+  assign allocate = check_line && !hit && !pinned_now && !check_state_pending && !miss_skid_valid;
   assign pass = check_valid && (check_token.no_line || hit);
   assign complete = pass || allocate;
 
@@ -341,6 +345,19 @@ module rfe_tag_lookup
     end
   end
 
+  // The check stage reads the state of its slot from a register, loaded
+  // with the state that the slot will have in the next cycle. No
+  // allocation can change it then, because a line enters the check stage
+  // only when nothing there allocates, and a waiting line never allocates
+  // while it waits.
+  assign state_slot = check_load ? read_line.slot : check_token.slot;
+
+  always_ff @(posedge clk) begin
+    check_state_valid <= valid_next[state_slot];
+    check_state_pending <= pending_next[state_slot];
+    check_state_pinned <= pinned_next[state_slot];
+  end
+
   // track lookahead progress against the row stream
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -365,8 +382,22 @@ module rfe_tag_lookup
   assign right_held = line_valid[right_slot];
 
   // Keep valid, pending and pin count of every slot. The check stage's
-  // decision arrives late, so it selects between values prepared without it.
+  // decision arrives late, so a pin is counted one cycle later, and the
+  // check stage sees a pin in flight through its own compare.
   assign pin = hit || allocate;
+  assign pinned_now = check_state_pinned || (pin_q && pin_slot_q == check_token.slot);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pin_q <= 1'b0;
+    end else begin
+      pin_q <= pin;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pin_slot_q <= check_token.slot;
+  end
 
   for (genvar slot = 0; slot < 64; slot++) begin : g_slot
     logic                checked;
@@ -375,19 +406,23 @@ module rfe_tag_lookup
     logic [PIN_BITS-1:0] pin_count;
     logic [PIN_BITS-1:0] count_if_pinned;
     logic [PIN_BITS-1:0] count_otherwise;
+    logic [PIN_BITS-1:0] count_next;
 
     assign checked = check_token.slot == 6'(slot);
     assign pin_down = (release_left && release_left_slot == 6'(slot)) || (release_right && release_right_slot == 6'(slot));
     assign filled = fill_done && fill_done_slot == 6'(slot);
     assign count_if_pinned = pin_down ? pin_count : pin_count + 1'b1;
     assign count_otherwise = pin_down ? pin_count - 1'b1 : pin_count;
-    assign line_pinned[slot] = pin_count != '0;
+    assign count_next = pin_q && pin_slot_q == 6'(slot) ? count_if_pinned : count_otherwise;
+    assign valid_next[slot] = !ctl_clear && (line_valid[slot] || filled);
+    assign pending_next[slot] = line_pending[slot] && !filled;
+    assign pinned_next[slot] = count_next != '0;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         pin_count <= '0;
       end else begin
-        pin_count <= pin && checked ? count_if_pinned : count_otherwise;
+        pin_count <= count_next;
       end
     end
 
