@@ -107,7 +107,8 @@ module rfe_axi_memory
     end else begin
       // Take a new read
       if (arvalid && arready)
-        reads.push_back('{address: araddr, length: int'(arlen) + 1, id: int'(arid), due: cycle + latency, beat: 0});
+        reads.push_back('{address: araddr, length: int'(arlen) + 1, id: int'(arid),
+                          due: cycle + latency + (interleave ? $urandom % (latency / 2 + 1) : 0), beat: 0});
 
       // Retire the beat just taken
       if (rvalid && rready) begin

@@ -178,6 +178,7 @@ module rfe_tb;
 
   longint cycle = 0;
   int errors = 0;
+  int error_lines = 20;
   string first_error = "";
 
   // Reset drivers and arming
@@ -301,7 +302,7 @@ module rfe_tb;
     errors++;
     if (errors == 1)
       first_error = message;
-    if (errors <= 20)
+    if (errors <= error_lines)
       $display("ERROR cycle %0d: %s", cycle, message);
   endfunction
 
@@ -405,11 +406,14 @@ module rfe_tb;
       first_accept_cycle = cycle;
     if (!bounds_written[entry] && !bounds_pending[entry])
       fail($sformatf("bench error: request uses entry %0d, which was never written", entry));
-    if (bounds_pending[entry]) begin
-      e.add_alternative(bounds_now[entry], layout_shadow, generation);
-      e.add_alternative(bounds_next[entry], layout_shadow, generation);
-    end else begin
-      e.add_alternative(bounds_now[entry], layout_shadow, generation);
+    // Alternatives: old and new bounds inside a write's window, and both pictures inside an invalidate's
+    for (int picture = 0; picture < 2; picture++) begin
+      int picture_generation = picture == 0 ? generation : generation_after_invalidate;
+      if (picture == 1 && !(invalidate_pending && generation_after_invalidate >= 0))
+        break;
+      e.add_alternative(bounds_now[entry], layout_shadow, picture_generation);
+      if (bounds_pending[entry])
+        e.add_alternative(bounds_next[entry], layout_shadow, picture_generation);
     end
     if (!enable_shadow && cycle > enable_cleared_cycle + 8)
       fail($sformatf("request tag %03h accepted while CTRL.enable is clear", q.tag));
@@ -840,6 +844,7 @@ module rfe_tb;
         0: ready[lane] = 1;
         1: ready[lane] = chance(row_ready_permille);
         3: ready[lane] = lane != 0 && chance(row_ready_permille);
+        4: ready[lane] = 0;
         default: begin
           if (spell_left[lane] == 0) begin
             spell_high[lane] = !spell_high[lane];
@@ -1503,6 +1508,64 @@ module rfe_tb;
     wait_drained();
     if (read_last_cycle[line] < invalidate_b_cycle)
       fail($sformatf("line %010h, filled before an invalidate, was used after it", line));
+    $display("invalidate: edge-store hit before the invalidate, same edge footprint after");
+    request = make_request(720, 256, 0, -40, 2, 2, 3, 0, 1, 0, 0);
+    send(request);
+    wait_drained();
+    send({12'(next_tag()), request[83:0]});
+    wait_drained();
+    invalidate(generation + 1);
+    send({12'(next_tag()), request[83:0]});
+    wait_drained();
+
+    $display("invalidate: requests waiting for the first cycle after the B response");
+    for (int round = 0; round < 4; round++) begin
+      logic [95:0] held [$];
+      for (int column = 0; column < 4; column++) begin
+        held.push_back(make_request(660 + 128 * column + 9 * round, 300, 0, 0, 2, 2, 3, round % 3, 0, column, column));
+        held.push_back(make_request(650 + 128 * column, 380, 0, 30, 1, 2, 3, 0, 1, column, column));
+        held.push_back(make_request(640 + 128 * column, 290 + round, -20, 0, 2, 2, 3, 0, 2, column, column));
+      end
+      foreach (held[i])
+        send(held[i]);
+      wait_drained();
+      fork
+        invalidate(generation + 1);
+        begin
+          wait (invalidate_pending);
+          foreach (held[i])
+            send({12'(next_tag()), held[i][83:0]});
+        end
+      join
+      wait_drained();
+    end
+
+    $display("invalidate: queues full and row_ready low");
+    for (int round = 0; round < 2; round++) begin
+      row_ready_mode = 4;
+      random_traffic(100);
+      cycles(400);
+      fork
+        invalidate(generation + 1);
+        begin
+          cycles(600);
+          row_ready_mode = round == 0 ? 0 : 2;
+        end
+      join
+      wait_drained();
+    end
+    row_ready_mode = 0;
+
+    $display("invalidate: two in a row with misses in flight");
+    for (int round = 0; round < 3; round++) begin
+      random_traffic(60);
+      wait (memory_outstanding > 4 || pending.size() == 0);
+      invalidate(generation + 1);
+      random_traffic(30);
+      wait (memory_outstanding > 0 || pending.size() == 0);
+      invalidate(generation + 1);
+      wait_drained();
+    end
     $display("invalidate: %0d invalidates, picture generation %0d", invalidate_count, generation);
   endtask
 
@@ -1768,6 +1831,18 @@ module rfe_tb;
     $display("FIGURE equal_vector_rows_per_kcycle %0d",
              (rows_checked - rows_before) * 1000 / (last_row_cycle - first_accept_cycle + 1));
 
+    $display("refs: lines that share their low index bits, with evictions and row_ready spells");
+    write_bounds(10, 0, 4095, 0, 2047);
+    row_ready_mode = 2;
+    row_ready_permille = 800;
+    for (int i = 0; i < 400; i++) begin
+      int column = $urandom % 16;
+      int line_row = $urandom % 16;
+      send(make_request(64 * column + 1 + $urandom % 27, 32 * line_row + 1, 0, 0, 0, 0, 0, 0, i % 2, 10, 4 * ($urandom % 4) + (i / 100)));
+    end
+    wait_drained();
+    row_ready_mode = 0;
+
     $display("refs: one reference slot read through two tiles and sixteen slots");
     for (int i = 0; i < 64; i++) begin
       int column = i % 4;
@@ -1883,6 +1958,7 @@ module rfe_tb;
     void'($value$plusargs("watchdog=%d", watchdog_cycles));
     void'($value$plusargs("superblocks=%d", superblocks));
     trace = $test$plusargs("trace");
+    void'($value$plusargs("error_lines=%d", error_lines));
     void'($urandom(seed));
     for (int e = 0; e < 64; e++) begin
       bounds_written[e] = 0;
