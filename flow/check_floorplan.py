@@ -114,6 +114,32 @@ def reach(net):
     return scan_pins, ports
 
 
+def first_stage(inst):
+    # A flop fed by an input port through buffers alone, whose output feeds one other flop's D and nothing else
+    net = inst.findITerm("D").getNet()
+    while net is not None and not list(net.getBTerms()):
+        drivers = [iterm.getInst() for iterm in net.getITerms() if iterm.isOutputSignal()]
+        if len(drivers) != 1 or not drivers[0].getMaster().getName().startswith("BUF"):
+            return False
+        net = drivers[0].findITerm("A").getNet()
+    if net is None:
+        return False
+    loads = []
+    pending = [inst.findITerm("QN").getNet()]
+    while pending:
+        current = pending.pop()
+        for iterm in current.getITerms() if current is not None else []:
+            if not iterm.isInputSignal():
+                continue
+            if iterm.getInst().getMaster().getName().startswith("BUF"):
+                pending.append(iterm.getInst().findITerm("Y").getNet())
+            elif iterm.getMTerm().getName() != "SI":
+                loads.append(iterm)
+        if current is not None and list(current.getBTerms()):
+            loads.append(None)
+    return len(loads) == 1 and loads[0] is not None and loads[0].getMTerm().getName() == "D"
+
+
 def layer_number(name):
     return int(name[1:]) if re.fullmatch(r"M\d", name) else 0
 
@@ -349,10 +375,8 @@ for chain in recorded:
            f"flops clocked from {sorted(clocks)}, recorded {chain['clock']}, flow settings {wanted}")
     if walked:
         last = block.findInst(walked[-1])
-        data_net = last.findITerm("D").getNet()
-        first_stage = data_net is not None and len(list(data_net.getBTerms())) > 0
-        report(f"chain {index} end", not first_stage,
-               f"ends on {walked[-1]}{', a first stage fed by a port' if first_stage else ''}")
+        report(f"chain {index} end", not first_stage(last),
+               f"ends on {walked[-1]}{', the first stage of a synchronizer' if first_stage(last) else ''}")
 
 print(f"check: {len(misses)} misses" + (f": {', '.join(misses)}" if misses else ""), flush=True)
 sys.exit(1 if misses else 0)

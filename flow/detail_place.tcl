@@ -40,4 +40,5 @@ foreach inst [$block getInsts] {
 }
 puts "rfe: placed setup WNS [format %.1f $wns] ps, TNS [format %.1f $tns] ps, hold WNS [format %.1f $whs] ps, cell area [format %.0f $area] um2"
 
+connect_supplies
 write_db $::env(RFE_OUTPUT)

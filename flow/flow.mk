@@ -10,8 +10,10 @@ export RFE_SDC_HELPER := $(abspath $(dir $(realpath $(shell command -v signoff))
 RFE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 RFE_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
-RFE_SLOW_LIBS = $(sort $(wildcard $(RFE_LIB_DIR)/asap7sc7p5t_*VT_SS_nldm_2*)) \
-                $(RFE_LIB_DIR)/fakeram_256x128.lib $(RFE_LIB_DIR)/fakeram7_64x28.lib
+RFE_SRAM_LIBS = $(RFE_LIB_DIR)/fakeram_256x128.lib $(RFE_LIB_DIR)/fakeram7_64x28.lib
+RFE_SLOW_LIBS = $(sort $(wildcard $(RFE_LIB_DIR)/asap7sc7p5t_*VT_SS_nldm_2[12]*)) $(RFE_SRAM_LIBS)
+RFE_TYPICAL_LIBS = $(sort $(wildcard $(RFE_LIB_DIR)/asap7sc7p5t_*VT_TT_nldm_2[12]*)) $(RFE_SRAM_LIBS)
+RFE_FAST_LIBS = $(sort $(wildcard $(RFE_LIB_DIR)/asap7sc7p5t_*VT_FF_nldm_2[12]*)) $(RFE_SRAM_LIBS)
 
 RFE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(RFE_THREADS) DONT_USE_CELLS="$(RFE_DONT_USE)"
 
@@ -26,15 +28,16 @@ rfe_top_CHAINS = clk clk clk lite_clk
 rfe_top_LIBS = $(RFE_SLOW_LIBS) build/rfe_lane/views/rfe_lane_slow.lib
 rfe_top_RTL = $(shell $(RFE_PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 
-# Run one OpenROAD stage: level, script, input, output and extra options
+# Run one OpenROAD stage: level, script, input, output, extra options, and the libraries and corner name if not the slow ones
 define rfe_stage
 	@mkdir -p build/$(1)/logs
 	@echo "$(1): $(notdir $(4)) from $(notdir $(3))"
 	@RFE_LEVEL=$(1) RFE_INPUT=$(3) RFE_OUTPUT=$(4) RFE_LAYERS=$($(1)_LAYERS) RFE_CHAINS="$($(1)_CHAINS)" \
-	 RFE_LIBS="$($(1)_LIBS)" RFE_SDC=constraints/$(1)_func.sdc RFE_BUILD=build/$(1) RFE_DONT_USE="$(RFE_DONT_USE)" \
+	 RFE_LIBS="$(or $(6),$($(1)_LIBS))" RFE_SDC=constraints/$(1)_func.sdc RFE_BUILD=build/$(1) RFE_DONT_USE="$(RFE_DONT_USE)" RFE_CORNER=$(or $(7),slow) \
 	 openroad -no_init -exit -threads $(RFE_THREADS) $(5) $(2) > build/$(1)/logs/$(basename $(notdir $(4))).log 2>&1 \
 	 || { tail -n 30 build/$(1)/logs/$(basename $(notdir $(4))).log; exit 1; }
 	@grep -h '^rfe:' build/$(1)/logs/$(basename $(notdir $(4))).log || true
+	@! grep -h 'STA-0[0-9]*\] .* not found' build/$(1)/logs/$(basename $(notdir $(4))).log
 endef
 
 define rfe_level
@@ -86,13 +89,16 @@ $(1)-early: build/$(1)/3_place.odb
 	signoff run signoff/$(1).toml --early build/$(1)/3_place.odb --out build/signoff_early_$(1)
 endef
 
-$(eval $(call rfe_level,rfe_lane,,))
-$(eval $(call rfe_level,rfe_top,build/rfe_lane/views/rfe_lane.lef build/rfe_lane/views/rfe_lane_slow.lib,build/rfe_lane/views/rfe_lane.lef))
-
-# Lane views for the top
-build/rfe_lane/views/rfe_lane.lef build/rfe_lane/views/rfe_lane_slow.lib &: build/rfe_lane/3_place.odb flow/views.tcl
+# Lane views for the top, one session for each corner
+RFE_VIEWS = build/rfe_lane/views/rfe_lane.lef $(foreach corner,slow typical fast,build/rfe_lane/views/rfe_lane_$(corner).lib)
+$(RFE_VIEWS) &: build/rfe_lane/3_place.odb flow/views.tcl
 	@mkdir -p build/rfe_lane/views
 	$(call rfe_stage,rfe_lane,flow/views.tcl,$<,build/rfe_lane/views/rfe_lane.lef)
+	$(call rfe_stage,rfe_lane,flow/views.tcl,$<,build/rfe_lane/views/rfe_lane_typical.lib,,$(RFE_TYPICAL_LIBS),typical)
+	$(call rfe_stage,rfe_lane,flow/views.tcl,$<,build/rfe_lane/views/rfe_lane_fast.lib,,$(RFE_FAST_LIBS),fast)
+
+$(eval $(call rfe_level,rfe_lane,,))
+$(eval $(call rfe_level,rfe_top,$(RFE_VIEWS),build/rfe_lane/views/rfe_lane.lef))
 
 .PHONY: flow-lane flow-top flow-images flow-check
 flow-lane: rfe_lane-place rfe_lane-check

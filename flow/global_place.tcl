@@ -17,6 +17,7 @@ if {[llength [$scan_enable getITerms]]} {
 global_placement -timing_driven -routability_driven -density 0.60 -pad_left 1 -pad_right 1
 
 # Report and save
+connect_supplies
 estimate_parasitics -placement
 puts "rfe: worst setup slack after global placement [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps"
 write_db $::env(RFE_OUTPUT)

@@ -19,3 +19,20 @@ if {[llength [$block getTrackGrids]]} {
 
 # Read the functional constraints
 read_sdc $::env(RFE_SDC)
+
+# Join new cells to the supplies and stop on any supply pin left open
+proc connect_supplies {} {
+    global block
+    global_connect
+    set open 0
+    foreach inst [$block getInsts] {
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+                incr open
+            }
+        }
+    }
+    if {$open} {
+        error "$open supply pins are not connected"
+    }
+}

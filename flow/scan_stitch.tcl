@@ -60,19 +60,41 @@ foreach clock [dict keys $by_clock] {
     if {$clock ni $chain_clocks} { error "scan flops on '$clock' have no chain" }
 }
 
-# Keep a synchronizer's first stage off the end of a chain: such a flop takes an input port on its D pin
-proc fed_by_port {inst} {
-    set net [[$inst findITerm D] getNet]
-    if {$net eq "NULL"} { return 0 }
-    if {[llength [$net getBTerms]]} { return 1 }
-    foreach iterm [$net getITerms] {
-        set driver [$iterm getInst]
-        if {[$iterm isOutputSignal] && [string match BUF* [[$driver getMaster] getName]]} {
-            set input [[$driver findITerm A] getNet]
-            return [expr {$input ne "NULL" && [llength [$input getBTerms]] > 0}]
+# Keep a synchronizer's first stage off the end of a chain
+# Such a flop takes an input port through buffers alone, and feeds one other flop's D and nothing else.
+proc through_buffers {net} {
+    set loads {}
+    set pending [list $net]
+    while {[llength $pending]} {
+        set pending [lassign $pending current]
+        if {$current eq "NULL"} continue
+        foreach iterm [$current getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[string match BUF* [[$inst getMaster] getName]]} {
+                lappend pending [[$inst findITerm Y] getNet]
+            } else {
+                lappend loads $iterm
+            }
         }
     }
-    return 0
+    return $loads
+}
+proc first_stage {inst} {
+    set net [[$inst findITerm D] getNet]
+    while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} { return 0 }
+        set net [[$driver findITerm A] getNet]
+    }
+    if {$net eq "NULL"} { return 0 }
+    set loads [lmap iterm [through_buffers [[$inst findITerm QN] getNet]] {
+        expr {[[$iterm getMTerm] getName] eq "SI" ? [continue] : $iterm}
+    }]
+    return [expr {[llength $loads] == 1 && [[[lindex $loads 0] getMTerm] getName] eq "D"}]
 }
 
 # Put a buffer between a scan port and a net, beside the port
@@ -114,7 +136,7 @@ dict for {index flops} [lsort -stride 2 -integer -index 0 $chains] {
         puts "rfe: warning, chain $index holds [llength $flops] flops, over the limit of 1600"
     }
     set last [lindex $flops end]
-    if {[fed_by_port $last]} {
+    if {[first_stage $last]} {
         set flops [linsert [lrange $flops 0 end-1] end-1 $last]
     }
     set net [odb::dbNet_create $block "scan_chain_${index}_in"]
@@ -139,4 +161,5 @@ dict for {index flops} [lsort -stride 2 -integer -index 0 $chains] {
 }
 close $record
 
+connect_supplies
 write_db $::env(RFE_OUTPUT)

@@ -3,12 +3,15 @@
 source flow/open.tcl
 estimate_parasitics -placement
 
-# Write the abstract and the slow timing model
+# Write the abstract with the slow corner, and this session's timing model
 # The clock port's driving cell would be counted into every arc, so it is set to an ideal drive here.
 set_drive 0 [get_ports clk]
-write_abstract_lef -bloat_occupied_layers $::env(RFE_BUILD)/views/rfe_lane.lef
-set model $::env(RFE_BUILD)/views/rfe_lane_slow.lib
-write_timing_model -library_name rfe_lane_slow -cell_name rfe_lane $model
+set corner $::env(RFE_CORNER)
+if {$corner eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers $::env(RFE_BUILD)/views/rfe_lane.lef
+}
+set model $::env(RFE_BUILD)/views/rfe_lane_$corner.lib
+write_timing_model -library_name rfe_lane_$corner -cell_name rfe_lane $model
 
 # Drop the clock insertion arcs until the lane has its tree
 # Before the tree, they hold the delay of one unbuffered net to every flop, which the top would take as latency.

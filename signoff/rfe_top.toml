@@ -26,3 +26,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the flops and are stitched into chains after synthesis, in the lanes too"
+
+[[macro]]
+name = "rfe_lane"
+lef = "build/rfe_lane/views/rfe_lane.lef"
+lib = { slow = "build/rfe_lane/views/rfe_lane_slow.lib", typical = "build/rfe_lane/views/rfe_lane_typical.lib", fast = "build/rfe_lane/views/rfe_lane_fast.lib" }
+gds = "build/rfe_lane/final/6_final.gds"

@@ -105,6 +105,7 @@ add_pdn_connect -grid core -layers {M5 M6}
 define_pdn_grid -name sram -voltage_domains CORE -macro -orient {R0 MY} -halo {1.0 1.0 1.0 1.0} -default
 add_pdn_connect -grid sram -layers {M4 M5}
 pdngen
+connect_supplies
 
 # Place pins by interface
 # Row pins keep the top's port order from north to south, so that the top's strip buffers line up with them.

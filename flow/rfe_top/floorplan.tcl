@@ -145,6 +145,7 @@ define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram_256x128 
     -halo {1.0 1.0 1.0 1.0}
 add_pdn_connect -grid sram -layers {M4 M5}
 pdngen
+connect_supplies
 
 # Place pins by interface
 # Each lane's row ports stand beside it in the lane's own pin order, north to south.
