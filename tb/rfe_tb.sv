@@ -1898,8 +1898,10 @@ module rfe_tb;
           error_permille = error_permille ? 0 : 20;
         end
         5: begin
+          $display("seed_random: new layout");
           wait_drained();
           random_layout();
+          invalidate(generation);
         end
         default: begin
           random_traffic(10 + $urandom % 60, 20);
