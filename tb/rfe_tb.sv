@@ -237,6 +237,7 @@ module rfe_tb;
 
   // AXI read monitor
   longint reads_issued = 0;
+  longint line_reads = 0;
   longint reads_unchecked = 0;
   longint read_last_cycle [logic [39:0]];
   bit ar_pending_q = 0;
@@ -498,6 +499,8 @@ module rfe_tb;
     bit outside = 0;
     bit open = 0;
     reads_issued++;
+    if (id < 4)
+      line_reads++;
     read_last_cycle[axi_araddr] = cycle;
     if (axi_araddr[4:0] != 0)
       fail($sformatf("read address %010h is not 32-byte aligned", axi_araddr));
@@ -1046,8 +1049,10 @@ module rfe_tb;
     begin
       longint rows = rows_checked - rows_before;
       longint span = last_row_cycle - first_accept_cycle + 1;
-      $display("workload: %0d blocks, %0d rows in %0d cycles, %0d reads, %0d beats", blocks, rows, span,
-               reads_issued, memory_beats);
+      $display("workload: %0d blocks, %0d rows in %0d cycles, %0d line reads, %0d edge reads, %0d beats",
+               blocks, rows, span, line_reads, reads_issued - line_reads, memory_beats);
+      $display("workload: %0d.%02d line reads per block, port busy %0d%% of the span", line_reads / blocks,
+               line_reads * 100 / blocks % 100, memory_beats * 100 / span);
       $display("FIGURE rows_per_kcycle %0d", rows * 1000 / span);
       if (rows != 58 * blocks)
         fail($sformatf("workload returned %0d rows, expected %0d", rows, 58 * blocks));
@@ -1901,6 +1906,8 @@ module rfe_tb;
           $display("seed_random: new layout");
           wait_drained();
           random_layout();
+
+          // Lines are cached by position and not by address, so a new layout needs an invalidate
           invalidate(generation);
         end
         default: begin
