@@ -81,7 +81,8 @@
   "model": "model/rfe_model.py",
   "macros": [
     "fakeram_256x128",
-    "fakeram7_64x28"
+    "fakeram7_64x28",
+    "rfe_lane"
   ],
   "platform": "asap7",
   "flow": {
