@@ -40,6 +40,8 @@
       "rtl/rfe_axi_read.sv",
       "rtl/rfe_edge_store.sv",
       "rtl/rfe_top.sv",
+      "tb/rfe_tb_pkg.sv",
+      "tb/rfe_axi_memory.sv",
       "tb/rfe_tb.sv"
     ],
     "inc": [],
@@ -47,9 +49,21 @@
       "tests/cases"
     ],
     "seconds": 40,
+    "timescale": "1ns/1ps",
     "instance": "dut.u_lane0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=latency",
+      "+test=cases",
+      "+test=edges",
+      "+test=regs",
+      "+test=invalidate",
+      "+test=backpressure",
+      "+test=reset_core",
+      "+test=reset_lite",
+      "+test=reset_both +verilator+rand+reset+2",
+      "+test=refs",
+      "+test=seed_random +seed=7"
     ]
   },
   "spec": "doc/specification.rst",

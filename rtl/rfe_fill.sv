@@ -10,6 +10,7 @@ module rfe_fill (
   input  logic [2:0]       fill_beat,
   input  logic [255:0]     fill_data,
 
+  input  logic [63:0]      pending,
   input  logic [3:0]       row_read,
   output logic [3:0]       bank_blocked,
   output logic [3:0]       write,
@@ -25,6 +26,7 @@ module rfe_fill (
   localparam int LINE_DEPTH = 4;
 
   logic                   beat_valid;
+  logic                   beat_taken;
   logic [5:0]             beat_slot;
   logic [2:0]             beat_number;
   logic [15:0][9:0]       beat_samples;
@@ -61,6 +63,9 @@ module rfe_fill (
     end
   end
 
+  // take only beats for a slot that waits for its fill
+  assign beat_taken = beat_valid && pending[beat_slot];
+
   // buffer the words of each bank until a row leaves it free
   for (genvar bank = 0; bank < 4; bank++) begin : g_bank
     logic [BUFFER_DEPTH-1:0][7:0]  entry_address;
@@ -70,15 +75,14 @@ module rfe_fill (
     logic                          read_pointer;
     logic [1:0]                    count;
 
-    assign incoming[bank] = beat_valid && beat_number[0] == 1'(bank / 2);
+    assign incoming[bank] = beat_taken && beat_number[0] == 1'(bank / 2);
     assign write[bank] = count != 2'd0 && !row_read[bank];
     assign write_address[bank] = entry_address[read_pointer];
     assign write_data[bank] = entry_data[read_pointer];
     assign last_written[bank] = write[bank] && entry_last[read_pointer];
 
-    // A buffer that is full when a word arrives must write in this cycle,
-    // so rows that need its bank wait.
-    assign bank_blocked[bank] = count == 2'(BUFFER_DEPTH) && incoming[bank];
+    // A full buffer writes before any row read, so a word can always enter.
+    assign bank_blocked[bank] = count == 2'(BUFFER_DEPTH);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -131,18 +135,18 @@ module rfe_fill (
       line_read <= 2'd0;
       line_count <= 3'd0;
     end else begin
-      if (beat_valid && beat_number == 3'd0) begin
+      if (beat_taken && beat_number == 3'd0) begin
         line_write <= line_write + 2'd1;
       end
       if (done) begin
         line_read <= line_read + 2'd1;
       end
-      line_count <= line_count + 3'(beat_valid && beat_number == 3'd0) - 3'(done);
+      line_count <= line_count + 3'(beat_taken && beat_number == 3'd0) - 3'(done);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (beat_valid && beat_number == 3'd0) begin
+    if (beat_taken && beat_number == 3'd0) begin
       line_slots[line_write] <= beat_slot;
     end
   end

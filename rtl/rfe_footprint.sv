@@ -141,7 +141,7 @@ module rfe_footprint
     corners.row_last = y_last_below[17] ? y_min[5:2] : (y_last_above[17] ? y_max[5:2] : y_last[5:2]);
     corners.x_min = x_min[4:0];
     corners.x_max = x_max[4:0];
-    corners.y_min = y_min[4:0];
+    corners.y_min = y_min[13:0];
     corners.y_max = y_max[13:0];
     if (y_last_below[17]) begin
       corners.edge_fixed = y_min[13:0];

@@ -38,6 +38,8 @@ module rfe_lane #(
   output logic [13:0]  edge_req_fixed,
   output logic [13:0]  edge_req_start,
   output logic [2:0]   edge_req_words,
+  output logic [13:0]  edge_req_low,
+  output logic [13:0]  edge_req_high,
   input  logic         edge_data_valid,
   input  logic [79:0]  edge_data,
 
@@ -110,6 +112,7 @@ module rfe_lane #(
   logic [11:0]           merged_tag;
   logic                  merged_last;
   logic                  lookup_busy;
+  logic [63:0]           pending;
   logic                  stream_busy;
   logic                  fill_busy;
   logic                  output_empty;
@@ -216,6 +219,7 @@ module rfe_lane #(
     .miss_col           (miss_col),
     .miss_row           (miss_row),
     .miss_slot          (miss_slot),
+    .pending            (pending),
     .busy               (lookup_busy)
   );
 
@@ -256,6 +260,8 @@ module rfe_lane #(
     .edge_req_fixed     (edge_req_fixed),
     .edge_req_start     (edge_req_start),
     .edge_req_words     (edge_req_words),
+    .edge_req_low       (edge_req_low),
+    .edge_req_high      (edge_req_high),
     .stage_valid        (stage_valid),
     .stage_hold         (stage_hold),
     .stage_zero         (stage_zero),
@@ -278,6 +284,7 @@ module rfe_lane #(
     .fill_slot     (fill_slot),
     .fill_beat     (fill_beat),
     .fill_data     (fill_data),
+    .pending       (pending),
     .row_read      (bank_read),
     .bank_blocked  (bank_blocked),
     .write         (fill_write),

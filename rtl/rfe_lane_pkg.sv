@@ -26,7 +26,7 @@ package rfe_lane_pkg;
     logic [5:2]  row_last;
     logic [4:0]  x_min;
     logic [4:0]  x_max;
-    logic [4:0]  y_min;
+    logic [13:0] y_min;
     logic [13:0] y_max;
     logic [13:0] edge_fixed;
   } request_t;

@@ -44,6 +44,8 @@ module rfe_row_stream
   output logic [13:0]           edge_req_fixed,
   output logic [13:0]           edge_req_start,
   output logic [2:0]            edge_req_words,
+  output logic [13:0]           edge_req_low,
+  output logic [13:0]           edge_req_high,
 
   output logic                  stage_valid,
   output logic                  stage_hold,
@@ -68,6 +70,7 @@ module rfe_row_stream
     logic [1:0]  plane;
     logic [4:0]  last_row;
     logic [4:0]  top_rows;
+    logic [13:0] row_min;
     logic [13:0] row_max;
     logic [8:0]  line_col;
     logic        two_lines;
@@ -93,7 +96,13 @@ module rfe_row_stream
   logic [4:0]      row;
   logic [13:0]     row_y;
   logic            last;
-  logic            edge_sent;
+  logic            hold_owned;
+  logic [INDEX_BITS-1:0] next_index;
+  logic [COUNT_BITS-1:0] scan_offset;
+  logic [INDEX_BITS:0]   scan_sum;
+  logic [INDEX_BITS-1:0] scan_index;
+  logic                  scan_here;
+  logic                  scan_step;
   logic            lines_ready;
   logic            banks_free;
   logic            source_ready;
@@ -104,8 +113,6 @@ module rfe_row_stream
   logic            load;
   logic            hold_busy;
   logic            raise;
-  logic            raise_on_load;
-  stream_request_t raise_source;
   logic [5:0]      entry_left_slot;
   logic [5:0]      entry_right_slot;
   logic [5:0]      next_left_slot;
@@ -132,7 +139,8 @@ module rfe_row_stream
     entry.ref_slot = stream_entry.ref_slot;
     entry.plane = stream_entry.plane;
     entry.last_row = block_height + {2'b00, stream_entry.taps_code, 1'b0};
-    entry.top_rows = stream_entry.y_first_low ? stream_entry.y_min - stream_entry.y_first : 5'd0;
+    entry.top_rows = stream_entry.y_first_low ? stream_entry.y_min[4:0] - stream_entry.y_first : 5'd0;
+    entry.row_min = stream_entry.y_min;
     entry.row_max = stream_entry.y_max;
     entry.line_col = stream_entry.column_first[13:5];
     entry.two_lines = stream_entry.column_last[5] != stream_entry.column_first[5];
@@ -196,7 +204,7 @@ module rfe_row_stream
     if (current.cache) begin
       source_ready = lines_ready && banks_free;
     end else if (current.edge_rows) begin
-      source_ready = edge_sent && hold_full;
+      source_ready = hold_owned && hold_full;
     end else begin
       source_ready = 1'b1;
     end
@@ -235,18 +243,38 @@ module rfe_row_stream
   assign next_available = current_valid ? queue_count > COUNT_BITS'(1) : queue_count != '0;
   assign load = next_available && (!current_valid || retire);
 
-  // Keep the read index in a register of its own, because it drives the
+  // Keep the load index in a register of its own, because it drives the
   // wide read multiplexer. It points at the head while no request is
   // loaded, else at the entry after it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      stream_index <= '0;
+      next_index <= '0;
     end else if (load && !current_valid) begin
-      stream_index <= stream_index == INDEX_BITS'(DEPTH - 1) ? '0 : stream_index + 1'b1;
+      next_index <= next_index == INDEX_BITS'(DEPTH - 1) ? '0 : next_index + 1'b1;
     end else if (retire && !load) begin
-      stream_index <= queue_head == INDEX_BITS'(DEPTH - 1) ? '0 : queue_head + 1'b1;
+      next_index <= queue_head == INDEX_BITS'(DEPTH - 1) ? '0 : queue_head + 1'b1;
     end else if (retire) begin
-      stream_index <= stream_index == INDEX_BITS'(DEPTH - 1) ? '0 : stream_index + 1'b1;
+      next_index <= next_index == INDEX_BITS'(DEPTH - 1) ? '0 : next_index + 1'b1;
+    end
+  end
+
+  // The edge scanner walks the queue for the oldest edge request not yet
+  // sent. It borrows the read port while the current row is not the last,
+  // since no request can load then, and also acts when the port reads its
+  // entry anyway.
+  assign scan_sum = {1'b0, queue_head} + (INDEX_BITS + 1)'(scan_offset);
+  assign scan_index = scan_sum >= (INDEX_BITS + 1)'(DEPTH) ? INDEX_BITS'(scan_sum - (INDEX_BITS + 1)'(DEPTH)) : scan_sum[INDEX_BITS-1:0];
+  assign stream_index = current_valid && !last ? scan_index : next_index;
+  assign scan_here = scan_offset < queue_count && stream_index == scan_index;
+  assign scan_step = scan_here && (!entry.edge_rows || raise);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      scan_offset <= '0;
+    end else if (scan_offset == '0 && retire && !scan_step) begin
+      scan_offset <= '0;
+    end else begin
+      scan_offset <= scan_offset + COUNT_BITS'(scan_step) - COUNT_BITS'(retire);
     end
   end
 
@@ -291,24 +319,26 @@ module rfe_row_stream
     end
   end
 
-  // The hold register is read in the first merge stage, so a new edge
-  // request waits until no row of the previous one is left before it. An
-  // idle lane sends the request as it loads it.
+  // The hold register belongs to one edge request from its sending to its
+  // last row, and it is read in the first merge stage, so the next request
+  // also waits until no row of the previous one is left before that stage.
+  // Requests are sent and served in queue order, so an edge request at the
+  // head owns the register once it has been sent.
   assign hold_busy = (stage_valid && stage_hold) || merge_hold_busy;
-  assign raise_on_load = !current_valid && next_available && entry.edge_rows;
-  assign raise_source = raise_on_load ? entry : current;
-  assign raise = !hold_busy && (raise_on_load || (current_valid && current.edge_rows && !edge_sent));
+  assign raise = scan_here && entry.edge_rows && !hold_owned && !hold_busy;
   assign edge_start = raise;
-  assign edge_first_word = raise_source.edge_start[1:0];
-  assign edge_word_count = raise_source.edge_words;
+  assign edge_first_word = entry.edge_start[1:0];
+  assign edge_word_count = entry.edge_words;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      edge_sent <= 1'b0;
+      hold_owned <= 1'b0;
       edge_req_valid <= 1'b0;
     end else begin
-      if (load || raise) begin
-        edge_sent <= raise;
+      if (raise) begin
+        hold_owned <= 1'b1;
+      end else if (retire && current.edge_rows) begin
+        hold_owned <= 1'b0;
       end
       if (raise) begin
         edge_req_valid <= 1'b1;
@@ -320,12 +350,14 @@ module rfe_row_stream
 
   always_ff @(posedge clk) begin
     if (raise) begin
-      edge_req_ref <= raise_source.ref_slot;
-      edge_req_plane <= raise_source.plane;
-      edge_req_side <= raise_source.edge_side;
-      edge_req_fixed <= raise_source.edge_fixed;
-      edge_req_start <= {raise_source.edge_start, 3'b000};
-      edge_req_words <= raise_source.edge_words;
+      edge_req_ref <= entry.ref_slot;
+      edge_req_plane <= entry.plane;
+      edge_req_side <= entry.edge_side;
+      edge_req_fixed <= entry.edge_fixed;
+      edge_req_start <= {entry.edge_start, 3'b000};
+      edge_req_words <= entry.edge_words;
+      edge_req_low <= entry.row_min;
+      edge_req_high <= entry.row_max;
     end
   end
 

@@ -43,6 +43,7 @@ module rfe_tag_lookup
   output logic [11:0]           miss_row,
   output logic [5:0]            miss_slot,
 
+  output logic [63:0]           pending,
   output logic                  busy
 );
 
@@ -375,7 +376,7 @@ module rfe_tag_lookup
 
   // A line row whose last line hits in this cycle is ready at once, which
   // saves a cycle of hit latency.
-  assign forward = check_line && tag_match && check_token.last_of_row && check_token.position.line_row == stream_line_row && requests_ahead == '0;
+  assign forward = check_line && tag_match && check_state_valid && check_token.last_of_row && check_token.position.line_row == stream_line_row && requests_ahead == '0;
   assign line_row_ready = requests_ahead != '0 || rows_done > stream_line_row || forward;
   assign request_ready = requests_ahead != '0;
   assign left_held = line_valid[left_slot];
@@ -480,6 +481,7 @@ module rfe_tag_lookup
     end
   end
 
-  assign busy = line_pending != 64'b0 || miss_valid || miss_skid_valid;
+  assign pending = line_pending;
+  assign busy = line_pending != 64'b0 || miss_valid || miss_skid_valid || read_valid || check_valid || flush_q || pin_q;
 
 endmodule

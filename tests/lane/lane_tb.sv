@@ -40,6 +40,8 @@ module lane_tb;
   logic [13:0]  edge_req_fixed;
   logic [13:0]  edge_req_start;
   logic [2:0]   edge_req_words;
+  logic [13:0]  edge_req_low;
+  logic [13:0]  edge_req_high;
   logic         edge_data_valid = 1'b0;
   logic [79:0]  edge_data = '0;
   logic         row_valid;
@@ -106,6 +108,8 @@ module lane_tb;
     .edge_req_fixed  (edge_req_fixed),
     .edge_req_start  (edge_req_start),
     .edge_req_words  (edge_req_words),
+    .edge_req_low    (edge_req_low),
+    .edge_req_high   (edge_req_high),
     .edge_data_valid (edge_data_valid),
     .edge_data       (edge_data),
     .row_valid       (row_valid),
@@ -421,6 +425,10 @@ module lane_tb;
         start = int'(edge_req_start);
         words = int'(edge_req_words);
         edge_requests++;
+        if (side >= 2) begin
+          check(int'(edge_req_low) == (plane == 0 ? tile_y : tile_y / 2) && int'(edge_req_high) == (plane == 0 ? tile_y + 127 : (tile_y + 127) / 2),
+                $sformatf("edge request rows %0d to %0d", edge_req_low, edge_req_high));
+        end
         @(negedge clk);
         edge_req_ready <= 1'b0;
         repeat ($urandom_range(2, 12)) @(negedge clk);

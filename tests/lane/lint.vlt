@@ -30,3 +30,7 @@ lint_off -rule UNUSEDSIGNAL -file "*/rfe_tag_lookup.sv" -match "*'check_tag'*"
 
 // The index takes whole coordinates so that its function can change alone
 lint_off -rule UNUSEDSIGNAL -file "*/rfe_line_index.sv"
+
+// The row stream keeps the whole derived request, and sends an edge request
+// from the read port, so the current copy of the edge fields has no load
+lint_off -rule UNUSEDSIGNAL -file "*/rfe_row_stream.sv" -match "*'current'*"
