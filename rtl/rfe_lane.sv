@@ -55,7 +55,6 @@ module rfe_lane #(
   localparam int INDEX_BITS = $clog2(LANE_QUEUE_DEPTH);
   localparam int COUNT_BITS = $clog2(LANE_QUEUE_DEPTH + 1);
 
-  logic                  reset_n;
   logic                  request_valid;
   logic [151:0]          request;
   logic                  chroma;
@@ -120,18 +119,9 @@ module rfe_lane #(
   // Scan chains are stitched after synthesis
   assign scan_out = 4'b0000;
 
-  // register the lane's copy of the core reset
-  rfe_reset_pipe #(
-    .STAGES (1)
-  ) u_reset (
-    .clk       (clk),
-    .rst_n_in  (rst_n),
-    .rst_n_out (reset_n)
-  );
-
   // capture the dispatched request
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
+    if (!rst_n) begin
       request_valid <= 1'b0;
       clear <= 1'b0;
     end else begin
@@ -171,7 +161,7 @@ module rfe_lane #(
     .DEPTH (LANE_QUEUE_DEPTH)
   ) u_queue (
     .clk          (clk),
-    .rst_n        (reset_n),
+    .rst_n        (rst_n),
     .scan_en      (scan_en),
     .push         (request_valid),
     .push_entry   (corners),
@@ -190,7 +180,7 @@ module rfe_lane #(
     .DEPTH (LANE_QUEUE_DEPTH)
   ) u_lookup (
     .clk                (clk),
-    .rst_n              (reset_n),
+    .rst_n              (rst_n),
     .ctl_clear          (clear),
     .queue_tail         (queue_tail),
     .queue_push         (request_valid),
@@ -228,7 +218,7 @@ module rfe_lane #(
     .DEPTH (LANE_QUEUE_DEPTH)
   ) u_stream (
     .clk                (clk),
-    .rst_n              (reset_n),
+    .rst_n              (rst_n),
     .scan_en            (scan_en),
     .queue_count        (queue_count),
     .queue_head         (queue_head),
@@ -278,7 +268,7 @@ module rfe_lane #(
   // buffer fill words for the banks
   rfe_fill u_fill (
     .clk           (clk),
-    .rst_n         (reset_n),
+    .rst_n         (rst_n),
     .scan_en       (scan_en),
     .fill_valid    (fill_valid),
     .fill_slot     (fill_slot),
@@ -314,7 +304,7 @@ module rfe_lane #(
   // hold the edge words of the current edge request
   rfe_edge_hold u_hold (
     .clk             (clk),
-    .rst_n           (reset_n),
+    .rst_n           (rst_n),
     .scan_en         (scan_en),
     .start           (edge_start),
     .first_word      (edge_first_word),
@@ -329,7 +319,7 @@ module rfe_lane #(
   // merge the samples of each row
   rfe_merge u_merge (
     .clk          (clk),
-    .rst_n        (reset_n),
+    .rst_n        (rst_n),
     .scan_en      (scan_en),
     .bank_data    (bank_data),
     .hold_data    (hold_data),
@@ -349,7 +339,7 @@ module rfe_lane #(
   // drive the row port
   rfe_row_out u_output (
     .clk          (clk),
-    .rst_n        (reset_n),
+    .rst_n        (rst_n),
     .scan_en      (scan_en),
     .issue        (issue),
     .space        (space),
@@ -367,7 +357,7 @@ module rfe_lane #(
 
   // report credits, plane 3 and idle
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
+    if (!rst_n) begin
       disp_credit <= 1'b0;
       ctl_bad_plane <= 1'b0;
       ctl_idle <= 1'b0;

@@ -2,9 +2,9 @@
 
 `timescale 1ns/1ps
 
-module lane_tb;
-
-  localparam int DEPTH = 8;
+module lane_tb #(
+  parameter int DEPTH = 8
+);
 
   // picture layout in 256-byte blocks
   localparam int LUMA_STRIDE = 16;
@@ -65,6 +65,8 @@ module lane_tb;
   int fill_delay_max = 30;
   int dispatch_cycle = -1;
   int first_row_cycle = -1;
+  int reset_cycles = 0;
+  int send_cycle = 0;
 
   // expected rows in acceptance order
   typedef struct {
@@ -281,6 +283,7 @@ module lane_tb;
     end else if (outside(request)) begin
       sent_edges++;
     end
+    send_cycle = cycle;
     disp_valid <= 1'b1;
     disp_data <= request;
     @(negedge clk);
@@ -339,12 +342,28 @@ module lane_tb;
     end
   end
 
+  // check that the lane reports idle only with nothing left to return
+  always @(posedge clk) begin
+    if (rst_n && ctl_idle && expected.size() != 0 && cycle > send_cycle + 2) begin
+      check(1'b0, $sformatf("ctl_idle high with %0d rows to return", expected.size()));
+    end
+  end
+
+  // check that the row port is idle from the second cycle of a reset
+  always @(posedge clk) begin
+    reset_cycles <= rst_n ? 0 : reset_cycles + 1;
+    if (!rst_n && reset_cycles >= 1 && (row_valid || miss_valid || edge_req_valid || disp_credit)) begin
+      check(1'b0, $sformatf("outputs active in reset cycle %0d", reset_cycles + 1));
+    end
+  end
+
   // hold the row port as the phase asks
   always @(negedge clk) begin
     case (ready_mode)
       0: row_ready <= 1'b1;
       1: row_ready <= $urandom_range(0, 1) == 1;
       2: row_ready <= $urandom_range(0, 19) == 0;
+      4: row_ready <= 1'b0;
       default: row_ready <= $urandom_range(0, 9) != 0;
     endcase
   end
@@ -382,7 +401,9 @@ module lane_tb;
   initial begin
     forever begin
       @(negedge clk);
-      if (misses_open.size() != 0 && misses_open[0].due <= cycle) begin
+      if (!rst_n) begin
+        misses_open.delete();
+      end else if (misses_open.size() != 0 && misses_open[0].due <= cycle) begin
         miss_t miss;
         miss = misses_open.pop_front();
         for (int beat = 0; beat < 8; beat++) begin
@@ -398,6 +419,9 @@ module lane_tb;
           fill_valid <= 1'b0;
           if ($urandom_range(0, 3) == 0) begin
             @(negedge clk);
+          end
+          if (!rst_n) begin
+            break;
           end
         end
       end
@@ -440,6 +464,9 @@ module lane_tb;
             end else begin
               data[10 * index +: 10] = sample(ref_slot, plane, fixed, start + 8 * word + index);
             end
+          end
+          if (!rst_n) begin
+            break;
           end
           edge_data_valid <= 1'b1;
           edge_data <= data;
@@ -582,6 +609,48 @@ module lane_tb;
     send(request);
     wait_idle(2000);
     check(misses > count_before, "request after clear misses again");
+
+    $display("phase 7: lines on one slot with the row port held");
+    ready_mode = 2;
+    for (int step = 0; step < 2 * DEPTH; step++) begin
+      send(tile_request(136, 72 + 32 * (step % 4), 0, 0, 2, 2, 3, 0, 1, tag++));
+    end
+    wait_idle(20000);
+    ready_mode = 0;
+
+    $display("phase 8: a line evicted by the request before it");
+    send(tile_request(200, 80, 0, 0, 1, 1, 1, 0, 2, tag++));
+    wait_idle(2000);
+    for (int round = 0; round < 4; round++) begin
+      send(tile_request(200, 80 + 32, 0, 0, 1, 1, 1, 0, 2, tag++));
+      send(tile_request(200, 80, 0, 0, 1, 1, 1, 0, 2, tag++));
+    end
+    wait_idle(4000);
+
+    $display("phase 9: core reset in mid-traffic");
+    ready_mode = 1;
+    for (int step = 0; step < DEPTH + 4; step++) begin
+      send(tile_request(130 + 7 * step, 70 + 5 * step, step - 6, 3 - step, $urandom_range(0, 3), $urandom_range(0, 3), 3, step % 3, 3, tag++));
+    end
+    ready_mode = 4;
+    repeat (60) @(negedge clk);
+    check(row_valid, "rows waiting when the reset comes");
+    rst_n <= 1'b0;
+    repeat (16) @(negedge clk);
+    expected.delete();
+    credits = DEPTH;
+    rst_n <= 1'b1;
+    repeat (4) @(negedge clk);
+    check(!row_valid && !miss_valid && !edge_req_valid, "no row, miss or edge request left after reset");
+    sent_edges = edge_requests;
+    ready_mode = 0;
+    repeat (40) begin
+      int plane;
+      plane = $urandom_range(0, 2);
+      send(tile_request((plane == 0 ? tile_x : tile_x / 2) + $urandom_range(0, 60), (plane == 0 ? tile_y : tile_y / 2) + $urandom_range(0, 60),
+                        $urandom_range(0, 16) - 8, $urandom_range(0, 16) - 8, $urandom_range(0, 3), $urandom_range(0, 3), $urandom_range(0, 3), plane, 0, tag++));
+    end
+    wait_idle(20000);
 
     check(rows_seen > 0 && expected.size() == 0, $sformatf("%0d rows seen, %0d still expected", rows_seen, expected.size()));
     check(edge_requests == sent_edges, $sformatf("edge requests %0d, expected %0d", edge_requests, sent_edges));
