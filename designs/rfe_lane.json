@@ -15,7 +15,6 @@
     "rtl/rfe_sram_256x128.sv",
     "rtl/rfe_sram_64x28.sv",
     "rtl/rfe_clock_gate.sv",
-    "rtl/rfe_reset_pipe.sv",
     "rtl/rfe_lane.sv"
   ],
   "inc": [],
@@ -34,6 +33,7 @@
   "bench": {
     "top": "rfe_tb",
     "files": [
+      "rtl/rfe_reset_pipe.sv",
       "rtl/rfe_bounds.sv",
       "rtl/rfe_dispatch.sv",
       "rtl/rfe_lite_regs.sv",
