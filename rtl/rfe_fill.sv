@@ -25,19 +25,19 @@ module rfe_fill (
   localparam int BUFFER_DEPTH = 2;
   localparam int LINE_DEPTH = 4;
 
-  logic                   beat_valid;
-  logic                   beat_taken;
-  logic [5:0]             beat_slot;
-  logic [2:0]             beat_number;
-  logic [15:0][9:0]       beat_samples;
-  logic                   beat_clock;
-  logic [3:0]             incoming;
-  logic [3:0]             last_written;
+  logic                       beat_valid;
+  logic                       beat_taken;
+  logic [5:0]                 beat_slot;
+  logic [2:0]                 beat_number;
+  logic [15:0][9:0]           beat_samples;
+  logic                       beat_clock;
+  logic [3:0]                 incoming;
+  logic [3:0]                 last_written;
   logic [LINE_DEPTH-1:0][5:0] line_slots;
-  logic [1:0]             line_write;
-  logic [1:0]             line_read;
-  logic [2:0]             line_count;
-  logic [3:0]             banks_finished;
+  logic [1:0]                 line_write;
+  logic [1:0]                 line_read;
+  logic [2:0]                 line_count;
+  logic [3:0]                 banks_finished;
 
   // capture the beat, keeping bits 15:6 of each container
   always_ff @(posedge clk) begin

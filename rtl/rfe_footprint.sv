@@ -8,31 +8,31 @@ module rfe_footprint
   output logic [5:0]   first_slot
 );
 
-  logic [13:0]        x;
-  logic [13:0]        y;
-  logic [17:0]        vector_x;
-  logic [17:0]        vector_y;
-  logic [1:0]         taps_code;
-  logic [1:0]         plane;
-  logic [17:0]        x_min;
-  logic [17:0]        x_max;
-  logic [17:0]        y_min;
-  logic [17:0]        y_max;
-  logic [17:0]        taps;
-  logic [17:0]        x_span;
-  logic [17:0]        y_span;
-  logic [17:0]        x_first;
-  logic [17:0]        x_last;
-  logic [17:0]        y_first;
-  logic [17:0]        y_last;
-  logic [17:0]        x_first_below;
-  logic [17:0]        x_first_above;
-  logic [17:0]        x_last_below;
-  logic [17:0]        x_last_above;
-  logic [17:0]        y_first_below;
-  logic [17:0]        y_first_above;
-  logic [17:0]        y_last_below;
-  logic [17:0]        y_last_above;
+  logic [13:0] x;
+  logic [13:0] y;
+  logic [17:0] vector_x;
+  logic [17:0] vector_y;
+  logic [1:0]  taps_code;
+  logic [1:0]  plane;
+  logic [17:0] x_min;
+  logic [17:0] x_max;
+  logic [17:0] y_min;
+  logic [17:0] y_max;
+  logic [17:0] taps;
+  logic [17:0] x_span;
+  logic [17:0] y_span;
+  logic [17:0] x_first;
+  logic [17:0] x_last;
+  logic [17:0] y_first;
+  logic [17:0] y_last;
+  logic [17:0] x_first_below;
+  logic [17:0] x_first_above;
+  logic [17:0] x_last_below;
+  logic [17:0] x_last_above;
+  logic [17:0] y_first_below;
+  logic [17:0] y_first_above;
+  logic [17:0] y_last_below;
+  logic [17:0] y_last_above;
 
   // Add four operands and a small constant through two carry-save levels
   // and one adder. The constant fills the empty low bits of the carries,
@@ -88,11 +88,11 @@ module rfe_footprint
   // The slot of the first line goes straight to the tag SRAM, so it is
   // picked from slots worked out for each clamp case, and the bound
   // compares come last.
-  logic [2:0][8:0]       column_case;
-  logic [2:0][11:0]      row_case;
-  logic [2:0][2:0][5:0]  slot_case;
-  logic [1:0]            column_choice;
-  logic [1:0]            row_choice;
+  logic [2:0][8:0]      column_case;
+  logic [2:0][11:0]     row_case;
+  logic [2:0][2:0][5:0] slot_case;
+  logic [1:0]           column_choice;
+  logic [1:0]           row_choice;
 
   assign column_case[0] = x_first[13:5];
   assign column_case[1] = x_min[13:5];

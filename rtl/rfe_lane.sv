@@ -116,7 +116,7 @@ module rfe_lane #(
   logic                  fill_busy;
   logic                  output_empty;
 
-  // Scan chains are stitched after synthesis
+  // tie the scan outputs low until the chains are stitched
   assign scan_out = 4'b0000;
 
   // capture the dispatched request

@@ -25,22 +25,22 @@ module rfe_row_out (
   // copies of the one-hot read pointer, one for each group of 60 bits
   localparam int READ_COPIES = 4;
 
-  logic [2:0]                    occupancy;
-  logic                          transfer;
-  logic                          output_free;
-  logic                          skid_empty;
-  logic [1:0]                    skid_write;
-  logic [1:0]                    skid_read;
+  logic [2:0]                             occupancy;
+  logic                                   transfer;
+  logic                                   output_free;
+  logic                                   skid_empty;
+  logic [1:0]                             skid_write;
+  logic [1:0]                             skid_read;
   logic [READ_COPIES-1:0][SKID_DEPTH-1:0] skid_select;
-  logic [239:0]                  skid_head;
-  logic [2:0]                    skid_count;
-  logic                          skid_push;
-  logic                          skid_pop;
-  logic                          output_load;
-  logic                          output_clock;
-  logic [SKID_DEPTH-1:0][239:0]  skid_data;
-  logic [SKID_DEPTH-1:0][11:0]   skid_tag;
-  logic [SKID_DEPTH-1:0]         skid_last;
+  logic [239:0]                           skid_head;
+  logic [2:0]                             skid_count;
+  logic                                   skid_push;
+  logic                                   skid_pop;
+  logic                                   output_load;
+  logic                                   output_clock;
+  logic [SKID_DEPTH-1:0][239:0]           skid_data;
+  logic [SKID_DEPTH-1:0][11:0]            skid_tag;
+  logic [SKID_DEPTH-1:0]                  skid_last;
 
   // count rows between the bank read and the port
   assign transfer = row_valid && row_ready;
