@@ -67,6 +67,9 @@ module lane_tb #(
   int first_row_cycle = -1;
   int reset_cycles = 0;
   int send_cycle = 0;
+  int stream_first = -1;
+  int stream_last = -1;
+  int stream_rows = 0;
 
   // expected rows in acceptance order
   typedef struct {
@@ -339,6 +342,17 @@ module lane_tb #(
               $sformatf("row tag %03h last %0d, expected tag %03h last %0d, data %s", row_tag, row_last, want.tag, want.last,
                         row_data == want.data ? "equal" : "differs"));
       end
+    end
+  end
+
+  // time the rows of the streaming run
+  always @(posedge clk) begin
+    if (row_valid && row_ready) begin
+      if (stream_first < 0) begin
+        stream_first <= cycle;
+      end
+      stream_last <= cycle;
+      stream_rows <= stream_rows + 1;
     end
   end
 
@@ -626,6 +640,23 @@ module lane_tb #(
       send(tile_request(200, 80, 0, 0, 1, 1, 1, 0, 2, tag++));
     end
     wait_idle(4000);
+
+    $display("phase 10: one row per cycle on resident lines");
+    send(tile_request(180, 150, 2, 1, 2, 2, 3, 0, 0, tag++));
+    send(tile_request(90, 75, 1, 1, 2, 2, 1, 1, 0, tag++));
+    wait_idle(2000);
+    stream_first = -1;
+    stream_rows = 0;
+    for (int step = 0; step < DEPTH; step++) begin
+      if (step % 2 == 0) begin
+        send(tile_request(180, 150, 2, 1, 2, 2, 3, 0, 0, tag++));
+      end else begin
+        send(tile_request(90, 75, 1, 1, 2, 2, 1, 1, 0, tag++));
+      end
+    end
+    wait_idle(2000);
+    check(stream_last - stream_first + 1 == stream_rows, $sformatf("%0d rows took %0d cycles", stream_rows, stream_last - stream_first + 1));
+    $display("  %0d rows in %0d cycles", stream_rows, stream_last - stream_first + 1);
 
     $display("phase 9: core reset in mid-traffic");
     ready_mode = 1;
