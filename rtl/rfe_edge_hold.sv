@@ -23,7 +23,7 @@ module rfe_edge_hold (
       remaining <= 3'd0;
     end else if (start) begin
       remaining <= word_count;
-    end else if (edge_data_valid) begin
+    end else if (edge_data_valid && waiting) begin
       remaining <= remaining - 3'd1;
     end
   end
@@ -42,7 +42,7 @@ module rfe_edge_hold (
 
     rfe_clock_gate u_gate (
       .clk     (clk),
-      .enable  (edge_data_valid && position == 2'(word)),
+      .enable  (edge_data_valid && waiting && position == 2'(word)),
       .scan_en (scan_en),
       .gclk    (word_clock)
     );
@@ -58,5 +58,8 @@ module rfe_edge_hold (
 
   assign full = remaining == 3'd0;
   assign waiting = remaining != 3'd0;
+
+  // check that words come only for the outstanding request
+  assert property (@(posedge clk) disable iff (!rst_n) !edge_data_valid || waiting);
 
 endmodule

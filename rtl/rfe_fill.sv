@@ -169,4 +169,7 @@ module rfe_fill (
   assign done_slot = line_slots[line_read];
   assign busy = beat_valid || line_count != 3'd0;
 
+  // check the bound on lines being written
+  assert property (@(posedge clk) disable iff (!rst_n) line_count <= 3'(LINE_DEPTH));
+
 endmodule

@@ -151,4 +151,7 @@ module rfe_row_out (
 
   assign empty = occupancy == 3'd0;
 
+  // check the occupancy bound that sizes the skid buffer
+  assert property (@(posedge clk) disable iff (!rst_n) occupancy <= 3'(CAPACITY) && skid_count <= 3'(SKID_DEPTH));
+
 endmodule

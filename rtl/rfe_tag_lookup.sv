@@ -482,6 +482,9 @@ module rfe_tag_lookup
   end
 
   assign pending = line_pending;
+
+  // check that a slot is never valid and pending at once
+  assert property (@(posedge clk) disable iff (!rst_n) (line_valid & line_pending) == 64'b0);
   assign busy = line_pending != 64'b0 || miss_valid || miss_skid_valid || read_valid || check_valid || flush_q || pin_q;
 
 endmodule
