@@ -1,0 +1,103 @@
+# Flat timing of the top with its lanes at one corner
+
+foreach name {CHECK_CORNER CHECK_LIBS CHECK_TOP_NETLIST CHECK_LANE_NETLIST CHECK_TOP_SPEF CHECK_LANE_SPEF CHECK_SDC CHECK_CLOCKS RFE_SDC_HELPER} {
+    if {![info exists ::env($name)]} {
+        puts "FAIL flat_timing: $name is not set"
+        exit 1
+    }
+}
+set corner $::env(CHECK_CORNER)
+set inputs [list $::env(CHECK_TOP_NETLIST) $::env(CHECK_LANE_NETLIST) $::env(CHECK_TOP_SPEF) $::env(CHECK_LANE_SPEF) $::env(CHECK_SDC)]
+if {![llength $::env(CHECK_LIBS)]} {
+    puts "FAIL flat_timing $corner: CHECK_LIBS names no library"
+    exit 1
+}
+foreach file [concat $inputs $::env(CHECK_LIBS)] {
+    if {![file exists $file]} {
+        puts "FAIL flat_timing $corner: $file is missing"
+        exit 1
+    }
+}
+
+# Read the corner's cells and SRAMs, and both netlists, so that each lane is linked as its own netlist
+puts "flat_timing: $corner corner, top $::env(CHECK_TOP_NETLIST), lane $::env(CHECK_LANE_NETLIST)"
+foreach lib $::env(CHECK_LIBS) {
+    read_liberty $lib
+}
+read_verilog $::env(CHECK_TOP_NETLIST)
+read_verilog $::env(CHECK_LANE_NETLIST)
+link_design rfe_top
+set lanes [get_cells -filter "ref_name == rfe_lane" *]
+if {[llength $lanes] != 4 || [get_property [lindex $lanes 0] is_hierarchical] != 1} {
+    puts "FAIL flat_timing $corner: expected four hierarchical rfe_lane instances, found [llength $lanes]"
+    exit 1
+}
+
+# Check that the top drives every lane input, since a top placed against another lane's abstract leaves some open
+set open_inputs {}
+set open_outputs 0
+foreach lane $lanes {
+    foreach pin [get_pins -of_objects $lane] {
+        if {[$pin net] ne "NULL"} continue
+        if {[get_property $pin direction] eq "input"} {
+            lappend open_inputs [get_full_name $pin]
+        } else {
+            incr open_outputs
+        }
+    }
+}
+if {[llength $open_inputs]} {
+    puts "FAIL flat_timing $corner: [llength $open_inputs] lane inputs left open in the top, [lrange $open_inputs 0 4]"
+    exit 1
+}
+puts "flat_timing: every lane input is driven, $open_outputs lane output pins are unused in the top"
+
+# Read the parasitics of the top and of each lane copy
+read_spef $::env(CHECK_TOP_SPEF)
+foreach lane $lanes {
+    read_spef -path [get_full_name $lane] $::env(CHECK_LANE_SPEF)
+}
+foreach spef [list $::env(CHECK_TOP_SPEF) $::env(CHECK_LANE_SPEF)] {
+    if {[file exists $spef.source]} {
+        set file [open $spef.source]
+        puts "flat_timing: [file tail $spef] [string trim [read $file]]"
+        close $file
+    }
+}
+
+# Constrain as the top, with clocks propagated through both levels once the trees are built
+if {$::env(CHECK_CLOCKS) eq "propagated"} {
+    set ::clock_tree_built 1
+}
+source $::env(CHECK_SDC)
+if {$::env(CHECK_CLOCKS) eq "propagated"} {
+    set_propagated_clock [all_clocks]
+} else {
+    puts "flat_timing: note, clocks are ideal because no tree is built yet"
+}
+
+# Report the worst slack, and the worst paths across a lane boundary
+set boundary [get_pins -of_objects $lanes]
+set misses 0
+foreach {check side} {setup max hold min} {
+    set worst [sta::time_sta_ui [sta::worst_slack_cmd $side]]
+    set crossing [find_timing_paths -path_delay $side -through $boundary -group_path_count 5 -sort_by_slack]
+    set verdict [expr {$worst < 0 ? "FAIL" : "PASS"}]
+    if {$worst < 0} {
+        incr misses
+    }
+    set lane_worst [expr {[llength $crossing] ? [format %.1f [get_property [lindex $crossing 0] slack]] : "none"}]
+    set worst_path [find_timing_paths -path_delay $side]
+    set where [expr {[llength $worst_path] ? "[get_full_name [get_property $worst_path startpoint]] -> [get_full_name [get_property $worst_path endpoint]]" : "no path"}]
+    puts "$verdict flat_timing $corner $check: worst slack [format %.1f $worst] ps ($where), worst across a lane boundary $lane_worst ps"
+    foreach path $crossing {
+        puts [format "  %8.1f ps  %s -> %s" [get_property $path slack] \
+            [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+    }
+    report_checks -path_delay $side -through $boundary -format full_clock_expanded -digits 1 \
+        > [file dirname $::env(CHECK_TOP_SPEF)]/flat_${corner}_${check}_lane_path.txt
+}
+report_tns -digits 1
+if {$misses} {
+    exit 1
+}
