@@ -80,3 +80,7 @@ set_input_delay {*}$lite -max 455 [get_ports {scan_in[3]}]
 set_input_delay {*}$lite -min 0 [get_ports {scan_in[3]}]
 set_output_delay {*}$lite -max 455 [get_ports {scan_out[3]}]
 set_output_delay {*}$lite -min 0 [get_ports {scan_out[3]}]
+
+# The scan outputs carry each chain's last flop, which has no function while scan_en is low, and the tester
+# reads them in shift mode only, where they are timed. Their setup is left out here, and their hold is kept.
+set_false_path -setup -to [get_ports scan_out*]

@@ -4,10 +4,11 @@ source flow/open.tcl
 set_dont_use $::env(RFE_DONT_USE)
 estimate_parasitics -placement
 
-# Repair slew, capacitance and fanout
+# Repair slew, capacitance and fanout, the scan enable's net too
 repair_design -slew_margin 10 -cap_margin 10
 
-# Repair setup on the placed netlist, with a margin for legalization
+# Repair functional setup on the placed netlist, with a margin for legalization
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 20 -repair_tns 100
 
 # Legalize and repair once more
@@ -18,7 +19,7 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
-# Report timing at the slow corner
+# Report timing at the slow corner in functional mode
 estimate_parasitics -placement
 set reports $::env(RFE_BUILD)/reports
 file mkdir $reports

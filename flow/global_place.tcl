@@ -7,13 +7,8 @@ set_dont_use $::env(RFE_DONT_USE)
 remove_buffers
 buffer_ports
 
-# Buffer scan_en by hand, since buffer_ports skips an input under case analysis
-set scan_enable [[$block findBTerm scan_en] getNet]
-if {[llength [$scan_enable getITerms]]} {
-    insert_buffer -net scan_en -buffer_cell BUFx4_ASAP7_75t_R -buffer_name scan_en_input -net_name scan_en_buffered
-}
-
-# Place with timing and routability
+# Place with timing and routability, for functional timing alone
+set_case_analysis 0 [get_ports scan_en]
 global_placement -timing_driven -routability_driven -density 0.60 -pad_left 1 -pad_right 1
 
 # Report and save

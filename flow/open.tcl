@@ -17,8 +17,10 @@ if {[llength [$block getTrackGrids]]} {
     set_global_routing_layer_adjustment $::env(RFE_LAYERS) 0.25
 }
 
-# Read the functional constraints
+# Read the functional constraints, with scan_en left free
+# Its case analysis would keep the resizer off the enable's net and off the shift paths, so it returns only for reports.
 read_sdc $::env(RFE_SDC)
+unset_case_analysis [get_ports scan_en]
 
 # Join new cells to the supplies and stop on any supply pin left open
 proc connect_supplies {} {

@@ -33,13 +33,34 @@ dict for {clock flops} $by_clock {
     puts "rfe: [llength $flops] scan flops on '$clock'"
 }
 
-# Deal each clock's flops to its chains in horizontal bands, then order each band as a snake
+# Find the edge of the scan ports: bands of flops stand across it, and each chain snakes away from it and back
+set die [$block getDieArea]
+set port_box [[lindex [[$block findBTerm "scan_out\[0\]"] getBPins] 0] getBBox]
+set distances [dict create \
+    west [expr {[$port_box xMin] - [$die xMin]}] east [expr {[$die xMax] - [$port_box xMax]}] \
+    south [expr {[$port_box yMin] - [$die yMin]}] north [expr {[$die yMax] - [$port_box yMax]}]]
+set edge [lindex [lsort -stride 2 -index 1 -integer $distances] 0]
+set band_axis [expr {$edge in {west east} ? 1 : 0}]
+set snake_axis [expr {1 - $band_axis}]
+set from_far [expr {$edge in {east north}}]
+puts "rfe: scan ports on the $edge edge"
+proc by_axis {axis a b} {
+    return [expr {[lindex [$a getLocation] $axis] - [lindex [$b getLocation] $axis]}]
+}
+proc port_position {index axis} {
+    global block
+    set box [[lindex [[$block findBTerm "scan_out\[$index\]"] getBPins] 0] getBBox]
+    return [expr {$axis ? [$box yMin] : [$box xMin]}]
+}
+
+# Deal each clock's flops to its chains in bands, in the order of the chains' ports along the edge
 set chain_clocks $::env(RFE_CHAINS)
 set chains [dict create]
 foreach clock [lsort -unique $chain_clocks] {
     if {![dict exists $by_clock $clock]} { error "no scan flops on $clock" }
     set indices [lsearch -all $chain_clocks $clock]
-    set flops [lsort -command {apply {{a b} {expr {[lindex [$a getLocation] 1] - [lindex [$b getLocation] 1]}}}} [dict get $by_clock $clock]]
+    set indices [lsort -command [list apply {{axis a b} {expr {[port_position $a $axis] - [port_position $b $axis]}}} $band_axis] $indices]
+    set flops [lsort -command [list by_axis $band_axis] [dict get $by_clock $clock]]
     set count [llength $indices]
     set size [expr {int(ceil([llength $flops] / double($count)))}]
     foreach index $indices slice [lsearch -all [lrepeat $count x] x] {
@@ -49,8 +70,8 @@ foreach clock [lsort -unique $chain_clocks] {
         set row_size [expr {int(ceil([llength $band] / double($rows)))}]
         for {set row 0} {$row < $rows} {incr row} {
             set members [lrange $band [expr {$row * $row_size}] [expr {($row + 1) * $row_size - 1}]]
-            set members [lsort -command {apply {{a b} {expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}}}} $members]
-            if {$row % 2} { set members [lreverse $members] }
+            set members [lsort -command [list by_axis $snake_axis] $members]
+            if {($row % 2) != $from_far} { set members [lreverse $members] }
             lappend ordered {*}$members
         }
         dict set chains $index $ordered

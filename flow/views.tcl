@@ -1,6 +1,7 @@
 # Lane views for the top
 
 source flow/open.tcl
+set_case_analysis 0 [get_ports scan_en]
 estimate_parasitics -placement
 
 # Write the abstract with the slow corner, and this session's timing model

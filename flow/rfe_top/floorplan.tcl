@@ -162,14 +162,16 @@ set west {}
 set south {}
 foreach bterm [$block getBTerms] {
     set name [$bterm getName]
-    if {[[$bterm getNet] getSigType] in {POWER GROUND} || $name eq "clk"} continue
+    if {[[$bterm getNet] getSigType] in {POWER GROUND} || $name in {clk rst_n}} continue
     switch -glob $name {
         req_* { lappend north $name }
-        axi_* - rst_n { lappend west $name }
+        axi_* { lappend west $name }
         lite_* - scan_* { lappend south $name }
     }
 }
 place_pin -pin_name clk -layer M4 -location [list 0 [expr {$die_height / 2}]] -pin_size {0.024 0.192}
+# rst_n enters at the north end of the west edge, next to the dispatcher, whose req_ready takes it directly.
+place_pin -pin_name rst_n -layer M4 -location [list 0 [expr {$die_height - 20.0}]] -pin_size {0.024 0.192}
 set_io_pin_constraint -region top:0-[expr {$west_column + 40.0}] -pin_names $north
 set_io_pin_constraint -region left:* -pin_names $west
 set_io_pin_constraint -region bottom:0-[expr {$west_column + 40.0}] -pin_names $south
