@@ -691,9 +691,10 @@ module rfe_tb;
           fail("axi_arvalid high while rst_n is low");
         if (axi_rready)
           fail("axi_rready high while rst_n is low");
-        if (row_valid != 0)
-          fail($sformatf("row_valid %b while rst_n is low", row_valid));
       end
+      // The reset reaches the lanes through the reset pipeline, so rows stop from its fourth cycle
+      if (core_low_samples >= 4 && row_valid != 0)
+        fail($sformatf("row_valid %b in cycle %0d of the core reset", row_valid, core_low_samples));
     end else begin
       core_low_samples = 0;
       core_high_samples++;
