@@ -94,28 +94,28 @@ Cycle 0 is the cycle in which ``req_valid`` and ``req_ready`` are both high.
      - bounds data captured, lane select, dispatch register
    * - 3
      - lane
-     - lane input register, queue bypass
+     - lane input register, chroma bounds halved, queue bypass
    * - 4
      - lane
-     - footprint origin, first-row clamp, line index, tag SRAM address
+     - footprint corners, first tag read
    * - 5
      - lane
-     - left tag compare, right tag read
+     - right tag read
    * - 6
      - lane
-     - right compare, bank read issued
+     - left tag compare
    * - 7
      - lane
-     - bank data captured
+     - right compare, hit forwarded to the row stream, bank read
    * - 8
      - lane
-     - merge stage 1
+     - bank data captured
    * - 9
      - lane
-     - merge stage 2
+     - merge stage 1
    * - 10
      - lane
-     - output register
+     - merge stage 2 into the output register
    * - 11
      - 
      - first row at the ``row_`` ports
