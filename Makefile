@@ -9,6 +9,7 @@ SIGNOFF ?= signoff
 all: flow-lane flow-top
 
 include flow/flow.mk
+include checks/checks.mk
 
 # Reference model tests
 model-test:

@@ -12,6 +12,10 @@ set sdc $::env(CHECK_SDC)
 set spef $::env(CHECK_SPEF)
 set mode [regsub {^.*_(\w+)\.sdc$} $sdc {\1}]
 set item "$level $corner/$mode"
+if {![llength $::env(CHECK_LIBS)]} {
+    puts "FAIL clock_slew $item: CHECK_LIBS names no library"
+    exit 1
+}
 foreach file [concat $::env(CHECK_DATABASE) $::env(CHECK_LIBS) $sdc $spef] {
     if {![file exists $file]} {
         puts "FAIL clock_slew $item: $file is missing"

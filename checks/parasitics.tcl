@@ -6,6 +6,10 @@ foreach name {CHECK_DATABASE CHECK_LIBS CHECK_SPEF} {
         exit 1
     }
 }
+if {![llength $::env(CHECK_LIBS)]} {
+    puts "FAIL parasitics: CHECK_LIBS names no library"
+    exit 1
+}
 foreach file [concat $::env(CHECK_DATABASE) $::env(CHECK_LIBS)] {
     if {![file exists $file]} {
         puts "FAIL parasitics: $file is missing"

@@ -31,11 +31,11 @@ def stop(name, detail):
     sys.exit(1)
 
 
-def run(name, command, log_path, timeout=None, env=None):
+def run(name, command, log_path, timeout=None):
     print(f"scan: {name}", flush=True)
     try:
         with open(log_path, "w") as log:
-            result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, timeout=timeout, env=env)
+            result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, timeout=timeout)
     except subprocess.TimeoutExpired:
         stop(name, f"timed out after {timeout} s, see {log_path}")
     except OSError as error:

@@ -10,6 +10,7 @@ LIMIT_PCT = 35.0
 FLAVOURS = {"R": "RVT", "L": "LVT", "SL": "SLVT"}
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 KIT = re.compile(r"\w+_ASAP7_75t_(R|L|SL)")
+MACRO = re.compile(r"^(fakeram\w+|rfe_lane)$")
 
 
 def fail(detail):
@@ -17,7 +18,7 @@ def fail(detail):
     sys.exit(1)
 
 
-# Read the masters of a netlist's cells, macros taken as those of no kit flavour
+# Read the masters of a netlist's cells
 def netlist_masters(path):
     with open(path) as netlist:
         text = netlist.read()
@@ -26,7 +27,7 @@ def netlist_masters(path):
         fail(f"{path} holds {len(modules)} modules, expected one flat level")
     masters = re.findall(r"^\s*(\S+)\s+(?:\\\S+ |[A-Za-z_][\w$]*)\s*\(", text, re.M)
     masters = [master for master in masters if master not in ("module", "input", "output", "inout", "wire", "assign")]
-    return [(master, "physical" if PHYSICAL.match(master) else "cell" if KIT.fullmatch(master) else "macro")
+    return [(master, "physical" if PHYSICAL.match(master) else "macro" if MACRO.match(master) else "cell")
             for master in masters]
 
 

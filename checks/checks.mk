@@ -1,0 +1,103 @@
+# Project checks
+
+# Every check reads what the flow left in build/ and builds nothing else.
+# CHECKS_STAGE names the database under build/LEVEL, 3_place for placed layouts before routing, and
+# CHECKS_STAGE_rfe_top or CHECKS_STAGE_rfe_lane sets one level apart.
+CHECKS_STAGE ?= final/6_final
+checks_stage = $(or $(CHECKS_STAGE_$(1)),$(CHECKS_STAGE))
+checks_database = build/$(1)/$(call checks_stage,$(1)).odb
+checks_final = $(findstring final,$(call checks_stage,$(1)))
+CHECKS_CLOCKS ?= $(if $(and $(call checks_final,rfe_top),$(call checks_final,rfe_lane)),propagated,ideal)
+CHECKS_REVB_SDCS ?= $(wildcard eco/constraints/*.sdc)
+CHECKS_LEVELS = rfe_lane rfe_top
+CHECKS_OPENROAD = openroad -no_init -exit -threads 4
+CHECKS_BANNER = '^(OpenROAD |Features |This program|Components )'
+
+# Liberty of a level at a corner, the lane's own view at the top
+checks_upper = $(subst slow,SLOW,$(subst typical,TYPICAL,$(subst fast,FAST,$(1))))
+checks_libs = $(RFE_$(call checks_upper,$(1))_LIBS) $(if $(filter rfe_top,$(2)),build/rfe_lane/views/rfe_lane_$(1).lib)
+checks_level = $(or $(filter $(CHECKS_LEVELS),$(1)),$(error no level $(1)))
+checks_sdc_level = $(call checks_level,$(word 1,$(subst _, ,$(notdir $(1))))_$(word 2,$(subst _, ,$(notdir $(1)))))
+
+# Run an OpenROAD or OpenSTA session with its log in build/checks, show its verdict lines, and the log's end on failure
+checks_tool = mkdir -p $(dir $(2)) && { $(1) > $(2) 2>&1; code=$$?; \
+  grep -E '^(PASS|FAIL|  |[a-z_]+:)' $(2); \
+  [ $$code -eq 0 ] || { grep -q '^FAIL' $(2) || tail -n 4 $(2); echo "see $(2)"; status=1; }; }
+
+# Write a level's netlist from its database: level, netlist
+checks_netlist = $(call checks_tool,CHECK_DATABASE=$(call checks_database,$(1)) CHECK_NETLIST=$(2) \
+  $(CHECKS_OPENROAD) checks/write_netlist.tcl,$(2).log)
+
+# Set spef to a level's parasitics at a corner: signoff's SPEF of the final layout, else one extracted or estimated here
+# level, corner, SPEF to write when signoff has none
+checks_parasitics = spef=$(or $(if $(call checks_final,$(1)),$(wildcard build/signoff/$(1)/parasitics/$(2).spef)),$(3)); \
+  if [ "$$spef" = "$(3)" ] && [ ! -f "$(3).done" ]; then \
+    $(call checks_tool,CHECK_DATABASE=$(call checks_database,$(1)) CHECK_LIBS="$(call checks_libs,slow,$(1))" \
+      CHECK_SPEF=$(3) $(CHECKS_OPENROAD) checks/parasitics.tcl,$(3).log) && touch $(3).done; \
+  fi
+
+# Scan shift through every chain
+check-scan-%:
+	@echo "check: scan shift of $(call checks_level,$*) at $(call checks_stage,$*)"
+	@status=0; $(call checks_netlist,$*,build/checks/$*/scan/netlist.v); \
+	 $(if $(filter rfe_top,$*),$(call checks_netlist,rfe_lane,build/checks/$*/scan/rfe_lane.v);) \
+	 [ $$status -eq 0 ] || exit 1; \
+	 $(PYTHON) checks/scan_shift.py $* build/checks/$*/scan/netlist.v build/$*/scan_chains.txt \
+	   $(if $(filter rfe_top,$*),--lane-netlist build/checks/$*/scan/rfe_lane.v --lane-chains build/rfe_lane/scan_chains.txt)
+
+# SLVT share of the cells
+check-slvt-%:
+	@echo "check: SLVT share of $(call checks_level,$*) at $(call checks_stage,$*)"
+	@$(PYTHON) checks/slvt_share.py $(call checks_database,$*) 2>&1 | grep -v -E $(CHECKS_BANNER); exit $${PIPESTATUS[0]}
+
+# Hold buffer area
+check-hold-%:
+	@echo "check: hold buffer area of $(call checks_level,$*) at $(call checks_stage,$*)"
+	@$(PYTHON) checks/hold_buffers.py $* $(call checks_database,$*) 2>&1 | grep -v -E $(CHECKS_BANNER); exit $${PIPESTATUS[0]}
+
+# Clock slew at every corner in both modes
+check-clock-slew-%:
+	@echo "check: clock slew of $(call checks_level,$*) at $(call checks_stage,$*)"
+	@rm -f build/checks/$*/clock_slew/parasitics.spef.done
+	@status=0; \
+	 $(foreach corner,slow typical fast,$(call checks_parasitics,$*,$(corner),build/checks/$*/clock_slew/parasitics.spef); \
+	   $(foreach mode,func shift,$(call checks_tool,CHECK_LEVEL=$* CHECK_DATABASE=$(call checks_database,$*) \
+	     CHECK_CORNER=$(corner) CHECK_LIBS="$(call checks_libs,$(corner),$*)" CHECK_SDC=constraints/$*_$(mode).sdc \
+	     CHECK_SPEF=$$spef $(CHECKS_OPENROAD) checks/clock_slew.tcl,build/checks/$*/clock_slew/$(corner)_$(mode).log);)) \
+	 exit $$status
+
+# Revision B constraints, each read on its level's database
+.PHONY: check-revb-sdc check-flat-timing project-checks
+check-revb-sdc:
+	@echo "check: revision B constraints $(or $(CHECKS_REVB_SDCS),(none found))"
+	@[ -n "$(CHECKS_REVB_SDCS)" ] || { echo "FAIL revb_sdc: no revision B SDC in eco/constraints"; exit 1; }
+	@status=0; \
+	 $(foreach sdc,$(CHECKS_REVB_SDCS),$(call checks_tool,CHECK_SDC=$(sdc) \
+	   CHECK_DATABASE=$(call checks_database,$(call checks_sdc_level,$(sdc))) \
+	   CHECK_LIBS="$(call checks_libs,slow,$(call checks_sdc_level,$(sdc)))" \
+	   $(CHECKS_OPENROAD) checks/revb_sdc.tcl,build/checks/revb_sdc/$(basename $(notdir $(sdc))).log);) \
+	 exit $$status
+
+# Flat timing of the top with the lanes' own netlists and parasitics
+check-flat-timing:
+	@echo "check: flat timing of rfe_top at $(call checks_stage,rfe_top) and rfe_lane at $(call checks_stage,rfe_lane), clocks $(CHECKS_CLOCKS)"
+	@rm -f build/checks/flat/rfe_top.spef.done build/checks/flat/rfe_lane.spef.done
+	@status=0; \
+	 $(call checks_netlist,rfe_top,build/checks/flat/rfe_top.v); \
+	 $(call checks_netlist,rfe_lane,build/checks/flat/rfe_lane.v); \
+	 [ $$status -eq 0 ] || exit 1; \
+	 $(foreach corner,slow fast,$(call checks_parasitics,rfe_top,$(corner),build/checks/flat/rfe_top.spef); top_spef=$$spef; \
+	   $(call checks_parasitics,rfe_lane,$(corner),build/checks/flat/rfe_lane.spef); lane_spef=$$spef; \
+	   $(call checks_tool,CHECK_CORNER=$(corner) CHECK_LIBS="$(call checks_libs,$(corner),rfe_lane)" \
+	     CHECK_TOP_NETLIST=build/checks/flat/rfe_top.v CHECK_LANE_NETLIST=build/checks/flat/rfe_lane.v \
+	     CHECK_TOP_SPEF=$$top_spef CHECK_LANE_SPEF=$$lane_spef CHECK_SDC=constraints/rfe_top_func.sdc CHECK_CLOCKS=$(CHECKS_CLOCKS) \
+	     sta -no_init -no_splash -threads 4 -exit checks/flat_timing.tcl,build/checks/flat/$(corner).log);) \
+	 exit $$status
+
+# Every check in turn, failing at the end if any failed
+CHECKS_TARGETS = $(foreach level,$(CHECKS_LEVELS),check-scan-$(level) check-slvt-$(level) check-hold-$(level) \
+  check-clock-slew-$(level)) check-revb-sdc check-flat-timing
+project-checks:
+	@failed=""; \
+	 for target in $(CHECKS_TARGETS); do $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; done; \
+	 if [ -n "$$failed" ]; then echo "project checks failed:$$failed"; exit 1; fi; echo "project checks passed"
