@@ -190,6 +190,35 @@ clock-domain half of a register access belong to the register reset. A core
 reset therefore never cuts an AXI4-Lite access, and traffic resumes with the
 same configuration when it ends.
 
+The minimum lengths follow from what each reset must clear:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 45 35
+
+   * - reset
+     - must clear
+     - cycles needed
+   * - ``rst_n``
+     - every flop of the core domain, which it reaches through one stage in
+       the top and two more on the way to each lane; the pipeline passes the
+       pulse on at its full length, so each flop sees as many edges as the
+       pin does
+     - 1 at each flop
+   * - ``rst_n``
+     - the reads outstanding at the memory side, which drops them on ARESETn;
+       ``axi_rready`` is low from the second cycle, so no beat of a dropped
+       read is taken
+     - as the memory side needs; the chip's port takes 16
+   * - ``lite_rst_n``
+     - the AXI4-Lite slave on ``lite_clk`` and the configuration registers,
+       the access handshake and the flush flag on ``clk``
+     - 1 ``lite_clk`` cycle, which holds 2 ``clk`` edges
+
+So ``rst_n`` is specified at 16 ``clk`` cycles, the length that the memory
+side needs, and ``lite_rst_n`` at 8 ``lite_clk`` cycles, eight times what
+its own logic needs. The bench applies both at exactly these lengths.
+
 Power
 -----
 

@@ -14,6 +14,8 @@ module rfe_edge_store (
   input  logic [13:0]  edge_req_fixed,
   input  logic [13:0]  edge_req_start,
   input  logic [2:0]   edge_req_words,
+  input  logic [13:0]  edge_req_low,
+  input  logic [13:0]  edge_req_high,
   output logic         edge_data_valid,
   output logic [79:0]  edge_data,
 
@@ -42,38 +44,55 @@ module rfe_edge_store (
 
   // Request being served
   logic        busy;
+  logic        take;
   logic [3:0]  ref_slot;
   logic [1:0]  plane;
   logic [1:0]  side;
   logic [13:0] fixed;
-  logic [10:0] position;
-  logic [2:0]  remaining;
+  logic [13:0] low;
+  logic [13:0] high;
   logic        column;
 
-  // Lookup of the word at position
-  logic [6:0]          segment;
-  logic [3:0]          word;
+  // Lookup stage: tag, owner and valid bit of the word at position
+  logic [10:0]         position;
+  logic [2:0]          to_read;
+  logic [2:0]          remaining;
   logic [3:0]          index;
   logic [TAG_BITS-1:0] key;
   logic [TAG_BITS-1:0] tag [SEGMENTS];
   logic [SEGMENTS-1:0] owned;
   logic [WORDS-1:0]    valid;
-  logic                lookup;
   logic                tag_hit;
   logic                hit;
+  logic                at_low;
+  logic                at_high;
+  logic                crossing;
+  logic                read_now;
+
+  // Check stage: the word read in the previous cycle
+  logic                check_valid;
+  logic                check_hit;
+  logic                check_tag_hit;
+  logic                check_at_low;
+  logic                check_crossing;
+  logic [10:0]         check_position;
+  logic [3:0]          check_index;
+  logic [TAG_BITS-1:0] check_key;
+  logic                give;
   logic                miss;
-  logic                returning;
+  logic                take_over;
+  logic [3:0]          fill_words;
 
   // Fill in flight
   logic        filling;
   logic [3:0]  fill_index;
   logic [3:0]  write_word;
   logic [3:0]  writes_left;
-  logic [5:0]  reads_left;
-  logic [4:0]  read_count;
   logic [10:0] read_position;
-  logic [4:0]  beat_count;
-  logic [3:0]  fill_words;
+  logic [13:0] read_sample_row;
+  logic [2:0]  read_words_left;
+  logic        read_last;
+  logic [13:0] beat_row;
   logic        write_now;
   logic        write_last;
   logic        write_from_hold;
@@ -93,56 +112,104 @@ module rfe_edge_store (
   logic [7:0]    sram_address;
   logic [127:0]  sram_rdata;
 
+  assign take = edge_req_valid & ~busy;
   assign edge_req_ready = ~busy;
   assign idle = ~busy;
   assign column = side[1];
 
-  // Place the segment, keeping rows from columns, the references, luma from chroma, Cb from Cr and neighbours apart
-  assign segment = position[10:4];
-  assign word = position[3:0];
-  assign index = {side[1], ref_slot[0], plane != 2'd0, segment[0] ^ plane[1] ^ side[0]};
-  assign key = {ref_slot[3:1], plane, side[0], fixed, segment[6:1]};
-
-  assign lookup = busy & ~filling;
-  assign tag_hit = owned[index] & (tag[index] == key);
-  assign hit = lookup & tag_hit & valid[{index, word}];
-  assign miss = lookup & ~hit;
-
-  // Words a column fill brings: the rest of the request within the segment
-  assign fill_words = column ? ((5'(remaining) < 5'd16 - 5'(word)) ? 4'(remaining) : 4'(5'd16 - 5'(word))) : 4'd4;
-
   // Take a request
   always_ff @(posedge clk) begin
-    if (edge_req_valid && !busy) begin
+    if (take) begin
       ref_slot <= edge_req_ref;
       plane <= edge_req_plane;
       side <= edge_req_side;
       fixed <= edge_req_fixed;
+      low <= edge_req_low;
+      high <= edge_req_high;
     end
   end
+
+  // Place the segment, keeping rows from columns, the references, luma from chroma, Cb from Cr and neighbours apart
+  function automatic logic [3:0] segment_index(input logic [10:0] at);
+    return {side[1], ref_slot[0], plane != 2'd0, at[4] ^ plane[1] ^ side[0]};
+  endfunction
+
+  function automatic logic [TAG_BITS-1:0] segment_key(input logic [10:0] at);
+    return {ref_slot[3:1], plane, side[0], fixed, at[10:5]};
+  endfunction
+
+  // Look up one word a cycle. The next word is read before the check of
+  // this one is known, and a miss in the check stage cancels that read and
+  // winds the position back to the missing word.
+  assign index = segment_index(position);
+  assign key = segment_key(position);
+  assign tag_hit = owned[index] & (tag[index] == key);
+  assign hit = tag_hit & valid[{index, position[3:0]}];
+  assign read_now = busy & ~filling & (to_read != 3'd0) & ~miss;
+
+  // A column word whose rows cross the tile's top or bottom is read for this request only
+  assign at_low = position == low[13:3];
+  assign at_high = position == high[13:3];
+  assign crossing = column & ((at_low & (low[2:0] != 3'd0)) | (at_high & (high[2:0] != 3'd7)));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      check_valid <= 1'b0;
+      edge_data_valid <= 1'b0;
+    end else begin
+      check_valid <= read_now;
+      edge_data_valid <= read_now & hit;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_now) begin
+      check_hit <= hit;
+      check_tag_hit <= tag_hit;
+      check_at_low <= at_low;
+      check_crossing <= crossing;
+      check_position <= position;
+    end
+  end
+
+  assign check_index = segment_index(check_position);
+  assign check_key = segment_key(check_position);
+  assign give = check_valid & check_hit;
+  assign miss = check_valid & ~check_hit;
+  assign take_over = miss & ~check_tag_hit;
+
+  // Return the word read in the previous cycle straight from the bank, so the lane's input register captures it
+  assign edge_data = sram_rdata[79:0];
 
   // Walk the words of the request
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       busy <= 1'b0;
-      returning <= 1'b0;
-    end else begin
-      returning <= hit;
-      if (edge_req_valid && !busy) begin
-        busy <= 1'b1;
-        position <= edge_req_start[13:3];
-        remaining <= edge_req_words;
-      end else if (hit) begin
-        position <= position + 11'd1;
-        remaining <= remaining - 3'd1;
-        busy <= remaining != 3'd1;
-      end
+    end else if (take) begin
+      busy <= 1'b1;
+    end else if (give && remaining == 3'd1) begin
+      busy <= 1'b0;
     end
   end
 
-  // Return the word read in the previous cycle straight from the bank, so the lane's input register captures it
-  assign edge_data_valid = returning;
-  assign edge_data = sram_rdata[79:0];
+  always_ff @(posedge clk) begin
+    if (take) begin
+      position <= edge_req_start[13:3];
+      to_read <= edge_req_words;
+      remaining <= edge_req_words;
+    end else begin
+      if (miss) begin
+        position <= check_position;
+        to_read <= remaining;
+      end else if (read_now) begin
+        position <= position + 11'd1;
+        to_read <= to_read - 3'd1;
+      end
+      if (give) begin
+        remaining <= remaining - 3'd1;
+      end
+    end
+  end
 
   // Take over a segment on a tag miss
   for (genvar slot = 0; slot < SEGMENTS; slot++) begin : g_tag
@@ -151,13 +218,13 @@ module rfe_edge_store (
 
     rfe_clock_gate u_gate (
       .clk(clk),
-      .enable(miss & ~tag_hit & (index == 4'(slot))),
+      .enable(take_over & (check_index == 4'(slot))),
       .scan_en(scan_en),
       .gclk(tag_clock)
     );
 
     always_ff @(posedge tag_clock) begin
-      tag_value <= key;
+      tag_value <= check_key;
     end
 
     assign tag[slot] = tag_value;
@@ -167,19 +234,26 @@ module rfe_edge_store (
   always_ff @(posedge clk) begin
     if (!rst_n || ctl_clear) begin
       owned <= '0;
-    end else if (miss && !tag_hit) begin
-      owned[index] <= 1'b1;
+    end else if (take_over) begin
+      owned[check_index] <= 1'b1;
     end
   end
 
+  // Keep every written word except a crossing column word, which is dropped once it has been returned
   always_ff @(posedge clk) begin
-    if (miss && !tag_hit) begin
-      valid[{index, 4'd0} +: 16] <= 16'd0;
+    if (take_over) begin
+      valid[{check_index, 4'd0} +: 16] <= 16'd0;
     end
     if (write_now) begin
       valid[{fill_index, write_word}] <= 1'b1;
     end
+    if (give && check_crossing) begin
+      valid[{check_index, check_position[3:0]}] <= 1'b0;
+    end
   end
+
+  // Words a column fill brings: the rest of the request within the segment
+  assign fill_words = column ? ((5'(remaining) < 5'd16 - 5'(check_position[3:0])) ? 4'(remaining) : 4'(5'd16 - 5'(check_position[3:0]))) : 4'd4;
 
   // Start a fill on a miss and issue its reads
   always_ff @(posedge clk) begin
@@ -194,7 +268,7 @@ module rfe_edge_store (
         filling <= 1'b0;
       end
 
-      if (read_valid && read_ready && reads_left == 6'd1) begin
+      if (read_valid && read_ready && read_last) begin
         read_valid <= 1'b0;
       end
     end
@@ -202,23 +276,22 @@ module rfe_edge_store (
 
   always_ff @(posedge clk) begin
     if (miss) begin
-      fill_index <= index;
-      write_word <= column ? word : {word[3:2], 2'd0};
+      fill_index <= check_index;
+      write_word <= column ? check_position[3:0] : {check_position[3:2], 2'd0};
       writes_left <= fill_words;
-      reads_left <= column ? {fill_words[2:0], 3'd0} : 6'd1;
-      read_count <= 5'd0;
-      read_position <= position;
-      beat_count <= 5'd0;
+      read_position <= check_position;
+      read_sample_row <= {check_position, check_at_low ? low[2:0] : 3'd0};
+      read_words_left <= fill_words[2:0];
+      beat_row <= {check_position, check_at_low ? low[2:0] : 3'd0};
     end else begin
       if (read_valid && read_ready) begin
-        reads_left <= reads_left - 6'd1;
-        read_count <= read_count + 5'd1;
-        if (read_count[2:0] == 3'd7) begin
-          read_position <= read_position + 11'd1;
+        read_sample_row <= read_sample_row + 14'd1;
+        if (read_sample_row[2:0] == 3'd7) begin
+          read_words_left <= read_words_left - 3'd1;
         end
       end
-      if (beat_valid) begin
-        beat_count <= beat_count + 5'd1;
+      if (beat_valid && column) begin
+        beat_row <= beat_row + 14'd1;
       end
       if (write_now) begin
         write_word <= write_word + 4'd1;
@@ -227,12 +300,13 @@ module rfe_edge_store (
     end
   end
 
-  // A row fill is one 2-beat read of a block row; a column fill reads one beat per row
+  // A row fill is one 2-beat read of a block row; a column fill reads one beat for each row inside the tile
+  assign read_last = ~column | (read_sample_row == high) | ((read_sample_row[2:0] == 3'd7) & (read_words_left == 3'd1));
   assign read_ref = ref_slot;
   assign read_plane = plane;
-  assign read_row = column ? {read_position, read_count[2]} : fixed[13:2];
+  assign read_row = column ? read_sample_row[13:2] : fixed[13:2];
   assign read_col = column ? fixed[13:5] : read_position[10:2];
-  assign read_offset = column ? {read_count[1:0], fixed[4]} : {fixed[1:0], 1'b0};
+  assign read_offset = column ? {read_sample_row[1:0], fixed[4]} : {fixed[1:0], 1'b0};
   assign read_long = ~column;
 
   // Extract the 10-bit samples from the P010 containers
@@ -251,7 +325,7 @@ module rfe_edge_store (
                          beat_data[160 +: 6], beat_data[176 +: 6], beat_data[192 +: 6], beat_data[208 +: 6],
                          beat_data[224 +: 6], beat_data[240 +: 6]};
 
-  // Buffer the beats
+  // Buffer the beats; a column word is full at its last row or the tile's bottom row
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       beat_hold_full <= 1'b0;
@@ -264,7 +338,7 @@ module rfe_edge_store (
       end
 
       if (beat_valid && column) begin
-        assembly_full <= beat_count[2:0] == 3'd7;
+        assembly_full <= beat_row[2:0] == 3'd7 || beat_row == high;
       end else if (write_from_hold) begin
         assembly_full <= 1'b1;
       end else if (write_now) begin
@@ -286,7 +360,7 @@ module rfe_edge_store (
 
   always_ff @(posedge clk) begin
     if (beat_valid && column) begin
-      assembly[10*beat_count[2:0] +: 10] <= column_sample;
+      assembly[10*beat_row[2:0] +: 10] <= column_sample;
     end else if (write_from_hold) begin
       assembly <= beat_hold[159:80];
     end
@@ -299,8 +373,8 @@ module rfe_edge_store (
   assign write_last = writes_left == 4'd1;
 
   // SRAM port: lookups, or fill writes while the lookup waits
-  assign sram_ce = lookup | write_now;
-  assign sram_address = filling ? {fill_index, write_word} : {index, word};
+  assign sram_ce = read_now | write_now;
+  assign sram_address = filling ? {fill_index, write_word} : {index, position[3:0]};
 
   rfe_sram_256x128 u_bank (
     .clk(clk),
@@ -311,13 +385,27 @@ module rfe_edge_store (
     .rdata(sram_rdata)
   );
 
-  // Beats arrive only for the fill in flight
+  // Assertions wait for the first reset, because random-start runs begin
+  // with arbitrary state. The flag is read by assertions only, so synthesis
+  // removes it with them.
+  bit reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n && beat_valid) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  // Beats arrive only for the fill in flight, and the lookup waits for it
+  always_ff @(posedge clk) begin
+    if (reset_seen && rst_n && beat_valid) begin
       assert (filling);
     end
-    if (rst_n && edge_req_valid && !busy) begin
+    if (reset_seen && rst_n && take) begin
       assert (edge_req_words != 3'd0 && edge_req_words <= 3'd4);
+    end
+    if (reset_seen && rst_n && check_valid) begin
+      assert (!filling);
     end
   end
 

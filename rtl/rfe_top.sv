@@ -124,6 +124,8 @@ module rfe_top (
   logic [55:0]  edge_req_fixed;
   logic [55:0]  edge_req_start;
   logic [11:0]  edge_req_words;
+  logic [55:0]  edge_req_low;
+  logic [55:0]  edge_req_high;
   logic [3:0]   edge_data_valid;
   logic [319:0] edge_data;
   logic [3:0]   edge_read_valid;
@@ -301,6 +303,8 @@ module rfe_top (
       .edge_req_fixed(edge_req_fixed[14*lane +: 14]),
       .edge_req_start(edge_req_start[14*lane +: 14]),
       .edge_req_words(edge_req_words[3*lane +: 3]),
+      .edge_req_low(edge_req_low[14*lane +: 14]),
+      .edge_req_high(edge_req_high[14*lane +: 14]),
       .edge_data_valid(edge_data_valid[lane]),
       .edge_data(edge_data[80*lane +: 80]),
       .read_valid(edge_read_valid[lane]),
@@ -349,6 +353,8 @@ module rfe_top (
     .edge_req_fixed(edge_req_fixed[13:0]),
     .edge_req_start(edge_req_start[13:0]),
     .edge_req_words(edge_req_words[2:0]),
+    .edge_req_low(edge_req_low[13:0]),
+    .edge_req_high(edge_req_high[13:0]),
     .edge_data_valid(edge_data_valid[0]),
     .edge_data(edge_data[79:0]),
     .row_valid(row_valid[0]),
@@ -389,6 +395,8 @@ module rfe_top (
     .edge_req_fixed(edge_req_fixed[27:14]),
     .edge_req_start(edge_req_start[27:14]),
     .edge_req_words(edge_req_words[5:3]),
+    .edge_req_low(edge_req_low[27:14]),
+    .edge_req_high(edge_req_high[27:14]),
     .edge_data_valid(edge_data_valid[1]),
     .edge_data(edge_data[159:80]),
     .row_valid(row_valid[1]),
@@ -429,6 +437,8 @@ module rfe_top (
     .edge_req_fixed(edge_req_fixed[41:28]),
     .edge_req_start(edge_req_start[41:28]),
     .edge_req_words(edge_req_words[8:6]),
+    .edge_req_low(edge_req_low[41:28]),
+    .edge_req_high(edge_req_high[41:28]),
     .edge_data_valid(edge_data_valid[2]),
     .edge_data(edge_data[239:160]),
     .row_valid(row_valid[2]),
@@ -469,6 +479,8 @@ module rfe_top (
     .edge_req_fixed(edge_req_fixed[55:42]),
     .edge_req_start(edge_req_start[55:42]),
     .edge_req_words(edge_req_words[11:9]),
+    .edge_req_low(edge_req_low[55:42]),
+    .edge_req_high(edge_req_high[55:42]),
     .edge_data_valid(edge_data_valid[3]),
     .edge_data(edge_data[319:240]),
     .row_valid(row_valid[3]),

@@ -123,6 +123,8 @@ module top_smoke_tb;
   logic [55:0]  edge_req_fixed = '0;
   logic [55:0]  edge_req_start = '0;
   logic [11:0]  edge_req_words = '0;
+  logic [55:0]  edge_req_low = '0;
+  logic [55:0]  edge_req_high = '0;
   logic [3:0]   edge_data_valid;
   logic [319:0] edge_data;
   logic [3:0]   edge_read_valid;
@@ -197,6 +199,7 @@ module top_smoke_tb;
       .edge_req_ref(edge_req_ref[4*lane +: 4]), .edge_req_plane(edge_req_plane[2*lane +: 2]),
       .edge_req_side(edge_req_side[2*lane +: 2]), .edge_req_fixed(edge_req_fixed[14*lane +: 14]),
       .edge_req_start(edge_req_start[14*lane +: 14]), .edge_req_words(edge_req_words[3*lane +: 3]),
+      .edge_req_low(edge_req_low[14*lane +: 14]), .edge_req_high(edge_req_high[14*lane +: 14]),
       .edge_data_valid(edge_data_valid[lane]), .edge_data(edge_data[80*lane +: 80]),
       .read_valid(edge_read_valid[lane]), .read_ready(edge_read_ready[lane]),
       .read_ref(edge_read_ref[4*lane +: 4]), .read_plane(edge_read_plane[2*lane +: 2]),
@@ -591,6 +594,8 @@ module top_smoke_tb;
     int fixed;
     int start;
     int words;
+    int low;
+    int high;
   } edge_t;
 
   edge_t edge_expected [4][$];
@@ -610,6 +615,8 @@ module top_smoke_tb;
     edge_req_fixed[14*lane +: 14] = 14'(request.fixed);
     edge_req_start[14*lane +: 14] = 14'(request.start);
     edge_req_words[3*lane +: 3] = 3'(request.words);
+    edge_req_low[14*lane +: 14] = 14'(request.low);
+    edge_req_high[14*lane +: 14] = 14'(request.high);
     edge_expected[lane].push_back(request);
     do @(posedge clk); while (!edge_req_ready[lane]);
     edge_accept_cycle[lane] = cycle;
@@ -636,6 +643,8 @@ module top_smoke_tb;
             along = request.start + 8 * edge_word_next[lane] + sample;
             if (request.side < 2) begin
               expected = sample_at(request.ref_slot, request.plane, along, request.fixed);
+            end else if (along < request.low || along > request.high) begin
+              continue;
             end else begin
               expected = sample_at(request.ref_slot, request.plane, request.fixed, along);
             end
@@ -820,32 +829,46 @@ module top_smoke_tb;
 
     // Edge words
     $display("edge store words");
-    request = '{ref_slot: 3, plane: 0, side: 0, fixed: 130, start: 64, words: 4};
+    request = '{ref_slot: 3, plane: 0, side: 0, fixed: 130, start: 64, words: 4, low: 0, high: 16383};
     edge_request(0, request);
     check(edge_reads == 1, $sformatf("%0d reads for a 4-word row request in one 32-sample group", edge_reads));
     edge_request(0, request);
     check(edge_reads == 1, "no read for a repeated row request");
     check(edge_first_latency[0] == 2, $sformatf("edge hit: first word %0d cycles after acceptance", edge_first_latency[0]));
-    request = '{ref_slot: 3, plane: 0, side: 0, fixed: 130, start: 120, words: 4};
+    request = '{ref_slot: 3, plane: 0, side: 0, fixed: 130, start: 120, words: 4, low: 0, high: 16383};
     edge_request(0, request);
     check(edge_reads == 3, $sformatf("%0d reads after a request across a segment", edge_reads));
-    request = '{ref_slot: 5, plane: 1, side: 2, fixed: 37, start: 16, words: 3};
+    request = '{ref_slot: 5, plane: 1, side: 2, fixed: 37, start: 16, words: 3, low: 0, high: 16383};
     edge_request(1, request);
     check(edge_reads == 3 + 24, $sformatf("%0d reads after a 3-word column request", edge_reads));
     edge_request(1, request);
     check(edge_reads == 3 + 24, "no read for a repeated column request");
-    request = '{ref_slot: 5, plane: 2, side: 3, fixed: 1001, start: 120, words: 4};
+    request = '{ref_slot: 5, plane: 2, side: 3, fixed: 1001, start: 120, words: 4, low: 0, high: 16383};
     edge_request(2, request);
-    request = '{ref_slot: 6, plane: 1, side: 1, fixed: 63, start: 8, words: 2};
+    request = '{ref_slot: 6, plane: 1, side: 1, fixed: 63, start: 8, words: 2, low: 0, high: 16383};
     edge_request(3, request);
 
     // Take over a segment: same index, other tag
-    request = '{ref_slot: 3, plane: 0, side: 0, fixed: 258, start: 64, words: 4};
+    request = '{ref_slot: 3, plane: 0, side: 0, fixed: 258, start: 64, words: 4, low: 0, high: 16383};
     edge_request(0, request);
-    request = '{ref_slot: 3, plane: 0, side: 0, fixed: 130, start: 64, words: 4};
+    request = '{ref_slot: 3, plane: 0, side: 0, fixed: 130, start: 64, words: 4, low: 0, high: 16383};
     value = 32'(edge_reads);
     edge_request(0, request);
     check(edge_reads == int'(value) + 1, "a taken-over segment is read again");
+
+    // Column words that cross the tile are read only inside it and never kept
+    request = '{ref_slot: 7, plane: 0, side: 2, fixed: 500, start: 200, words: 3, low: 203, high: 220};
+    value = 32'(edge_reads);
+    edge_request(2, request);
+    check(edge_reads == int'(value) + 18, $sformatf("%0d reads for 18 rows inside the tile", edge_reads - int'(value)));
+    edge_request(2, request);
+    check(edge_reads == int'(value) + 36, "crossing words are read again");
+    request = '{ref_slot: 7, plane: 0, side: 2, fixed: 500, start: 200, words: 3, low: 200, high: 223};
+    edge_request(2, request);
+    check(edge_reads == int'(value) + 60, "whole words after crossing ones are read whole");
+    edge_request(2, request);
+    check(edge_reads == int'(value) + 60, "whole words are kept");
+    check(edge_first_latency[2] == 2, $sformatf("column edge hit: first word %0d cycles after acceptance", edge_first_latency[2]));
 
     // Four stores at once, with line reads in flight
     $display("edge stores and line reads together");
@@ -862,6 +885,11 @@ module top_smoke_tb;
         r.fixed = $urandom % 2000;
         r.words = 1 + ($urandom % 4);
         r.start = 8 * ($urandom % 200);
+        r.low = r.start + int'($urandom % 8);
+        r.high = r.start + 8 * r.words - 1 - int'($urandom % 8);
+        if (r.high < r.low) begin
+          r.high = r.low;
+        end
         fork
           edge_request(l, r);
         join_none
@@ -875,7 +903,7 @@ module top_smoke_tb;
 
     // Clear empties the stores
     $display("clear empties the edge stores");
-    request = '{ref_slot: 5, plane: 1, side: 2, fixed: 37, start: 16, words: 1};
+    request = '{ref_slot: 5, plane: 1, side: 2, fixed: 37, start: 16, words: 1, low: 0, high: 16383};
     edge_request(1, request);
     value = 32'(edge_reads);
     lite_write(12'h000, 32'h3);
