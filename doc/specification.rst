@@ -209,14 +209,14 @@ The minimum lengths follow from what each reset must clear:
      - the reads outstanding at the memory side, which drops them on ARESETn;
        ``axi_rready`` is low from the second cycle, so no beat of a dropped
        read is taken
-     - as the memory side needs; the chip's port takes 16
+     - as the memory side needs; the interface gives it 16
    * - ``lite_rst_n``
      - the AXI4-Lite slave on ``lite_clk`` and the configuration registers,
        the access handshake and the flush flag on ``clk``
      - 1 ``lite_clk`` cycle, which holds 2 ``clk`` edges
 
-So ``rst_n`` is specified at 16 ``clk`` cycles, the length that the memory
-side needs, and ``lite_rst_n`` at 8 ``lite_clk`` cycles, eight times what
+So ``rst_n`` is specified at 16 ``clk`` cycles, which the memory side may
+use to drop its reads, and ``lite_rst_n`` at 8 ``lite_clk`` cycles, eight times what
 its own logic needs. The bench applies both at exactly these lengths.
 
 Power
