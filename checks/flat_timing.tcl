@@ -79,21 +79,23 @@ if {$::env(CHECK_CLOCKS) eq "propagated"} {
 # Report the worst slack, and the worst paths across a lane boundary
 set boundary [get_pins -of_objects $lanes]
 set misses 0
+# Each search frees the paths of the one before, so every path is read out before the next.
 foreach {check side} {setup max hold min} {
     set worst [sta::time_sta_ui [sta::worst_slack_cmd $side]]
-    set crossing [find_timing_paths -path_delay $side -through $boundary -group_path_count 5 -sort_by_slack]
+    set path [lindex [find_timing_paths -path_delay $side -sort_by_slack] 0]
+    set where [expr {$path ne "" ? "[get_full_name [get_property $path startpoint]] -> [get_full_name [get_property $path endpoint]]" : "no path"}]
+    set crossing {}
+    foreach path [find_timing_paths -path_delay $side -through $boundary -group_path_count 5 -sort_by_slack] {
+        lappend crossing [format "  %8.1f ps  %s -> %s" [get_property $path slack] \
+            [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+    }
+    set lane_worst [expr {[llength $crossing] ? "[string trim [lindex [lindex $crossing 0] 0]] ps" : "none"}]
     set verdict [expr {$worst < 0 ? "FAIL" : "PASS"}]
     if {$worst < 0} {
         incr misses
     }
-    set lane_worst [expr {[llength $crossing] ? [format %.1f [get_property [lindex $crossing 0] slack]] : "none"}]
-    set worst_path [find_timing_paths -path_delay $side]
-    set where [expr {[llength $worst_path] ? "[get_full_name [get_property $worst_path startpoint]] -> [get_full_name [get_property $worst_path endpoint]]" : "no path"}]
-    puts "$verdict flat_timing $corner $check: worst slack [format %.1f $worst] ps ($where), worst across a lane boundary $lane_worst ps"
-    foreach path $crossing {
-        puts [format "  %8.1f ps  %s -> %s" [get_property $path slack] \
-            [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
-    }
+    puts "$verdict flat_timing $corner $check: worst slack [format %.1f $worst] ps ($where), worst across a lane boundary $lane_worst"
+    puts [join $crossing \n]
     report_checks -path_delay $side -through $boundary -format full_clock_expanded -digits 1 \
         > [file dirname $::env(CHECK_TOP_SPEF)]/flat_${corner}_${check}_lane_path.txt
 }
