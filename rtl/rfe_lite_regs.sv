@@ -173,7 +173,8 @@ module rfe_lite_regs #(
   typedef enum logic [1:0] {
     SERVE_IDLE,
     SERVE_BOUNDS,
-    SERVE_CLEAR
+    SERVE_CLEAR,
+    SERVE_RESPOND
   } serve_state_t;
 
   serve_state_t serve_state;
@@ -191,6 +192,9 @@ module rfe_lite_regs #(
   logic        bad_plane;
   logic        flushing;
   logic        invalidating;
+  logic        draining;
+  logic        waiting;
+  logic        b_done;
   logic        drained;
   logic        clear_fire;
   logic [1:0]  quiet_count;
@@ -247,9 +251,14 @@ module rfe_lite_regs #(
           end
         end
         SERVE_CLEAR: begin
-          if (!invalidating) begin
-            serve_state <= SERVE_IDLE;
+          if (!draining) begin
+            serve_state <= SERVE_RESPOND;
             ack_toggle <= ~ack_toggle;
+          end
+        end
+        SERVE_RESPOND: begin
+          if (b_done) begin
+            serve_state <= SERVE_IDLE;
           end
         end
         default: serve_state <= SERVE_IDLE;
@@ -283,23 +292,28 @@ module rfe_lite_regs #(
     end
   end
 
-  // Drain then clear, for an invalidate and after a register reset
+  // Drain then clear, for an invalidate and after a register reset. An
+  // invalidate holds requests until its B transfer, which the lite_clk side
+  // shows once it has seen the acknowledge and lowered lite_bvalid.
+  assign invalidating = draining | (serve_state == SERVE_CLEAR) | (serve_state == SERVE_RESPOND);
+  assign b_done = (ack_seen == ack_toggle) & ~lite_bvalid;
   assign hold = flushing | invalidating;
   assign drained = ~core_rst_n | engine_idle;
 
   // Wait for several quiet cycles in a row, because a lane's credit and idle outputs may move in different cycles
-  assign clear_fire = hold & drained & (quiet_count == 2'(QUIET_CYCLES - 1));
+  assign waiting = flushing | draining;
+  assign clear_fire = waiting & drained & (quiet_count == 2'(QUIET_CYCLES - 1));
 
   always_ff @(posedge clk) begin
     if (!reg_rst_n) begin
       flushing <= 1'b1;
-      invalidating <= 1'b0;
+      draining <= 1'b0;
       quiet_count <= 2'd0;
       ctl_clear <= 1'b0;
     end else begin
       ctl_clear <= clear_fire;
 
-      if (hold && drained && !clear_fire) begin
+      if (waiting && drained && !clear_fire) begin
         quiet_count <= quiet_count + 2'd1;
       end else begin
         quiet_count <= 2'd0;
@@ -310,9 +324,9 @@ module rfe_lite_regs #(
       end
 
       if (start_invalidate) begin
-        invalidating <= 1'b1;
+        draining <= 1'b1;
       end else if (clear_fire) begin
-        invalidating <= 1'b0;
+        draining <= 1'b0;
       end
     end
   end
