@@ -16,14 +16,21 @@ write_timing_model -library_name rfe_lane_$corner -cell_name rfe_lane $model
 
 # Drop the clock insertion arcs until the lane has its tree
 # Before the tree, they hold the delay of one unbuffered net to every flop, which the top would take as latency.
+# Drop the checks on the scan inputs as well: they reach only SI pins, which are checked while scan_en is high,
+# and the model keeps those checks although this session holds scan_en low.
 set file [open $model]
 set lines [split [read $file] \n]
 close $file
 set kept {}
 set removed 0
+set scan_input 0
 for {set index 0} {$index < [llength $lines]} {incr index} {
     set line [lindex $lines $index]
-    if {[string trim $line] eq "timing() \{" && [string match "*_clock_tree_path;*" [lindex $lines [expr {$index + 2}]]]} {
+    if {[regexp {^\s*pin\("([^"\[]*)} $line -> pin]} {
+        set scan_input [expr {$pin eq "scan_in"}]
+    }
+    if {[string trim $line] eq "timing() \{"
+        && ($scan_input || [string match "*_clock_tree_path;*" [lindex $lines [expr {$index + 2}]]])} {
         set indent [string range $line 0 [expr {[string first t $line] - 1}]]
         while {[lindex $lines $index] ne "$indent\}"} { incr index }
         incr removed
@@ -34,4 +41,4 @@ for {set index 0} {$index < [llength $lines]} {incr index} {
 set file [open $model w]
 puts -nonewline $file [join $kept \n]
 close $file
-puts "rfe: removed $removed clock insertion arcs from the placed lane model"
+puts "rfe: removed $removed clock insertion and scan input arcs from the placed lane model"
