@@ -393,9 +393,20 @@ module rfe_axi_read (
 
   assign complete = beat_valid & ~beat_id[3] & beat_last[beat_id[2:0]];
 
+  // Assertions wait for the first reset, because random-start runs begin
+  // with arbitrary state. The flag is read by assertions only, so synthesis
+  // removes it with them.
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // A grant is always taken, because the pipeline keeps room for it
   always_ff @(posedge clk) begin
-    if (core_rst_n && grant_valid) begin
+    if (reset_seen && core_rst_n && grant_valid) begin
       assert (record_free);
       assert (request_valid[grant_id]);
     end

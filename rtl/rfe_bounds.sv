@@ -84,9 +84,20 @@ module rfe_bounds (
     end
   end
 
+  // Assertions wait for the first reset, because random-start runs begin
+  // with arbitrary state. The flag is read by assertions only, so synthesis
+  // removes it with them.
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!reg_rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // The held req_ready leaves the dispatcher's read stage empty here
   always_ff @(posedge clk) begin
-    if (reg_rst_n && state == TAKE) begin
+    if (reset_seen && reg_rst_n && state == TAKE) begin
       assert (!read_valid);
     end
   end

@@ -59,7 +59,18 @@ module rfe_edge_hold (
   assign full = remaining == 3'd0;
   assign waiting = remaining != 3'd0;
 
+  // Assertions wait for the first reset, because random-start runs begin
+  // with arbitrary state. The flag is read by assertions only, so synthesis
+  // removes it with them.
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // check that words come only for the outstanding request
-  assert property (@(posedge clk) disable iff (!rst_n) !edge_data_valid || waiting);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !edge_data_valid || waiting);
 
 endmodule

@@ -169,7 +169,18 @@ module rfe_fill (
   assign done_slot = line_slots[line_read];
   assign busy = beat_valid || line_count != 3'd0;
 
+  // Assertions wait for the first reset, because random-start runs begin
+  // with arbitrary state. The flag is read by assertions only, so synthesis
+  // removes it with them.
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // check the bound on lines being written
-  assert property (@(posedge clk) disable iff (!rst_n) line_count <= 3'(LINE_DEPTH));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) line_count <= 3'(LINE_DEPTH));
 
 endmodule

@@ -151,7 +151,18 @@ module rfe_row_out (
 
   assign empty = occupancy == 3'd0;
 
+  // Assertions wait for the first reset, because random-start runs begin
+  // with arbitrary state. The flag is read by assertions only, so synthesis
+  // removes it with them.
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // check the occupancy bound that sizes the skid buffer
-  assert property (@(posedge clk) disable iff (!rst_n) occupancy <= 3'(CAPACITY) && skid_count <= 3'(SKID_DEPTH));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) occupancy <= 3'(CAPACITY) && skid_count <= 3'(SKID_DEPTH));
 
 endmodule

@@ -483,8 +483,19 @@ module rfe_tag_lookup
 
   assign pending = line_pending;
 
+  // Assertions wait for the first reset, because random-start runs begin
+  // with arbitrary state. The flag is read by assertions only, so synthesis
+  // removes it with them.
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // check that a slot is never valid and pending at once
-  assert property (@(posedge clk) disable iff (!rst_n) (line_valid & line_pending) == 64'b0);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) (line_valid & line_pending) == 64'b0);
   assign busy = line_pending != 64'b0 || miss_valid || miss_skid_valid || read_valid || check_valid || flush_q || pin_q;
 
 endmodule

@@ -34,3 +34,6 @@ lint_off -rule UNUSEDSIGNAL -file "*/rfe_line_index.sv"
 // The row stream keeps the whole derived request, and sends an edge request
 // from the read port, so the current copy of the edge fields has no load
 lint_off -rule UNUSEDSIGNAL -file "*/rfe_row_stream.sv" -match "*'current'*"
+
+// The assertions' reset flag starts low in simulation and is set by the reset
+lint_off -rule PROCASSINIT -file "*/rfe_*.sv" -match "*reset_seen*"
