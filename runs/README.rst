@@ -1,0 +1,168 @@
+Runs
+====
+
+Each row is one run of the flow on one level, from synthesis to the stage
+that it reached. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5%
+OCV, 10% on the SRAMs, 27 ps of setup uncertainty, ideal clocks and
+parasitics estimated from placement. Hold is at the slow corner only, with
+ideal clocks, so it says little before the tree is built. Overflow is the
+placer's final overflow with its routability estimate in parentheses (no
+global routing has run yet), and no run has reached detailed routing, so
+there is no DRC count. Area is the standard cells' area after placement,
+taps and buffers included.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 16 10 11 9 14 6 10
+
+   * - run
+     - RTL
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+   * - lane-1
+     - 94f07b9, depth 8
+     - detailed placement
+     - -61.0
+     - -1,794
+     - +15.9
+     - 0.099 (1.10)
+     - not routed
+     - 5,267
+   * - lane-2
+     - 94f07b9 and uncommitted edits
+     - detailed placement
+     - -358.6
+     - -33,251
+     - +16.0
+     - 0.099 (1.10)
+     - not routed
+     - 4,889
+   * - lane-3
+     - 94f07b9, depth 8
+     - detailed placement
+     - -44.8
+     - -1,865
+     - +15.9
+     - 0.099 (1.10)
+     - not routed
+     - 5,273
+   * - lane-3b
+     - 94f07b9, depth 8
+     - detailed placement
+     - -44.8
+     - -1,865
+     - +15.9
+     - 0.099 (1.10)
+     - not routed
+     - 5,376
+   * - lane-4
+     - 94f07b9, depth 8
+     - detailed placement
+     - -53.2
+     - -1,444
+     - +15.9
+     - not kept
+     - not routed
+     - 5,305
+   * - lane-5
+     - 1a14e9b, depth 8
+     - detailed placement
+     - +51.7
+     - 0
+     - +16.2
+     - 0.098 (1.08)
+     - not routed
+     - 4,393
+   * - top-1
+     - 8b0bf9f, lane-1 views
+     - chain stitching, stopped
+     - -250.6 (global)
+     - 
+     - 
+     - 
+     - not routed
+     - 
+   * - top-2
+     - 8b0bf9f, lane-3 views
+     - detailed placement
+     - -313.9
+     - -1,144
+     - +16.0
+     - not kept
+     - not routed
+     - 5,638
+   * - top-2b
+     - 8b0bf9f, lane-3 views
+     - detailed placement
+     - -211.4
+     - -756
+     - +16.0
+     - not kept
+     - not routed
+     - 5,647
+   * - top-3
+     - 8b0bf9f, lane-3 views
+     - detailed placement
+     - -49.7
+     - -50
+     - +16.2
+     - not kept
+     - not routed
+     - 5,641
+   * - top-5
+     - 1a14e9b, lane-5 views
+     - detailed placement
+     - -71.0
+     - -79
+     - +16.3
+     - 0.100 (1.22)
+     - not routed
+     - 5,969
+   * - top-6
+     - 1a14e9b, lane-5 views
+     - detailed placement
+     - +19.0
+     - 0
+     - +16.1
+     - 0.100 (1.22)
+     - not routed
+     - 5,955
+
+Lane-1 to lane-4 and top-1 to top-3 ran on the RTL of their commit with
+the flow as it stood then; the records below say what changed between
+them. Lane-3b took lane-3's global placement and buffered the scan
+enable's net, which no earlier run had done (lane-3 had 5,688 slew
+violations on it, lane-3b none). Lane-4 left ``scan_en`` free in global
+placement too, which cost 8 ps, so placement now holds it at 0. Top-1 was
+stopped by a chain over the length limit. Lane-5, top-5 and top-6 ran on
+the RTL of commit 1a14e9b, whose lane is 23,607 cells at depth 8, and top-6
+took lane views without checks on the scan inputs.
+
+Records:
+
+- ``size.rst``: cell counts at the first synthesis and the queue depth
+- ``lane_setup_repair.rst``: the second repair round (lane-1, lane-3)
+- ``lane_rtl_in_progress.rst``: a lane built from uncommitted RTL (lane-2)
+- ``top_scan_paths.rst``: top chains, scan ports and ``rst_n`` (top-1 to top-3)
+- ``top_lane_view.rst``: the lane view's scan input checks (top-5)
+- ``check_floorplan.rst``: the floorplan check on a bad input
+
+Open at placement
+-----------------
+
+- The top's three ``clk`` chains hold 2,032 to 2,034 flops, over the limit
+  of 1,600, so the floorplan check fails on them (``top_scan_paths.rst``).
+- The top ends top-6 with 356 slew violations of up to 76 ps, and the lane
+  ends lane-5 with three of about 1 ps.
+- The early sign-off run on lane-5's placed database fails ``constrained``
+  on 197 endpoints that constants drive: ``edge_req_start[2:0]``, which
+  are always 0, 192 bank write-data bits (48 in each bank), one write-data
+  bit of the tag SRAM and ``u_stream.current[68]``. Its ``sdc``,
+  ``exceptions`` and tap checks pass.
+- Hold, clock latency, the tree, routing, the supply drop and the shift
+  mode's timing have not been judged on any run.
