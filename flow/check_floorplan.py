@@ -115,11 +115,11 @@ def reach(net):
 
 
 def first_stage(inst):
-    # A flop fed by an input port through buffers alone, whose output feeds one other flop's D and nothing else
+    # A flop fed by an input port through buffers and inverters alone, whose output feeds one other flop's D and nothing else
     net = inst.findITerm("D").getNet()
     while net is not None and not list(net.getBTerms()):
         drivers = [iterm.getInst() for iterm in net.getITerms() if iterm.isOutputSignal()]
-        if len(drivers) != 1 or not drivers[0].getMaster().getName().startswith("BUF"):
+        if len(drivers) != 1 or not drivers[0].getMaster().getName().startswith(("BUF", "INV")):
             return False
         net = drivers[0].findITerm("A").getNet()
     if net is None:
@@ -131,11 +131,11 @@ def first_stage(inst):
         for iterm in current.getITerms() if current is not None else []:
             if not iterm.isInputSignal():
                 continue
-            if iterm.getInst().getMaster().getName().startswith("BUF"):
+            if iterm.getInst().getMaster().getName().startswith(("BUF", "INV")):
                 pending.append(iterm.getInst().findITerm("Y").getNet())
             elif iterm.getMTerm().getName() != "SI":
                 loads.append(iterm)
-        if current is not None and list(current.getBTerms()):
+        if current is not None and any(not bterm.getName().startswith("scan_out") for bterm in current.getBTerms()):
             loads.append(None)
     return len(loads) == 1 and loads[0] is not None and loads[0].getMTerm().getName() == "D"
 

@@ -82,7 +82,7 @@ foreach clock [dict keys $by_clock] {
 }
 
 # Keep a synchronizer's first stage off the end of a chain
-# Such a flop takes an input port through buffers alone, and feeds one other flop's D and nothing else.
+# Such a flop takes an input port through buffers and inverters alone, and feeds one other flop's D and nothing else.
 proc through_buffers {net} {
     set loads {}
     set pending [list $net]
@@ -92,7 +92,7 @@ proc through_buffers {net} {
         foreach iterm [$current getITerms] {
             if {![$iterm isInputSignal]} continue
             set inst [$iterm getInst]
-            if {[string match BUF* [[$inst getMaster] getName]]} {
+            if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
                 lappend pending [[$inst findITerm Y] getNet]
             } else {
                 lappend loads $iterm
@@ -108,7 +108,7 @@ proc first_stage {inst} {
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
         }
-        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} { return 0 }
+        if {$driver eq "" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} { return 0 }
         set net [[$driver findITerm A] getNet]
     }
     if {$net eq "NULL"} { return 0 }
