@@ -32,5 +32,5 @@ and the three over-long chains that fail on the unchanged database too::
 The rule goes by shape alone, so it also takes a plain input register that
 feeds one other register for a synchronizer. The design has no
 asynchronous input, so this costs nothing but the choice of a chain's last
-flop. On the unchanged databases of runs lane-5 and top-6 every other item
-passed.
+flop. On the unchanged database of run lane-5 every item passed, and on that
+of run top-6 only the three chain lengths failed.
