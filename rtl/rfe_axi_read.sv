@@ -157,21 +157,42 @@ module rfe_axi_read (
   logic [11:0] record_row;
   logic [2:0]  record_offset;
   logic        record_long;
+  logic [15:0] record_stride;
   logic        stage_valid;
   logic [2:0]  stage_id;
-  logic [8:0]  stage_col;
   logic [2:0]  stage_offset;
   logic        stage_long;
-  logic [31:0] stage_base;
-  logic [31:0] stage_plane_offset;
-  logic [21:0] stage_low;
-  logic [21:0] stage_high;
+  logic [31:0] stage_sum;
+  logic [31:0] stage_carry;
   logic [31:0] plane_offset;
-  logic [15:0] plane_stride;
+  logic [31:0] partial [12];
+  logic [12:0][1:0][31:0] reduced;
   logic [31:0] block;
   logic        ar_free;
   logic        stage_free;
   logic        record_free;
+
+  // Add three vectors without carrying, into a sum vector and a carry vector
+  function automatic logic [1:0][31:0] compress(input logic [31:0] a, input logic [31:0] b, input logic [31:0] c);
+    compress[0] = a ^ b ^ c;
+    compress[1] = {(a[30:0] & b[30:0]) | (a[30:0] & c[30:0]) | (b[30:0] & c[30:0]), 1'b0};
+  endfunction
+
+  // Add two vectors through a Kogge-Stone prefix of generate and propagate
+  // bits, because the adder that synthesis infers ripples over 32 bits.
+  function automatic logic [31:0] prefix_add(input logic [31:0] a, input logic [31:0] b);
+    logic [31:0] generated;
+    logic [31:0] propagated;
+    generated = a & b;
+    propagated = a ^ b;
+    for (int span = 1; span < 32; span = span * 2) begin
+      for (int bit_index = 31; bit_index >= span; bit_index--) begin
+        generated[bit_index] = generated[bit_index] | (propagated[bit_index] & generated[bit_index - span]);
+        propagated[bit_index] = propagated[bit_index] & propagated[bit_index - span];
+      end
+    end
+    return a ^ b ^ {generated[30:0], 1'b0};
+  endfunction
 
   assign ar_taken = axi_arvalid & axi_arready;
   assign ar_free = ~axi_arvalid | axi_arready;
@@ -205,9 +226,10 @@ module rfe_axi_read (
     record_row <= request_row[grant_id];
     record_offset <= request_offset[grant_id];
     record_long <= request_long[grant_id];
+    record_stride <= request_plane[grant_id] == 2'd0 ? luma_stride : chroma_stride;
   end
 
-  // Select base and plane offset, and form the two halves of the row product
+  // Select the plane offset
   always_comb begin
     case (record_plane)
       2'd1:    plane_offset = cb_offset;
@@ -216,7 +238,27 @@ module rfe_axi_read (
     endcase
   end
 
-  assign plane_stride = (record_plane == 2'd0) ? luma_stride : chroma_stride;
+  // Reduce the twelve partial products of row and stride, the column, the
+  // base and the plane offset to two vectors in six carry-save levels. The
+  // base joins late, behind its multiplexer, and the carries are left for
+  // the AR stage.
+  always_comb begin
+    for (int row_bit = 0; row_bit < 12; row_bit++) begin
+      partial[row_bit] = record_row[row_bit] ? 32'(record_stride) << row_bit : 32'd0;
+    end
+    for (int group = 0; group < 4; group++) begin
+      reduced[group] = compress(partial[3 * group], partial[3 * group + 1], partial[3 * group + 2]);
+    end
+    reduced[4] = compress(reduced[0][0], reduced[0][1], reduced[1][0]);
+    reduced[5] = compress(reduced[1][1], reduced[2][0], reduced[2][1]);
+    reduced[6] = compress(reduced[3][0], reduced[3][1], 32'(record_col));
+    reduced[7] = compress(reduced[4][0], reduced[4][1], reduced[5][0]);
+    reduced[8] = compress(reduced[5][1], reduced[6][0], reduced[6][1]);
+    reduced[9] = compress(reduced[7][0], reduced[7][1], reduced[8][0]);
+    reduced[10] = compress(reduced[8][1], base[record_ref], plane_offset);
+    reduced[11] = compress(reduced[9][0], reduced[9][1], reduced[10][0]);
+    reduced[12] = compress(reduced[11][0], reduced[11][1], reduced[10][1]);
+  end
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
@@ -235,17 +277,14 @@ module rfe_axi_read (
 
   always_ff @(posedge stage_clock) begin
     stage_id <= record_id;
-    stage_col <= record_col;
     stage_offset <= record_offset;
     stage_long <= record_long;
-    stage_base <= base[record_ref];
-    stage_plane_offset <= plane_offset;
-    stage_low <= record_row[5:0] * plane_stride;
-    stage_high <= record_row[11:6] * plane_stride;
+    stage_sum <= reduced[12][0];
+    stage_carry <= reduced[12][1];
   end
 
   // Block address, modulo 2^32
-  assign block = stage_base + stage_plane_offset + 32'({stage_high, 6'd0}) + 32'(stage_low) + 32'(stage_col);
+  assign block = prefix_add(stage_sum, stage_carry);
 
   // AR register; its valid follows the port reset directly
   always_ff @(posedge clk) begin
