@@ -1,7 +1,7 @@
 // Request dispatcher
 
 module rfe_dispatch #(
-  parameter int LANE_QUEUE_DEPTH = 8
+  parameter int LANE_QUEUE_DEPTH = rfe_lane_pkg::LANE_QUEUE_DEPTH
 ) (
   input  logic         clk,
   input  logic         rst_n,

@@ -1,7 +1,7 @@
 // Lane partition
 
 module rfe_lane #(
-  parameter int LANE_QUEUE_DEPTH = 8
+  parameter int LANE_QUEUE_DEPTH = rfe_lane_pkg::LANE_QUEUE_DEPTH
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -54,6 +54,9 @@ module rfe_lane #(
 
   localparam int INDEX_BITS = $clog2(LANE_QUEUE_DEPTH);
   localparam int COUNT_BITS = $clog2(LANE_QUEUE_DEPTH + 1);
+
+  // check the depth that the pin counts and the top's credits are sized for
+  initial assert (LANE_QUEUE_DEPTH >= 4 && LANE_QUEUE_DEPTH <= 16);
 
   logic                  request_valid;
   logic [151:0]          request;

@@ -2,6 +2,9 @@
 
 package rfe_lane_pkg;
 
+  // queue entries of each lane, and the top's credits for them (4 to 16)
+  localparam int LANE_QUEUE_DEPTH = 8;
+
   // clamped footprint corners of a queued request
   typedef struct packed {
     logic [11:0] tag;

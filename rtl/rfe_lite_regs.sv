@@ -1,7 +1,7 @@
 // AXI4-Lite register block
 
 module rfe_lite_regs #(
-  parameter int LANE_QUEUE_DEPTH = 8,
+  parameter int LANE_QUEUE_DEPTH = rfe_lane_pkg::LANE_QUEUE_DEPTH,
   parameter int LANES = 4
 ) (
   input  logic         clk,

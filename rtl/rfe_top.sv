@@ -51,8 +51,7 @@ module rfe_top (
   output logic [19:0]  scan_out
 );
 
-  // Must equal the default LANE_QUEUE_DEPTH of rfe_lane
-  localparam int LANE_QUEUE_DEPTH = 8;
+  localparam int LANE_QUEUE_DEPTH = rfe_lane_pkg::LANE_QUEUE_DEPTH;
   localparam int LANES = 4;
 
   // Core reset: one stage for the top, two more in front of each lane

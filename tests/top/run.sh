@@ -18,7 +18,7 @@ verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -j 2 \
   tests/top/icg_model.sv \
   tb/models/fakeram7_64x28.v \
   "$build/fakeram_256x128.v" \
-  rtl/rfe_sram_256x128.sv rtl/rfe_sram_64x28.sv rtl/rfe_clock_gate.sv rtl/rfe_reset_pipe.sv \
+  rtl/rfe_lane_pkg.sv rtl/rfe_sram_256x128.sv rtl/rfe_sram_64x28.sv rtl/rfe_clock_gate.sv rtl/rfe_reset_pipe.sv \
   rtl/rfe_bounds.sv rtl/rfe_dispatch.sv rtl/rfe_lite_regs.sv rtl/rfe_axi_read.sv rtl/rfe_edge_store.sv \
   tests/top/top_smoke_tb.sv > "$build/build.log" 2>&1 || { tail -30 "$build/build.log"; exit 1; }
 

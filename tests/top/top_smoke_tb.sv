@@ -5,7 +5,7 @@
 module top_smoke_tb;
 
   localparam int HALF_PERIOD = 455;
-  localparam int LANE_QUEUE_DEPTH = 8;
+  localparam int LANE_QUEUE_DEPTH = rfe_lane_pkg::LANE_QUEUE_DEPTH;
 
   // Clocks: lite_clk rises on every other clk rising edge
   logic clk = 1'b0;
@@ -738,7 +738,7 @@ module top_smoke_tb;
     // Register map
     $display("registers");
     expect_register(12'h004, 32'h0, "STATUS after the flush");
-    expect_register(12'h008, 32'h0000_0408, "PARAM");
+    expect_register(12'h008, 32'h0000_0400 | 32'(LANE_QUEUE_DEPTH), "PARAM");
     lite_write(12'h010, 32'hDEAD_1234);
     expect_register(12'h010, 32'h0000_1234, "LUMA_STRIDE");
     lite_write(12'h018, 32'h1122_3344);
