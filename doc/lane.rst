@@ -125,8 +125,11 @@ pulse, so a dispatched request always finds a free queue entry and
 ``disp_data`` needs no ready.
 
 Edge words follow their requests in order, with no limit on the delay. The
-lane keeps one 32-sample hold register and has at most one edge request
-outstanding.
+lane has two 32-sample hold registers, which take its edge requests in
+turn, and at most one edge request outstanding. It sends the next edge
+request once the words of the previous one are all in and a register is
+free, so the store serves one request while the rows of the one before
+stream.
 
 Cache
 -----

@@ -257,8 +257,11 @@ and the RTL must follow them.
    read not yet captured number fewer than the skid depth.
 #. A queue entry, and its credit, is freed in the cycle of its last row's
    bank read. An edge request is sent for the oldest queued edge request not
-   yet sent, only while the hold register is free, and the hold register is
-   freed with the request's last row.
+   yet sent, only while a hold register is free and every word of the
+   previous edge request has arrived, and a hold register is freed with its
+   request's last row. The message model has one hold register for each
+   lane, so the second register of the RTL is checked only by the lane smoke
+   test and the testbench.
 #. The tag SRAM is not initialised. Every compare is qualified by valid or
    pending, so its content after power-up does not matter. The model starts
    the SRAM at zero, because rumur stops on a read of an undefined value, so

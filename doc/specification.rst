@@ -64,8 +64,8 @@ A footprint that lies wholly outside its tile needs only one edge of the
 tile: every row above or below the tile equals the tile's top or bottom row,
 and every column left or right of it equals its first or last column. Such
 a footprint is served by the lane's edge store in the top, which returns at
-most four 8-sample words along that edge. The lane holds them in a 32-sample
-register and streams the rows from it through the same merge.
+most four 8-sample words along that edge. The lane holds them in one of two
+32-sample registers and streams the rows from it through the same merge.
 
 Misses and edge fills meet in the AXI4 read master, which arbitrates eight
 requesters, forms the addresses from the configuration registers, and

@@ -1,21 +1,23 @@
-// Edge word hold register
+// Edge word hold registers
 
 module rfe_edge_hold (
-  input  logic         clk,
-  input  logic         rst_n,
-  input  logic         scan_en,
-  input  logic         start,
-  input  logic [1:0]   first_word,
-  input  logic [2:0]   word_count,
-  input  logic         edge_data_valid,
-  input  logic [79:0]  edge_data,
-  output logic [319:0] hold_data,
-  output logic         full,
-  output logic         waiting
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic              scan_en,
+  input  logic              start,
+  input  logic              buffer,
+  input  logic [1:0]        first_word,
+  input  logic [2:0]        word_count,
+  input  logic              edge_data_valid,
+  input  logic [79:0]       edge_data,
+  output logic [1:0][319:0] hold_data,
+  output logic              full,
+  output logic              waiting
 );
 
   logic [1:0] position;
   logic [2:0] remaining;
+  logic       fill_buffer;
 
   // count the words of the outstanding request
   always_ff @(posedge clk) begin
@@ -31,29 +33,32 @@ module rfe_edge_hold (
   always_ff @(posedge clk) begin
     if (start) begin
       position <= first_word;
+      fill_buffer <= buffer;
     end else if (edge_data_valid) begin
       position <= position + 2'd1;
     end
   end
 
-  // store each word at its position along the edge modulo 32 samples
-  for (genvar word = 0; word < 4; word++) begin : g_word
-    logic word_clock;
+  // store each word in its request's register at its position along the edge modulo 32 samples
+  for (genvar register = 0; register < 2; register++) begin : g_register
+    for (genvar word = 0; word < 4; word++) begin : g_word
+      logic word_clock;
 
-    rfe_clock_gate u_gate (
-      .clk     (clk),
-      .enable  (edge_data_valid && waiting && position == 2'(word)),
-      .scan_en (scan_en),
-      .gclk    (word_clock)
-    );
+      rfe_clock_gate u_gate (
+        .clk     (clk),
+        .enable  (edge_data_valid && waiting && fill_buffer == 1'(register) && position == 2'(word)),
+        .scan_en (scan_en),
+        .gclk    (word_clock)
+      );
 
-    logic [79:0] stored;
+      logic [79:0] stored;
 
-    always_ff @(posedge word_clock) begin
-      stored <= edge_data;
+      always_ff @(posedge word_clock) begin
+        stored <= edge_data;
+      end
+
+      assign hold_data[register][80 * word +: 80] = stored;
     end
-
-    assign hold_data[80 * word +: 80] = stored;
   end
 
   assign full = remaining == 3'd0;

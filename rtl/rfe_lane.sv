@@ -98,13 +98,15 @@ module rfe_lane #(
   logic                  issue;
   logic                  hold_full;
   logic                  hold_waiting;
-  logic [319:0]          hold_data;
-  logic                  merge_hold_busy;
+  logic [1:0][319:0]     hold_data;
+  logic [1:0]            merge_hold_busy;
   logic                  edge_start;
+  logic                  edge_buffer;
   logic [1:0]            edge_first_word;
   logic [2:0]            edge_word_count;
   logic                  stage_valid;
   logic                  stage_hold;
+  logic                  stage_buffer;
   logic                  stage_zero;
   logic                  stage_last;
   logic [11:0]           stage_tag;
@@ -243,6 +245,7 @@ module rfe_lane #(
     .hold_full          (hold_full),
     .merge_hold_busy    (merge_hold_busy),
     .edge_start         (edge_start),
+    .edge_buffer        (edge_buffer),
     .edge_first_word    (edge_first_word),
     .edge_word_count    (edge_word_count),
     .edge_req_valid     (edge_req_valid),
@@ -257,6 +260,7 @@ module rfe_lane #(
     .edge_req_high      (edge_req_high),
     .stage_valid        (stage_valid),
     .stage_hold         (stage_hold),
+    .stage_buffer       (stage_buffer),
     .stage_zero         (stage_zero),
     .stage_last         (stage_last),
     .stage_tag          (stage_tag),
@@ -304,12 +308,13 @@ module rfe_lane #(
     assign bank_data[bank] = read_word[79:0];
   end
 
-  // hold the edge words of the current edge request
+  // hold the edge words of two edge requests
   rfe_edge_hold u_hold (
     .clk             (clk),
     .rst_n           (rst_n),
     .scan_en         (scan_en),
     .start           (edge_start),
+    .buffer          (edge_buffer),
     .first_word      (edge_first_word),
     .word_count      (edge_word_count),
     .edge_data_valid (edge_data_valid),
@@ -328,6 +333,7 @@ module rfe_lane #(
     .hold_data    (hold_data),
     .stage_valid  (stage_valid),
     .stage_hold   (stage_hold),
+    .stage_buffer (stage_buffer),
     .stage_zero   (stage_zero),
     .stage_last   (stage_last),
     .stage_tag    (stage_tag),

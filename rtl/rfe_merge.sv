@@ -7,14 +7,15 @@ module rfe_merge
   input  logic             rst_n,
   input  logic             scan_en,
   input  logic [3:0][79:0] bank_data,
-  input  logic [319:0]     hold_data,
+  input  logic [1:0][319:0] hold_data,
   input  logic             stage_valid,
   input  logic             stage_hold,
+  input  logic             stage_buffer,
   input  logic             stage_zero,
   input  logic             stage_last,
   input  logic [11:0]      stage_tag,
   input  select_t          stage_select,
-  output logic             hold_busy,
+  output logic [1:0]       hold_busy,
   output logic             merged_valid,
   output logic [239:0]     merged_data,
   output logic [11:0]      merged_tag,
@@ -32,7 +33,9 @@ module rfe_merge
   logic             first_last;
   logic [11:0]      first_tag;
   logic [23:0][1:0] first_source;
-  logic [9:0]       first_hold;
+  logic [9:0]       first_take_bank;
+  logic [9:0]       first_take_low;
+  logic [9:0]       first_take_high;
   logic [9:0][4:0]  first_rotation;
   logic [9:0][4:0]  first_low;
   logic [9:0][4:0]  first_high;
@@ -93,22 +96,27 @@ module rfe_merge
   end
 
   // Each bit of the samples has its own rotator and shared-sample picks,
-  // with their own copies of the selects and of the hold flag, placed
-  // beside them. Keep stops synthesis from merging the copies.
+  // with their own copies of the selects and of the one-hot source of the
+  // words (banks or either hold register), placed beside them. Keep stops
+  // synthesis from merging the copies.
   (* keep *)
   always_ff @(posedge first_clock) begin
-    first_hold <= {10{stage_hold}};
+    first_take_bank <= {10{!stage_hold}};
+    first_take_low <= {10{stage_hold && !stage_buffer}};
+    first_take_high <= {10{stage_hold && stage_buffer}};
     first_rotation <= {10{rotation}};
     first_low <= {10{low_select}};
     first_high <= {10{high_select}};
     first_last_select <= {10{last_select}};
   end
 
-  // choose bank words or the hold register
+  // choose bank words or a hold register
   always_comb begin
     for (int sample = 0; sample < 32; sample++) begin
       for (int bit_index = 0; bit_index < 10; bit_index++) begin
-        samples[sample][bit_index] = first_hold[bit_index] ? hold_data[10 * sample + bit_index] : bank_words[10 * sample + bit_index];
+        samples[sample][bit_index] = (first_take_bank[bit_index] & bank_words[10 * sample + bit_index])
+                                   | (first_take_low[bit_index] & hold_data[0][10 * sample + bit_index])
+                                   | (first_take_high[bit_index] & hold_data[1][10 * sample + bit_index]);
       end
     end
   end
@@ -140,7 +148,7 @@ module rfe_merge
     end
   end
 
-  assign hold_busy = first_valid && first_hold[0];
+  assign hold_busy = {first_valid && first_take_high[0], first_valid && first_take_low[0]};
 
   // register the rotated row and the shared samples
   always_ff @(posedge clk) begin

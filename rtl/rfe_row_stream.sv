@@ -32,8 +32,9 @@ module rfe_row_stream
   output logic [3:0][7:0]       bank_address,
 
   input  logic                  hold_full,
-  input  logic                  merge_hold_busy,
+  input  logic [1:0]            merge_hold_busy,
   output logic                  edge_start,
+  output logic                  edge_buffer,
   output logic [1:0]            edge_first_word,
   output logic [2:0]            edge_word_count,
   output logic                  edge_req_valid,
@@ -49,6 +50,7 @@ module rfe_row_stream
 
   output logic                  stage_valid,
   output logic                  stage_hold,
+  output logic                  stage_buffer,
   output logic                  stage_zero,
   output logic                  stage_last,
   output logic [11:0]           stage_tag,
@@ -96,7 +98,9 @@ module rfe_row_stream
   logic [4:0]            row;
   logic [13:0]           row_y;
   logic                  last;
-  logic                  hold_owned;
+  logic [1:0]            holds_owned;
+  logic                  send_buffer;
+  logic                  use_buffer;
   logic [INDEX_BITS-1:0] next_index;
   logic [COUNT_BITS-1:0] scan_offset;
   logic [INDEX_BITS:0]   scan_sum;
@@ -111,7 +115,7 @@ module rfe_row_stream
   logic                  release_now;
   logic                  next_available;
   logic                  load;
-  logic                  hold_busy;
+  logic [1:0]            hold_busy;
   logic                  raise;
   logic [5:0]            entry_left_slot;
   logic [5:0]            entry_right_slot;
@@ -203,7 +207,7 @@ module rfe_row_stream
     if (current.cache) begin
       source_ready = lines_ready && banks_free;
     end else if (current.edge_rows) begin
-      source_ready = hold_owned && hold_full;
+      source_ready = holds_owned == 2'd2 || (holds_owned == 2'd1 && hold_full);
     end else begin
       source_ready = 1'b1;
     end
@@ -318,26 +322,37 @@ module rfe_row_stream
     end
   end
 
-  // The hold register belongs to one edge request from its sending to its
-  // last row, and it is read in the first merge stage, so the next request
-  // also waits until no row of the previous one is left before that stage.
-  // Requests are sent and served in queue order, so an edge request at the
-  // head owns the register once it has been sent.
-  assign hold_busy = (stage_valid && stage_hold) || merge_hold_busy;
-  assign raise = scan_here && entry.edge_rows && !hold_owned && !hold_busy;
+  // Two hold registers take edge requests in turn, each from its sending
+  // to its request's last row, so the next request's words are fetched
+  // while the rows of the one before stream. A request is sent only once
+  // the words of the previous one are all in, so that one request at most
+  // is outstanding, and only when no row of the register's previous owner
+  // is left before the first merge stage, which reads it. Requests are sent
+  // and served in queue order, so an edge request at the head owns the
+  // older register once it has been sent.
+  for (genvar register = 0; register < 2; register++) begin : g_hold_busy
+    assign hold_busy[register] = (stage_valid && stage_hold && stage_buffer == 1'(register)) || merge_hold_busy[register];
+  end
+
+  assign raise = scan_here && entry.edge_rows && holds_owned != 2'd2 && hold_full && !hold_busy[send_buffer];
   assign edge_start = raise;
+  assign edge_buffer = send_buffer;
   assign edge_first_word = entry.edge_start[1:0];
   assign edge_word_count = entry.edge_words;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      hold_owned <= 1'b0;
+      holds_owned <= 2'd0;
+      send_buffer <= 1'b0;
+      use_buffer <= 1'b0;
       edge_req_valid <= 1'b0;
     end else begin
+      holds_owned <= holds_owned + 2'(raise) - 2'(retire && current.edge_rows);
       if (raise) begin
-        hold_owned <= 1'b1;
-      end else if (retire && current.edge_rows) begin
-        hold_owned <= 1'b0;
+        send_buffer <= !send_buffer;
+      end
+      if (retire && current.edge_rows) begin
+        use_buffer <= !use_buffer;
       end
       if (raise) begin
         edge_req_valid <= 1'b1;
@@ -382,6 +397,7 @@ module rfe_row_stream
 
   always_ff @(posedge stage_clock) begin
     stage_hold <= current.edge_rows;
+    stage_buffer <= use_buffer;
     stage_zero <= !current.cache && !current.edge_rows;
     stage_last <= last;
     stage_tag <= current.tag;
