@@ -19,11 +19,14 @@ RFE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(RFE
 
 # Level settings
 rfe_lane_LAYERS = M2-M6
+rfe_lane_PLACE = -routability_driven
 rfe_lane_CHAINS = clk clk clk clk
 rfe_lane_LIBS = $(RFE_SLOW_LIBS)
 rfe_lane_RTL = $(shell $(RFE_PYTHON) -c 'import json; print(" ".join(json.load(open("designs/rfe_lane.json"))["files"]))' 2>/dev/null)
 
 rfe_top_LAYERS = M2-M7
+# The top diverged in routability mode (GPL-0305) with its own cells packed into the west column, so it is placed for timing alone.
+rfe_top_PLACE =
 rfe_top_CHAINS = clk clk clk lite_clk
 rfe_top_LIBS = $(RFE_SLOW_LIBS) build/rfe_lane/views/rfe_lane_slow.lib
 rfe_top_RTL = $(shell $(RFE_PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
@@ -32,7 +35,7 @@ rfe_top_RTL = $(shell $(RFE_PYTHON) -c 'import json; print(" ".join(json.load(op
 define rfe_stage
 	@mkdir -p build/$(1)/logs
 	@echo "$(1): $(notdir $(4)) from $(notdir $(3))"
-	@RFE_LEVEL=$(1) RFE_INPUT=$(3) RFE_OUTPUT=$(4) RFE_LAYERS=$($(1)_LAYERS) RFE_CHAINS="$($(1)_CHAINS)" \
+	@RFE_LEVEL=$(1) RFE_INPUT=$(3) RFE_OUTPUT=$(4) RFE_LAYERS=$($(1)_LAYERS) RFE_CHAINS="$($(1)_CHAINS)" RFE_PLACE="$($(1)_PLACE)" \
 	 RFE_LIBS="$(or $(6),$($(1)_LIBS))" RFE_SDC=constraints/$(1)_func.sdc RFE_BUILD=build/$(1) RFE_DONT_USE="$(RFE_DONT_USE)" RFE_CORNER=$(or $(7),slow) \
 	 openroad -no_init -exit -threads $(RFE_THREADS) $(5) $(2) > build/$(1)/logs/$(basename $(notdir $(4))).log 2>&1 \
 	 || { tail -n 30 build/$(1)/logs/$(basename $(notdir $(4))).log; exit 1; }

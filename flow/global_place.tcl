@@ -7,9 +7,9 @@ set_dont_use $::env(RFE_DONT_USE)
 remove_buffers
 buffer_ports
 
-# Place with timing and routability, for functional timing alone
+# Place for functional timing, and for routability where the level's settings ask for it
 set_case_analysis 0 [get_ports scan_en]
-global_placement -timing_driven -routability_driven -density 0.60 -pad_left 1 -pad_right 1
+global_placement -timing_driven {*}$::env(RFE_PLACE) -density 0.60 -pad_left 1 -pad_right 1
 
 # Report and save
 connect_supplies

@@ -132,6 +132,42 @@ taps and buffers included.
      - 0.100 (1.22)
      - not routed
      - 5,955
+   * - lane-6
+     - 31716e2 and uncommitted edits
+     - detailed placement
+     - +45.3
+     - 0
+     - +16.1
+     - not kept
+     - not routed
+     - 4,399
+   * - lane-7
+     - working tree after a32182e
+     - detailed placement
+     - +20.5
+     - 0
+     - +16.1
+     - 0.099 (1.08)
+     - not routed
+     - 4,560
+   * - top-7
+     - 31716e2 and uncommitted edits, lane-6 views
+     - global placement, diverged
+     - 
+     - 
+     - 
+     - 
+     - not routed
+     - 
+   * - top-7b
+     - as top-7, lane-7 views
+     - detailed placement
+     - +15.7
+     - 0
+     - +16.2
+     - 0.24
+     - not routed
+     - 5,861
 
 Lane-1 to lane-4 and top-1 to top-3 ran on the RTL of their commit with
 the flow as it stood then; the records below say what changed between
@@ -141,7 +177,10 @@ violations on it, lane-3b none). Lane-4 left ``scan_en`` free in global
 placement too, which cost 8 ps, so placement now holds it at 0. Top-1 was
 stopped by a chain over the length limit. Lane-5, top-5 and top-6 ran on
 the RTL of commit 1a14e9b, whose lane is 23,607 cells at depth 8, and top-6
-took lane views without checks on the scan inputs.
+took lane views without checks on the scan inputs. Lane-6, lane-7, top-7
+and top-7b ran in the project's own build folder on the working tree of
+their time, with RTL edits that were not yet committed, and top-7b placed
+the top for timing alone after top-7 diverged.
 
 Records:
 
@@ -150,6 +189,7 @@ Records:
 - ``lane_rtl_in_progress.rst``: a lane built from uncommitted RTL (lane-2)
 - ``top_scan_paths.rst``: top chains, scan ports and ``rst_n`` (top-1 to top-3)
 - ``top_lane_view.rst``: the lane view's scan input checks (top-5)
+- ``top_placement_divergence.rst``: the top's global placement (top-7)
 - ``check_floorplan.rst``: the floorplan check on a bad input
 
 Open at placement
@@ -157,8 +197,11 @@ Open at placement
 
 - The top's three ``clk`` chains hold 2,032 to 2,034 flops, over the limit
   of 1,600, so the floorplan check fails on them (``top_scan_paths.rst``).
-- The top ends top-6 with 356 slew violations of up to 76 ps, and the lane
-  ends lane-5 with three of about 1 ps.
+- The top ends top-6 with 356 slew violations of up to 76 ps and top-7b
+  with 327, and the lane ends lane-5 with three of about 1 ps and lane-7
+  with nine.
+- The top's chains hold 2,106 flops each in top-7b, whose top has 6,471
+  flops of its own.
 - The early sign-off run on lane-5's placed database fails ``constrained``
   on 197 endpoints that constants drive: ``edge_req_start[2:0]``, which
   are always 0, 192 bank write-data bits (48 in each bank), one write-data
