@@ -15,9 +15,8 @@ module rfe_edge_hold (
   output logic              waiting
 );
 
-  logic [1:0] position;
-  logic [2:0] remaining;
-  logic       fill_buffer;
+  logic [2:0]      remaining;
+  logic [1:0][3:0] next_word;
 
   // count the words of the outstanding request
   always_ff @(posedge clk) begin
@@ -30,12 +29,19 @@ module rfe_edge_hold (
     end
   end
 
+  // Keep the register and word that the next edge word goes to as a
+  // one-hot register, so that edge_data_valid meets a single gate on its
+  // way from the port to the clock gates.
   always_ff @(posedge clk) begin
-    if (start) begin
-      position <= first_word;
-      fill_buffer <= buffer;
-    end else if (edge_data_valid) begin
-      position <= position + 2'd1;
+    if (!rst_n) begin
+      next_word <= '0;
+    end else if (start) begin
+      next_word <= '0;
+      next_word[buffer] <= 4'b0001 << first_word;
+    end else if (edge_data_valid && waiting) begin
+      for (int register = 0; register < 2; register++) begin
+        next_word[register] <= remaining == 3'd1 ? 4'b0000 : {next_word[register][2:0], next_word[register][3]};
+      end
     end
   end
 
@@ -46,7 +52,7 @@ module rfe_edge_hold (
 
       rfe_clock_gate u_gate (
         .clk     (clk),
-        .enable  (edge_data_valid && waiting && fill_buffer == 1'(register) && position == 2'(word)),
+        .enable  (edge_data_valid && next_word[register][word]),
         .scan_en (scan_en),
         .gclk    (word_clock)
       );
