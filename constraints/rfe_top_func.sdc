@@ -70,8 +70,9 @@ set_output_delay {*}$lite -max 900 $lite_out
 set_output_delay {*}$lite -min 0 $lite_out
 
 # Scan chains, chain 3 on the register clock
-set scan_core_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[1?]}]
-set scan_core_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[1?]}]
+set core_chains {0 1 2 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18 19}
+set scan_core_in [get_ports [lmap bit $core_chains { string cat scan_in\[ $bit \] }]]
+set scan_core_out [get_ports [lmap bit $core_chains { string cat scan_out\[ $bit \] }]]
 set_input_delay {*}$core -max 455 $scan_core_in
 set_input_delay {*}$core -min 0 $scan_core_in
 set_output_delay {*}$core -max 455 $scan_core_out

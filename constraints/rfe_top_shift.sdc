@@ -33,10 +33,11 @@ set core [at_mean_arrival clk]
 set lite [at_mean_arrival lite_clk]
 
 # Core ports at 40% of the shift period
-set core_in [get_ports -filter "direction == input" {rst_n req_* axi_* row_* scan_in*}]
-set core_out [get_ports -filter "direction == output" {req_* axi_* row_* scan_out*}]
-set core_in [remove_from_collection $core_in [get_ports {scan_in[3]}]]
-set core_out [remove_from_collection $core_out [get_ports {scan_out[3]}]]
+set core_chains {0 1 2 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18 19}
+set core_in [concat [get_ports -filter "direction == input" {rst_n req_* axi_* row_*}] \
+    [get_ports [lmap bit $core_chains { string cat scan_in\[ $bit \] }]]]
+set core_out [concat [get_ports -filter "direction == output" {req_* axi_* row_*}] \
+    [get_ports [lmap bit $core_chains { string cat scan_out\[ $bit \] }]]]
 set_input_delay {*}$core -max 4000 $core_in
 set_input_delay {*}$core -min 0 $core_in
 set_output_delay {*}$core -max 4000 $core_out
