@@ -206,6 +206,11 @@ Open at placement
   on 197 endpoints that constants drive: ``edge_req_start[2:0]``, which
   are always 0, 192 bank write-data bits (48 in each bank), one write-data
   bit of the tag SRAM and ``u_stream.current[68]``. Its ``sdc``,
-  ``exceptions`` and tap checks pass.
+  ``exceptions`` and tap checks pass, and lane-7 gives the same.
+- The early sign-off run on top-7b's placed database fails ``constrained``
+  on 207 endpoints that constants drive: 192 write-data bits of the
+  edge-store banks, ``axi_araddr[4:0]``, five bits of ``axi_arlen``, one of
+  ``axi_arid`` and the OKAY responses ``lite_rresp`` and ``lite_bresp``.
+  Its ``sdc``, ``exceptions`` and tap checks pass.
 - Hold, clock latency, the tree, routing, the supply drop and the shift
   mode's timing have not been judged on any run.
