@@ -130,16 +130,18 @@ proc port_buffer {bterm net name} {
         [$buffer findITerm A] connect $port_net
         [$buffer findITerm Y] connect $net
     } else {
-        # Drop the tie cell that held the port low
+        # Drop the tie cell that held the port low, unless it still holds other constant pins
+        # Synthesis shares one tie net between every constant output and macro input, so only the port leaves it.
         $bterm disconnect
-        foreach iterm [$port_net getITerms] {
-            set tie [$iterm getInst]
-            if {[string match TIE* [[$tie getMaster] getName]]} {
+        set loads [lmap iterm [$port_net getITerms] {
+            expr {[string match TIE* [[[$iterm getInst] getMaster] getName]] ? [continue] : $iterm}
+        }]
+        if {![llength $loads] && ![llength [$port_net getBTerms]]} {
+            foreach iterm [$port_net getITerms] {
+                set tie [$iterm getInst]
                 $iterm disconnect
-                if {[llength [$port_net getITerms]] == 0} { odb::dbInst_destroy $tie }
+                odb::dbInst_destroy $tie
             }
-        }
-        if {![llength [$port_net getITerms]] && ![llength [$port_net getBTerms]]} {
             odb::dbNet_destroy $port_net
         }
         set port_net [odb::dbNet_create $block "[$bterm getName]_port"]
