@@ -9,7 +9,9 @@ SIGNOFF ?= signoff
 all: flow-lane flow-top
 
 include flow/flow.mk
+include flow/backend.mk
 include checks/checks.mk
+include eco/eco.mk
 
 # Reference model tests
 model-test:
@@ -31,11 +33,11 @@ bench:
 bench-mutants:
 	$(SIGNOFF) run signoff/rfe_top.toml --only lock,design,bench,mutants --out build/signoff/mutants_top
 
-# Lane through global placement, held to its floorplan targets
-lane-ci: build/rfe_lane/3_1_global.odb
+# Lane through global placement and chain stitching, held to its floorplan and scan targets
+lane-ci: build/rfe_lane/3_2_scan.odb
 	RFE_LAYERS=$(rfe_lane_LAYERS) RFE_CHAINS="$(rfe_lane_CHAINS)" openroad -no_init -exit -python flow/check_floorplan.py \
-	  rfe_lane build/rfe_lane/3_1_global.odb -
-	$(SIGNOFF) run signoff/rfe_lane.toml --early build/rfe_lane/3_1_global.odb --out build/signoff/early_lane
+	  rfe_lane build/rfe_lane/3_2_scan.odb build/rfe_lane/scan_chains.txt
+	$(SIGNOFF) run signoff/rfe_lane.toml --early build/rfe_lane/3_2_scan.odb --out build/signoff/early_lane
 
 # Top constraints on its synthesized netlist
 top-ci: build/rfe_top/synth/1_synth.v
