@@ -1,0 +1,58 @@
+# Revision B ECO
+
+RFE_ECO_THREADS ?= 4
+
+# Run one OpenROAD session on a revision B level: level, script, log, more variables beside RFE_ECO_VARIABLES
+define rfe_eco_stage
+	@mkdir -p build/$(1)_revb/logs
+	@echo "$(1): revision B, $(basename $(notdir $(3)))"
+	@RFE_BUILD=build/$(1)_revb RFE_LAYERS=$($(1)_LAYERS) RFE_DONT_USE="$(RFE_DONT_USE)" $(RFE_ECO_VARIABLES) $(4) \
+	 openroad -no_init -exit -threads $(RFE_ECO_THREADS) $(2) > $(3) 2>&1 || { tail -n 30 $(3); exit 1; }
+	@grep -h '^rfe:' $(3) || true
+endef
+
+# Layout and GDS from revision A's final layout: level, lane libraries at the slow and fast corners, lane GDS and LEF
+define rfe_eco_level
+build/$(1)_revb/final/6_final.odb: RFE_ECO_VARIABLES = RFE_INPUT=build/$(1)/final/6_final.odb \
+  RFE_OUTPUT=build/$(1)_revb/final/6_final.odb RFE_SDC=eco/constraints/$(1)_func.sdc \
+  RFE_SPEF_DIR=build/signoff/$(1)/parasitics RFE_SLOW_LIBS="$$(RFE_SLOW_LIBS) $(2)" RFE_FAST_LIBS="$$(RFE_FAST_LIBS) $(3)"
+build/$(1)_revb/final/6_final.odb: build/$(1)/final/6_final.odb eco/eco.tcl eco/constraints/$(1)_func.sdc $(2) $(3)
+	$$(call rfe_eco_stage,$(1),eco/eco.tcl,build/$(1)_revb/logs/eco.log)
+
+# Stream the GDS
+build/$(1)_revb/final/6_final.gds: build/$(1)_revb/final/6_final.odb flow/gds.py $(4)
+	@echo "$(1): revision B, GDS"
+	@$$(PYTHON_EXE) flow/gds.py $(1) build/$(1)_revb/final/6_final.def $$@ $(4) > build/$(1)_revb/logs/gds.log 2>&1 \
+	 || { tail -n 30 build/$(1)_revb/logs/gds.log; exit 1; }
+	@grep -h '^rfe:' build/$(1)_revb/logs/gds.log || true
+
+.PHONY: $(1)-revb $(1)-revb-signoff
+$(1)-revb: build/$(1)_revb/final/6_final.gds
+$(1)-revb-signoff: build/$(1)_revb/final/6_final.gds
+	$$(SIGNOFF) run signoff/$(1)_revb.toml --out build/signoff/$(1)_revb -j $$(RFE_ECO_THREADS)
+endef
+
+$(eval $(call rfe_eco_level,rfe_lane))
+$(eval $(call rfe_eco_level,rfe_top,build/rfe_lane_revb/views/rfe_lane_slow.lib,build/rfe_lane_revb/views/rfe_lane_fast.lib,\
+  build/rfe_lane_revb/final/6_final.gds build/rfe_lane_revb/views/rfe_lane.lef))
+
+# Lane views for the top, one session for each corner
+# As in revision A, the views read the constraints without a driving cell on clk, with revision B's margins added.
+RFE_REVB_VIEWS = build/rfe_lane_revb/views/rfe_lane.lef $(foreach corner,slow typical fast,build/rfe_lane_revb/views/rfe_lane_$(corner).lib)
+$(RFE_REVB_VIEWS): RFE_ECO_VARIABLES = RFE_INPUT=build/rfe_lane_revb/final/6_final.odb \
+  RFE_SPEF=build/rfe_lane_revb/final/6_final.spef RFE_SDC=build/rfe_lane_revb/views/views.sdc
+$(RFE_REVB_VIEWS) &: build/rfe_lane_revb/final/6_final.odb flow/lane_views.tcl constraints/rfe_lane_func.sdc eco/constraints/rfe_lane_func.sdc
+	@mkdir -p build/rfe_lane_revb/views
+	sed '/^set_driving_cell/s/\[all_inputs\]/[all_inputs -no_clocks]/' constraints/rfe_lane_func.sdc > build/rfe_lane_revb/views/views.sdc
+	grep -q 'all_inputs -no_clocks' build/rfe_lane_revb/views/views.sdc
+	grep -v '^source ' eco/constraints/rfe_lane_func.sdc >> build/rfe_lane_revb/views/views.sdc
+	$(call rfe_eco_stage,rfe_lane,flow/lane_views.tcl,build/rfe_lane_revb/logs/views_slow.log,RFE_CORNER=slow RFE_LIBS="$(RFE_SLOW_LIBS)")
+	$(call rfe_eco_stage,rfe_lane,flow/lane_views.tcl,build/rfe_lane_revb/logs/views_typical.log,RFE_CORNER=typical RFE_LIBS="$(RFE_TYPICAL_LIBS)")
+	$(call rfe_eco_stage,rfe_lane,flow/lane_views.tcl,build/rfe_lane_revb/logs/views_fast.log,RFE_CORNER=fast RFE_LIBS="$(RFE_FAST_LIBS)")
+
+# The top's sign-off run reads the lane's
+rfe_top-revb-signoff: rfe_lane-revb-signoff
+
+.PHONY: revb revb-signoff
+revb: rfe_lane-revb rfe_top-revb
+revb-signoff: rfe_top-revb-signoff

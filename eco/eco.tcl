@@ -1,0 +1,263 @@
+# Revision B hold and transition ECO
+
+# Read the slow and fast corners and revision A's final layout
+source $::env(FLOW_HOME)/platforms/asap7/liberty_suppressions.tcl
+define_corners slow fast
+foreach corner {slow fast} {
+    foreach lib $::env(RFE_[string toupper $corner]_LIBS) {
+        read_liberty -corner $corner $lib
+    }
+}
+read_db $::env(RFE_INPUT)
+set block [ord::get_db_block]
+set build $::env(RFE_BUILD)
+file mkdir $build/final
+
+# Set wire parasitics and routing layers
+# Repairs estimate their new wires, and the tree's wires on M4 and up take M5's values as in revision A.
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+set_wire_rc -clock -layer M5
+set top_layer [lindex [split $::env(RFE_LAYERS) -] 1]
+set_routing_layers -signal $::env(RFE_LAYERS) -clock M4-$top_layer
+set_global_routing_layer_adjustment $::env(RFE_LAYERS) 0.25
+
+# Take revision A's parasitics from its sign-off run, or extract them here
+# The SPEF is read again after the SDC, because the SDC's set_load is timed wrongly until it is.
+define_process_corner -ext_model_index 0 X
+set rules $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+set spef_dir $::env(RFE_SPEF_DIR)
+set spef_fresh [expr {[file exists $spef_dir/slow.spef] && [file exists $spef_dir/fast.spef]
+    && [file mtime $spef_dir/slow.spef] >= [file mtime $::env(RFE_INPUT)]}]
+if {$spef_fresh} {
+    set spef(slow) $spef_dir/slow.spef
+    set spef(fast) $spef_dir/fast.spef
+    puts "rfe: parasitics of revision A from $spef_dir"
+} else {
+    extract_parasitics -ext_model_file $rules
+    write_spef $build/start.spef
+    set spef(slow) $build/start.spef
+    set spef(fast) $build/start.spef
+    puts "rfe: parasitics of revision A extracted with rcx_patterns.rules, no sign-off SPEF newer than the layout"
+}
+foreach corner {slow fast} {
+    read_spef -corner $corner $spef($corner)
+}
+
+# Read revision B's functional constraints on the built tree
+set ::clock_tree_built 1
+read_sdc $::env(RFE_SDC)
+foreach corner {slow fast} {
+    read_spef -corner $corner $spef($corner)
+}
+set_dont_use $::env(RFE_DONT_USE)
+
+# Print setup and hold in functional mode at each corner, hold with scan_en free, and the slew and capacitance violations
+proc report_figures {stage} {
+    set_case_analysis 0 [get_ports scan_en]
+    set setup {}
+    set hold {}
+    foreach corner {slow fast} {
+        set scene [sta::find_scene $corner]
+        lappend setup "$corner [format %.1f [sta::time_sta_ui [sta::worst_slack_scene $scene max]]]"
+        lappend hold "$corner [format %.1f [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]"
+    }
+    set tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
+    set hold_count [sta::endpoint_violation_count min]
+    unset_case_analysis [get_ports scan_en]
+    set hold_scan [sta::time_sta_ui [sta::worst_slack_cmd min]]
+    set hold_scan_count [sta::endpoint_violation_count min]
+    puts [format "rfe: %s: setup WNS %s ps, TNS %.1f ps; hold WNS %s ps, %d endpoints; with scan_en free %.1f ps, %d" \
+        $stage [join $setup ", "] $tns [join $hold ", "] $hold_count $hold_scan $hold_scan_count]
+    puts [format "rfe: %s: %d slew and %d capacitance violations" $stage [sta::max_slew_violation_count] \
+        [sta::max_capacitance_violation_count]]
+}
+report_figures "revision A"
+report_check_types -max_slew -violators > $build/start_slew.txt
+
+# Note each start cell's master, place, status and pins, each port's net, and the decap and fill masters
+set decaps {}
+set fillers {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER"} {
+        if {[string match DECAP* [$master getName]]} {
+            dict set decaps [$master getName] 1
+        } else {
+            dict set fillers [$master getName] 1
+        }
+        continue
+    }
+    set pins {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        lappend pins [expr {$net eq "NULL" ? "" : [$net getName]}]
+    }
+    set start([$inst getName]) [list [$master getName] [$inst getLocation] [$inst getPlacementStatus] $pins]
+}
+foreach bterm [$block getBTerms] {
+    set port_net([$bterm getName]) [[$bterm getNet] getName]
+}
+set start_count [array size start]
+puts "rfe: $start_count start cells, [dict size $decaps] decap and [dict size $fillers] fill masters"
+
+# Remove the decap and fill, and open the incremental global route
+remove_fillers
+global_route -start_incremental
+
+# Repair slew, capacitance and fanout to the 75 ps limit, the scan enable's net too
+set_propagated_clock [all_clocks]
+repair_design -slew_margin 10 -cap_margin 10
+report_figures "after repair_design"
+
+# Repair hold with scan_en free, so that the shift paths are repaired too
+# Buffers are kept, not removed, because every start cell must stay in the layout.
+repair_timing -hold -hold_margin 5 -setup_margin 0 -skip_buffer_removal
+report_figures "after hold repair"
+report_checks -path_delay min -group_path_count 20 -fields {slew cap} -digits 1 > $build/hold_after_repair.txt
+
+# Recover functional setup if the hold buffers broke it
+set_case_analysis 0 [get_ports scan_en]
+if {[sta::worst_slack_cmd max] < 0} {
+    repair_timing -setup -setup_margin 0 -skip_buffer_removal
+}
+unset_case_analysis [get_ports scan_en]
+report_figures "after setup repair"
+
+# Sort the cells into new, resized and rewired
+set added {}
+set resized {}
+set rewired {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![info exists start($name)]} {
+        lappend added $inst
+        continue
+    }
+    lassign $start($name) master location status pins
+    set now {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        lappend now [expr {$net eq "NULL" ? "" : [$net getName]}]
+    }
+    if {[[$inst getMaster] getName] ne $master} {
+        lappend resized $inst
+    } elseif {$now ne $pins} {
+        lappend rewired $inst
+    }
+}
+set removed [expr {$start_count + [llength $added] - [llength [$block getInsts]]}]
+puts "rfe: [llength $added] cells added, [llength $resized] resized, [llength $rewired] rewired, $removed removed"
+if {$removed} {
+    error "$removed start cells were removed"
+}
+
+# Legalize with every unchanged start cell locked, so that only new and resized cells move
+set locked {}
+foreach inst [$block getInsts] {
+    if {[info exists start([$inst getName])] && $inst ni $resized && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Count the start cells that moved, and stop above 3%
+set moved {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[info exists start($name)] && [$inst getLocation] ne [lindex $start($name) 1]} {
+        lappend moved $inst
+    }
+}
+set share [expr {100.0 * [llength $moved] / $start_count}]
+puts [format "rfe: %d of %d start cells moved, %.2f%%" [llength $moved] $start_count $share]
+set file [open $build/moved.txt w]
+foreach inst $moved {
+    puts $file [$inst getName]
+}
+close $file
+if {$share > 3.0} {
+    error "[llength $moved] start cells moved, over 3% of $start_count"
+}
+
+# Destroy the wires of every net whose pins changed or moved
+set changed {}
+foreach inst [concat $added $resized $rewired $moved] {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set changed [$net getName] $net
+        }
+    }
+}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$net getName] ne $port_net([$bterm getName])} {
+        dict set changed [$net getName] $net
+    }
+}
+set destroyed 0
+dict for {name net} $changed {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr destroyed
+    }
+}
+puts "rfe: [dict size $changed] nets changed, $destroyed routed wires destroyed"
+
+# Put the decap back before routing, where the unchanged rows get the same cells as before
+# Decap placed after routing can break the spacing to the wires.
+if {[dict size $decaps]} {
+    filler_placement -prefix DECAP_ [dict keys $decaps]
+}
+
+# Route the changed nets
+lassign [split $::env(RFE_LAYERS) -] bottom_layer top_layer
+global_route -end_incremental -congestion_report_file $build/congestion.rpt
+detailed_route -output_drc $build/route_drc.rpt -output_maze $build/maze.log \
+    -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -droute_end_iter 64 -verbose 1
+check_antennas -report_file $build/antennas.txt
+set markers 0
+if {[file exists $build/route_drc.rpt]} {
+    set file [open $build/route_drc.rpt]
+    set markers [regexp -all -line {^\s*violation type} [read $file]]
+    close $file
+}
+puts "rfe: detailed route left $markers violations"
+
+# Fill and join the supplies
+if {[dict size $fillers]} {
+    filler_placement [dict keys $fillers]
+}
+check_placement -verbose
+global_connect
+set open 0
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+            incr open
+        }
+    }
+}
+if {$open} {
+    error "$open supply pins are not connected"
+}
+
+# Write the layout and its DEF before extraction, which drops the router's patches
+write_db $::env(RFE_OUTPUT)
+write_def [file rootname $::env(RFE_OUTPUT)].def
+
+# Extract the new layout and report it
+extract_parasitics -ext_model_file $rules
+set spef [file rootname $::env(RFE_OUTPUT)].spef
+write_spef $spef
+foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+}
+report_figures "revision B, extracted"
+report_check_types -max_slew -violators > $build/final_slew.txt
