@@ -1856,6 +1856,71 @@ module rfe_tb;
       send(make_request(700 + 128 * column, 300, 2, 2, 2, 2, 3, 0, (i + 1) % 16, column, column + 4));
     end
     wait_drained();
+    test_slot_conflicts();
+  endtask
+
+  // Slot conflicts and fill hazards of the lane caches
+
+  // Make a request of 3 by 3 samples inside one line of tile entry 10
+  function automatic logic [95:0] line_request(int column, int line_row, int offset, int plane, int ref_slot, int lane);
+    return make_request(32 * column + offset, 4 * line_row + 1, 0, 0, 0, 0, 0, plane, ref_slot, 10, lane);
+  endfunction
+
+  task automatic test_slot_conflicts();
+    write_bounds(10, 0, 4095, 0, 2047);
+
+    $display("refs: request on the line that the previous request's miss evicts");
+    for (int round = 0; round < 16; round++) begin
+      int lane = round % 4;
+      int plane = round % 3;
+      int ref_slot = round / 4;
+      int column = 8 + 3 * round;
+      int line_row = 20 + 5 * round;
+      logic [95:0] resident = line_request(column, line_row, 5, plane, ref_slot, lane);
+      logic [95:0] evicting;
+
+      // Evict with the line two columns over, which shares the slot, or in odd rounds with the right line of a two-line request
+      evicting = round % 2 ? make_request(32 * column + 62, 4 * line_row + 1, 0, 0, 1, 0, 0, plane, ref_slot, 10, lane)
+                           : line_request(column + 2, line_row, 9, plane, ref_slot, lane);
+      send(resident);
+      wait_drained();
+      send(evicting);
+      send({12'(next_tag()), resident[83:0]});
+      wait_drained();
+    end
+
+    $display("refs: full queues of lines on one slot with row_ready low");
+    for (int round = 0; round < 2; round++) begin
+      row_ready_mode = 4;
+      for (int i = 0; i < 48; i++) begin
+        int lane = i % 4;
+        int line = (i / 4 + round) % 4;
+        send(line_request(12 + 6 * lane + 2 * (line % 2), 40 + 8 * (line / 2), 3 + i % 20, 0, 2, lane));
+      end
+      cycles(300);
+      if (pending.size() == 0)
+        fail("bench error: the lane queues did not fill with row_ready low");
+      row_ready_mode = round == 0 ? 0 : 1;
+      row_ready_permille = 500;
+      wait_drained();
+    end
+    row_ready_mode = 0;
+
+    $display("refs: rows streaming on resident lines while the next request's line fills");
+    for (int lane = 0; lane < 4; lane++)
+      send(make_request(645, 263, 0, 0, 3, 3, 3, 0, 0, 10, lane));
+    wait_drained();
+    for (int round = 0; round < 8; round++) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        int column = 21 + 2 * (4 * round + lane);
+
+        // Stream up to seven queued hits while the line fills, so that its last row is read straight after them
+        for (int i = 0; i < 7 - (round + lane) % 3; i++)
+          send(make_request(645, 263, 0, 0, 3, 3, 3, 0, 0, 10, lane));
+        send(make_request(32 * column + 20, 4 * (66 + round % 2) + 1, 0, 0, 2, 0, 0, 0, 0, 10, lane));
+      end
+      wait_drained();
+    end
   endtask
 
   // Random mix
