@@ -1,0 +1,70 @@
+# Clock tree, routing, fill and stream out
+
+RFE_HOLD_MARGIN ?= 10
+rfe_lane_FAST_LIBS = $(RFE_FAST_LIBS)
+rfe_top_FAST_LIBS = $(RFE_FAST_LIBS) build/rfe_lane/views/rfe_lane_fast.lib
+
+# Run one stage at the slow and fast corners: level, script, input, output, 1 once the tree is built
+define rfe_corner_stage
+	@mkdir -p build/$(1)/logs $(dir $(4))
+	@echo "$(1): $(notdir $(4)) from $(notdir $(3))"
+	@RFE_LEVEL=$(1) RFE_INPUT=$(3) RFE_OUTPUT=$(4) RFE_LAYERS=$($(1)_LAYERS) RFE_TREE=$(5) \
+	 RFE_SLOW_LIBS="$($(1)_LIBS)" RFE_FAST_LIBS="$($(1)_FAST_LIBS)" RFE_SDC=constraints/$(1)_func.sdc \
+	 RFE_BUILD=build/$(1) RFE_DONT_USE="$(RFE_DONT_USE)" RFE_HOLD_MARGIN=$(RFE_HOLD_MARGIN) \
+	 openroad -no_init -exit -threads $(RFE_THREADS) $(2) > build/$(1)/logs/$(basename $(notdir $(4))).log 2>&1 \
+	 || { tail -n 30 build/$(1)/logs/$(basename $(notdir $(4))).log; exit 1; }
+	@grep -h '^rfe:' build/$(1)/logs/$(basename $(notdir $(4))).log || true
+	@! grep -h 'STA-0[0-9]*\] .* not found' build/$(1)/logs/$(basename $(notdir $(4))).log
+endef
+
+define rfe_backend
+build/$(1)/4_cts.odb: build/$(1)/3_place.odb flow/cts.tcl flow/corners.tcl
+	$$(call rfe_corner_stage,$(1),flow/cts.tcl,$$<,$$@,0)
+
+build/$(1)/5_1_grt.odb: build/$(1)/4_cts.odb flow/global_route.tcl flow/corners.tcl
+	$$(call rfe_corner_stage,$(1),flow/global_route.tcl,$$<,$$@,1)
+
+build/$(1)/5_2_route.odb: build/$(1)/5_1_grt.odb flow/detail_route.tcl flow/corners.tcl
+	$$(call rfe_corner_stage,$(1),flow/detail_route.tcl,$$<,$$@,1)
+
+build/$(1)/final/6_final.odb: build/$(1)/5_2_route.odb flow/finish.tcl flow/corners.tcl
+	$$(call rfe_corner_stage,$(1),flow/finish.tcl,$$<,$$@,1)
+
+build/$(1)/final/6_final.gds: build/$(1)/final/6_final.odb flow/gds.py $(2)
+	@echo "$(1): $$(notdir $$@) from 6_final.def"
+	@$$(PYTHON_EXE) flow/gds.py $(1) build/$(1)/final/6_final.def $$@ $(3) > build/$(1)/logs/6_gds.log 2>&1 \
+	 || { tail -n 30 build/$(1)/logs/6_gds.log; exit 1; }
+	@grep -h '^rfe:' build/$(1)/logs/6_gds.log || true
+
+.PHONY: $(1)-cts $(1)-grt $(1)-route $(1)-final $(1)-gds $(1)-signoff
+$(1)-cts: build/$(1)/4_cts.odb
+$(1)-grt: build/$(1)/5_1_grt.odb
+$(1)-route: build/$(1)/5_2_route.odb
+$(1)-final: build/$(1)/final/6_final.odb
+$(1)-gds: build/$(1)/final/6_final.gds
+$(1)-signoff: build/$(1)/final/6_final.gds
+	$$(SIGNOFF) run signoff/$(1).toml --out build/signoff/$(1) -j $$(RFE_THREADS)
+endef
+
+$(eval $(call rfe_backend,rfe_lane,,))
+$(eval $(call rfe_backend,rfe_top,build/rfe_lane/final/6_final.gds,build/rfe_lane/final/6_final.gds build/rfe_lane/views/rfe_lane.lef))
+
+# Lane views from the final layout, one session for each corner
+# write_timing_model counts the clock port's driving cell into every arc, so the views read a copy of the
+# constraints without one on clk.
+build/rfe_lane/views/final.done: build/rfe_lane/final/6_final.odb flow/lane_views.tcl constraints/rfe_lane_func.sdc
+	@mkdir -p build/rfe_lane/views
+	sed '/^set_driving_cell/s/\[all_inputs\]/[all_inputs -no_clocks]/' constraints/rfe_lane_func.sdc > build/rfe_lane/views/views.sdc
+	grep -q 'all_inputs -no_clocks' build/rfe_lane/views/views.sdc
+	@for corner in slow typical fast; do \
+	  case $$corner in slow) libs="$(RFE_SLOW_LIBS)";; typical) libs="$(RFE_TYPICAL_LIBS)";; fast) libs="$(RFE_FAST_LIBS)";; esac; \
+	  RFE_LIBS="$$libs" RFE_CORNER=$$corner RFE_INPUT=build/rfe_lane/final/6_final.odb RFE_SPEF=build/rfe_lane/final/6_final.spef \
+	  RFE_SDC=build/rfe_lane/views/views.sdc RFE_BUILD=build/rfe_lane \
+	  openroad -no_init -exit -threads $(RFE_THREADS) flow/lane_views.tcl > build/rfe_lane/logs/views_$$corner.log 2>&1 \
+	  || { tail -n 30 build/rfe_lane/logs/views_$$corner.log; exit 1; }; \
+	  grep -h '^rfe:' build/rfe_lane/logs/views_$$corner.log; \
+	done
+	touch $@
+
+.PHONY: rfe_lane-views
+rfe_lane-views: build/rfe_lane/views/final.done

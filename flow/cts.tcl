@@ -1,0 +1,146 @@
+# Clock tree and repair
+
+source flow/corners.tcl
+estimate_parasitics -placement
+
+# Take the SRAM clock pins off their nets
+# The tree builder would put the SRAMs on a macro tree of their own, clocked well before the registers.
+set srams {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] || ![string match fakeram* [$master getName]]} continue
+    set pin [$inst findITerm clk]
+    lappend srams [list $inst [$pin getNet]]
+    $pin disconnect
+}
+puts "rfe: [llength $srams] SRAM clock pins taken off the tree"
+
+# Build the tree of LVT buffers, with small leaf clusters for a leaf slew well under the limit
+# RVT buffers gave 80 ps more insertion and half as much skew again.
+clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+    -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 30 -repair_clock_nets
+
+# Hang each SRAM on the net above the nearest leaf buffer, through a buffer of its own
+# The SRAM then sits at the depth of the registers, and its 25 fF stays off the leaf nets.
+proc leaf_buffers {net} {
+    set leaves {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} continue
+        set output [[$inst findITerm Y] getNet]
+        if {$output eq "NULL"} continue
+        lappend leaves {*}[leaf_buffers $output]
+        foreach load [$output getITerms] {
+            if {[string match SDFH* [[[$load getInst] getMaster] getName]]} {
+                lappend leaves $inst
+                break
+            }
+        }
+    }
+    return $leaves
+}
+set index 0
+foreach entry $srams {
+    lassign $entry sram root
+    set pin [$sram findITerm clk]
+    set box [$pin getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set best ""
+    foreach buffer [leaf_buffers $root] {
+        lassign [$buffer getLocation] buffer_x buffer_y
+        set distance [expr {abs($buffer_x - $x) + abs($buffer_y - $y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+            set best [list $distance $buffer]
+        }
+    }
+    set leaf [lindex $best 1]
+    set parent [[$leaf findITerm A] getNet]
+    $pin connect $parent
+    set name clkbuf_sram_[incr index]
+    set outline [$sram getBBox]
+    if {$x < ([$outline xMin] + [$outline xMax]) / 2} {
+        set buffer_x [expr {[$outline xMin] / double($dbu) - 2.0}]
+    } else {
+        set buffer_x [expr {[$outline xMax] / double($dbu) + 2.0}]
+    }
+    insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -load_pins [get_pins "[$sram getName]/clk"] -buffer_name $name \
+        -location [list $buffer_x [expr {$y / double($dbu)}]]
+    puts "rfe: [$sram getName] on $name from [$parent getName], beside [$leaf getName]"
+}
+
+# Drive each clock port's wire to its root from a buffer beside the pin
+# The constraints' driving cell would otherwise drive that wire, with a slew over the limit at the root.
+foreach clock [all_clocks] {
+    set port [get_full_name [lindex [get_property $clock sources] 0]]
+    set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+    insert_buffer -net $port -buffer_cell BUFx16f_ASAP7_75t_L -buffer_name clkbuf_port_$port \
+        -location [list [expr {[$box xMax] / double($dbu) + 1.0}] [expr {[$box yMin] / double($dbu)}]]
+}
+
+# Legalize the tree's buffers
+estimate_parasitics -placement
+detailed_placement
+estimate_parasitics -placement
+report_cts
+
+# Take the port budgets from the built tree
+set ::clock_tree_built 1
+read_sdc $::env(RFE_SDC)
+unset_case_analysis [get_ports scan_en]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_corners tree
+
+# Delay lite_clk to the mean clk latency of the registers that it exchanges data with
+# The tree builder times each clock alone, and the crossings are timed as synchronous.
+if {[llength [get_clocks -quiet lite_clk]]} {
+    proc mean_latency {pins} {
+        set total 0.0
+        foreach pin $pins {
+            set total [expr {$total + [get_property $pin arrival_max_rise]}]
+        }
+        return [expr {$total / max(1, [llength $pins])}]
+    }
+    set partners {}
+    foreach path_end [find_timing_paths -from [get_clocks lite_clk] -to [get_clocks clk] -group_path_count 100000 -endpoint_path_count 1] {
+        lappend partners [get_property $path_end endpoint_clock_pin]
+    }
+    foreach path_end [find_timing_paths -from [get_clocks clk] -to [get_clocks lite_clk] -group_path_count 100000 -endpoint_path_count 1] {
+        set start [get_property $path_end startpoint]
+        if {[get_property $start direction] eq "input"} continue
+        lappend partners [get_pins -of_objects [get_cells -of_objects $start] -filter "name == CLK"]
+    }
+    set lite_pins [all_registers -clock lite_clk -clock_pins]
+    set target [mean_latency $partners]
+    set port_buffer [get_cells -of_objects [get_pins -of_objects [get_nets lite_clk] -filter "direction == input"]]
+    set net [get_full_name [get_nets -of_objects [get_pins -of_objects $port_buffer -filter "direction == output"]]]
+    set box [[lindex [[$block findBTerm lite_clk] getBPins] 0] getBBox]
+    set added 0
+    while {[mean_latency $lite_pins] < $target - 10.0 && $added < 40} {
+        insert_buffer -net $net -buffer_cell BUFx4_ASAP7_75t_L -buffer_name clkdelay_lite_clk_$added \
+            -location [list [expr {[$box xMax] / double($dbu) + 3.0}] [expr {[$box yMin] / double($dbu)}]]
+        incr added
+        estimate_parasitics -placement
+    }
+    puts "rfe: lite_clk delayed by $added buffers to [format %.1f [mean_latency $lite_pins]] ps, clk partners [format %.1f $target] ps ([llength $partners] registers)"
+    detailed_placement
+    estimate_parasitics -placement
+}
+
+# Repair slew and capacitance, then setup, then hold at both corners
+# Hold gets a margin over the 5 ps of uncertainty, since the top and flat timing read these paths as well.
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -setup_margin 10 -repair_tns 100
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin $::env(RFE_HOLD_MARGIN) -max_buffer_percent 20
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+report_corners cts
+
+connect_supplies
+write_db $::env(RFE_OUTPUT)

@@ -1,0 +1,34 @@
+# Decap and detailed route
+
+source flow/corners.tcl
+
+# Fill the rows with decap before routing, and the single sites with filler, in each cell's own flavour
+# Decap placed after routing can break the spacing to the wires.
+set fill_cells {}
+foreach flavour {R L SL} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLERxp5} {
+        lappend fill_cells ${cell}_ASAP7_75t_$flavour
+    }
+}
+filler_placement -prefix DECAP_ $fill_cells
+check_placement -verbose
+connect_supplies
+
+# Route
+lassign [split $::env(RFE_LAYERS) -] bottom_layer top_layer
+set reports $::env(RFE_BUILD)/reports
+detailed_route -output_drc $reports/route_drc.rpt -output_maze $reports/route_maze.log \
+    -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -droute_end_iter 64 -verbose 1
+
+# Check antennas and what the router left
+check_antennas -report_file $reports/route_antennas.txt
+set markers 0
+if {[file exists $reports/route_drc.rpt]} {
+    set file [open $reports/route_drc.rpt]
+    set markers [regexp -all -line {^\s*violation type} [read $file]]
+    close $file
+}
+puts "rfe: detailed route left $markers violations"
+
+connect_supplies
+write_db $::env(RFE_OUTPUT)

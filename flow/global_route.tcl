@@ -1,0 +1,34 @@
+# Global route and repair
+
+source flow/corners.tcl
+
+# Route, stopping short of a congested result
+pin_access
+global_route -congestion_iterations 50 -congestion_report_file $::env(RFE_BUILD)/reports/congestion.rpt -allow_congestion -verbose
+estimate_parasitics -global_routing
+report_corners global
+
+# Hold the clock tree and the registers where they stand
+# Legalizing around new buffers moved the tree's cells and shifted hold at the fast corner by 26 ps after repair.
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(SDFH|ICG)} $master] || [regexp {^(clkbuf|delaybuf|clkload)} [$inst getName]]} {
+        $inst setPlacementStatus FIRM
+    }
+}
+
+# Repair on the routed estimate, then route the moved nets again
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -setup_margin 5 -repair_tns 100
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin $::env(RFE_HOLD_MARGIN) -max_buffer_percent 20
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(RFE_BUILD)/reports/congestion_repair.rpt -allow_congestion
+estimate_parasitics -global_routing
+report_corners grt
+
+check_antennas -report_file $::env(RFE_BUILD)/reports/grt_antennas.txt
+connect_supplies
+write_db $::env(RFE_OUTPUT)

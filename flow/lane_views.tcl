@@ -1,0 +1,49 @@
+# Lane views from the final layout
+
+# Read one corner, the final layout and its extraction
+source $::env(FLOW_HOME)/platforms/asap7/liberty_suppressions.tcl
+foreach lib $::env(RFE_LIBS) {
+    read_liberty $lib
+}
+read_db $::env(RFE_INPUT)
+set ::clock_tree_built 1
+read_sdc $::env(RFE_SDC)
+set_propagated_clock [all_clocks]
+read_spef $::env(RFE_SPEF)
+
+# Write the abstract once, and this corner's timing model
+set corner $::env(RFE_CORNER)
+if {$corner eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers $::env(RFE_BUILD)/views/rfe_lane.lef
+}
+set model $::env(RFE_BUILD)/views/rfe_lane_$corner.lib
+write_timing_model -library_name rfe_lane_$corner -cell_name rfe_lane $model
+
+# Drop the checks on the scan inputs
+# They reach only SI pins, which are checked while scan_en is high, and the model keeps them although scan_en is held low.
+set file [open $model]
+set lines [split [read $file] \n]
+close $file
+set kept {}
+set removed 0
+set scan_input 0
+for {set index 0} {$index < [llength $lines]} {incr index} {
+    set line [lindex $lines $index]
+    if {[regexp {^\s*pin\("([^"\[]*)} $line -> pin]} {
+        set scan_input [expr {$pin eq "scan_in"}]
+    }
+    if {$scan_input && [string trim $line] eq "timing() \{"} {
+        set indent [string range $line 0 [expr {[string first t $line] - 1}]]
+        while {[lindex $lines $index] ne "$indent\}"} { incr index }
+        incr removed
+        continue
+    }
+    lappend kept $line
+}
+set file [open $model w]
+puts -nonewline $file [join $kept \n]
+close $file
+
+# Report the clock insertion that the top must lead by
+set insertion [regexp -all {_clock_tree_path;} [join $kept \n]]
+puts "rfe: $corner model with $insertion clock insertion arcs, $removed scan input checks removed"
