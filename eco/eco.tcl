@@ -210,17 +210,13 @@ dict for {name net} $changed {
 }
 puts "rfe: [dict size $changed] nets changed, $destroyed routed wires destroyed"
 
-# Put the decap back before routing, where the unchanged rows get the same cells as before
+# Put the decap and fill back before routing
 # Decap placed after routing can break the spacing to the wires.
-if {[dict size $decaps]} {
-    filler_placement -prefix DECAP_ [dict keys $decaps]
-}
+filler_placement [concat [dict keys $decaps] [dict keys $fillers]]
 
 # Route the changed nets
-lassign [split $::env(RFE_LAYERS) -] bottom_layer top_layer
 global_route -end_incremental -congestion_report_file $build/congestion.rpt
-detailed_route -output_drc $build/route_drc.rpt -output_maze $build/maze.log \
-    -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $build/route_drc.rpt -output_maze $build/maze.log -droute_end_iter 64 -verbose 1
 check_antennas -report_file $build/antennas.txt
 set markers 0
 if {[file exists $build/route_drc.rpt]} {
@@ -230,10 +226,7 @@ if {[file exists $build/route_drc.rpt]} {
 }
 puts "rfe: detailed route left $markers violations"
 
-# Fill and join the supplies
-if {[dict size $fillers]} {
-    filler_placement [dict keys $fillers]
-}
+# Join the supplies
 check_placement -verbose
 global_connect
 set open 0
