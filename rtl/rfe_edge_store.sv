@@ -33,77 +33,89 @@ module rfe_edge_store (
   output logic         idle
 );
 
-  // A segment holds 128 samples (16 words) of one edge, which is a whole
-  // luma edge of a 128-sample tile. Under a pan each reference leaves its
-  // tiles on one row edge and one column edge, so two references and three
-  // planes take 12 segments, and the index keeps them apart. 32 segments of
-  // 64 samples would double the tag registers for no gain there.
-  localparam int SEGMENTS = 16;
-  localparam int WORDS = 256;
-  localparam int TAG_BITS = 26;
+  // A segment holds 16 consecutive words of one edge from a multiple of 8
+  // words, so the whole luma edge of a 128-sample tile fits whether the tile
+  // is aligned to 128 samples or only to 64. A word sits at its position
+  // modulo 16. Under a pan each reference leaves its tiles on one row edge
+  // and one column edge, so two references and three planes take 12
+  // segments: rows or columns, reference bit 0 and the plane choose the
+  // segment, and its tag holds the rest. A top and a bottom row (or a left
+  // and a right column) at the same coordinate hold the same samples, so the
+  // side itself is not kept.
+  localparam int SLOTS = 6;
+  localparam int TAG_BITS = 25;
 
   // Request being served
   logic        busy;
   logic        take;
   logic [3:0]  ref_slot;
   logic [1:0]  plane;
-  logic [1:0]  side;
+  logic        column;
+  logic [2:0]  slot;
   logic [13:0] fixed;
   logic [13:0] low;
   logic [13:0] high;
-  logic        column;
 
   // Lookup stage: tag, owner and valid bit of the word at position
-  logic [10:0]         position;
-  logic [2:0]          to_read;
-  logic [2:0]          remaining;
-  logic [3:0]          index;
-  logic [TAG_BITS-1:0] key;
-  logic [TAG_BITS-1:0] tag [SEGMENTS];
-  logic [SEGMENTS-1:0] owned;
-  logic [WORDS-1:0]    valid;
-  logic                tag_hit;
-  logic                hit;
-  logic                at_low;
-  logic                at_high;
-  logic                crossing;
-  logic                read_now;
+  logic [10:0]                         position;
+  logic [2:0]                          to_read;
+  logic [2:0]                          remaining;
+  logic [TAG_BITS-1:0]                 tag [2][SLOTS];
+  logic [1:0][SLOTS-1:0]               owned;
+  logic [SLOTS-1:0][3:0]               row_valid;
+  logic [SLOTS-1:0][15:0]              column_valid;
+  logic [TAG_BITS-1:0]                 selected;
+  logic                                edge_hit;
+  logic                                lower;
+  logic                                upper;
+  logic [6:0]                          position_below;
+  logic                                word_valid;
+  logic                                tag_hit;
+  logic                                hit;
+  logic                                at_low;
+  logic                                at_high;
+  logic                                crossing;
+  logic                                read_now;
 
   // Check stage: the word read in the previous cycle
   logic                check_valid;
   logic                check_hit;
   logic                check_tag_hit;
+  logic                check_upper;
   logic                check_at_low;
   logic                check_crossing;
   logic [10:0]         check_position;
-  logic [3:0]          check_index;
   logic [TAG_BITS-1:0] check_key;
   logic                give;
   logic                miss;
   logic                take_over;
-  logic [3:0]          fill_words;
+  logic [4:0]          segment_words;
+  logic [2:0]          fill_words;
 
   // Fill in flight
   logic        filling;
-  logic [3:0]  fill_index;
   logic [3:0]  write_word;
-  logic [3:0]  writes_left;
-  logic [10:0] read_position;
+  logic [2:0]  writes_left;
   logic [13:0] read_sample_row;
   logic [2:0]  read_words_left;
   logic        read_last;
   logic [13:0] beat_row;
+  logic        second_beat;
   logic        write_now;
   logic        write_last;
-  logic        write_from_hold;
+  logic        write_direct;
+  logic        write_from_assembly;
+  logic        write_from_spare;
+  logic [3:0]  write_offset;
   logic [79:0] write_data;
 
   // Beat buffers
-  logic [159:0] beat_hold;
-  logic         hold_clock;
-  logic         beat_hold_full;
   logic [79:0]  assembly;
   logic         assembly_full;
+  logic [79:0]  spare;
+  logic         spare_full;
+  logic         spare_clock;
+  logic         column_done;
   logic [9:0]   column_sample;
   logic [9:0]   beat_sample [16];
   logic [159:0] row_samples;
@@ -115,36 +127,33 @@ module rfe_edge_store (
   assign take = edge_req_valid & ~busy;
   assign edge_req_ready = ~busy;
   assign idle = ~busy;
-  assign column = side[1];
 
-  // Take a request
+  // Take a request and choose its segment
   always_ff @(posedge clk) begin
     if (take) begin
       ref_slot <= edge_req_ref;
       plane <= edge_req_plane;
-      side <= edge_req_side;
+      column <= edge_req_side[1];
+      slot <= (edge_req_ref[0] ? 3'd3 : 3'd0) + 3'(edge_req_plane);
       fixed <= edge_req_fixed;
       low <= edge_req_low;
       high <= edge_req_high;
     end
   end
 
-  // Place the segment, keeping rows from columns, the references, luma from chroma, Cb from Cr and neighbours apart
-  function automatic logic [3:0] segment_index(input logic [10:0] at);
-    return {side[1], ref_slot[0], plane != 2'd0, at[4] ^ plane[1] ^ side[0]};
-  endfunction
-
-  function automatic logic [TAG_BITS-1:0] segment_key(input logic [10:0] at);
-    return {ref_slot[3:1], plane, side[0], fixed, at[10:5]};
-  endfunction
-
   // Look up one word a cycle. The next word is read before the check of
   // this one is known, and a miss in the check stage cancels that read and
   // winds the position back to the missing word.
-  assign index = segment_index(position);
-  assign key = segment_key(position);
-  assign tag_hit = owned[index] & (tag[index] == key);
-  assign hit = tag_hit & valid[{index, position[3:0]}];
+  assign selected = tag[column][slot];
+  assign edge_hit = owned[column][slot] & (selected[TAG_BITS-1:8] == {ref_slot[3:1], fixed});
+
+  // The word is in the segment's first 8 words or in the 8 after them
+  assign position_below = position[10:4] - 7'd1;
+  assign lower = (position[3] == selected[0]) & (position[10:4] == selected[7:1]);
+  assign upper = (position[3] != selected[0]) & ((position[3] ? position[10:4] : position_below) == selected[7:1]);
+  assign tag_hit = edge_hit & (lower | upper);
+  assign word_valid = column ? column_valid[slot][position[3:0]] : row_valid[slot][position[3:2]];
+  assign hit = tag_hit & word_valid;
   assign read_now = busy & ~filling & (to_read != 3'd0) & ~miss;
 
   // A column word whose rows cross the tile's top or bottom is read for this request only
@@ -166,14 +175,14 @@ module rfe_edge_store (
     if (read_now) begin
       check_hit <= hit;
       check_tag_hit <= tag_hit;
+      check_upper <= upper;
       check_at_low <= at_low;
       check_crossing <= crossing;
       check_position <= position;
     end
   end
 
-  assign check_index = segment_index(check_position);
-  assign check_key = segment_key(check_position);
+  assign check_key = {ref_slot[3:1], fixed, check_position[10:3]};
   assign give = check_valid & check_hit;
   assign miss = check_valid & ~check_hit;
   assign take_over = miss & ~check_tag_hit;
@@ -212,22 +221,24 @@ module rfe_edge_store (
   end
 
   // Take over a segment on a tag miss
-  for (genvar slot = 0; slot < SEGMENTS; slot++) begin : g_tag
-    logic                tag_clock;
-    logic [TAG_BITS-1:0] tag_value;
+  for (genvar side = 0; side < 2; side++) begin : g_side
+    for (genvar index = 0; index < SLOTS; index++) begin : g_tag
+      logic                tag_clock;
+      logic [TAG_BITS-1:0] tag_value;
 
-    rfe_clock_gate u_gate (
-      .clk(clk),
-      .enable(take_over & (check_index == 4'(slot))),
-      .scan_en(scan_en),
-      .gclk(tag_clock)
-    );
+      rfe_clock_gate u_gate (
+        .clk(clk),
+        .enable(take_over & (column == 1'(side)) & (slot == 3'(index))),
+        .scan_en(scan_en),
+        .gclk(tag_clock)
+      );
 
-    always_ff @(posedge tag_clock) begin
-      tag_value <= check_key;
+      always_ff @(posedge tag_clock) begin
+        tag_value <= check_key;
+      end
+
+      assign tag[side][index] = tag_value;
     end
-
-    assign tag[slot] = tag_value;
   end
 
   // Empty the store by dropping segment ownership; word valid bits count only in an owned segment
@@ -235,25 +246,37 @@ module rfe_edge_store (
     if (!rst_n || ctl_clear) begin
       owned <= '0;
     end else if (take_over) begin
-      owned[check_index] <= 1'b1;
+      owned[column][slot] <= 1'b1;
     end
   end
 
-  // Keep every written word except a crossing column word, which is dropped once it has been returned
+  // Keep row words by block row piece and column words one by one. A
+  // crossing column word is dropped once it has been returned.
   always_ff @(posedge clk) begin
-    if (take_over) begin
-      valid[{check_index, 4'd0} +: 16] <= 16'd0;
+    if (take_over && !column) begin
+      row_valid[slot] <= 4'd0;
     end
-    if (write_now) begin
-      valid[{fill_index, write_word}] <= 1'b1;
+    if (write_now && write_last && !column) begin
+      row_valid[slot][check_position[3:2]] <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take_over && column) begin
+      column_valid[slot] <= 16'd0;
+    end
+    if (write_now && column) begin
+      column_valid[slot][write_word] <= 1'b1;
     end
     if (give && check_crossing) begin
-      valid[{check_index, check_position[3:0]}] <= 1'b0;
+      column_valid[slot][check_position[3:0]] <= 1'b0;
     end
   end
 
-  // Words a column fill brings: the rest of the request within the segment
-  assign fill_words = column ? ((5'(remaining) < 5'd16 - 5'(check_position[3:0])) ? 4'(remaining) : 4'(5'd16 - 5'(check_position[3:0]))) : 4'd4;
+  // Words a column fill brings: the rest of the request within the segment,
+  // which a take-over starts at the missing word's group of 8
+  assign segment_words = {~(check_tag_hit & check_upper), check_tag_hit & check_upper, 3'd0} - 5'(check_position[2:0]);
+  assign fill_words = column ? ((5'(remaining) < segment_words) ? remaining : 3'(segment_words)) : 3'd4;
 
   // Start a fill on a miss and issue its reads
   always_ff @(posedge clk) begin
@@ -276,13 +299,12 @@ module rfe_edge_store (
 
   always_ff @(posedge clk) begin
     if (miss) begin
-      fill_index <= check_index;
-      write_word <= column ? check_position[3:0] : {check_position[3:2], 2'd0};
+      write_word <= check_position[3:0];
       writes_left <= fill_words;
-      read_position <= check_position;
       read_sample_row <= {check_position, check_at_low ? low[2:0] : 3'd0};
-      read_words_left <= fill_words[2:0];
+      read_words_left <= fill_words;
       beat_row <= {check_position, check_at_low ? low[2:0] : 3'd0};
+      second_beat <= 1'b0;
     end else begin
       if (read_valid && read_ready) begin
         read_sample_row <= read_sample_row + 14'd1;
@@ -293,9 +315,12 @@ module rfe_edge_store (
       if (beat_valid && column) begin
         beat_row <= beat_row + 14'd1;
       end
+      if (beat_valid && !column) begin
+        second_beat <= 1'b1;
+      end
       if (write_now) begin
         write_word <= write_word + 4'd1;
-        writes_left <= writes_left - 4'd1;
+        writes_left <= writes_left - 3'd1;
       end
     end
   end
@@ -305,7 +330,7 @@ module rfe_edge_store (
   assign read_ref = ref_slot;
   assign read_plane = plane;
   assign read_row = column ? read_sample_row[13:2] : fixed[13:2];
-  assign read_col = column ? fixed[13:5] : read_position[10:2];
+  assign read_col = column ? fixed[13:5] : check_position[10:2];
   assign read_offset = column ? {read_sample_row[1:0], fixed[4]} : {fixed[1:0], 1'b0};
   assign read_long = ~column;
 
@@ -319,62 +344,68 @@ module rfe_edge_store (
 
   // Starts are word aligned, container bits 5:0 are noise and bank bits 127:80 are spare
   logic unused_bits;
-  assign unused_bits = ^{edge_req_start[2:0], sram_rdata[127:80], beat_data[0 +: 6], beat_data[16 +: 6],
+  assign unused_bits = ^{edge_req_start[2:0], edge_req_side[0], sram_rdata[127:80], beat_data[0 +: 6], beat_data[16 +: 6],
                          beat_data[32 +: 6], beat_data[48 +: 6], beat_data[64 +: 6], beat_data[80 +: 6],
                          beat_data[96 +: 6], beat_data[112 +: 6], beat_data[128 +: 6], beat_data[144 +: 6],
                          beat_data[160 +: 6], beat_data[176 +: 6], beat_data[192 +: 6], beat_data[208 +: 6],
                          beat_data[224 +: 6], beat_data[240 +: 6]};
 
-  // Buffer the beats; a column word is full at its last row or the tile's bottom row
+  // Write the low half of a row beat at once and keep its high half, the
+  // first beat's in the assembly register and the second's in the spare. A
+  // column word is assembled sample by sample and is full at its last row or
+  // at the tile's bottom row.
+  assign column_done = (beat_row[2:0] == 3'd7) | (beat_row == high);
+  assign write_direct = beat_valid & ~column;
+  assign write_from_assembly = ~write_direct & assembly_full;
+  assign write_from_spare = ~write_direct & ~assembly_full & spare_full;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      beat_hold_full <= 1'b0;
       assembly_full <= 1'b0;
+      spare_full <= 1'b0;
     end else begin
-      if (beat_valid && !column) begin
-        beat_hold_full <= 1'b1;
-      end else if (write_from_hold) begin
-        beat_hold_full <= 1'b0;
-      end
-
-      if (beat_valid && column) begin
-        assembly_full <= beat_row[2:0] == 3'd7 || beat_row == high;
-      end else if (write_from_hold) begin
-        assembly_full <= 1'b1;
-      end else if (write_now) begin
+      if (beat_valid && (column || !second_beat)) begin
+        assembly_full <= ~column | column_done;
+      end else if (write_from_assembly) begin
         assembly_full <= 1'b0;
       end
+
+      if (beat_valid && !column && second_beat) begin
+        spare_full <= 1'b1;
+      end else if (write_from_spare) begin
+        spare_full <= 1'b0;
+      end
     end
-  end
-
-  rfe_clock_gate u_hold_gate (
-    .clk(clk),
-    .enable(beat_valid & ~column),
-    .scan_en(scan_en),
-    .gclk(hold_clock)
-  );
-
-  always_ff @(posedge hold_clock) begin
-    beat_hold <= row_samples;
   end
 
   always_ff @(posedge clk) begin
     if (beat_valid && column) begin
       assembly[10*beat_row[2:0] +: 10] <= column_sample;
-    end else if (write_from_hold) begin
-      assembly <= beat_hold[159:80];
+    end else if (beat_valid && !second_beat) begin
+      assembly <= row_samples[159:80];
     end
   end
 
-  // Write one word a cycle, the assembled word before a held beat
-  assign write_now = filling & (assembly_full | beat_hold_full);
-  assign write_from_hold = filling & ~assembly_full & beat_hold_full;
-  assign write_data = write_from_hold ? beat_hold[79:0] : assembly;
-  assign write_last = writes_left == 4'd1;
+  rfe_clock_gate u_spare_gate (
+    .clk(clk),
+    .enable(beat_valid & ~column & second_beat),
+    .scan_en(scan_en),
+    .gclk(spare_clock)
+  );
+
+  always_ff @(posedge spare_clock) begin
+    spare <= row_samples[159:80];
+  end
+
+  // Write one word a cycle, a beat's low half first
+  assign write_now = filling & (write_direct | assembly_full | spare_full);
+  assign write_data = write_direct ? row_samples[79:0] : (write_from_spare ? spare : assembly);
+  assign write_offset = column ? write_word : {check_position[3:2], write_direct ? second_beat : write_from_spare, ~write_direct};
+  assign write_last = writes_left == 3'd1;
 
   // SRAM port: lookups, or fill writes while the lookup waits
   assign sram_ce = read_now | write_now;
-  assign sram_address = filling ? {fill_index, write_word} : {index, position[3:0]};
+  assign sram_address = {column, slot, filling ? write_offset : position[3:0]};
 
   rfe_sram_256x128 u_bank (
     .clk(clk),
@@ -403,6 +434,7 @@ module rfe_edge_store (
     end
     if (reset_seen && rst_n && take) begin
       assert (edge_req_words != 3'd0 && edge_req_words <= 3'd4);
+      assert (edge_req_plane != 2'd3);
     end
     if (reset_seen && rst_n && check_valid) begin
       assert (!filling);
