@@ -24,4 +24,4 @@ verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -j 2 \
 
 echo "running"
 "$build/top_smoke_tb" "$@" | tee "$build/run.log"
-tail -1 "$build/run.log" | grep -q ", 0 failed" 
+grep -q "^[0-9]* passed, 0 failed$" "$build/run.log"
