@@ -77,7 +77,7 @@ Ports
    * - ``fill_data``
      - in
      - 256
-     - 16 P010 samples as on ``axi_rdata``
+     - 16 samples placed as on ``axi_rdata``, sample i in bits 16i+15 to 16i+6, with bits 16i+5 to 16i zero
    * - ``edge_req_valid``, ``edge_req_ready``
      - out, in
      - 1, 1

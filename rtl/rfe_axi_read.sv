@@ -53,6 +53,8 @@ module rfe_axi_read (
   localparam int REQUESTERS = 8;
   localparam int MAX_OUTSTANDING = 16;
   localparam int PIPE_SLOTS = 3;
+  localparam int LANE_READS = 8;
+  localparam int LANE_POINTER = $clog2(LANE_READS);
 
   logic [31:0]           base [16];
   logic [REQUESTERS-1:0] request_valid;
@@ -99,9 +101,10 @@ module rfe_axi_read (
   logic                  room;
   logic                  complete;
   logic                  ar_taken;
+  logic [3:0]            lane_full;
 
   assign room = (outstanding < 5'(MAX_OUTSTANDING)) & (pipe_count < 2'(PIPE_SLOTS));
-  assign eligible = request_valid & ~grant & {REQUESTERS{room}};
+  assign eligible = request_valid & ~grant & {REQUESTERS{room}} & {4'b1111, ~lane_full};
 
   // Pick the first eligible requester after the last one granted
   always_comb begin
@@ -338,48 +341,56 @@ module rfe_axi_read (
     .gclk(data_clock)
   );
 
-  always_ff @(posedge data_clock) begin
-    fill_data <= axi_rdata;
+  // Keep the 10-bit samples alone; container bits 5:0 are noise and go on as zeros
+  logic [95:0] noise;
+
+  for (genvar sample = 0; sample < 16; sample++) begin : g_sample
+    always_ff @(posedge data_clock) begin
+      fill_data[16*sample + 6 +: 10] <= axi_rdata[16*sample + 6 +: 10];
+    end
+
+    assign fill_data[16*sample +: 6] = 6'd0;
+    assign noise[6*sample +: 6] = axi_rdata[16*sample +: 6];
   end
+
+  logic unused_noise;
+  assign unused_noise = ^noise;
 
   assign axi_error_event = beat_valid & (beat_resp != 2'b00);
 
-  // Per-ID order: the lane slot of each line read, the length of each edge read
-  logic [5:0] slot_queue [4][MAX_OUTSTANDING];
-  logic [3:0] slot_write [4];
-  logic [3:0] slot_read [4];
-  logic       long_queue [4][MAX_OUTSTANDING];
-  logic [3:0] long_write [4];
-  logic [3:0] long_read [4];
-  logic [2:0] beat_count [REQUESTERS];
+  // Per-ID order: the lane slot of each line read. An edge store has one
+  // fill in flight and keeps its read length until the last beat, so edge
+  // reads need no queue.
+  logic [5:0]            slot_queue [4][LANE_READS];
+  logic [LANE_POINTER:0] slot_write [4];
+  logic [LANE_POINTER:0] slot_read [4];
+  logic [2:0]            beat_count [4];
+  logic [3:0]            edge_second;
   logic [REQUESTERS-1:0] beat_last;
-  logic       push;
+  logic                  push;
 
   assign push = grant_valid;
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_queue
     always_ff @(posedge clk) begin
       if (!core_rst_n) begin
-        slot_write[lane] <= 4'd0;
-        long_write[lane] <= 4'd0;
-      end else begin
-        if (push && grant_id == 3'(lane)) begin
-          slot_write[lane] <= slot_write[lane] + 4'd1;
-        end
-        if (push && grant_id == 3'(4 + lane)) begin
-          long_write[lane] <= long_write[lane] + 4'd1;
-        end
+        slot_write[lane] <= '0;
+      end else if (push && grant_id == 3'(lane)) begin
+        slot_write[lane] <= slot_write[lane] + 1'b1;
       end
     end
 
+    assign lane_full[lane] = (slot_write[lane][LANE_POINTER] != slot_read[lane][LANE_POINTER])
+                           & (slot_write[lane][LANE_POINTER-1:0] == slot_read[lane][LANE_POINTER-1:0]);
+
     // Slot entries are clock gated, one gate each
-    for (genvar entry = 0; entry < MAX_OUTSTANDING; entry++) begin : g_entry
+    for (genvar entry = 0; entry < LANE_READS; entry++) begin : g_entry
       logic       entry_clock;
       logic [5:0] entry_slot;
 
       rfe_clock_gate u_gate (
         .clk(clk),
-        .enable(push & (grant_id == 3'(lane)) & (slot_write[lane] == 4'(entry))),
+        .enable(push & (grant_id == 3'(lane)) & (slot_write[lane][LANE_POINTER-1:0] == LANE_POINTER'(entry))),
         .scan_en(scan_en),
         .gclk(entry_clock)
       );
@@ -392,42 +403,34 @@ module rfe_axi_read (
     end
 
     always_ff @(posedge clk) begin
-      if (push && grant_id == 3'(4 + lane)) begin
-        long_queue[lane][long_write[lane]] <= edge_read_long[lane];
+      if (!core_rst_n) begin
+        slot_read[lane] <= '0;
+      end else if (fill_valid[lane] && beat_last[lane]) begin
+        slot_read[lane] <= slot_read[lane] + 1'b1;
       end
     end
 
+    // Count the beats of each ID
     always_ff @(posedge clk) begin
       if (!core_rst_n) begin
-        slot_read[lane] <= 4'd0;
-        long_read[lane] <= 4'd0;
+        beat_count[lane] <= 3'd0;
+        edge_second[lane] <= 1'b0;
       end else begin
-        if (fill_valid[lane] && beat_last[lane]) begin
-          slot_read[lane] <= slot_read[lane] + 4'd1;
+        if (fill_valid[lane]) begin
+          beat_count[lane] <= beat_count[lane] + 3'd1;
         end
-        if (edge_beat_valid[lane] && beat_last[4 + lane]) begin
-          long_read[lane] <= long_read[lane] + 4'd1;
+        if (edge_beat_valid[lane]) begin
+          edge_second[lane] <= ~beat_last[4 + lane];
         end
       end
     end
 
     assign fill_valid[lane] = beat_valid & (beat_id == 4'(lane));
     assign edge_beat_valid[lane] = beat_valid & (beat_id == 4'(4 + lane));
-    assign fill_slot[6*lane +: 6] = slot_queue[lane][slot_read[lane]];
+    assign fill_slot[6*lane +: 6] = slot_queue[lane][slot_read[lane][LANE_POINTER-1:0]];
     assign fill_beat[3*lane +: 3] = beat_count[lane];
     assign beat_last[lane] = beat_count[lane] == 3'd7;
-    assign beat_last[4 + lane] = beat_count[4 + lane] == {2'd0, long_queue[lane][long_read[lane]]};
-  end
-
-  // Count the beats of each ID
-  for (genvar id = 0; id < REQUESTERS; id++) begin : g_beat
-    always_ff @(posedge clk) begin
-      if (!core_rst_n) begin
-        beat_count[id] <= 3'd0;
-      end else if (beat_valid && beat_id == 4'(id)) begin
-        beat_count[id] <= beat_last[id] ? 3'd0 : beat_count[id] + 3'd1;
-      end
-    end
+    assign beat_last[4 + lane] = edge_second[lane] | ~edge_read_long[lane];
   end
 
   assign complete = beat_valid & ~beat_id[3] & beat_last[beat_id[2:0]];

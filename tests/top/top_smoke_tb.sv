@@ -563,7 +563,7 @@ module top_smoke_tb;
           miss = miss_expected[lane][0];
           good = fill_slot[6*lane +: 6] == miss.slot && int'(fill_beat[3*lane +: 3]) == fill_beat_next[lane];
           for (int sample = 0; sample < 16; sample++) begin
-            if (fill_data[16*sample +: 16] != container(miss.address + 40'(32 * fill_beat_next[lane] + 2 * sample))) begin
+            if (fill_data[16*sample +: 16] != {container(miss.address + 40'(32 * fill_beat_next[lane] + 2 * sample))[15:6], 6'd0}) begin
               good = 1'b0;
             end
           end
