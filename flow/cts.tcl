@@ -20,6 +20,34 @@ puts "rfe: [llength $srams] SRAM clock pins taken off the tree"
 clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
     -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 30 -repair_clock_nets
 
+# Move each buffer that drives registers to the middle of its registers
+# The tree builder leaves leaf buffers at the branch points, up to 40 um from scattered registers under a gate,
+# and those long leaf wires gave 121 ps of slew at global route. Moved, the worst was 71 ps, for the same spread.
+set moved 0
+foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} continue
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL"} continue
+    set xs {}
+    set ys {}
+    foreach load [$net getITerms] {
+        if {![$load isInputSignal] || ![string match SDFH* [[[$load getInst] getMaster] getName]]} continue
+        set box [[$load getInst] getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    if {[llength $xs] < 2} continue
+    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    lassign [$inst getLocation] buffer_x buffer_y
+    if {abs($x - $buffer_x) + abs($y - $buffer_y) > 10 * $dbu} {
+        $inst setLocation [expr {int($x)}] [expr {int($y)}]
+        incr moved
+    }
+}
+puts "rfe: $moved leaf buffers moved to their registers"
+detailed_placement
+
 # Hang each SRAM on the net above the nearest leaf buffer, through a buffer of its own
 # The SRAM then sits at the depth of the registers, and its 25 fF stays off the leaf nets.
 proc leaf_buffers {net} {

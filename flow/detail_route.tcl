@@ -14,11 +14,9 @@ filler_placement -prefix DECAP_ $fill_cells
 check_placement -verbose
 connect_supplies
 
-# Route
-lassign [split $::env(RFE_LAYERS) -] bottom_layer top_layer
+# Route on the session's layers
 set reports $::env(RFE_BUILD)/reports
-detailed_route -output_drc $reports/route_drc.rpt -output_maze $reports/route_maze.log \
-    -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $reports/route_drc.rpt -output_maze $reports/route_maze.log -droute_end_iter 64 -verbose 1
 
 # Check antennas and what the router left
 check_antennas -report_file $reports/route_antennas.txt
