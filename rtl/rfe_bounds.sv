@@ -22,7 +22,6 @@ module rfe_bounds (
     CLAIM,
     GAP,
     TAKE,
-    CAPTURE,
     DONE
   } access_state_t;
 
@@ -42,8 +41,7 @@ module rfe_bounds (
         IDLE:    state <= access_valid ? CLAIM : IDLE;
         CLAIM:   state <= GAP;
         GAP:     state <= TAKE;
-        TAKE:    state <= CAPTURE;
-        CAPTURE: state <= DONE;
+        TAKE:    state <= DONE;
         default: state <= IDLE;
       endcase
     end
@@ -77,12 +75,8 @@ module rfe_bounds (
     .rdata(read_y)
   );
 
-  // Capture the read-back
-  always_ff @(posedge clk) begin
-    if (state == CAPTURE) begin
-      access_rdata <= access_y ? read_y : read_x;
-    end
-  end
+  // The read-back is on the SRAM output while the access is done, and the register block captures it
+  assign access_rdata = access_y ? read_y : read_x;
 
   // Assertions wait for the first reset, because random-start runs begin
   // with arbitrary state. The flag is read by assertions only, so synthesis
