@@ -33,7 +33,7 @@ Ports
    * - ``disp_data``
      - in
      - 152
-     - bits 95:0 the request as at ``req_data``; 109:96 ``x_min``, 123:110 ``x_max``, 137:124 ``y_min``, 151:138 ``y_max`` (luma, as in the table)
+     - bits 95:0 the request as at ``req_data``, with ``tile`` and bits 5:2 of ``tile_col`` zero; 109:96 ``x_min``, 123:110 ``x_max``, 137:124 ``y_min``, 151:138 ``y_max`` (luma, as in the table)
    * - ``disp_credit``
      - out
      - 1

@@ -84,8 +84,13 @@ module rfe_dispatch #(
     .gclk(request_clock)
   );
 
+  // The lane reads neither the tile entry nor tile_col above bit 1, so
+  // those bits stop at the stage that last uses them and go on as zeros
+  localparam logic [95:0] TILE_COLUMN_HIGH = 96'hF << 80;
+  localparam logic [95:0] TILE_ENTRY = 96'h3F << 72;
+
   always_ff @(posedge request_clock) begin
-    request <= req_data;
+    request <= req_data & ~TILE_COLUMN_HIGH;
   end
 
   always_ff @(posedge clk) begin
@@ -108,7 +113,7 @@ module rfe_dispatch #(
   );
 
   always_ff @(posedge lookup_clock) begin
-    lookup_request <= request;
+    lookup_request <= request & ~TILE_ENTRY;
   end
 
   always_ff @(posedge clk) begin

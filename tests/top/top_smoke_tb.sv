@@ -477,7 +477,7 @@ module top_smoke_tb;
       x_value = disp_data[123:96];
       y_value = disp_data[151:124];
       check(cycle - at == 3, $sformatf("disp_valid %0d cycles after acceptance", cycle - at));
-      check(disp_data[95:0] == request, "dispatched request differs from the accepted one");
+      check(disp_data[95:0] == (request & ~(96'hF << 80) & ~(96'h3F << 72)), "dispatched request differs from the accepted one");
       check(disp_valid == 4'(1 << request[79:78]), $sformatf("lane select %b for tile_col %0d", disp_valid, request[83:78]));
       if (at >= window_start[entry] && at <= window_end[entry]) begin
         x_ok = x_value == table_x_old[entry] || x_value == table_x_new[entry];
