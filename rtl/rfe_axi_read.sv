@@ -45,6 +45,8 @@ module rfe_axi_read (
   output logic [11:0]  fill_beat,
   output logic [255:0] fill_data,
   output logic [3:0]   edge_beat_valid,
+  input  logic [3:0]   spare_wanted,
+  output logic [79:0]  spare_data,
 
   output logic         reads_none,
   output logic         axi_error_event
@@ -356,6 +358,25 @@ module rfe_axi_read (
   logic unused_noise;
   assign unused_noise = ^noise;
 
+  // Keep the upper 8 samples of a second edge beat that its store cannot take yet
+  logic spare_load;
+  logic spare_clock;
+
+  assign spare_load = |(edge_beat_valid & spare_wanted);
+
+  rfe_clock_gate u_spare_gate (
+    .clk(clk),
+    .enable(spare_load),
+    .scan_en(scan_en),
+    .gclk(spare_clock)
+  );
+
+  for (genvar sample = 0; sample < 8; sample++) begin : g_spare
+    always_ff @(posedge spare_clock) begin
+      spare_data[10*sample +: 10] <= fill_data[16*(8 + sample) + 6 +: 10];
+    end
+  end
+
   assign axi_error_event = beat_valid & (beat_resp != 2'b00);
 
   // Per-ID order: the lane slot of each line read. An edge store has one
@@ -446,11 +467,21 @@ module rfe_axi_read (
     end
   end
 
-  // A grant is always taken, because the pipeline keeps room for it
+  // A grant is always taken, because the pipeline keeps room for it. The
+  // spare is never loaded in two cycles running.
+  bit spare_loaded = 1'b0;
+
+  always_ff @(posedge clk) begin
+    spare_loaded <= spare_load;
+  end
+
   always_ff @(posedge clk) begin
     if (reset_seen && core_rst_n && grant_valid) begin
       assert (record_free);
       assert (request_valid[grant_id]);
+    end
+    if (reset_seen && core_rst_n && spare_load) begin
+      assert (!spare_loaded);
     end
   end
 

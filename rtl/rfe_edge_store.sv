@@ -29,6 +29,8 @@ module rfe_edge_store (
   output logic         read_long,
   input  logic         beat_valid,
   input  logic [255:0] beat_data,
+  output logic         spare_wanted,
+  input  logic [79:0]  spare_data,
 
   output logic         idle
 );
@@ -99,7 +101,7 @@ module rfe_edge_store (
   logic [13:0] read_sample_row;
   logic [2:0]  read_words_left;
   logic        read_last;
-  logic [13:0] beat_row;
+  logic [5:0]  beat_row;
   logic        second_beat;
   logic        write_now;
   logic        write_last;
@@ -112,9 +114,8 @@ module rfe_edge_store (
   // Beat buffers
   logic [79:0]  assembly;
   logic         assembly_full;
-  logic [79:0]  spare;
+  logic         assembly_second;
   logic         spare_full;
-  logic         spare_clock;
   logic         column_done;
   logic [9:0]   column_sample;
   logic [9:0]   beat_sample [16];
@@ -303,7 +304,7 @@ module rfe_edge_store (
       writes_left <= fill_words;
       read_sample_row <= {check_position, check_at_low ? low[2:0] : 3'd0};
       read_words_left <= fill_words;
-      beat_row <= {check_position, check_at_low ? low[2:0] : 3'd0};
+      beat_row <= {check_position[2:0], check_at_low ? low[2:0] : 3'd0};
       second_beat <= 1'b0;
     end else begin
       if (read_valid && read_ready) begin
@@ -313,7 +314,7 @@ module rfe_edge_store (
         end
       end
       if (beat_valid && column) begin
-        beat_row <= beat_row + 14'd1;
+        beat_row <= beat_row + 6'd1;
       end
       if (beat_valid && !column) begin
         second_beat <= 1'b1;
@@ -350,11 +351,16 @@ module rfe_edge_store (
                          beat_data[160 +: 6], beat_data[176 +: 6], beat_data[192 +: 6], beat_data[208 +: 6],
                          beat_data[224 +: 6], beat_data[240 +: 6]};
 
-  // Write the low half of a row beat at once and keep its high half, the
-  // first beat's in the assembly register and the second's in the spare. A
-  // column word is assembled sample by sample and is full at its last row or
-  // at the tile's bottom row.
-  assign column_done = (beat_row[2:0] == 3'd7) | (beat_row == high);
+  // Write the low half of a row beat at once and keep its high half in the
+  // assembly register. Only a second beat that follows the first in the
+  // next cycle finds the assembly register full, and its high half goes to
+  // the spare register of the read master, which the four stores share: two
+  // such pairs of beats are at least two cycles apart, and a store writes the
+  // spare's word within two cycles. A column word is assembled sample by
+  // sample and is full at its last row or at the last beat of the fill, which
+  // ends at the tile's bottom row.
+  assign column_done = (beat_row[2:0] == 3'd7) | (~read_valid & (beat_row + 6'd1 == read_sample_row[5:0]));
+  assign spare_wanted = ~column & second_beat & assembly_full;
   assign write_direct = beat_valid & ~column;
   assign write_from_assembly = ~write_direct & assembly_full;
   assign write_from_spare = ~write_direct & ~assembly_full & spare_full;
@@ -364,13 +370,13 @@ module rfe_edge_store (
       assembly_full <= 1'b0;
       spare_full <= 1'b0;
     end else begin
-      if (beat_valid && (column || !second_beat)) begin
+      if (beat_valid && !spare_wanted) begin
         assembly_full <= ~column | column_done;
       end else if (write_from_assembly) begin
         assembly_full <= 1'b0;
       end
 
-      if (beat_valid && !column && second_beat) begin
+      if (beat_valid && spare_wanted) begin
         spare_full <= 1'b1;
       end else if (write_from_spare) begin
         spare_full <= 1'b0;
@@ -381,26 +387,17 @@ module rfe_edge_store (
   always_ff @(posedge clk) begin
     if (beat_valid && column) begin
       assembly[10*beat_row[2:0] +: 10] <= column_sample;
-    end else if (beat_valid && !second_beat) begin
+    end else if (beat_valid && !spare_wanted) begin
       assembly <= row_samples[159:80];
+      assembly_second <= second_beat;
     end
-  end
-
-  rfe_clock_gate u_spare_gate (
-    .clk(clk),
-    .enable(beat_valid & ~column & second_beat),
-    .scan_en(scan_en),
-    .gclk(spare_clock)
-  );
-
-  always_ff @(posedge spare_clock) begin
-    spare <= row_samples[159:80];
   end
 
   // Write one word a cycle, a beat's low half first
   assign write_now = filling & (write_direct | assembly_full | spare_full);
-  assign write_data = write_direct ? row_samples[79:0] : (write_from_spare ? spare : assembly);
-  assign write_offset = column ? write_word : {check_position[3:2], write_direct ? second_beat : write_from_spare, ~write_direct};
+  assign write_data = write_direct ? row_samples[79:0] : (write_from_spare ? spare_data : assembly);
+  assign write_offset = column ? write_word
+                               : {check_position[3:2], write_direct ? second_beat : write_from_spare | assembly_second, ~write_direct};
   assign write_last = writes_left == 3'd1;
 
   // SRAM port: lookups, or fill writes while the lookup waits
@@ -427,6 +424,13 @@ module rfe_edge_store (
     end
   end
 
+  // Count the cycles for which the spare holds this store's word
+  bit [1:0] spare_age = 2'd0;
+
+  always_ff @(posedge clk) begin
+    spare_age <= spare_full ? spare_age + 2'd1 : 2'd0;
+  end
+
   // Beats arrive only for the fill in flight, and the lookup waits for it
   always_ff @(posedge clk) begin
     if (reset_seen && rst_n && beat_valid) begin
@@ -438,6 +442,9 @@ module rfe_edge_store (
     end
     if (reset_seen && rst_n && check_valid) begin
       assert (!filling);
+    end
+    if (reset_seen && rst_n && spare_full) begin
+      assert (spare_age < 2'd2);
     end
   end
 

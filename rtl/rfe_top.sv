@@ -136,6 +136,8 @@ module rfe_top (
   logic [11:0]  edge_read_offset;
   logic [3:0]   edge_read_long;
   logic [3:0]   edge_beat_valid;
+  logic [3:0]   spare_wanted;
+  logic [79:0]  spare_data;
   logic [3:0]   store_idle;
   logic         reads_none;
 
@@ -267,6 +269,8 @@ module rfe_top (
     .fill_beat(fill_beat),
     .fill_data(fill_data),
     .edge_beat_valid(edge_beat_valid),
+    .spare_wanted(spare_wanted),
+    .spare_data(spare_data),
     .reads_none(reads_none),
     .axi_error_event(axi_error_event)
   );
@@ -316,6 +320,8 @@ module rfe_top (
       .read_long(edge_read_long[lane]),
       .beat_valid(edge_beat_valid[lane]),
       .beat_data(fill_data),
+      .spare_wanted(spare_wanted[lane]),
+      .spare_data(spare_data),
       .idle(store_idle[lane])
     );
   end

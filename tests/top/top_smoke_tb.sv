@@ -136,6 +136,8 @@ module top_smoke_tb;
   logic [11:0]  edge_read_offset;
   logic [3:0]   edge_read_long;
   logic [3:0]   edge_beat_valid;
+  logic [3:0]   spare_wanted;
+  logic [79:0]  spare_data;
   logic [3:0]   store_idle;
   logic         reads_none;
 
@@ -185,7 +187,8 @@ module top_smoke_tb;
     .axi_arid(axi_arid), .axi_rvalid(axi_rvalid), .axi_rready(axi_rready), .axi_rdata(axi_rdata),
     .axi_rid(axi_rid), .axi_rresp(axi_rresp),
     .fill_valid(fill_valid), .fill_slot(fill_slot), .fill_beat(fill_beat), .fill_data(fill_data),
-    .edge_beat_valid(edge_beat_valid), .reads_none(reads_none), .axi_error_event(axi_error_event)
+    .edge_beat_valid(edge_beat_valid), .spare_wanted(spare_wanted), .spare_data(spare_data),
+    .reads_none(reads_none), .axi_error_event(axi_error_event)
   );
 
   assign engine_idle = credits_full & (&ctl_idle) & (&store_idle) & reads_none;
@@ -205,7 +208,8 @@ module top_smoke_tb;
       .read_ref(edge_read_ref[4*lane +: 4]), .read_plane(edge_read_plane[2*lane +: 2]),
       .read_row(edge_read_row[12*lane +: 12]), .read_col(edge_read_col[9*lane +: 9]),
       .read_offset(edge_read_offset[3*lane +: 3]), .read_long(edge_read_long[lane]),
-      .beat_valid(edge_beat_valid[lane]), .beat_data(fill_data), .idle(store_idle[lane])
+      .beat_valid(edge_beat_valid[lane]), .beat_data(fill_data), .spare_wanted(spare_wanted[lane]),
+      .spare_data(spare_data), .idle(store_idle[lane])
     );
   end
 
