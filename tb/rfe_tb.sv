@@ -229,6 +229,7 @@ module rfe_tb;
   int edge_latency_max = -1;
   int hit_latency_count = 0;
   int edge_latency_count = 0;
+  int held_count = 0;
   logic [3:0] row_valid_q = '0;
   logic [3:0] row_ready_q = '0;
   logic [959:0] row_data_q;
@@ -478,6 +479,11 @@ module rfe_tb;
         $display("hit latency lane %0d tag %03h: %0d cycles", lane, e.tag, e.latency);
         if (e.latency > hit_latency_max)
           hit_latency_max = e.latency;
+      end
+      if (e.kind == 3) begin
+        held_count++;
+        if (e.latency > 12)
+          fail($sformatf("lane %0d tag %03h: first row of a request on held lines in cycle %0d", lane, e.tag, e.latency));
       end
       if (e.kind == 2) begin
         edge_latency_count++;
@@ -869,7 +875,7 @@ module rfe_tb;
   endtask
 
   task automatic lite_access(int kind, logic [11:0] address, logic [31:0] data, logic [3:0] strobe,
-                             output logic [31:0] read_data, output bit aborted);
+                             output logic [31:0] read_data, output bit aborted, input int ready_lag = -1);
     lite_op_t op;
     int number;
     op.kind = kind;
@@ -877,7 +883,7 @@ module rfe_tb;
     op.data = data;
     op.strobe = strobe;
     op.w_lag = lite_random_lag && kind == 0 ? int'($urandom % 5) - 2 : 0;
-    op.ready_lag = lite_random_lag ? int'($urandom % 3) : 0;
+    op.ready_lag = ready_lag >= 0 ? ready_lag : lite_random_lag ? int'($urandom % 3) : 0;
     lite_issued++;
     number = lite_issued;
     lite_ops.push_back(op);
@@ -886,10 +892,10 @@ module rfe_tb;
     read_data = lite_read_data.exists(number) ? lite_read_data[number] : 32'd0;
   endtask
 
-  task automatic lite_write(logic [11:0] address, logic [31:0] data, logic [3:0] strobe = 4'hF);
+  task automatic lite_write(logic [11:0] address, logic [31:0] data, logic [3:0] strobe = 4'hF, int ready_lag = -1);
     logic [31:0] unused;
     bit aborted;
-    lite_access(0, address, data, strobe, unused, aborted);
+    lite_access(0, address, data, strobe, unused, aborted, ready_lag);
     if (aborted)
       fail($sformatf("register write to %03h cut short", address));
   endtask
@@ -1102,7 +1108,30 @@ module rfe_tb;
       fail($sformatf("hit latency %0d cycles, more than 12", hit_latency_max));
     if (edge_latency_max > 16)
       fail($sformatf("edge-path latency %0d cycles, more than 16", edge_latency_max));
+
+    $display("latency: a request on held lines on every slot of every lane");
+    for (int slot = 0; slot < 64; slot++)
+      for (int lane = 0; lane < 4; lane++)
+        send(slot_request(lane, slot));
+    wait_idle();
+    for (int slot = 0; slot < 64; slot++) begin
+      for (int lane = 0; lane < 4; lane++)
+        send(slot_request(lane, slot), 3);
+      wait_drained();
+      cycles(2);
+    end
+    if (held_count != 256)
+      fail($sformatf("%0d requests on held lines measured, expected 256", held_count));
   endtask
+
+  // Make a 3 by 3 request inside the line of the lane's latency tile that the line index puts on the slot
+  function automatic logic [95:0] slot_request(int lane, int slot);
+    int plane = slot / 32;
+    int ref_slot = (slot / 16) % 2;
+    int column = (plane == 0 ? 8 + 12 * lane : 4 + 6 * lane) + slot % 2;
+    int line_row = (plane == 0 ? 32 + 16 * lane : 16 + 8 * lane) + (slot / 2) % 8;
+    return make_request(32 * column + 5 + lane, 4 * line_row + 1, 0, 0, 0, 0, 0, plane, ref_slot, lane, lane);
+  endfunction
 
   // Cases from the reference model
 
@@ -1241,6 +1270,23 @@ module rfe_tb;
     send(make_request(300, 40, 0, 0, 3, 3, 3, 0, 4, 8, 8));
     send(make_request(150, 20, -3, 5, 1, 1, 1, 1, 4, 8, 9));
     wait_drained();
+
+    // Short edge footprints in a row on one lane, so that the hold registers change hands at once
+    $display("edges: short edge requests back to back, first from memory, then from the store");
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int i = 0; i < 24; i++)
+        for (int lane = 0; lane < 4; lane++) begin
+          int along_x = x_min + 4 + 5 * i;
+          int along_y = y_min + 4 + 4 * i;
+          case ((i + lane) % 4)
+            0: send(make_request(along_x, y_min - 10, 0, 0, i % 2, 0, 0, 0, lane, 5, lane));
+            1: send(make_request(x_max + 6, along_y, 0, 0, i % 2, 0, 0, 0, lane, 5, lane));
+            2: send(make_request(along_x, y_max + 3, 0, 0, i % 2, 0, 0, 0, lane, 5, lane));
+            default: send(make_request(x_min - 12, along_y, 0, 0, i % 2, 0, 0, 0, lane, 5, lane));
+          endcase
+        end
+      wait_drained();
+    end
 
     // Plane 3
     $display("edges: plane 3");
@@ -1440,9 +1486,9 @@ module rfe_tb;
 
   // Invalidate against misses in flight
 
-  task automatic invalidate(int next_generation);
+  task automatic invalidate(int next_generation, int ready_lag = -1);
     generation_after_invalidate = next_generation;
-    lite_write(CTRL, 32'h3);
+    lite_write(CTRL, 32'h3, 4'hF, ready_lag);
     @(posedge clk);
     if (generation != next_generation)
       fail($sformatf("picture generation %0d after the invalidate, expected %0d", generation, next_generation));
@@ -1570,6 +1616,25 @@ module rfe_tb;
       random_traffic(30);
       wait (memory_outstanding > 0 || pending.size() == 0);
       invalidate(generation + 1);
+      wait_drained();
+    end
+
+    $display("invalidate: B response held by lite_bready with requests waiting");
+    for (int round = 0; round < 3; round++) begin
+      longint start;
+      random_traffic(10 * round);
+      cycles(5 * round);
+      start = cycle;
+      fork
+        invalidate(generation + 1, 200);
+        begin
+          wait (invalidate_pending);
+          random_traffic(20);
+        end
+      join
+      if (invalidate_b_cycle - start < 400)
+        fail($sformatf("bench error: invalidate B transfer %0d cycles after the write, before lite_bready rose",
+                       invalidate_b_cycle - start));
       wait_drained();
     end
     $display("invalidate: %0d invalidates, picture generation %0d", invalidate_count, generation);
