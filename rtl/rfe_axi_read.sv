@@ -55,6 +55,8 @@ module rfe_axi_read (
   localparam int REQUESTERS = 8;
   localparam int MAX_OUTSTANDING = 16;
   localparam int PIPE_SLOTS = 3;
+
+  // A lane may hold half of the outstanding reads, which sizes its slot queue
   localparam int LANE_READS = 8;
   localparam int LANE_POINTER = $clog2(LANE_READS);
 

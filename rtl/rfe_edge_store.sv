@@ -35,15 +35,13 @@ module rfe_edge_store (
   output logic         idle
 );
 
-  // A segment holds 16 consecutive words of one edge from a multiple of 8
-  // words, so the whole luma edge of a 128-sample tile fits whether the tile
-  // is aligned to 128 samples or only to 64. A word sits at its position
-  // modulo 16. Under a pan each reference leaves its tiles on one row edge
-  // and one column edge, so two references and three planes take 12
-  // segments: rows or columns, reference bit 0 and the plane choose the
-  // segment, and its tag holds the rest. A top and a bottom row (or a left
-  // and a right column) at the same coordinate hold the same samples, so the
-  // side itself is not kept.
+  // A segment holds 16 consecutive words of one edge from a multiple of 8,
+  // and a word sits at its position modulo 16, so a luma tile edge of 128
+  // samples fits even when the tile is aligned to 64 only. A pan needs one
+  // row and one column edge for each of two references and three planes,
+  // which the 12 segments give. A top and a bottom row at one coordinate
+  // hold the same samples, as do a left and a right column, so the side is
+  // not kept.
   localparam int SLOTS = 6;
   localparam int TAG_BITS = 25;
 
