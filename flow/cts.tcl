@@ -3,6 +3,28 @@
 source flow/corners.tcl
 estimate_parasitics -placement
 
+# Pull port shapes that stand across the die edge inside it
+# A pin placed on the edge's own coordinate is half outside the die, and the router leaves Rect Only markers there.
+set die [$block getDieArea]
+foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            set dx 0
+            set dy 0
+            if {[$box xMin] < [$die xMin]} { set dx [expr {[$die xMin] - [$box xMin]}] }
+            if {[$box xMax] > [$die xMax]} { set dx [expr {[$die xMax] - [$box xMax]}] }
+            if {[$box yMin] < [$die yMin]} { set dy [expr {[$die yMin] - [$box yMin]}] }
+            if {[$box yMax] > [$die yMax]} { set dy [expr {[$die yMax] - [$box yMax]}] }
+            if {$dx == 0 && $dy == 0} continue
+            set layer [$box getTechLayer]
+            set moved [list [expr {[$box xMin] + $dx}] [expr {[$box yMin] + $dy}] [expr {[$box xMax] + $dx}] [expr {[$box yMax] + $dy}]]
+            odb::dbBox_destroy $box
+            odb::dbBox_create $bpin $layer {*}$moved
+            puts "rfe: [$bterm getName] moved inside the die"
+        }
+    }
+}
+
 # Take the SRAM clock pins off their nets
 # The tree builder would put the SRAMs on a macro tree of their own, clocked well before the registers.
 set srams {}
