@@ -382,9 +382,15 @@ module rfe_edge_store (
     end
   end
 
+  // Write a column sample through a decoded slot rather than a variable part-select: Yosys writes the
+  // latter as a part-select at a negative offset, which Verilator evaluates wrongly in the sign-off's mutant runs.
   always_ff @(posedge clk) begin
     if (beat_valid && column) begin
-      assembly[10*beat_row[2:0] +: 10] <= column_sample;
+      for (int row = 0; row < 8; row++) begin
+        if (beat_row[2:0] == 3'(row)) begin
+          assembly[10*row +: 10] <= column_sample;
+        end
+      end
     end else if (beat_valid && !spare_wanted) begin
       assembly <= row_samples[159:80];
       assembly_second <= second_beat;
