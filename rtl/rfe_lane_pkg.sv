@@ -3,7 +3,7 @@
 package rfe_lane_pkg;
 
   // queue entries of each lane, and the top's credits for them (4 to 16)
-  localparam int LANE_QUEUE_DEPTH = 8;
+  localparam int LANE_QUEUE_DEPTH = 6;
 
   // clamped footprint corners of a queued request
   typedef struct packed {

@@ -273,3 +273,53 @@ worst bank pin had 479 ps before). The direct writes and the shared spare
 put a path from the read master's data registers to each edge-store bank
 that did not exist before, and its wire is not yet measured. The top has
 not been placed again.
+
+Depth chosen at commit ad8561e
+------------------------------
+
+The lane gained two edge hold registers after commit 1a14e9b, so the sweep
+was repeated at depths 6, 7 and 8 on commit ad8561e, through ORFS synthesis
+with the settings of ``flow/rfe_lane/config.mk`` and ``VERILOG_TOP_PARAMS``.
+Size is logic, flops and clock gates, without buffers and ties.
+
+.. list-table::
+   :header-rows: 1
+
+   * - lane
+     - cells
+     - buffers
+     - size
+     - flops
+     - clock gates
+   * - depth 6
+     - 24,598
+     - 1,741
+     - 22,856
+     - 5,531
+     - 33
+   * - depth 7
+     - 25,623
+     - 1,841
+     - 23,781
+     - 5,720
+     - 34
+   * - depth 8
+     - 26,093
+     - 1,896
+     - 24,196
+     - 5,848
+     - 35
+
+Depth 6 comes nearest 23,000 cells (144 under), so ``LANE_QUEUE_DEPTH`` is
+6. With the top's own 20,132 cells after the flop cuts above, the engine
+comes to about 111,600 cells against the plan's 108,000. The throughput
+model gives fewer rows per 1,000 cycles at smaller depths
+(:doc:`../doc/throughput`), and the bench's workload figure at depth 6 is
+recorded in ``runs/README.rst``.
+
+The bench's workload run at depth 6 gives 756 rows per 1,000 cycles, against
+1,143 at depth 8 on the same RTL otherwise (run ``signoff run
+signoff/rfe_top.toml --only lock,design,bench``, all sixteen bench items
+passing at both depths). The smaller queue hides fewer misses, so the depth
+that meets the size plan costs a third of the row rate. Both figures are far
+below the goal of 3,257.
