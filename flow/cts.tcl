@@ -25,6 +25,13 @@ foreach bterm [$block getBTerms] {
     }
 }
 
+# Give every constant input a tie cell of its own beside it
+# Chain stitching keeps one shared tie cell, which drove 631 pins across the top with a slew of 9.7 ns.
+foreach tie {TIEHIx1_ASAP7_75t_R/H TIELOx1_ASAP7_75t_R/L} {
+    repair_tie_fanout -separation 1 $tie
+}
+detailed_placement
+
 # Take the SRAM clock pins off their nets
 # The tree builder would put the SRAMs on a macro tree of their own, clocked well before the registers.
 set srams {}
