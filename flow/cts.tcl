@@ -3,24 +3,38 @@
 source flow/corners.tcl
 estimate_parasitics -placement
 
-# Pull port shapes that stand across the die edge inside it
-# A pin placed on the edge's own coordinate is half outside the die, and the router leaves Rect Only markers there.
+# Redraw port shapes that stand across the die edge as the pin placer draws them
+# A pin placed on the edge's own coordinate is half outside the die, where the router leaves Rect Only markers,
+# and moved just inside it has no access point. Each is redrawn 84 nm long and one track wide, from the edge inward.
 set die [$block getDieArea]
 foreach bterm [$block getBTerms] {
     foreach bpin [$bterm getBPins] {
         foreach box [$bpin getBoxes] {
-            set dx 0
-            set dy 0
-            if {[$box xMin] < [$die xMin]} { set dx [expr {[$die xMin] - [$box xMin]}] }
-            if {[$box xMax] > [$die xMax]} { set dx [expr {[$die xMax] - [$box xMax]}] }
-            if {[$box yMin] < [$die yMin]} { set dy [expr {[$die yMin] - [$box yMin]}] }
-            if {[$box yMax] > [$die yMax]} { set dy [expr {[$die yMax] - [$box yMax]}] }
-            if {$dx == 0 && $dy == 0} continue
             set layer [$box getTechLayer]
-            set moved [list [expr {[$box xMin] + $dx}] [expr {[$box yMin] + $dy}] [expr {[$box xMax] + $dx}] [expr {[$box yMax] + $dy}]]
+            set width [$layer getWidth]
+            set grid [$block findTrackGrid $layer]
+            if {[$box xMin] < [$die xMin] || [$box xMax] > [$die xMax]} {
+                set center [expr {([$box yMin] + [$box yMax]) / 2}]
+                set track [lindex [lsort -command [list apply {{center a b} {expr {abs($a - $center) - abs($b - $center)}}} $center] [$grid getGridY]] 0]
+                if {[$box xMin] < [$die xMin]} {
+                    set shape [list [$die xMin] [expr {$track - $width / 2}] [expr {[$die xMin] + 84}] [expr {$track + $width / 2}]]
+                } else {
+                    set shape [list [expr {[$die xMax] - 84}] [expr {$track - $width / 2}] [$die xMax] [expr {$track + $width / 2}]]
+                }
+            } elseif {[$box yMin] < [$die yMin] || [$box yMax] > [$die yMax]} {
+                set center [expr {([$box xMin] + [$box xMax]) / 2}]
+                set track [lindex [lsort -command [list apply {{center a b} {expr {abs($a - $center) - abs($b - $center)}}} $center] [$grid getGridX]] 0]
+                if {[$box yMin] < [$die yMin]} {
+                    set shape [list [expr {$track - $width / 2}] [$die yMin] [expr {$track + $width / 2}] [expr {[$die yMin] + 84}]]
+                } else {
+                    set shape [list [expr {$track - $width / 2}] [expr {[$die yMax] - 84}] [expr {$track + $width / 2}] [$die yMax]]
+                }
+            } else {
+                continue
+            }
             odb::dbBox_destroy $box
-            odb::dbBox_create $bpin $layer {*}$moved
-            puts "rfe: [$bterm getName] moved inside the die"
+            odb::dbBox_create $bpin $layer {*}$shape
+            puts "rfe: [$bterm getName] redrawn inside the die at [lmap value $shape { expr {$value / double($dbu)} }]"
         }
     }
 }
