@@ -168,6 +168,51 @@ taps and buffers included.
      - 0.24
      - not routed
      - 5,861
+   * - lane-7a
+     - as lane-7
+     - global route, RVT tree
+     - -18.4
+     - -69
+     - -7.6 (fast)
+     - 0
+     - not routed
+     - not kept
+   * - lane-7b
+     - as lane-7
+     - global route, LVT tree
+     - -4.2
+     - -9
+     - -16.3 (fast)
+     - 0
+     - not routed
+     - not kept
+   * - lane-7c
+     - as lane-7
+     - detailed route, stopped
+     - +1.6
+     - 0
+     - +4.6 (fast)
+     - 0
+     - not finished
+     - not kept
+   * - lane-7d
+     - as lane-7
+     - sign-off
+     - +11.9
+     - 0
+     - +3.8 (fast)
+     - 0
+     - 4 (router), 0 (deck)
+     - 4,978
+   * - top-8
+     - working tree at 5109ac3, lane-7d views
+     - global route, stopped
+     - -59.5 (tree)
+     - -1,179
+     - -97.9 (fast)
+     - 
+     - not routed
+     - 4,468
 
 Lane-1 to lane-4 and top-1 to top-3 ran on the RTL of their commit with
 the flow as it stood then; the records below say what changed between
@@ -182,6 +227,17 @@ and top-7b ran in the project's own build folder on the working tree of
 their time, with RTL edits that were not yet committed, and top-7b placed
 the top for timing alone after top-7 diverged.
 
+Lane-7a to lane-7d took lane-7's placed database through the clock tree and
+routing stages, and top-8 took the top placed again against lane-7d's views.
+From the tree on, clocks are propagated, timing is taken at the slow and
+fast corners together, and hold is the worse of the two, with its corner in
+parentheses. Parasitics come from global routing for the global route rows
+and from extraction of the routed layout for lane-7d, whose figures are the
+sign-off run's. Overflow is global routing's. The DRC column gives the
+detailed router's markers and the kit deck's count, and lane-7d's area is
+the sign-off figure, without taps, decap and fill. Top-8's timing is that of
+its tree stage, after repair.
+
 Records:
 
 - ``size.rst``: cell counts at the first synthesis and the queue depth
@@ -191,6 +247,8 @@ Records:
 - ``top_lane_view.rst``: the lane view's scan input checks (top-5)
 - ``top_placement_divergence.rst``: the top's global placement (top-7)
 - ``check_floorplan.rst``: the floorplan check on a bad input
+- ``lane_clock_tree.rst``: the lane's tree and hold after global routing (lane-7a to lane-7c)
+- ``lane_signoff.rst``: the first routed lane and its sign-off run (lane-7d)
 
 Open at placement
 -----------------
