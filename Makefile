@@ -4,7 +4,7 @@ SHELL := /bin/bash
 PYTHON ?= python3
 SIGNOFF ?= signoff
 
-.PHONY: all test xprop model model-test bench bench-mutants lane-ci top-ci early-ci signoff clean
+.PHONY: handoff all test xprop model model-test bench bench-mutants lane-ci top-ci early-ci signoff clean
 
 all: flow-lane flow-top
 
@@ -48,3 +48,29 @@ test: model-test xprop bench-mutants lane-ci top-ci
 
 clean:
 	rm -rf build/rfe_lane build/rfe_top build/signoff build/model
+
+# Hand-off views of both levels and both revisions
+HANDOFF_LEVELS = rfe_lane rfe_top rfe_lane_revb rfe_top_revb
+
+handoff: $(foreach level,$(HANDOFF_LEVELS),build/$(level)/final/6_final.gds)
+	@mkdir -p build/handoff
+	@for level in $(HANDOFF_LEVELS); do \
+	  base=$${level%_revb}; mode_dir=constraints; [ "$$level" != "$$base" ] && mode_dir=eco/constraints; \
+	  cp build/$$level/final/6_final.gds build/handoff/$$level.gds; \
+	  cp build/$$level/final/6_final.spef build/handoff/$$level.spef; \
+	  cp $$mode_dir/$${base}_func.sdc build/handoff/$${level}_func.sdc; \
+	  cp $$mode_dir/$${base}_shift.sdc build/handoff/$${level}_shift.sdc; \
+	  for corner in slow typical fast; do \
+	    case $$corner in slow) libs="$(RFE_SLOW_LIBS)";; typical) libs="$(RFE_TYPICAL_LIBS)";; fast) libs="$(RFE_FAST_LIBS)";; esac; \
+	    [ "$$base" = rfe_top ] && libs="$$libs build/$${level/rfe_top/rfe_lane}/views/rfe_lane_$$corner.lib"; \
+	    RFE_LIBS="$$libs" RFE_CORNER=$$corner RFE_LEVEL=$$base RFE_NAME=$$level RFE_OUT=build/handoff \
+	    RFE_INPUT=build/$$level/final/6_final.odb RFE_SPEF=build/$$level/final/6_final.spef RFE_SDC=constraints/$${base}_func.sdc \
+	    openroad -no_init -exit -threads $(RFE_THREADS) flow/handoff.tcl > build/handoff/$${level}_$$corner.log 2>&1 \
+	    || { tail -n 20 build/handoff/$${level}_$$corner.log; exit 1; }; \
+	    grep -h '^rfe:' build/handoff/$${level}_$$corner.log; \
+	  done; \
+	done
+
+# Every level to GDS, both revisions, the sign-off command and the project's own checks
+signoff: rfe_lane-signoff rfe_top-signoff revb-signoff
+	$(MAKE) project-checks

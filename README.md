@@ -8,25 +8,48 @@ to the interpolation filter, one row per cycle from each of four lanes. It is
 built in the ASAP7 kit for 1.1 GHz: a top level `rfe_top` with four hardened
 lanes `rfe_lane`, 26 SRAMs in all.
 
-The design is not signed off. The state of every target is in the table
-below, and every open item is listed in `signoff/pending`.
+![Placed top level: four lanes at the east, edge-store banks and the keep-out in the west column](doc/images/rfe_top_placed.png)
+
+**The design is not signed off.** No level has a SIGNOFF PASS yet. Every
+open item is listed in `signoff/pending` and `tb/pending` with its figure,
+and the table below gives the state of each target.
 
 ## Targets and measured results
 
-| target | specification | measured | run |
+| target | specification | measured | where |
 |---|---|---|---|
-| core clock | 909 ps at SS | not yet measured | |
+| core clock, SS 0.63 V 100 C, 5% OCV | 909 ps, 27 ps setup uncertainty | see `runs/README.rst` for each placed and routed run | runs table |
+| rows per 1,000 cycles (workload) | at least 3,257 | 756 at depth 6; 1,143 at depth 8 | bench `test=workload`, `runs/size.rst` |
+| hit latency | 12 cycles at most | 11 cycles | bench `test=latency` |
+| edge-store latency | stated by the specification: 16 | 16 cycles | bench `test=latency` |
+| lane size | 23,000 cells (plan) | 22,856 at depth 6 | `runs/size.rst` |
+| top's own size | 16,000 cells (plan) | 20,132 | `runs/size.rst` |
+| scan chains | at most 1,600 flops each | lane 4 chains of about 1,380; top 4,221 clk flops in 3 chains | `runs/size.rst`, `runs/checks.rst` |
+| throughput model | 3,257 | 1,323 at depth 8, 1,591 at depth 16 | `doc/throughput.rst` |
+| Murphi models | no error | both pass, every planted fault found | `doc/models.rst` |
+| four-state reset run | no unknown control output | passes | `tests/xprop/run.sh` |
+
+The throughput goal is out of reach with this cache and the P010 picture
+format: the model's port bound alone is about 2,420 rows per 1,000 cycles
+(`doc/throughput.rst`, design review R14). The queue depth was set to 6 by
+the size plan, which costs a third of the measured row rate.
 
 ## Using the repository
 
-The specification is in `doc/` (start with `doc/specification.rst` and
-`doc/interface.rst`). You need the tools of the chip design machine:
+The specification is in `doc/`: start with `doc/specification.rst` and
+`doc/interface.rst`. You need the tools of the chip design machine:
 OpenROAD-flow-scripts in `$FLOW_HOME` with its ASAP7 platform, Yosys with
-`read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout, rumur, and the
-sign-off command `signoff`, which judges every level and is required.
+`read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout and rumur, and
+the sign-off command `signoff`, which judges every level and which the
+project requires. The project writes no check of its own that `signoff`
+makes.
 
 | command | what it does |
 |---|---|
-| `make test` | the CI checks: model tests, the bench through `signoff`, the lane to global placement, the early constraint checks |
+| `make test` | the CI checks: model tests, the four-state reset run, the bench with mutants through `signoff`, the lane through global placement and chain stitching with its floorplan check and early sign-off run, and the top's early sign-off run |
 | `make model` | the Murphi models and the throughput model (not in CI) |
-| `make signoff` | every level from a clean checkout to GDS, and the sign-off |
+| `make rfe_lane-place`, `make rfe_top-place` | synthesis, floorplan, placement and scan of a level |
+| `make signoff` | every level to GDS, both revisions, the sign-off command and the project's own checks |
+| `make project-checks` | scan shift, SLVT share, hold buffers, clock-tree slew, flat timing and the revision B SDC check |
+
+Build results go to `build/`. Runs are recorded in `runs/`.
