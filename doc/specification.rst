@@ -38,7 +38,7 @@ Levels and names
    * - modes
      - ``func``; ``shift`` with 100 MHz on both clock ports and ``scan_en`` high
    * - sizing parameter
-     - ``LANE_QUEUE_DEPTH``, 4 to 16
+     - ``LANE_QUEUE_DEPTH``, 4 to 16, built at 6
    * - corners
      - SS (0.63 V, 100 C) for setup and hold, FF for hold, TT for power, 5% OCV
 

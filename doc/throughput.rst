@@ -191,11 +191,13 @@ the head of each queue.
      - 21
      - 12
 
-From throughput alone, ``LANE_QUEUE_DEPTH`` 16 is chosen. Depth 12 gives
-5% fewer rows and depth 8 gives 17% fewer on the pan. Depth 4 halves the
-rate again, because a queue of four requests empties while the dispatcher
-waits for a credit of another lane. The depth built is set from the first
-synthesis count, and this table gives the rate at each candidate.
+From throughput alone, depth 16 would be chosen. Depth 12 gives 5% fewer
+rows and depth 8 gives 17% fewer on the pan. Depth 4 halves the rate again,
+because a queue of four requests empties while the dispatcher waits for a
+credit of another lane. The depth built is set by the size plan instead:
+``LANE_QUEUE_DEPTH`` is 6, the depth nearest 23,000 lane cells
+(``runs/size.rst``). The bench's workload run gives 756 rows per 1,000
+cycles at depth 6 and 1,143 at depth 8.
 
 Goal
 ----
