@@ -89,7 +89,7 @@ plusargs (``test=NAME``).
        uncertainty and slew.
      - medium
      - B's SDCs carry 10 ps and 75 ps, and a project script checks them.
-     - revision B sign-off; SDC check script
+     - revision B sign-off; ``make check-revb-sdc``, which fails on A's SDCs
    * - R11
      - The locked cell ceilings are twice each level's estimate.
      - medium
@@ -117,8 +117,10 @@ plusargs (``test=NAME``).
        the port's beats at 3,257 rows per 1,000 cycles, even with reuse in
        32 x 32 quadrants.
      - high
-     - Open. The model's figures are in :doc:`throughput`. The picture
-       format is the decoder's, and the SRAM sizes are the requirements'.
+     - Open. The model gives 1,591 rows per 1,000 cycles at depth 16 and
+       a port bound of about 2,420; the bench gives 756 at the built depth
+       of 6. The picture format is the decoder's, and the SRAM sizes are the
+       requirements'.
      - :doc:`throughput`; ``test=workload``
    * - R15
      - After a register reset alone, a request accepted earlier fills lines
