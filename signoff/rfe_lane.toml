@@ -50,3 +50,8 @@ input_pct = [0.0, 40.0]
 output_pct = [0.0, 40.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
+
+[[coverage.exclude]]
+module = "rfe_row_stream"
+text = ["scan_offset == '0 && retire && !scan_step"]
+reason = "every request has at least three rows and the edge scanner passes the head entry while its first row waits, so the scan offset is never zero when a request retires"

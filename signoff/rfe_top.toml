@@ -32,3 +32,8 @@ name = "rfe_lane"
 lef = "build/rfe_lane/views/rfe_lane.lef"
 lib = { slow = "build/rfe_lane/views/rfe_lane_slow.lib", typical = "build/rfe_lane/views/rfe_lane_typical.lib", fast = "build/rfe_lane/views/rfe_lane_fast.lib" }
 gds = "build/rfe_lane/final/6_final.gds"
+
+[[coverage.exclude]]
+module = "rfe_row_stream"
+text = ["scan_offset == '0 && retire && !scan_step"]
+reason = "every request has at least three rows and the edge scanner passes the head entry while its first row waits, so the scan offset is never zero when a request retires"

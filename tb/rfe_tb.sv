@@ -1932,6 +1932,8 @@ module rfe_tb;
   endfunction
 
   task automatic test_slot_conflicts();
+    logic [31:0] value;
+    int depth;
     write_bounds(10, 0, 4095, 0, 2047);
 
     $display("refs: request on the line that the previous request's miss evicts");
@@ -1972,6 +1974,9 @@ module rfe_tb;
     row_ready_mode = 0;
 
     $display("refs: rows streaming on resident lines while the next request's line fills");
+    lite_read(PARAM, value);
+    depth = int'(value[4:0]);
+    memory_latency = 30;
     for (int lane = 0; lane < 4; lane++)
       send(make_request(645, 263, 0, 0, 3, 3, 3, 0, 0, 10, lane));
     wait_drained();
@@ -1979,13 +1984,14 @@ module rfe_tb;
       for (int lane = 0; lane < 4; lane++) begin
         int column = 21 + 2 * (4 * round + lane);
 
-        // Stream up to seven queued hits while the line fills, so that its last row is read straight after them
-        for (int i = 0; i < 7 - (round + lane) % 3; i++)
+        // Stream a queue of hits while the line fills, so that its last row is read straight after them
+        for (int i = 0; i < depth - 1 - (round + lane) % 3; i++)
           send(make_request(645, 263, 0, 0, 3, 3, 3, 0, 0, 10, lane));
         send(make_request(32 * column + 20, 4 * (66 + round % 2) + 1, 0, 0, 2, 0, 0, 0, 0, 10, lane));
       end
       wait_drained();
     end
+    memory_latency = 100;
   endtask
 
   // Random mix
