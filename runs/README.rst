@@ -205,7 +205,7 @@ taps and buffers included.
      - 4 (router), 0 (deck)
      - 4,978
    * - top-8
-     - working tree at 5109ac3, lane-7d views
+     - working tree at 90942a9, lane-7d views
      - global route, stopped
      - -59.5 (tree)
      - -1,179
@@ -249,6 +249,7 @@ Records:
 - ``check_floorplan.rst``: the floorplan check on a bad input
 - ``lane_clock_tree.rst``: the lane's tree and hold after global routing (lane-7a to lane-7c)
 - ``lane_signoff.rst``: the first routed lane and its sign-off run (lane-7d)
+- ``top_first_tree.rst``: the top's tree, its tie net and the lane's clk pin (top-8)
 
 Open at placement
 -----------------
