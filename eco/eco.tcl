@@ -21,24 +21,21 @@ set top_layer [lindex [split $::env(RFE_LAYERS) -] 1]
 set_routing_layers -signal $::env(RFE_LAYERS) -clock M4-$top_layer
 set_global_routing_layer_adjustment $::env(RFE_LAYERS) 0.25
 
-# Take revision A's parasitics from its sign-off run, or extract them here
-# The SPEF is read again after the SDC, because the SDC's set_load is timed wrongly until it is.
-define_process_corner -ext_model_index 0 X
-set rules $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+# Take revision A's parasitics from its sign-off run, or else from its own final extraction
+# Extracting in this session would drop the router's patches, and the router would then find them missing everywhere.
 set spef_dir $::env(RFE_SPEF_DIR)
-set spef_fresh [expr {[file exists $spef_dir/slow.spef] && [file exists $spef_dir/fast.spef]
-    && [file mtime $spef_dir/slow.spef] >= [file mtime $::env(RFE_INPUT)]}]
-if {$spef_fresh} {
+set flow_spef [file rootname $::env(RFE_INPUT)].spef
+if {[file exists $spef_dir/slow.spef] && [file exists $spef_dir/fast.spef]
+        && [file mtime $spef_dir/slow.spef] >= [file mtime $::env(RFE_INPUT)]} {
     set spef(slow) $spef_dir/slow.spef
     set spef(fast) $spef_dir/fast.spef
-    puts "rfe: parasitics of revision A from $spef_dir"
+} elseif {[file exists $flow_spef] && [file mtime $flow_spef] >= [file mtime $::env(RFE_INPUT)]} {
+    set spef(slow) $flow_spef
+    set spef(fast) $flow_spef
 } else {
-    extract_parasitics -ext_model_file $rules
-    write_spef $build/start.spef
-    set spef(slow) $build/start.spef
-    set spef(fast) $build/start.spef
-    puts "rfe: parasitics of revision A extracted with rcx_patterns.rules, no sign-off SPEF newer than the layout"
+    error "no SPEF of $::env(RFE_INPUT) in $spef_dir or at $flow_spef"
 }
+puts "rfe: parasitics of revision A from $spef(slow) and $spef(fast)"
 foreach corner {slow fast} {
     read_spef -corner $corner $spef($corner)
 }
@@ -74,17 +71,13 @@ proc report_figures {stage} {
 report_figures "revision A"
 report_check_types -max_slew -violators > $build/start_slew.txt
 
-# Note each start cell's master, place, status and pins, each port's net, and the decap and fill masters
-set decaps {}
-set fillers {}
+# Note each start cell's master, place, status and pins, each port's net, and the decap and fill cells
+set fill {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master getType] eq "CORE_SPACER"} {
-        if {[string match DECAP* [$master getName]]} {
-            dict set decaps [$master getName] 1
-        } else {
-            dict set fillers [$master getName] 1
-        }
+        lassign [$inst getLocation] x y
+        dict lappend fill $y [list $x [expr {$x + [$master getWidth]}] [$inst getName] $master [$inst getOrient]]
         continue
     }
     set pins {}
@@ -98,7 +91,14 @@ foreach bterm [$block getBTerms] {
     set port_net([$bterm getName]) [[$bterm getNet] getName]
 }
 set start_count [array size start]
-puts "rfe: $start_count start cells, [dict size $decaps] decap and [dict size $fillers] fill masters"
+set fill_masters {}
+dict for {y cells} $fill {
+    foreach cell $cells {
+        set master [lindex $cell 3]
+        dict set fill_masters [$master getName] [$master getWidth]
+    }
+}
+puts "rfe: $start_count start cells, [dict size $fill_masters] decap and fill masters"
 
 # Remove the decap and fill, and open the incremental global route
 remove_fillers
@@ -115,10 +115,10 @@ repair_timing -hold -hold_margin 5 -setup_margin 0 -skip_buffer_removal
 report_figures "after hold repair"
 report_checks -path_delay min -group_path_count 20 -fields {slew cap} -digits 1 > $build/hold_after_repair.txt
 
-# Recover functional setup if the hold buffers broke it
+# Recover functional setup where the repairs took it under 10 ps, to leave room for the new wires
 set_case_analysis 0 [get_ports scan_en]
-if {[sta::worst_slack_cmd max] < 0} {
-    repair_timing -setup -setup_margin 0 -skip_buffer_removal
+if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < 10.0} {
+    repair_timing -setup -setup_margin 10 -skip_buffer_removal
 }
 unset_case_analysis [get_ports scan_en]
 report_figures "after setup repair"
@@ -210,9 +210,48 @@ dict for {name net} $changed {
 }
 puts "rfe: [dict size $changed] nets changed, $destroyed routed wires destroyed"
 
-# Put the decap and fill back before routing
-# Decap placed after routing can break the spacing to the wires.
-filler_placement [concat [dict keys $decaps] [dict keys $fillers]]
+# Put revision A's decap and fill back wherever no new, resized or moved cell took its place
+# Revision A was routed against these cells, and decap in new places would meet its M1 wires.
+set taken {}
+foreach inst [concat $added $resized $moved] {
+    set box [$inst getBBox]
+    dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+}
+set restored 0
+set dropped 0
+dict for {y cells} $fill {
+    set spans [expr {[dict exists $taken $y] ? [dict get $taken $y] : {}}]
+    foreach cell $cells {
+        lassign $cell left right name master orient
+        set free 1
+        foreach span $spans {
+            if {$left < [lindex $span 1] && [lindex $span 0] < $right} {
+                set free 0
+                break
+            }
+        }
+        if {!$free} {
+            incr dropped
+            continue
+        }
+        set inst [odb::dbInst_create $block $master $name]
+        $inst setOrient $orient
+        $inst setLocation $left $y
+        $inst setPlacementStatus PLACED
+        incr restored
+    }
+}
+
+# Fill the gaps left beside the changed cells with plain fill, widest first
+# Decap would put M1 shapes under wires that stay.
+set masters {}
+foreach {name width} [lsort -stride 2 -index 1 -integer -decreasing $fill_masters] {
+    if {![string match DECAP* $name]} {
+        lappend masters $name
+    }
+}
+filler_placement -prefix ECO_FILL_ $masters
+puts "rfe: $restored decap and fill cells of revision A restored, $dropped under changed cells"
 
 # Route the changed nets
 global_route -end_incremental -congestion_report_file $build/congestion.rpt
@@ -246,7 +285,8 @@ write_db $::env(RFE_OUTPUT)
 write_def [file rootname $::env(RFE_OUTPUT)].def
 
 # Extract the new layout and report it
-extract_parasitics -ext_model_file $rules
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 set spef [file rootname $::env(RFE_OUTPUT)].spef
 write_spef $spef
 foreach corner {slow fast} {
