@@ -11,7 +11,7 @@ lanes `rfe_lane`, 26 SRAMs in all.
 ![Placed top level: four lanes at the east, edge-store banks and the keep-out in the west column](doc/images/rfe_top_placed.png)
 
 **The design is not signed off.** No level has a SIGNOFF PASS yet. Every
-open item is listed in `signoff/pending` and `tb/pending` with its figure,
+open item is listed in `signoff/pending` with its figure,
 and the table below gives the state of each target.
 
 ## Targets and measured results
@@ -26,6 +26,9 @@ and the table below gives the state of each target.
 | top's own size | 16,000 cells (plan) | 20,132 | `runs/size.rst` |
 | scan chains | at most 1,600 flops each | lane 4 chains of about 1,380; top 4,221 clk flops in 3 chains | `runs/size.rst`, `runs/checks.rst` |
 | throughput model | 3,257 | 1,323 at depth 8, 1,591 at depth 16 | `doc/throughput.rst` |
+| bench | 12 runs, self-checking | all 12 pass in about 30 s | `signoff run signoff/rfe_top.toml --only lock,design,bench` |
+| coverage | 90% of lines and branches | 100% of both, top and lane, one exclusion with its reason | `signoff ... --only coverage` |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | CI, `make bench-mutants` |
 | Murphi models | no error | both pass, every planted fault found | `doc/models.rst` |
 | four-state reset run | no unknown control output | passes | `tests/xprop/run.sh` |
 
