@@ -200,6 +200,14 @@ if {[llength [get_clocks -quiet lite_clk]]} {
     estimate_parasitics -placement
 }
 
+# Hold the tree's cells, the clock gates and the registers where they stand
+# Legalizing the repair's buffers around them moved the tree and took 10.8 ps of fast-corner hold away.
+foreach inst [$block getInsts] {
+    if {[regexp {^(SDFH|ICG)} [[$inst getMaster] getName]] || [regexp {^(clkbuf|delaybuf|clkload|clkdelay)} [$inst getName]]} {
+        $inst setPlacementStatus FIRM
+    }
+}
+
 # Repair slew and capacitance, then setup, then hold at both corners
 # Hold gets a margin over the 5 ps of uncertainty, since the top and flat timing read these paths as well.
 repair_design -slew_margin 10 -cap_margin 10

@@ -12,13 +12,14 @@ report_corners global
 # Legalizing around new buffers moved the tree's cells and shifted hold at the fast corner by 26 ps after repair.
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {[regexp {^(SDFH|ICG)} $master] || [regexp {^(clkbuf|delaybuf|clkload)} [$inst getName]]} {
+    if {[regexp {^(SDFH|ICG)} $master] || [regexp {^(clkbuf|delaybuf|clkload|clkdelay)} [$inst getName]]} {
         $inst setPlacementStatus FIRM
     }
 }
 
 # Repair on the routed estimate, then route the moved nets again
-repair_design -slew_margin 10 -cap_margin 10
+# Slew is repaired to 80 ps, because extraction of the routed lane gave up to 19 ps more than this estimate.
+repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 5 -repair_tns 100
 unset_case_analysis [get_ports scan_en]
