@@ -63,9 +63,10 @@ puts "rfe: [llength $srams] SRAM clock pins taken off the tree"
 clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
     -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 30 -repair_clock_nets
 
-# Move each buffer that drives registers to the middle of its registers
+# Move each buffer that drives registers up to 15 um toward the middle of its registers
 # The tree builder leaves leaf buffers at the branch points, up to 40 um from scattered registers under a gate,
-# and those long leaf wires gave 121 ps of slew at global route. Moved, the worst was 71 ps, for the same spread.
+# and those long leaf wires gave 121 ps of slew at global route. Moved all the way, the worst was 71 ps, but two
+# leaf buffers then stood 55 um from their driver, and the routed trunk reached 114 ps at their inputs.
 set moved 0
 foreach inst [$block getInsts] {
     if {![string match clkbuf_* [$inst getName]]} continue
@@ -83,12 +84,14 @@ foreach inst [$block getInsts] {
     set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
     set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
     lassign [$inst getLocation] buffer_x buffer_y
-    if {abs($x - $buffer_x) + abs($y - $buffer_y) > 10 * $dbu} {
-        $inst setLocation [expr {int($x)}] [expr {int($y)}]
+    set distance [expr {abs($x - $buffer_x) + abs($y - $buffer_y)}]
+    if {$distance > 10 * $dbu} {
+        set step [expr {min(1.0, 15.0 * $dbu / $distance)}]
+        $inst setLocation [expr {int($buffer_x + $step * ($x - $buffer_x))}] [expr {int($buffer_y + $step * ($y - $buffer_y))}]
         incr moved
     }
 }
-puts "rfe: $moved leaf buffers moved to their registers"
+puts "rfe: $moved leaf buffers moved toward their registers"
 detailed_placement
 
 # Hang each SRAM on the net above the nearest leaf buffer, through a buffer of its own
