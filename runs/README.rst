@@ -204,6 +204,15 @@ taps and buffers included.
      - 0
      - 4 (router), 0 (deck)
      - 4,978
+   * - lane-8
+     - d55f37f, depth 6
+     - sign-off
+     - +9.8
+     - 0
+     - +5.1 (fast)
+     - 0
+     - 0 (router), 0 (deck)
+     - 4,769
    * - top-8
      - working tree at 90942a9, lane-7d views
      - global route, stopped
@@ -229,13 +238,16 @@ the top for timing alone after top-7 diverged.
 
 Lane-7a to lane-7d took lane-7's placed database through the clock tree and
 routing stages, and top-8 took the top placed again against lane-7d's views.
+Lane-8 was synthesized and placed on the RTL of d55f37f (queue depth 6) and
+taken through the same stages, with the clk pin redrawn and a tie cell for
+each constant input.
 From the tree on, clocks are propagated, timing is taken at the slow and
 fast corners together, and hold is the worse of the two, with its corner in
 parentheses. Parasitics come from global routing for the global route rows
-and from extraction of the routed layout for lane-7d, whose figures are the
-sign-off run's. Overflow is global routing's. The DRC column gives the
-detailed router's markers and the kit deck's count, and lane-7d's area is
-the sign-off figure, without taps, decap and fill. Top-8's timing is that of
+and from extraction of the routed layout for lane-7d and lane-8, whose
+figures are the sign-off runs'. Overflow is global routing's. The DRC column gives the
+detailed router's markers and the kit deck's count, and the routed lanes'
+area is the sign-off figure, without taps, decap and fill. Top-8's timing is that of
 its tree stage, after repair.
 
 Records:
