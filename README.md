@@ -18,11 +18,15 @@ and the table below gives the state of each target.
 
 | target | specification | measured | where |
 |---|---|---|---|
-| lane setup, SS 0.63 V 100 C, 5% OCV, 27 ps uncertainty | slack at least 0 at 909 ps | +11.9 ps, routed and extracted | sign-off of run lane-7d, `runs/README.rst` |
-| lane hold, FF, 5 ps uncertainty | slack at least 0 | +3.8 ps | sign-off of run lane-7d |
-| lane DRC and LVS | clean | both pass | sign-off of run lane-7d |
-| lane static drop | 1.0% of the supply | 1.50% (VDD), 1.42% (VSS) | sign-off of run lane-7d |
-| top setup | slack at least 0 at 909 ps | -59.5 ps after the tree; not routed | run top-8 |
+| lane setup, SS 0.63 V 100 C, 5% OCV, 27 ps uncertainty | slack at least 0 at 909 ps | +9.8 ps, routed and extracted | sign-off of run lane-8 (`runs/lane_signoff.rst`) |
+| lane hold, FF, 5 ps uncertainty | slack at least 0 | +5.1 ps | sign-off of run lane-8 |
+| lane DRC, LVS, routing | clean | all pass, 0 markers | sign-off of run lane-8 |
+| lane clock-pin slew at TT | 60 ps | 56.6 ps | sign-off of run lane-8 |
+| lane signal slew | 100 ps | 25 pins over, up to 114 ps | sign-off of run lane-8 |
+| lane static drop | 1.0% of the supply | 1.67% (VDD and VSS), at the tag SRAM | sign-off of run lane-8 |
+| lane hold buffers | under 10% of cell area | 7.05% | run lane-8 |
+| lane SLVT share | 35% of cells at most | 6.7% | run lane-8 |
+| top setup | slack at least 0 at 909 ps | -36.4 ps after the tree; not routed | `runs/README.rst` |
 | rows per 1,000 cycles (workload) | at least 3,257 | 756 at depth 6; 1,143 at depth 8 | bench `test=workload`, `runs/size.rst` |
 | hit latency | 12 cycles at most | 11 cycles | bench `test=latency` |
 | edge-store latency | stated by the specification: 16 | 16 cycles | bench `test=latency` |
@@ -41,12 +45,11 @@ format: the model's port bound alone is about 2,420 rows per 1,000 cycles
 (`doc/throughput.rst`, design review R14). The queue depth was set to 6 by
 the size plan, which costs a third of the measured row rate.
 
-Run lane-7d was built before two flow fixes (the shared tie cell and the
-clock pin's shape) and before the last RTL changes, so its sign-off also
-fails on undriven constant pins and on RTL equivalence. Those rows, and
-every other open item, stand in `signoff/pending`. The top has a clock tree
-but no routing, GDS or sign-off run yet, and revision B has not reached GDS.
-The RTL is not frozen.
+The lane's sign-off run (lane-8, RTL at queue depth 6) fails on the items
+listed in `signoff/pending`: two structure items, signal slew and the
+static drop. The top has a clock tree (-36.4 ps of setup after repair) but
+no routing, GDS or sign-off run yet, and revision B has not reached GDS. The
+RTL is not frozen.
 
 ## Using the repository
 
