@@ -242,16 +242,46 @@ dict for {y cells} $fill {
     }
 }
 
-# Fill the gaps left beside the changed cells with plain fill, widest first
-# Decap would put M1 shapes under wires that stay.
+# Fill the gaps beside the changed cells with plain fill, widest first
+# filler_placement would also cover the restored cells, so the gaps are found and filled here. Decap would put
+# M1 shapes under wires that stay.
 set masters {}
 foreach {name width} [lsort -stride 2 -index 1 -integer -decreasing $fill_masters] {
     if {![string match DECAP* $name]} {
-        lappend masters $name
+        lappend masters [[ord::get_db] findMaster $name]
     }
 }
-filler_placement -prefix ECO_FILL_ $masters
-puts "rfe: $restored decap and fill cells of revision A restored, $dropped under changed cells"
+set used {}
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[dict exists $taken [$box yMin]]} {
+        dict lappend used [$box yMin] [list [$box xMin] [$box xMax]]
+    }
+}
+set added_fill 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set y [$box yMin]
+    if {![dict exists $taken $y]} continue
+    set x [$box xMin]
+    foreach span [concat [lsort -integer -index 0 [dict get $used $y]] [list [list [$box xMax] [$box xMax]]]] {
+        lassign $span left right
+        set limit [expr {min($left, [$box xMax])}]
+        foreach master $masters {
+            set width [$master getWidth]
+            while {$x + $width <= $limit} {
+                set inst [odb::dbInst_create $block $master ECO_FILL_[incr added_fill]]
+                $inst setOrient [$row getOrient]
+                $inst setLocation $x $y
+                $inst setPlacementStatus PLACED
+                incr x $width
+            }
+        }
+        set x [expr {max($x, $right)}]
+    }
+}
+puts "rfe: $restored decap and fill cells of revision A restored, $dropped under changed cells, $added_fill fill cells added"
+check_placement -verbose
 
 # Route the changed nets
 global_route -end_incremental -congestion_report_file $build/congestion.rpt

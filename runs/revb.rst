@@ -1,0 +1,136 @@
+Revision B
+==========
+
+Revision B takes 10 ps of hold uncertainty and a 75 ps transition limit.
+It is made by ``eco/eco.tcl`` on revision A's final layout of each level,
+with the constraints in ``eco/constraints/``, which read revision A's and
+change those two values. You run it with ``make rfe_lane-revb`` and
+``make rfe_top-revb``, and sign it off with ``make revb-signoff``. The
+top's revision B reads the lane's revision B views.
+
+The ECO session reads both corners, revision A's layout and its
+parasitics, and the functional SDC. It removes the decap and fill, repairs
+slew and capacitance to the new limit, repairs hold at both corners with
+``scan_en`` free and a 5 ps margin, and recovers setup to 10 ps where the
+repairs took it lower. No start cell is removed. Detailed placement then
+runs with every unchanged start cell locked, so only new and resized cells
+move, and the session stops if more than 3% of the start cells moved.
+The wires of every net whose pins changed or moved are destroyed and
+routed again. Revision A's decap and fill cells are put back where no
+changed cell took their place, and plain fill closes the gaps beside the
+changed cells.
+
+Lane
+----
+
+The lane's two routed runs started from revision A's final layout of
+commit 628ce59 at queue depth 8 (setup +11.9 ps and hold +2.9 ps with 5 ps
+of uncertainty, in revision A's own extraction). The fill test below ran
+on the lane rebuilt at depth 6 (lane-8). Timing is read in the ECO session
+with revision B's constraints, on revision A's extracted wires and the
+placement estimate for new wires.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - figure
+     - depth 8, A layout
+     - depth 8, repaired
+     - depth 6, A layout
+     - depth 6, repaired
+   * - setup WNS, slow (ps)
+     - +11.9
+     - +10.6
+     - +9.4
+     - +16.5
+   * - hold WNS, fast (ps)
+     - -1.2 (4 endpoints)
+     - +5.0
+     - +0.1
+     - +5.0
+   * - hold WNS, slow (ps)
+     - +9.5
+     - +18.8
+     - +7.1
+     - +11.0
+   * - slew violations at 75 ps
+     - 1,459
+     - 64
+     - 1,408
+     - 72
+   * - cells added, resized
+     - 
+     - 1,406, 92
+     - 
+     - 1,347, 118
+   * - start cells moved
+     - 
+     - 38 of 38,428 (0.10%)
+     - 
+     - 61 of 37,595 (0.16%)
+
+``repair_design`` alone took setup to -10.4 ps, and the setup recovery
+brought it back. The 64 slew violations left include the 27 pins of
+revision A's clock tree that are over 75 ps at the slow corner, from
+75.3 ps to 98.2 ps at the inputs of the ``clk_regs`` leaf buffers::
+
+    clkbuf_leaf_2_clk_regs/A               75.00   98.22  -23.22 (VIOLATED)
+    clkbuf_leaf_3_clk_regs/A               75.00   98.10  -23.10 (VIOLATED)
+
+The tree is frozen, and the sign-off's frozen check counts a resized clock
+buffer as a change of the tree (seen on a scratch layout), so revision B
+cannot mend them. The SDC's design limit binds clock pins too, and a
+``-clock_path`` limit of 100 ps does not loosen it in OpenSTA. Either
+revision A's tree is built to 75 ps at the slow corner, or revision B
+holds only the data paths to 75 ps, which ``check-revb-sdc`` would then
+have to accept.
+
+No run has yet produced a revision B layout, so there is no extracted
+figure and no sign-off result.
+
+Router patches
+--------------
+
+The first run extracted revision A's parasitics in the ECO session. The
+detailed router then met 222,236 violations by 30% of its first pass,
+small M2 and M3 markers all over the lane::
+
+    Completing 20% with 0 violations.
+    Completing 30% with 222236 violations.
+
+Extraction drops the router's patches from the database in memory, so the
+kept wires lost them. The session now reads the sign-off run's SPEF, or
+else the SPEF that revision A's final stage wrote, and extracts only after
+the new layout is written. The next run had 2,749 violations at the same
+point, ended its first pass with 8,987 and reached 4 after three passes,
+where it stayed until the 64th, as revision A's route did.
+
+Fill
+----
+
+That run then stopped at the placement check after routing, after 70
+minutes, because ``filler_placement`` had put new fill over the restored
+decap of revision A::
+
+    ECO_FILL_9_999 (FILLERxp5_ASAP7_75t_R) overlaps DECAP_9_992 (DECAPx10_ASAP7_75t_R)
+    [ERROR DPL-0033] detailed placement checks failed.
+
+The command fills every site that no other cell holds, and takes fill
+cells for empty space. The session now finds the gaps in the rows of the
+changed cells itself, fills them with revision A's plain fill masters,
+widest first, and checks the placement before it routes. On the depth 6
+lane that step restored 59,239 of revision A's decap and fill cells, left
+out 2,044 under changed cells, added 12,145 fill cells, and passed the
+placement check. That test stopped before routing.
+
+Not yet run or checked
+----------------------
+
+- A complete lane run, its extracted timing and its GDS.
+- The frozen table's list of moved cells. The sign-off's placement check
+  fails on every moved start cell that ``except`` does not name, and the
+  names change with each layout of revision A, so the list is taken from
+  ``build/rfe_lane_revb/moved.txt`` once a run has passed.
+- The lane's views of revision B, and every step of the top.
+- Both sign-off runs.
