@@ -11,7 +11,7 @@ define rfe_corner_stage
 	@RFE_LEVEL=$(1) RFE_INPUT=$(3) RFE_OUTPUT=$(4) RFE_LAYERS=$($(1)_LAYERS) RFE_TREE=$(5) \
 	 RFE_SLOW_LIBS="$($(1)_LIBS)" RFE_FAST_LIBS="$($(1)_FAST_LIBS)" RFE_SDC=constraints/$(1)_func.sdc \
 	 RFE_BUILD=build/$(1) RFE_DONT_USE="$(RFE_DONT_USE)" RFE_HOLD_MARGIN=$(RFE_HOLD_MARGIN) \
-	 openroad -no_init -exit -threads $(RFE_THREADS) $(2) > build/$(1)/logs/$(basename $(notdir $(4))).log 2>&1 \
+	 openroad -no_init -exit -threads $(or $($(1)_THREADS),$(RFE_THREADS)) $(2) > build/$(1)/logs/$(basename $(notdir $(4))).log 2>&1 \
 	 || { tail -n 30 build/$(1)/logs/$(basename $(notdir $(4))).log; exit 1; }
 	@grep -h '^rfe:' build/$(1)/logs/$(basename $(notdir $(4))).log || true
 	@! grep -h 'STA-0[0-9]*\] .* not found' build/$(1)/logs/$(basename $(notdir $(4))).log
@@ -50,9 +50,10 @@ $(eval $(call rfe_backend,rfe_lane,,))
 $(eval $(call rfe_backend,rfe_top,build/rfe_lane/final/6_final.gds,build/rfe_lane/final/6_final.gds build/rfe_lane/views/rfe_lane.lef))
 
 # Lane views from the final layout, one session for each corner
+# With several corners loaded, the fast view would get the slow corner's clock-to-output and hide hold misses at the top.
 # write_timing_model counts the clock port's driving cell into every arc, so the views read a copy of the
 # constraints without one on clk.
-build/rfe_lane/views/final.done: build/rfe_lane/final/6_final.odb flow/lane_views.tcl constraints/rfe_lane_func.sdc
+$(RFE_VIEWS) &: build/rfe_lane/final/6_final.odb flow/lane_views.tcl constraints/rfe_lane_func.sdc
 	@mkdir -p build/rfe_lane/views
 	sed '/^set_driving_cell/s/\[all_inputs\]/[all_inputs -no_clocks]/' constraints/rfe_lane_func.sdc > build/rfe_lane/views/views.sdc
 	grep -q 'all_inputs -no_clocks' build/rfe_lane/views/views.sdc
@@ -64,7 +65,8 @@ build/rfe_lane/views/final.done: build/rfe_lane/final/6_final.odb flow/lane_view
 	  || { tail -n 30 build/rfe_lane/logs/views_$$corner.log; exit 1; }; \
 	  grep -h '^rfe:' build/rfe_lane/logs/views_$$corner.log; \
 	done
-	touch $@
+
+build/rfe_top/4_cts.odb: $(RFE_VIEWS)
 
 .PHONY: rfe_lane-views
-rfe_lane-views: build/rfe_lane/views/final.done
+rfe_lane-views: $(RFE_VIEWS)

@@ -156,6 +156,46 @@ foreach clock [all_clocks] {
 # Legalize the tree's buffers
 estimate_parasitics -placement
 detailed_placement
+
+# Size up each tree buffer whose net has an input over 55 ps at the slow corner, estimated from placement
+# Revision B holds every pin to 75 ps at the slow corner and freezes the tree, so revision A's tree must meet it.
+# On the lane rebuilt at depth 6, the nets between the tree's third level and the BUFx8 leaf buffers reached
+# 99 to 114 ps when routed.
+set clock_sizes {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+proc clock_net_slew {net_name} {
+    set worst 0.0
+    foreach pin [get_pins -quiet -of_objects [get_nets $net_name] -filter "direction == input"] {
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    return $worst
+}
+set resized 0
+for {set round 0} {$round < 6} {incr round} {
+    estimate_parasitics -placement
+    set changed 0
+    foreach inst [$block getInsts] {
+        if {![string match clkbuf_* [$inst getName]]} continue
+        set size [lsearch -exact $clock_sizes [[$inst getMaster] getName]]
+        if {$size < 0 || $size == [llength $clock_sizes] - 1} continue
+        set net [[$inst findITerm Y] getNet]
+        if {$net eq "NULL" || [clock_net_slew [$net getName]] <= 55.0} continue
+        replace_cell [get_cells [$inst getName]] [lindex $clock_sizes [expr {$size + 1}]]
+        incr changed
+    }
+    incr resized $changed
+    if {$changed == 0} break
+}
+estimate_parasitics -placement
+set over {}
+foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} continue
+    set net [[$inst findITerm Y] getNet]
+    if {$net ne "NULL" && [clock_net_slew [$net getName]] > 55.0} {
+        lappend over "[$net getName] [format %.1f [clock_net_slew [$net getName]]]"
+    }
+}
+puts "rfe: $resized tree buffers sized up, [llength $over] clock nets still over 55 ps: [join $over {, }]"
+detailed_placement
 estimate_parasitics -placement
 report_cts
 

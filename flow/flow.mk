@@ -25,6 +25,8 @@ rfe_lane_LIBS = $(RFE_SLOW_LIBS)
 rfe_lane_RTL = $(shell $(RFE_PYTHON) -c 'import json; print(" ".join(json.load(open("designs/rfe_lane.json"))["files"]))' 2>/dev/null)
 
 rfe_top_LAYERS = M2-M7
+# The top runs beside the lane's sign-off, so it takes six threads at every stage.
+rfe_top_THREADS = 6
 # The top diverged in routability mode (GPL-0305) with its own cells packed into the west column, so it is placed for timing alone.
 rfe_top_PLACE =
 rfe_top_CHAINS = clk clk clk lite_clk
@@ -37,7 +39,7 @@ define rfe_stage
 	@echo "$(1): $(notdir $(4)) from $(notdir $(3))"
 	@RFE_LEVEL=$(1) RFE_INPUT=$(3) RFE_OUTPUT=$(4) RFE_LAYERS=$($(1)_LAYERS) RFE_CHAINS="$($(1)_CHAINS)" RFE_PLACE="$($(1)_PLACE)" \
 	 RFE_LIBS="$(or $(6),$($(1)_LIBS))" RFE_SDC=constraints/$(1)_func.sdc RFE_BUILD=build/$(1) RFE_DONT_USE="$(RFE_DONT_USE)" RFE_CORNER=$(or $(7),slow) \
-	 openroad -no_init -exit -threads $(RFE_THREADS) $(5) $(2) > build/$(1)/logs/$(basename $(notdir $(4))).log 2>&1 \
+	 openroad -no_init -exit -threads $(or $($(1)_THREADS),$(RFE_THREADS)) $(5) $(2) > build/$(1)/logs/$(basename $(notdir $(4))).log 2>&1 \
 	 || { tail -n 30 build/$(1)/logs/$(basename $(notdir $(4))).log; exit 1; }
 	@grep -h '^rfe:' build/$(1)/logs/$(basename $(notdir $(4))).log || true
 	@! grep -h 'STA-0[0-9]*\] .* not found' build/$(1)/logs/$(basename $(notdir $(4))).log
@@ -45,7 +47,7 @@ endef
 
 define rfe_level
 # Synthesis through ORFS
-build/$(1)/synth/1_synth.v: $$($(1)_RTL) flow/$(1)/config.mk constraints/$(1)_func.sdc $(2)
+build/$(1)/synth/1_synth.v: $$($(1)_RTL) flow/$(1)/config.mk constraints/$(1)_func.sdc | $(2)
 	@mkdir -p build/$(1)/synth
 	$$(RFE_ORFS) DESIGN_CONFIG=$$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$$(CURDIR)/build/$(1)/orfs synth
 	cp build/$(1)/orfs/results/asap7/$(1)/base/1_2_yosys.v $$@
@@ -92,16 +94,14 @@ $(1)-early: build/$(1)/3_place.odb
 	signoff run signoff/$(1).toml --early build/$(1)/3_place.odb --out build/signoff_early_$(1)
 endef
 
-# Lane views for the top, one session for each corner
+# Lane views for the top, written from the lane's final layout (flow/backend.mk)
 RFE_VIEWS = build/rfe_lane/views/rfe_lane.lef $(foreach corner,slow typical fast,build/rfe_lane/views/rfe_lane_$(corner).lib)
-$(RFE_VIEWS) &: build/rfe_lane/3_place.odb flow/views.tcl
-	@mkdir -p build/rfe_lane/views
-	$(call rfe_stage,rfe_lane,flow/views.tcl,$<,build/rfe_lane/views/rfe_lane.lef)
-	$(call rfe_stage,rfe_lane,flow/views.tcl,$<,build/rfe_lane/views/rfe_lane_typical.lib,,$(RFE_TYPICAL_LIBS),typical)
-	$(call rfe_stage,rfe_lane,flow/views.tcl,$<,build/rfe_lane/views/rfe_lane_fast.lib,,$(RFE_FAST_LIBS),fast)
 
 $(eval $(call rfe_level,rfe_lane,,))
 $(eval $(call rfe_level,rfe_top,$(RFE_VIEWS),build/rfe_lane/views/rfe_lane.lef))
+
+# The top's floorplan reads the lane's abstract, and its tree the lane's clock insertion
+build/rfe_top/2_floorplan.odb: build/rfe_lane/views/rfe_lane.lef
 
 .PHONY: flow-lane flow-top flow-images flow-check
 flow-lane: rfe_lane-place rfe_lane-check

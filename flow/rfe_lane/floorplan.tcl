@@ -102,6 +102,13 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
+# The tag SRAM's M4 rails met the core's M5 stripes at two points a net, and its whole current ran along those
+# stripes to one M6 strap: 1.67% of drop there against 0.5% elsewhere. Its own grid crosses the rails with M5
+# stripes at 1.08 um, each joined to the M6 straps above.
+define_pdn_grid -name tags -voltage_domains CORE -macro -cells fakeram7_64x28 -halo {1.0 1.0 1.0 1.0}
+add_pdn_stripe -grid tags -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
+add_pdn_connect -grid tags -layers {M4 M5}
+add_pdn_connect -grid tags -layers {M5 M6}
 define_pdn_grid -name sram -voltage_domains CORE -macro -orient {R0 MY} -halo {1.0 1.0 1.0 1.0} -default
 add_pdn_connect -grid sram -layers {M4 M5}
 pdngen
