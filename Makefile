@@ -4,7 +4,7 @@ SHELL := /bin/bash
 PYTHON ?= python3
 SIGNOFF ?= signoff
 
-.PHONY: handoff all test xprop model model-test bench bench-mutants lane-ci top-ci early-ci signoff clean
+.PHONY: handoff all test xprop model model-test bench bench-mutants coverage coverage-top coverage-lane lane-ci top-ci early-ci signoff clean
 
 all: flow-lane flow-top
 
@@ -33,6 +33,13 @@ bench:
 bench-mutants:
 	$(SIGNOFF) run signoff/rfe_top.toml --only lock,design,bench,mutants --out build/signoff/mutants_top
 
+# Line and branch coverage of each level's RTL under the bench, held to the specification's 90%
+coverage: coverage-top coverage-lane
+coverage-top:
+	$(SIGNOFF) run signoff/rfe_top.toml --only lock,design,bench,coverage --out build/signoff/coverage_top
+coverage-lane:
+	$(SIGNOFF) run signoff/rfe_lane.toml --only lock,design,bench,coverage --out build/signoff/coverage_lane
+
 # Lane through global placement and chain stitching, held to its floorplan and scan targets
 lane-ci: build/rfe_lane/3_2_scan.odb
 	RFE_LAYERS=$(rfe_lane_LAYERS) RFE_CHAINS="$(rfe_lane_CHAINS)" openroad -no_init -exit -python flow/check_floorplan.py \
@@ -44,7 +51,7 @@ top-ci: build/rfe_top/synth/1_synth.v
 	$(SIGNOFF) run signoff/rfe_top.toml --early build/rfe_top/synth/1_synth.v --out build/signoff/early_top
 
 # Everything that CI runs
-test: model-test xprop bench-mutants lane-ci top-ci
+test: model-test xprop bench-mutants coverage lane-ci top-ci
 
 clean:
 	rm -rf build/rfe_lane build/rfe_top build/signoff build/model

@@ -169,22 +169,43 @@ proc clock_net_slew {net_name} {
     }
     return $worst
 }
+# A net whose driver is already the largest gives its farther half of the loads to a BUFx12f at their middle.
+# One third-level net drove twelve leaf and SRAM buffers at 92 ps from a BUFx24, and 134 ps at global route.
 set resized 0
-for {set round 0} {$round < 6} {incr round} {
+set split 0
+for {set round 0} {$round < 8} {incr round} {
     estimate_parasitics -placement
     set changed 0
     foreach inst [$block getInsts] {
         if {![string match clkbuf_* [$inst getName]]} continue
         set size [lsearch -exact $clock_sizes [[$inst getMaster] getName]]
-        if {$size < 0 || $size == [llength $clock_sizes] - 1} continue
+        if {$size < 0} continue
         set net [[$inst findITerm Y] getNet]
         if {$net eq "NULL" || [clock_net_slew [$net getName]] <= 55.0} continue
-        replace_cell [get_cells [$inst getName]] [lindex $clock_sizes [expr {$size + 1}]]
+        if {$size < [llength $clock_sizes] - 1} {
+            replace_cell [get_cells [$inst getName]] [lindex $clock_sizes [expr {$size + 1}]]
+            incr resized
+            incr changed
+            continue
+        }
+        lassign [$inst getLocation] driver_x driver_y
+        set loads {}
+        foreach pin [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"] {
+            lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+            lappend loads [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $x $y $pin]
+        }
+        if {[llength $loads] < 2} continue
+        set far [lrange [lsort -real -decreasing -index 0 $loads] 0 [expr {[llength $loads] / 2 - 1}]]
+        set x [expr {[tcl::mathop::+ {*}[lmap load $far { lindex $load 1 }]] / double([llength $far]) / $dbu}]
+        set y [expr {[tcl::mathop::+ {*}[lmap load $far { lindex $load 2 }]] / double([llength $far]) / $dbu}]
+        set pins [lmap load $far { lindex $load 3 }]
+        insert_buffer -load_pins $pins -buffer_cell BUFx12f_ASAP7_75t_L -buffer_name clkbuf_split_$split -location [list $x $y]
+        incr split
         incr changed
     }
-    incr resized $changed
     if {$changed == 0} break
 }
+puts "rfe: $split clock nets split"
 estimate_parasitics -placement
 set over {}
 foreach inst [$block getInsts] {
@@ -207,16 +228,51 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_corners tree
 
+proc mean_latency {pins} {
+    set total 0.0
+    foreach pin $pins {
+        set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    }
+    return [expr {$total / max(1, [llength $pins])}]
+}
+
+# Deliver clk to each lane's pin early by the lane's mean register latency, so that the lanes' registers see the
+# top's mean clk latency, from which both levels' port budgets count
+# The tree builder left the lanes' pins 400 ps ahead of the top's registers, 75 ps more than the lane's own
+# insertion, and the top's paths into the lanes missed setup by up to 38.9 ps (first run against the lane's
+# final views).
+set lanes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "rfe_lane"} {
+        lappend lanes $inst
+    }
+}
+if {[llength $lanes]} {
+    set file [open build/rfe_lane/views/rfe_lane_slow_latency.txt]
+    set lane_latency [string trim [read $file]]
+    close $file
+    set top_pins [all_registers -clock [get_clocks clk] -edge_triggered -clock_pins]
+    set target [expr {[mean_latency $top_pins] - $lane_latency}]
+    foreach lane $lanes {
+        set name [$lane getName]
+        set pin [get_pins $name/clk]
+        set box [[$lane findITerm clk] getBBox]
+        set added 0
+        while {[get_property $pin arrival_max_rise] < $target - 5.0 && $added < 12} {
+            insert_buffer -load_pins $pin -buffer_cell BUFx4_ASAP7_75t_L -buffer_name clkdelay_${name}_$added \
+                -location [list [expr {[$box xMin] / double($dbu) - 2.0 - $added}] [expr {[$box yMin] / double($dbu)}]]
+            incr added
+            estimate_parasitics -placement
+        }
+        puts "rfe: $name clk delayed by $added buffers to [format %.1f [get_property $pin arrival_max_rise]] ps, target [format %.1f $target] ps (top registers [format %.1f [mean_latency $top_pins]] ps, lane $lane_latency ps)"
+    }
+    detailed_placement
+    estimate_parasitics -placement
+}
+
 # Delay lite_clk to the mean clk latency of the registers that it exchanges data with
 # The tree builder times each clock alone, and the crossings are timed as synchronous.
 if {[llength [get_clocks -quiet lite_clk]]} {
-    proc mean_latency {pins} {
-        set total 0.0
-        foreach pin $pins {
-            set total [expr {$total + [get_property $pin arrival_max_rise]}]
-        }
-        return [expr {$total / max(1, [llength $pins])}]
-    }
     set partners {}
     foreach path_end [find_timing_paths -from [get_clocks lite_clk] -to [get_clocks clk] -group_path_count 100000 -endpoint_path_count 1] {
         lappend partners [get_property $path_end endpoint_clock_pin]
@@ -253,11 +309,14 @@ foreach inst [$block getInsts] {
 
 # Repair slew and capacitance, then setup, then hold at both corners
 # Hold gets a margin over the 5 ps of uncertainty, since the top and flat timing read these paths as well.
+# Setup repair keeps the slew repair's buffers: removing them left nets of 54 loads at 119 ps (depth 6 lane).
+# Slew is repaired once more after hold, whose buffers load the nets again.
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin 10 -repair_tns 100
+repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_buffer_removal
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $::env(RFE_HOLD_MARGIN) -max_buffer_percent 20
+repair_design -slew_margin 10 -cap_margin 10
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -95,7 +95,7 @@ $(1)-early: build/$(1)/3_place.odb
 endef
 
 # Lane views for the top, written from the lane's final layout (flow/backend.mk)
-RFE_VIEWS = build/rfe_lane/views/rfe_lane.lef $(foreach corner,slow typical fast,build/rfe_lane/views/rfe_lane_$(corner).lib)
+RFE_VIEWS = build/rfe_lane/views/rfe_lane.lef $(foreach corner,slow typical fast,build/rfe_lane/views/rfe_lane_$(corner).lib build/rfe_lane/views/rfe_lane_$(corner)_latency.txt)
 
 $(eval $(call rfe_level,rfe_lane,,))
 $(eval $(call rfe_level,rfe_top,$(RFE_VIEWS),build/rfe_lane/views/rfe_lane.lef))

@@ -19,11 +19,13 @@ foreach inst [$block getInsts] {
 
 # Repair on the routed estimate, then route the moved nets again
 # Slew is repaired to 80 ps, because extraction of the routed lane gave up to 19 ps more than this estimate.
+# Setup repair keeps the slew repair's buffers, and slew is repaired again after hold, as at the tree stage.
 repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin 5 -repair_tns 100
+repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $::env(RFE_HOLD_MARGIN) -max_buffer_percent 20
+repair_design -slew_margin 20 -cap_margin 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(RFE_BUILD)/reports/congestion_repair.rpt -allow_congestion

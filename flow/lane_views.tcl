@@ -11,6 +11,19 @@ read_sdc $::env(RFE_SDC)
 set_propagated_clock [all_clocks]
 read_spef $::env(RFE_SPEF)
 
+# Write the mean clock arrival of the lane's registers at this corner
+# The lane's port budgets count from that mean, so the top delivers clk to the lane's pin earlier by it.
+set total 0.0
+set pins [all_registers -edge_triggered -clock_pins]
+foreach pin $pins {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+}
+set mean [expr {$total / max(1, [llength $pins])}]
+set file [open $::env(RFE_BUILD)/views/rfe_lane_$::env(RFE_CORNER)_latency.txt w]
+puts $file [format %.1f $mean]
+close $file
+puts "rfe: $::env(RFE_CORNER) mean register clock arrival [format %.1f $mean] ps over [llength $pins] registers"
+
 # Write the abstract once, and this corner's timing model
 set corner $::env(RFE_CORNER)
 if {$corner eq "slow"} {
