@@ -3,8 +3,21 @@
 source flow/corners.tcl
 
 # Route, stopping short of a congested result
+# Over a hardened lane only M7 is free, and the default router put 505 nets' crossings between the lane channels
+# on M3 through the lanes (96,137 of overflow on M3 at the top); CUGR assigns them to M7, so it routes a level
+# that holds lanes.
 pin_access
-global_route -congestion_iterations 50 -congestion_report_file $::env(RFE_BUILD)/reports/congestion.rpt -allow_congestion -verbose
+set lanes 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "rfe_lane"} {
+        incr lanes
+    }
+}
+if {$lanes} {
+    global_route -use_cugr -allow_congestion -verbose
+} else {
+    global_route -congestion_iterations 50 -congestion_report_file $::env(RFE_BUILD)/reports/congestion.rpt -allow_congestion -verbose
+}
 estimate_parasitics -global_routing
 report_corners global
 

@@ -169,13 +169,17 @@ foreach bterm [$block getBTerms] {
         lite_* - scan_* { lappend south $name }
     }
 }
-place_pin -pin_name clk -layer M4 -location [list 0 [expr {$die_height / 2}]] -pin_size {0.024 0.192}
+# No port stands beside the keep-out, whose blockage on M1 to M7 gave the AXI ports there the west column's
+# worst global-route congestion (first global route against the lane's final views).
+set port_gap [list [expr {$keepout_y - 4.0}] [expr {$keepout_y + $keepout_size + 4.0}]]
+place_pin -pin_name clk -layer M4 -location [list 0 [expr {[lindex $port_gap 0] - 2.0}]] -pin_size {0.024 0.192}
 # rst_n enters at the north end of the west edge, next to the dispatcher, whose req_ready takes it directly.
 place_pin -pin_name rst_n -layer M4 -location [list 0 [expr {$die_height - 20.0}]] -pin_size {0.024 0.192}
 set_io_pin_constraint -region top:0-[expr {$west_column + 40.0}] -pin_names $north
 set_io_pin_constraint -region left:* -pin_names $west
 set_io_pin_constraint -region bottom:0-[expr {$west_column + 40.0}] -pin_names $south
-place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2 -min_distance 0.192
+place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2 -min_distance 0.192 \
+    -exclude left:[format %.2f [lindex $port_gap 0]]-[format %.2f [lindex $port_gap 1]]
 
 # Save
 puts "rfe: [llength [$block getInsts]] instances after taps"
