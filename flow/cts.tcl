@@ -188,6 +188,8 @@ for {set round 0} {$round < 8} {incr round} {
             incr changed
             continue
         }
+        # Nets are split only in a round without resizing, and the parasitics are estimated after each split.
+        if {$changed} continue
         lassign [$inst getLocation] driver_x driver_y
         set loads {}
         foreach pin [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"] {
@@ -202,6 +204,7 @@ for {set round 0} {$round < 8} {incr round} {
         insert_buffer -load_pins $pins -buffer_cell BUFx12f_ASAP7_75t_L -buffer_name clkbuf_split_$split -location [list $x $y]
         incr split
         incr changed
+        estimate_parasitics -placement
     }
     if {$changed == 0} break
 }
