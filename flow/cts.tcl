@@ -60,8 +60,21 @@ puts "rfe: [llength $srams] SRAM clock pins taken off the tree"
 
 # Build the tree of LVT buffers, with small leaf clusters for a leaf slew well under the limit
 # RVT buffers gave 80 ps more insertion and half as much skew again.
+# A level that holds lanes spans 480 um: the tree builder buffers its trunks every 60 um and takes leaf clusters
+# of 12, so that the tree needs no sizing afterwards. Sizing and splitting there after the tree moved registers
+# 173 ps away from the mean latency, and the top missed setup by 132.5 ps.
+set lanes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "rfe_lane"} {
+        lappend lanes $inst
+    }
+}
+set tree_options {-sink_clustering_size 16}
+if {[llength $lanes]} {
+    set tree_options {-sink_clustering_size 12 -distance_between_buffers 60}
+}
 clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-    -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 30 -repair_clock_nets
+    -sink_clustering_enable -sink_clustering_max_diameter 30 -repair_clock_nets {*}$tree_options
 
 # Move each buffer that drives registers up to 15 um toward the middle of its registers
 # The tree builder leaves leaf buffers at the branch points, up to 40 um from scattered registers under a gate,
@@ -157,7 +170,7 @@ foreach clock [all_clocks] {
 estimate_parasitics -placement
 detailed_placement
 
-# Size up each tree buffer whose net has an input over 55 ps at the slow corner, estimated from placement
+# Size up each tree buffer whose net has an input over 55 ps at the slow corner, estimated from placement (a level without lanes)
 # Revision B holds every pin to 75 ps at the slow corner and freezes the tree, so revision A's tree must meet it.
 # On the lane rebuilt at depth 6, the nets between the tree's third level and the BUFx8 leaf buffers reached
 # 99 to 114 ps when routed.
@@ -173,7 +186,7 @@ proc clock_net_slew {net_name} {
 # One third-level net drove twelve leaf and SRAM buffers at 92 ps from a BUFx24, and 134 ps at global route.
 set resized 0
 set split 0
-for {set round 0} {$round < 8} {incr round} {
+for {set round 0} {$round < ([llength $lanes] ? 0 : 8)} {incr round} {
     estimate_parasitics -placement
     set changed 0
     foreach inst [$block getInsts] {
@@ -244,12 +257,6 @@ proc mean_latency {pins} {
 # The tree builder left the lanes' pins 400 ps ahead of the top's registers, 75 ps more than the lane's own
 # insertion, and the top's paths into the lanes missed setup by up to 38.9 ps (first run against the lane's
 # final views).
-set lanes {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "rfe_lane"} {
-        lappend lanes $inst
-    }
-}
 if {[llength $lanes]} {
     set file [open build/rfe_lane/views/rfe_lane_slow_latency.txt]
     set lane_latency [string trim [read $file]]
