@@ -1,6 +1,9 @@
-# Revision B hold and transition ECO
+# Hold and transition ECO on a routed layout
+# Revision B runs it on revision A's final layout with B's constraints; revision A runs it as its last stage,
+# with A's own (RFE_REVISION=A).
+set revision [expr {[info exists ::env(RFE_REVISION)] ? $::env(RFE_REVISION) : "B"}]
 
-# Read the slow and fast corners and revision A's final layout
+# Read the slow and fast corners and the routed start layout
 source $::env(FLOW_HOME)/platforms/asap7/liberty_suppressions.tcl
 define_corners slow fast
 foreach corner {slow fast} {
@@ -14,14 +17,14 @@ set build $::env(RFE_BUILD)
 file mkdir $build/final
 
 # Set wire parasitics and routing layers
-# Repairs estimate their new wires, and the tree's wires on M4 and up take M5's values as in revision A.
+# Repairs estimate their new wires, and the tree's wires on M4 and up take M5's values as in the flow.
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 set_wire_rc -clock -layer M5
 set top_layer [lindex [split $::env(RFE_LAYERS) -] 1]
 set_routing_layers -signal $::env(RFE_LAYERS) -clock M4-$top_layer
 set_global_routing_layer_adjustment $::env(RFE_LAYERS) 0.25
 
-# Take revision A's parasitics from its sign-off run, or else from its own final extraction
+# Take the start layout's parasitics from its sign-off run, or else from its own final extraction
 # Extracting in this session would drop the router's patches, and the router would then find them missing everywhere.
 set spef_dir $::env(RFE_SPEF_DIR)
 set flow_spef [file rootname $::env(RFE_INPUT)].spef
@@ -35,12 +38,12 @@ if {[file exists $spef_dir/slow.spef] && [file exists $spef_dir/fast.spef]
 } else {
     error "no SPEF of $::env(RFE_INPUT) in $spef_dir or at $flow_spef"
 }
-puts "rfe: parasitics of revision A from $spef(slow) and $spef(fast)"
+puts "rfe: parasitics of the start layout from $spef(slow) and $spef(fast)"
 foreach corner {slow fast} {
     read_spef -corner $corner $spef($corner)
 }
 
-# Read revision B's functional constraints on the built tree
+# Read this revision's functional constraints on the built tree
 set ::clock_tree_built 1
 read_sdc $::env(RFE_SDC)
 foreach corner {slow fast} {
@@ -68,7 +71,7 @@ proc report_figures {stage} {
     puts [format "rfe: %s: %d slew and %d capacitance violations" $stage [sta::max_slew_violation_count] \
         [sta::max_capacitance_violation_count]]
 }
-report_figures "revision A"
+report_figures "start"
 report_check_types -max_slew -violators > $build/start_slew.txt
 
 # Note each start cell's master, place, status and pins, each port's net, and the decap and fill cells
@@ -104,7 +107,7 @@ puts "rfe: $start_count start cells, [dict size $fill_masters] decap and fill ma
 remove_fillers
 global_route -start_incremental
 
-# Repair slew, capacitance and fanout to the 75 ps limit, the scan enable's net too
+# Repair slew, capacitance and fanout to the constraints' limit (100 ps in revision A, 75 ps in B), the scan enable's net too
 set_propagated_clock [all_clocks]
 repair_design -slew_margin 10 -cap_margin 10
 report_figures "after repair_design"
@@ -210,8 +213,8 @@ dict for {name net} $changed {
 }
 puts "rfe: [dict size $changed] nets changed, $destroyed routed wires destroyed"
 
-# Put revision A's decap and fill back wherever no new, resized or moved cell took its place
-# Revision A was routed against these cells, and decap in new places would meet its M1 wires.
+# Put the start layout's decap and fill back wherever no new, resized or moved cell took its place
+# The start layout was routed against these cells, and decap in new places would meet its M1 wires.
 set taken {}
 foreach inst [concat $added $resized $moved] {
     set box [$inst getBBox]
@@ -280,7 +283,7 @@ foreach row [$block getRows] {
         set x [expr {max($x, $right)}]
     }
 }
-puts "rfe: $restored decap and fill cells of revision A restored, $dropped under changed cells, $added_fill fill cells added"
+puts "rfe: $restored decap and fill cells of the start layout restored, $dropped under changed cells, $added_fill fill cells added"
 check_placement -verbose
 
 # Route the changed nets
@@ -322,5 +325,5 @@ write_spef $spef
 foreach corner {slow fast} {
     read_spef -corner $corner $spef
 }
-report_figures "revision B, extracted"
+report_figures "revision $revision, extracted"
 report_check_types -max_slew -violators > $build/final_slew.txt

@@ -27,8 +27,21 @@ build/$(1)/5_1_grt.odb: build/$(1)/4_cts.odb flow/global_route.tcl flow/corners.
 build/$(1)/5_2_route.odb: build/$(1)/5_1_grt.odb flow/detail_route.tcl flow/corners.tcl
 	$$(call rfe_corner_stage,$(1),flow/detail_route.tcl,$$<,$$@,1)
 
-build/$(1)/final/6_final.odb: build/$(1)/5_2_route.odb flow/finish.tcl flow/corners.tcl
+build/$(1)/6_1_finish.odb: build/$(1)/5_2_route.odb flow/finish.tcl flow/corners.tcl
 	$$(call rfe_corner_stage,$(1),flow/finish.tcl,$$<,$$@,1)
+
+# Last repairs of hold and slew on the routed layout, by the ECO stage with this revision's constraints
+# The routed lane at depth 6 (run lane-10) missed hold at FF by 7.8 ps on three inputs and had four pins over 100 ps,
+# all after the last repair at global route.
+build/$(1)/final/6_final.odb: build/$(1)/6_1_finish.odb eco/eco.tcl constraints/$(1)_func.sdc
+	@mkdir -p build/$(1)/closing build/$(1)/final
+	@echo "$(1): final/6_final.odb from 6_1_finish.odb, closing repairs"
+	@RFE_REVISION=A RFE_BUILD=build/$(1)/closing RFE_LAYERS=$($(1)_LAYERS) RFE_DONT_USE="$(RFE_DONT_USE)" \
+	 RFE_INPUT=build/$(1)/6_1_finish.odb RFE_OUTPUT=$$@ RFE_SDC=constraints/$(1)_func.sdc RFE_SPEF_DIR=build/$(1)/closing \
+	 RFE_SLOW_LIBS="$($(1)_LIBS)" RFE_FAST_LIBS="$($(1)_FAST_LIBS)" \
+	 openroad -no_init -exit -threads $(or $($(1)_THREADS),$(RFE_THREADS)) eco/eco.tcl > build/$(1)/logs/6_2_closing.log 2>&1 \
+	 || { tail -n 30 build/$(1)/logs/6_2_closing.log; exit 1; }
+	@grep -h '^rfe:' build/$(1)/logs/6_2_closing.log || true
 
 build/$(1)/final/6_final.gds: build/$(1)/final/6_final.odb flow/gds.py $(2)
 	@echo "$(1): $$(notdir $$@) from 6_final.def"
