@@ -60,21 +60,14 @@ puts "rfe: [llength $srams] SRAM clock pins taken off the tree"
 
 # Build the tree of LVT buffers, with small leaf clusters for a leaf slew well under the limit
 # RVT buffers gave 80 ps more insertion and half as much skew again.
-# A level that holds lanes spans 480 um: the tree builder buffers its trunks every 60 um and takes leaf clusters
-# of 12, so that the tree needs no sizing afterwards. Sizing and splitting there after the tree moved registers
-# 173 ps away from the mean latency, and the top missed setup by 132.5 ps.
 set lanes {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq "rfe_lane"} {
         lappend lanes $inst
     }
 }
-set tree_options {-sink_clustering_size 16}
-if {[llength $lanes]} {
-    set tree_options {-sink_clustering_size 12 -distance_between_buffers 60}
-}
 clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-    -sink_clustering_enable -sink_clustering_max_diameter 30 -repair_clock_nets {*}$tree_options
+    -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 30 -repair_clock_nets
 
 # Move each buffer that drives registers up to 15 um toward the middle of its registers
 # The tree builder leaves leaf buffers at the branch points, up to 40 um from scattered registers under a gate,
@@ -222,6 +215,69 @@ for {set round 0} {$round < ([llength $lanes] ? 0 : 8)} {incr round} {
     if {$changed == 0} break
 }
 puts "rfe: $split clock nets split"
+
+# At a level that holds lanes, the tree is sized by depth: all tree buffers at one depth below the same clock port
+# step up together while any of their nets is over 55 ps, so that the branches stay balanced.
+# Sizing net by net there moved registers 173 ps away from the mean latency (setup -132.5 ps), and the tree
+# builder's own buffering every 60 um left leaf nets at 128 ps.
+proc tree_position {inst} {
+    global tree_position_cache
+    set name [$inst getName]
+    if {[info exists tree_position_cache($name)]} {
+        return $tree_position_cache($name)
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+        set input [$inst findITerm CLK]
+    }
+    set position [list "" 0]
+    if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+        set net [$input getNet]
+        set position [list [$net getName] 1]
+        foreach bterm [$net getBTerms] {
+            set position [list [$bterm getName] 1]
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set driver [$iterm getInst]
+            if {[regexp {^(BUF|ICG)} [[$driver getMaster] getName]]} {
+                lassign [tree_position $driver] root depth
+                set position [list $root [expr {$depth + 1}]]
+            }
+        }
+    }
+    set tree_position_cache($name) $position
+    return $position
+}
+for {set round 0} {$round < ([llength $lanes] ? 6 : 0)} {incr round} {
+    estimate_parasitics -placement
+    array unset tree_position_cache
+    set groups [dict create]
+    foreach inst [$block getInsts] {
+        if {![string match clkbuf_* [$inst getName]]} continue
+        if {[lsearch -exact $clock_sizes [[$inst getMaster] getName]] < 0} continue
+        dict lappend groups [tree_position $inst] $inst
+    }
+    set changed 0
+    dict for {position insts} $groups {
+        set over 0
+        set size 0
+        foreach inst $insts {
+            set size [expr {max($size, [lsearch -exact $clock_sizes [[$inst getMaster] getName]])}]
+            set net [[$inst findITerm Y] getNet]
+            if {$net ne "NULL" && [clock_net_slew [$net getName]] > 55.0} {
+                set over 1
+            }
+        }
+        if {!$over || $size == [llength $clock_sizes] - 1} continue
+        foreach inst $insts {
+            replace_cell [get_cells [$inst getName]] [lindex $clock_sizes [expr {$size + 1}]]
+            incr resized
+        }
+        incr changed
+    }
+    if {$changed == 0} break
+}
 estimate_parasitics -placement
 set over {}
 foreach inst [$block getInsts] {
