@@ -320,10 +320,10 @@ write_def [file rootname $::env(RFE_OUTPUT)].def
 # Extract the new layout and report it
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-set spef [file rootname $::env(RFE_OUTPUT)].spef
-write_spef $spef
+set extracted [file rootname $::env(RFE_OUTPUT)].spef
+write_spef $extracted
 foreach corner {slow fast} {
-    read_spef -corner $corner $spef
+    read_spef -corner $corner $extracted
 }
 report_figures "revision $revision, extracted"
 report_check_types -max_slew -violators > $build/final_slew.txt
