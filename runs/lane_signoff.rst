@@ -86,3 +86,63 @@ The hold margin of 10 ps that repair keeps over the uncertainty did not
 survive routing at the fast corner, where 3.8 ps are left. The lane is
 being built again from synthesis on the present RTL, at queue depth 6, with
 the redrawn pin and a tie cell for each constant input.
+
+Run lane-10
+-----------
+
+Lane-10 took the RTL of commit d55f37f (queue depth 6) from the floorplan
+through the tree, routing, fill and stream-out with the flow of commit
+a7d72a5, and one sign-off run read its layout before the closing stage
+existed. Three changes were new against lane-8:
+
+- the tag SRAM has a grid of its own, M5 stripes at 1.08 um joined to the
+  M6 straps (14 stripes and 14 M5-M6 connections a net, where the core grid
+  gave two);
+- tree buffers whose nets exceeded 55 ps at the slow corner, estimated from
+  placement, were sized up one step at a time (eight third-level buffers,
+  BUFx12f to BUFx24), and no net was left over 55 ps;
+- setup repair kept the slew repair's buffers, and slew was repaired again
+  after hold, at the tree and global route stages.
+
+The router left no marker. The sign-off run before the closing stage gave:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - figure
+     - SS
+     - TT
+     - FF
+   * - setup slack (ps)
+     - +15.5
+     - +197.1
+     - +274.6
+   * - hold slack (ps)
+     - +2.6
+     - -2.6
+     - -7.8
+   * - mean register latency (ps)
+     - 288
+     - 216
+     - 175
+
+The drop fell from 1.67% to 0.67% (4.7 mV, still at the tag SRAM), so the
+``ir`` check passed. Power was 37.1 mW on the workload, 32.5 mW of it in
+the SRAMs; the clock pin slew at TT was 58.7 ps against 60. These failed:
+
+- ``slack``: hold at FF on three ``edge_data`` inputs into the edge hold
+  registers, -7.8 ps at worst, and -2.6 ps at TT;
+- ``electrical``: four pins over 100 ps at SS, ``place11724/A`` at
+  113.9 ps the worst;
+- ``clocks``: port skew at SS, 47.8 ps against 45.45 ps, 46 of 1,782 port
+  registers over. Lane-8, whose tree was not sized after it was built,
+  passed this item. Sizing the third-level buffers net by net changed their
+  branches' delays unevenly; the top's tree is now sized by depth instead,
+  which the lane has not been rebuilt with.
+
+The closing stage (the ECO script with the lane's own constraints) then
+added 30 cells, resized one and rewired 35, moved no start cell and routed
+385 nets again with no marker. Its extraction gave +15.9 ps of setup at
+the slow corner and +5.8 ps of hold at the fast corner, with no slew
+violation.

@@ -38,3 +38,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the flops and are stitched into chains after synthesis, in the lanes too"
+
+[[coverage.exclude]]
+module = "rfe_row_stream"
+text = ["scan_offset == '0 && retire && !scan_step"]
+reason = "every request has at least three rows and the edge scanner passes the head entry while its first row waits, so the scan offset is never zero when a request retires"
