@@ -15,6 +15,19 @@ foreach inst [$block getInsts] {
         lappend lanes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
 }
+# At such a level the M3 overflow over the lanes cannot be routed away, and once its iterations end the router
+# drops the tree's non-default rule one clock net at a time and starts them again (four rounds seen on the top),
+# so the rule is taken off every net beforehand.
+if {[llength $lanes]} {
+    set plain 0
+    foreach net [$block getNets] {
+        if {[$net getNonDefaultRule] ne "NULL"} {
+            $net setNonDefaultRule NULL
+            incr plain
+        }
+    }
+    puts "rfe: non-default rule taken off $plain nets"
+}
 global_route -congestion_iterations [expr {[llength $lanes] ? 10 : 50}] \
     -congestion_report_file $::env(RFE_BUILD)/reports/congestion.rpt -allow_congestion -verbose
 estimate_parasitics -global_routing

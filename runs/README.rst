@@ -213,6 +213,24 @@ taps and buffers included.
      - 0
      - 0 (router), 0 (deck)
      - 4,769
+   * - lane-9
+     - d55f37f, depth 6, flow of e93af8d
+     - detailed route, stopped
+     - -4.3 (global route)
+     - -7
+     - -1.7 (fast)
+     - 0
+     - not finished
+     - not kept
+   * - lane-10
+     - d55f37f, depth 6, flow of a7d72a5 and a9883fa
+     - sign-off, after the closing stage
+     - +15.9
+     - 0
+     - +5.8 (fast)
+     - 0
+     - 0 (router), 0 (deck)
+     - 4,824
    * - top-8
      - working tree at 90942a9, lane-7d views
      - global route, stopped
@@ -238,6 +256,11 @@ the top for timing alone after top-7 diverged.
 
 Lane-7a to lane-7d took lane-7's placed database through the clock tree and
 routing stages, and top-8 took the top placed again against lane-7d's views.
+Lane-9 was stopped in detailed routing once its global-route report showed
+nets of 54 loads at 119 ps left by setup repair, and lane-10 started again
+from its placed database with the repair order changed
+(``lane_signoff.rst``). Lane-10's figures are those of its extraction after
+the closing stage; its sign-off figures are in ``signoff.csv``.
 Lane-8 was synthesized and placed on the RTL of d55f37f (queue depth 6) and
 taken through the same stages, with the clk pin redrawn and a tie cell for
 each constant input.
