@@ -33,29 +33,34 @@ global_route -congestion_iterations [expr {[llength $lanes] ? 10 : 50}] \
 estimate_parasitics -global_routing
 report_corners global
 
-# Hold the clock tree and the registers where they stand
-# Legalizing around new buffers moved the tree's cells and shifted hold at the fast corner by 26 ps after repair.
-foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    if {[regexp {^(SDFH|ICG)} $master] || [regexp {^(clkbuf|delaybuf|clkload|clkdelay)} [$inst getName]]} {
-        $inst setPlacementStatus FIRM
+# At a level with lanes, this estimate counts the crossings over the lanes on M3, whose wires the detailed router
+# lays on M7: it gave the top -411.7 ps and clock pins at 290 ps, where the placement estimate gave -94.2 ps and
+# 127 ps. Such a level is repaired after routing, by its closing stage, and not here.
+if {![llength $lanes]} {
+    # Hold the clock tree and the registers where they stand
+    # Legalizing around new buffers moved the tree's cells and shifted hold at the fast corner by 26 ps after repair.
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(SDFH|ICG)} $master] || [regexp {^(clkbuf|delaybuf|clkload|clkdelay)} [$inst getName]]} {
+            $inst setPlacementStatus FIRM
+        }
     }
-}
 
-# Repair on the routed estimate, then route the moved nets again
-# Slew is repaired to 80 ps, because extraction of the routed lane gave up to 19 ps more than this estimate.
-# Setup repair keeps the slew repair's buffers, and slew is repaired again after hold, as at the tree stage.
-repair_design -slew_margin 20 -cap_margin 20
-set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal
-unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $::env(RFE_HOLD_MARGIN) -max_buffer_percent 20
-repair_design -slew_margin 20 -cap_margin 20
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $::env(RFE_BUILD)/reports/congestion_repair.rpt -allow_congestion
-estimate_parasitics -global_routing
-report_corners grt
+    # Repair on the routed estimate, then route the moved nets again
+    # Slew is repaired to 80 ps, because extraction of the routed lane gave up to 19 ps more than this estimate.
+    # Setup repair keeps the slew repair's buffers, and slew is repaired again after hold, as at the tree stage.
+    repair_design -slew_margin 20 -cap_margin 20
+    set_case_analysis 0 [get_ports scan_en]
+    repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal
+    unset_case_analysis [get_ports scan_en]
+    repair_timing -hold -hold_margin $::env(RFE_HOLD_MARGIN) -max_buffer_percent 20
+    repair_design -slew_margin 20 -cap_margin 20
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $::env(RFE_BUILD)/reports/congestion_repair.rpt -allow_congestion
+    estimate_parasitics -global_routing
+    report_corners grt
+}
 
 # Move each guide that crosses a lane below M7 up to M7, with a stack of guides on M3 to M7 at its ends in the
 # channels, so that the detailed router takes the crossing over the lane on M7
