@@ -28,10 +28,10 @@ set_global_routing_layer_adjustment $::env(RFE_LAYERS) 0.25
 # Extracting in this session would drop the router's patches, and the router would then find them missing everywhere.
 set spef_dir $::env(RFE_SPEF_DIR)
 set flow_spef [file rootname $::env(RFE_INPUT)].spef
-if {[file exists $spef_dir/slow.spef] && [file exists $spef_dir/fast.spef]
-        && [file mtime $spef_dir/slow.spef] >= [file mtime $::env(RFE_INPUT)]} {
-    set spef(slow) $spef_dir/slow.spef
-    set spef(fast) $spef_dir/fast.spef
+if {[file exists $spef_dir/SS.spef] && [file exists $spef_dir/FF.spef]
+        && [file mtime $spef_dir/SS.spef] >= [file mtime $::env(RFE_INPUT)]} {
+    set spef(slow) $spef_dir/SS.spef
+    set spef(fast) $spef_dir/FF.spef
 } elseif {[file exists $flow_spef] && [file mtime $flow_spef] >= [file mtime $::env(RFE_INPUT)]} {
     set spef(slow) $flow_spef
     set spef(fast) $flow_spef
