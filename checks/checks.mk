@@ -28,9 +28,12 @@ checks_tool = mkdir -p $(dir $(2)) && { $(1) > $(2) 2>&1; code=$$?; \
 checks_netlist = $(call checks_tool,CHECK_DATABASE=$(call checks_database,$(1)) CHECK_NETLIST=$(2) \
   $(CHECKS_OPENROAD) checks/write_netlist.tcl,$(2).log)
 
+# Sign-off's name for a corner's SPEF
+checks_spef_corner = $(subst slow,SS,$(subst typical,TT,$(subst fast,FF,$(1))))
+
 # Set spef to a level's parasitics at a corner: signoff's SPEF of the final layout, else one extracted or estimated here
 # level, corner, SPEF to write when signoff has none
-checks_parasitics = spef=$(or $(if $(call checks_final,$(1)),$(wildcard build/signoff/$(1)/parasitics/$(2).spef)),$(3)); \
+checks_parasitics = spef=$(or $(if $(call checks_final,$(1)),$(wildcard build/signoff/$(1)/parasitics/$(call checks_spef_corner,$(2)).spef)),$(3)); \
   if [ "$$spef" = "$(3)" ] && [ ! -f "$(3).done" ]; then \
     $(call checks_tool,CHECK_DATABASE=$(call checks_database,$(1)) CHECK_LIBS="$(call checks_libs,slow,$(1))" \
       CHECK_SPEF=$(3) $(CHECKS_OPENROAD) checks/parasitics.tcl,$(3).log) && touch $(3).done; \
