@@ -47,7 +47,9 @@ lane-ci: build/rfe_lane/3_2_scan.odb
 	$(SIGNOFF) run signoff/rfe_lane.toml --early build/rfe_lane/3_2_scan.odb --out build/signoff/early_lane
 
 # Top constraints on its synthesized netlist
-top-ci: build/rfe_top/synth/1_synth.v
+# The top is synthesized against the placed lane's views here, so that CI need not route the lane.
+top-ci: build/rfe_lane/early/rfe_lane_slow.lib
+	$(MAKE) build/rfe_top/synth/1_synth.v RFE_LANE_VIEWS=build/rfe_lane/early
 	$(SIGNOFF) run signoff/rfe_top.toml --early build/rfe_top/synth/1_synth.v --out build/signoff/early_top
 
 # Everything that CI runs

@@ -97,8 +97,16 @@ endef
 # Lane views for the top, written from the lane's final layout (flow/backend.mk)
 RFE_VIEWS = build/rfe_lane/views/rfe_lane.lef $(foreach corner,slow typical fast,build/rfe_lane/views/rfe_lane_$(corner).lib build/rfe_lane/views/rfe_lane_$(corner)_latency.txt)
 
+# The views that the top's synthesis reads: the final ones, or in CI the placed lane's (build/rfe_lane/early),
+# since the synthesized netlist does not depend on the lane's timing
+export RFE_LANE_VIEWS ?= build/rfe_lane/views
+RFE_EARLY_VIEWS = build/rfe_lane/early/rfe_lane.lef build/rfe_lane/early/rfe_lane_slow.lib
+$(RFE_EARLY_VIEWS) &: build/rfe_lane/3_place.odb flow/early_views.tcl
+	@mkdir -p build/rfe_lane/early
+	$(call rfe_stage,rfe_lane,flow/early_views.tcl,$<,build/rfe_lane/early/rfe_lane_slow.lib)
+
 $(eval $(call rfe_level,rfe_lane,,))
-$(eval $(call rfe_level,rfe_top,$(RFE_VIEWS),build/rfe_lane/views/rfe_lane.lef))
+$(eval $(call rfe_level,rfe_top,$(RFE_LANE_VIEWS)/rfe_lane.lef $(RFE_LANE_VIEWS)/rfe_lane_slow.lib,build/rfe_lane/views/rfe_lane.lef))
 
 # The top's floorplan reads the lane's abstract, and its tree the lane's clock insertion
 build/rfe_top/2_floorplan.odb: build/rfe_lane/views/rfe_lane.lef

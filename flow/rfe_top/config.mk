@@ -12,9 +12,9 @@ export SDC_FILE = $(RFE_ROOT)/constraints/rfe_top_func.sdc
 
 # SRAMs and lanes
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_64x28.lef \
-                         $(RFE_ROOT)/build/rfe_lane/views/rfe_lane.lef
+                         $(RFE_ROOT)/$(RFE_LANE_VIEWS)/rfe_lane.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x28.lib \
-                         $(RFE_ROOT)/build/rfe_lane/views/rfe_lane_slow.lib
+                         $(RFE_ROOT)/$(RFE_LANE_VIEWS)/rfe_lane_slow.lib
 
 # Slow corner, RVT first for flops and clock buffers
 export CORNER = WC
