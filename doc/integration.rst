@@ -37,7 +37,8 @@ east edge in the order of the top's ``row_`` ports, lane 0 at the north.
 Clocks and resets
 -----------------
 
-``clk`` enters at the middle of the west edge. ``lite_clk`` must come from
+``clk`` enters on the west edge, 6 um south of the keep-out, and no other
+port stands beside the keep-out. ``lite_clk`` must come from
 the same source, divided by two, with its rising edges on alternate rising
 edges of ``clk`` at the pins, because every path between the two clocks is
 timed as synchronous and none has a synchronizer. Hold ``rst_n`` low for at
@@ -45,6 +46,14 @@ least 16 ``clk`` cycles and ``lite_rst_n`` for at least 8 ``lite_clk``
 cycles. Both are synchronous to their clocks. ``rst_n`` is also the
 ARESETn of the AXI4 read port, and the memory side must drop the reads that
 were outstanding within those 16 cycles.
+
+Inside the top, each lane's ``clk`` pin is reached earlier than the top's
+own registers by the lane's mean register latency at the slow corner, which
+the lane's views give (``build/rfe_lane/views/rfe_lane_slow_latency.txt``),
+so that the registers of both levels see one mean latency, from which both
+levels' port budgets count. The top's tree stage adds delay buffers before
+each lane pin until the pin is no more than 5 ps ahead of that target
+(one to four buffers in the first routed top).
 
 Programming
 -----------

@@ -49,7 +49,16 @@ build/$(1)/final/6_final.gds: build/$(1)/final/6_final.odb flow/gds.py $(2)
 	 || { tail -n 30 build/$(1)/logs/6_gds.log; exit 1; }
 	@grep -h '^rfe:' build/$(1)/logs/6_gds.log || true
 
-.PHONY: $(1)-cts $(1)-grt $(1)-route $(1)-final $(1)-gds $(1)-signoff
+# Picture of the final layout's cells
+build/$(1)/final.png: build/$(1)/final/6_final.odb flow/image.py
+	$$(PYTHON_EXE) flow/image.py build/$(1)/final/6_final.def $$@ $(filter %.lef,$(3))
+
+doc/images/$(1)_final.png: build/$(1)/final.png
+	@mkdir -p doc/images
+	cp $$< $$@
+
+.PHONY: $(1)-cts $(1)-grt $(1)-route $(1)-final $(1)-gds $(1)-signoff $(1)-final-image
+$(1)-final-image: doc/images/$(1)_final.png
 $(1)-cts: build/$(1)/4_cts.odb
 $(1)-grt: build/$(1)/5_1_grt.odb
 $(1)-route: build/$(1)/5_2_route.odb
