@@ -273,7 +273,11 @@ foreach row [$block getRows] {
         foreach master $masters {
             set width [$master getWidth]
             while {$x + $width <= $limit} {
-                set inst [odb::dbInst_create $block $master ECO_FILL_[incr added_fill]]
+                # Each revision's fill takes a name of its own, since revision A's closing stage added fill too.
+                set inst [odb::dbInst_create $block $master ECO_FILL_${revision}_[incr added_fill]]
+                if {$inst eq "NULL"} {
+                    error "fill cell ECO_FILL_${revision}_$added_fill could not be created"
+                }
                 $inst setOrient [$row getOrient]
                 $inst setLocation $x $y
                 $inst setPlacementStatus PLACED
