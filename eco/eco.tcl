@@ -292,7 +292,8 @@ check_placement -verbose
 
 # Route the changed nets
 global_route -end_incremental -congestion_report_file $build/congestion.rpt
-detailed_route -output_drc $build/route_drc.rpt -output_maze $build/maze.log -droute_end_iter 64 -verbose 1
+# At most 12 rounds, as in the flow's detailed route
+detailed_route -output_drc $build/route_drc.rpt -output_maze $build/maze.log -droute_end_iter 12 -verbose 1
 check_antennas -report_file $build/antennas.txt
 set markers 0
 if {[file exists $build/route_drc.rpt]} {

@@ -68,6 +68,9 @@ $(1)-signoff: build/$(1)/final/6_final.gds
 	$$(SIGNOFF) run signoff/$(1).toml --out build/signoff/$(1) -j $$(RFE_THREADS)
 endef
 
+# The top's detailed route takes twelve threads, since nothing else runs beside it
+build/rfe_top/5_2_route.odb: rfe_top_THREADS = 12
+
 $(eval $(call rfe_backend,rfe_lane,,))
 $(eval $(call rfe_backend,rfe_top,build/rfe_lane/final/6_final.gds,build/rfe_lane/final/6_final.gds build/rfe_lane/views/rfe_lane.lef))
 

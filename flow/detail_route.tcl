@@ -16,7 +16,9 @@ connect_supplies
 
 # Route on the session's layers
 set reports $::env(RFE_BUILD)/reports
-detailed_route -output_drc $reports/route_drc.rpt -output_maze $reports/route_maze.log -droute_end_iter 64 -verbose 1
+# At most 12 rounds: the top stood at about 30 markers from its fourth round to its eighth, at five minutes a round,
+# and the lanes' routes that ended with markers held them from the third round to the 64th.
+detailed_route -output_drc $reports/route_drc.rpt -output_maze $reports/route_maze.log -droute_end_iter 12 -verbose 1
 
 # Check antennas and what the router left
 check_antennas -report_file $reports/route_antennas.txt

@@ -1,0 +1,58 @@
+First routed top
+================
+
+Runs top-9 to top-13 took the top's synthesized netlist of the RTL of
+commit d55f37f from its placement (top-9 from top-8's) to the tree and
+global routing, and top-13 on to detailed routing. Each stopped where its
+report showed the cause of the next change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 22 30 40
+
+   * - run
+     - lane views
+     - stage reached
+     - what it showed
+   * - top-9
+     - lane-8
+     - global route, stopped
+     - Tree stage: -38.9 ps of setup at SS after repair, 533 slew
+       violations, clock pins up to 82.9 ps. The worst paths ran from the
+       AXI fill registers to lane 0's ``fill_data`` pins, and the lanes'
+       ``clk`` pins were reached 400 ps ahead of the top's registers, 75 ps
+       more than the lane's own latency. Global routing put 505 nets'
+       crossings between lane channels on M3 through the lanes (96,137 of
+       overflow on M3) and did not move them in 50 extra rounds.
+   * - top-10
+     - lane-8
+     - tree, stopped
+     - The tree stage stopped at ``EST-0104`` where tree nets were sized
+       and split in one round.
+   * - top-11
+     - lane-8
+     - global route (CUGR), stopped
+     - Tree nets sized and split one by one moved registers up to 173 ps
+       from the mean latency: -132.5 ps of setup. CUGR put the lane
+       crossings on M3 to M7, but its routes gave clock pins at 2.4 ns, a
+       70 um net 135 fF of wire, and one net open (``RSZ-0074``).
+   * - top-12
+     - lane-10
+     - tree, stopped
+     - The tree builder's own buffering every 60 um with leaf clusters of
+       12 left leaf nets at 128 ps.
+   * - top-13
+     - lane-10
+     - detailed route
+     - Tree sized by depth (185 buffers), lanes' ``clk`` delayed by three
+       or four buffers to the top's mean latency less the lane's 297 ps:
+       -94.2 ps of setup at the tree stage, clock pins at 127 ps. The
+       global route's own estimate, which counts the lane crossings on M3,
+       gave -411.7 ps, so the stage did not repair. 350 guides across the
+       lanes were moved to M7 before detailed routing.
+
+The paths that top-13 misses at the tree stage start at ``req_valid``,
+whose budget leaves 499 ps after the mean latency, and end at the request
+gate's enable (-94.2 ps) and the dispatcher's credit registers (-63.4 ps).
+The request gate is clocked 270 ps before the mean, at the root of its
+gated branch, and the path from the north edge to it takes about 230 ps.
