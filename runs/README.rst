@@ -240,6 +240,33 @@ taps and buffers included.
      - 
      - not routed
      - 4,468
+   * - top-9
+     - d55f37f, lane-8 views, flow of e93af8d
+     - global route, stopped
+     - -38.9 (tree)
+     - -2,872
+     - +8.5 (fast, tree)
+     - 96,137 on M3
+     - not routed
+     - not kept
+   * - top-11
+     - d55f37f, lane-8 views, flow of a686267
+     - global route (CUGR), stopped
+     - -132.5 (tree)
+     - -3,697
+     - -1.8 (fast, tree)
+     - 
+     - not routed
+     - not kept
+   * - top-13
+     - d55f37f, lane-10 views, flow of b9dcea0
+     - sign-off, before the closing stage
+     - -229.0
+     - -25,030
+     - -115.0 (fast)
+     - 
+     - 37 (router), 0 (deck)
+     - 5,096
 
 Lane-1 to lane-4 and top-1 to top-3 ran on the RTL of their commit with
 the flow as it stood then; the records below say what changed between
@@ -260,7 +287,9 @@ Lane-9 was stopped in detailed routing once its global-route report showed
 nets of 54 loads at 119 ps left by setup repair, and lane-10 started again
 from its placed database with the repair order changed
 (``lane_signoff.rst``). Lane-10's figures are those of its extraction after
-the closing stage; its sign-off figures are in ``signoff.csv``.
+the closing stage; its sign-off figures are in ``signoff.csv``. Top-9 to
+top-13 are in ``top_first_route.rst``; top-10 and top-12 stopped in their
+tree stage.
 Lane-8 was synthesized and placed on the RTL of d55f37f (queue depth 6) and
 taken through the same stages, with the clk pin redrawn and a tie cell for
 each constant input.

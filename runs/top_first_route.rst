@@ -56,3 +56,60 @@ whose budget leaves 499 ps after the mean latency, and end at the request
 gate's enable (-94.2 ps) and the dispatcher's credit registers (-63.4 ps).
 The request gate is clocked 270 ps before the mean, at the root of its
 gated branch, and the path from the north edge to it takes about 230 ps.
+
+Top-13's routing and sign-off
+-----------------------------
+
+Detailed routing on twelve threads stopped at its round cap with 33
+markers, 26 of them shorts. The finish stage's extraction gave -229.0 ps
+of setup and -115.0 ps of hold at FF, 1,205 slew violations and clock pins
+at 235.6 ps. Its closing stage (the ECO script with the top's constraints)
+then brought its own estimate to -118.9 ps of setup, -8.3 ps of hold on
+four endpoints and 186 slew violations with 1,864 cells added, but its
+incremental global route had not ended when the session's runs ended, so
+no layout of it was written.
+
+The whole sign-off run therefore read the layout before the closing stage
+(``build/rfe_top/6_1_finish.odb`` and its GDS, streamed by ``flow/gds.py``),
+through a copy of ``signoff/rfe_top.toml`` whose two layout files pointed
+there; the copy is not kept. It gave:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - check
+     - result
+   * - lock, placement, size, design, grid, equiv, parasitics, corners,
+       coverage, power, exceptions, constrained, sdc, bench, gatesim,
+       macros, rtl, mutants, drc
+     - pass
+   * - slack
+     - setup -229.0 ps at SS (390 of 10,818 endpoints, ``u_axi.fill_data``
+       to lane 0's fill pins), -9.7 ps at TT (``req_valid`` to the request
+       gate); hold -115.0 ps at FF, -97.4 ps at TT, -60.4 ps at SS
+   * - electrical
+     - 1,205 pins over 100 ps at SS, up to 604 ps
+   * - clocks
+     - port skew 72.5 ps at SS, 55.9 ps at TT, 51.5 ps at FF; clock pin slew
+       233.5 ps at TT
+   * - ir
+     - 5.15% on VDD, 7.84% on VSS, from the 250 and 225 bump points, at the
+       bounds SRAM ``u_bounds.u_x_table.u_ram``
+   * - routing, lvs
+     - 26 shorts and 11 spacing markers on M6 and M7 between net36231 and
+       the supply straps
+   * - structure, crossings
+     - failed on the ports and the ``clk``-``lite_clk`` paths that were not
+       yet listed; with the entries now in ``signoff/rfe_top.toml`` both
+       pass (``--only structure,crossings`` on the same layout)
+   * - levels
+     - open, since the lane's run is OPEN
+   * - goals
+     - 756 rows per 1,000 cycles against 3,257
+   * - record
+     - no row, since the run went under another name
+
+Power was 195.4 mW on the workload, 185.0 mW of it in the lanes and the
+SRAMs; the whole engine counts 111,191 cells. The picture at the head of
+the README is this layout, drawn by ``flow/image.py``.

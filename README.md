@@ -8,7 +8,7 @@ to the interpolation filter, one row per cycle from each of four lanes. It is
 built in the ASAP7 kit for 1.1 GHz: a top level `rfe_top` with four hardened
 lanes `rfe_lane`, 26 SRAMs in all.
 
-![Placed top level: four lanes at the east, edge-store banks and the keep-out in the west column](doc/images/rfe_top_placed.png)
+![Routed top level (top-13): four lanes at the east, edge-store banks and the keep-out in the west column](doc/images/rfe_top_routed.png)
 
 **The design is not signed off.** No level has a SIGNOFF PASS yet. Every
 open item is listed in `signoff/pending` with its figure,
@@ -16,26 +16,43 @@ and the table below gives the state of each target.
 
 ## Targets and measured results
 
+Lane figures are from the sign-off run of lane-10 (RTL of commit d55f37f,
+flow of commit a9883fa and its closing stage), recorded in
+`runs/signoff.csv`; top figures are named by their run.
+
 | target | specification | measured | where |
 |---|---|---|---|
-| lane setup, SS 0.63 V 100 C, 5% OCV, 27 ps uncertainty | slack at least 0 at 909 ps | +9.8 ps, routed and extracted | sign-off of run lane-8 (`runs/lane_signoff.rst`) |
-| lane hold, FF, 5 ps uncertainty | slack at least 0 | +5.1 ps | sign-off of run lane-8 |
-| lane DRC, LVS, routing | clean | all pass, 0 markers | sign-off of run lane-8 |
-| lane clock-pin slew at TT | 60 ps | 56.6 ps | sign-off of run lane-8 |
-| lane signal slew | 100 ps | 25 pins over, up to 114 ps | sign-off of run lane-8 |
-| lane static drop | 1.0% of the supply | 1.67% (VDD and VSS), at the tag SRAM | sign-off of run lane-8 |
-| lane hold buffers | under 10% of cell area | 7.05% | run lane-8 |
-| lane SLVT share | 35% of cells at most | 6.7% | run lane-8 |
-| top setup | slack at least 0 at 909 ps | -36.4 ps after the tree; not routed | `runs/README.rst` |
+| lane setup, SS 0.63 V 100 C, 5% OCV, 27 ps uncertainty | slack at least 0 at 909 ps | +15.9 ps | lane-10 sign-off |
+| lane hold, FF, 5 ps uncertainty | slack at least 0 | +5.1 ps | lane-10 sign-off |
+| lane DRC, LVS, routing, equiv, rtl, gatesim | clean | all pass, 0 router markers, 0 deck markers judged | lane-10 sign-off |
+| lane signal slew | 100 ps | passes at every corner | lane-10 sign-off |
+| lane clock-pin slew at TT | 60 ps | 58.7 ps | lane-10 sign-off |
+| lane port-register skew at SS | 5% of the period, 45.45 ps | 47.95 ps, 46 of 1,782 registers over (open) | lane-10 sign-off, `signoff/pending` |
+| lane static drop | 1.0% of the supply | 0.67% | lane-10 sign-off |
+| lane power on the workload, TT | stated, no limit | 37.1 mW, 32.5 mW of it in the SRAMs | lane-10 sign-off |
+| lane hold buffers | under 10% of cell area | 7.22% | `make check-hold-rfe_lane` on lane-10 |
+| lane SLVT share | 35% of cells at most | 6.9% | `make check-slvt-rfe_lane` on lane-10 |
+| lane scan chains | at most 1,600 flops, every flop on a chain, shift through each | 4 chains of 1,382 to 1,383, all 5,531 flops, shift passes | `make check-scan-rfe_lane` on lane-10 |
+| top setup, SS, 27 ps uncertainty | slack at least 0 at 909 ps | -229.0 ps, 390 endpoints (before the closing stage) | top-13 sign-off |
+| top hold, FF | slack at least 0 | -115.0 ps, 320 endpoints (before the closing stage) | top-13 sign-off |
+| top DRC | clean | passes | top-13 sign-off |
+| top routing and LVS | clean | 37 router markers and one short, all on net36231 against the supply straps | top-13 sign-off |
+| top signal slew | 100 ps | 1,205 pins over at SS, up to 604 ps | top-13 sign-off |
+| top clock-pin slew at TT, port skew at SS | 60 ps, 45.45 ps | 233.5 ps, 72.5 ps | top-13 sign-off |
+| top static drop, from the bumps | 2.0% of the supply | 5.15% (VDD), 7.84% (VSS), at a bounds SRAM | top-13 sign-off |
+| top power on the workload, TT | stated, no limit | 195.4 mW, 185.0 mW of it in the lanes and SRAMs | top-13 sign-off |
+| top hold buffers, SLVT share | under 10%, 35% at most | 6.24%, 8.2% | `make check-hold-rfe_top`, `check-slvt-rfe_top` on top-13 |
+| top scan chains | at most 1,600 flops, shift through each | 3 `clk` chains of 1,405 to 1,406 and one `lite_clk` chain of 100, with the lanes' 16; all 20 shift | `make check-scan-rfe_top` on top-13 |
+| flat timing, SS | slack at least 0 | setup -658.9 ps (a scan input into a lane's SI, which the check times in functional mode), hold -86.1 ps (lane 0's edge request outputs into the top's edge store) | `make check-flat-timing` on top-13 and lane-10 |
+| whole engine | 108,000 cells (plan) | 111,191 | top-13 sign-off |
 | rows per 1,000 cycles (workload) | at least 3,257 | 756 at depth 6; 1,143 at depth 8 | bench `test=workload`, `runs/size.rst` |
 | hit latency | 12 cycles at most | 11 cycles | bench `test=latency` |
 | edge-store latency | stated by the specification: 16 | 16 cycles | bench `test=latency` |
 | lane size | 23,000 cells (plan) | 22,856 at depth 6 | `runs/size.rst` |
 | top's own size | 16,000 cells (plan) | 20,132 | `runs/size.rst` |
-| scan chains | at most 1,600 flops each | lane 4 chains of about 1,380; top 4,221 clk flops in 3 chains | `runs/size.rst`, `runs/checks.rst` |
 | throughput model | 3,257 | 1,323 at depth 8, 1,591 at depth 16 | `doc/throughput.rst` |
-| bench | 12 runs, self-checking | all 12 pass in about 30 s | `signoff run signoff/rfe_top.toml --only lock,design,bench` |
-| coverage | 90% of lines and branches | 100% of both, top and lane, one exclusion with its reason | `signoff ... --only coverage` |
+| bench | 12 runs, self-checking | all 12 pass | `make bench` |
+| coverage | 90% of lines and branches | 100% of both, top and lane, one exclusion with its reason | CI, `make coverage` |
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | CI, `make bench-mutants` |
 | Murphi models | no error | both pass, every planted fault found | `doc/models.rst` |
 | four-state reset run | no unknown control output | passes | `tests/xprop/run.sh` |
@@ -45,11 +62,19 @@ format: the model's port bound alone is about 2,420 rows per 1,000 cycles
 (`doc/throughput.rst`, design review R14). The queue depth was set to 6 by
 the size plan, which costs a third of the measured row rate.
 
-The lane's sign-off run (lane-8, RTL at queue depth 6) fails on the items
-listed in `signoff/pending`: two structure items, signal slew and the
-static drop. The top has a clock tree (-36.4 ps of setup after repair) but
-no routing, GDS or sign-off run yet, and revision B has not reached GDS. The
-RTL is not frozen.
+Top-13 is the first routed top, and its sign-off run read it before its
+closing stage, which was still in its incremental global route when the
+session's runs ended (`runs/top_first_route.rst`). It passes 19 checks,
+DRC, equivalence, gate simulation, the bench, coverage and mutants among
+them, and every failing item is listed in `signoff/pending` with its figure
+and cause. Revision B has no layout yet at either level (`runs/revb.rst`).
+
+## RTL freeze
+
+The RTL is frozen at commit d55f37f, the last commit that changed `rtl/`,
+`designs/` or `design.json`. Both levels' layouts in this state are built
+from it. A later RTL change needs a reason from a report, a review finding
+or a failing test, named in its commit message.
 
 ## Using the repository
 
@@ -63,9 +88,10 @@ makes.
 
 | command | what it does |
 |---|---|
-| `make test` | the CI checks: model tests, the four-state reset run, the bench with mutants through `signoff`, the lane through global placement and chain stitching with its floorplan check and early sign-off run, and the top's early sign-off run |
+| `make test` | the CI checks: model tests, the four-state reset run, the bench with mutants and both levels' coverage through `signoff`, the lane through global placement and chain stitching with its floorplan check and early sign-off run, and the top's early sign-off run on a netlist synthesized against the placed lane's views |
 | `make model` | the Murphi models and the throughput model (not in CI) |
 | `make rfe_lane-place`, `make rfe_top-place` | synthesis, floorplan, placement and scan of a level |
+| `make rfe_lane-signoff`, `make rfe_top-signoff` | a level to GDS (tree, routing, fill, the closing stage) and its whole sign-off run |
 | `make signoff` | every level to GDS, both revisions, the sign-off command and the project's own checks |
 | `make project-checks` | scan shift, SLVT share, hold buffers, clock-tree slew, flat timing and the revision B SDC check |
 
