@@ -68,10 +68,55 @@ prints where its parasitics came from. Flat timing propagates the clocks
 only when both levels are final. Logs, netlists and SPEF files go to
 ``build/checks/``.
 
-Results on the present layouts
-------------------------------
+Results on the routed layouts
+-----------------------------
 
-No level is routed yet. The lane is placed (``3_place``, scan stitched),
+These ran on lane-10's final layout, after its closing stage, with its
+sign-off run's parasitics, and on top-13's layout before its closing stage
+(``CHECKS_STAGE_rfe_top=6_1_finish``), which they extracted themselves; flat
+timing was given ``CHECKS_CLOCKS=propagated``, since the top's stage is not
+named final.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - check
+     - result
+   * - ``check-scan-rfe_lane``
+     - pass: 4 chains of 1,382 to 1,383 flops, all 5,531 flops, every
+       output and state matches over 2,782 shift cycles
+   * - ``check-scan-rfe_top``
+     - pass: the top's 4 chains (1,405, 1,406, 1,406 on ``clk``, 100 on
+       ``lite_clk``) and the lanes' 16, all 20 shift with 0 misses over
+       2,828 cycles; all 4,317 top flops and 5,531 lane flops on chains
+   * - ``check-slvt-rfe_lane``, ``-rfe_top``
+     - pass: 6.9% and 8.2% of the standard cells
+   * - ``check-hold-rfe_lane``, ``-rfe_top``
+     - pass: 7.22% and 6.24% of the cell area
+   * - ``check-clock-slew-rfe_lane``
+     - pass: worst 96.9 ps at SS, 93.7 ps at TT and 93.8 ps at FF, at
+       ``clkbuf_leaf_0_clk_regs/A``, in both modes
+   * - ``check-clock-slew-rfe_top``
+     - fail: 86 ``clk`` pins over 100 ps at SS, up to 304.1 ps at
+       ``clkbuf_leaf_49_clk_regs/A``, and 20 ``lite_clk`` pins up to 134.8
+       ps; 73 and 20 at TT
+   * - ``check-revb-sdc``
+     - pass: 10 ps of hold uncertainty on each clock and 75 ps of
+       transition in both revision B SDCs of each level
+   * - ``check-flat-timing``
+     - fail: setup -658.9 ps at SS and -167.5 ps at FF, on ``scan_in[7]``
+       into a lane's SI pin, a shift path that the check times in
+       functional mode although sign-off leaves it out there (a weakness of
+       the check, not yet mended); hold -86.1 ps at SS and -118.9 ps at FF,
+       from lane 0's ``edge_req_low`` and ``edge_req_high`` registers into
+       the top's edge store, the path that the top's own sign-off run,
+       against the lane's views, gives as its worst hold at SS (-60.4 ps)
+
+Earlier results on placed layouts
+---------------------------------
+
+No level was routed then. The lane is placed (``3_place``, scan stitched),
 and the top has reached global placement only (``3_1_global``), with no
 scan chains stitched and an empty ``scan_chains.txt``. Every figure below
 rests on parasitics estimated from placement and, for timing, on ideal
