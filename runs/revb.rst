@@ -134,3 +134,52 @@ Not yet run or checked
   ``build/rfe_lane_revb/moved.txt`` once a run has passed.
 - The lane's views of revision B, and every step of the top.
 - Both sign-off runs.
+
+Lane-10, revision B
+-------------------
+
+The ECO ran on lane-10's final layout (after its closing stage) with the
+sign-off run's SS and FF parasitics, on four threads, with the flow of
+commit b9dcea0. It is the first revision B layout of either level.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - step
+     - setup SS (ps)
+     - hold FF (ps)
+     - hold endpoints
+     - slew violations
+   * - start, revision B constraints
+     - +15.9
+     - +0.4
+     - 0
+     - 408
+   * - after ``repair_design``
+     - -8.0
+     - -8.7
+     - 7
+     - 5
+   * - after hold repair
+     - -8.0
+     - +5.0
+     - 0
+     - 5
+   * - after setup recovery
+     - +13.9
+     - +5.0
+     - 0
+     - 5
+   * - routed and extracted
+     - +6.2
+     - -1.3
+     - 1
+     - 26
+
+It added 780 cells, resized 69 and rewired 1,868, removed none, moved 34
+of 38,263 start cells (0.09%, listed under ``[frozen]`` except in
+``signoff/rfe_lane_revb.toml``), and routed 6,161 nets again with no marker
+left. The 26 slew violations after extraction are pins of revision A's
+clock tree over 75 ps at the slow corner, up to 93.6 ps at
+``clkbuf_leaf_0_clk_regs/A``; the frozen tree keeps them.

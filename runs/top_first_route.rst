@@ -65,9 +65,11 @@ markers, 26 of them shorts. The finish stage's extraction gave -229.0 ps
 of setup and -115.0 ps of hold at FF, 1,205 slew violations and clock pins
 at 235.6 ps. Its closing stage (the ECO script with the top's constraints)
 then brought its own estimate to -118.9 ps of setup, -8.3 ps of hold on
-four endpoints and 186 slew violations with 1,864 cells added, but its
-incremental global route had not ended when the session's runs ended, so
-no layout of it was written.
+four endpoints and 186 slew violations with 1,864 cells added. After it
+put the fill back it printed nothing for an hour, in its placement check or
+its incremental global route, on one thread, and it was stopped there, so
+no layout of it was written. The incremental global route of the top has
+not been looked into.
 
 The whole sign-off run therefore read the layout before the closing stage
 (``build/rfe_top/6_1_finish.odb`` and its GDS, streamed by ``flow/gds.py``),

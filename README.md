@@ -63,11 +63,18 @@ format: the model's port bound alone is about 2,420 rows per 1,000 cycles
 the size plan, which costs a third of the measured row rate.
 
 Top-13 is the first routed top, and its sign-off run read it before its
-closing stage, which was still in its incremental global route when the
-session's runs ended (`runs/top_first_route.rst`). It passes 19 checks,
+closing stage, which was stopped after an hour with no output after it put
+the fill back (`runs/top_first_route.rst`). It passes 19 checks,
 DRC, equivalence, gate simulation, the bench, coverage and mutants among
 them, and every failing item is listed in `signoff/pending` with its figure
-and cause. Revision B has no layout yet at either level (`runs/revb.rst`).
+and cause.
+
+Revision B of the lane (10 ps of hold uncertainty, 75 ps of transition) is
+routed, and its sign-off run passes 25 checks, frozen among them. It
+misses hold at FF by 1.3 ps on one shift path, keeps 26 clock
+tree pins over 75 ps that the frozen tree cannot change, and has revision
+A's port skew (`runs/revb.rst`, `signoff/pending`). The top's revision B
+has not been run.
 
 ## RTL freeze
 
