@@ -70,6 +70,28 @@ if {$::env(CHECK_CLOCKS) eq "propagated"} {
     set ::clock_tree_built 1
 }
 source $::env(CHECK_SDC)
+# The functional constraints hold scan_en at 0, so no scan flop's SI pin carries functional data. The kit's scan
+# flops check SI against the clock unconditionally, and flat, the shift path from a scan_in port through the top's
+# hold buffers into a lane's first SI pin read -658.9 ps of setup (top-13). Shift timing is each level's shift mode,
+# signed off at its own level, so the SI checks are left out here while scan_en is held at 0, and counted.
+set si_pins [get_pins -hierarchical -quiet -filter "lib_pin_name == SI"]
+set scan_cells [lsort -unique [lmap pin $si_pins { get_property [get_cells -of_objects $pin] ref_name }]]
+set se_free 0
+foreach pin $si_pins {
+    set se [get_pins -quiet [file dirname [get_full_name $pin]]/SE]
+    if {![llength $se] || [sta::pin_sim_logic_value $se] ne "0"} {
+        incr se_free
+    }
+}
+if {[llength $si_pins] && !$se_free} {
+    foreach cell $scan_cells {
+        set_disable_timing -from CLK -to SI [get_lib_cells */$cell]
+    }
+    puts "flat_timing: scan_en holds the SE pin of all [llength $si_pins] scan flops at 0, so their SI checks\
+        ([join $scan_cells {, }]) are left out"
+} else {
+    puts "flat_timing: $se_free of [llength $si_pins] scan flops have SE not held at 0, so the SI checks stay in"
+}
 if {$::env(CHECK_CLOCKS) eq "propagated"} {
     set_propagated_clock [all_clocks]
 } else {

@@ -16,7 +16,7 @@ define rfe_eco_level
 build/$(1)_revb/final/6_final.odb: RFE_ECO_VARIABLES = RFE_INPUT=build/$(1)/final/6_final.odb \
   RFE_OUTPUT=build/$(1)_revb/final/6_final.odb RFE_SDC=eco/constraints/$(1)_func.sdc \
   RFE_SPEF_DIR=build/signoff/$(1)/parasitics RFE_SLOW_LIBS="$$(RFE_SLOW_LIBS) $(2)" RFE_FAST_LIBS="$$(RFE_FAST_LIBS) $(3)"
-build/$(1)_revb/final/6_final.odb: build/$(1)/final/6_final.odb eco/eco.tcl eco/constraints/$(1)_func.sdc $(2) $(3)
+build/$(1)_revb/final/6_final.odb: build/$(1)/final/6_final.odb eco/eco.tcl flow/lift_crossings.tcl eco/constraints/$(1)_func.sdc $(2) $(3)
 	$$(call rfe_eco_stage,$(1),eco/eco.tcl,build/$(1)_revb/logs/eco.log)
 
 # Stream the GDS

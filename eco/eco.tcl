@@ -291,7 +291,27 @@ puts "rfe: $restored decap and fill cells of the start layout restored, $dropped
 check_placement -verbose
 
 # Route the changed nets
-global_route -end_incremental -congestion_report_file $build/congestion.rpt
+# At a level that holds lanes, the crossings over the lanes leave overflow on M3 that no iteration removes, and the
+# top's first closing run sat over an hour in this step without output; it stops after the global route stage's
+# ten iterations there, and the changed nets' guides across the lanes go up to M7 as in that stage.
+puts "rfe: incremental global route from [clock format [clock seconds] -format %T]"
+set lanes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "rfe_lane"} {
+        set box [$inst getBBox]
+        lappend lanes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+if {[llength $lanes]} {
+    global_route -end_incremental -congestion_iterations 10 -allow_congestion -congestion_report_file $build/congestion.rpt
+    source flow/lift_crossings.tcl
+    lassign [lift_net_guides $block $lanes [lane_strap_columns $block $lanes] [dict values $changed]] lifted left moved
+    puts "rfe: $lifted guides of the changed nets across the lanes moved to M7 ($moved of them off a strap column),\
+        $left horizontal ones left below it"
+} else {
+    global_route -end_incremental -congestion_report_file $build/congestion.rpt
+}
+puts "rfe: detailed route from [clock format [clock seconds] -format %T]"
 # At most 12 rounds, as in the flow's detailed route
 detailed_route -output_drc $build/route_drc.rpt -output_maze $build/maze.log -droute_end_iter 12 -verbose 1
 check_antennas -report_file $build/antennas.txt
@@ -301,7 +321,7 @@ if {[file exists $build/route_drc.rpt]} {
     set markers [regexp -all -line {^\s*violation type} [read $file]]
     close $file
 }
-puts "rfe: detailed route left $markers violations"
+puts "rfe: detailed route left $markers violations, [clock format [clock seconds] -format %T]"
 
 # Join the supplies
 check_placement -verbose

@@ -21,7 +21,7 @@ define rfe_backend
 build/$(1)/4_cts.odb: build/$(1)/3_place.odb flow/cts.tcl flow/corners.tcl
 	$$(call rfe_corner_stage,$(1),flow/cts.tcl,$$<,$$@,0)
 
-build/$(1)/5_1_grt.odb: build/$(1)/4_cts.odb flow/global_route.tcl flow/corners.tcl
+build/$(1)/5_1_grt.odb: build/$(1)/4_cts.odb flow/global_route.tcl flow/lift_crossings.tcl flow/corners.tcl
 	$$(call rfe_corner_stage,$(1),flow/global_route.tcl,$$<,$$@,1)
 
 build/$(1)/5_2_route.odb: build/$(1)/5_1_grt.odb flow/detail_route.tcl flow/corners.tcl
@@ -33,7 +33,7 @@ build/$(1)/6_1_finish.odb: build/$(1)/5_2_route.odb flow/finish.tcl flow/corners
 # Last repairs of hold and slew on the routed layout, by the ECO stage with this revision's constraints
 # The routed lane at depth 6 (run lane-10) missed hold at FF by 7.8 ps on three inputs and had four pins over 100 ps,
 # all after the last repair at global route.
-build/$(1)/final/6_final.odb: build/$(1)/6_1_finish.odb eco/eco.tcl constraints/$(1)_func.sdc
+build/$(1)/final/6_final.odb: build/$(1)/6_1_finish.odb eco/eco.tcl flow/lift_crossings.tcl constraints/$(1)_func.sdc
 	@mkdir -p build/$(1)/closing build/$(1)/final
 	@echo "$(1): final/6_final.odb from 6_1_finish.odb, closing repairs"
 	@RFE_REVISION=A RFE_BUILD=build/$(1)/closing RFE_LAYERS=$($(1)_LAYERS) RFE_DONT_USE="$(RFE_DONT_USE)" \

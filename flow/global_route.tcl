@@ -62,64 +62,14 @@ if {![llength $lanes]} {
     report_corners grt
 }
 
-# Move each guide that crosses a lane below M7 up to M7, with a stack of guides on M3 to M7 at its ends in the
-# channels, so that the detailed router takes the crossing over the lane on M7
-proc lift_crossings {lanes guides} {
-    set margin 1200
-    set inside {}
-    foreach lane $lanes {
-        lassign $lane x0 y0 x1 y1
-        lappend inside [list [expr {$x0 + $margin}] [expr {$y0 + $margin}] [expr {$x1 - $margin}] [expr {$y1 - $margin}]]
-    }
-    set file [open $guides]
-    set lines [split [read $file] \n]
-    close $file
-    set out {}
-    set lifted 0
-    set left 0
-    foreach line $lines {
-        if {[llength $line] != 5} {
-            lappend out $line
-            continue
-        }
-        lassign $line x0 y0 x1 y1 layer
-        set crosses 0
-        foreach box $inside {
-            lassign $box a b c d
-            if {$x0 < $c && $a < $x1 && $y0 < $d && $b < $y1} {
-                set crosses 1
-            }
-        }
-        if {!$crosses || $layer ni {M2 M3 M4 M5 M6}} {
-            lappend out $line
-            continue
-        }
-        if {$y1 - $y0 <= $x1 - $x0 || $layer ni {M3 M5}} {
-            incr left
-            lappend out $line
-            continue
-        }
-        lappend out [list $x0 $y0 $x1 $y1 M7]
-        set cell [expr {$x1 - $x0}]
-        foreach end [list [list $y0 [expr {$y0 + $cell}]] [list [expr {$y1 - $cell}] $y1]] {
-            foreach stack {M3 M4 M5 M6} {
-                lappend out [list $x0 [lindex $end 0] $x1 [lindex $end 1] $stack]
-            }
-        }
-        incr lifted
-    }
-    set file [open $guides w]
-    puts -nonewline $file [join $out \n]
-    close $file
-    return [list $lifted $left]
-}
+source flow/lift_crossings.tcl
 if {[llength $lanes]} {
     set guides $::env(RFE_BUILD)/reports/route.guide
     write_guides $guides
-    lassign [lift_crossings $lanes $guides] lifted left
+    lassign [lift_crossings $lanes $guides [lane_strap_columns $block $lanes]] lifted left moved
     grt::clear_route_guides
     read_guides $guides
-    puts "rfe: $lifted guides across the lanes moved to M7, $left horizontal ones left below it"
+    puts "rfe: $lifted guides across the lanes moved to M7 ($moved of them off a strap column), $left horizontal ones left below it"
 }
 
 check_antennas -report_file $::env(RFE_BUILD)/reports/grt_antennas.txt

@@ -128,10 +128,15 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-# M7 straps are 21.6 um apart, so that the dispatch and fill trunks over the lanes keep most of the layer's tracks.
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.256 -pitch 21.6 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.8 -pitch 20.0 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.8 -pitch 25.0 -offset 4.0
+# M7 straps are 10.8 um apart. The lanes draw their current through them from their own M6 straps, and at 21.6 um
+# (which had left the dispatch and fill trunks over the lanes more of the layer's tracks) the top's drop at the
+# lanes was 3.4% in a trial of signoff's drop analysis on the placed top, against 1.0% at 10.8 um.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.256 -pitch 10.8 -offset 2.0
+# M8 and M9 carry no signals at the top, so their straps are as wide as the rules allow below two cuts (1.6 um),
+# 1.0 um apart as the spacing table wants at that width, and dense: with 1.6 um straps 20 and 25 um apart, the
+# current spreading from each bump's feed points gave 1.7% of drop among the cells (first routed top's placement).
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 6.0 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 6.25 -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -141,8 +146,19 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 define_pdn_grid -name lanes -voltage_domains CORE -macro -cells rfe_lane -halo {0.5 0.5 0.5 0.5}
 add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch {0.34 0.08}
-define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram_256x128 fakeram7_64x28} -orient {R0 MY} \
-    -halo {1.0 1.0 1.0 1.0}
+# The bounds SRAMs' M4 rails met the core's M5 stripes at two points a rail, under one M6 strap and one M7 strap
+# at the die's west edge, and the first routed top dropped 5.15% (VDD) and 7.84% (VSS) there. Their own grid
+# crosses the rails with M5 stripes at 1.08 um and adds M6 and M7 straps over them at a quarter of the core's
+# pitches, on the core's tracks: 0.55% at these SRAMs in the trial above.
+define_pdn_grid -name bounds -voltage_domains CORE -macro -cells fakeram7_64x28 -halo {1.0 1.0 1.0 1.0}
+add_pdn_stripe -grid bounds -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
+add_pdn_stripe -grid bounds -layer M6 -width 0.288 -spacing 0.096 -pitch 1.35 -offset 0.513
+add_pdn_stripe -grid bounds -layer M7 -width 0.544 -spacing 0.256 -pitch 2.7 -offset 2.0
+add_pdn_connect -grid bounds -layers {M4 M5}
+add_pdn_connect -grid bounds -layers {M5 M6}
+add_pdn_connect -grid bounds -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid bounds -layers {M7 M8}
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeram_256x128 -orient {R0 MY} -halo {1.0 1.0 1.0 1.0}
 add_pdn_connect -grid sram -layers {M4 M5}
 pdngen
 connect_supplies
