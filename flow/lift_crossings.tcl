@@ -108,9 +108,9 @@ proc lift_crossings {lanes guides {columns {}}} {
             lappend out $line
             continue
         }
-        lassign [lift_guide {*}$line $inside $columns] guides what
+        lassign [lift_guide {*}$line $inside $columns] replacement what
         dict incr count $what
-        lappend out {*}$guides
+        lappend out {*}$replacement
     }
     set file [open $guides w]
     puts -nonewline $file [join $out \n]
@@ -130,12 +130,12 @@ proc lift_net_guides {block lanes columns nets} {
         foreach guide $old {
             set box [$guide getBox]
             lassign [lift_guide [$box xMin] [$box yMin] [$box xMax] [$box yMax] [[$guide getLayer] getName] $inside $columns] \
-                guides what
+                replacement what
             dict incr count $what
             if {$what in {lifted moved}} {
                 set changed 1
             }
-            lappend new {*}$guides
+            lappend new {*}$replacement
         }
         if {!$changed} continue
         foreach guide $old {
