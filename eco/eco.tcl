@@ -103,9 +103,20 @@ dict for {y cells} $fill {
 }
 puts "rfe: $start_count start cells, [dict size $fill_masters] decap and fill masters"
 
-# Remove the decap and fill, and open the incremental global route
+# Find the hardened lanes, if this level holds any
+set lanes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "rfe_lane"} {
+        set box [$inst getBBox]
+        lappend lanes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+
+# Remove the decap and fill, and open the incremental global route at a level without lanes
 remove_fillers
-global_route -start_incremental
+if {![llength $lanes]} {
+    global_route -start_incremental
+}
 
 # Repair slew, capacitance and fanout to the constraints' limit (100 ps in revision A, 75 ps in B), the scan enable's net too
 set_propagated_clock [all_clocks]
@@ -292,22 +303,21 @@ check_placement -verbose
 
 # Route the changed nets
 # At a level that holds lanes, the crossings over the lanes leave overflow on M3 that no iteration removes, and the
-# top's first closing run sat over an hour in this step without output; it stops after the global route stage's
-# ten iterations there, and the changed nets' guides across the lanes go up to M7 as in that stage.
-puts "rfe: incremental global route from [clock format [clock seconds] -format %T]"
-set lanes {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "rfe_lane"} {
-        set box [$inst getBBox]
-        lappend lanes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-}
+# incremental global route of the top ran for over an hour in the router's maze routing (top-13, and again on
+# top-14). There, every net is routed globally as in the global route stage, with its ten iterations, and the
+# guides across the lanes go up to M7; the detailed router keeps the wires of the nets that still have them.
+puts "rfe: global route from [clock format [clock seconds] -format %T]"
 if {[llength $lanes]} {
-    global_route -end_incremental -congestion_iterations 10 -allow_congestion -congestion_report_file $build/congestion.rpt
+    pin_access
+    global_route -congestion_iterations 10 -allow_congestion -congestion_report_file $build/congestion.rpt
     source flow/lift_crossings.tcl
-    lassign [lift_net_guides $block $lanes [lane_strap_columns $block $lanes] [dict values $changed]] lifted left moved
-    puts "rfe: $lifted guides of the changed nets across the lanes moved to M7 ($moved of them off a strap column),\
-        $left horizontal ones left below it"
+    set guides $build/route.guide
+    write_guides $guides
+    lassign [lift_crossings $lanes $guides [lane_strap_columns $block $lanes]] lifted left moved
+    grt::clear_route_guides
+    read_guides $guides
+    puts "rfe: $lifted guides across the lanes moved to M7 ($moved of them off a strap column), $left horizontal ones\
+        left below it"
 } else {
     global_route -end_incremental -congestion_report_file $build/congestion.rpt
 }
