@@ -113,5 +113,5 @@ there; the copy is not kept. It gave:
      - no row, since the run went under another name
 
 Power was 195.4 mW on the workload, 185.0 mW of it in the lanes and the
-SRAMs; the whole engine counts 111,191 cells. The picture at the head of
-the README is this layout, drawn by ``flow/image.py``.
+SRAMs; the whole engine counts 111,191 cells. The picture
+``doc/images/rfe_top_routed.png`` is this layout, drawn by ``flow/image.py``.

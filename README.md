@@ -8,7 +8,7 @@ to the interpolation filter, one row per cycle from each of four lanes. It is
 built in the ASAP7 kit for 1.1 GHz: a top level `rfe_top` with four hardened
 lanes `rfe_lane`, 26 SRAMs in all.
 
-![Routed top level (top-13): four lanes at the east, edge-store banks and the keep-out in the west column](doc/images/rfe_top_routed.png)
+![Final top level (top-14): four lanes at the east, edge-store banks, bounds SRAMs and the keep-out in the west column](doc/images/rfe_top_final.png)
 
 **The design is not signed off.** No level has a SIGNOFF PASS yet. Every
 open item is listed in `signoff/pending` with its figure,
@@ -33,18 +33,18 @@ flow of commit a9883fa and its closing stage), recorded in
 | lane hold buffers | under 10% of cell area | 7.22% | `make check-hold-rfe_lane` on lane-10 |
 | lane SLVT share | 35% of cells at most | 6.9% | `make check-slvt-rfe_lane` on lane-10 |
 | lane scan chains | at most 1,600 flops, every flop on a chain, shift through each | 4 chains of 1,382 to 1,383, all 5,531 flops, shift passes | `make check-scan-rfe_lane` on lane-10 |
-| top setup, SS, 27 ps uncertainty | slack at least 0 at 909 ps | -229.0 ps, 390 endpoints (before the closing stage) | top-13 sign-off |
-| top hold, FF | slack at least 0 | -115.0 ps, 320 endpoints (before the closing stage) | top-13 sign-off |
-| top DRC | clean | passes | top-13 sign-off |
-| top routing and LVS | clean | 37 router markers and one short, all on net36231 against the supply straps | top-13 sign-off |
-| top signal slew | 100 ps | 1,205 pins over at SS, up to 604 ps | top-13 sign-off |
-| top clock-pin slew at TT, port skew at SS | 60 ps, 45.45 ps | 233.5 ps, 72.5 ps | top-13 sign-off |
-| top static drop, from the bumps | 2.0% of the supply | 5.15% (VDD), 7.84% (VSS), at a bounds SRAM | top-13 sign-off |
-| top power on the workload, TT | stated, no limit | 195.4 mW, 185.0 mW of it in the lanes and SRAMs | top-13 sign-off |
+| top setup, SS, 27 ps uncertainty | slack at least 0 at 909 ps | -325.6 ps, 433 endpoints | top-14 sign-off |
+| top hold, FF | slack at least 0 | -9.0 ps, 18 endpoints (-3.3 ps at SS on one) | top-14 sign-off |
+| top DRC | clean | two M6.S.2 markers at lane 1's edge-store bank | top-14 sign-off |
+| top routing and LVS | clean | 12 router markers and one short, at lane 1's edge-store bank and lane 2's pins | top-14 sign-off |
+| top signal slew | 100 ps | 1,219 pins over at SS, up to 447.8 ps | top-14 sign-off |
+| top clock-pin slew at TT, port skew at SS | 60 ps, 45.45 ps | 129.6 ps, 74.2 ps | top-14 sign-off |
+| top static drop, from the bumps | 2.0% of the supply | VDD within, VSS 2.16% at a bounds SRAM (top-13: 5.15% and 7.84%) | top-14 sign-off |
+| top power on the workload, TT | stated, no limit | 195.4 mW, 185.0 mW of it in the lanes and SRAMs | top-14 sign-off |
 | top hold buffers, SLVT share | under 10%, 35% at most | 6.24%, 8.2% | `make check-hold-rfe_top`, `check-slvt-rfe_top` on top-13 |
 | top scan chains | at most 1,600 flops, shift through each | 3 `clk` chains of 1,405 to 1,406 and one `lite_clk` chain of 100, with the lanes' 16; all 20 shift | `make check-scan-rfe_top` on top-13 |
 | flat timing, SS | slack at least 0 | setup -658.9 ps (a scan input into a lane's SI, which the check times in functional mode), hold -86.1 ps (lane 0's edge request outputs into the top's edge store) | `make check-flat-timing` on top-13 and lane-10 |
-| whole engine | 108,000 cells (plan) | 111,191 | top-13 sign-off |
+| whole engine | 108,000 cells (plan) | 111,191 | top-14 sign-off |
 | rows per 1,000 cycles (workload) | at least 3,257 | 756 at depth 6; 1,143 at depth 8 | bench `test=workload`, `runs/size.rst` |
 | hit latency | 12 cycles at most | 11 cycles | bench `test=latency` |
 | edge-store latency | stated by the specification: 16 | 16 cycles | bench `test=latency` |
@@ -62,12 +62,17 @@ format: the model's port bound alone is about 2,420 rows per 1,000 cycles
 (`doc/throughput.rst`, design review R14). The queue depth was set to 6 by
 the size plan, which costs a third of the measured row rate.
 
-Top-13 is the first routed top, and its sign-off run read it before its
-closing stage, which was stopped after an hour with no output after it put
-the fill back (`runs/top_first_route.rst`). It passes 19 checks,
-DRC, equivalence, gate simulation, the bench, coverage and mutants among
-them, and every failing item is listed in `signoff/pending` with its figure
-and cause.
+Top-14 is the second routed top (`runs/top_second_route.rst`): a new
+supply grid (denser M7, M8 and M9 straps and an own grid over the bounds
+SRAMs) took the drop from 5.15% and 7.84% to VDD within the limit and VSS
+at 2.16%, and lifted crossing guides kept off the supply strap columns
+removed top-13's shorts. Its closing stage routes every net again at a
+level with lanes, since the incremental global route did not finish, and
+that full detailed route undid most of its repairs' gain: setup -325.6 ps
+at SS against -75.9 ps in its own estimate, 1,219 slew violations, and
+12 router markers at lane 1's edge-store bank. Its sign-off run, recorded
+in `runs/signoff.csv`, passes 20 checks; every failing item is listed in
+`signoff/pending` with its figure and cause.
 
 Revision B of the lane (10 ps of hold uncertainty, 75 ps of transition) is
 routed, and its sign-off run passes 25 checks, frozen among them. It
