@@ -41,9 +41,10 @@ flow of commit a9883fa and its closing stage), recorded in
 | top clock-pin slew at TT, port skew at SS | 60 ps, 45.45 ps | 129.6 ps, 74.2 ps | top-14 sign-off |
 | top static drop, from the bumps | 2.0% of the supply | VDD within, VSS 2.16% at a bounds SRAM (top-13: 5.15% and 7.84%) | top-14 sign-off |
 | top power on the workload, TT | stated, no limit | 195.4 mW, 185.0 mW of it in the lanes and SRAMs | top-14 sign-off |
-| top hold buffers, SLVT share | under 10%, 35% at most | 6.24%, 8.2% | `make check-hold-rfe_top`, `check-slvt-rfe_top` on top-13 |
-| top scan chains | at most 1,600 flops, shift through each | 3 `clk` chains of 1,405 to 1,406 and one `lite_clk` chain of 100, with the lanes' 16; all 20 shift | `make check-scan-rfe_top` on top-13 |
-| flat timing, SS | slack at least 0 | setup -658.9 ps (a scan input into a lane's SI, which the check times in functional mode), hold -86.1 ps (lane 0's edge request outputs into the top's edge store) | `make check-flat-timing` on top-13 and lane-10 |
+| top hold buffers, SLVT share | under 10%, 35% at most | 7.49%, 9.0% | `make check-hold-rfe_top`, `check-slvt-rfe_top` on top-14 |
+| top clock-tree slew, every corner and mode | the constraints' 100 ps | 307.2 ps at SS (`clkbuf_leaf_49_clk_regs/A`), 90 of 6,606 `clk` pins over | `make check-clock-slew-rfe_top` on top-14 |
+| top scan chains | at most 1,600 flops, shift through each | 3 `clk` chains of 1,405 to 1,406 and one `lite_clk` chain of 100, with the lanes' 16; all 20 shift | `make check-scan-rfe_top` on top-14 |
+| flat timing, SS and FF | slack at least 0 | setup -335.9 ps at SS (the fill registers into lane 0), hold +3.3 ps at SS and -6.4 ps at FF (lane 0's edge request outputs into the top's edge store); SI checks left out while `scan_en` holds every SE pin at 0 | `make check-flat-timing` on top-14 and lane-10 |
 | whole engine | 108,000 cells (plan) | 111,191 | top-14 sign-off |
 | rows per 1,000 cycles (workload) | at least 3,257 | 756 at depth 6; 1,143 at depth 8 | bench `test=workload`, `runs/size.rst` |
 | hit latency | 12 cycles at most | 11 cycles | bench `test=latency` |
