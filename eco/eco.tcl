@@ -303,9 +303,10 @@ check_placement -verbose
 
 # Route the changed nets
 # At a level that holds lanes, the crossings over the lanes leave overflow on M3 that no iteration removes, and the
-# incremental global route of the top ran for over an hour in the router's maze routing (top-13, and again on
-# top-14). There, every net is routed globally as in the global route stage, with its ten iterations, and the
-# guides across the lanes go up to M7; the detailed router keeps the wires of the nets that still have them.
+# top's incremental global route sat in the router's maze routing for an hour on top-13 and for ten minutes on
+# top-14, where each was stopped. There, every net is routed globally as in the global route stage, with its ten
+# iterations, and the guides across the lanes go up to M7. On top-14 the detailed route that followed undid most
+# of the repairs' setup gain (-75.9 ps estimated, -325.6 ps extracted).
 puts "rfe: global route from [clock format [clock seconds] -format %T]"
 if {[llength $lanes]} {
     pin_access

@@ -90,18 +90,27 @@ Runs
        endpoints, 203 slew violations; 1,760 cells added, 434 resized,
        221 start cells moved (0.46%)
    * - closing stage, routing
-     - the full global route gave new guides to every net, and the
-       detailed router rerouted the whole top (24,541 markers after its
-       first round, 12 after its twelfth). Extracted: setup -325.6 ps,
-       hold -9.8 ps at FF on 18 endpoints, 1,219 slew violations.
+     - a full global route (ten iterations, crossings lifted) gave every
+       net new guides; the detailed router's first round left 24,541
+       markers (the first round of top-14's own detailed route left
+       10,417), and its twelfth 12. Extracted: setup -325.6 ps at SS, hold
+       -9.8 ps at FF on 18 endpoints, 1,219 slew violations.
 
-The closing stage's repairs were thus undone by its own routing: their
-estimate read the start layout's wires, and the new routes of the long
-nets between repeaters were longer. A second way was tried and stopped:
-guides for the changed nets only, each a box over its pins' bounding box on
-M1 to M7, with every other net keeping its guides and wires. The detailed
-router's first round stood at 184,324 markers at 70% and it was stopped;
-that script was not kept.
+The closing stage's repairs were thus undone by its routing: they were
+estimated on the start layout's wires and on placement for the changed
+nets, and after routing the worst slews stand at repeater inputs
+(``place26894/A``, ``wire36037/A``), on the nets between repeaters; their
+lengths before and after were not compared. Two other
+ways were tried on the same start layout and stopped in the detailed
+router's first round; neither script was kept:
+
+- Guides for the changed nets only, each a box over its pins' bounding box
+  on M1 to M7, every other net keeping its guides: 184,324 markers at 70%
+  of the first round.
+- The full global route's guides for the changed nets only, every other net
+  keeping the guides its wires were routed in: the first round's counts
+  were those of the run above to the marker (6,492 at 20%, 11,834 at 50%),
+  so the other nets' guides were not what made the detailed router's work.
 
 Sign-off run
 ------------

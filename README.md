@@ -69,7 +69,7 @@ SRAMs) took the drop from 5.15% and 7.84% to VDD within the limit and VSS
 at 2.16%, and lifted crossing guides kept off the supply strap columns
 removed top-13's shorts. Its closing stage routes every net again at a
 level with lanes, since the incremental global route did not finish, and
-that full detailed route undid most of its repairs' gain: setup -325.6 ps
+its detailed route undid most of its repairs' gain: setup -325.6 ps
 at SS against -75.9 ps in its own estimate, 1,219 slew violations, and
 12 router markers at lane 1's edge-store bank. Its sign-off run, recorded
 in `runs/signoff.csv`, passes 20 checks; every failing item is listed in
