@@ -162,4 +162,7 @@ Sign-off run
        wrote its figures, and the row is removed
 
 Power was 195.4 mW on the workload, 185.0 mW of it in the lanes and SRAMs. Every failing item is in
-``signoff/pending`` with this run's figure.
+``signoff/pending`` with this run's figure. A second whole run on the same
+layout, with the pending rows renewed and without ``--record``, gave
+SIGNOFF OPEN with 21 checks passing, record among them (its figures within
+2% of the recorded ones).

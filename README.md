@@ -73,7 +73,8 @@ its detailed route undid most of its repairs' gain: setup -325.6 ps
 at SS against -75.9 ps in its own estimate, 1,219 slew violations, and
 12 router markers at lane 1's edge-store bank. Its sign-off run, recorded
 in `runs/signoff.csv`, passes 20 checks; every failing item is listed in
-`signoff/pending` with its figure and cause.
+`signoff/pending` with its figure and cause, and a second run on the same
+layout gave SIGNOFF OPEN with 21 checks passing.
 
 Revision B of the lane (10 ps of hold uncertainty, 75 ps of transition) is
 routed, and its sign-off run passes 25 checks, frozen among them. It
