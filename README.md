@@ -18,7 +18,9 @@ and the table below gives the state of each target.
 
 Lane figures are from the sign-off run of lane-10 (RTL of commit d55f37f,
 flow of commit a9883fa and its closing stage), recorded in
-`runs/signoff.csv`; top figures are named by their run.
+`runs/signoff.csv`; top figures are from top-14 (the same RTL, lane-10's
+views, flow of commit 0bdf758), also recorded there, unless a row names
+another run.
 
 | target | specification | measured | where |
 |---|---|---|---|
