@@ -132,7 +132,8 @@ Not yet run or checked
   fails on every moved start cell that ``except`` does not name, and the
   names change with each layout of revision A, so the list is taken from
   ``build/rfe_lane_revb/moved.txt`` once a run has passed.
-- The lane's views of revision B, and every step of the top.
+- The top's revision B layout, whose ECO stopped in detailed routing
+  (below), and its sign-off run.
 - Both sign-off runs.
 
 Lane-10, revision B
@@ -183,3 +184,52 @@ of 38,263 start cells (0.09%, listed under ``[frozen]`` except in
 left. The 26 slew violations after extraction are pins of revision A's
 clock tree over 75 ps at the slow corner, up to 93.6 ps at
 ``clkbuf_leaf_0_clk_regs/A``; the frozen tree keeps them.
+
+Top-14, revision B
+------------------
+
+The ECO ran on top-14's final layout with its sign-off run's SS and FF
+parasitics and the lane's revision B views (built by ``make`` from the
+lane's revision B layout, one session a corner), on eight threads, with the
+flow of commit 0bdf758. It did not finish.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - step
+     - setup SS (ps)
+     - hold FF (ps)
+     - hold endpoints
+     - slew violations
+   * - start
+     - -325.1
+     - -15.3
+     - 98
+     - 3,832
+   * - after ``repair_design``
+     - -196.3
+     - -17.7
+     - 132
+     - 301
+   * - after hold repair
+     - -196.3
+     - -3.3
+     - 2
+     - 301
+   * - after setup recovery
+     - -96.7
+     - -10.3
+     - 24
+     - 298
+
+It added 3,553 cells, resized 1,502 and rewired 4,648, moved 837 of
+50,200 start cells (1.67%) and destroyed 14,804 routed wires. The global
+route lifted 254 crossing guides to M7, 61 of them off a strap column. The
+detailed route stopped in its third round with ``DRT-1231``: the pin
+``SE`` of ``u_axi.g_queue[2].g_entry[4].entry_slot[3]`` has no access
+point (1,709 markers at 60% of that round, 2,144 after the second). The
+sign-off command's closing notes (``signoff help closing``, ASAP7) describe
+the same stop on an ECO and its cure, destroying the wires of the nets at such pins and routing again; the
+ECO script does not do that yet, so the top has no revision B layout and
+no revision B sign-off run.

@@ -83,7 +83,9 @@ routed, and its sign-off run passes 25 checks, frozen among them. It
 misses hold at FF by 1.3 ps on one shift path, keeps 26 clock
 tree pins over 75 ps that the frozen tree cannot change, and has revision
 A's port skew (`runs/revb.rst`, `signoff/pending`). The top's revision B
-has not been run.
+ECO ran on top-14 and stopped in its detailed route with `DRT-1231`, a pin
+without an access point, so the top has no revision B layout yet
+(`runs/revb.rst`).
 
 ## RTL freeze
 
