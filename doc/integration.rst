@@ -33,6 +33,10 @@ Hand-off views
 The lane's pin order follows the top: request, miss, edge, clock, reset and
 scan pins on its west edge, fill pins on its north edge, and row pins on its
 east edge in the order of the top's ``row_`` ports, lane 0 at the north.
+The top registers the fill beats once between the AXI4 master and the
+lanes' fill pins (a transport stage, ``lane_fill_*`` in ``rtl/rfe_top.sv``),
+so a beat reaches a lane one cycle after the master takes it; the edge
+stores beside the master take the beats unstaged.
 
 Clocks and resets
 -----------------

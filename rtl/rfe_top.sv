@@ -275,6 +275,47 @@ module rfe_top (
     .axi_error_event(axi_error_event)
   );
 
+  // Fill transport stage: one register stage between the AXI4 master and the lanes' fill ports
+  // The lanes stand in a column whose fill pins lie on their north edges, up to 400 um from the master's fill
+  // registers in the west column; the floorplan in the architecture provides this stage if placed timing needs it,
+  // and top-14's sign-off run missed setup by 325.6 ps at SS on these paths. The edge stores beside the master
+  // keep the unstaged beats. A lane's line stays pending, and the lane busy, until its last beat arrives, so the
+  // engine's idle state waits for beats in this stage.
+  logic [3:0]   lane_fill_valid;
+  logic [23:0]  lane_fill_slot;
+  logic [11:0]  lane_fill_beat;
+  logic [255:0] lane_fill_data;
+  logic         lane_fill_clock;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      lane_fill_valid <= 4'd0;
+    end else begin
+      lane_fill_valid <= fill_valid;
+    end
+  end
+
+  rfe_clock_gate u_fill_gate (
+    .clk(clk),
+    .enable(|fill_valid),
+    .scan_en(scan_en),
+    .gclk(lane_fill_clock)
+  );
+
+  always_ff @(posedge lane_fill_clock) begin
+    lane_fill_slot <= fill_slot;
+    lane_fill_beat <= fill_beat;
+  end
+
+  // Only the 10-bit samples are staged; the master sends container bits 5:0 as zeros
+  for (genvar sample = 0; sample < 16; sample++) begin : g_fill_sample
+    always_ff @(posedge lane_fill_clock) begin
+      lane_fill_data[16*sample + 6 +: 10] <= fill_data[16*sample + 6 +: 10];
+    end
+
+    assign lane_fill_data[16*sample +: 6] = 6'd0;
+  end
+
   // Beats are counted, so RLAST is not used; the top's chains are stitched by the flow
   logic unused_inputs;
   assign unused_inputs = ^{axi_rlast, scan_in[3:0]};
@@ -346,10 +387,10 @@ module rfe_top (
     .miss_col(miss_col[8:0]),
     .miss_row(miss_row[11:0]),
     .miss_slot(miss_slot[5:0]),
-    .fill_valid(fill_valid[0]),
-    .fill_slot(fill_slot[5:0]),
-    .fill_beat(fill_beat[2:0]),
-    .fill_data(fill_data),
+    .fill_valid(lane_fill_valid[0]),
+    .fill_slot(lane_fill_slot[5:0]),
+    .fill_beat(lane_fill_beat[2:0]),
+    .fill_data(lane_fill_data),
     .edge_req_valid(edge_req_valid[0]),
     .edge_req_ready(edge_req_ready[0]),
     .edge_req_ref(edge_req_ref[3:0]),
@@ -388,10 +429,10 @@ module rfe_top (
     .miss_col(miss_col[17:9]),
     .miss_row(miss_row[23:12]),
     .miss_slot(miss_slot[11:6]),
-    .fill_valid(fill_valid[1]),
-    .fill_slot(fill_slot[11:6]),
-    .fill_beat(fill_beat[5:3]),
-    .fill_data(fill_data),
+    .fill_valid(lane_fill_valid[1]),
+    .fill_slot(lane_fill_slot[11:6]),
+    .fill_beat(lane_fill_beat[5:3]),
+    .fill_data(lane_fill_data),
     .edge_req_valid(edge_req_valid[1]),
     .edge_req_ready(edge_req_ready[1]),
     .edge_req_ref(edge_req_ref[7:4]),
@@ -430,10 +471,10 @@ module rfe_top (
     .miss_col(miss_col[26:18]),
     .miss_row(miss_row[35:24]),
     .miss_slot(miss_slot[17:12]),
-    .fill_valid(fill_valid[2]),
-    .fill_slot(fill_slot[17:12]),
-    .fill_beat(fill_beat[8:6]),
-    .fill_data(fill_data),
+    .fill_valid(lane_fill_valid[2]),
+    .fill_slot(lane_fill_slot[17:12]),
+    .fill_beat(lane_fill_beat[8:6]),
+    .fill_data(lane_fill_data),
     .edge_req_valid(edge_req_valid[2]),
     .edge_req_ready(edge_req_ready[2]),
     .edge_req_ref(edge_req_ref[11:8]),
@@ -472,10 +513,10 @@ module rfe_top (
     .miss_col(miss_col[35:27]),
     .miss_row(miss_row[47:36]),
     .miss_slot(miss_slot[23:18]),
-    .fill_valid(fill_valid[3]),
-    .fill_slot(fill_slot[23:18]),
-    .fill_beat(fill_beat[11:9]),
-    .fill_data(fill_data),
+    .fill_valid(lane_fill_valid[3]),
+    .fill_slot(lane_fill_slot[23:18]),
+    .fill_beat(lane_fill_beat[11:9]),
+    .fill_data(lane_fill_data),
     .edge_req_valid(edge_req_valid[3]),
     .edge_req_ready(edge_req_ready[3]),
     .edge_req_ref(edge_req_ref[15:12]),
