@@ -119,9 +119,21 @@ if {![llength $lanes]} {
 }
 
 # Repair slew, capacitance and fanout to the constraints' limit (100 ps in revision A, 75 ps in B), the scan enable's net too
+# The nets that a repair makes have no parasitics in this session (EST-0027: the start layout's SPEF cannot be mixed
+# with estimates, EST-0104), so a new buffer's output net is timed without its wire. On top-14 such BUFx2 repeaters
+# in front of lane crossings of about 110 um took 118 to 162 ps each once routed. At a level with lanes, buffers
+# under x4 are kept out of the slew and setup repairs; hold repair may use them.
+set weak_buffers {}
+if {[llength $lanes]} {
+    set weak_buffers [get_lib_cells {*/BUFx2_ASAP7_75t_* */BUFx3_ASAP7_75t_*}]
+    set_dont_use $weak_buffers
+}
 set_propagated_clock [all_clocks]
 repair_design -slew_margin 10 -cap_margin 10
 report_figures "after repair_design"
+if {[llength $weak_buffers]} {
+    unset_dont_use $weak_buffers
+}
 
 # Repair hold with scan_en free, so that the shift paths are repaired too
 # Buffers are kept, not removed, because every start cell must stay in the layout.
@@ -132,7 +144,13 @@ report_checks -path_delay min -group_path_count 20 -fields {slew cap} -digits 1 
 # Recover functional setup where the repairs took it under 10 ps, to leave room for the new wires
 set_case_analysis 0 [get_ports scan_en]
 if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < 10.0} {
+    if {[llength $weak_buffers]} {
+        set_dont_use $weak_buffers
+    }
     repair_timing -setup -setup_margin 10 -skip_buffer_removal
+    if {[llength $weak_buffers]} {
+        unset_dont_use $weak_buffers
+    }
 }
 unset_case_analysis [get_ports scan_en]
 report_figures "after setup repair"
@@ -319,12 +337,73 @@ if {[llength $lanes]} {
     read_guides $guides
     puts "rfe: $lifted guides across the lanes moved to M7 ($moved of them off a strap column), $left horizontal ones\
         left below it"
+    # Every signal net is then routed from these guides, its old wires destroyed. With the unchanged nets' wires
+    # kept, the detailed router began from about 20,000 markers on top-14 and top-15, and on top-15 it stopped in
+    # its third round with DRT-1231 on a pin of an unchanged cell, on another cell in each of its tries; the flow's
+    # own detailed route of top-15, from guides alone, began from 1,526.
+    set destroyed 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr destroyed
+        }
+    }
+    puts "rfe: the wires of all $destroyed routed signal nets destroyed"
 } else {
     global_route -end_incremental -congestion_report_file $build/congestion.rpt
 }
 puts "rfe: detailed route from [clock format [clock seconds] -format %T]"
 # At most 12 rounds, as in the flow's detailed route
-detailed_route -output_drc $build/route_drc.rpt -output_maze $build/maze.log -droute_end_iter 12 -verbose 1
+# The detailed router can stop with DRT-1231 on a pin without an access point, on a net that was not changed (top-14's
+# revision B ECO, u_axi.g_queue[2].g_entry[4].entry_slot[3]/SE). The wires of every net on such a pin's cell are then
+# destroyed too and the route runs again, at most three times; any other error stops the stage.
+proc route_changed {build} {
+    set block [ord::get_db_block]
+    for {set try 1} {$try <= 3} {incr try} {
+        set log $build/detailed_route_$try.log
+        set command [list detailed_route -output_drc $build/route_drc.rpt -output_maze $build/maze.log \
+            -droute_end_iter 12 -verbose 1]
+        if {![catch {tee -file $log $command} err]} {
+            return
+        }
+        set file [open $log]
+        set pins [regexp -all -line -inline {DRT-1231\] Pin (\S+) does not have access point} [read $file]]
+        close $file
+        if {![llength $pins]} {
+            error "detailed route failed: $err"
+        }
+        set cells {}
+        foreach {line pin} $pins {
+            set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+            set inst [$block findInst $name]
+            if {$inst eq "NULL"} {
+                set inst [$block findInst [string map {\\ {}} $name]]
+            }
+            if {$inst eq "NULL"} {
+                error "DRT-1231 names $pin, whose cell $name is not in the layout"
+            }
+            dict set cells $name $inst
+        }
+        set destroyed 0
+        dict for {name inst} $cells {
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net isSpecial]} continue
+                set wire [$net getWire]
+                if {$wire ne "NULL"} {
+                    odb::dbWire_destroy $wire
+                    incr destroyed
+                }
+            }
+        }
+        puts "rfe: detailed route try $try stopped with DRT-1231 on [dict size $cells] cells ([join [dict keys $cells] {, }]);\
+            $destroyed more routed wires destroyed"
+    }
+    error "detailed route stopped with DRT-1231 three times"
+}
+route_changed $build
 check_antennas -report_file $build/antennas.txt
 set markers 0
 if {[file exists $build/route_drc.rpt]} {

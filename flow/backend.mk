@@ -39,7 +39,7 @@ build/$(1)/final/6_final.odb: build/$(1)/6_1_finish.odb eco/eco.tcl flow/lift_cr
 	@RFE_REVISION=A RFE_BUILD=build/$(1)/closing RFE_LAYERS=$($(1)_LAYERS) RFE_DONT_USE="$(RFE_DONT_USE)" \
 	 RFE_INPUT=build/$(1)/6_1_finish.odb RFE_OUTPUT=$$@ RFE_SDC=constraints/$(1)_func.sdc RFE_SPEF_DIR=build/$(1)/closing \
 	 RFE_SLOW_LIBS="$($(1)_LIBS)" RFE_FAST_LIBS="$($(1)_FAST_LIBS)" \
-	 openroad -no_init -exit -threads $(or $($(1)_THREADS),$(RFE_THREADS)) eco/eco.tcl > build/$(1)/logs/6_2_closing.log 2>&1 \
+	 openroad -no_init -exit -threads $$(or $$($(1)_THREADS),$$(RFE_THREADS)) eco/eco.tcl > build/$(1)/logs/6_2_closing.log 2>&1 \
 	 || { tail -n 30 build/$(1)/logs/6_2_closing.log; exit 1; }
 	@grep -h '^rfe:' build/$(1)/logs/6_2_closing.log || true
 
@@ -68,8 +68,10 @@ $(1)-signoff: build/$(1)/final/6_final.gds
 	$$(SIGNOFF) run signoff/$(1).toml --out build/signoff/$(1) -j $$(RFE_THREADS)
 endef
 
-# The top's detailed route takes twelve threads, since nothing else runs beside it
+# The top's detailed routes take twelve threads, since nothing else runs beside them; its closing stage routes
+# every signal net again
 build/rfe_top/5_2_route.odb: rfe_top_THREADS = 12
+build/rfe_top/final/6_final.odb: rfe_top_THREADS = 12
 
 $(eval $(call rfe_backend,rfe_lane,,))
 $(eval $(call rfe_backend,rfe_top,build/rfe_lane/final/6_final.gds,build/rfe_lane/final/6_final.gds build/rfe_lane/views/rfe_lane.lef))
