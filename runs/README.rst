@@ -276,6 +276,15 @@ taps and buffers included.
      - 
      - 12 (router), 2 (deck)
      - 5,240
+   * - top-15
+     - 47160ee, lane-10 views, flow of 7789f5a
+     - sign-off, after the closing stage
+     - -191.7
+     - -7,177
+     - -8.4 (fast)
+     - 
+     - 91 (router), 7 (deck)
+     - 5,597
 
 Lane-1 to lane-4 and top-1 to top-3 ran on the RTL of their commit with
 the flow as it stood then; the records below say what changed between
@@ -298,7 +307,8 @@ from its placed database with the repair order changed
 (``lane_signoff.rst``). Lane-10's figures are those of its extraction after
 the closing stage; its sign-off figures are in ``signoff.csv``. Top-9 to
 top-13 are in ``top_first_route.rst``; top-10 and top-12 stopped in their
-tree stage. Top-14 is in ``top_second_route.rst``.
+tree stage. Top-14 is in ``top_second_route.rst``, top-15 in
+``top_third_route.rst``.
 Lane-8 was synthesized and placed on the RTL of d55f37f (queue depth 6) and
 taken through the same stages, with the clk pin redrawn and a tie cell for
 each constant input.

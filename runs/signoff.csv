@@ -32,18 +32,18 @@ rfe_lane-revb,synth_cells,24598
 rfe_lane-revb,timed_endpoints,23698
 rfe_lane-revb,wire_length_um,205447
 rfe_top,bench_edge_latency_cycles,16
-rfe_top,bench_equal_vector_rows_per_kcycle,674
+rfe_top,bench_equal_vector_rows_per_kcycle,670
 rfe_top,bench_hit_latency_cycles,11
-rfe_top,bench_rows_per_kcycle,756
-rfe_top,cell_area_um2,5239.7
+rfe_top,bench_rows_per_kcycle,753
+rfe_top,cell_area_um2,5596.74
 rfe_top,core_area_um2,114452
 rfe_top,die_area_um2,115229
 rfe_top,excepted_endpoints,20
 rfe_top,exceptions,3
-rfe_top,hold_slack_ns,-0.008982
+rfe_top,hold_slack_ns,-0.008412
 rfe_top,period_ns,0.909
-rfe_top,power_mw,195.447
-rfe_top,setup_slack_ns,-0.325613
-rfe_top,synth_cells,21540
-rfe_top,timed_endpoints,23850
-rfe_top,wire_length_um,525788
+rfe_top,power_mw,196.041
+rfe_top,setup_slack_ns,-0.191652
+rfe_top,synth_cells,21881
+rfe_top,timed_endpoints,24652
+rfe_top,wire_length_um,522355

@@ -8,7 +8,7 @@ to the interpolation filter, one row per cycle from each of four lanes. It is
 built in the ASAP7 kit for 1.1 GHz: a top level `rfe_top` with four hardened
 lanes `rfe_lane`, 26 SRAMs in all.
 
-![Final top level (top-14): four lanes at the east, edge-store banks, bounds SRAMs and the keep-out in the west column](doc/images/rfe_top_final.png)
+![Final top level (top-15): four lanes at the east, edge-store banks, bounds SRAMs and the keep-out in the west column](doc/images/rfe_top_final.png)
 
 **The design is not signed off.** No level has a SIGNOFF PASS yet. Every
 open item is listed in `signoff/pending` with its figure,
@@ -18,9 +18,9 @@ and the table below gives the state of each target.
 
 Lane figures are from the sign-off run of lane-10 (RTL of commit d55f37f,
 flow of commit a9883fa and its closing stage), recorded in
-`runs/signoff.csv`; top figures are from top-14 (the same RTL, lane-10's
-views, flow of commit 0bdf758), also recorded there, unless a row names
-another run.
+`runs/signoff.csv`; top figures are from top-15 (RTL of commit 47160ee
+with the fill transport stage, lane-10's views, flow of commit 7789f5a),
+also recorded there, unless a row names another run.
 
 | target | specification | measured | where |
 |---|---|---|---|
@@ -35,20 +35,20 @@ another run.
 | lane hold buffers | under 10% of cell area | 7.22% | `make check-hold-rfe_lane` on lane-10 |
 | lane SLVT share | 35% of cells at most | 6.9% | `make check-slvt-rfe_lane` on lane-10 |
 | lane scan chains | at most 1,600 flops, every flop on a chain, shift through each | 4 chains of 1,382 to 1,383, all 5,531 flops, shift passes | `make check-scan-rfe_lane` on lane-10 |
-| top setup, SS, 27 ps uncertainty | slack at least 0 at 909 ps | -325.6 ps, 433 endpoints | top-14 sign-off |
-| top hold, FF | slack at least 0 | -9.0 ps, 18 endpoints (-3.3 ps at SS on one) | top-14 sign-off |
-| top DRC | clean | two M6.S.2 markers at lane 1's edge-store bank | top-14 sign-off |
-| top routing and LVS | clean | 12 router markers and one short, at lane 1's edge-store bank and lane 2's pins | top-14 sign-off |
-| top signal slew | 100 ps | 1,219 pins over at SS, up to 447.8 ps | top-14 sign-off |
-| top clock-pin slew at TT, port skew at SS | 60 ps, 45.45 ps | 129.6 ps, 74.2 ps | top-14 sign-off |
-| top static drop, from the bumps | 2.0% of the supply | VDD within, VSS 2.16% at a bounds SRAM (top-13: 5.15% and 7.84%) | top-14 sign-off |
-| top power on the workload, TT | stated, no limit | 195.4 mW, 185.0 mW of it in the lanes and SRAMs | top-14 sign-off |
-| top hold buffers, SLVT share | under 10%, 35% at most | 7.49%, 9.0% | `make check-hold-rfe_top`, `check-slvt-rfe_top` on top-14 |
-| top clock-tree slew, every corner and mode | the constraints' 100 ps | 307.2 ps at SS (`clkbuf_leaf_49_clk_regs/A`), 90 of 6,606 `clk` pins over | `make check-clock-slew-rfe_top` on top-14 |
-| top scan chains | at most 1,600 flops, shift through each | 3 `clk` chains of 1,405 to 1,406 and one `lite_clk` chain of 100, with the lanes' 16; all 20 shift | `make check-scan-rfe_top` on top-14 |
-| flat timing, SS and FF | slack at least 0 | setup -335.9 ps at SS (the fill registers into lane 0), hold +3.3 ps at SS and -6.4 ps at FF (lane 0's edge request outputs into the top's edge store); SI checks left out while `scan_en` holds every SE pin at 0 | `make check-flat-timing` on top-14 and lane-10 |
-| whole engine | 108,000 cells (plan) | 111,191 | top-14 sign-off |
-| rows per 1,000 cycles (workload) | at least 3,257 | 756 at depth 6; 1,143 at depth 8 | bench `test=workload`, `runs/size.rst` |
+| top setup, SS, 27 ps uncertainty | slack at least 0 at 909 ps | -191.7 ps, 197 endpoints (-27.4 ps at TT on one) | top-15 sign-off |
+| top hold, FF | slack at least 0 | -8.4 ps, 11 endpoints | top-15 sign-off |
+| top DRC | clean | seven markers (M4.S.2, M5.S.2, V5.S.1-2-3) at the keep-out's north-east corner and lane 1's edge-store bank | top-15 sign-off |
+| top routing and LVS | clean | 91 router markers, 29 shorts (16 shorted groups), at the same two places | top-15 sign-off |
+| top signal slew | 100 ps | 775 pins over at SS, up to 420.1 ps | top-15 sign-off |
+| top clock-pin slew at TT, port skew at SS | 60 ps, 45.45 ps | 332.8 ps (the fill stage's gated clock), 66.1 ps | top-15 sign-off |
+| top static drop, from the bumps | 2.0% of the supply | VDD 1.58%, VSS 2.16% at a bounds SRAM | top-15 sign-off |
+| top power on the workload, TT | stated, no limit | 196.0 mW, 185.0 mW of it in the lanes and SRAMs | top-15 sign-off |
+| top hold buffers, SLVT share | under 10%, 35% at most | 9.74%, 7.9% | `make check-hold-rfe_top`, `check-slvt-rfe_top` on top-15 |
+| top clock-tree slew, every corner and mode | the constraints' 100 ps | 401.3 ps at SS (`u_axi.g_queue[2].g_entry[6].u_gate.u_cell/CLK`), 108 of 7,002 `clk` pins and one `lite_clk` pin (115.6 ps) over | `make check-clock-slew-rfe_top` on top-15 |
+| top scan chains | at most 1,600 flops, shift through each | 3 `clk` chains of 1,471 to 1,473 and one `lite_clk` chain of 100, with the lanes' 16; all 20 shift | `make check-scan-rfe_top` on top-15 |
+| flat timing, SS and FF | slack at least 0 | setup -191.7 ps at SS (`u_axi.spare_data` into lane 3's edge-store bank; -174.6 ps across a lane boundary), hold +31.9 ps at SS and -10.0 ps at FF (the fill stage into lane 2's fill registers); SI checks left out while `scan_en` holds every SE pin at 0 | `make check-flat-timing` on top-15 and lane-10 |
+| whole engine | 108,000 cells (plan) | 111,542 | top-15 sign-off |
+| rows per 1,000 cycles (workload) | at least 3,257 | 753 at depth 6 (756 before the fill stage; 1,143 at depth 8 before it) | bench `test=workload`, `runs/size.rst` |
 | hit latency | 12 cycles at most | 11 cycles | bench `test=latency` |
 | edge-store latency | stated by the specification: 16 | 16 cycles | bench `test=latency` |
 | lane size | 23,000 cells (plan) | 22,856 at depth 6 | `runs/size.rst` |
@@ -65,18 +65,19 @@ format: the model's port bound alone is about 2,420 rows per 1,000 cycles
 (`doc/throughput.rst`, design review R14). The queue depth was set to 6 by
 the size plan, which costs a third of the measured row rate.
 
-Top-14 is the second routed top (`runs/top_second_route.rst`): a new
-supply grid (denser M7, M8 and M9 straps and an own grid over the bounds
-SRAMs) took the drop from 5.15% and 7.84% to VDD within the limit and VSS
-at 2.16%, and lifted crossing guides kept off the supply strap columns
-removed top-13's shorts. Its closing stage routes every net again at a
-level with lanes, since the incremental global route did not finish, and
-its detailed route undid most of its repairs' gain: setup -325.6 ps
-at SS against -75.9 ps in its own estimate, 1,219 slew violations, and
-12 router markers at lane 1's edge-store bank. Its sign-off run, recorded
-in `runs/signoff.csv`, passes 20 checks; every failing item is listed in
-`signoff/pending` with its figure and cause, and a second run on the same
-layout gave SIGNOFF OPEN with 21 checks passing.
+Top-15 is the third routed top (`runs/top_third_route.rst`). Its RTL adds
+a fill transport stage between the AXI4 master and the lanes' fill pins,
+as the architecture's floorplan provides, since top-14 missed setup by
+325.6 ps at SS on those paths. Its closing stage leaves buffers under x4
+out of the slew and setup repairs, and routes every signal net again from
+new guides, after the detailed route that kept the unchanged nets' wires
+stopped three times with `DRT-1231`. Setup is -191.7 ps at SS: lane
+crossings are routed with M2 legs of up to 62 um between their repeaters
+and the crossing column, which the global router chooses, and the closing
+stage's repairs, timed without their new nets' wires, were again undone by
+its routing. Its sign-off run, recorded in `runs/signoff.csv`, passes 20
+checks; every failing item is listed in `signoff/pending` with its figure
+and cause.
 
 Revision B of the lane (10 ps of hold uncertainty, 75 ps of transition) is
 routed, and its sign-off run passes 25 checks, frozen among them. It
@@ -89,10 +90,13 @@ without an access point, so the top has no revision B layout yet
 
 ## RTL freeze
 
-The RTL is frozen at commit d55f37f, the last commit that changed `rtl/`,
-`designs/` or `design.json`. Both levels' layouts in this state are built
-from it. A later RTL change needs a reason from a report, a review finding
-or a failing test, named in its commit message.
+The RTL was frozen at commit d55f37f. One change has been made since, with
+its reason in its commit message: commit 47160ee adds the fill transport
+stage to the top, after top-14's sign-off run missed setup by 325.6 ps at
+SS on the fill paths. The lane's RTL is unchanged, and lane-10 is built
+from d55f37f's lane sources; top-15 is built from 47160ee. A later RTL
+change needs a reason from a report, a review finding or a failing test,
+named in its commit message.
 
 ## Using the repository
 
