@@ -233,3 +233,60 @@ sign-off command's closing notes (``signoff help closing``, ASAP7) describe
 the same stop on an ECO and its cure, destroying the wires of the nets at such pins and routing again; the
 ECO script does not do that yet, so the top has no revision B layout and
 no revision B sign-off run.
+
+Top-15, revision B
+------------------
+
+The ECO ran again on top-15's final layout, with its recorded sign-off
+run's SS and FF parasitics and the lane's revision B views, on twelve
+threads, with the flow of commit 7789f5a: every signal net is routed again
+from new guides at a level with lanes, as in the closing stage
+(``runs/top_third_route.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - step
+     - setup SS (ps)
+     - hold FF (ps)
+     - hold endpoints
+     - slew violations
+   * - start
+     - -191.7
+     - -15.0
+     - 52
+     - 3,648
+   * - after ``repair_design``
+     - -218.0
+     - -26.5
+     - 82
+     - 358
+   * - after hold repair
+     - -218.0
+     - -15.0
+     - 2
+     - 358
+   * - after setup recovery
+     - -94.6
+     - -15.0
+     - 2
+     - 358
+   * - routed and extracted
+     - -420.9
+     - -56.4
+     - 48
+     - 1,775
+
+It added 3,645 cells, resized 1,074 and rewired 4,403, removed none, moved
+835 of 52,941 start cells (1.58%, listed under ``[frozen]`` except in
+``signoff/rfe_top_revb.toml`` by ``eco/frozen_except.py``), lifted 339
+crossing guides to M7 (66 off a strap column) and routed all 44,642
+signal nets again from the new guides: 10,182 markers after the first
+round and 656 after the thirteenth, in 89 minutes. The detailed route
+passed the round in which top-14's revision B run stopped, so the top now
+has a revision B layout and GDS (``build/rfe_top_revb/final``). It is far
+from clean: setup -420.9 ps at SS and hold -56.4 ps at FF on 48 endpoints
+in the ECO's own extraction, 1,775 pins over the 75 ps transition limit,
+and 656 router markers. No sign-off run of it was made.
+

@@ -189,7 +189,9 @@ recorded in ``runs/signoff.csv``: SIGNOFF FAIL, 20 checks pass (lock,
 placement, size, design, structure, grid, crossings, equiv, parasitics,
 corners, coverage, bench, constrained, exceptions, sdc, macros, power,
 gatesim, rtl, mutants). It failed on drc, whose three rules had no pending
-row yet; the rows in ``signoff/pending`` now carry this run's figures.
+row yet; the rows in ``signoff/pending`` now carry this run's figures, and
+a second whole run on the same layout without ``--record`` gave SIGNOFF
+OPEN with 21 checks passing, record among them.
 
 .. list-table::
    :header-rows: 1
@@ -221,7 +223,9 @@ row yet; the rows in ``signoff/pending`` now carry this run's figures.
    * - levels
      - open: the lane's report had to be renewed after the top's RTL
        changed (``rtl/rfe_top.sv`` is among the lane's design files); the
-       lane's run was repeated on lane-10 unchanged
+       lane's run was repeated on lane-10 unchanged and gave SIGNOFF OPEN
+       with 27 checks passing (its port skew), and the lane's revision B
+       run likewise gave SIGNOFF OPEN with 26 passing
    * - goals
      - 753 rows per 1,000 cycles against 3,257
 

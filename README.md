@@ -77,16 +77,19 @@ and the crossing column, which the global router chooses, and the closing
 stage's repairs, timed without their new nets' wires, were again undone by
 its routing. Its sign-off run, recorded in `runs/signoff.csv`, passes 20
 checks; every failing item is listed in `signoff/pending` with its figure
-and cause.
+and cause, and a second run on the same layout gave SIGNOFF OPEN with 21
+checks passing.
 
 Revision B of the lane (10 ps of hold uncertainty, 75 ps of transition) is
 routed, and its sign-off run passes 25 checks, frozen among them. It
 misses hold at FF by 1.3 ps on one shift path, keeps 26 clock
 tree pins over 75 ps that the frozen tree cannot change, and has revision
-A's port skew (`runs/revb.rst`, `signoff/pending`). The top's revision B
-ECO ran on top-14 and stopped in its detailed route with `DRT-1231`, a pin
-without an access point, so the top has no revision B layout yet
-(`runs/revb.rst`).
+A's port skew (`runs/revb.rst`, `signoff/pending`); a run repeated after
+the top's RTL change, on the same layout, gave SIGNOFF OPEN with 26
+checks passing. The top's revision B ECO, run on top-15 with every signal
+net routed again, now reaches GDS, but its own extraction gives setup
+-420.9 ps at SS, hold -56.4 ps at FF, 1,775 pins over 75 ps and 656 router
+markers, and it has no sign-off run yet (`runs/revb.rst`).
 
 ## RTL freeze
 
