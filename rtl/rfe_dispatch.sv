@@ -77,9 +77,12 @@ module rfe_dispatch #(
   end
 
   // Capture the request
+  // The gate opens on req_ready alone, a register, so that req_valid's input budget does not reach the gate's
+  // enable (top-15 sign-off: -96.4 ps at SS from req_valid to this gate). The register then also loads while no
+  // request is offered; request_valid still records accept, and nothing reads request without it.
   rfe_clock_gate u_request_gate (
     .clk(clk),
-    .enable(accept),
+    .enable(req_ready),
     .scan_en(scan_en),
     .gclk(request_clock)
   );
