@@ -1,6 +1,8 @@
 # Clock tree, routing, fill and stream out
 
 RFE_HOLD_MARGIN ?= 10
+# Least setup and hold slack, in ps, that the port-skew trim may leave where there was more
+RFE_TRIM_MARGIN ?= 3
 rfe_lane_FAST_LIBS = $(RFE_FAST_LIBS)
 rfe_top_FAST_LIBS = $(RFE_FAST_LIBS) build/rfe_lane/views/rfe_lane_fast.lib
 
@@ -33,15 +35,27 @@ build/$(1)/6_1_finish.odb: build/$(1)/5_2_route.odb flow/finish.tcl flow/corners
 # Last repairs of hold and slew on the routed layout, by the ECO stage with this revision's constraints
 # The routed lane at depth 6 (run lane-10) missed hold at FF by 7.8 ps on three inputs and had four pins over 100 ps,
 # all after the last repair at global route.
-build/$(1)/final/6_final.odb: build/$(1)/6_1_finish.odb eco/eco.tcl flow/lift_crossings.tcl constraints/$(1)_func.sdc
-	@mkdir -p build/$(1)/closing build/$(1)/final
-	@echo "$(1): final/6_final.odb from 6_1_finish.odb, closing repairs"
+build/$(1)/closing/6_2_closing.odb: build/$(1)/6_1_finish.odb eco/eco.tcl flow/lift_crossings.tcl constraints/$(1)_func.sdc
+	@mkdir -p build/$(1)/closing
+	@echo "$(1): closing/6_2_closing.odb from 6_1_finish.odb, closing repairs"
 	@RFE_REVISION=A RFE_BUILD=build/$(1)/closing RFE_LAYERS=$($(1)_LAYERS) RFE_DONT_USE="$(RFE_DONT_USE)" \
 	 RFE_INPUT=build/$(1)/6_1_finish.odb RFE_OUTPUT=$$@ RFE_SDC=constraints/$(1)_func.sdc RFE_SPEF_DIR=build/$(1)/closing \
 	 RFE_SLOW_LIBS="$($(1)_LIBS)" RFE_FAST_LIBS="$($(1)_FAST_LIBS)" \
 	 openroad -no_init -exit -threads $$(or $$($(1)_THREADS),$$(RFE_THREADS)) eco/eco.tcl > build/$(1)/logs/6_2_closing.log 2>&1 \
 	 || { tail -n 30 build/$(1)/logs/6_2_closing.log; exit 1; }
 	@grep -h '^rfe:' build/$(1)/logs/6_2_closing.log || true
+
+# Port-skew trim: tree buffers above late or early port registers change threshold flavour in place, and the
+# closing stage's extraction is kept. Lane-10 had 46 port registers up to 47.95 ps after the mean at SS, against
+# 45.45 ps; two split buffers at SLVT brought the worst to 40.1 ps (lane-11), slacks unchanged in this stage's timing.
+build/$(1)/final/6_final.odb: build/$(1)/closing/6_2_closing.odb flow/port_skew.tcl constraints/$(1)_func.sdc
+	@mkdir -p build/$(1)/final
+	@echo "$(1): final/6_final.odb from closing/6_2_closing.odb, port-skew trim"
+	@RFE_INPUT=$$< RFE_SPEF=build/$(1)/closing/6_2_closing.spef RFE_OUTPUT=$$@ RFE_SDC=constraints/$(1)_func.sdc \
+	 RFE_SLOW_LIBS="$($(1)_LIBS)" RFE_FAST_LIBS="$($(1)_FAST_LIBS)" RFE_TRIM_MARGIN=$(RFE_TRIM_MARGIN) \
+	 openroad -no_init -exit -threads $$(RFE_THREADS) flow/port_skew.tcl > build/$(1)/logs/6_3_skew.log 2>&1 \
+	 || { tail -n 30 build/$(1)/logs/6_3_skew.log; exit 1; }
+	@grep -h '^rfe:' build/$(1)/logs/6_3_skew.log
 
 build/$(1)/final/6_final.gds: build/$(1)/final/6_final.odb flow/gds.py $(2)
 	@echo "$(1): $$(notdir $$@) from 6_final.def"
@@ -71,7 +85,7 @@ endef
 # The top's detailed routes take twelve threads, since nothing else runs beside them; its closing stage routes
 # every signal net again
 build/rfe_top/5_2_route.odb: rfe_top_THREADS = 12
-build/rfe_top/final/6_final.odb: rfe_top_THREADS = 12
+build/rfe_top/closing/6_2_closing.odb: rfe_top_THREADS = 12
 
 $(eval $(call rfe_backend,rfe_lane,,))
 $(eval $(call rfe_backend,rfe_top,build/rfe_lane/final/6_final.gds,build/rfe_lane/final/6_final.gds build/rfe_lane/views/rfe_lane.lef))

@@ -231,6 +231,15 @@ taps and buffers included.
      - 0
      - 0 (router), 0 (deck)
      - 4,824
+   * - lane-11
+     - d55f37f, depth 6, lane-10 with the port-skew trim
+     - sign-off, PASS
+     - +15.9
+     - 0
+     - +5.3 (fast)
+     - 0
+     - 0 (router), 0 (deck)
+     - 4,824
    * - top-8
      - working tree at 90942a9, lane-7d views
      - global route, stopped
@@ -333,6 +342,7 @@ Records:
 - ``lane_clock_tree.rst``: the lane's tree and hold after global routing (lane-7a to lane-7c)
 - ``lane_signoff.rst``: the first routed lane and its sign-off run (lane-7d)
 - ``top_first_tree.rst``: the top's tree, its tie net and the lane's clk pin (top-8)
+- ``lane_port_skew.rst``: the port-skew trim after the closing stage (lane-11)
 
 Open at placement
 -----------------

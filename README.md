@@ -10,31 +10,33 @@ lanes `rfe_lane`, 26 SRAMs in all.
 
 ![Final top level (top-15): four lanes at the east, edge-store banks, bounds SRAMs and the keep-out in the west column](doc/images/rfe_top_final.png)
 
-**The design is not signed off.** No level has a SIGNOFF PASS yet. Every
-open item is listed in `signoff/pending` with its figure,
-and the table below gives the state of each target.
+**The design is not signed off.** The lane's sign-off run on lane-11 gives
+SIGNOFF PASS; the top and both revision B levels are open, and `make
+signoff` has not yet been run from a clean checkout. Every open item is
+listed in `signoff/pending` with its figure, and the table below gives the
+state of each target.
 
 ## Targets and measured results
 
-Lane figures are from the sign-off run of lane-10 (RTL of commit d55f37f,
-flow of commit a9883fa and its closing stage), recorded in
-`runs/signoff.csv`; top figures are from top-15 (RTL of commit 47160ee
+Lane figures are from the sign-off run of lane-11 (RTL of commit d55f37f,
+lane-10's layout with the port-skew trim of `flow/port_skew.tcl`),
+recorded in `runs/signoff.csv`; top figures are from top-15 (RTL of commit 47160ee
 with the fill transport stage, lane-10's views, flow of commit 7789f5a),
 also recorded there, unless a row names another run.
 
 | target | specification | measured | where |
 |---|---|---|---|
-| lane setup, SS 0.63 V 100 C, 5% OCV, 27 ps uncertainty | slack at least 0 at 909 ps | +15.9 ps | lane-10 sign-off |
-| lane hold, FF, 5 ps uncertainty | slack at least 0 | +5.1 ps | lane-10 sign-off |
-| lane DRC, LVS, routing, equiv, rtl, gatesim | clean | all pass, 0 router markers, 0 deck markers judged | lane-10 sign-off |
-| lane signal slew | 100 ps | passes at every corner | lane-10 sign-off |
-| lane clock-pin slew at TT | 60 ps | 58.7 ps | lane-10 sign-off |
-| lane port-register skew at SS | 5% of the period, 45.45 ps | 47.95 ps, 46 of 1,782 registers over (open) | lane-10 sign-off, `signoff/pending` |
-| lane static drop | 1.0% of the supply | 0.67% | lane-10 sign-off |
-| lane power on the workload, TT | stated, no limit | 37.1 mW, 32.5 mW of it in the SRAMs | lane-10 sign-off |
-| lane hold buffers | under 10% of cell area | 7.22% | `make check-hold-rfe_lane` on lane-10 |
-| lane SLVT share | 35% of cells at most | 6.9% | `make check-slvt-rfe_lane` on lane-10 |
-| lane scan chains | at most 1,600 flops, every flop on a chain, shift through each | 4 chains of 1,382 to 1,383, all 5,531 flops, shift passes | `make check-scan-rfe_lane` on lane-10 |
+| lane setup, SS 0.63 V 100 C, 5% OCV, 27 ps uncertainty | slack at least 0 at 909 ps | +15.9 ps | lane-11 sign-off |
+| lane hold, FF, 5 ps uncertainty | slack at least 0 | +5.3 ps | lane-11 sign-off |
+| lane DRC, LVS, routing, equiv, rtl, gatesim | clean | all pass, 0 router markers, 0 deck markers judged | lane-11 sign-off |
+| lane signal slew | 100 ps | passes at every corner | lane-11 sign-off |
+| lane clock-pin slew at TT | 60 ps | 58.7 ps | lane-11 sign-off |
+| lane port-register skew at SS | 5% of the period, 45.45 ps | 40.1 ps (lane-10: 47.95 ps) | lane-11 sign-off, `runs/lane_port_skew.rst` |
+| lane static drop | 1.0% of the supply | 0.67% | lane-11 sign-off |
+| lane power on the workload, TT | stated, no limit | 37.1 mW, 32.5 mW of it in the SRAMs | lane-11 sign-off |
+| lane hold buffers | under 10% of cell area | 7.22% | `make check-hold-rfe_lane` on lane-11 |
+| lane SLVT share | 35% of cells at most | 6.9% | `make check-slvt-rfe_lane` on lane-11 |
+| lane scan chains | at most 1,600 flops, every flop on a chain, shift through each | 4 chains of 1,382 to 1,383, all 5,531 flops, shift passes | `make check-scan-rfe_lane` on lane-11 |
 | top setup, SS, 27 ps uncertainty | slack at least 0 at 909 ps | -191.7 ps, 197 endpoints (-27.4 ps at TT on one) | top-15 sign-off |
 | top hold, FF | slack at least 0 | -8.4 ps, 11 endpoints | top-15 sign-off |
 | top DRC | clean | seven markers (M4.S.2, M5.S.2, V5.S.1-2-3) at the keep-out's north-east corner and lane 1's edge-store bank | top-15 sign-off |
@@ -96,7 +98,7 @@ markers, and it has no sign-off run yet (`runs/revb.rst`).
 The RTL was frozen at commit d55f37f. Two changes have been made since,
 each with its reason in its commit message. Commit 47160ee adds the fill
 transport stage to the top, after top-14's sign-off run missed setup by
-325.6 ps at SS on the fill paths. The next commit opens the dispatcher's
+325.6 ps at SS on the fill paths. Commit a1dc196 opens the dispatcher's
 request gate on `req_ready` alone, after top-15's sign-off run missed
 setup by 96.4 ps at SS from `req_valid` to that gate's enable; the request
 register then also loads while no request is offered, and `request_valid`
