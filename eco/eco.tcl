@@ -328,6 +328,8 @@ check_placement -verbose
 puts "rfe: global route from [clock format [clock seconds] -format %T]"
 if {[llength $lanes]} {
     pin_access
+    # M2 at 0.6, as in the flow's global route at such a level (flow/global_route.tcl)
+    set_global_routing_layer_adjustment M2 0.6
     global_route -congestion_iterations 10 -allow_congestion -congestion_report_file $build/congestion.rpt
     source flow/lift_crossings.tcl
     set guides $build/route.guide

@@ -28,6 +28,13 @@ if {[llength $lanes]} {
     }
     puts "rfe: non-default rule taken off $plain nets"
 }
+# At such a level, nets that cross a lane ran their legs between repeaters and crossing on M2 (top-15: 23.7 mm of
+# M2 and 7.1 of M4 in the crossing nets' horizontal guides, legs up to 62 um and 150 to 210 ps a crossing at SS).
+# With M2's capacity cut to 0.4 at this stage, the same database's guides held 14.7 mm of M2 and 14.3 of M4, whose
+# wires have about half the resistance. The placer never sees this adjustment.
+if {[llength $lanes]} {
+    set_global_routing_layer_adjustment M2 0.6
+}
 global_route -congestion_iterations [expr {[llength $lanes] ? 10 : 50}] \
     -congestion_report_file $::env(RFE_BUILD)/reports/congestion.rpt -allow_congestion -verbose
 estimate_parasitics -global_routing
