@@ -343,6 +343,7 @@ Records:
 - ``lane_signoff.rst``: the first routed lane and its sign-off run (lane-7d)
 - ``top_first_tree.rst``: the top's tree, its tie net and the lane's clk pin (top-8)
 - ``lane_port_skew.rst``: the port-skew trim after the closing stage (lane-11)
+- ``mutants.rst``: the mutants that the bench does not catch, and why
 
 Open at placement
 -----------------

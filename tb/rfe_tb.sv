@@ -207,6 +207,7 @@ module rfe_tb;
   bit invalidate_pending = 0;
   longint invalidate_w_cycle = 0;
   bit invalidate_bvalid_seen = 0;
+  longint invalidate_bvalid_cycle = -1;
   longint invalidate_b_cycle = -1;
   int generation_after_invalidate = -1;
   int invalidate_count = 0;
@@ -272,6 +273,7 @@ module rfe_tb;
     logic [3:0] strobe;
     int w_lag;
     int ready_lag;
+    int b_hold;
   } lite_op_t;
   lite_op_t lite_ops [$];
   lite_op_t lite_op;
@@ -288,6 +290,7 @@ module rfe_tb;
   int lite_aw_wait;
   int lite_w_wait;
   int lite_ready_wait;
+  int lite_b_hold;
   bit lite_aw_done;
   bit lite_w_done;
   bit lite_ar_done;
@@ -582,6 +585,7 @@ module rfe_tb;
     lite_rdata_q = lite_rdata;
     if (lite_bvalid && invalidate_pending && !invalidate_bvalid_seen) begin
       invalidate_bvalid_seen = 1;
+      invalidate_bvalid_cycle = cycle;
       if (lanes_pending() != 0)
         fail($sformatf("invalidate response with %0d requests still returning rows", lanes_pending()));
       if (memory_outstanding != 0)
@@ -641,6 +645,7 @@ module rfe_tb;
       lite_aw_wait = lite_op.w_lag < 0 ? -lite_op.w_lag : 0;
       lite_w_wait = lite_op.w_lag > 0 ? lite_op.w_lag : 0;
       lite_ready_wait = lite_op.ready_lag;
+      lite_b_hold = lite_op.b_hold;
       lite_aw_done = 0;
       lite_w_done = 0;
       lite_ar_done = 0;
@@ -672,7 +677,12 @@ module rfe_tb;
     if ((lite_op.kind == 1 || (lite_aw_done && lite_w_done)) && (lite_op.kind == 0 || lite_ar_done) &&
         lite_ready_wait > 0)
       lite_ready_wait--;
-    lite_bready <= lite_op.kind != 1 && lite_aw_done && lite_w_done && !lite_b_done && lite_ready_wait == 0;
+
+    // Hold lite_bready low for b_hold lite_clk cycles once lite_bvalid is seen
+    if (lite_bvalid && lite_b_hold > 0)
+      lite_b_hold--;
+    lite_bready <= lite_op.kind != 1 && lite_aw_done && lite_w_done && !lite_b_done && lite_ready_wait == 0 &&
+                   lite_b_hold == 0;
     lite_rready <= lite_op.kind != 0 && lite_ar_done && !lite_r_done && lite_ready_wait == 0;
   endfunction
 
@@ -791,6 +801,11 @@ module rfe_tb;
       lite_rvalid_q = 0;
     end
 
+    // Check that an invalidate holds requests until its B transfer
+    if (core_armed && rst_n && invalidate_pending && invalidate_bvalid_seen && req_ready)
+      fail($sformatf("req_ready high %0d cycles after the invalidate's lite_bvalid, before its B transfer",
+                     cycle - invalidate_bvalid_cycle));
+
     // Drive the resets
     core_next = 1;
     if (core_reset_remaining > 0) begin
@@ -875,7 +890,8 @@ module rfe_tb;
   endtask
 
   task automatic lite_access(int kind, logic [11:0] address, logic [31:0] data, logic [3:0] strobe,
-                             output logic [31:0] read_data, output bit aborted, input int ready_lag = -1);
+                             output logic [31:0] read_data, output bit aborted, input int ready_lag = -1,
+                             input int b_hold = 0);
     lite_op_t op;
     int number;
     op.kind = kind;
@@ -884,6 +900,7 @@ module rfe_tb;
     op.strobe = strobe;
     op.w_lag = lite_random_lag && kind == 0 ? int'($urandom % 5) - 2 : 0;
     op.ready_lag = ready_lag >= 0 ? ready_lag : lite_random_lag ? int'($urandom % 3) : 0;
+    op.b_hold = b_hold;
     lite_issued++;
     number = lite_issued;
     lite_ops.push_back(op);
@@ -892,10 +909,11 @@ module rfe_tb;
     read_data = lite_read_data.exists(number) ? lite_read_data[number] : 32'd0;
   endtask
 
-  task automatic lite_write(logic [11:0] address, logic [31:0] data, logic [3:0] strobe = 4'hF, int ready_lag = -1);
+  task automatic lite_write(logic [11:0] address, logic [31:0] data, logic [3:0] strobe = 4'hF, int ready_lag = -1,
+                            int b_hold = 0);
     logic [31:0] unused;
     bit aborted;
-    lite_access(0, address, data, strobe, unused, aborted, ready_lag);
+    lite_access(0, address, data, strobe, unused, aborted, ready_lag, b_hold);
     if (aborted)
       fail($sformatf("register write to %03h cut short", address));
   endtask
@@ -1486,9 +1504,9 @@ module rfe_tb;
 
   // Invalidate against misses in flight
 
-  task automatic invalidate(int next_generation, int ready_lag = -1);
+  task automatic invalidate(int next_generation, int ready_lag = -1, int b_hold = 0);
     generation_after_invalidate = next_generation;
-    lite_write(CTRL, 32'h3, 4'hF, ready_lag);
+    lite_write(CTRL, 32'h3, 4'hF, ready_lag, b_hold);
     @(posedge clk);
     if (generation != next_generation)
       fail($sformatf("picture generation %0d after the invalidate, expected %0d", generation, next_generation));
@@ -1625,16 +1643,23 @@ module rfe_tb;
       random_traffic(10 * round);
       cycles(5 * round);
       start = cycle;
+
+      // Hold lite_bready low for 100 lite_clk cycles after lite_bvalid rises, since the drain may outlast the lag alone
       fork
-        invalidate(generation + 1, 200);
+        invalidate(generation + 1, 200, 100);
         begin
           wait (invalidate_pending);
           random_traffic(20);
         end
       join
+      $display("invalidate: lite_bvalid %0d cycles after the write, B transfer %0d cycles after lite_bvalid",
+               invalidate_bvalid_cycle - start, invalidate_b_cycle - invalidate_bvalid_cycle);
       if (invalidate_b_cycle - start < 400)
         fail($sformatf("bench error: invalidate B transfer %0d cycles after the write, before lite_bready rose",
                        invalidate_b_cycle - start));
+      if (invalidate_b_cycle - invalidate_bvalid_cycle < 200)
+        fail($sformatf("bench error: invalidate B transfer %0d cycles after lite_bvalid, not held by lite_bready",
+                       invalidate_b_cycle - invalidate_bvalid_cycle));
       wait_drained();
     end
     $display("invalidate: %0d invalidates, picture generation %0d", invalidate_count, generation);

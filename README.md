@@ -58,7 +58,7 @@ also recorded there, unless a row names another run.
 | throughput model | 3,257 | 1,323 at depth 8, 1,591 at depth 16 | `doc/throughput.rst` |
 | bench | 12 runs, self-checking | all 12 pass | `make bench` |
 | coverage | 90% of lines and branches | 100% of both, top and lane, one exclusion with its reason | CI, `make coverage` |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | CI, `make bench-mutants` |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20; the three survivors change nothing that the specification states | CI, `make bench-mutants`, `runs/mutants.rst` |
 | Murphi models | no error | both pass, every planted fault found | `doc/models.rst` |
 | four-state reset run | no unknown control output | passes | `tests/xprop/run.sh` |
 
