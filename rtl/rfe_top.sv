@@ -302,9 +302,24 @@ module rfe_top (
     .gclk(lane_fill_clock)
   );
 
-  always_ff @(posedge lane_fill_clock) begin
-    lane_fill_slot <= fill_slot;
-    lane_fill_beat <= fill_beat;
+  // Gate each lane's slot and beat on its own valid
+  // Under the one gate, the slot registers stood beside their lanes up to 360 um apart, and that gate's tree
+  // reached them through repair repeaters: 332.8 ps of clock slew at TT in top-15's sign-off run, and 730 ps of
+  // clock latency at FF on top-16's routed layout (hold -197.7 ps before the closing stage).
+  for (genvar lane = 0; lane < 4; lane++) begin : g_fill_lane
+    logic lane_clock;
+
+    rfe_clock_gate u_gate (
+      .clk(clk),
+      .enable(fill_valid[lane]),
+      .scan_en(scan_en),
+      .gclk(lane_clock)
+    );
+
+    always_ff @(posedge lane_clock) begin
+      lane_fill_slot[6*lane +: 6] <= fill_slot[6*lane +: 6];
+      lane_fill_beat[3*lane +: 3] <= fill_beat[3*lane +: 3];
+    end
   end
 
   // Only the 10-bit samples are staged; the master sends container bits 5:0 as zeros
