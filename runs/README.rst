@@ -294,6 +294,15 @@ taps and buffers included.
      - 
      - 91 (router), 7 (deck)
      - 5,597
+   * - top-16
+     - a1dc196, lane-11 views, flow of f015463
+     - GDS, closing stage's own extraction, not signed off
+     - -259.7
+     - -14,992
+     - -6.1 (fast)
+     - 
+     - 766 (router)
+     - not measured
 
 Lane-1 to lane-4 and top-1 to top-3 ran on the RTL of their commit with
 the flow as it stood then; the records below say what changed between
@@ -344,6 +353,7 @@ Records:
 - ``top_first_tree.rst``: the top's tree, its tie net and the lane's clk pin (top-8)
 - ``lane_port_skew.rst``: the port-skew trim after the closing stage (lane-11)
 - ``mutants.rst``: the mutants that the bench does not catch, and why
+- ``top_fourth_route.rst``: the closing stage's congestion at the request pins (top-16)
 
 Open at placement
 -----------------

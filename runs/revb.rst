@@ -185,6 +185,19 @@ left. The 26 slew violations after extraction are pins of revision A's
 clock tree over 75 ps at the slow corner, up to 93.6 ps at
 ``clkbuf_leaf_0_clk_regs/A``; the frozen tree keeps them.
 
+Lane-11, revision B
+-------------------
+
+The same ECO on lane-11 (lane-10 with two split buffers at SLVT) gave
+setup +1.6 ps and hold -8.7 ps after ``repair_design``, +11.2 ps and +5.0
+ps after setup recovery, and the same figures as lane-10's once routed and
+extracted: +6.2 ps and -1.3 ps on one shift path (``u_merge.second_rotated[221]`` into
+an SI pin of ``u_output``), with 26 slew violations on revision A's tree.
+It moved the same 34 start cells and routed with no marker left. Its
+recorded sign-off run gives SIGNOFF OPEN with 26 checks passing; the port
+skew that revision A's tree gave it (47.44 ps) is now 40.1 ps and passes,
+so its pending row is gone.
+
 Top-14, revision B
 ------------------
 

@@ -82,13 +82,21 @@ checks; every failing item is listed in `signoff/pending` with its figure
 and cause, and a second run on the same layout gave SIGNOFF OPEN with 21
 checks passing.
 
-Revision B of the lane (10 ps of hold uncertainty, 75 ps of transition) is
-routed, and its sign-off run passes 25 checks, frozen among them. It
-misses hold at FF by 1.3 ps on one shift path, keeps 26 clock
-tree pins over 75 ps that the frozen tree cannot change, and has revision
-A's port skew (`runs/revb.rst`, `signoff/pending`); a run repeated after
-the top's RTL change, on the same layout, gave SIGNOFF OPEN with 26
-checks passing. The top's revision B ECO, run on top-15 with every signal
+Top-16 (`runs/top_fourth_route.rst`) took the request gate change, lane-11's
+views and M2 at 0.6 in the global routes to GDS. Its own route gained 20 ps
+at SS over top-15, but its closing stage left 766 router markers, 722 of
+them in the strip between lane 0's north edge and the die's edge where the
+request pins come down, and setup at -259.7 ps in its own extraction, so
+it was not signed off and top-15 stays the best routed top. Its record
+traces the hold buffers behind that congestion to gated subtrees clocked up
+to 230 ps before the register tree at FF.
+
+Revision B of the lane (10 ps of hold uncertainty, 75 ps of transition) was
+run again on lane-11 and moved the same 34 start cells. Its recorded
+sign-off run gives SIGNOFF OPEN with 26 checks passing, frozen and port
+skew among them. It misses hold at FF by 1.3 ps on one shift path and keeps
+26 clock tree pins over 75 ps that the frozen tree cannot change
+(`runs/revb.rst`, `signoff/pending`). The top's revision B ECO, run on top-15 with every signal
 net routed again, now reaches GDS, but its own extraction gives setup
 -420.9 ps at SS, hold -56.4 ps at FF, 1,775 pins over 75 ps and 656 router
 markers, and it has no sign-off run yet (`runs/revb.rst`).
@@ -102,7 +110,7 @@ transport stage to the top, after top-14's sign-off run missed setup by
 request gate on `req_ready` alone, after top-15's sign-off run missed
 setup by 96.4 ps at SS from `req_valid` to that gate's enable; the request
 register then also loads while no request is offered, and `request_valid`
-still records the handshake. The commit after it gives each lane's slot and
+still records the handshake. Commit da909ee gives each lane's slot and
 beat registers in the fill transport stage a clock gate of their own,
 after top-15's sign-off run measured 332.8 ps of clock slew at those
 registers and top-16's routed layout 730 ps of clock latency at FF. The lane's RTL is unchanged, and lane-10 and
