@@ -215,8 +215,6 @@ module rfe_axi_read (
   end
 
   logic record_clock;
-  logic stage_clock;
-  logic ar_clock;
 
   rfe_clock_gate u_record_gate (
     .clk(clk),
@@ -275,19 +273,17 @@ module rfe_axi_read (
     end
   end
 
-  rfe_clock_gate u_stage_gate (
-    .clk(clk),
-    .enable(stage_free & record_valid),
-    .scan_en(scan_en),
-    .gclk(stage_clock)
-  );
-
-  always_ff @(posedge stage_clock) begin
-    stage_id <= record_id;
-    stage_offset <= record_offset;
-    stage_long <= record_long;
-    stage_sum <= reduced[12][0];
-    stage_carry <= reduced[12][1];
+  // Load the stage and AR registers through enables, not clock gates
+  // Their enables take axi_arready, whose input budget left no time for a gate's enable clocked ahead of the
+  // registers: -116.8 and -103.6 ps at SS at the tree stage, with the lanes off the top's clock tree.
+  always_ff @(posedge clk) begin
+    if (stage_free & record_valid) begin
+      stage_id <= record_id;
+      stage_offset <= record_offset;
+      stage_long <= record_long;
+      stage_sum <= reduced[12][0];
+      stage_carry <= reduced[12][1];
+    end
   end
 
   // Block address, modulo 2^32
@@ -302,17 +298,12 @@ module rfe_axi_read (
     end
   end
 
-  rfe_clock_gate u_ar_gate (
-    .clk(clk),
-    .enable(ar_free & stage_valid),
-    .scan_en(scan_en),
-    .gclk(ar_clock)
-  );
-
-  always_ff @(posedge ar_clock) begin
-    axi_araddr <= {block, stage_offset, 5'd0};
-    axi_arlen <= stage_id[2] ? {7'd0, stage_long} : 8'd7;
-    axi_arid <= {1'b0, stage_id};
+  always_ff @(posedge clk) begin
+    if (ar_free & stage_valid) begin
+      axi_araddr <= {block, stage_offset, 5'd0};
+      axi_arlen <= stage_id[2] ? {7'd0, stage_long} : 8'd7;
+      axi_arid <= {1'b0, stage_id};
+    end
   end
 
   // Read data register

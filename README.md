@@ -103,7 +103,7 @@ markers, and it has no sign-off run yet (`runs/revb.rst`).
 
 ## RTL freeze
 
-The RTL was frozen at commit d55f37f. Three changes have been made since,
+The RTL was frozen at commit d55f37f. Four changes have been made since,
 each with its reason in its commit message. Commit 47160ee adds the fill
 transport stage to the top, after top-14's sign-off run missed setup by
 325.6 ps at SS on the fill paths. Commit a1dc196 opens the dispatcher's
@@ -113,7 +113,11 @@ register then also loads while no request is offered, and `request_valid`
 still records the handshake. Commit da909ee gives each lane's slot and
 beat registers in the fill transport stage a clock gate of their own,
 after top-15's sign-off run measured 332.8 ps of clock slew at those
-registers and top-16's routed layout 730 ps of clock latency at FF. The lane's RTL is unchanged, and lane-10 and
+registers and top-16's routed layout 730 ps of clock latency at FF. The
+next loads the AXI4 master's stage and AR registers through enables instead
+of clock gates, whose enables take `axi_arready`: a tree-stage trial with
+the lanes off the top's tree missed setup there by 116.8 and 103.6 ps at
+SS, and by under 5 ps anywhere else. The lane's RTL is unchanged, and lane-10 and
 lane-11 are built from d55f37f's lane sources; top-15 is built from
 47160ee. A later RTL
 change needs a reason from a report, a review finding or a failing test,
