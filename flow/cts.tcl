@@ -66,6 +66,18 @@ foreach inst [$block getInsts] {
         lappend lanes $inst
     }
 }
+# Take the lanes' clk pins off the tree too
+# With the lanes on it, the tree builder delayed the register tree by about 250 ps against the lanes' insertion
+# delay but left the gated subtrees undelayed: on top-16 the gated registers were clocked up to 230 ps before the
+# others at FF, and the closing stage's hold repair strung up to 18 buffers on a shift path between them. Each
+# lane is hung on the built tree below, early by its own insertion delay.
+set lane_pins {}
+foreach lane $lanes {
+    set pin [$lane findITerm clk]
+    lappend lane_pins [list $lane [$pin getNet]]
+    $pin disconnect
+}
+puts "rfe: [llength $lane_pins] lane clock pins taken off the tree"
 clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
     -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 30 -repair_clock_nets
 
@@ -148,6 +160,35 @@ foreach entry $srams {
     insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -load_pins [get_pins "[$sram getName]/clk"] -buffer_name $name \
         -location [list $buffer_x [expr {$y / double($dbu)}]]
     puts "rfe: [$sram getName] on $name from [$parent getName], beside [$leaf getName]"
+}
+
+# Hang each lane's clk pin on the clock root through a trunk of its own, a BUFx16f every 60 um from the port
+# to a BUFx8 beside the pin; the pin is delayed to its target below. Tapped at the tree's first level (trial on
+# top-16's placement), the lanes' pins arrived 20 to 122 ps after their targets at SS.
+set clock_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set port_x [expr {[$clock_box xMax] / double($dbu)}]
+set port_y [expr {[$clock_box yMin] / double($dbu)}]
+foreach entry $lane_pins {
+    lassign $entry lane root
+    set name [$lane getName]
+    set pin [$lane findITerm clk]
+    set box [$pin getBBox]
+    set pin_x [expr {[$box xMin] / double($dbu) - 2.0}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    $pin connect $root
+    insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -load_pins [get_pins $name/clk] -buffer_name clkbuf_lane_$name \
+        -location [list $pin_x $pin_y]
+    set load [lindex [get_pins -of_objects [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins $name/clk]] \
+        -filter "direction == output"]] -filter "direction == input"] 0]
+    set steps [expr {int((abs($pin_x - $port_x) + abs($pin_y - $port_y)) / 60.0)}]
+    for {set step $steps} {$step >= 1} {incr step -1} {
+        set fraction [expr {$step / double($steps + 1)}]
+        insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L -load_pins $load -buffer_name clkbuf_lane_${name}_$step \
+            -location [list [expr {$port_x + $fraction * ($pin_x - $port_x)}] [expr {$port_y + $fraction * ($pin_y - $port_y)}]]
+        set load [lindex [get_pins -of_objects [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $load] \
+            -filter "direction == output"]] -filter "direction == input"] 0]
+    }
+    puts "rfe: $name clk on [$root getName] through $steps repeaters"
 }
 
 # Drive each clock port's wire to its root from a buffer beside the pin

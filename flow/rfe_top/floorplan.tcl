@@ -191,7 +191,9 @@ set port_gap [list [expr {$keepout_y - 4.0}] [expr {$keepout_y + $keepout_size +
 place_pin -pin_name clk -layer M4 -location [list 0 [expr {[lindex $port_gap 0] - 2.0}]] -pin_size {0.024 0.192}
 # rst_n enters at the north end of the west edge, next to the dispatcher, whose req_ready takes it directly.
 place_pin -pin_name rst_n -layer M4 -location [list 0 [expr {$die_height - 20.0}]] -pin_size {0.024 0.192}
-set_io_pin_constraint -region top:0-[expr {$west_column + 40.0}] -pin_names $north
+# The request pins stay above the west column: placed above lane 0 (x = 71 to 90 um on top-16), their nets ran
+# west along the 4.8 um strip north of the lane, where top-16's closing stage left 722 of its 766 router markers.
+set_io_pin_constraint -region top:0-$west_column -pin_names $north
 set_io_pin_constraint -region left:* -pin_names $west
 set_io_pin_constraint -region bottom:0-[expr {$west_column + 40.0}] -pin_names $south
 place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2 -min_distance 0.192 \
