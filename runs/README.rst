@@ -303,6 +303,15 @@ taps and buffers included.
      - 
      - 766 (router)
      - not measured
+   * - top-17
+     - a316573, lane-11 views, flow of 13d879f
+     - sign-off, after the closing stage and the port-skew trim
+     - -142.4
+     - -2,892
+     - -1.8 (fast)
+     - 
+     - 5 (router), 0 (deck)
+     - 5,246
 
 Lane-1 to lane-4 and top-1 to top-3 ran on the RTL of their commit with
 the flow as it stood then; the records below say what changed between
@@ -354,6 +363,7 @@ Records:
 - ``lane_port_skew.rst``: the port-skew trim after the closing stage (lane-11)
 - ``mutants.rst``: the mutants that the bench does not catch, and why
 - ``top_fourth_route.rst``: the closing stage's congestion at the request pins (top-16)
+- ``top_fifth_route.rst``: the top's tree with the lanes off it (top-17)
 
 Open at placement
 -----------------

@@ -79,15 +79,26 @@ the strip (x = 30 to 100 um, y = 440 um to the edge). The overflow in
 the strip was 2,735 with none, 3,516 with 0.25 and 2,896 with 0, so the
 region setting does not restore the capacity that the strip lacks.
 
-What follows
-------------
+What followed
+-------------
+
+Three changes went into top-17 (``top_fifth_route.rst``), each judged at
+the tree stage:
 
 - Per-lane gates for the fill stage's slot and beat registers (commit
-  da909ee). A placement and tree run of that RTL on four threads gave
-  clock pins of 77.9 ps at the tree stage (top-16: 147.3 ps) and TNS -276.9
-  ps, with setup -143.9 ps on ``axi_arready`` into the AXI master's stage
-  and AR gates, whose enables take that input directly.
+  da909ee). A placement and tree run of that RTL on top-16's floorplan, on
+  three threads, gave clock pins of 77.9 ps at the tree stage (top-16:
+  147.3 ps) and TNS -276.9 ps, with setup -143.9 ps on ``axi_arready``
+  into the AXI master's stage and AR gates, whose enables take that input.
 - The lanes' clk pins taken off the tree during clock tree synthesis, as
-  the SRAMs' are, so that the gated subtrees and the register tree are
-  balanced alike.
-- The request pins placed above the west column instead of above lane 0.
+  the SRAMs' are, and hung on the clock root through trunks of their own
+  (commit 13d879f). The tree builder had treated the clock gates as the
+  macro sinks and the lanes with them, and put its 20 delay buffers in
+  front of the register tree only. On the same placement the top's mean
+  register latency fell from 687 to 469 ps at SS and TNS to -243.3 ps;
+  tapped at the tree's first level instead of a trunk, lane 3's pin
+  arrived 122 ps after its target. The worst paths left were the two AXI
+  gates (-125.5 and -106.2 ps) and then -4.4 ps.
+- The AXI master's stage and AR registers loaded through enables instead
+  of clock gates (commit a316573), and the request pins kept above the
+  west column (commit 13d879f).

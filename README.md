@@ -8,7 +8,7 @@ to the interpolation filter, one row per cycle from each of four lanes. It is
 built in the ASAP7 kit for 1.1 GHz: a top level `rfe_top` with four hardened
 lanes `rfe_lane`, 26 SRAMs in all.
 
-![Final top level (top-15): four lanes at the east, edge-store banks, bounds SRAMs and the keep-out in the west column](doc/images/rfe_top_final.png)
+![Final top level (top-17): four lanes at the east, edge-store banks, bounds SRAMs and the keep-out in the west column](doc/images/rfe_top_final.png)
 
 **The design is not signed off.** The lane's sign-off run on lane-11 gives
 SIGNOFF PASS; the top and both revision B levels are open, and `make
@@ -20,9 +20,9 @@ state of each target.
 
 Lane figures are from the sign-off run of lane-11 (RTL of commit d55f37f,
 lane-10's layout with the port-skew trim of `flow/port_skew.tcl`),
-recorded in `runs/signoff.csv`; top figures are from top-15 (RTL of commit 47160ee
-with the fill transport stage, lane-10's views, flow of commit 7789f5a),
-also recorded there, unless a row names another run.
+recorded in `runs/signoff.csv`; top figures are from top-17 (RTL of commit
+a316573, lane-11's views, flow of commit 13d879f), also recorded there,
+unless a row names another run.
 
 | target | specification | measured | where |
 |---|---|---|---|
@@ -37,19 +37,19 @@ also recorded there, unless a row names another run.
 | lane hold buffers | under 10% of cell area | 7.22% | `make check-hold-rfe_lane` on lane-11 |
 | lane SLVT share | 35% of cells at most | 6.9% | `make check-slvt-rfe_lane` on lane-11 |
 | lane scan chains | at most 1,600 flops, every flop on a chain, shift through each | 4 chains of 1,382 to 1,383, all 5,531 flops, shift passes | `make check-scan-rfe_lane` on lane-11 |
-| top setup, SS, 27 ps uncertainty | slack at least 0 at 909 ps | -191.7 ps, 197 endpoints (-27.4 ps at TT on one) | top-15 sign-off |
-| top hold, FF | slack at least 0 | -8.4 ps, 11 endpoints | top-15 sign-off |
-| top DRC | clean | seven markers (M4.S.2, M5.S.2, V5.S.1-2-3) at the keep-out's north-east corner and lane 1's edge-store bank | top-15 sign-off |
-| top routing and LVS | clean | 91 router markers, 29 shorts (16 shorted groups), at the same two places | top-15 sign-off |
-| top signal slew | 100 ps | 775 pins over at SS, up to 420.1 ps | top-15 sign-off |
-| top clock-pin slew at TT, port skew at SS | 60 ps, 45.45 ps | 332.8 ps (the fill stage's gated clock), 66.1 ps | top-15 sign-off |
-| top static drop, from the bumps | 2.0% of the supply | VDD 1.58%, VSS 2.16% at a bounds SRAM | top-15 sign-off |
-| top power on the workload, TT | stated, no limit | 196.0 mW, 185.0 mW of it in the lanes and SRAMs | top-15 sign-off |
-| top hold buffers, SLVT share | under 10%, 35% at most | 9.74%, 7.9% | `make check-hold-rfe_top`, `check-slvt-rfe_top` on top-15 |
+| top setup, SS, 27 ps uncertainty | slack at least 0 at 909 ps | -142.4 ps, 91 endpoints (TT passes, +97.7 ps) | top-17 sign-off |
+| top hold, FF | slack at least 0 | -1.8 ps, 5 endpoints | top-17 sign-off |
+| top DRC | clean | passes, no deck marker | top-17 sign-off |
+| top routing and LVS | clean | 5 router markers against the keep-out's obstruction, no short between nets; LVS passes | top-17 sign-off |
+| top signal slew | 100 ps | 761 pins over at SS, up to 374.4 ps | top-17 sign-off |
+| top clock-pin slew at TT, port skew at SS | 60 ps, 45.45 ps | 131.1 ps (17 pins over), 44.4 ps (passes) | top-17 sign-off |
+| top static drop, from the bumps | 2.0% of the supply | VDD 1.66%, VSS 2.16% at a bounds SRAM | top-17 sign-off |
+| top power on the workload, TT | stated, no limit | 195.2 mW, 184.9 mW of it in the lanes and SRAMs | top-17 sign-off |
+| top hold buffers, SLVT share | under 10%, 35% at most | 5.37%, 11.9% | `make check-hold-rfe_top`, `check-slvt-rfe_top` on top-17 |
 | top clock-tree slew, every corner and mode | the constraints' 100 ps | 401.3 ps at SS (`u_axi.g_queue[2].g_entry[6].u_gate.u_cell/CLK`), 108 of 7,002 `clk` pins and one `lite_clk` pin (115.6 ps) over | `make check-clock-slew-rfe_top` on top-15 |
-| top scan chains | at most 1,600 flops, shift through each | 3 `clk` chains of 1,471 to 1,473 and one `lite_clk` chain of 100, with the lanes' 16; all 20 shift | `make check-scan-rfe_top` on top-15 |
+| top scan chains | at most 1,600 flops, shift through each | 3 `clk` chains of 1,471 to 1,473 and one `lite_clk` chain of 100, with the lanes' 16; all 20 shift | `make check-scan-rfe_top` on top-17 |
 | flat timing, SS and FF | slack at least 0 | setup -191.7 ps at SS (`u_axi.spare_data` into lane 3's edge-store bank; -174.6 ps across a lane boundary), hold +31.9 ps at SS and -10.0 ps at FF (the fill stage into lane 2's fill registers); SI checks left out while `scan_en` holds every SE pin at 0 | `make check-flat-timing` on top-15 and lane-10 |
-| whole engine | 108,000 cells (plan) | 111,542 | top-15 sign-off |
+| whole engine | 108,000 cells (plan) | 111,741 | top-17 sign-off |
 | rows per 1,000 cycles (workload) | at least 3,257 | 753 at depth 6 (756 before the fill stage; 1,143 at depth 8 before it) | bench `test=workload`, `runs/size.rst` |
 | hit latency | 12 cycles at most | 11 cycles | bench `test=latency` |
 | edge-store latency | stated by the specification: 16 | 16 cycles | bench `test=latency` |
@@ -67,29 +67,22 @@ format: the model's port bound alone is about 2,420 rows per 1,000 cycles
 (`doc/throughput.rst`, design review R14). The queue depth was set to 6 by
 the size plan, which costs a third of the measured row rate.
 
-Top-15 is the third routed top (`runs/top_third_route.rst`). Its RTL adds
-a fill transport stage between the AXI4 master and the lanes' fill pins,
-as the architecture's floorplan provides, since top-14 missed setup by
-325.6 ps at SS on those paths. Its closing stage leaves buffers under x4
-out of the slew and setup repairs, and routes every signal net again from
-new guides, after the detailed route that kept the unchanged nets' wires
-stopped three times with `DRT-1231`. Setup is -191.7 ps at SS: lane
-crossings are routed with M2 legs of up to 62 um between their repeaters
-and the crossing column, which the global router chooses, and the closing
-stage's repairs, timed without their new nets' wires, were again undone by
-its routing. Its sign-off run, recorded in `runs/signoff.csv`, passes 20
-checks; every failing item is listed in `signoff/pending` with its figure
-and cause, and a second run on the same layout gave SIGNOFF OPEN with 21
-checks passing.
-
-Top-16 (`runs/top_fourth_route.rst`) took the request gate change, lane-11's
-views and M2 at 0.6 in the global routes to GDS. Its own route gained 20 ps
-at SS over top-15, but its closing stage left 766 router markers, 722 of
-them in the strip between lane 0's north edge and the die's edge where the
-request pins come down, and setup at -259.7 ps in its own extraction, so
-it was not signed off and top-15 stays the best routed top. Its record
-traces the hold buffers behind that congestion to gated subtrees clocked up
-to 230 ps before the register tree at FF.
+Top-17 is the fifth routed top (`runs/top_fifth_route.rst`). The lanes'
+clk pins are off the tree while it is built and hang on the clock root
+through trunks of their own, so that the gated subtrees and the register
+tree are balanced alike; the fill stage's slot and beat registers have a
+gate for each lane, the AXI4 master's stage and AR registers load through
+enables, and the request pins stand above the west column. Its closing
+stage added 1,317 cells, where top-16's added 4,728, and routed to 5
+markers. Setup is -142.4 ps at SS on 91 endpoints and passes at TT: the
+fill stage's broadcast data cross two lanes to reach lane 0, and the
+dispatcher's outputs cross to lane 3. Its recorded sign-off run passes 20
+checks. It failed four more only on pending rows that no longer matched a
+failure (the port skew now passes, and DRC, LVS and the routing shorts are
+clean); those rows are removed and the others renewed from its figures,
+with no second run yet. Top-15 (`runs/top_third_route.rst`) and top-16
+(`runs/top_fourth_route.rst`, not signed off: 766 router markers where
+the request pins came down north of lane 0) are recorded as they were.
 
 Revision B of the lane (10 ps of hold uncertainty, 75 ps of transition) was
 run again on lane-11 and moved the same 34 start cells. Its recorded
@@ -99,7 +92,9 @@ skew among them. It misses hold at FF by 1.3 ps on one shift path and keeps
 (`runs/revb.rst`, `signoff/pending`). The top's revision B ECO, run on top-15 with every signal
 net routed again, now reaches GDS, but its own extraction gives setup
 -420.9 ps at SS, hold -56.4 ps at FF, 1,775 pins over 75 ps and 656 router
-markers, and it has no sign-off run yet (`runs/revb.rst`).
+markers, and it has no sign-off run yet (`runs/revb.rst`). The ECO has not
+been run on top-17, and `signoff/rfe_top_revb.toml` still lists top-15's
+moved cells under `[frozen]`.
 
 ## RTL freeze
 
@@ -119,7 +114,7 @@ of clock gates, whose enables take `axi_arready`: a tree-stage trial with
 the lanes off the top's tree missed setup there by 116.8 and 103.6 ps at
 SS, and by under 5 ps anywhere else. The lane's RTL is unchanged, and lane-10 and
 lane-11 are built from d55f37f's lane sources; top-15 is built from
-47160ee. A later RTL
+47160ee and top-17 from a316573. A later RTL
 change needs a reason from a report, a review finding or a failing test,
 named in its commit message.
 
