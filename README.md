@@ -46,9 +46,9 @@ unless a row names another run.
 | top static drop, from the bumps | 2.0% of the supply | VDD 1.66%, VSS 2.16% at a bounds SRAM | top-17 sign-off |
 | top power on the workload, TT | stated, no limit | 195.2 mW, 184.9 mW of it in the lanes and SRAMs | top-17 sign-off |
 | top hold buffers, SLVT share | under 10%, 35% at most | 5.37%, 11.9% | `make check-hold-rfe_top`, `check-slvt-rfe_top` on top-17 |
-| top clock-tree slew, every corner and mode | the constraints' 100 ps | 401.3 ps at SS (`u_axi.g_queue[2].g_entry[6].u_gate.u_cell/CLK`), 108 of 7,002 `clk` pins and one `lite_clk` pin (115.6 ps) over | `make check-clock-slew-rfe_top` on top-15 |
+| top clock-tree slew, every corner and mode | the constraints' 100 ps | 286.6 ps at SS (`clkbuf_leaf_65_clk_regs/A`), 105 of 6,680 `clk` tree pins over; `lite_clk` within | `make check-clock-slew-rfe_top` on top-17 |
 | top scan chains | at most 1,600 flops, shift through each | 3 `clk` chains of 1,471 to 1,473 and one `lite_clk` chain of 100, with the lanes' 16; all 20 shift | `make check-scan-rfe_top` on top-17 |
-| flat timing, SS and FF | slack at least 0 | setup -191.7 ps at SS (`u_axi.spare_data` into lane 3's edge-store bank; -174.6 ps across a lane boundary), hold +31.9 ps at SS and -10.0 ps at FF (the fill stage into lane 2's fill registers); SI checks left out while `scan_en` holds every SE pin at 0 | `make check-flat-timing` on top-15 and lane-10 |
+| flat timing, SS and FF | slack at least 0 | setup -152.7 ps at SS (the fill stage into lane 0's fill registers), hold +19.5 ps at SS and -12.4 ps at FF (lane 3's edge request into the top's edge store); SI checks left out while `scan_en` holds every SE pin at 0 | `make check-flat-timing` on top-17 and lane-11 |
 | whole engine | 108,000 cells (plan) | 111,741 | top-17 sign-off |
 | rows per 1,000 cycles (workload) | at least 3,257 | 753 at depth 6 (756 before the fill stage; 1,143 at depth 8 before it) | bench `test=workload`, `runs/size.rst` |
 | hit latency | 12 cycles at most | 11 cycles | bench `test=latency` |
