@@ -70,7 +70,9 @@ Result
 
 The first lane-11 run failed only because its pending row for the port
 skew no longer matched a failure; with the row removed, the recorded run
-gave SIGNOFF PASS. The project's checks on lane-11 pass as on lane-10
+gave SIGNOFF PASS. The lane's bench runs through the top, so the top's
+later RTL changes made that report stale for the top's ``levels`` check;
+the run repeated on the RTL of commit a316573 gave SIGNOFF PASS again. The project's checks on lane-11 pass as on lane-10
 (scan shift through four chains, 6.9% SLVT, hold buffers 7.22% of cell
 area, clock-tree slew 93.8 ps at most).
 
