@@ -63,7 +63,10 @@ Sign-off
 The recorded sign-off run of top-17 gave SIGNOFF FAIL with 20 checks
 passing. Four checks failed only on pending rows written for top-15 that
 no longer matched a failure: the port skew, DRC, LVS and the routing
-shorts. The rows were removed and the others renewed from this run.
+shorts. The rows were removed and the others renewed from this run, and
+the lane's run was repeated on the current RTL, whose change since its
+last run had failed the top's ``levels`` check. The second top run,
+recorded, gave SIGNOFF OPEN with 23 checks passing.
 
 .. list-table::
    :header-rows: 1

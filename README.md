@@ -11,8 +11,9 @@ lanes `rfe_lane`, 26 SRAMs in all.
 ![Final top level (top-17): four lanes at the east, edge-store banks, bounds SRAMs and the keep-out in the west column](doc/images/rfe_top_final.png)
 
 **The design is not signed off.** The lane's sign-off run on lane-11 gives
-SIGNOFF PASS; the top and both revision B levels are open, and `make
-signoff` has not yet been run from a clean checkout. Every open item is
+SIGNOFF PASS; the top's run on top-17 gives SIGNOFF OPEN, both revision B
+levels are open, and `make signoff` has not yet been run from a clean
+checkout. Every open item is
 listed in `signoff/pending` with its figure, and the table below gives the
 state of each target.
 
@@ -76,11 +77,12 @@ enables, and the request pins stand above the west column. Its closing
 stage added 1,317 cells, where top-16's added 4,728, and routed to 5
 markers. Setup is -142.4 ps at SS on 91 endpoints and passes at TT: the
 fill stage's broadcast data cross two lanes to reach lane 0, and the
-dispatcher's outputs cross to lane 3. Its recorded sign-off run passes 20
-checks. It failed four more only on pending rows that no longer matched a
+dispatcher's outputs cross to lane 3. Its first sign-off run passed 20
+checks and failed four more only on pending rows that no longer matched a
 failure (the port skew now passes, and DRC, LVS and the routing shorts are
-clean); those rows are removed and the others renewed from its figures,
-with no second run yet. Top-15 (`runs/top_third_route.rst`) and top-16
+clean). With those rows removed, the others renewed from its figures and
+the lane's run repeated on the current RTL, the recorded second run gives
+SIGNOFF OPEN with 23 checks passing, levels among them. Top-15 (`runs/top_third_route.rst`) and top-16
 (`runs/top_fourth_route.rst`, not signed off: 766 router markers where
 the request pins came down north of lane 0) are recorded as they were.
 
