@@ -31,6 +31,10 @@ module rfe_bounds (
   logic          x_ce;
   logic          y_ce;
   logic [5:0]    address;
+  logic          held_write;
+  logic          held_y;
+  logic [5:0]    held_entry;
+  logic [27:0]   held_wdata;
 
   // Step a register access through the gap that req_ready leaves
   always_ff @(posedge clk) begin
@@ -50,33 +54,47 @@ module rfe_bounds (
   assign access_claim = state == CLAIM;
   assign access_done = state == DONE;
 
+  // Hold the access beside the SRAMs from the claim on
+  // The register block stands by the AXI4-Lite ports at the die's south end and the table by the dispatcher at its
+  // north end; its word address reached the SRAMs' address pins directly at -39.4 ps at SS in top-17's sign-off
+  // run. The register block keeps the access steady until it sees access_done, so the copy taken in CLAIM is the
+  // access that TAKE serves.
+  always_ff @(posedge clk) begin
+    if (state == CLAIM) begin
+      held_write <= access_write;
+      held_y <= access_y;
+      held_entry <= access_entry;
+      held_wdata <= access_wdata;
+    end
+  end
+
   // Share the SRAM port
-  assign take_x = (state == TAKE) & ~access_y;
-  assign take_y = (state == TAKE) & access_y;
+  assign take_x = (state == TAKE) & ~held_y;
+  assign take_y = (state == TAKE) & held_y;
   assign x_ce = read_valid | take_x;
   assign y_ce = read_valid | take_y;
-  assign address = (state == TAKE) ? access_entry : read_entry;
+  assign address = (state == TAKE) ? held_entry : read_entry;
 
   rfe_sram_64x28 u_x_table (
     .clk(clk),
     .ce(x_ce),
-    .we(take_x & access_write),
+    .we(take_x & held_write),
     .addr(address),
-    .wdata(access_wdata),
+    .wdata(held_wdata),
     .rdata(read_x)
   );
 
   rfe_sram_64x28 u_y_table (
     .clk(clk),
     .ce(y_ce),
-    .we(take_y & access_write),
+    .we(take_y & held_write),
     .addr(address),
-    .wdata(access_wdata),
+    .wdata(held_wdata),
     .rdata(read_y)
   );
 
   // The read-back is on the SRAM output while the access is done, and the register block captures it
-  assign access_rdata = access_y ? read_y : read_x;
+  assign access_rdata = held_y ? read_y : read_x;
 
   // Assertions wait for the first reset, because random-start runs begin
   // with arbitrary state. The flag is read by assertions only, so synthesis

@@ -19,7 +19,7 @@ module rfe_dispatch #(
   input  logic [27:0]  bounds_x,
   input  logic [27:0]  bounds_y,
   output logic [3:0]   disp_valid,
-  output logic [151:0] disp_data,
+  output logic [1:0][151:0] disp_data,
   input  logic [3:0]   disp_credit,
   output logic         credits_full
 );
@@ -41,7 +41,6 @@ module rfe_dispatch #(
   logic [95:0] lookup_request;
   logic        request_clock;
   logic        lookup_clock;
-  logic        dispatch_clock;
 
   assign accept = req_valid & req_ready;
   assign accept_lane = req_data[79:78];
@@ -127,16 +126,22 @@ module rfe_dispatch #(
     end
   end
 
-  // Dispatch to the lane of the tile column
-  rfe_clock_gate u_dispatch_gate (
-    .clk(clk),
-    .enable(lookup_valid),
-    .scan_en(scan_en),
-    .gclk(dispatch_clock)
-  );
+  // Dispatch to the lane of the tile column, with one copy of the data for each pair of lanes
+  // Lanes 0 and 1 read copy 0, lanes 2 and 3 copy 1. A single copy beside the bounds table reached lane 3's pins
+  // at the die's south end at -111.2 ps at SS in top-17's sign-off run; each copy loads only for its own lanes.
+  for (genvar pair = 0; pair < 2; pair++) begin : g_pair
+    logic pair_clock;
 
-  always_ff @(posedge dispatch_clock) begin
-    disp_data <= {bounds_y, bounds_x, lookup_request};
+    rfe_clock_gate u_dispatch_gate (
+      .clk(clk),
+      .enable(lookup_valid & (lookup_request[79] == 1'(pair))),
+      .scan_en(scan_en),
+      .gclk(pair_clock)
+    );
+
+    always_ff @(posedge pair_clock) begin
+      disp_data[pair] <= {bounds_y, bounds_x, lookup_request};
+    end
   end
 
   always_ff @(posedge clk) begin

@@ -96,7 +96,7 @@ module rfe_top (
 
   // Dispatch
   logic [3:0]   disp_valid;
-  logic [151:0] disp_data;
+  logic [1:0][151:0] disp_data;
   logic [3:0]   disp_credit;
   logic         credits_full;
 
@@ -281,11 +281,10 @@ module rfe_top (
   // and top-14's sign-off run missed setup by 325.6 ps at SS on these paths. The edge stores beside the master
   // keep the unstaged beats. A lane's line stays pending, and the lane busy, until its last beat arrives, so the
   // engine's idle state waits for beats in this stage.
-  logic [3:0]   lane_fill_valid;
-  logic [23:0]  lane_fill_slot;
-  logic [11:0]  lane_fill_beat;
-  logic [255:0] lane_fill_data;
-  logic         lane_fill_clock;
+  logic [3:0]        lane_fill_valid;
+  logic [23:0]       lane_fill_slot;
+  logic [11:0]       lane_fill_beat;
+  logic [1:0][255:0] lane_fill_data;
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
@@ -294,13 +293,6 @@ module rfe_top (
       lane_fill_valid <= fill_valid;
     end
   end
-
-  rfe_clock_gate u_fill_gate (
-    .clk(clk),
-    .enable(|fill_valid),
-    .scan_en(scan_en),
-    .gclk(lane_fill_clock)
-  );
 
   // Gate each lane's slot and beat on its own valid
   // Under the one gate, the slot registers stood beside their lanes up to 360 um apart, and that gate's tree
@@ -322,13 +314,42 @@ module rfe_top (
     end
   end
 
-  // Only the 10-bit samples are staged; the master sends container bits 5:0 as zeros
-  for (genvar sample = 0; sample < 16; sample++) begin : g_fill_sample
-    always_ff @(posedge lane_fill_clock) begin
-      lane_fill_data[16*sample + 6 +: 10] <= fill_data[16*sample + 6 +: 10];
-    end
+  // One copy of the data for each pair of lanes, lanes 0 and 1 from copy 0, lanes 2 and 3 from copy 1
+  // A single copy broadcast to the four lanes stood between lanes 1 and 2, and its nets to lane 0's pins crossed
+  // two lanes: -142.4 ps at SS in top-17's sign-off run. Only the 10-bit samples are staged; the master sends
+  // container bits 5:0 as zeros.
+  for (genvar pair = 0; pair < 2; pair++) begin : g_fill_pair
+    logic pair_clock;
 
-    assign lane_fill_data[16*sample +: 6] = 6'd0;
+    rfe_clock_gate u_gate (
+      .clk(clk),
+      .enable(fill_valid[2*pair] | fill_valid[2*pair + 1]),
+      .scan_en(scan_en),
+      .gclk(pair_clock)
+    );
+
+    for (genvar sample = 0; sample < 16; sample++) begin : g_sample
+      always_ff @(posedge pair_clock) begin
+        lane_fill_data[pair][16*sample + 6 +: 10] <= fill_data[16*sample + 6 +: 10];
+      end
+
+      assign lane_fill_data[pair][16*sample +: 6] = 6'd0;
+    end
+  end
+
+  // Each lane's idle flag is registered beside it
+  // Lane 3's ctl_idle crossed the die into the register block's read-back and drain logic: -97.6 ps at SS in
+  // top-17's sign-off run. A lane turns busy only through a dispatch, and the dispatcher's credits are short from
+  // the acceptance of that request until the lane frees its queue entry, with ctl_idle low while the entry is held;
+  // so the engine is never seen idle one cycle late while busy. The drain also waits for four quiet cycles.
+  logic [3:0] lane_idle;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      lane_idle <= 4'd0;
+    end else begin
+      lane_idle <= ctl_idle;
+    end
   end
 
   // Beats are counted, so RLAST is not used; the top's chains are stitched by the flow
@@ -336,7 +357,7 @@ module rfe_top (
   assign unused_inputs = ^{axi_rlast, scan_in[3:0]};
 
   // Nothing may be in flight for a clear
-  assign engine_idle = credits_full & (&ctl_idle) & (&store_idle) & reads_none;
+  assign engine_idle = credits_full & (&lane_idle) & (&store_idle) & reads_none;
 
   assign scan_out[3:0] = 4'd0;
 
@@ -390,7 +411,7 @@ module rfe_top (
     .scan_in(scan_in[7:4]),
     .scan_out(scan_out[7:4]),
     .disp_valid(disp_valid[0]),
-    .disp_data(disp_data),
+    .disp_data(disp_data[0]),
     .disp_credit(disp_credit[0]),
     .ctl_clear(ctl_clear),
     .ctl_idle(ctl_idle[0]),
@@ -405,7 +426,7 @@ module rfe_top (
     .fill_valid(lane_fill_valid[0]),
     .fill_slot(lane_fill_slot[5:0]),
     .fill_beat(lane_fill_beat[2:0]),
-    .fill_data(lane_fill_data),
+    .fill_data(lane_fill_data[0]),
     .edge_req_valid(edge_req_valid[0]),
     .edge_req_ready(edge_req_ready[0]),
     .edge_req_ref(edge_req_ref[3:0]),
@@ -432,7 +453,7 @@ module rfe_top (
     .scan_in(scan_in[11:8]),
     .scan_out(scan_out[11:8]),
     .disp_valid(disp_valid[1]),
-    .disp_data(disp_data),
+    .disp_data(disp_data[0]),
     .disp_credit(disp_credit[1]),
     .ctl_clear(ctl_clear),
     .ctl_idle(ctl_idle[1]),
@@ -447,7 +468,7 @@ module rfe_top (
     .fill_valid(lane_fill_valid[1]),
     .fill_slot(lane_fill_slot[11:6]),
     .fill_beat(lane_fill_beat[5:3]),
-    .fill_data(lane_fill_data),
+    .fill_data(lane_fill_data[0]),
     .edge_req_valid(edge_req_valid[1]),
     .edge_req_ready(edge_req_ready[1]),
     .edge_req_ref(edge_req_ref[7:4]),
@@ -474,7 +495,7 @@ module rfe_top (
     .scan_in(scan_in[15:12]),
     .scan_out(scan_out[15:12]),
     .disp_valid(disp_valid[2]),
-    .disp_data(disp_data),
+    .disp_data(disp_data[1]),
     .disp_credit(disp_credit[2]),
     .ctl_clear(ctl_clear),
     .ctl_idle(ctl_idle[2]),
@@ -489,7 +510,7 @@ module rfe_top (
     .fill_valid(lane_fill_valid[2]),
     .fill_slot(lane_fill_slot[17:12]),
     .fill_beat(lane_fill_beat[8:6]),
-    .fill_data(lane_fill_data),
+    .fill_data(lane_fill_data[1]),
     .edge_req_valid(edge_req_valid[2]),
     .edge_req_ready(edge_req_ready[2]),
     .edge_req_ref(edge_req_ref[11:8]),
@@ -516,7 +537,7 @@ module rfe_top (
     .scan_in(scan_in[19:16]),
     .scan_out(scan_out[19:16]),
     .disp_valid(disp_valid[3]),
-    .disp_data(disp_data),
+    .disp_data(disp_data[1]),
     .disp_credit(disp_credit[3]),
     .ctl_clear(ctl_clear),
     .ctl_idle(ctl_idle[3]),
@@ -531,7 +552,7 @@ module rfe_top (
     .fill_valid(lane_fill_valid[3]),
     .fill_slot(lane_fill_slot[23:18]),
     .fill_beat(lane_fill_beat[11:9]),
-    .fill_data(lane_fill_data),
+    .fill_data(lane_fill_data[1]),
     .edge_req_valid(edge_req_valid[3]),
     .edge_req_ready(edge_req_ready[3]),
     .edge_req_ref(edge_req_ref[15:12]),
@@ -550,5 +571,25 @@ module rfe_top (
     .row_tag(row_tag[47:36]),
     .row_last(row_last[3])
   );
+
+  // Assertions wait for the first reset, because random-start runs begin
+  // with arbitrary state. The flag is read by assertions only, so synthesis
+  // removes it with them.
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  // A clear reaches the lanes only while each of them is idle, and the edge stores only while each is idle, as the
+  // drain rules in the specification state; the engine's idle flag reads the lanes' flags a cycle late
+  always_ff @(posedge clk) begin
+    if (reset_seen && core_rst_n && ctl_clear) begin
+      assert (&ctl_idle);
+      assert (&store_idle);
+    end
+  end
 
 endmodule

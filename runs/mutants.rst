@@ -12,7 +12,15 @@ was already high when ``lite_bvalid`` rose and the window never opened.
 With the new check the run catches control mutant 95 (``b_done`` with
 ``lite_bvalid`` inverted), and the scores are 29 of 30 and 18 of 20.
 
-Three mutants still survive. Each was traced in simulation, and none of
+On the RTL that gives each pair of lanes its own copy of the dispatch and
+fill data, registers each lane's idle flag and holds a bounds access beside
+the table, the run caught 30 of 30 and 18 of 20. The draw then set mutants
+11, 18 and 20 aside by the sign-off command's rule, without proof (each
+changes only a RAM's idle pins, unused reads, the order of words or scan
+mode), so mutant 20 below no longer counts; control 99 and 101 survive as
+before.
+
+Three mutants survived on the RTL of commit a1dc196. Each was traced in simulation, and none of
 them changes anything that the specification states, so no test was forced
 for them.
 

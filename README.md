@@ -100,7 +100,7 @@ moved cells under `[frozen]`.
 
 ## RTL freeze
 
-The RTL was frozen at commit d55f37f. Four changes have been made since,
+The RTL was frozen at commit d55f37f. Five changes have been made since,
 each with its reason in its commit message. Commit 47160ee adds the fill
 transport stage to the top, after top-14's sign-off run missed setup by
 325.6 ps at SS on the fill paths. Commit a1dc196 opens the dispatcher's
@@ -114,7 +114,16 @@ registers and top-16's routed layout 730 ps of clock latency at FF. The
 next loads the AXI4 master's stage and AR registers through enables instead
 of clock gates, whose enables take `axi_arready`: a tree-stage trial with
 the lanes off the top's tree missed setup there by 116.8 and 103.6 ps at
-SS, and by under 5 ps anywhere else. The lane's RTL is unchanged, and lane-10 and
+SS, and by under 5 ps anywhere else. The fifth answers top-17's sign-off
+run, whose setup misses at SS were led by wires across the die: the
+dispatch data and the fill stage's data get one copy for each pair of lanes
+(-111.2 ps into lane 3, -142.4 ps into lane 0), each lane's `ctl_idle` is
+registered before the engine's idle flag (-97.6 ps into the register
+block's read-back), and the bounds table holds a register access beside
+its SRAMs from the claim on (-39.4 ps into their address pins). Latency,
+the bench's row rate and every check of the bench are unchanged, and an
+assertion in the top checks that a clear reaches the lanes and edge stores
+only while each is idle. The lane's RTL is unchanged, and lane-10 and
 lane-11 are built from d55f37f's lane sources; top-15 is built from
 47160ee and top-17 from a316573. A later RTL
 change needs a reason from a report, a review finding or a failing test,
