@@ -110,6 +110,45 @@ foreach inst [$block getInsts] {
     }
 }
 puts "rfe: $moved leaf buffers moved toward their registers"
+
+# At a level with lanes, move each buffer that drives other tree buffers up to 20 um toward the middle of their box
+# The tree builder leaves such buffers at its branch points. On top-17, clkbuf_3_3_0_clk_regs stood at the south
+# end of its 20 leaf buffers, which spread 75 um north along the west column, and the routed net had 2.6 kohm up
+# to the far ones: 286.6 ps of slew at their inputs at SS, where the placement estimate had it under 55 ps.
+set lifted 0
+set candidates {}
+if {[llength $lanes]} {
+    set candidates [$block getInsts]
+}
+foreach inst $candidates {
+    if {![string match clkbuf_* [$inst getName]]} continue
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL"} continue
+    set xs {}
+    set ys {}
+    set others 0
+    foreach load [$net getITerms] {
+        if {![$load isInputSignal]} continue
+        if {![string match clkbuf_* [[$load getInst] getName]]} {
+            incr others
+            continue
+        }
+        set box [[$load getInst] getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    if {$others || [llength $xs] < 2} continue
+    set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+    set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+    lassign [$inst getLocation] buffer_x buffer_y
+    set distance [expr {abs($x - $buffer_x) + abs($y - $buffer_y)}]
+    if {$distance > 5 * $dbu} {
+        set step [expr {min(1.0, 20.0 * $dbu / $distance)}]
+        $inst setLocation [expr {int($buffer_x + $step * ($x - $buffer_x))}] [expr {int($buffer_y + $step * ($y - $buffer_y))}]
+        incr lifted
+    }
+}
+puts "rfe: $lifted tree buffers moved toward the middle of their loads"
 detailed_placement
 
 # Hang each SRAM on the net above the nearest leaf buffer, through a buffer of its own

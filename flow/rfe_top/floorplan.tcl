@@ -63,8 +63,13 @@ foreach bank $edge_banks y $lane_y {
     place_macro -macro_name [$bank getName] -location [list $bank_x $y] -orientation MY
 }
 
-# Put the bounds SRAMs in the north-west under the request pins, pins facing the dispatcher
-set y [expr {round(($die_height - $end_gap - $bounds_height - 2.0) / 0.27) * 0.27}]
+# Put the bounds SRAMs in the north-west under the request pins, pins facing the dispatcher, the pair centred on
+# the northmost row of VSS bumps (the specification's Power section: a bump every 50 um, VSS's offset by three
+# quarters of a pitch). Against the die's north edge, the x table lay 45 um from the nearest VSS bump and dropped
+# 2.16% on VSS in top-17's sign-off run, of which 1.5% was the core grid's at that corner.
+set bump_pitch 50.0
+set vss_row [expr {floor(($die_height - 0.75 * $bump_pitch) / $bump_pitch) * $bump_pitch + 0.75 * $bump_pitch}]
+set y [expr {round(($vss_row + 1.5) / 0.27) * 0.27}]
 foreach table $bounds {
     place_macro -macro_name [$table getName] -location [list 2.16 $y] -orientation MY
     set y [expr {round(($y - $bounds_height - 3.0) / 0.27) * 0.27}]
@@ -86,13 +91,16 @@ foreach layer {M1 M2 M3 M4 M5 M6 M7} {
 puts "rfe: keep-out at [format {%.1f %.1f %.1f %.1f} {*}$keepout] um"
 
 # Keep rows clear of the macro edges and the keep-out, and place taps
-# cut_rows leaves the rows under a placement blockage, so the keep-out's rows are split by hand.
+# cut_rows leaves the rows under a placement blockage, so the keep-out's rows are split by hand, with the halo on
+# all four sides: rows that only touched its north and south edges kept cells against the obstruction, and
+# top-17's closing stage left five router markers at its corners.
 cut_rows -halo_width_x 1.08 -halo_width_y 1.08
 lassign [lmap value $keepout { expr {round($value * $dbu)} }] west south east north
 set halo [expr {round(1.08 * $dbu)}]
 foreach row [$block getRows] {
     set box [$row getBBox]
-    if {[$box yMax] <= $south || [$box yMin] >= $north || [$box xMax] <= $west - $halo || [$box xMin] >= $east + $halo} continue
+    if {[$box yMax] <= $south - $halo || [$box yMin] >= $north + $halo || [$box xMax] <= $west - $halo
+        || [$box xMin] >= $east + $halo} continue
     set site [$row getSite]
     set pitch [$site getWidth]
     lassign [$row getOrigin] origin_x origin_y
