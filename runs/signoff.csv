@@ -10,7 +10,7 @@ rfe_lane,excepted_endpoints,0
 rfe_lane,exceptions,2
 rfe_lane,hold_slack_ns,0.005309
 rfe_lane,period_ns,0.909
-rfe_lane,power_mw,37.0988
+rfe_lane,power_mw,37.0545
 rfe_lane,setup_slack_ns,0.015869
 rfe_lane,synth_cells,24598
 rfe_lane,timed_endpoints,23698
