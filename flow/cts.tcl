@@ -399,6 +399,32 @@ if {[llength $lanes]} {
     close $file
     set top_pins [all_registers -clock [get_clocks clk] -edge_triggered -clock_pins]
     set target [expr {[mean_latency $top_pins] - $lane_latency}]
+    # A lane whose trunk reaches its pin after the target delays the top's own trees instead, through buffers
+    # between the clk port's buffer and their roots, until no lane is more than 5 ps late
+    # On top-18 the register tree's mean fell to 470.6 ps and lane 0's four-repeater trunk arrived 55.4 ps after
+    # its target: its outputs into the AXI4 master then missed setup by up to 182.1 ps at SS after routing.
+    set port_buffer [get_cells -of_objects [get_pins -of_objects [get_nets clk] -filter "direction == input"]]
+    set root [get_nets -of_objects [get_pins -of_objects $port_buffer -filter "direction == output"]]
+    set own_roots [get_pins -of_objects $root -filter "direction == input"]
+    set own_roots [lsearch -all -inline -not -glob [lmap pin $own_roots { get_full_name $pin }] clkbuf_lane_*]
+    if {![llength $own_roots]} {
+        error "no tree root below the clk port's buffer besides the lanes' trunks"
+    }
+    set box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+    set delayed 0
+    while {$delayed < 12} {
+        set late 0.0
+        foreach lane $lanes {
+            set late [expr {max($late, [get_property [get_pins [$lane getName]/clk] arrival_max_rise] - $target)}]
+        }
+        if {$late <= 5.0} break
+        insert_buffer -load_pins [get_pins $own_roots] -buffer_cell BUFx8_ASAP7_75t_L -buffer_name clkdelay_top_$delayed \
+            -location [list [expr {[$box xMax] / double($dbu) + 4.0 + $delayed}] [expr {[$box yMin] / double($dbu) - 3.0}]]
+        incr delayed
+        estimate_parasitics -placement
+        set target [expr {[mean_latency $top_pins] - $lane_latency}]
+    }
+    puts "rfe: top's own trees delayed by $delayed buffers, lanes' target [format %.1f $target] ps"
     foreach lane $lanes {
         set name [$lane getName]
         set pin [get_pins $name/clk]

@@ -129,18 +129,14 @@ module rfe_dispatch #(
   // Dispatch to the lane of the tile column, with one copy of the data for each pair of lanes
   // Lanes 0 and 1 read copy 0, lanes 2 and 3 copy 1. A single copy beside the bounds table reached lane 3's pins
   // at the die's south end at -111.2 ps at SS in top-17's sign-off run; each copy loads only for its own lanes.
+  // The copies load through enables, not a clock gate: the placer spreads a copy along the west column toward its
+  // lanes, and a gate's subtree over that length clocked its registers up to 170 ps late at FF on top-18's routed
+  // layout, against the dispatcher's registers that feed them.
   for (genvar pair = 0; pair < 2; pair++) begin : g_pair
-    logic pair_clock;
-
-    rfe_clock_gate u_dispatch_gate (
-      .clk(clk),
-      .enable(lookup_valid & (lookup_request[79] == 1'(pair))),
-      .scan_en(scan_en),
-      .gclk(pair_clock)
-    );
-
-    always_ff @(posedge pair_clock) begin
-      disp_data[pair] <= {bounds_y, bounds_x, lookup_request};
+    always_ff @(posedge clk) begin
+      if (lookup_valid && lookup_request[79] == 1'(pair)) begin
+        disp_data[pair] <= {bounds_y, bounds_x, lookup_request};
+      end
     end
   end
 

@@ -100,7 +100,7 @@ moved cells under `[frozen]`.
 
 ## RTL freeze
 
-The RTL was frozen at commit d55f37f. Five changes have been made since,
+The RTL was frozen at commit d55f37f. Six changes have been made since,
 each with its reason in its commit message. Commit 47160ee adds the fill
 transport stage to the top, after top-14's sign-off run missed setup by
 325.6 ps at SS on the fill paths. Commit a1dc196 opens the dispatcher's
@@ -123,7 +123,11 @@ block's read-back), and the bounds table holds a register access beside
 its SRAMs from the claim on (-39.4 ps into their address pins). Latency,
 the bench's row rate and every check of the bench are unchanged, and an
 assertion in the top checks that a clear reaches the lanes and edge stores
-only while each is idle. The lane's RTL is unchanged, and lane-10 and
+only while each is idle. The sixth loads the dispatch copies through
+enables instead of a clock gate each: on top-18's routed layout a copy
+spread along the west column, and its gate's subtree clocked it up to
+226 ps after the registers that feed it (hold -169.6 ps at FF before the
+closing stage). The lane's RTL is unchanged, and lane-10 and
 lane-11 are built from d55f37f's lane sources; top-15 is built from
 47160ee and top-17 from a316573. A later RTL
 change needs a reason from a report, a review finding or a failing test,
