@@ -26,7 +26,7 @@ rfe_lane-revb,excepted_endpoints,0
 rfe_lane-revb,exceptions,2
 rfe_lane-revb,hold_slack_ns,-0.001256
 rfe_lane-revb,period_ns,0.909
-rfe_lane-revb,power_mw,37.1077
+rfe_lane-revb,power_mw,37.0633
 rfe_lane-revb,setup_slack_ns,0.006202
 rfe_lane-revb,synth_cells,24598
 rfe_lane-revb,timed_endpoints,23698
