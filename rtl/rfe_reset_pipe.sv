@@ -11,6 +11,9 @@ module rfe_reset_pipe #(
   logic [STAGES-1:0] stage;
 
   // assert at the next edge and release after STAGES edges
+  // Kept, so that flat synthesis does not merge the lanes' equal pipelines into one: on top-19 one such register
+  // drove all four lanes' rst_n pins, and lane 0's missed setup by 172.6 ps at SS after routing.
+  (* keep *)
   always_ff @(posedge clk) begin
     if (!rst_n_in) begin
       stage <= '0;
