@@ -312,6 +312,15 @@ taps and buffers included.
      - 
      - 5 (router), 0 (deck)
      - 5,246
+   * - top-18
+     - 72873cd, lane-11 views, flow of 237b87b
+     - finish stage; the closing stage's route killed for memory
+     - -196.9
+     - -15,150
+     - -169.6 (fast)
+     - 
+     - 270 (router)
+     - not measured
 
 Lane-1 to lane-4 and top-1 to top-3 ran on the RTL of their commit with
 the flow as it stood then; the records below say what changed between
@@ -364,6 +373,7 @@ Records:
 - ``mutants.rst``: the mutants that the bench does not catch, and why
 - ``top_fourth_route.rst``: the closing stage's congestion at the request pins (top-16)
 - ``top_fifth_route.rst``: the top's tree with the lanes off it (top-17)
+- ``top_sixth_route.rst``: the dispatch and fill copies for each pair of lanes (top-18, top-19)
 
 Open at placement
 -----------------

@@ -14,7 +14,8 @@ With the new check the run catches control mutant 95 (``b_done`` with
 
 On the RTL that gives each pair of lanes its own copy of the dispatch and
 fill data, registers each lane's idle flag and holds a bounds access beside
-the table, the run caught 30 of 30 and 18 of 20. The draw then set mutants
+the table (commit 72873cd), the run caught 30 of 30 and 18 of 20, and
+again on commits e20bd52 and 1b86ddf. The draw then set mutants
 11, 18 and 20 aside by the sign-off command's rule, without proof (each
 changes only a RAM's idle pins, unused reads, the order of words or scan
 mode), so mutant 20 below no longer counts; control 99 and 101 survive as

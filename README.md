@@ -100,7 +100,7 @@ moved cells under `[frozen]`.
 
 ## RTL freeze
 
-The RTL was frozen at commit d55f37f. Six changes have been made since,
+The RTL was frozen at commit d55f37f. Seven changes have been made since,
 each with its reason in its commit message. Commit 47160ee adds the fill
 transport stage to the top, after top-14's sign-off run missed setup by
 325.6 ps at SS on the fill paths. Commit a1dc196 opens the dispatcher's
@@ -114,22 +114,28 @@ registers and top-16's routed layout 730 ps of clock latency at FF. The
 next loads the AXI4 master's stage and AR registers through enables instead
 of clock gates, whose enables take `axi_arready`: a tree-stage trial with
 the lanes off the top's tree missed setup there by 116.8 and 103.6 ps at
-SS, and by under 5 ps anywhere else. The fifth answers top-17's sign-off
+SS, and by under 5 ps anywhere else. Commit 72873cd answers top-17's sign-off
 run, whose setup misses at SS were led by wires across the die: the
 dispatch data and the fill stage's data get one copy for each pair of lanes
 (-111.2 ps into lane 3, -142.4 ps into lane 0), each lane's `ctl_idle` is
 registered before the engine's idle flag (-97.6 ps into the register
 block's read-back), and the bounds table holds a register access beside
-its SRAMs from the claim on (-39.4 ps into their address pins). Latency,
-the bench's row rate and every check of the bench are unchanged, and an
+its SRAMs from the claim on (-39.4 ps into their address pins). An
 assertion in the top checks that a clear reaches the lanes and edge stores
-only while each is idle. The sixth loads the dispatch copies through
+only while each is idle. Commit e20bd52 loads the dispatch copies through
 enables instead of a clock gate each: on top-18's routed layout a copy
 spread along the west column, and its gate's subtree clocked it up to
 226 ps after the registers that feed it (hold -169.6 ps at FF before the
-closing stage). The lane's RTL is unchanged, and lane-10 and
+closing stage). Commit 1b86ddf keeps the reset pipelines through flat
+synthesis, which had merged the four lanes' equal pipelines into one
+register driving every lane's `rst_n`: lane 0's missed setup by 172.6 ps
+at SS on top-19's routed layout, and its closing stage could not repair
+it. After each of these last three the bench passed 16 of 16 at the same row
+rate and latencies, mutants 30 of 30 and 18 of 20, coverage 100%, and the
+four-state run and the top smoke test passed. The lane's RTL is unchanged, and lane-10 and
 lane-11 are built from d55f37f's lane sources; top-15 is built from
-47160ee and top-17 from a316573. A later RTL
+47160ee, top-17 from a316573, top-18 from 72873cd, top-19 from e20bd52
+and top-20 from 1b86ddf. A later RTL
 change needs a reason from a report, a review finding or a failing test,
 named in its commit message.
 
