@@ -85,3 +85,40 @@ lane's trunk reaches its pin more than 5 ps after its target. A trial of
 that step on top-18's tree stage put every lane within 5 ps with one
 BUFx8. Top-19 was built in a checkout of its own beside the project's
 build folder.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - stage
+     - result
+   * - placement
+     - setup +17.3 ps, hold +16.4 ps (placement estimate), cell area
+       4,887 um2
+   * - tree
+     - setup -21.7 ps at SS, TNS -61.6 ps, hold +9.4 ps at FF, clock pins
+       210.9 ps; mean register latency 569.6 ps, so no lane was late and
+       the top's trees took no delay; lanes delayed by 2 to 6 buffers to
+       267.4 to 282.3 ps against 272.2 ps; 21 tree nets over 55 ps in the
+       placement estimate, up to 221.7 ps on a third-level net whose
+       BUFx24 the tree builder left at the die's west edge, 40 um from its
+       loads
+   * - global route
+     - 418 crossing guides lifted to M7, none left below it
+   * - detailed route (12 threads)
+     - no marker
+   * - finish (fill, extraction)
+     - setup -172.6 ps at SS, TNS -4,499.6 ps, hold -195.1 ps at FF, 1,358
+       slew violations, clock pins 327.0 ps
+   * - closing stage
+     - hold repaired to +1.0 ps and setup to -150.8 ps in its own estimate
+       (3,977 cells added); the one endpoint left is lane 0's ``rst_n``
+
+Its finish stage's census puts first the register that synthesis had made
+of the four lanes' equal reset pipelines, which drove every lane's
+``rst_n`` (-172.6 ps into lane 0's), then the dispatch copy into lane 3
+(-117.3 ps) and the AXI4 master's grant into its queue gates' enables
+(-114.8 ps). Hold at FF is led by the fill stage's lane gates (-195.1 ps):
+the tree builder hung three of the fill stage's clock gates, in channels
+from y = 118.8 to 359.6 um, and a delay buffer on one leaf buffer, and the gate of lane 1's slot registers took
+256.8 ps from its clock pin to its output at FF.
