@@ -321,6 +321,24 @@ taps and buffers included.
      - 
      - 270 (router)
      - not measured
+   * - top-19
+     - e20bd52, lane-11 views, flow of e20bd52
+     - GDS, closing stage's own extraction, not signed off
+     - -200.9
+     - -8,033
+     - -33.2 (fast)
+     - 
+     - 39 (router)
+     - not measured
+   * - top-20
+     - 1b86ddf, lane-11 views, flow of e20bd52
+     - sign-off, after the closing stage and the port-skew trim
+     - -190.3
+     - -5,339
+     - -8.5 (fast)
+     - 
+     - 23 (router), 5 (deck)
+     - 5,427
 
 Lane-1 to lane-4 and top-1 to top-3 ran on the RTL of their commit with
 the flow as it stood then; the records below say what changed between
@@ -373,7 +391,7 @@ Records:
 - ``mutants.rst``: the mutants that the bench does not catch, and why
 - ``top_fourth_route.rst``: the closing stage's congestion at the request pins (top-16)
 - ``top_fifth_route.rst``: the top's tree with the lanes off it (top-17)
-- ``top_sixth_route.rst``: the dispatch and fill copies for each pair of lanes (top-18, top-19)
+- ``top_sixth_route.rst``: the dispatch and fill copies for each pair of lanes (top-18 to top-20)
 
 Open at placement
 -----------------

@@ -8,11 +8,12 @@ to the interpolation filter, one row per cycle from each of four lanes. It is
 built in the ASAP7 kit for 1.1 GHz: a top level `rfe_top` with four hardened
 lanes `rfe_lane`, 26 SRAMs in all.
 
-![Final top level (top-17): four lanes at the east, edge-store banks, bounds SRAMs and the keep-out in the west column](doc/images/rfe_top_final.png)
+![Final top level (top-20): four lanes at the east, edge-store banks, bounds SRAMs and the keep-out in the west column](doc/images/rfe_top_final.png)
 
 **The design is not signed off.** The lane's sign-off run on lane-11 gives
-SIGNOFF PASS; the top's run on top-17 gives SIGNOFF OPEN, both revision B
-levels are open, and `make signoff` has not yet been run from a clean
+SIGNOFF PASS, and a clean clone rebuilt the lane from synthesis with the
+same figures; the top's run on top-20 gives SIGNOFF OPEN, both revision B
+levels are open, and `make signoff` has not yet been run whole from a clean
 checkout. Every open item is
 listed in `signoff/pending` with its figure, and the table below gives the
 state of each target.
@@ -21,8 +22,8 @@ state of each target.
 
 Lane figures are from the sign-off run of lane-11 (RTL of commit d55f37f,
 lane-10's layout with the port-skew trim of `flow/port_skew.tcl`),
-recorded in `runs/signoff.csv`; top figures are from top-17 (RTL of commit
-a316573, lane-11's views, flow of commit 13d879f), also recorded there,
+recorded in `runs/signoff.csv`; top figures are from top-20 (RTL of commit
+1b86ddf, lane-11's views, flow of commit e20bd52), also recorded there,
 unless a row names another run.
 
 | target | specification | measured | where |
@@ -38,19 +39,19 @@ unless a row names another run.
 | lane hold buffers | under 10% of cell area | 7.22% | `make check-hold-rfe_lane` on lane-11 |
 | lane SLVT share | 35% of cells at most | 6.9% | `make check-slvt-rfe_lane` on lane-11 |
 | lane scan chains | at most 1,600 flops, every flop on a chain, shift through each | 4 chains of 1,382 to 1,383, all 5,531 flops, shift passes | `make check-scan-rfe_lane` on lane-11 |
-| top setup, SS, 27 ps uncertainty | slack at least 0 at 909 ps | -142.4 ps, 91 endpoints (TT passes, +97.7 ps) | top-17 sign-off |
-| top hold, FF | slack at least 0 | -1.8 ps, 5 endpoints | top-17 sign-off |
-| top DRC | clean | passes, no deck marker | top-17 sign-off |
-| top routing and LVS | clean | 5 router markers against the keep-out's obstruction, no short between nets; LVS passes | top-17 sign-off |
-| top signal slew | 100 ps | 761 pins over at SS, up to 374.4 ps | top-17 sign-off |
-| top clock-pin slew at TT, port skew at SS | 60 ps, 45.45 ps | 131.1 ps (17 pins over), 44.4 ps (passes) | top-17 sign-off |
-| top static drop, from the bumps | 2.0% of the supply | VDD 1.66%, VSS 2.16% at a bounds SRAM | top-17 sign-off |
-| top power on the workload, TT | stated, no limit | 195.2 mW, 184.9 mW of it in the lanes and SRAMs | top-17 sign-off |
-| top hold buffers, SLVT share | under 10%, 35% at most | 5.37%, 11.9% | `make check-hold-rfe_top`, `check-slvt-rfe_top` on top-17 |
-| top clock-tree slew, every corner and mode | the constraints' 100 ps | 286.6 ps at SS (`clkbuf_leaf_65_clk_regs/A`), 105 of 6,680 `clk` tree pins over; `lite_clk` within | `make check-clock-slew-rfe_top` on top-17 |
-| top scan chains | at most 1,600 flops, shift through each | 3 `clk` chains of 1,471 to 1,473 and one `lite_clk` chain of 100, with the lanes' 16; all 20 shift | `make check-scan-rfe_top` on top-17 |
-| flat timing, SS and FF | slack at least 0 | setup -152.7 ps at SS (the fill stage into lane 0's fill registers), hold +19.5 ps at SS and -12.4 ps at FF (lane 3's edge request into the top's edge store); SI checks left out while `scan_en` holds every SE pin at 0 | `make check-flat-timing` on top-17 and lane-11 |
-| whole engine | 108,000 cells (plan) | 111,741 | top-17 sign-off |
+| top setup, SS, 27 ps uncertainty | slack at least 0 at 909 ps | -190.3 ps, 169 endpoints, 120 of them on one path group (TT passes, +73.7 ps) | top-20 sign-off (top-17: -142.4 ps) |
+| top hold, FF | slack at least 0 | -8.5 ps, 1 endpoint | top-20 sign-off |
+| top DRC | clean | 5 deck markers (M5.S.2, V5.S) beside lane 1's edge-store bank | top-20 sign-off (top-17: clean) |
+| top routing and LVS | clean | 23 router markers, 8 shorts between nets on M6 beside lane 1's edge-store bank; LVS finds those 4 shorted groups | top-20 sign-off (top-17: 5 markers, LVS clean) |
+| top signal slew | 100 ps | 672 pins over at SS, up to 461.3 ps | top-20 sign-off |
+| top clock-pin slew at TT, port skew at SS | 60 ps, 45.45 ps | 130.0 ps (15 pins over), 39.6 ps (passes) | top-20 sign-off |
+| top static drop, from the bumps | 2.0% of the supply | VDD 1.57%, VSS 1.51%, both pass (top-17: VSS 2.16% at a bounds SRAM) | top-20 sign-off |
+| top power on the workload, TT | stated, no limit | 195.0 mW, 184.8 mW of it in the lanes and SRAMs | top-20 sign-off |
+| top hold buffers, SLVT share | under 10%, 35% at most | 4.29%, 6.7% | `make check-hold-rfe_top`, `check-slvt-rfe_top` on top-20 |
+| top clock-tree slew, every corner and mode | the constraints' 100 ps | 308.3 ps at SS (`g_fill_lane[1].u_gate.u_cell/CLK`), 30 of 7,074 `clk` tree pins over; `lite_clk` within | `make check-clock-slew-rfe_top` on top-20 (top-17: 286.6 ps, 105 pins) |
+| top scan chains | at most 1,600 flops, shift through each | 3 `clk` chains of 1,587 to 1,589 and one `lite_clk` chain of 100, with the lanes' 16; all 20 shift | `make check-scan-rfe_top` on top-20 |
+| flat timing, SS and FF | slack at least 0 | setup -190.3 ps at SS (the top's own miss into lane 0's edge-store bank; -83.2 ps across a lane boundary), hold +17.8 ps at SS and -2.5 ps at FF (`row_ready[0]` into lane 0's skid buffer); SI checks left out while `scan_en` holds every SE pin at 0 | `make check-flat-timing` on top-20 and lane-11 |
+| whole engine | 108,000 cells (plan) | 112,903 | top-20 sign-off |
 | rows per 1,000 cycles (workload) | at least 3,257 | 753 at depth 6 (756 before the fill stage; 1,143 at depth 8 before it) | bench `test=workload`, `runs/size.rst` |
 | hit latency | 12 cycles at most | 11 cycles | bench `test=latency` |
 | edge-store latency | stated by the specification: 16 | 16 cycles | bench `test=latency` |
@@ -68,23 +69,27 @@ format: the model's port bound alone is about 2,420 rows per 1,000 cycles
 (`doc/throughput.rst`, design review R14). The queue depth was set to 6 by
 the size plan, which costs a third of the measured row rate.
 
-Top-17 is the fifth routed top (`runs/top_fifth_route.rst`). The lanes'
-clk pins are off the tree while it is built and hang on the clock root
-through trunks of their own, so that the gated subtrees and the register
-tree are balanced alike; the fill stage's slot and beat registers have a
-gate for each lane, the AXI4 master's stage and AR registers load through
-enables, and the request pins stand above the west column. Its closing
-stage added 1,317 cells, where top-16's added 4,728, and routed to 5
-markers. Setup is -142.4 ps at SS on 91 endpoints and passes at TT: the
-fill stage's broadcast data cross two lanes to reach lane 0, and the
-dispatcher's outputs cross to lane 3. Its first sign-off run passed 20
-checks and failed four more only on pending rows that no longer matched a
-failure (the port skew now passes, and DRC, LVS and the routing shorts are
-clean). With those rows removed, the others renewed from its figures and
-the lane's run repeated on the current RTL, the recorded second run gives
-SIGNOFF OPEN with 23 checks passing, levels among them. Top-15 (`runs/top_third_route.rst`) and top-16
-(`runs/top_fourth_route.rst`, not signed off: 766 router markers where
-the request pins came down north of lane 0) are recorded as they were.
+Top-20 is the eighth routed top (`runs/top_sixth_route.rst`, which also
+records top-18 and top-19). Against top-17's sign-off run it answers the
+setup misses across the die with one copy of the dispatch and fill data
+for each pair of lanes, registered lane idle flags and a bounds access
+held beside the table; the reset pipelines are kept through synthesis,
+the tree stage delays the top's own trees when a lane's trunk is late, and
+the bounds SRAMs stand on the northmost row of VSS bumps, which brought
+the drop within its limit. Its tree stage gave -10.8 ps at SS (top-17:
+-14.1 ps, TNS -117.9 against -10.8 ps). After the closing stage, setup at
+SS is -190.3 ps, led by one path group (the AXI4 master's `beat_valid`
+into the edge-store banks' write data, 120 endpoints) through a repeater
+that the closing stage added and timed without its wire; every other group
+is at -77.7 ps or better. The closing stage's route also left 23 markers,
+8 of them shorts, where lane 1's edge-store bank faces the lane, which the
+deck and LVS find too. Its first sign-off run failed on those, on the
+drop's row, which no longer matched a failure, and on the lane's run,
+which predated the last RTL change; with the rows renewed and the lane's
+run repeated, the recorded second run gives SIGNOFF OPEN with 22 checks
+passing, levels and the drop among them. Top-17's sign-off run (`runs/top_fifth_route.rst`)
+stays recorded as it was: SIGNOFF OPEN with 23 checks passing, setup
+-142.4 ps at SS.
 
 Revision B of the lane (10 ps of hold uncertainty, 75 ps of transition) was
 run again on lane-11 and moved the same 34 start cells. Its recorded
@@ -95,8 +100,16 @@ skew among them. It misses hold at FF by 1.3 ps on one shift path and keeps
 net routed again, now reaches GDS, but its own extraction gives setup
 -420.9 ps at SS, hold -56.4 ps at FF, 1,775 pins over 75 ps and 656 router
 markers, and it has no sign-off run yet (`runs/revb.rst`). The ECO has not
-been run on top-17, and `signoff/rfe_top_revb.toml` still lists top-15's
-moved cells under `[frozen]`.
+been run on top-17 or top-20, and `signoff/rfe_top_revb.toml` still lists
+top-15's moved cells under `[frozen]`.
+
+A clean clone of commit 237b87b rebuilt the lane with `make
+rfe_lane-signoff` (eight threads, beside other runs, about 95 minutes from
+synthesis to the end of its sign-off run). The run gave SIGNOFF PASS with
+27 checks, and its figures equal the recorded ones (setup +15.9 ps, hold
++5.3 ps, cell area 4,823.7 um2), so its record check passed; its lock
+check had no locked limits to compare in that clone. The top's part of
+`make signoff` has not yet been run from a clean clone.
 
 ## RTL freeze
 
