@@ -19,8 +19,8 @@ the flow of commit 237b87b:
   ``ctl_idle`` and the others are registered beside the lanes, and the
   bounds table holds a register access in registers beside its SRAMs from
   the claim on (README, RTL freeze);
-* the bounds SRAMs stand on the northmost row of VSS bumps, 30 um south of
-  their place on top-17;
+* the bounds SRAMs stand on the northmost row of VSS bumps, about 29 um
+  south of their place on top-17;
 * the keep-out's rows are cut with the halo on all four sides;
 * at a level with lanes, tree buffers that drive only tree buffers are
   moved up to 20 um toward the middle of their loads after the tree is
@@ -56,7 +56,7 @@ the flow of commit 237b87b:
    * - closing stage
      - repair to +10.0 ps setup and +3.6 ps hold in its own estimate, 2,517
        cells added; its detailed route was killed by the kernel's
-       out-of-memory handler at 21.7 GB, in its first round, while top-19's
+       out-of-memory handler at about 22 GB, in its first round, while top-19's
        detailed route ran beside it. It was not run again.
 
 With its own extraction, the finish stage's endpoint census (before any
@@ -126,8 +126,9 @@ of the four lanes' equal reset pipelines, which drove every lane's
 (-117.3 ps) and the AXI4 master's grant into its queue gates' enables
 (-114.8 ps). Hold at FF is led by the fill stage's lane gates (-195.1 ps):
 the tree builder hung three of the fill stage's clock gates, in channels
-from y = 118.8 to 359.6 um, and a delay buffer on one leaf buffer, and the gate of lane 1's slot registers took
-256.8 ps from its clock pin to its output at FF.
+from y = 118.8 to 359.6 um, and a delay buffer on one leaf buffer, and the
+gate of lane 1's slot registers took 256.8 ps from its clock pin to its
+output at FF.
 
 After the closing stage, lane 0's ``rst_n`` was at -38.4 ps, and setup was
 led by the AXI4 master's ``slot_write`` registers into its outstanding
@@ -176,15 +177,16 @@ views, in a checkout of its own.
        -190.3 ps at SS (TNS -6,000 ps), hold -10.5 ps at FF on 16
        endpoints, 672 slew violations
    * - port-skew trim
-     - four tree buffers swapped; worst port register at 87.2% of the bar
-       at SS, none over; hold at FF -8.5 ps
+     - four threshold swaps on three tree buffers; worst port register at
+       87.2% of the bar at SS, none over; hold at FF -8.5 ps
 
 After the closing stage, setup at SS is led by one group: the AXI4
 master's ``beat_valid`` into the edge-store banks' write data (-190.3 ps
 on 120 endpoints). On the worst path a BUFx4f that the closing stage
 added (``wire40016``), and timed without its wire, drives 33.5 fF toward
-lane 0's bank, and the stage after it takes 193.8 ps. Every other group is at -77.7 ps or better: lane 0's miss plane
-into the master's stride registers (-77.7 ps), the dispatch copy into lane
+lane 0's bank, and the stage after it takes 193.8 ps. Every other group
+is at -77.7 ps or better: lane 0's miss plane into the master's stride
+registers (-77.7 ps), the dispatch copy into lane
 3 (-62.2 ps), an edge store's column into the master's record (-59.9 ps),
 and the rest under 40 ps.
 
