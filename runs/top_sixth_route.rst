@@ -247,7 +247,8 @@ What is left, for the next runs: the closing stage's repair nets are timed
 without their wires, and its route undid a +7.5 ps estimate to -190.3 ps;
 a second round of the closing stage on its own extraction would see them
 (tried outside the flow on top-20's closing database, it stopped at once
-for want of the constraints helper's variable and was not run again). The
+because its environment lacked the variable that names the constraints'
+script, and was not run again). The
 step that moves tree buffers toward their loads should pass over the tree
 builder's dummy loads, and the tree builder hangs clock gates in different
 channels on one leaf net. The 8 um strip between lane 1's edge-store bank
