@@ -440,7 +440,19 @@ module rfe_axi_read (
     end
 
     assign fill_valid[lane] = beat_valid & (beat_id == 4'(lane));
-    assign edge_beat_valid[lane] = beat_valid & (beat_id == 4'(4 + lane));
+
+    // Each edge store's beat flag is a register of its own, decoded from the read channel a cycle ahead
+    // The flag selects its store's 80 bits of write data. Decoded from beat_valid and beat_id beside the read
+    // channel, it crossed the die into all four edge-store banks: -190.3 ps at SS into lane 0's bank in top-20's
+    // sign-off run, -168.1 ps before the closing stage. The register holds the same value in the same cycle as
+    // that decode (an assertion below compares them), and the placer may put it beside its store.
+    always_ff @(posedge clk) begin
+      if (!core_rst_n) begin
+        edge_beat_valid[lane] <= 1'b0;
+      end else begin
+        edge_beat_valid[lane] <= axi_rvalid & axi_rready & (axi_rid == 4'(4 + lane));
+      end
+    end
     assign fill_slot[6*lane +: 6] = slot_queue[lane][slot_read[lane][LANE_POINTER-1:0]];
     assign fill_beat[3*lane +: 3] = beat_count[lane];
     assign beat_last[lane] = beat_count[lane] == 3'd7;
@@ -461,7 +473,8 @@ module rfe_axi_read (
   end
 
   // A grant is always taken, because the pipeline keeps room for it. The
-  // spare is never loaded in two cycles running.
+  // spare is never loaded in two cycles running. Each edge store's beat flag
+  // equals the decode of beat_valid and beat_id.
   bit spare_loaded = 1'b0;
 
   always_ff @(posedge clk) begin
@@ -475,6 +488,11 @@ module rfe_axi_read (
     end
     if (reset_seen && core_rst_n && spare_load) begin
       assert (!spare_loaded);
+    end
+    if (reset_seen && core_rst_n) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        assert (edge_beat_valid[lane] == (beat_valid && beat_id == 4'(4 + lane)));
+      end
     end
   end
 
