@@ -137,7 +137,10 @@ if {[llength $weak_buffers]} {
 
 # Repair hold with scan_en free, so that the shift paths are repaired too
 # Buffers are kept, not removed, because every start cell must stay in the layout.
-repair_timing -hold -hold_margin 5 -setup_margin 0 -skip_buffer_removal
+# Revision B repairs to 10 ps: the lane's ECO repaired to +5.0 ps at FF in its own estimate, and routing its 6,157
+# changed nets left -1.3 ps on one shift path once extracted.
+set hold_margin [expr {$revision eq "B" ? 10 : 5}]
+repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -skip_buffer_removal
 report_figures "after hold repair"
 report_checks -path_delay min -group_path_count 20 -fields {slew cap} -digits 1 > $build/hold_after_repair.txt
 

@@ -48,10 +48,10 @@ build/$(1)/closing/6_2_closing.odb: build/$(1)/6_1_finish.odb eco/eco.tcl flow/l
 # Port-skew trim: tree buffers above late or early port registers change threshold flavour in place, and the
 # closing stage's extraction is kept. Lane-10 had 46 port registers up to 47.95 ps after the mean at SS, against
 # 45.45 ps; two split buffers at SLVT brought the worst to 40.1 ps (lane-11), slacks unchanged in this stage's timing.
-build/$(1)/final/6_final.odb: build/$(1)/closing/6_2_closing.odb flow/port_skew.tcl constraints/$(1)_func.sdc
+build/$(1)/final/6_final.odb: $(or $($(1)_CLOSED),build/$(1)/closing/6_2_closing.odb) flow/port_skew.tcl constraints/$(1)_func.sdc
 	@mkdir -p build/$(1)/final
-	@echo "$(1): final/6_final.odb from closing/6_2_closing.odb, port-skew trim"
-	@RFE_INPUT=$$< RFE_SPEF=build/$(1)/closing/6_2_closing.spef RFE_OUTPUT=$$@ RFE_SDC=constraints/$(1)_func.sdc \
+	@echo "$(1): final/6_final.odb from $$(patsubst build/$(1)/%,%,$$<), port-skew trim"
+	@RFE_INPUT=$$< RFE_SPEF=$$(basename $$<).spef RFE_OUTPUT=$$@ RFE_SDC=constraints/$(1)_func.sdc \
 	 RFE_SLOW_LIBS="$($(1)_LIBS)" RFE_FAST_LIBS="$($(1)_FAST_LIBS)" RFE_TRIM_MARGIN=$(RFE_TRIM_MARGIN) \
 	 openroad -no_init -exit -threads $$(RFE_THREADS) flow/port_skew.tcl > build/$(1)/logs/6_3_skew.log 2>&1 \
 	 || { tail -n 30 build/$(1)/logs/6_3_skew.log; exit 1; }
@@ -86,6 +86,21 @@ endef
 # every signal net again
 build/rfe_top/5_2_route.odb: rfe_top_THREADS = 12
 build/rfe_top/closing/6_2_closing.odb: rfe_top_THREADS = 12
+
+# The top's closing stage runs twice, the second round on the first round's extraction
+# A round's repairs time their new nets without wires, since the start layout's extraction cannot be mixed with
+# estimates, and the round then routes every signal net again. Top-20's one round estimated +7.5 ps at SS and
+# extracted -190.3 ps, through a repeater that it had added on a 33.5 fF net.
+rfe_top_CLOSED = build/rfe_top/closing2/6_2_closing.odb
+build/rfe_top/closing2/6_2_closing.odb: build/rfe_top/closing/6_2_closing.odb eco/eco.tcl flow/lift_crossings.tcl constraints/rfe_top_func.sdc
+	@mkdir -p build/rfe_top/closing2
+	@echo "rfe_top: closing2/6_2_closing.odb from closing/6_2_closing.odb, second closing round"
+	@RFE_REVISION=A2 RFE_BUILD=build/rfe_top/closing2 RFE_LAYERS=$(rfe_top_LAYERS) RFE_DONT_USE="$(RFE_DONT_USE)" \
+	 RFE_INPUT=$< RFE_OUTPUT=$@ RFE_SDC=constraints/rfe_top_func.sdc RFE_SPEF_DIR=build/rfe_top/closing2 \
+	 RFE_SLOW_LIBS="$(rfe_top_LIBS)" RFE_FAST_LIBS="$(rfe_top_FAST_LIBS)" \
+	 openroad -no_init -exit -threads 12 eco/eco.tcl > build/rfe_top/logs/6_2_closing2.log 2>&1 \
+	 || { tail -n 30 build/rfe_top/logs/6_2_closing2.log; exit 1; }
+	@grep -h '^rfe:' build/rfe_top/logs/6_2_closing2.log || true
 
 $(eval $(call rfe_backend,rfe_lane,,))
 $(eval $(call rfe_backend,rfe_top,build/rfe_lane/final/6_final.gds,build/rfe_lane/final/6_final.gds build/rfe_lane/views/rfe_lane.lef))

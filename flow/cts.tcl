@@ -129,6 +129,10 @@ foreach inst $candidates {
     set others 0
     foreach load [$net getITerms] {
         if {![$load isInputSignal]} continue
+        # The tree builder's dummy loads (clkload*) stand beside their driver and drive nothing, so they are passed
+        # over: on top-20 one of them kept clkbuf_4_9__f_clk_regs at (34.4, 372.9) um, up to 99 um from its eight
+        # leaf buffers, whose inputs reached 149.2 ps at SS once routed.
+        if {[string match clkload* [[$load getInst] getName]]} continue
         if {![string match clkbuf_* [[$load getInst] getName]]} {
             incr others
             continue
@@ -149,6 +153,33 @@ foreach inst $candidates {
     }
 }
 puts "rfe: $lifted tree buffers moved toward the middle of their loads"
+
+# At a level with lanes, split the wire to each clock gate that stands over 50 um from its tree driver, through a
+# BUFx12f half way
+# The tree builder hung the fill stage's lane gates on nets of its delay buffers 117 and 119 um away (top-20):
+# 308.3 and 285.5 ps of slew at their clock pins at SS once routed, against the constraints' 100 ps.
+set gate_splits 0
+foreach inst [expr {[llength $lanes] ? [$block getInsts] : {}}] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set pin [$inst findITerm CLK]
+    set net [$pin getNet]
+    if {$net eq "NULL"} continue
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        }
+    }
+    if {$driver eq ""} continue
+    lassign [$driver getAvgXY] found driver_x driver_y
+    lassign [$pin getAvgXY] found x y
+    set distance [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu)}]
+    if {$distance <= 50.0} continue
+    set location [list [expr {($x + $driver_x) / 2.0 / $dbu}] [expr {($y + $driver_y) / 2.0 / $dbu}]]
+    insert_buffer -load_pins [get_pins "[$inst getName]/CLK"] -buffer_cell BUFx12f_ASAP7_75t_L \
+        -buffer_name clkbuf_gate_[incr gate_splits] -location $location
+    puts "rfe: [$inst getName] [format %.1f $distance] um from [[$driver getInst] getName], wire split at $location"
+}
 detailed_placement
 
 # Hang each SRAM on the net above the nearest leaf buffer, through a buffer of its own
