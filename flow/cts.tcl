@@ -461,10 +461,37 @@ if {[llength $lanes]} {
         set pin [get_pins $name/clk]
         set box [[$lane findITerm clk] getBBox]
         set added 0
+        set before [get_property $pin arrival_max_rise]
         while {[get_property $pin arrival_max_rise] < $target - 5.0 && $added < 12} {
+            set before [get_property $pin arrival_max_rise]
             insert_buffer -load_pins $pin -buffer_cell BUFx4_ASAP7_75t_L -buffer_name clkdelay_${name}_$added \
                 -location [list [expr {[$box xMin] / double($dbu) - 2.0 - $added}] [expr {[$box yMin] / double($dbu)}]]
             incr added
+            estimate_parasitics -placement
+        }
+        # The last buffer comes out again where the pin was nearer its target without it
+        # Each BUFx4 adds about 20 ps, and on top-20 and top-21 the last one left lanes 0 and 2 up to 22.7 ps late,
+        # into the AXI4 master's miss registers (-115.0 ps at SS before the tree stage's repair on top-21).
+        set after [get_property $pin arrival_max_rise]
+        if {$added && $after - $target > $target - $before} {
+            incr added -1
+            # insert_buffer appends a number to the name that it is given, so the buffer is found as the pin's driver.
+            set lane_iterm [$lane findITerm clk]
+            set output [$lane_iterm getNet]
+            set buffer ""
+            foreach iterm [$output getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set buffer [$iterm getInst]
+                }
+            }
+            if {$buffer eq "" || ![string match clkdelay_${name}_$added* [$buffer getName]]} {
+                error "$name clk is not driven by its last delay buffer"
+            }
+            set input [[$buffer findITerm A] getNet]
+            $lane_iterm disconnect
+            $lane_iterm connect $input
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $output
             estimate_parasitics -placement
         }
         puts "rfe: $name clk delayed by $added buffers to [format %.1f [get_property $pin arrival_max_rise]] ps, target [format %.1f $target] ps (top registers [format %.1f [mean_latency $top_pins]] ps, lane $lane_latency ps)"

@@ -33,9 +33,7 @@ lassign [size_of [lindex $edge_banks 0]] bank_width bank_height
 lassign [size_of [lindex $bounds 0]] bounds_width bounds_height
 
 # Size the die from the lane column, the west column and the row buffer strip
-# The west column is 4 um wider than the plan's first 50 um, given to the strip between each edge-store
-# bank and its lane (below).
-set west_column 54.0
+set west_column 50.0
 set channel 10.08
 set strip 5.0
 set end_gap 4.86
@@ -58,10 +56,8 @@ foreach lane $lanes index {0 1 2 3} {
     place_macro -macro_name [$lane getName] -location [list $lane_x $y] -orientation R0
 }
 
-# Put each edge-store bank beside its lane, pins facing east, 11.8 um from the lane (under the 12 um of a channel)
-# The bank's 267 pins and the lane's 353 west pins face each other across that strip. At 8 um, top-20's closing
-# route left 22 of its 23 markers there beside lane 1's bank (8 shorts on M6, 4 shorted groups in the GDS).
-set bank_x [expr {round(($lane_x - 11.8 - $bank_width) / 0.216) * 0.216}]
+# Put each edge-store bank beside its lane, pins facing east
+set bank_x [expr {round(($lane_x - 8.0 - $bank_width) / 0.216) * 0.216}]
 foreach bank $edge_banks y $lane_y {
     set y [expr {round(($y + ($lane_height - $bank_height) / 2) / 0.27) * 0.27}]
     place_macro -macro_name [$bank getName] -location [list $bank_x $y] -orientation MY
