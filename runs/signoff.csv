@@ -35,15 +35,15 @@ rfe_top,bench_edge_latency_cycles,16
 rfe_top,bench_equal_vector_rows_per_kcycle,670
 rfe_top,bench_hit_latency_cycles,11
 rfe_top,bench_rows_per_kcycle,753
-rfe_top,cell_area_um2,5426.82
+rfe_top,cell_area_um2,5537.15
 rfe_top,core_area_um2,114452
 rfe_top,die_area_um2,115229
 rfe_top,excepted_endpoints,20
 rfe_top,exceptions,3
-rfe_top,hold_slack_ns,-0.008491
+rfe_top,hold_slack_ns,0.003951
 rfe_top,period_ns,0.909
-rfe_top,power_mw,194.95
-rfe_top,setup_slack_ns,-0.190328
-rfe_top,synth_cells,23344
-rfe_top,timed_endpoints,26048
-rfe_top,wire_length_um,527346
+rfe_top,power_mw,194.952
+rfe_top,setup_slack_ns,-0.087579
+rfe_top,synth_cells,23381
+rfe_top,timed_endpoints,26064
+rfe_top,wire_length_um,531474
