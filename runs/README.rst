@@ -339,6 +339,33 @@ taps and buffers included.
      - 
      - 23 (router), 5 (deck)
      - 5,427
+   * - top-21
+     - 6f431c7, lane-11 views, flow of fcad987
+     - global route; detailed route stopped in its second round
+     - -354.5
+     - -16,263
+     - -166.5 (fast)
+     - 
+     - 25,297 (router, first round)
+     - not measured
+   * - top-22
+     - 6f431c7, lane-11 views, flow of fcad987 with 7abec6d's tree step and an uncommitted soft blockage beside each bank
+     - global route; detailed route stopped in its second round
+     - -223.1
+     - -3,781
+     - -183.3 (fast)
+     - 
+     - 19,649 (router, first round)
+     - not measured
+   * - top-23
+     - 6f431c7, lane-11 views, flow of 7abec6d
+     - sign-off, after two closing rounds and the port-skew trim
+     - -87.6
+     - -1,783
+     - +4.0 (fast)
+     - 
+     - 151 (router), 30 (deck)
+     - 5,537
 
 Lane-1 to lane-4 and top-1 to top-3 ran on the RTL of their commit with
 the flow as it stood then; the records below say what changed between
@@ -392,6 +419,7 @@ Records:
 - ``top_fourth_route.rst``: the closing stage's congestion at the request pins (top-16)
 - ``top_fifth_route.rst``: the top's tree with the lanes off it (top-17)
 - ``top_sixth_route.rst``: the dispatch and fill copies for each pair of lanes (top-18 to top-20)
+- ``top_seventh_route.rst``: edge-store beat flags, clock-gate wires, a second closing round and wider bank strips (top-21 to top-23)
 
 Open at placement
 -----------------

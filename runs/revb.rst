@@ -198,6 +198,62 @@ recorded sign-off run gives SIGNOFF OPEN with 26 checks passing; the port
 skew that revision A's tree gave it (47.44 ps) is now 40.1 ps and passes,
 so its pending row is gone.
 
+Lane-11, revision B, hold repaired to 10 ps
+-------------------------------------------
+
+The ECO now repairs hold to 10 ps in revision B (commit fcad987), since
+routing took lane-11's repair from +5.0 ps to -1.3 ps. Run again on
+lane-11 with the flow of commit 7abec6d, on four threads (50 minutes):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - step
+     - setup SS (ps)
+     - hold FF (ps)
+     - hold endpoints
+     - slew violations
+   * - start, revision B constraints
+     - +15.9
+     - +0.4
+     - 0
+     - 408
+   * - after ``repair_design``
+     - +1.6
+     - -8.7
+     - 7
+     - 5
+   * - after hold repair
+     - +1.6
+     - +10.0
+     - 0
+     - 5
+   * - after setup recovery
+     - +11.2
+     - +10.0
+     - 0
+     - 5
+   * - routed and extracted
+     - +8.4
+     - +4.0
+     - 0
+     - 29
+
+It added 1,867 cells (780 with the 5 ps repair), resized 67, rewired
+2,952, moved the same 34 start cells, and routed with no marker left.
+Hold buffers are 8.75% of the cell area (``checks/hold_buffers.py`` on the
+revision B layout; revision A: 7.22%). The first recorded sign-off run
+gave SIGNOFF FAIL with 26 checks passing, only because the hold row in
+``signoff/pending`` no longer matched a failure. With the row removed, the
+second recorded run gives SIGNOFF OPEN with 27 checks passing; electrical
+is open at 75 ps on 29 pins at SS: 5 of revision A's clock tree, up to
+94.1 ps at ``clkbuf_leaf_0_clk_regs/A``, and 24 signal pins from 75.9 to
+82.0 ps, which the repair had taken to 67.5 ps in its own estimate before
+routing them; at TT and FF the same 5 tree pins only. The earlier runs'
+26 violations were read above as pins of revision A's tree; their reports
+were not kept, so how many of them were signal pins is not known.
+
 Top-14, revision B
 ------------------
 

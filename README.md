@@ -8,11 +8,11 @@ to the interpolation filter, one row per cycle from each of four lanes. It is
 built in the ASAP7 kit for 1.1 GHz: a top level `rfe_top` with four hardened
 lanes `rfe_lane`, 26 SRAMs in all.
 
-![Final top level (top-20): four lanes at the east, edge-store banks, bounds SRAMs and the keep-out in the west column](doc/images/rfe_top_final.png)
+![Final top level (top-23): four lanes at the east, edge-store banks, bounds SRAMs and the keep-out in the west column](doc/images/rfe_top_final.png)
 
 **The design is not signed off.** The lane's sign-off run on lane-11 gives
 SIGNOFF PASS, and a clean clone rebuilt the lane from synthesis with the
-same figures; the top's run on top-20 gives SIGNOFF OPEN, both revision B
+same figures; the top's run on top-23 gives SIGNOFF OPEN, both revision B
 levels are open, and `make signoff` has not yet been run whole from a clean
 checkout. Every open item is
 listed in `signoff/pending` with its figure, and the table below gives the
@@ -22,8 +22,8 @@ state of each target.
 
 Lane figures are from the sign-off run of lane-11 (RTL of commit d55f37f,
 lane-10's layout with the port-skew trim of `flow/port_skew.tcl`),
-recorded in `runs/signoff.csv`; top figures are from top-20 (RTL of commit
-1b86ddf, lane-11's views, flow of commit e20bd52), also recorded there,
+recorded in `runs/signoff.csv`; top figures are from top-23 (RTL of commit
+6f431c7, lane-11's views, flow of commit 7abec6d), also recorded there,
 unless a row names another run.
 
 | target | specification | measured | where |
@@ -39,19 +39,19 @@ unless a row names another run.
 | lane hold buffers | under 10% of cell area | 7.22% | `make check-hold-rfe_lane` on lane-11 |
 | lane SLVT share | 35% of cells at most | 6.9% | `make check-slvt-rfe_lane` on lane-11 |
 | lane scan chains | at most 1,600 flops, every flop on a chain, shift through each | 4 chains of 1,382 to 1,383, all 5,531 flops, shift passes | `make check-scan-rfe_lane` on lane-11 |
-| top setup, SS, 27 ps uncertainty | slack at least 0 at 909 ps | -190.3 ps, 169 endpoints, 120 of them on one path group (TT passes, +73.7 ps) | top-20 sign-off (top-17: -142.4 ps) |
-| top hold, FF | slack at least 0 | -8.5 ps, 1 endpoint | top-20 sign-off |
-| top DRC | clean | 5 deck markers (M5.S.2, V5.S) beside lane 1's edge-store bank | top-20 sign-off (top-17: clean) |
-| top routing and LVS | clean | 23 router markers, 8 shorts between nets on M6 beside lane 1's edge-store bank; LVS finds those 4 shorted groups | top-20 sign-off (top-17: 5 markers, LVS clean) |
-| top signal slew | 100 ps | 672 pins over at SS, up to 461.3 ps | top-20 sign-off |
-| top clock-pin slew at TT, port skew at SS | 60 ps, 45.45 ps | 130.0 ps (15 pins over), 39.6 ps (passes) | top-20 sign-off |
-| top static drop, from the bumps | 2.0% of the supply | VDD 1.57%, VSS 1.51%, both pass (top-17: VSS 2.16% at a bounds SRAM) | top-20 sign-off |
-| top power on the workload, TT | stated, no limit | 195.0 mW, 184.8 mW of it in the lanes and SRAMs | top-20 sign-off |
-| top hold buffers, SLVT share | under 10%, 35% at most | 4.29%, 6.7% | `make check-hold-rfe_top`, `check-slvt-rfe_top` on top-20 |
-| top clock-tree slew, every corner and mode | the constraints' 100 ps | 308.3 ps at SS (`g_fill_lane[1].u_gate.u_cell/CLK`), 30 of 7,074 `clk` tree pins over; `lite_clk` within | `make check-clock-slew-rfe_top` on top-20 (top-17: 286.6 ps, 105 pins) |
-| top scan chains | at most 1,600 flops, shift through each | 3 `clk` chains of 1,587 to 1,589 and one `lite_clk` chain of 100, with the lanes' 16; all 20 shift | `make check-scan-rfe_top` on top-20 |
-| flat timing, SS and FF | slack at least 0 | setup -190.3 ps at SS (the top's own miss into lane 0's edge-store bank; -83.2 ps across a lane boundary), hold +17.8 ps at SS and -2.5 ps at FF (`row_ready[0]` into lane 0's skid buffer); SI checks left out while `scan_en` holds every SE pin at 0 | `make check-flat-timing` on top-20 and lane-11 |
-| whole engine | 108,000 cells (plan) | 112,903 | top-20 sign-off |
+| top setup, SS, 27 ps uncertainty | slack at least 0 at 909 ps | -87.6 ps, 44 endpoints (TT passes, +24.7 ps) | top-23 sign-off (top-20: -190.3 ps) |
+| top hold, FF | slack at least 0 | +4.0 ps | top-23 sign-off (top-20: -8.5 ps) |
+| top DRC | clean | 30 deck markers (M5.S.2, M6.S.2, V5.S) beside lane 1's edge-store bank | top-23 sign-off (top-20: 5, top-17: clean) |
+| top routing and LVS | clean | 151 router markers, 65 shorts between nets, all beside lane 1's edge-store bank; LVS finds 36 shorted groups there | top-23 sign-off (top-20: 23 markers, 4 groups; top-17: 5 markers, LVS clean) |
+| top signal slew | 100 ps | 551 pins over at SS, up to 473.1 ps | top-23 sign-off (top-20: 672) |
+| top clock-pin slew at TT, port skew at SS | 60 ps, 45.45 ps | 175.0 ps (13 pins over), 37.3 ps (passes) | top-23 sign-off (top-20: 130.0 ps, 39.6 ps) |
+| top static drop, from the bumps | 2.0% of the supply | VDD 1.57%, VSS 1.51%, both pass (top-17: VSS 2.16% at a bounds SRAM) | top-23 sign-off |
+| top power on the workload, TT | stated, no limit | 195.0 mW, 184.8 mW of it in the lanes and SRAMs | top-23 sign-off |
+| top hold buffers, SLVT share | under 10%, 35% at most | 4.79%, 4.2% | `make check-hold-rfe_top`, `check-slvt-rfe_top` on top-23 |
+| top clock-tree slew, every corner and mode | the constraints' 100 ps | 178.1 ps at SS (`g_lane[1].u_edge_store.assembly[8]/CLK`), 21 of 7,102 `clk` tree pins over; `lite_clk` within | `make check-clock-slew-rfe_top` on top-23 (top-20: 308.3 ps, 30 pins) |
+| top scan chains | at most 1,600 flops, shift through each | 3 `clk` chains of 1,589 to 1,590 and one `lite_clk` chain of 100, with the lanes' 16; all 20 shift | `make check-scan-rfe_top` on top-23 |
+| flat timing, SS and FF | slack at least 0 | setup -87.6 ps at SS (the top's own miss in the AXI4 master; -54.2 ps across a lane boundary), hold -3.0 ps at SS and -12.8 ps at FF (ports `axi_arready` and `req_data[68]` into the top's registers; -8.2 ps across a lane boundary, lane 2's `miss_slot` into the AXI4 master); SI checks left out while `scan_en` holds every SE pin at 0 | `make check-flat-timing` on top-23 and lane-11 (top-20: setup -190.3 ps, hold -2.5 ps) |
+| whole engine | 108,000 cells (plan) | 112,933 | top-23 sign-off |
 | rows per 1,000 cycles (workload) | at least 3,257 | 753 at depth 6 (756 before the fill stage; 1,143 at depth 8 before it) | bench `test=workload`, `runs/size.rst` |
 | hit latency | 12 cycles at most | 11 cycles | bench `test=latency` |
 | edge-store latency | stated by the specification: 16 | 16 cycles | bench `test=latency` |
@@ -69,39 +69,39 @@ format: the model's port bound alone is about 2,420 rows per 1,000 cycles
 (`doc/throughput.rst`, design review R14). The queue depth was set to 6 by
 the size plan, which costs a third of the measured row rate.
 
-Top-20 is the eighth routed top (`runs/top_sixth_route.rst`, which also
-records top-18 and top-19). Against top-17's sign-off run it answers the
-setup misses across the die with one copy of the dispatch and fill data
-for each pair of lanes, registered lane idle flags and a bounds access
-held beside the table; the reset pipelines are kept through synthesis,
-the tree stage delays the top's own trees when a lane's trunk is late, and
-the bounds SRAMs stand on the northmost row of VSS bumps, which brought
-the drop within its limit. Its tree stage gave -10.8 ps at SS (top-17:
--14.1 ps, TNS -117.9 against -10.8 ps). After the closing stage, setup at
-SS is -190.3 ps, led by one path group (the AXI4 master's `beat_valid`
-into the edge-store banks' write data, 120 endpoints) through a repeater
-that the closing stage added and timed without its wire; every other group
-is at -77.7 ps or better. The closing stage's route also left 23 markers,
-8 of them shorts, where lane 1's edge-store bank faces the lane, which the
-deck and LVS find too. Its first sign-off run failed on those, on the
-drop's row, which no longer matched a failure, and on the lane's run,
-which predated the last RTL change; with the rows renewed and the lane's
-run repeated, the recorded second run gives SIGNOFF OPEN with 22 checks
-passing, levels and the drop among them. Top-17's sign-off run (`runs/top_fifth_route.rst`)
-stays recorded as it was: SIGNOFF OPEN with 23 checks passing, setup
--142.4 ps at SS.
+Top-23 is the eleventh routed top (`runs/top_seventh_route.rst`, which
+also records top-21 and top-22, both stopped in their first round of
+detailed routing after a wider strip between each edge-store bank and its
+lane drew more cells into it). Against top-20 it registers each edge
+store's beat flag on its own (commit 6f431c7), splits long wires to clock
+gates, moves tree buffers past the tree builder's dummy loads, takes a
+lane's last clock delay buffer out again where that lands nearer the
+target, and runs the closing stage twice, the second round on the first
+round's own extraction. The first round extracted -122.1 ps at SS and the
+second -87.6 ps (TNS -1.78 ns, was -5.17), with hold +1.0 ps at FF. The
+recorded sign-off run gives setup -87.6 ps at SS on 44 endpoints, led by
+the AXI4 master's own `beat_id` into its outstanding count, and hold
+passes (+4.0 ps at FF). Both closing routes left their markers where
+lane 1's edge-store bank faces the lane (160 and 151, of which 65 shorts
+between nets on the second), which the deck and LVS find too. Its first
+sign-off run, recorded, failed on the hold row, which no longer matched a
+failure, and on the lane's run, which predated commit 6f431c7; with the
+rows renewed and the lane's run repeated, the second recorded run gives
+SIGNOFF OPEN with 22 checks passing, levels and hold among them. Top-20's and top-17's sign-off runs stay
+recorded in `runs/top_sixth_route.rst` and `runs/top_fifth_route.rst`.
 
-Revision B of the lane (10 ps of hold uncertainty, 75 ps of transition) was
-run again on lane-11 and moved the same 34 start cells. Its recorded
-sign-off run gives SIGNOFF OPEN with 26 checks passing, frozen and port
-skew among them. It misses hold at FF by 1.3 ps on one shift path and keeps
-26 clock tree pins over 75 ps that the frozen tree cannot change
-(`runs/revb.rst`, `signoff/pending`). The top's revision B ECO, run on top-15 with every signal
+Revision B of the lane (10 ps of hold uncertainty, 75 ps of transition)
+was run again on lane-11 with its ECO's hold repair raised from 5 to 10 ps,
+and moved the same 34 start cells. Its recorded sign-off run (on commit
+a47bbf1) gives SIGNOFF OPEN with 27 checks passing, hold (+4.0 ps at FF),
+frozen and port skew among them; 5 pins of the frozen clock tree and 24
+signal pins stay over 75 ps at SS (`runs/revb.rst`, `signoff/pending`).
+The top's revision B ECO, run on top-15 with every signal
 net routed again, now reaches GDS, but its own extraction gives setup
 -420.9 ps at SS, hold -56.4 ps at FF, 1,775 pins over 75 ps and 656 router
 markers, and it has no sign-off run yet (`runs/revb.rst`). The ECO has not
-been run on top-17 or top-20, and `signoff/rfe_top_revb.toml` still lists
-top-15's moved cells under `[frozen]`.
+been run on top-17, top-20 or top-23, and `signoff/rfe_top_revb.toml`
+still lists top-15's moved cells under `[frozen]`.
 
 A clean clone of commit 237b87b rebuilt the lane with `make
 rfe_lane-signoff` (eight threads, beside other runs, about 95 minutes from
@@ -113,7 +113,7 @@ check had no locked limits to compare in that clone. The top's part of
 
 ## RTL freeze
 
-The RTL was frozen at commit d55f37f. Seven changes have been made since,
+The RTL was frozen at commit d55f37f. Eight changes have been made since,
 each with its reason in its commit message. Commit 47160ee adds the fill
 transport stage to the top, after top-14's sign-off run missed setup by
 325.6 ps at SS on the fill paths. Commit a1dc196 opens the dispatcher's
@@ -143,12 +143,19 @@ closing stage). Commit 1b86ddf keeps the reset pipelines through flat
 synthesis, which had merged the four lanes' equal pipelines into one
 register driving every lane's `rst_n`: lane 0's missed setup by 172.6 ps
 at SS on top-19's routed layout, and its closing stage could not repair
-it. After each of these last three the bench passed 16 of 16 at the same row
-rate and latencies, mutants 30 of 30 and 18 of 20, coverage 100%, and the
+it. Commit 6f431c7 registers each edge store's beat flag on its own in
+the AXI4 master, decoded from the read channel a cycle ahead, with the
+same value in the same cycle: decoded from `beat_valid` and `beat_id`, it
+selected the write data of all four edge-store banks across the die
+(-190.3 ps at SS on top-20's sign-off run, -168.1 ps before its closing
+stage). A new assertion compares the register with that decode; it fires
+in the top smoke test when the decode is shifted by one store. After each
+of these last four the bench passed 16 of 16 at the same row rate and
+latencies, mutants 30 of 30 and 18 of 20, coverage 100%, and the
 four-state run and the top smoke test passed. The lane's RTL is unchanged, and lane-10 and
 lane-11 are built from d55f37f's lane sources; top-15 is built from
-47160ee, top-17 from a316573, top-18 from 72873cd, top-19 from e20bd52
-and top-20 from 1b86ddf. A later RTL
+47160ee, top-17 from a316573, top-18 from 72873cd, top-19 from e20bd52,
+top-20 from 1b86ddf and top-21 to top-23 from 6f431c7. A later RTL
 change needs a reason from a report, a review finding or a failing test,
 named in its commit message.
 
