@@ -122,6 +122,23 @@ module rfe_axi_read (
     end
   end
 
+  // Each lane's miss plane, registered beside the record stage
+  // A lane holds its miss while miss_valid waits for miss_ready, and a requester is picked only while its grant
+  // is low, so in a granted lane's cycle this copy equals miss_plane (an assertion below compares them). Taken
+  // straight from the lane, the plane selected the stride through the grant multiplexer and crossed the die
+  // from lane 0: -62.6 ps at SS into record_stride in top-23's sign-off run.
+  logic [1:0] miss_plane_near [4];
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_plane_near
+    always_ff @(posedge clk) begin
+      miss_plane_near[lane] <= miss_plane[2*lane +: 2];
+    end
+  end
+
+  logic [1:0] grant_plane;
+
+  assign grant_plane = grant_id[2] ? request_plane[grant_id] : miss_plane_near[grant_id[1:0]];
+
   // Grant as a register, so ready is taken in the next cycle while valid holds
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
@@ -226,12 +243,12 @@ module rfe_axi_read (
   always_ff @(posedge record_clock) begin
     record_id <= grant_id;
     record_ref <= request_ref[grant_id];
-    record_plane <= request_plane[grant_id];
+    record_plane <= grant_plane;
     record_col <= request_col[grant_id];
     record_row <= request_row[grant_id];
     record_offset <= request_offset[grant_id];
     record_long <= request_long[grant_id];
-    record_stride <= request_plane[grant_id] == 2'd0 ? luma_stride : chroma_stride;
+    record_stride <= grant_plane == 2'd0 ? luma_stride : chroma_stride;
   end
 
   // Select the plane offset
@@ -459,7 +476,34 @@ module rfe_axi_read (
     assign beat_last[4 + lane] = edge_second[lane] | ~edge_read_long[lane];
   end
 
-  assign complete = beat_valid & ~beat_id[3] & beat_last[beat_id[2:0]];
+  // Each ID's last-beat flag, kept beside the outstanding count
+  // A lane's flag follows its beat count, which resets to zero and steps on each of its beats, so it equals
+  // beat_last; an edge store keeps its read length from its request until its last beat, so the registered
+  // length equals edge_read_long whenever one of its beats arrives (assertions below compare both). Through
+  // beat_last, complete had taken the beat counts and read lengths from beside the lanes and banks:
+  // -87.6 ps at SS from beat_id into outstanding in top-23's sign-off run.
+  logic [3:0]            lane_last_near;
+  logic [3:0]            edge_long_near;
+  logic [REQUESTERS-1:0] last_near;
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_last_near
+    always_ff @(posedge clk) begin
+      if (!core_rst_n) begin
+        lane_last_near[lane] <= 1'b0;
+      end else if (fill_valid[lane]) begin
+        lane_last_near[lane] <= beat_count[lane] == 3'd6;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      edge_long_near[lane] <= edge_read_long[lane];
+    end
+
+    assign last_near[lane] = lane_last_near[lane];
+    assign last_near[4 + lane] = edge_second[lane] | ~edge_long_near[lane];
+  end
+
+  assign complete = beat_valid & ~beat_id[3] & last_near[beat_id[2:0]];
 
   // Assertions wait for the first reset, because random-start runs begin
   // with arbitrary state. The flag is read by assertions only, so synthesis
@@ -474,7 +518,10 @@ module rfe_axi_read (
 
   // A grant is always taken, because the pipeline keeps room for it. The
   // spare is never loaded in two cycles running. Each edge store's beat flag
-  // equals the decode of beat_valid and beat_id.
+  // equals the decode of beat_valid and beat_id. Each lane's last-beat flag
+  // equals beat_last, an edge store's registered read length equals its
+  // read length while its beats arrive, and a granted lane's registered
+  // plane equals its miss plane.
   bit spare_loaded = 1'b0;
 
   always_ff @(posedge clk) begin
@@ -492,6 +539,13 @@ module rfe_axi_read (
     if (reset_seen && core_rst_n) begin
       for (int lane = 0; lane < 4; lane++) begin
         assert (edge_beat_valid[lane] == (beat_valid && beat_id == 4'(4 + lane)));
+        assert (lane_last_near[lane] == beat_last[lane]);
+        if (beat_valid && beat_id == 4'(4 + lane)) begin
+          assert (edge_long_near[lane] == edge_read_long[lane]);
+        end
+      end
+      if (grant_valid && !grant_id[2]) begin
+        assert (miss_plane_near[grant_id[1:0]] == request_plane[grant_id]);
       end
     end
   end
