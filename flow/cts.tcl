@@ -85,6 +85,10 @@ clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L 
 # The tree builder leaves leaf buffers at the branch points, up to 40 um from scattered registers under a gate,
 # and those long leaf wires gave 121 ps of slew at global route. Moved all the way, the worst was 71 ps, but two
 # leaf buffers then stood 55 um from their driver, and the routed trunk reached 114 ps at their inputs.
+# At a level with lanes a leaf buffer may go 60 um, since the buffers above it follow it below: in a trial with lanes
+# 1 and 2's edge-store banks facing west, the tree builder left the leaf buffers under fill pair 0's clock gate in
+# the strip beside lane 1's bank, up to 100 um from their registers in the channel south of lane 1 (180.9 ps at SS
+# at the tree stage); moved up to 60 um, the worst of those nets had 59.8 ps.
 set moved 0
 foreach inst [$block getInsts] {
     if {![string match clkbuf_* [$inst getName]]} continue
@@ -104,17 +108,21 @@ foreach inst [$block getInsts] {
     lassign [$inst getLocation] buffer_x buffer_y
     set distance [expr {abs($x - $buffer_x) + abs($y - $buffer_y)}]
     if {$distance > 10 * $dbu} {
-        set step [expr {min(1.0, 15.0 * $dbu / $distance)}]
+        set step [expr {min(1.0, ([llength $lanes] ? 60.0 : 15.0) * $dbu / $distance)}]
         $inst setLocation [expr {int($buffer_x + $step * ($x - $buffer_x))}] [expr {int($buffer_y + $step * ($y - $buffer_y))}]
         incr moved
     }
 }
 puts "rfe: $moved leaf buffers moved toward their registers"
 
-# At a level with lanes, move each buffer that drives other tree buffers up to 20 um toward the middle of their box
+# At a level with lanes, move each buffer that drives other tree buffers up to 60 um toward the middle of their box
 # The tree builder leaves such buffers at its branch points. On top-17, clkbuf_3_3_0_clk_regs stood at the south
 # end of its 20 leaf buffers, which spread 75 um north along the west column, and the routed net had 2.6 kohm up
 # to the far ones: 286.6 ps of slew at their inputs at SS, where the placement estimate had it under 55 ps.
+# The tree builder's own delay buffers (delaybuf*) count among the tree buffers, and a buffer may go 60 um: in a
+# trial with lanes 1 and 2's edge-store banks facing west, clkbuf_2_0__f_clk stood in the strip east of lane 2's
+# bank, 73 um from the middle of its 14 leaf buffers west of it, and was passed over for a delay buffer among its
+# loads (244.5 ps at SS at the tree stage); moved, its net had 91.2 ps.
 set lifted 0
 set candidates {}
 if {[llength $lanes]} {
@@ -133,7 +141,7 @@ foreach inst $candidates {
         # over: on top-20 one of them kept clkbuf_4_9__f_clk_regs at (34.4, 372.9) um, up to 99 um from its eight
         # leaf buffers, whose inputs reached 149.2 ps at SS once routed.
         if {[string match clkload* [[$load getInst] getName]]} continue
-        if {![string match clkbuf_* [[$load getInst] getName]]} {
+        if {![regexp {^(clkbuf|delaybuf)_} [[$load getInst] getName]]} {
             incr others
             continue
         }
@@ -147,7 +155,7 @@ foreach inst $candidates {
     lassign [$inst getLocation] buffer_x buffer_y
     set distance [expr {abs($x - $buffer_x) + abs($y - $buffer_y)}]
     if {$distance > 5 * $dbu} {
-        set step [expr {min(1.0, 20.0 * $dbu / $distance)}]
+        set step [expr {min(1.0, 60.0 * $dbu / $distance)}]
         $inst setLocation [expr {int($buffer_x + $step * ($x - $buffer_x))}] [expr {int($buffer_y + $step * ($y - $buffer_y))}]
         incr lifted
     }

@@ -56,11 +56,19 @@ foreach lane $lanes index {0 1 2 3} {
     place_macro -macro_name [$lane getName] -location [list $lane_x $y] -orientation R0
 }
 
-# Put each edge-store bank beside its lane, pins facing east
+# Put each edge-store bank beside its lane, lanes 0 and 3's pins facing east and lanes 1 and 2's facing west
+# The placer puts the edge stores of lanes 1 and 2 behind their banks, beside the AXI4 master and the dispatcher
+# (579 and 518 of their cells west of the banks on top-23's layout, 1 and 76 in the gaps beside the banks). With
+# their pins facing east, the banks' buses crossed over the bank on M6, the only horizontal layer free there, and
+# the keep-out below lane 1's bank leaves them no way round to the south: top-23's first global route overflowed
+# 301 times over that bank's east half, and its closing routes left all 151 markers where the bank meets the lane.
+# Facing west on the same placement database, that global route's overflow over the bank fell to 98 (M4 95 and
+# M6 51 in all, against 177 and 186). Lanes 0 and 3's edge stores stand mostly in the gaps north and south of
+# their banks and in the strip beside the lane, and keep the plan's east-facing pins.
 set bank_x [expr {round(($lane_x - 8.0 - $bank_width) / 0.216) * 0.216}]
-foreach bank $edge_banks y $lane_y {
+foreach bank $edge_banks y $lane_y index {0 1 2 3} {
     set y [expr {round(($y + ($lane_height - $bank_height) / 2) / 0.27) * 0.27}]
-    place_macro -macro_name [$bank getName] -location [list $bank_x $y] -orientation MY
+    place_macro -macro_name [$bank getName] -location [list $bank_x $y] -orientation [expr {$index in {1 2} ? "R0" : "MY"}]
 }
 
 # Put the bounds SRAMs in the north-west under the request pins, pins facing the dispatcher, the pair centred on
@@ -197,8 +205,10 @@ foreach bterm [$block getBTerms] {
 # worst global-route congestion (first global route against the lane's final views).
 set port_gap [list [expr {$keepout_y - 4.0}] [expr {$keepout_y + $keepout_size + 4.0}]]
 place_pin -pin_name clk -layer M4 -location [list 0 [expr {[lindex $port_gap 0] - 2.0}]] -pin_size {0.024 0.192}
-# rst_n enters at the north end of the west edge, next to the dispatcher, whose req_ready takes it directly.
-place_pin -pin_name rst_n -layer M4 -location [list 0 [expr {$die_height - 20.0}]] -pin_size {0.024 0.192}
+# rst_n enters just north of the keep-out's port gap, beside the dispatcher's req_ready register, which takes it
+# directly, and the AXI4 master, whose AR valid and R ready take it too. From the north end of the west edge it ran
+# 183 um to req_ready on top-23's layout: -78.9 ps at SS in its sign-off run.
+place_pin -pin_name rst_n -layer M4 -location [list 0 [expr {[lindex $port_gap 1] + 2.0}]] -pin_size {0.024 0.192}
 # The request pins stay above the west column: placed above lane 0 (x = 71 to 90 um on top-16), their nets ran
 # west along the 4.8 um strip north of the lane, where top-16's closing stage left 722 of its 766 router markers.
 set_io_pin_constraint -region top:0-$west_column -pin_names $north
