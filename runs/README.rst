@@ -366,6 +366,51 @@ taps and buffers included.
      - 
      - 151 (router), 30 (deck)
      - 5,537
+   * - top-24a (trial)
+     - 6f431c7 (top-23's synthesis), lane-11 views, flow of 7abec6d with lane 1's bank at its lane's north end
+     - global route
+     - -243.7
+     - -12,895
+     - -162.5 (fast)
+     - M2 45, M4 594, M6 543
+     - 
+     - 4,866
+   * - top-24b (trial)
+     - 6f431c7 (top-23's synthesis), lane-11 views, flow of 7abec6d with lanes 1 and 2's banks facing west
+     - global route
+     - -257.3
+     - -7,794
+     - -109.0 (fast)
+     - M2 7, M4 95, M6 51
+     - 
+     - 4,867
+   * - top-24c (trial)
+     - as top-24b, with delay buffers counted and branch moves of 60 um in the tree stage
+     - tree
+     - +1.9
+     - 0
+     - +8.2 (fast)
+     - 
+     - 
+     - 4,867
+   * - top-24d (trial)
+     - as top-24c, with the top's leaf moves of 60 um
+     - tree
+     - -0.2
+     - -0.2
+     - +8.4 (fast)
+     - 
+     - 
+     - 4,867
+   * - top-24
+     - 94a0453, lane-11 views, flow of f566447
+     - sign-off, after two closing rounds and the port-skew trim
+     - -97.6
+     - -1,189
+     - +1.7 (fast)
+     - M2 5, M4 80, M6 99 (first global route)
+     - 11 (router), 2 (deck)
+     - 5,597
 
 Lane-1 to lane-4 and top-1 to top-3 ran on the RTL of their commit with
 the flow as it stood then; the records below say what changed between
@@ -420,6 +465,7 @@ Records:
 - ``top_fifth_route.rst``: the top's tree with the lanes off it (top-17)
 - ``top_sixth_route.rst``: the dispatch and fill copies for each pair of lanes (top-18 to top-20)
 - ``top_seventh_route.rst``: edge-store beat flags, clock-gate wires, a second closing round and wider bank strips (top-21 to top-23)
+- ``top_eighth_route.rst``: lanes 1 and 2's banks facing west, the AXI4 master's flags beside their users, the top's tree moves, and the ``rtl`` check (top-24 and its trials)
 
 Open at placement
 -----------------

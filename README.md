@@ -8,11 +8,11 @@ to the interpolation filter, one row per cycle from each of four lanes. It is
 built in the ASAP7 kit for 1.1 GHz: a top level `rfe_top` with four hardened
 lanes `rfe_lane`, 26 SRAMs in all.
 
-![Final top level (top-23): four lanes at the east, edge-store banks, bounds SRAMs and the keep-out in the west column](doc/images/rfe_top_final.png)
+![Final top level (top-24): four lanes at the east, edge-store banks, bounds SRAMs and the keep-out in the west column](doc/images/rfe_top_final.png)
 
 **The design is not signed off.** The lane's sign-off run on lane-11 gives
 SIGNOFF PASS, and a clean clone rebuilt the lane from synthesis with the
-same figures; the top's run on top-23 gives SIGNOFF OPEN, both revision B
+same figures; the top's run on top-24 gives SIGNOFF OPEN, both revision B
 levels are open, and `make signoff` has not yet been run whole from a clean
 checkout. Every open item is
 listed in `signoff/pending` with its figure, and the table below gives the
@@ -22,8 +22,8 @@ state of each target.
 
 Lane figures are from the sign-off run of lane-11 (RTL of commit d55f37f,
 lane-10's layout with the port-skew trim of `flow/port_skew.tcl`),
-recorded in `runs/signoff.csv`; top figures are from top-23 (RTL of commit
-6f431c7, lane-11's views, flow of commit 7abec6d), also recorded there,
+recorded in `runs/signoff.csv`; top figures are from top-24 (RTL of commit
+94a0453, lane-11's views, flow of commit f566447), also recorded there,
 unless a row names another run.
 
 | target | specification | measured | where |
@@ -39,19 +39,20 @@ unless a row names another run.
 | lane hold buffers | under 10% of cell area | 7.22% | `make check-hold-rfe_lane` on lane-11 |
 | lane SLVT share | 35% of cells at most | 6.9% | `make check-slvt-rfe_lane` on lane-11 |
 | lane scan chains | at most 1,600 flops, every flop on a chain, shift through each | 4 chains of 1,382 to 1,383, all 5,531 flops, shift passes | `make check-scan-rfe_lane` on lane-11 |
-| top setup, SS, 27 ps uncertainty | slack at least 0 at 909 ps | -87.6 ps, 44 endpoints (TT passes, +24.7 ps) | top-23 sign-off (top-20: -190.3 ps) |
-| top hold, FF | slack at least 0 | +4.0 ps | top-23 sign-off (top-20: -8.5 ps) |
-| top DRC | clean | 30 deck markers (M5.S.2, M6.S.2, V5.S) beside lane 1's edge-store bank | top-23 sign-off (top-20: 5, top-17: clean) |
-| top routing and LVS | clean | 151 router markers, 65 shorts between nets, all beside lane 1's edge-store bank; LVS finds 36 shorted groups there | top-23 sign-off (top-20: 23 markers, 4 groups; top-17: 5 markers, LVS clean) |
-| top signal slew | 100 ps | 551 pins over at SS, up to 473.1 ps | top-23 sign-off (top-20: 672) |
-| top clock-pin slew at TT, port skew at SS | 60 ps, 45.45 ps | 175.0 ps (13 pins over), 37.3 ps (passes) | top-23 sign-off (top-20: 130.0 ps, 39.6 ps) |
-| top static drop, from the bumps | 2.0% of the supply | VDD 1.57%, VSS 1.51%, both pass (top-17: VSS 2.16% at a bounds SRAM) | top-23 sign-off |
-| top power on the workload, TT | stated, no limit | 195.0 mW, 184.8 mW of it in the lanes and SRAMs | top-23 sign-off |
-| top hold buffers, SLVT share | under 10%, 35% at most | 4.79%, 4.2% | `make check-hold-rfe_top`, `check-slvt-rfe_top` on top-23 |
-| top clock-tree slew, every corner and mode | the constraints' 100 ps | 178.1 ps at SS (`g_lane[1].u_edge_store.assembly[8]/CLK`), 21 of 7,102 `clk` tree pins over; `lite_clk` within | `make check-clock-slew-rfe_top` on top-23 (top-20: 308.3 ps, 30 pins) |
-| top scan chains | at most 1,600 flops, shift through each | 3 `clk` chains of 1,589 to 1,590 and one `lite_clk` chain of 100, with the lanes' 16; all 20 shift | `make check-scan-rfe_top` on top-23 |
-| flat timing, SS and FF | slack at least 0 | setup -87.6 ps at SS (the top's own miss in the AXI4 master; -54.2 ps across a lane boundary), hold -3.0 ps at SS and -12.8 ps at FF (ports `axi_arready` and `req_data[68]` into the top's registers; -8.2 ps across a lane boundary, lane 2's `miss_slot` into the AXI4 master); SI checks left out while `scan_en` holds every SE pin at 0 | `make check-flat-timing` on top-23 and lane-11 (top-20: setup -190.3 ps, hold -2.5 ps) |
-| whole engine | 108,000 cells (plan) | 112,933 | top-23 sign-off |
+| top setup, SS, 27 ps uncertainty | slack at least 0 at 909 ps | -97.6 ps, 51 endpoints, TNS -1.19 ns (TT passes, +89.7 ps) | top-24 sign-off (top-23: -87.6 ps, 44 endpoints, TNS -1.78 ns) |
+| top hold, FF | slack at least 0 | +1.7 ps | top-24 sign-off (top-23: +4.0 ps) |
+| top DRC | clean | 2 deck markers (M6.S.1) at the east edge of lane 1's edge-store bank | top-24 sign-off (top-23: 30, top-17: clean) |
+| top routing and LVS | clean | 11 router markers, 7 shorts between nets, all at the east edge of lane 1's edge-store bank; LVS finds the 7 shorts | top-24 sign-off (top-23: 151 markers, 65 shorts, 36 groups; top-17: 5 markers, LVS clean) |
+| top equiv, rtl, gatesim | clean, proved or passing | equiv and gatesim pass; rtl fails on 3 outputs and 202 registers, fed by 34 registers of the AXI4 master that it no longer pairs by name: since commit 94a0453 synthesis names the entries of its unpacked arrays two to a word (`runs/top_eighth_route.rst`) | top-24 sign-off (top-23: all pass) |
+| top signal slew | 100 ps | 568 pins over at SS, up to 479.9 ps | top-24 sign-off (top-23: 551) |
+| top clock-pin slew at TT, port skew at SS | 60 ps, 45.45 ps | 158.5 ps (21 pins over), 38.0 ps (passes) | top-24 sign-off (top-23: 175.0 ps, 37.3 ps) |
+| top static drop, from the bumps | 2.0% of the supply | VDD 1.57%, VSS 1.51%, both pass (top-17: VSS 2.16% at a bounds SRAM) | top-24 sign-off |
+| top power on the workload, TT | stated, no limit | 195.8 mW, 184.8 mW of it in the lanes and SRAMs | top-24 sign-off |
+| top hold buffers, SLVT share | under 10%, 35% at most | 5.93%, 7.5% | `make check-hold-rfe_top`, `check-slvt-rfe_top` on top-24 |
+| top clock-tree slew, every corner and mode | the constraints' 100 ps | 252.7 ps at SS (`clkbuf_2_2_0_g_fill_pair[0].pair_clock/A`, the trunk of fill pair 0's gated tree), 17 of 7,274 `clk` tree pins over; `lite_clk` within | `make check-clock-slew-rfe_top` on top-24 (top-23: 178.1 ps, 21 pins) |
+| top scan chains | at most 1,600 flops, shift through each | 3 `clk` chains of 1,595 and one `lite_clk` chain of 100, with the lanes' 16; all 20 shift | `make check-scan-rfe_top` on top-24 |
+| flat timing, SS and FF | slack at least 0 | setup -107.6 ps at SS (fill pair 0's data into lane 0's fill registers, across the lane boundary), hold -4.2 ps at SS and -14.2 ps at FF (ports `axi_arready` and `req_data[49]` into the top's registers; -6.4 ps across a lane boundary, lane 3's edge request into its edge store); SI checks left out while `scan_en` holds every SE pin at 0 | `make check-flat-timing` on top-24 and lane-11 (top-23: setup -87.6 ps, hold -12.8 ps) |
+| whole engine | 108,000 cells (plan) | 112,963 (the top's 21,539 and four lanes of 22,856) | top-24 sign-off |
 | rows per 1,000 cycles (workload) | at least 3,257 | 753 at depth 6 (756 before the fill stage; 1,143 at depth 8 before it) | bench `test=workload`, `runs/size.rst` |
 | hit latency | 12 cycles at most | 11 cycles | bench `test=latency` |
 | edge-store latency | stated by the specification: 16 | 16 cycles | bench `test=latency` |
@@ -69,38 +70,44 @@ format: the model's port bound alone is about 2,420 rows per 1,000 cycles
 (`doc/throughput.rst`, design review R14). The queue depth was set to 6 by
 the size plan, which costs a third of the measured row rate.
 
-Top-23 is the eleventh routed top (`runs/top_seventh_route.rst`, which
-also records top-21 and top-22, both stopped in their first round of
-detailed routing after a wider strip between each edge-store bank and its
-lane drew more cells into it). Against top-20 it registers each edge
-store's beat flag on its own (commit 6f431c7), splits long wires to clock
-gates, moves tree buffers past the tree builder's dummy loads, takes a
-lane's last clock delay buffer out again where that lands nearer the
-target, and runs the closing stage twice, the second round on the first
-round's own extraction. The first round extracted -122.1 ps at SS and the
-second -87.6 ps (TNS -1.78 ns, was -5.17), with hold +1.0 ps at FF. The
-recorded sign-off run gives setup -87.6 ps at SS on 44 endpoints, led by
-the AXI4 master's own `beat_id` into its outstanding count, and hold
-passes (+4.0 ps at FF). Both closing routes left their markers where
-lane 1's edge-store bank faces the lane (160 and 151, of which 65 shorts
-between nets on the second), which the deck and LVS find too. Its first
-sign-off run, recorded, failed on the hold row, which no longer matched a
-failure, and on the lane's run, which predated commit 6f431c7; with the
-rows renewed and the lane's run repeated, the second recorded run gives
-SIGNOFF OPEN with 22 checks passing, levels and hold among them. Top-20's and top-17's sign-off runs stay
-recorded in `runs/top_sixth_route.rst` and `runs/top_fifth_route.rst`.
+Top-24 is the twelfth routed top (`runs/top_eighth_route.rst`, which also
+records the trials that chose its floorplan and tree settings). Against
+top-23 (`runs/top_seventh_route.rst`) it keeps the AXI4 master's last-beat
+flags and lane miss planes beside their users (commit 94a0453), enters
+`rst_n` beside the dispatcher, lets the top's tree buffers move up to
+60 um toward their loads, and turns lanes 1 and 2's edge-store banks to
+face west, toward their edge stores, which the placer puts behind the
+banks (commit f566447). The plan's floorplan draws every bank with its
+pins facing east; this is a deviation from it, taken because top-23's
+global route overflowed 301 times over lane 1's bank, the only horizontal
+layer there being M6, and its closing routes left all 151 markers where
+that bank met the lane (143 and 11 on top-24). The recorded sign-off run
+gives SIGNOFF OPEN with 21 checks passing, hold among them (+1.7 ps at
+FF): setup misses at SS by 97.6 ps on 51 endpoints (TNS -1.19 ns, was
+-1.78), led by fill pair 0's data into lane 0 (-97.6 ps, 17 endpoints)
+from registers that the placer spread over the channels north and south
+of lane 1, and the 11 router markers (7 shorts) stand at the east edge of
+lane 1's bank. The `rtl` check, which passed on top-23, fails: since
+commit 94a0453 synthesis names the AXI4 master's unpacked arrays two
+entries to a word, and the check no longer pairs 34 of its registers;
+`equiv` and `gatesim` pass on the same netlist. Its first recorded run
+failed on that check, which had no pending row; the second, recorded,
+gives the verdict above. Top-23's, top-20's and top-17's sign-off runs stay
+recorded in their own files under `runs/`.
 
 Revision B of the lane (10 ps of hold uncertainty, 75 ps of transition)
 was run again on lane-11 with its ECO's hold repair raised from 5 to 10 ps,
 and moved the same 34 start cells. Its recorded sign-off run (on commit
-a47bbf1) gives SIGNOFF OPEN with 27 checks passing, hold (+4.0 ps at FF),
+a47bbf1, repeated on f566447 with the same figures after the RTL change of
+94a0453, whose top RTL the lane's bench reads) gives SIGNOFF OPEN with 27
+checks passing, hold (+4.0 ps at FF),
 frozen and port skew among them; 5 pins of the frozen clock tree and 24
 signal pins stay over 75 ps at SS (`runs/revb.rst`, `signoff/pending`).
 The top's revision B ECO, run on top-15 with every signal
 net routed again, now reaches GDS, but its own extraction gives setup
 -420.9 ps at SS, hold -56.4 ps at FF, 1,775 pins over 75 ps and 656 router
 markers, and it has no sign-off run yet (`runs/revb.rst`). The ECO has not
-been run on top-17, top-20 or top-23, and `signoff/rfe_top_revb.toml`
+been run on top-17, top-20, top-23 or top-24, and `signoff/rfe_top_revb.toml`
 still lists top-15's moved cells under `[frozen]`.
 
 A clean clone of commit 237b87b rebuilt the lane with `make
@@ -109,11 +116,13 @@ synthesis to the end of its sign-off run). The run gave SIGNOFF PASS with
 27 checks, and its figures equal the recorded ones (setup +15.9 ps, hold
 +5.3 ps, cell area 4,823.7 um2), so its record check passed; its lock
 check had no locked limits to compare in that clone. The top's part of
-`make signoff` has not yet been run from a clean clone.
+`make signoff` has not yet been run from a clean clone. The lane's own
+sign-off run was repeated on commit f566447 (SIGNOFF PASS, 27 checks, the
+same figures), since its bench reads the top's RTL.
 
 ## RTL freeze
 
-The RTL was frozen at commit d55f37f. Eight changes have been made since,
+The RTL was frozen at commit d55f37f. Nine changes have been made since,
 each with its reason in its commit message. Commit 47160ee adds the fill
 transport stage to the top, after top-14's sign-off run missed setup by
 325.6 ps at SS on the fill paths. Commit a1dc196 opens the dispatcher's
@@ -149,13 +158,21 @@ same value in the same cycle: decoded from `beat_valid` and `beat_id`, it
 selected the write data of all four edge-store banks across the die
 (-190.3 ps at SS on top-20's sign-off run, -168.1 ps before its closing
 stage). A new assertion compares the register with that decode; it fires
-in the top smoke test when the decode is shifted by one store. After each
-of these last four the bench passed 16 of 16 at the same row rate and
+in the top smoke test when the decode is shifted by one store. Commit
+94a0453 keeps each ID's last-beat flag beside the AXI4 master's
+outstanding count and takes a granted lane's miss plane from a copy
+registered while the lane waited, after top-23's sign-off run missed setup
+at SS from `beat_id` into the outstanding count (-87.6 ps) and from lane
+0's `miss_plane` into `record_stride` (-62.6 ps); three assertions compare
+each new register with the value it replaces, and each fires in the top
+smoke test on a mutant. After each
+of these last five the bench passed 16 of 16 at the same row rate and
 latencies, mutants 30 of 30 and 18 of 20, coverage 100%, and the
 four-state run and the top smoke test passed. The lane's RTL is unchanged, and lane-10 and
 lane-11 are built from d55f37f's lane sources; top-15 is built from
 47160ee, top-17 from a316573, top-18 from 72873cd, top-19 from e20bd52,
-top-20 from 1b86ddf and top-21 to top-23 from 6f431c7. A later RTL
+top-20 from 1b86ddf, top-21 to top-23 from 6f431c7 and top-24 from
+94a0453. A later RTL
 change needs a reason from a report, a review finding or a failing test,
 named in its commit message.
 
