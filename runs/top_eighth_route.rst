@@ -92,7 +92,13 @@ Changes for top-24
   compare each with the value it replaces (README, RTL freeze).
 * Floorplan, commit f566447: lanes 1 and 2's banks face west; ``rst_n``
   enters beside the keep-out's port gap.
-* Tree, commit f566447: as in trial 24d.
+* Tree, commit f566447: as in trial 24d. The lane takes the same steps:
+  on a clean clone's placed lane (commit 237b87b), the tree stage with
+  the tree script of commit fcad987 and with that of f566447, each run
+  with the flow's eight threads, gave byte-identical databases. A
+  database made from the same placement with fcad987's script in an
+  earlier session differs from both; its run settings were not recorded,
+  and the difference was not traced.
 
 Top-24
 ------
