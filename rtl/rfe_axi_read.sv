@@ -127,7 +127,7 @@ module rfe_axi_read (
   // is low, so in a granted lane's cycle this copy equals miss_plane (an assertion below compares them). Taken
   // straight from the lane, the plane selected the stride through the grant multiplexer and crossed the die
   // from lane 0: -62.6 ps at SS into record_stride in top-23's sign-off run.
-  logic [1:0] miss_plane_near [4];
+  logic [3:0][1:0] miss_plane_near;
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_plane_near
     always_ff @(posedge clk) begin
@@ -393,9 +393,9 @@ module rfe_axi_read (
   // fill in flight and keeps its read length until the last beat, so edge
   // reads need no queue.
   logic [5:0]            slot_queue [4][LANE_READS];
-  logic [LANE_POINTER:0] slot_write [4];
-  logic [LANE_POINTER:0] slot_read [4];
-  logic [2:0]            beat_count [4];
+  logic [3:0][LANE_POINTER:0] slot_write;
+  logic [3:0][LANE_POINTER:0] slot_read;
+  logic [3:0][2:0]       beat_count;
   logic [3:0]            edge_second;
   logic [REQUESTERS-1:0] beat_last;
   logic                  push;
@@ -411,8 +411,25 @@ module rfe_axi_read (
       end
     end
 
-    assign lane_full[lane] = (slot_write[lane][LANE_POINTER] != slot_read[lane][LANE_POINTER])
-                           & (slot_write[lane][LANE_POINTER-1:0] == slot_read[lane][LANE_POINTER-1:0]);
+    // Each lane's full flag is a register of its own, loaded from the pointers' next values
+    // The read pointer stands beside its lane, where it selects fill_slot, and its full flag went through the
+    // arbiter into the outstanding count and the grant: -88.6 ps at SS from slot_read[0] into outstanding on
+    // top-24's first closing round. The register holds the same value in the same cycle as that compare (an
+    // assertion below compares them).
+    logic [LANE_POINTER:0] slot_write_next;
+    logic [LANE_POINTER:0] slot_read_next;
+
+    assign slot_write_next = slot_write[lane] + (LANE_POINTER + 1)'(push && grant_id == 3'(lane));
+    assign slot_read_next = slot_read[lane] + (LANE_POINTER + 1)'(fill_valid[lane] && beat_last[lane]);
+
+    always_ff @(posedge clk) begin
+      if (!core_rst_n) begin
+        lane_full[lane] <= 1'b0;
+      end else begin
+        lane_full[lane] <= (slot_write_next[LANE_POINTER] != slot_read_next[LANE_POINTER])
+                         & (slot_write_next[LANE_POINTER-1:0] == slot_read_next[LANE_POINTER-1:0]);
+      end
+    end
 
     // Slot entries are clock gated, one gate each
     for (genvar entry = 0; entry < LANE_READS; entry++) begin : g_entry
@@ -540,6 +557,8 @@ module rfe_axi_read (
       for (int lane = 0; lane < 4; lane++) begin
         assert (edge_beat_valid[lane] == (beat_valid && beat_id == 4'(4 + lane)));
         assert (lane_last_near[lane] == beat_last[lane]);
+        assert (lane_full[lane] == ((slot_write[lane][LANE_POINTER] != slot_read[lane][LANE_POINTER])
+                                  & (slot_write[lane][LANE_POINTER-1:0] == slot_read[lane][LANE_POINTER-1:0])));
         if (beat_valid && beat_id == 4'(4 + lane)) begin
           assert (edge_long_near[lane] == edge_read_long[lane]);
         end
