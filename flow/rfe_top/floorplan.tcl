@@ -131,6 +131,122 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_
 # Swap the flops for scan flops
 source flow/scan_replace.tcl
 
+# Place each fill-data copy in the two rows beside lane 1's or lane 3's fill pins, its clock gate in the row above
+# Each register feeds two lanes' pins, 120 um apart on their north edges, and takes its data from the AXI4 master's
+# register, which feeds both copies, so the placer gains little by moving it toward either pin: on top-24's layout
+# the copy for lanes 0 and 1 spread over the channels north and south of lane 1 (-97.6 ps at SS into lane 0's
+# pins in its sign-off run, and 252.7 ps of slew on its gated tree). Beside lane 1, the copy reaches lane 0's pins
+# across lane 0 (110 um on M7); lane 0's pins face the die's edge, where the 4.3 um strip holds no copy and its
+# wires. Placed here the registers stay put (FIRM) through placement and every later stage; the long wires from the
+# AXI4 master end at them, on register-to-register paths that have the whole cycle.
+proc free_sites {row west east} {
+    # Site index ranges of a row between west and east (DBU) that no placed cell covers
+    global block
+    set box [$row getBBox]
+    set pitch [[$row getSite] getWidth]
+    lassign [$row getOrigin] origin_x origin_y
+    set used {}
+    foreach inst [$block getInsts] {
+        if {![$inst isPlaced]} continue
+        set b [$inst getBBox]
+        if {[$b yMin] >= [$box yMax] || [$b yMax] <= [$box yMin] || [$b xMax] <= $west || [$b xMin] >= $east} continue
+        lappend used [list [expr {([$b xMin] - $origin_x) / $pitch}] [expr {([$b xMax] - $origin_x + $pitch - 1) / $pitch}]]
+    }
+    return [list $origin_x $pitch [lsort -integer -index 0 $used]]
+}
+set copy_cells 0
+foreach index {0 1} {
+    set lane [lindex $lanes [expr {2 * $index + 1}]]
+    set y [lindex $lane_y [expr {2 * $index + 1}]]
+    # The two rows nearest the lane's north edge, and the next one for the gate
+    set north [expr {round(($y + $lane_height) * $dbu)}]
+    set rows {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box yMin] >= $north && [$box xMin] < [[$lane getBBox] xMax] && [$box xMax] > [[$lane getBBox] xMin]} {
+            lappend rows [list [$box yMin] $row]
+        }
+    }
+    set rows [lmap entry [lsort -integer -index 0 $rows] { lindex $entry 1 }]
+    if {[llength $rows] < 3} { error "fewer than three rows north of [$lane getName]" }
+    # The copy's registers in the order of their pins, west to east
+    set pins [dict create]
+    foreach pin [$lane getITerms] {
+        if {[regexp {^fill_data\\?\[([0-9]+)\\?\]$} [[$pin getMTerm] getName] -> bit]} {
+            set b [$pin getBBox]
+            dict set pins $bit [expr {([$b xMin] + [$b xMax]) / 2}]
+        }
+    }
+    set flops {}
+    foreach inst [$block getInsts] {
+        if {![regexp {^lane_fill_data\\?\[([0-9]+)\\?\]} [$inst getName] -> bit] || $bit / 256 != $index} continue
+        if {![dict exists $pins [expr {$bit % 256}]]} { error "[$lane getName] has no pin fill_data\[[expr {$bit % 256}]\]" }
+        lappend flops [list [dict get $pins [expr {$bit % 256}]] $inst]
+    }
+    if {[llength $flops] != 160} { error "[llength $flops] fill-data registers in copy $index, expected 160" }
+    set flops [lsort -integer -index 0 $flops]
+    # Alternate rows, each register at its pin or as near east of its row's last one as the free sites allow
+    set lane_west [[$lane getBBox] xMin]
+    set lane_east [[$lane getBBox] xMax]
+    set sum_x 0
+    foreach row_index {0 1} {
+        set row [lindex $rows $row_index]
+        lassign [free_sites $row $lane_west $lane_east] origin_x pitch used
+        set next 0
+        set mine {}
+        for {set k $row_index} {$k < [llength $flops]} {incr k 2} { lappend mine [lindex $flops $k] }
+        foreach entry $mine {
+            lassign $entry pin_x inst
+            set width [expr {[[$inst getMaster] getWidth] / $pitch}]
+            set site [expr {max($next, round(($pin_x - [[$inst getMaster] getWidth] / 2 - $origin_x) / double($pitch)))}]
+            # Step past placed cells
+            set moved 1
+            while {$moved} {
+                set moved 0
+                foreach range $used {
+                    lassign $range from to
+                    if {$site < $to && $site + $width > $from} { set site $to; set moved 1 }
+                }
+            }
+            set x [expr {$origin_x + $site * $pitch}]
+            if {$x + [[$inst getMaster] getWidth] > [[$row getBBox] xMax]} { error "no room for [$inst getName] in [$row getName]" }
+            $inst setOrient [$row getOrient]
+            $inst setLocation $x [[$row getBBox] yMin]
+            $inst setPlacementStatus FIRM
+            lappend used [list $site [expr {$site + $width}]]
+            set next [expr {$site + $width}]
+            incr sum_x $x
+            incr copy_cells
+        }
+    }
+    # The gate above the middle of its registers
+    set gate NULL
+    foreach name [list "g_fill_pair\\\[$index\\\].u_gate.u_cell" "g_fill_pair\[$index\].u_gate.u_cell"] {
+        if {$gate eq "NULL"} { set gate [$block findInst $name] }
+    }
+    if {$gate eq "NULL"} { error "no clock gate for fill-data copy $index" }
+    set row [lindex $rows 2]
+    lassign [free_sites $row $lane_west $lane_east] origin_x pitch used
+    set width [expr {[[$gate getMaster] getWidth] / $pitch}]
+    set site [expr {round(($sum_x / 160.0 - $origin_x) / double($pitch))}]
+    set moved 1
+    while {$moved} {
+        set moved 0
+        foreach range $used {
+            lassign $range from to
+            if {$site < $to && $site + $width > $from} { set site $to; set moved 1 }
+        }
+    }
+    $gate setOrient [$row getOrient]
+    $gate setLocation [expr {$origin_x + $site * $pitch}] [[$row getBBox] yMin]
+    $gate setPlacementStatus FIRM
+    incr copy_cells
+    puts [format "rfe: fill-data copy %d beside %s in rows at y %.2f and %.2f um, gate at x %.2f um" $index [$lane getName] \
+        [expr {[[[lindex $rows 0] getBBox] yMin] / double($dbu)}] [expr {[[[lindex $rows 1] getBBox] yMin] / double($dbu)}] \
+        [expr {($origin_x + $site * $pitch) / double($dbu)}]]
+}
+puts "rfe: $copy_cells fill-data copy cells placed"
+
 # Build the mesh up to M9 and join the lanes' M6 straps from M7
 # The kit's rules give M8 and M9 no resistance, and the drop analysis stops without one.
 set_layer_rc -layer M8 -resistance 0.0084
