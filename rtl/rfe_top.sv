@@ -317,7 +317,7 @@ module rfe_top (
   // One copy of the data for each pair of lanes, lanes 0 and 1 from copy 0, lanes 2 and 3 from copy 1
   // A single copy broadcast to the four lanes stood between lanes 1 and 2, and its nets to lane 0's pins crossed
   // two lanes: -142.4 ps at SS in top-17's sign-off run. Only the 10-bit samples are staged; the master sends
-  // container bits 5:0 as zeros. The floorplan places each copy beside the fill pins of lane 1 or lane 3, and
+  // container bits 5:0 as zeros. The floorplan places each copy beside the fill pins of lane 1 or lane 2, and
   // the other lane of its pair takes its data across its own lane. A copy for each lane would add 320 registers
   // to the clk domain, and the three clk scan chains of the top's own registers (at most 1,600 each in the
   // specification) held 4,785 of them on top-24 (1,703 a chain with the four copies on top-25's first floorplan).

@@ -131,14 +131,17 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_
 # Swap the flops for scan flops
 source flow/scan_replace.tcl
 
-# Place each fill-data copy in the two rows beside lane 1's or lane 3's fill pins, its clock gate in the row above
+# Place each fill-data copy in the two rows beside lane 1's or lane 2's fill pins, its clock gate in the row above
 # Each register feeds two lanes' pins, 120 um apart on their north edges, and takes its data from the AXI4 master's
 # register, which feeds both copies, so the placer gains little by moving it toward either pin: on top-24's layout
 # the copy for lanes 0 and 1 spread over the channels north and south of lane 1 (-97.6 ps at SS into lane 0's
-# pins in its sign-off run, and 252.7 ps of slew on its gated tree). Beside lane 1, the copy reaches lane 0's pins
+# pins in its sign-off run, and 252.7 ps of slew on its gated tree). Beside lane 1, copy 0 reaches lane 0's pins
 # across lane 0 (110 um on M7); lane 0's pins face the die's edge, where the 4.3 um strip holds no copy and its
-# wires. Placed here the registers stay put (FIRM) through placement and every later stage; the long wires from the
-# AXI4 master end at them, on register-to-register paths that have the whole cycle.
+# wires. Copy 1 stands beside lane 2 and reaches lane 3's pins across lane 2, so that both copies stay near the
+# AXI4 master's registers (y = 209 to 284 um): with copy 1 beside lane 3, top-25's first global route overflowed
+# 135, 1,066 and 984 times on M2, M4 and M6, all of it in the west column (top-24: 5, 80 and 99). Placed here the
+# registers stay put (FIRM) through placement and every later stage; the long wires from the AXI4 master end at
+# them, on register-to-register paths that have the whole cycle.
 proc free_sites {row west east} {
     # Site index ranges of a row between west and east (DBU) that no placed cell covers
     global block
@@ -156,8 +159,8 @@ proc free_sites {row west east} {
 }
 set copy_cells 0
 foreach index {0 1} {
-    set lane [lindex $lanes [expr {2 * $index + 1}]]
-    set y [lindex $lane_y [expr {2 * $index + 1}]]
+    set lane [lindex $lanes [expr {$index + 1}]]
+    set y [lindex $lane_y [expr {$index + 1}]]
     # The two rows nearest the lane's north edge, and the next one for the gate
     set north [expr {round(($y + $lane_height) * $dbu)}]
     set rows {}
