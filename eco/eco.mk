@@ -50,8 +50,9 @@ $(RFE_REVB_VIEWS) &: build/rfe_lane_revb/final/6_final.odb flow/lane_views.tcl c
 	$(call rfe_eco_stage,rfe_lane,flow/lane_views.tcl,build/rfe_lane_revb/logs/views_typical.log,RFE_CORNER=typical RFE_LIBS="$(RFE_TYPICAL_LIBS)")
 	$(call rfe_eco_stage,rfe_lane,flow/lane_views.tcl,build/rfe_lane_revb/logs/views_fast.log,RFE_CORNER=fast RFE_LIBS="$(RFE_FAST_LIBS)")
 
-# The top's ECO routes on twelve threads, as the top's own detailed route does, the lane's on four
-build/rfe_top_revb/final/6_final.odb: RFE_ECO_THREADS = 12
+# The top's ECO routes on twelve threads, as the top's own detailed route does, the lane's on four; private, so that
+# the lane's ECO keeps four when make builds it for the top's
+build/rfe_top_revb/final/6_final.odb: private RFE_ECO_THREADS = 12
 
 # The top's sign-off run reads the lane's
 rfe_top-revb-signoff: rfe_lane-revb-signoff

@@ -83,9 +83,15 @@ $(1)-signoff: build/$(1)/final/6_final.gds
 endef
 
 # The top's detailed routes take twelve threads, since nothing else runs beside them; its closing stage routes
-# every signal net again
-build/rfe_top/5_2_route.odb: rfe_top_THREADS = 12
-build/rfe_top/closing/6_2_closing.odb: rfe_top_THREADS = 12
+# every signal net again, and the finish stage between them takes twelve too
+# The settings are private: a target-specific setting passes to the prerequisites that make builds for that target,
+# so 'make rfe_top-gds' from an empty folder had run every earlier stage on twelve threads, where building up to
+# global route first ran them on six. The tree stage's database differs between the two (a clean clone and top-25,
+# from byte-identical placed databases and lane views), so each stage now takes the same count however make is
+# called.
+build/rfe_top/5_2_route.odb: private rfe_top_THREADS = 12
+build/rfe_top/6_1_finish.odb: private rfe_top_THREADS = 12
+build/rfe_top/closing/6_2_closing.odb: private rfe_top_THREADS = 12
 
 # The top's closing stage runs twice, the second round on the first round's extraction
 # A round's repairs time their new nets without wires, since the start layout's extraction cannot be mixed with
