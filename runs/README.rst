@@ -411,6 +411,33 @@ taps and buffers included.
      - M2 5, M4 80, M6 99 (first global route)
      - 11 (router), 2 (deck)
      - 5,597
+   * - top-25a (trial)
+     - 9a17d39 (a fill-data copy for each lane), lane-11 views, flow of f566447
+     - global route; detailed route stopped after 9 minutes
+     - -288.8
+     - -2,395
+     - -223.0 (fast)
+     - 
+     - 
+     - 5,025
+   * - top-25b (trial)
+     - 0921190, lane-11 views, pair copies placed beside lanes 1 and 3
+     - global route
+     - -165.7
+     - -7,596
+     - -87.4 (fast)
+     - M2 135, M4 1,066, M6 984
+     - 
+     - 4,979
+   * - top-25
+     - 8d7a7f7, lane-11 views, pair copies placed beside lanes 1 and 2
+     - sign-off, after two closing rounds and the port-skew trim
+     - -124.2
+     - -659
+     - +0.5 (fast)
+     - M2 25, M4 136, M6 121 (first global route)
+     - 2 (router), 0 (deck)
+     - 5,563
 
 Lane-1 to lane-4 and top-1 to top-3 ran on the RTL of their commit with
 the flow as it stood then; the records below say what changed between
@@ -466,6 +493,7 @@ Records:
 - ``top_sixth_route.rst``: the dispatch and fill copies for each pair of lanes (top-18 to top-20)
 - ``top_seventh_route.rst``: edge-store beat flags, clock-gate wires, a second closing round and wider bank strips (top-21 to top-23)
 - ``top_eighth_route.rst``: lanes 1 and 2's banks facing west, the AXI4 master's flags beside their users, the top's tree moves, and the ``rtl`` check (top-24 and its trials)
+- ``top_ninth_route.rst``: the fill-data copies placed beside their lanes' pins, the scan limit that keeps them in pairs, and the flow's thread counts (top-25 and its trials)
 
 Open at placement
 -----------------

@@ -35,15 +35,15 @@ rfe_top,bench_edge_latency_cycles,16
 rfe_top,bench_equal_vector_rows_per_kcycle,670
 rfe_top,bench_hit_latency_cycles,11
 rfe_top,bench_rows_per_kcycle,753
-rfe_top,cell_area_um2,5596.68
+rfe_top,cell_area_um2,5562.82
 rfe_top,core_area_um2,114452
 rfe_top,die_area_um2,115229
 rfe_top,excepted_endpoints,20
 rfe_top,exceptions,3
-rfe_top,hold_slack_ns,0.00169
+rfe_top,hold_slack_ns,0.00051
 rfe_top,period_ns,0.909
-rfe_top,power_mw,195.829
-rfe_top,setup_slack_ns,-0.097617
-rfe_top,synth_cells,23396
-rfe_top,timed_endpoints,26128
-rfe_top,wire_length_um,536861
+rfe_top,power_mw,195.412
+rfe_top,setup_slack_ns,-0.124199
+rfe_top,synth_cells,23516
+rfe_top,timed_endpoints,26144
+rfe_top,wire_length_um,546182

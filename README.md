@@ -8,11 +8,11 @@ to the interpolation filter, one row per cycle from each of four lanes. It is
 built in the ASAP7 kit for 1.1 GHz: a top level `rfe_top` with four hardened
 lanes `rfe_lane`, 26 SRAMs in all.
 
-![Final top level (top-24): four lanes at the east, edge-store banks, bounds SRAMs and the keep-out in the west column](doc/images/rfe_top_final.png)
+![Final top level (top-25): four lanes at the east, edge-store banks, bounds SRAMs and the keep-out in the west column](doc/images/rfe_top_final.png)
 
 **The design is not signed off.** The lane's sign-off run on lane-11 gives
 SIGNOFF PASS, and a clean clone rebuilt the lane from synthesis with the
-same figures; the top's run on top-24 gives SIGNOFF OPEN, both revision B
+same figures; the top's run on top-25 gives SIGNOFF OPEN, both revision B
 levels are open, and `make signoff` has not yet been run whole from a clean
 checkout. Every open item is
 listed in `signoff/pending` with its figure, and the table below gives the
@@ -22,8 +22,8 @@ state of each target.
 
 Lane figures are from the sign-off run of lane-11 (RTL of commit d55f37f,
 lane-10's layout with the port-skew trim of `flow/port_skew.tcl`),
-recorded in `runs/signoff.csv`; top figures are from top-24 (RTL of commit
-94a0453, lane-11's views, flow of commit f566447), also recorded there,
+recorded in `runs/signoff.csv`; top figures are from top-25 (RTL and flow
+of commit 8d7a7f7, lane-11's views), also recorded there,
 unless a row names another run.
 
 | target | specification | measured | where |
@@ -39,20 +39,20 @@ unless a row names another run.
 | lane hold buffers | under 10% of cell area | 7.22% | `make check-hold-rfe_lane` on lane-11 |
 | lane SLVT share | 35% of cells at most | 6.9% | `make check-slvt-rfe_lane` on lane-11 |
 | lane scan chains | at most 1,600 flops, every flop on a chain, shift through each | 4 chains of 1,382 to 1,383, all 5,531 flops, shift passes | `make check-scan-rfe_lane` on lane-11 |
-| top setup, SS, 27 ps uncertainty | slack at least 0 at 909 ps | -97.6 ps, 51 endpoints, TNS -1.19 ns (TT passes, +89.7 ps) | top-24 sign-off (top-23: -87.6 ps, 44 endpoints, TNS -1.78 ns) |
-| top hold, FF | slack at least 0 | +1.7 ps | top-24 sign-off (top-23: +4.0 ps) |
-| top DRC | clean | 2 deck markers (M6.S.1) at the east edge of lane 1's edge-store bank | top-24 sign-off (top-23: 30, top-17: clean) |
-| top routing and LVS | clean | 11 router markers, 7 shorts between nets, all at the east edge of lane 1's edge-store bank; LVS finds the 7 shorts | top-24 sign-off (top-23: 151 markers, 65 shorts, 36 groups; top-17: 5 markers, LVS clean) |
-| top equiv, rtl, gatesim | clean, proved or passing | equiv and gatesim pass; rtl fails on 3 outputs and 202 registers, fed by 34 registers of the AXI4 master that it no longer pairs by name: since commit 94a0453 synthesis names the entries of its unpacked arrays two to a word (`runs/top_eighth_route.rst`) | top-24 sign-off (top-23: all pass) |
-| top signal slew | 100 ps | 568 pins over at SS, up to 479.9 ps | top-24 sign-off (top-23: 551) |
-| top clock-pin slew at TT, port skew at SS | 60 ps, 45.45 ps | 158.5 ps (21 pins over), 38.0 ps (passes) | top-24 sign-off (top-23: 175.0 ps, 37.3 ps) |
-| top static drop, from the bumps | 2.0% of the supply | VDD 1.57%, VSS 1.51%, both pass (top-17: VSS 2.16% at a bounds SRAM) | top-24 sign-off |
-| top power on the workload, TT | stated, no limit | 195.8 mW, 184.8 mW of it in the lanes and SRAMs | top-24 sign-off |
-| top hold buffers, SLVT share | under 10%, 35% at most | 5.93%, 7.5% | `make check-hold-rfe_top`, `check-slvt-rfe_top` on top-24 |
-| top clock-tree slew, every corner and mode | the constraints' 100 ps | 252.7 ps at SS (`clkbuf_2_2_0_g_fill_pair[0].pair_clock/A`, the trunk of fill pair 0's gated tree), 17 of 7,274 `clk` tree pins over; `lite_clk` within | `make check-clock-slew-rfe_top` on top-24 (top-23: 178.1 ps, 21 pins) |
-| top scan chains | at most 1,600 flops, shift through each | 3 `clk` chains of 1,595 and one `lite_clk` chain of 100, with the lanes' 16; all 20 shift | `make check-scan-rfe_top` on top-24 |
-| flat timing, SS and FF | slack at least 0 | setup -107.6 ps at SS (fill pair 0's data into lane 0's fill registers, across the lane boundary), hold -4.2 ps at SS and -14.2 ps at FF (ports `axi_arready` and `req_data[49]` into the top's registers; -6.4 ps across a lane boundary, lane 3's edge request into its edge store); SI checks left out while `scan_en` holds every SE pin at 0 | `make check-flat-timing` on top-24 and lane-11 (top-23: setup -87.6 ps, hold -12.8 ps) |
-| whole engine | 108,000 cells (plan) | 112,963 (the top's 21,539 and four lanes of 22,856) | top-24 sign-off |
+| top setup, SS, 27 ps uncertainty | slack at least 0 at 909 ps | -124.2 ps, 21 endpoints, TNS -0.66 ns (TT passes, +70.5 ps) | top-25 sign-off (top-24: -97.6 ps, 51 endpoints, TNS -1.19 ns) |
+| top hold, FF | slack at least 0 | +0.5 ps | top-25 sign-off (top-24: +1.7 ps) |
+| top DRC | clean | clean (0 deck markers judged) | top-25 sign-off (top-24: 2) |
+| top routing and LVS | clean | 2 router markers, both M6 shorts of one net against lane 1's obstruction on that lane's west edge, none between nets; LVS clean | top-25 sign-off (top-24: 11 markers, 7 shorts, 7 groups) |
+| top equiv, rtl, gatesim | clean, proved or passing | all pass; `rtl` pairs every register again since the AXI4 master's arrays are packed (commit 9a17d39) | top-25 sign-off (top-24: rtl failed on 3 outputs and 202 registers) |
+| top signal slew | 100 ps | 543 pins over at SS, up to 574.6 ps | top-25 sign-off (top-24: 568) |
+| top clock-pin slew at TT, port skew at SS | 60 ps, 45.45 ps | 124.1 ps (21 pins over), 45.36 ps (passes) | top-25 sign-off (top-24: 158.5 ps, 38.0 ps) |
+| top static drop, from the bumps | 2.0% of the supply | VDD 1.57%, VSS 1.51%, both pass (top-17: VSS 2.16% at a bounds SRAM) | top-25 sign-off |
+| top power on the workload, TT | stated, no limit | 195.4 mW, 184.8 mW of it in the lanes and SRAMs | top-25 sign-off |
+| top hold buffers, SLVT share | under 10%, 35% at most | 5.25%, 7.4% | `make check-hold-rfe_top`, `check-slvt-rfe_top` on top-25 |
+| top clock-tree slew, every corner and mode | the constraints' 100 ps | 309.8 ps at SS (`clkbuf_gate_337253/A`, the buffer beside fill pair 0's clock gate, fed across lane 1), 8 of 7,172 `clk` tree pins over; `lite_clk` within | `make check-clock-slew-rfe_top` on top-25 (top-24: 252.7 ps, 17 pins) |
+| top scan chains | at most 1,600 flops, shift through each | 3 `clk` chains of 1,595, 1,597 and 1,597 and one `lite_clk` chain of 100, with the lanes' 16; all 20 shift | `make check-scan-rfe_top` on top-25 |
+| flat timing, SS and FF | slack at least 0 | setup -124.2 ps at SS (the AXI4 master's `edge_beat_valid[0]` into lane 0's edge-store bank; -57.6 ps across a lane boundary), hold -6.8 ps at FF across a lane boundary (lane 0's `miss_slot` into the AXI4 master's slot queue), +16.3 ps at SS; SI checks left out while `scan_en` holds every SE pin at 0 | `make check-flat-timing` on top-25 and lane-11 (top-24: setup -107.6 ps, hold -14.2 ps) |
+| whole engine | 108,000 cells (plan) | 113,071 (the top's 21,647 and four lanes of 22,856) | top-25 sign-off |
 | rows per 1,000 cycles (workload) | at least 3,257 | 753 at depth 6 (756 before the fill stage; 1,143 at depth 8 before it) | bench `test=workload`, `runs/size.rst` |
 | hit latency | 12 cycles at most | 11 cycles | bench `test=latency` |
 | edge-store latency | stated by the specification: 16 | 16 cycles | bench `test=latency` |
@@ -70,29 +70,31 @@ format: the model's port bound alone is about 2,420 rows per 1,000 cycles
 (`doc/throughput.rst`, design review R14). The queue depth was set to 6 by
 the size plan, which costs a third of the measured row rate.
 
-Top-24 is the twelfth routed top (`runs/top_eighth_route.rst`, which also
-records the trials that chose its floorplan and tree settings). Against
-top-23 (`runs/top_seventh_route.rst`) it keeps the AXI4 master's last-beat
-flags and lane miss planes beside their users (commit 94a0453), enters
-`rst_n` beside the dispatcher, lets the top's tree buffers move up to
-60 um toward their loads, and turns lanes 1 and 2's edge-store banks to
-face west, toward their edge stores, which the placer puts behind the
-banks (commit f566447). The plan's floorplan draws every bank with its
-pins facing east; this is a deviation from it, taken because top-23's
-global route overflowed 301 times over lane 1's bank, the only horizontal
-layer there being M6, and its closing routes left all 151 markers where
-that bank met the lane (143 and 11 on top-24). The recorded sign-off run
-gives SIGNOFF OPEN with 21 checks passing, hold among them (+1.7 ps at
-FF): setup misses at SS by 97.6 ps on 51 endpoints (TNS -1.19 ns, was
--1.78), led by fill pair 0's data into lane 0 (-97.6 ps, 17 endpoints)
-from registers that the placer spread over the channels north and south
-of lane 1, and the 11 router markers (7 shorts) stand at the east edge of
-lane 1's bank. The `rtl` check, which passed on top-23, fails: since
-commit 94a0453 synthesis names the AXI4 master's unpacked arrays two
-entries to a word, and the check no longer pairs 34 of its registers;
-`equiv` and `gatesim` pass on the same netlist. Its first recorded run
-failed on that check, which had no pending row; the second, recorded,
-gives the verdict above. Top-23's, top-20's and top-17's sign-off runs stay
+Top-25 is the thirteenth routed top (`runs/top_ninth_route.rst`, which also
+records its trials). Against top-24 (`runs/top_eighth_route.rst`) the
+floorplan places each fill-data copy for a pair of lanes in the two rows
+beside lane 1's or lane 2's fill pins, with its clock gate, and the AXI4
+master's per-lane pointers are packed arrays with each lane's full flag
+registered (commits 9a17d39, 0921190 and 8d7a7f7). Top-24 had kept lanes
+1 and 2's edge-store banks facing west, toward their edge stores, which
+the placer puts behind the banks (commit f566447); the plan's floorplan
+draws every bank with its pins facing east, and this deviation stands,
+taken because top-23's global route overflowed 301 times over lane 1's
+bank, the only horizontal layer there being M6. A copy for each lane was
+tried first: it put 5,109 registers on `clk` at the top, over what three
+scan chains of at most 1,600 hold. The fill-data paths that led top-24's
+misses no longer miss, the `rtl` check passes again, LVS and the deck are
+clean, and the router leaves 2 markers, both M6 shorts of one net against
+lane 1's obstruction on that lane's west edge. The recorded sign-off run
+gives SIGNOFF OPEN with 24 checks passing, hold among them (+0.5 ps at
+FF): setup misses at SS by 124.2 ps on 21 endpoints (TNS -0.66 ns, was
+-1.19), led by the AXI4 master's `edge_beat_valid[0]` into lane 0's
+edge-store bank (9 endpoints), whose select net the second closing
+round's route took across lane 1's bank; that round's own estimate gave
++10.0 ps. Its first recorded run gave SIGNOFF FAIL on four checks whose
+pending rows had nothing left under them; with those rows removed, the
+second gives the verdict above. Top-24's, top-23's, top-20's and top-17's
+sign-off runs stay
 recorded in their own files under `runs/`.
 
 Revision B of the lane (10 ps of hold uncertainty, 75 ps of transition)
@@ -107,7 +109,7 @@ The top's revision B ECO, run on top-15 with every signal
 net routed again, now reaches GDS, but its own extraction gives setup
 -420.9 ps at SS, hold -56.4 ps at FF, 1,775 pins over 75 ps and 656 router
 markers, and it has no sign-off run yet (`runs/revb.rst`). The ECO has not
-been run on top-17, top-20, top-23 or top-24, and `signoff/rfe_top_revb.toml`
+been run on top-17, top-20, top-23, top-24 or top-25, and `signoff/rfe_top_revb.toml`
 still lists top-15's moved cells under `[frozen]`.
 
 A clean clone of commit 237b87b rebuilt the lane with `make
@@ -115,14 +117,18 @@ rfe_lane-signoff` (eight threads, beside other runs, about 95 minutes from
 synthesis to the end of its sign-off run). The run gave SIGNOFF PASS with
 27 checks, and its figures equal the recorded ones (setup +15.9 ps, hold
 +5.3 ps, cell area 4,823.7 um2), so its record check passed; its lock
-check had no locked limits to compare in that clone. The top's part of
-`make signoff` has not yet been run from a clean clone. The lane's own
-sign-off run was repeated on commit f566447 (SIGNOFF PASS, 27 checks, the
-same figures), since its bench reads the top's RTL.
+check had no locked limits to compare in that clone. A second clean
+clone, of commit 8d7a7f7, rebuilt the lane under `make -k signoff` with
+lane views byte-identical to lane-11's and SIGNOFF PASS with 27 checks;
+its top was then rebuilt with the thread settings of commit cd4f8ac
+(`runs/top_ninth_route.rst`), and the top's part of `make signoff` has
+not yet reached its end from a clean clone. The lane's own sign-off run
+was repeated on commit 8d7a7f7 (SIGNOFF PASS, 27 checks, the same
+figures, recorded), since its bench reads the top's RTL.
 
 ## RTL freeze
 
-The RTL was frozen at commit d55f37f. Nine changes have been made since,
+The RTL was frozen at commit d55f37f. Ten changes have been made since,
 each with its reason in its commit message. Commit 47160ee adds the fill
 transport stage to the top, after top-14's sign-off run missed setup by
 325.6 ps at SS on the fill paths. Commit a1dc196 opens the dispatcher's
@@ -165,14 +171,30 @@ registered while the lane waited, after top-23's sign-off run missed setup
 at SS from `beat_id` into the outstanding count (-87.6 ps) and from lane
 0's `miss_plane` into `record_stride` (-62.6 ps); three assertions compare
 each new register with the value it replaces, and each fires in the top
-smoke test on a mutant. After each
-of these last five the bench passed 16 of 16 at the same row rate and
-latencies, mutants 30 of 30 and 18 of 20, coverage 100%, and the
-four-state run and the top smoke test passed. The lane's RTL is unchanged, and lane-10 and
+smoke test on a mutant. Commit 9a17d39 makes the AXI4 master's per-lane
+slot pointers, beat counts and miss-plane copies packed arrays, so that
+synthesis names their registers bit by bit and the sign-off `rtl` check
+pairs them again (on top-24 it left 34 unpaired), and loads each lane's
+full flag into a register from the pointers' next values, after top-24's
+first closing round missed setup at SS by 88.6 ps from lane 0's
+`slot_read` through the full compare into the outstanding count; a new
+assertion compares the register with that compare, and fires in the top
+smoke test on a mutant that loads it from the write pointer's present
+value. The same commit gave each lane a fill-data copy of its own, which
+put 5,109 registers on `clk` at the top, over what its three `clk` scan
+chains of at most 1,600 hold; commit 0921190 returns to one copy for each
+pair of lanes, which the floorplan now places beside their pins (commit
+8d7a7f7 changes a comment only). After each of the five changes before
+9a17d39 the bench passed 16 of 16 at the same row rate and latencies,
+mutants 30 of 30 and 18 of 20, coverage 100%, and the four-state run and
+the top smoke test passed. On 9a17d39 and 0921190 the bench (16 of 16,
+same row rate and latencies) and the top smoke test passed, and the
+four-state run on 9a17d39; on 8d7a7f7 the top's sign-off run gave bench
+16 of 16, mutants 30 of 30 and 18 of 20 and coverage 100%. The lane's RTL is unchanged, and lane-10 and
 lane-11 are built from d55f37f's lane sources; top-15 is built from
 47160ee, top-17 from a316573, top-18 from 72873cd, top-19 from e20bd52,
-top-20 from 1b86ddf, top-21 to top-23 from 6f431c7 and top-24 from
-94a0453. A later RTL
+top-20 from 1b86ddf, top-21 to top-23 from 6f431c7, top-24 from
+94a0453 and top-25 from 8d7a7f7. A later RTL
 change needs a reason from a report, a review finding or a failing test,
 named in its commit message.
 
