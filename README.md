@@ -100,8 +100,9 @@ recorded in their own files under `runs/`.
 Revision B of the lane (10 ps of hold uncertainty, 75 ps of transition)
 was run again on lane-11 with its ECO's hold repair raised from 5 to 10 ps,
 and moved the same 34 start cells. Its recorded sign-off run (on commit
-a47bbf1, repeated on f566447 with the same figures after the RTL change of
-94a0453, whose top RTL the lane's bench reads) gives SIGNOFF OPEN with 27
+a47bbf1, repeated on f566447 and on 8d7a7f7 with the same figures after
+the RTL changes of 94a0453 and 9a17d39, whose top RTL the lane's bench
+reads) gives SIGNOFF OPEN with 27
 checks passing, hold (+4.0 ps at FF),
 frozen and port skew among them; 5 pins of the frozen clock tree and 24
 signal pins stay over 75 ps at SS (`runs/revb.rst`, `signoff/pending`).
