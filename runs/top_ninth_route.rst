@@ -262,7 +262,12 @@ equals top-25's line for line except the detailed placer's final
 wirelength (453,822.1 um against 453,821.7), and 6 of its 48,912
 instances are mirrored differently from top-25's, at the same places and
 masters. So a stage on a fixed thread count repeats its figures here but
-not every byte.
+not every byte, and the difference grows downstream: the clone's global
+route lifted 385 crossing guides as top-25's did (66 off a strap column
+against 67), its detailed route left 2 markers, and its finish stage gave
+setup -159.5 ps at SS (top-25: -146.8 ps), TNS -2,915.2 ps (-1,764.4),
+hold -51.5 ps at FF (-60.5) and 1,086 slew violations (999). Its closing
+rounds had not ended when this record was written.
 
 What is left
 ------------
