@@ -29,7 +29,7 @@ build/$(1)_revb/final/6_final.gds: build/$(1)_revb/final/6_final.odb flow/gds.py
 .PHONY: $(1)-revb $(1)-revb-signoff
 $(1)-revb: build/$(1)_revb/final/6_final.gds
 $(1)-revb-signoff: build/$(1)_revb/final/6_final.gds
-	$$(SIGNOFF) run signoff/$(1)_revb.toml --out build/signoff/$(1)_revb -j $$(RFE_ECO_THREADS)
+	$$(SIGNOFF) run signoff/$(1)_revb.toml --out build/signoff/$(1)_revb -j $$(RFE_ECO_THREADS) $$(SIGNOFF_FLAGS)
 endef
 
 $(eval $(call rfe_eco_level,rfe_lane))

@@ -79,7 +79,7 @@ $(1)-route: build/$(1)/5_2_route.odb
 $(1)-final: build/$(1)/final/6_final.odb
 $(1)-gds: build/$(1)/final/6_final.gds
 $(1)-signoff: build/$(1)/final/6_final.gds
-	$$(SIGNOFF) run signoff/$(1).toml --out build/signoff/$(1) -j $$(RFE_THREADS)
+	$$(SIGNOFF) run signoff/$(1).toml --out build/signoff/$(1) -j $$(RFE_THREADS) $$(SIGNOFF_FLAGS)
 endef
 
 # The top's detailed routes take twelve threads, since nothing else runs beside them; its closing stage routes

@@ -218,4 +218,5 @@ makes.
 | `make signoff` | every level to GDS, both revisions, the sign-off command and the project's own checks |
 | `make project-checks` | scan shift, SLVT share, hold buffers, clock-tree slew, flat timing and the revision B SDC check |
 
-Build results go to `build/`. Runs are recorded in `runs/`.
+Build results go to `build/`. Runs are recorded in `runs/`. `make signoff SIGNOFF_FLAGS=--record`
+(or any sign-off target with it) also writes each run's figures to `runs/signoff.csv`.
