@@ -14,113 +14,90 @@ gds = "build/rfe_top_revb/final/6_final.gds"
 [frozen]
 start = "build/rfe_top/final/6_final.odb"
 keep = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
-# The start cells that the ECO run on top-15 moved (835), written by eco/frozen_except.py from the ECO stage's list
+# The start cells that the ECO run on top-26 (the clean clone's rebuild) moved (647), written by eco/frozen_except.py from the ECO stage's list
 except = [
-  "_20131_", "_20177_", "_20328_", "place27440", "place27437", "place27434", "_20518_", "_20520_", "_20521_",
-  "place27426", "place27423", "_20628_", "_20765_", "_20795_", "_20824_", "_20930_", "_20944_", "_20948_",
-  "_20971_", "place27402", "_21237_", "_21511_", "_21525_", "_21528_", "_21538_", "_21545_", "_21658_", "_21661_",
-  "_21670_", "_21677_", "_21692_", "_21710_", "output1452", "output1451", "output1450", "output1449", "_21750_",
-  "_21781_", "_22152_", "_22357_", "_22437_", "_23130_", "_23191_", "_23211_", "_23596_", "_23613_", "_23623_",
-  "_23868_", "_23899_", "_24466_", "_24495_", "_24584_", "_24602_", "_24631_", "_24654_", "_24830_", "_24839_",
-  "_24844_", "_24862_", "_24865_", "_24867_", "_24887_", "_24896_", "_24900_", "_24910_", "_24931_", "_25137_",
-  "_25264_", "_25370_", "_25423_", "_25475_", "_26508_", "_26894_", "_26975_", "_26984_", "_27003_", "_27021_",
-  "_27044_", "_27080_", "_27082_", "_27115_", "_27966_", "_28082_", "_28093_", "_28342_", "_28368_", "_28394_",
-  "_28412_", "output364", "output357", "output353", "output349", "place34807", "place34799", "input306",
-  "_31910_", "_32262_", "_33600_", "_34747_", "place27536", "hold39287", "place27588", "place27821", "wire34916",
-  "place34832", "place34854", "place34853", "place27895", "place34756", "place28163", "place28140", "place28160",
-  "place27946", "place28138", "place28031", "place28066", "place28065", "place28169", "place28191", "place28239",
-  "place28245", "place28251", "place28264", "place34232", "place28309", "place28334", "place34227", "place28366",
-  "place28371", "place28372", "place33877", "place33881", "place33893", "place33888", "place33913", "place33955",
-  "place33910", "place28551", "place28580", "place28677", "place28659", "place28810", "place28815", "place28187",
-  "place33476", "place28838", "place28840", "place28892", "place29142", "place29187", "place29209", "place29221",
-  "place29253", "place29255", "place29260", "place29284", "place29296", "place29313", "place29321", "place29328",
-  "place29334", "place29336", "place29340", "place29342", "place29344", "place29350", "place29356", "place29366",
-  "place29372", "place29376", "place29380", "place29388", "place29389", "place29390", "place29396", "place29420",
-  "place29421", "place29428", "place29438", "place29460", "place29494", "place29497", "place29502", "place29536",
-  "place29560", "place29569", "place29576", "place29584", "place29591", "place29599", "place29607", "place29616",
-  "place29624", "place29631", "place29640", "place29644", "place29647", "place29655", "place29656", "place29663",
-  "place29671", "place29688", "place29697", "place29703", "place29713", "place29719", "place29746", "place29748",
-  "place29751", "place29753", "place29761", "place29764", "place29767", "place29776", "place29779", "place29786",
-  "place29790", "place29794", "place29805", "place29806", "place29813", "place29841", "place29849", "place29857",
-  "place29897", "place29947", "place29953", "place29978", "place29989", "place30022", "place30038", "place30044",
-  "place30052", "place30058", "place30060", "place30067", "place30075", "place30087", "place30089", "place30094",
-  "place30102", "place30118", "place30120", "place30127", "place30133", "place30143", "place30149", "place30157",
-  "place30175", "place30182", "place30183", "place30189", "place30223", "place30241", "place30248", "place30251",
-  "place30252", "place30254", "place30359", "place30261", "place30263", "place30294", "place30309", "place30327",
-  "place30328", "place31945", "place31877", "place31856", "place31870", "place31853", "place31658", "place31664",
-  "place31648", "place31534", "place31644", "place31624", "place31627", "place31615", "place31629", "place28375",
-  "place28926", "place31555", "place31635", "place31631", "place31724", "place31749", "place31806", "place32505",
-  "wire36617", "place31874", "wire36623", "place31876", "place31883", "wire36644", "wire36645", "place31931",
-  "wire36646", "place31942", "place31946", "place33433", "place33423", "place32429", "place33644", "place33642",
-  "place33650", "place33695", "place33656", "place33578", "place34465", "place34035", "place34835", "place34824",
-  "place33660", "place33579", "place33554", "place33242", "place33252", "place34846", "place33560", "place34631",
-  "place34692", "place33343", "place33567", "place33350", "place33823", "place34240", "place34176", "place34694",
-  "place33809", "place34743", "place34744", "place34634", "place34633", "place33707", "place33705", "place33725",
-  "place33757", "place33752", "place33767", "place33792", "place33830", "place33865", "place32868", "place32877",
-  "place32795", "wire36209", "wire36249", "place32725", "place32526", "place32711", "place32565", "wire36395",
-  "place32610", "place32634", "wire36451", "wire36485", "place32685", "place32568", "place32718", "place32794",
-  "place32772", "place31978", "place32774", "place32778", "place32812", "place32848", "place32049", "place32239",
-  "place28958", "place32066", "place28927", "place28721", "place28722", "place32953", "place32957", "place32967",
-  "place32973", "place32982", "place32984", "place32988", "place32990", "place28367", "place32997", "place32999",
-  "place33003", "place33005", "place33011", "place33046", "place33042", "place33067", "place32089", "place33115",
-  "place33134", "place33144", "place33159", "place33204", "place33237", "place33234", "place33232", "place33238",
-  "place32236", "place33247", "place32219", "place32217", "place33278", "place32209", "place32179", "place33313",
-  "place32780", "place32776", "place32956", "place32972", "place32986", "place33012", "place32995", "place32993",
-  "place33377", "place33181", "place33009", "place32862", "place32057", "place31843", "place31820", "place31759",
-  "place31755", "place31780", "place31901", "place31888", "place33503", "place33521", "place33538", "place33537",
-  "place33569", "place33599", "place33591", "place33608", "place33609", "place33607", "place33611", "place33615",
-  "place33619", "place33623", "place33624", "place33634", "place33703", "place33680", "place33692", "place33670",
-  "place33702", "place33708", "place33713", "place33722", "place33754", "place33789", "place33799", "place33843",
-  "place33848", "place33850", "place33858", "place30364", "place30335", "place30338", "place30342", "place30354",
-  "place33984", "place34000", "place34013", "place29212", "place29215", "place29227", "place29201", "place34031",
-  "place31920", "place28960", "place31718", "place31784", "place31873", "place34125", "place30534", "place34166",
-  "place34217", "place34200", "place34234", "place31941", "place28956", "place31656", "place31732", "place30040",
-  "place29842", "place29491", "place29592", "place29752", "place29404", "place29261", "place29537", "place29545",
-  "place29530", "place29444", "place29412", "place29413", "place29401", "place29337", "place29329", "place29318",
-  "place29293", "place29285", "place29270", "place29553", "place29633", "place29609", "place29632", "place29696",
-  "place29705", "place29704", "place29728", "place29744", "place29749", "place29750", "place29788", "place29787",
-  "place29796", "place29795", "place29839", "place29850", "place29834", "place29922", "place29959", "place30023",
-  "place30056", "place30276", "place30316", "place30262", "place30269", "place30209", "place30124", "place30147",
-  "place30155", "place29251", "place29433", "place29425", "place29410", "place29346", "place29378", "place29370",
-  "place29361", "place29362", "place29615", "place29623", "place29639", "place29645", "place30289", "place30282",
-  "place30259", "place29766", "place30114", "place30206", "place30198", "place30199", "place30191", "place30168",
-  "place30153", "place30144", "place30145", "place30046", "place29971", "place29955", "place29956", "place29949",
-  "place29942", "place29919", "place29903", "place29895", "place30244", "place30228", "place30229", "place29855",
-  "place29831", "place29792", "place30346", "place30135", "place30082", "place30015", "place30008", "place30304",
-  "place34448", "place28720", "place28594", "place28595", "place28598", "place28597", "place28629", "place34488",
-  "place28352", "place34505", "place34526", "place28145", "place28147", "place28142", "place28141", "place34555",
-  "wire35085", "place34602", "place34606", "place34627", "place34688", "place34710", "place34729", "place27979",
-  "place27952", "place34748", "place34754", "place34767", "place34768", "place34770", "place34890", "place34821",
-  "place34816", "place34827", "place34828", "place34836", "place34838", "place34848", "place34850", "place34794",
-  "place34863", "place34873", "place34906", "place34808", "place27387", "hold40287", "hold40669", "hold41149",
-  "hold41654", "hold42365", "hold42382", "hold42397", "hold42461", "hold43170", "hold43171", "hold43287",
-  "hold46678", "hold46444", "hold46437", "hold46401", "hold46321", "hold46280", "hold46227", "hold46151",
-  "hold46111", "hold46000", "hold45880", "hold45879", "hold45878", "hold45636", "hold45502", "hold45501",
-  "hold45500", "hold45499", "hold45498", "hold45372", "hold45339", "hold45318", "wire45284", "wire45282",
-  "wire45242", "wire45234", "wire45227", "wire45225", "wire45212", "wire45208", "wire45207", "wire45205",
-  "wire45202", "wire45200", "wire45199", "wire45197", "wire45195", "wire45186", "wire45185", "wire45184",
-  "wire45183", "wire45181", "wire45179", "wire45178", "wire45177", "wire45176", "wire45174", "wire45173",
-  "wire45171", "wire45168", "wire45167", "wire45166", "wire45164", "wire45163", "wire45161", "wire45158",
-  "wire45157", "wire45152", "wire45139", "wire45138", "wire45137", "wire45136", "wire45132", "wire45131",
-  "wire45128", "wire45127", "wire45126", "wire45125", "wire45124", "wire45123", "wire45121", "wire45120",
-  "wire45116", "wire45113", "wire45112", "wire45109", "wire45107", "wire45106", "wire45104", "wire45099",
-  "wire45088", "wire45086", "wire45085", "wire45080", "wire45079", "wire45078", "wire45076", "wire45075",
-  "wire45071", "wire45060", "wire45059", "wire45057", "wire45049", "wire45048", "wire45035", "wire45027",
-  "wire45026", "wire45020", "wire45019", "wire45016", "wire45014", "wire45012", "wire45011", "wire44993",
-  "wire44990", "wire44984", "wire44983", "wire44980", "wire44979", "wire44932", "wire44923", "wire44922",
-  "wire44906", "wire44905", "wire44904", "wire44903", "wire44899", "wire44894", "wire44888", "wire44887",
-  "wire44885", "wire44883", "wire44882", "wire44878", "wire44850", "wire44843", "wire44836", "wire44834",
-  "wire44832", "wire44829", "wire44782", "wire44747", "wire44746", "wire44745", "wire44742", "wire44741",
-  "wire44739", "wire44738", "wire44731", "wire44729", "wire44727", "wire44725", "wire44724", "wire44722",
-  "wire44719", "wire44714", "wire44713", "wire44695", "wire44692", "wire44689", "wire44688", "wire44687",
-  "wire44682", "wire44681", "wire44679", "wire44675", "wire44674", "wire44673", "wire44672", "wire44671",
-  "wire44665", "wire44661", "wire44660", "wire44646", "wire44644", "wire44642", "wire44637", "wire44626",
-  "wire44616", "wire44613", "wire44611", "wire44610", "wire44609", "wire44598", "wire44593", "wire44591",
-  "wire44584", "wire44579", "wire44575", "wire44574", "wire44572", "wire44557", "wire44554", "wire44552",
-  "wire44551", "wire44496", "wire44483", "wire44479", "wire44473", "wire44465", "wire44462", "wire44454",
-  "wire44452", "wire44451", "wire44449",
+  "_21679_", "_21771_", "_21836_", "_21870_", "_21880_", "_21882_", "_21883_", "_21892_", "_21894_", "_21914_",
+  "_21930_", "_21931_", "_21942_", "_21945_", "_21957_", "_21958_", "_21959_", "_21961_", "_21973_", "_22201_",
+  "_22570_", "_22692_", "_22706_", "_22741_", "place26696", "place32666", "place26567", "place26553", "place26552",
+  "_23617_", "_23717_", "_24953_", "_25009_", "_25318_", "_25624_", "_25633_", "_25723_", "_25743_", "_25762_",
+  "_25813_", "_25872_", "_25952_", "_25966_", "_25973_", "_26072_", "_26155_", "_26159_", "_26864_", "_26875_",
+  "_26878_", "_26904_", "_27540_", "_27946_", "_28535_", "_28555_", "_28631_", "_28635_", "_32083_", "output371",
+  "output370", "_34925_", "_34926_", "_34958_", "_35034_", "_35134_", "_39456_", "_39514_", "_39562_", "place26940",
+  "place26956", "place30217", "place26997", "place27021", "place27025", "place27029", "place27048", "place27100",
+  "place27154", "place27163", "place27540", "place27472", "place27324", "place27781", "place27782", "place27621",
+  "place27635", "place27327", "place27333", "place27840", "place27957", "place28082", "place28079", "place28051",
+  "place28076", "place28091", "place28255", "place28177", "place28228", "place28235", "place28237", "place28238",
+  "place28246", "place28251", "place27932", "place28273", "place28280", "place28282", "place28283", "place28213",
+  "place28306", "wire37336", "place28698", "place29520", "place27826", "place28963", "place27876", "place27909",
+  "place29077", "place29114", "place29203", "place29185", "place29420", "place29458", "place29743", "place29766",
+  "place29811", "place29870", "place29914", "place29950", "place32629", "place32626", "place30302", "place30309",
+  "place32805", "place32841", "place32821", "place33081", "place33695", "place34341", "place34342", "place34228",
+  "place34216", "place34363", "place34364", "place33180", "place33160", "place34255", "place32908", "place33791",
+  "place33747", "place32892", "place34173", "place33203", "place33208", "place33215", "place33220", "place33213",
+  "place33234", "place33254", "place33304", "place33314", "place33329", "place33344", "place33352", "place30483",
+  "place33364", "place33389", "place33399", "place33414", "place30524", "place32853", "place32844", "place32860",
+  "place32852", "place32961", "place32960", "place32956", "place30650", "place30683", "place31729", "place31677",
+  "place31640", "place31634", "place31630", "place31616", "place30136", "place30868", "place30883", "place30888",
+  "place30190", "place27548", "place30150", "place30127", "place31033", "place28272", "place27982", "place31036",
+  "place31048", "place31076", "place31101", "place31100", "place31133", "place31151", "place31162", "place31232",
+  "place31233", "place31240", "place31254", "place31261", "place31289", "wire36523", "place31329", "place31354",
+  "place31373", "place31377", "place31413", "place31408", "place31416", "place31587", "place31474", "place31543",
+  "place31551", "place31557", "place31582", "place31589", "place31594", "place31638", "place31642", "place31641",
+  "place31648", "place31650", "place31654", "place31656", "place31658", "place31660", "place31662", "place31668",
+  "place31670", "place31675", "place31682", "place31686", "place31694", "place31698", "place31700", "place31706",
+  "place31707", "place31710", "place31711", "place31714", "place31740", "place31754", "place31762", "place31764",
+  "place31782", "place31792", "place31798", "place31800", "place31804", "place31812", "place31816", "place31828",
+  "place31887", "place31941", "place31943", "place31961", "wire35972", "place32003", "place32073", "place32167",
+  "place32177", "place32180", "place32192", "place32201", "wire35797", "place32216", "wire35791", "place32237",
+  "place32243", "place32281", "wire35742", "place32335", "place32346", "place32373", "place32387", "place32393",
+  "place32418", "place32419", "place30187", "place30993", "place30991", "place30873", "place30891", "place30433",
+  "place30291", "place30303", "place30301", "place32660", "place30324", "place30334", "place30335", "place30331",
+  "place30340", "place30342", "place30870", "place30996", "place31061", "place31342", "place31366", "place32739",
+  "place32753", "place32757", "place32782", "place32783", "place32785", "place32797", "place32818", "place32820",
+  "place32833", "place32842", "place32862", "place32882", "place32953", "place32957", "place32962", "place32963",
+  "place32972", "place32988", "place33018", "place33036", "place33066", "place33131", "place33095", "place33126",
+  "place33123", "place33108", "place33162", "place33172", "place33196", "place33201", "place33221", "place33240",
+  "place33266", "place33276", "place33291", "place33295", "place33320", "place33330", "place33430", "place31558",
+  "place33448", "place31835", "place31860", "place31457", "place33547", "place33561", "place31501", "place31513",
+  "place31509", "place31517", "place31533", "place31572", "place31570", "place31564", "place31605", "place31580",
+  "place32065", "place32071", "place32126", "place33604", "place32174", "place32223", "place32210", "place32235",
+  "place32229", "place32234", "place32246", "place32252", "place32276", "place32277", "place33637", "place33665",
+  "place32390", "place32161", "place33682", "place33688", "place28964", "place28244", "wire37335", "place33787",
+  "place33789", "place28962", "place29254", "place29650", "place29454", "place29297", "place28081", "place34007",
+  "place29291", "place29238", "place30035", "place34079", "place27891", "place27915", "place27343", "place27330",
+  "place27854", "place27881", "place27285", "place34142", "place34165", "place26706", "place26697", "place26691",
+  "place26684", "place34187", "place26671", "wire34519", "place34246", "place34257", "place26530", "place26536",
+  "place26572", "place27186", "place34292", "place27067", "place27059", "place34349", "place34327", "place34345",
+  "place34368", "place34376", "place34314", "place34382", "place26516", "place32684", "place32687", "place32940",
+  "place33112", "place33116", "place33118", "place33124", "place33134", "place34093", "place34275", "place34398",
+  "place34330", "place34322", "place34392", "place34388", "place34319", "hold38657", "hold38716", "hold38740",
+  "hold38773", "hold38786", "hold38815", "hold38819", "hold38967", "hold39201", "wire41741", "wire41707",
+  "wire41698", "wire41556", "wire41551", "load_slew41532", "wire41491", "wire41489", "load_slew41394", "wire41367",
+  "wire41362", "wire41361", "wire41359", "wire41326", "wire41325", "wire41281", "wire41267", "wire41253",
+  "wire41231", "wire41213", "wire41140", "wire41137", "wire40903", "wire40901", "wire40895", "clone43608",
+  "wire43507", "wire43504", "wire43499", "load_slew43456", "wire43447", "wire43446", "wire43445", "wire43444",
+  "wire43441", "wire43437", "wire43436", "load_slew43432", "wire43416", "wire43411", "wire43410", "wire43409",
+  "wire43408", "wire43407", "wire43406", "wire43404", "wire43402", "wire43401", "wire43399", "wire43397",
+  "wire43395", "wire43393", "wire43387", "wire43385", "wire43383", "wire43381", "wire43379", "wire43377",
+  "wire43375", "wire43369", "wire43367", "wire43365", "wire43363", "wire43361", "wire43353", "wire43351",
+  "wire43345", "wire43337", "wire43336", "wire43332", "wire43330", "wire43328", "wire43326", "wire43312",
+  "wire43308", "wire43299", "wire43295", "wire43291", "wire43285", "wire43283", "wire43279", "wire43275",
+  "wire43273", "wire43271", "wire43269", "wire43267", "wire43261", "wire43259", "wire43245", "wire43239",
+  "wire43237", "wire43233", "wire43229", "wire43225", "wire43221", "wire43219", "wire43217", "wire43215",
+  "wire43213", "wire43211", "wire43207", "wire43205", "wire43201", "wire43199", "wire43193", "wire43191",
+  "wire43189", "wire43187", "wire43185", "wire43183", "wire43181", "wire43179", "wire43177", "wire43175",
+  "wire43173", "wire43170", "wire43168", "wire43166", "wire43164", "wire43154", "wire43152", "wire43151",
+  "wire43145", "wire43130", "wire43115", "wire43109", "wire43105", "wire43103", "wire43101", "wire43097",
+  "wire43093", "wire43091", "wire43089", "wire43085", "wire43083", "wire43081", "wire43073", "wire43071",
+  "wire43069", "wire43065", "wire43059", "wire43057", "wire43053", "wire43037", "wire43033", "wire43031",
+  "wire43027", "wire43023", "wire43021", "wire43017", "wire43015", "wire43013", "wire43011", "wire43002",
+  "wire43000", "wire42996", "wire42973", "wire42972", "wire42970", "wire42967", "wire42953", "wire42952",
+  "wire42950", "wire42949", "wire42947", "wire42943", "wire42941", "wire42935", "wire42930", "wire42913",
+  "wire42911", "wire42910", "wire42904", "wire42900", "wire42897", "wire42885", "wire42881", "wire42876",
+  "wire42875", "wire42872", "wire42870", "wire42869", "wire42858", "wire42856", "wire42851", "wire42844",
+  "wire42834", "wire42833",
 ]
-reason = "legalizing revision B's new and resized cells moved these 835 start cells, which the ECO stage records; every other unchanged start cell stayed locked"
+reason = "legalizing revision B's new and resized cells moved these 647 start cells, which the ECO stage records; every other unchanged start cell stayed locked"
 
 # Feed points as the specification's Power section states them: a bump every 50 um for each rail, the points on
 # the rail's M9 straps under each 16 um pad. Generated by flow/bump_sources.py from the top's floorplan.
