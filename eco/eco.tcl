@@ -88,7 +88,7 @@ foreach inst [$block getInsts] {
         set net [$iterm getNet]
         lappend pins [expr {$net eq "NULL" ? "" : [$net getName]}]
     }
-    set start([$inst getName]) [list [$master getName] [$inst getLocation] [$inst getPlacementStatus] $pins]
+    set start([$inst getName]) [list [$master getName] [$inst getLocation] [$inst getPlacementStatus] $pins [$inst getOrient]]
 }
 foreach bterm [$block getBTerms] {
     set port_net([$bterm getName]) [[$bterm getNet] getName]
@@ -200,16 +200,20 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Count the start cells that moved, and stop above 3%
+# Count the start cells that moved or turned, and stop above 3%
+# Legalizing turns some resized cells in place (R180 to MX, MY to R0); on top-26's revision B ECO, 28 of them
+# stood where they had been, so a list of moved cells alone left them out and the sign-off run's frozen check
+# failed on them.
 set moved {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[info exists start($name)] && [$inst getLocation] ne [lindex $start($name) 1]} {
+    if {[info exists start($name)] && ([$inst getLocation] ne [lindex $start($name) 1]
+            || [$inst getOrient] ne [lindex $start($name) 4])} {
         lappend moved $inst
     }
 }
 set share [expr {100.0 * [llength $moved] / $start_count}]
-puts [format "rfe: %d of %d start cells moved, %.2f%%" [llength $moved] $start_count $share]
+puts [format "rfe: %d of %d start cells moved or turned, %.2f%%" [llength $moved] $start_count $share]
 set file [open $build/moved.txt w]
 foreach inst $moved {
     puts $file [$inst getName]

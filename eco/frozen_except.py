@@ -1,9 +1,9 @@
 #!/usr/bin/env python3
-"""Write the start cells that a revision B ECO moved into the [frozen] table of a sign-off file.
+"""Write the start cells that a revision B ECO moved or turned into the [frozen] table of a sign-off file.
 
 Usage: eco/frozen_except.py SIGNOFF_TOML MOVED_TXT LABEL
 
-MOVED_TXT is the list that eco/eco.tcl writes (one cell a line). The 'except' and 'reason' entries of the [frozen]
+MOVED_TXT is the list that eco/eco.tcl writes (one cell a line), or eco/moved_cells.tcl from an ECO's two layouts. The 'except' and 'reason' entries of the [frozen]
 table are replaced, or added after its 'keep' entry; the rest of the file is left as it is. LABEL names the run,
 for the comment above the list. Exits non-zero if the file has no [frozen] table with a 'keep' entry, or the list
 names no cell.
@@ -49,8 +49,8 @@ def main():
     keep_at = [i for i, line in enumerate(kept) if re.match(r"^keep\s*=", line)]
     if not keep_at:
         sys.exit(f"the [frozen] table of {toml_path} has no keep entry")
-    block = [f"# The start cells that the ECO run on {label} moved ({len(names)}), written by eco/frozen_except.py "
-             f"from the ECO stage's list"]
+    block = [f"# The start cells that the ECO run on {label} moved or turned ({len(names)}), written by "
+             f"eco/frozen_except.py"]
     block.append("except = [")
     row = []
     for name in names:
@@ -61,8 +61,8 @@ def main():
     if row:
         block.append("  " + ", ".join(row) + ",")
     block.append("]")
-    block.append(f'reason = "legalizing revision B\'s new and resized cells moved these {len(names)} start cells, '
-                 f'which the ECO stage records; every other unchanged start cell stayed locked"')
+    block.append(f'reason = "legalizing revision B\'s new and resized cells moved or turned these {len(names)} start '
+                 f'cells, which the ECO stage records; every other unchanged start cell stayed locked"')
     at = keep_at[0] + 1
     kept[at:at] = block
     lines[start + 1:end] = kept

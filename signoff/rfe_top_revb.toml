@@ -14,90 +14,93 @@ gds = "build/rfe_top_revb/final/6_final.gds"
 [frozen]
 start = "build/rfe_top/final/6_final.odb"
 keep = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
-# The start cells that the ECO run on top-26 (the clean clone's rebuild) moved (647), written by eco/frozen_except.py from the ECO stage's list
+# The start cells that the ECO run on top-26, the clean clone's rebuild, listed by eco/moved_cells.tcl from its two layouts (the ECO's own list left out 28 resized cells turned in place) moved or turned (675), written by eco/frozen_except.py
 except = [
   "_21679_", "_21771_", "_21836_", "_21870_", "_21880_", "_21882_", "_21883_", "_21892_", "_21894_", "_21914_",
   "_21930_", "_21931_", "_21942_", "_21945_", "_21957_", "_21958_", "_21959_", "_21961_", "_21973_", "_22201_",
-  "_22570_", "_22692_", "_22706_", "_22741_", "place26696", "place32666", "place26567", "place26553", "place26552",
-  "_23617_", "_23717_", "_24953_", "_25009_", "_25318_", "_25624_", "_25633_", "_25723_", "_25743_", "_25762_",
-  "_25813_", "_25872_", "_25952_", "_25966_", "_25973_", "_26072_", "_26155_", "_26159_", "_26864_", "_26875_",
-  "_26878_", "_26904_", "_27540_", "_27946_", "_28535_", "_28555_", "_28631_", "_28635_", "_32083_", "output371",
-  "output370", "_34925_", "_34926_", "_34958_", "_35034_", "_35134_", "_39456_", "_39514_", "_39562_", "place26940",
-  "place26956", "place30217", "place26997", "place27021", "place27025", "place27029", "place27048", "place27100",
-  "place27154", "place27163", "place27540", "place27472", "place27324", "place27781", "place27782", "place27621",
-  "place27635", "place27327", "place27333", "place27840", "place27957", "place28082", "place28079", "place28051",
-  "place28076", "place28091", "place28255", "place28177", "place28228", "place28235", "place28237", "place28238",
+  "_22263_", "_22570_", "_22692_", "_22706_", "_22741_", "place26696", "place32666", "place26567", "place26553",
+  "place26552", "_23617_", "_23717_", "_24953_", "_25009_", "_25318_", "_25624_", "_25633_", "_25723_", "_25743_",
+  "_25762_", "_25813_", "_25872_", "_25952_", "_25966_", "_25973_", "_26072_", "_26155_", "_26159_", "_26864_",
+  "_26875_", "_26878_", "_26904_", "_27540_", "_27946_", "_27953_", "_28535_", "_28555_", "_28631_", "_28635_",
+  "_32083_", "output371", "output370", "place34318", "_34925_", "_34926_", "_34953_", "_34958_", "_35034_",
+  "_35076_", "_35134_", "_39456_", "_39514_", "_39562_", "_39770_", "place26940", "place26952", "place26956",
+  "place30217", "place26997", "place27021", "place27025", "place27029", "place27048", "place27100", "place27154",
+  "place27163", "place27540", "place27472", "place27324", "place27781", "place27782", "place27621", "place27635",
+  "place27327", "place27333", "place27840", "place27957", "place28082", "place28079", "place28051", "place28076",
+  "place28091", "place28255", "place28177", "place27580", "place28228", "place28235", "place28237", "place28238",
   "place28246", "place28251", "place27932", "place28273", "place28280", "place28282", "place28283", "place28213",
-  "place28306", "wire37336", "place28698", "place29520", "place27826", "place28963", "place27876", "place27909",
-  "place29077", "place29114", "place29203", "place29185", "place29420", "place29458", "place29743", "place29766",
-  "place29811", "place29870", "place29914", "place29950", "place32629", "place32626", "place30302", "place30309",
-  "place32805", "place32841", "place32821", "place33081", "place33695", "place34341", "place34342", "place34228",
-  "place34216", "place34363", "place34364", "place33180", "place33160", "place34255", "place32908", "place33791",
-  "place33747", "place32892", "place34173", "place33203", "place33208", "place33215", "place33220", "place33213",
-  "place33234", "place33254", "place33304", "place33314", "place33329", "place33344", "place33352", "place30483",
-  "place33364", "place33389", "place33399", "place33414", "place30524", "place32853", "place32844", "place32860",
-  "place32852", "place32961", "place32960", "place32956", "place30650", "place30683", "place31729", "place31677",
-  "place31640", "place31634", "place31630", "place31616", "place30136", "place30868", "place30883", "place30888",
-  "place30190", "place27548", "place30150", "place30127", "place31033", "place28272", "place27982", "place31036",
-  "place31048", "place31076", "place31101", "place31100", "place31133", "place31151", "place31162", "place31232",
-  "place31233", "place31240", "place31254", "place31261", "place31289", "wire36523", "place31329", "place31354",
-  "place31373", "place31377", "place31413", "place31408", "place31416", "place31587", "place31474", "place31543",
-  "place31551", "place31557", "place31582", "place31589", "place31594", "place31638", "place31642", "place31641",
-  "place31648", "place31650", "place31654", "place31656", "place31658", "place31660", "place31662", "place31668",
-  "place31670", "place31675", "place31682", "place31686", "place31694", "place31698", "place31700", "place31706",
-  "place31707", "place31710", "place31711", "place31714", "place31740", "place31754", "place31762", "place31764",
-  "place31782", "place31792", "place31798", "place31800", "place31804", "place31812", "place31816", "place31828",
-  "place31887", "place31941", "place31943", "place31961", "wire35972", "place32003", "place32073", "place32167",
-  "place32177", "place32180", "place32192", "place32201", "wire35797", "place32216", "wire35791", "place32237",
-  "place32243", "place32281", "wire35742", "place32335", "place32346", "place32373", "place32387", "place32393",
-  "place32418", "place32419", "place30187", "place30993", "place30991", "place30873", "place30891", "place30433",
-  "place30291", "place30303", "place30301", "place32660", "place30324", "place30334", "place30335", "place30331",
-  "place30340", "place30342", "place30870", "place30996", "place31061", "place31342", "place31366", "place32739",
-  "place32753", "place32757", "place32782", "place32783", "place32785", "place32797", "place32818", "place32820",
-  "place32833", "place32842", "place32862", "place32882", "place32953", "place32957", "place32962", "place32963",
-  "place32972", "place32988", "place33018", "place33036", "place33066", "place33131", "place33095", "place33126",
-  "place33123", "place33108", "place33162", "place33172", "place33196", "place33201", "place33221", "place33240",
-  "place33266", "place33276", "place33291", "place33295", "place33320", "place33330", "place33430", "place31558",
-  "place33448", "place31835", "place31860", "place31457", "place33547", "place33561", "place31501", "place31513",
-  "place31509", "place31517", "place31533", "place31572", "place31570", "place31564", "place31605", "place31580",
-  "place32065", "place32071", "place32126", "place33604", "place32174", "place32223", "place32210", "place32235",
-  "place32229", "place32234", "place32246", "place32252", "place32276", "place32277", "place33637", "place33665",
-  "place32390", "place32161", "place33682", "place33688", "place28964", "place28244", "wire37335", "place33787",
-  "place33789", "place28962", "place29254", "place29650", "place29454", "place29297", "place28081", "place34007",
-  "place29291", "place29238", "place30035", "place34079", "place27891", "place27915", "place27343", "place27330",
-  "place27854", "place27881", "place27285", "place34142", "place34165", "place26706", "place26697", "place26691",
+  "place28306", "wire37336", "place28698", "place29520", "place27826", "place28963", "place27874", "place27876",
+  "place27909", "place29077", "place29109", "place29114", "place29203", "place29185", "place29420", "place29458",
+  "place29743", "place29766", "place29811", "place29870", "place29914", "place29947", "place29950", "place32629",
+  "place32626", "place30302", "place30309", "place32497", "place32805", "place32841", "place32821", "place33081",
+  "place33695", "place34341", "place34342", "place34228", "place34216", "place34363", "place34364", "place33180",
+  "place33160", "place34291", "place34255", "place32908", "place33791", "place33747", "place32892", "place34173",
+  "place33203", "place33208", "place33215", "place33220", "place33213", "place33234", "place33254", "place33304",
+  "place33314", "place33329", "place33344", "place33352", "place30483", "place33364", "place33389", "place33399",
+  "place33414", "place30524", "place32853", "place32844", "place32860", "place32852", "place32961", "place32960",
+  "place32956", "place30650", "place30683", "place30703", "place31729", "place31677", "place31640", "place31634",
+  "place31630", "place31616", "place30136", "place30868", "place30883", "place30888", "place30190", "place27548",
+  "place30150", "place30127", "place31033", "place28272", "place27982", "place31036", "place31048", "place31076",
+  "place31099", "place31101", "place31100", "place31133", "place31151", "place31162", "place31182", "place31232",
+  "place31233", "place31240", "place31254", "place31261", "place31289", "place31303", "wire36523", "place31329",
+  "place31354", "place31373", "place31377", "place31413", "place31408", "place31415", "place31416", "place31587",
+  "place31474", "place31543", "place31551", "place31557", "place31582", "place31589", "place31594", "place31638",
+  "place31642", "place31641", "place31648", "place31650", "place31654", "place31656", "place31658", "place31660",
+  "place31662", "place31668", "place31670", "place31675", "place31682", "place31686", "place31694", "place31698",
+  "place31700", "place31706", "place31707", "place31710", "place31711", "place31714", "place31740", "place31754",
+  "place31762", "place31764", "place31782", "place31792", "place31798", "place31800", "place31804", "place31812",
+  "place31816", "place31828", "place31887", "place31941", "place31943", "place31961", "wire35972", "place32003",
+  "place32073", "place32167", "place32177", "place32180", "place32192", "place32201", "wire35797", "place32216",
+  "wire35791", "place32237", "place32243", "place32281", "wire35742", "place32335", "place32346", "place32373",
+  "place32387", "place32393", "place32418", "place32419", "place30187", "place30993", "place30991", "place30873",
+  "place30891", "place30433", "place30291", "place30303", "place30301", "place32660", "place30324", "place30334",
+  "place30335", "place30331", "place30340", "place30342", "place30870", "place30996", "place31061", "place31074",
+  "place31342", "place31366", "place32739", "place32753", "place32757", "place32768", "place32782", "place32783",
+  "place32785", "place32797", "place32818", "place32820", "place32833", "place32842", "place32862", "place32882",
+  "place32953", "place32957", "place32962", "place32963", "place32972", "place32988", "place33018", "place33036",
+  "place33066", "place33131", "place33095", "place33126", "place33123", "place33108", "place33162", "place33172",
+  "place33196", "place33201", "place33221", "place33222", "place33240", "place33266", "place33276", "place33291",
+  "place33295", "place33320", "place33330", "place33386", "place33430", "place31558", "place33448", "place31835",
+  "place31860", "place31457", "place33547", "place33561", "place31501", "place31513", "place31509", "place31517",
+  "place31533", "place31572", "place31570", "place31564", "place31605", "place31580", "place32065", "place32071",
+  "place32126", "place33604", "place32174", "place32223", "place32210", "place32235", "place32229", "place32234",
+  "place32246", "place32252", "place32276", "place32277", "place33637", "place33665", "place32390", "place32161",
+  "place33682", "place33688", "place28964", "place28244", "wire37335", "place33787", "place33789", "place28962",
+  "place29254", "place29650", "place29454", "place29297", "place28081", "place34007", "place29291", "place29238",
+  "place30035", "place34079", "place27891", "place27915", "place27343", "place27330", "place27854", "place27882",
+  "place27881", "place27286", "place27285", "place34142", "place34165", "place26706", "place26697", "place26691",
   "place26684", "place34187", "place26671", "wire34519", "place34246", "place34257", "place26530", "place26536",
-  "place26572", "place27186", "place34292", "place27067", "place27059", "place34349", "place34327", "place34345",
-  "place34368", "place34376", "place34314", "place34382", "place26516", "place32684", "place32687", "place32940",
-  "place33112", "place33116", "place33118", "place33124", "place33134", "place34093", "place34275", "place34398",
-  "place34330", "place34322", "place34392", "place34388", "place34319", "hold38657", "hold38716", "hold38740",
-  "hold38773", "hold38786", "hold38815", "hold38819", "hold38967", "hold39201", "wire41741", "wire41707",
-  "wire41698", "wire41556", "wire41551", "load_slew41532", "wire41491", "wire41489", "load_slew41394", "wire41367",
-  "wire41362", "wire41361", "wire41359", "wire41326", "wire41325", "wire41281", "wire41267", "wire41253",
-  "wire41231", "wire41213", "wire41140", "wire41137", "wire40903", "wire40901", "wire40895", "clone43608",
-  "wire43507", "wire43504", "wire43499", "load_slew43456", "wire43447", "wire43446", "wire43445", "wire43444",
-  "wire43441", "wire43437", "wire43436", "load_slew43432", "wire43416", "wire43411", "wire43410", "wire43409",
-  "wire43408", "wire43407", "wire43406", "wire43404", "wire43402", "wire43401", "wire43399", "wire43397",
-  "wire43395", "wire43393", "wire43387", "wire43385", "wire43383", "wire43381", "wire43379", "wire43377",
-  "wire43375", "wire43369", "wire43367", "wire43365", "wire43363", "wire43361", "wire43353", "wire43351",
-  "wire43345", "wire43337", "wire43336", "wire43332", "wire43330", "wire43328", "wire43326", "wire43312",
-  "wire43308", "wire43299", "wire43295", "wire43291", "wire43285", "wire43283", "wire43279", "wire43275",
-  "wire43273", "wire43271", "wire43269", "wire43267", "wire43261", "wire43259", "wire43245", "wire43239",
-  "wire43237", "wire43233", "wire43229", "wire43225", "wire43221", "wire43219", "wire43217", "wire43215",
-  "wire43213", "wire43211", "wire43207", "wire43205", "wire43201", "wire43199", "wire43193", "wire43191",
-  "wire43189", "wire43187", "wire43185", "wire43183", "wire43181", "wire43179", "wire43177", "wire43175",
-  "wire43173", "wire43170", "wire43168", "wire43166", "wire43164", "wire43154", "wire43152", "wire43151",
-  "wire43145", "wire43130", "wire43115", "wire43109", "wire43105", "wire43103", "wire43101", "wire43097",
-  "wire43093", "wire43091", "wire43089", "wire43085", "wire43083", "wire43081", "wire43073", "wire43071",
-  "wire43069", "wire43065", "wire43059", "wire43057", "wire43053", "wire43037", "wire43033", "wire43031",
-  "wire43027", "wire43023", "wire43021", "wire43017", "wire43015", "wire43013", "wire43011", "wire43002",
-  "wire43000", "wire42996", "wire42973", "wire42972", "wire42970", "wire42967", "wire42953", "wire42952",
-  "wire42950", "wire42949", "wire42947", "wire42943", "wire42941", "wire42935", "wire42930", "wire42913",
-  "wire42911", "wire42910", "wire42904", "wire42900", "wire42897", "wire42885", "wire42881", "wire42876",
-  "wire42875", "wire42872", "wire42870", "wire42869", "wire42858", "wire42856", "wire42851", "wire42844",
-  "wire42834", "wire42833",
+  "place26571", "place26572", "place27186", "place34292", "place27067", "place27059", "place34349", "place34404",
+  "place34327", "place34345", "place34368", "place34376", "place34314", "place34382", "place26516", "place32684",
+  "place32687", "place32940", "place32938", "place33112", "place33116", "place33118", "place33124", "place33134",
+  "place34093", "place34275", "place34398", "place34330", "place34322", "place34392", "place34388", "place34319",
+  "hold38657", "hold38716", "hold38740", "hold38773", "hold38786", "hold38815", "hold38819", "hold38844",
+  "hold38967", "hold39201", "wire41741", "wire41707", "wire41698", "wire41556", "wire41551", "load_slew41532",
+  "wire41491", "wire41489", "load_slew41394", "wire41367", "wire41362", "wire41361", "wire41359", "wire41326",
+  "wire41325", "wire41281", "wire41267", "wire41253", "wire41231", "wire41213", "wire41140", "wire41137",
+  "wire40903", "wire40901", "wire40895", "clone43608", "wire43507", "wire43504", "wire43499", "load_slew43456",
+  "wire43447", "wire43446", "wire43445", "wire43444", "wire43441", "wire43437", "wire43436", "load_slew43432",
+  "wire43416", "wire43411", "wire43410", "wire43409", "wire43408", "wire43407", "wire43406", "wire43404",
+  "wire43402", "wire43401", "wire43399", "wire43397", "wire43395", "wire43393", "wire43387", "wire43385",
+  "wire43383", "wire43381", "wire43379", "wire43377", "wire43375", "wire43369", "wire43367", "wire43365",
+  "wire43363", "wire43361", "wire43353", "wire43351", "wire43345", "wire43337", "wire43336", "wire43332",
+  "wire43330", "wire43328", "wire43326", "wire43312", "wire43308", "wire43299", "wire43295", "wire43291",
+  "wire43285", "wire43283", "wire43279", "wire43275", "wire43273", "wire43271", "wire43269", "wire43267",
+  "wire43261", "wire43259", "wire43245", "wire43239", "wire43237", "wire43233", "wire43229", "wire43225",
+  "wire43221", "wire43219", "wire43217", "wire43215", "wire43213", "wire43211", "wire43207", "wire43205",
+  "wire43201", "wire43199", "wire43193", "wire43191", "wire43189", "wire43187", "wire43185", "wire43183",
+  "wire43181", "wire43179", "wire43177", "wire43175", "wire43173", "wire43170", "wire43168", "wire43166",
+  "wire43164", "wire43154", "wire43152", "wire43151", "wire43145", "wire43130", "wire43115", "wire43109",
+  "wire43105", "wire43103", "wire43101", "wire43097", "wire43093", "wire43091", "wire43089", "wire43085",
+  "wire43083", "wire43081", "wire43073", "wire43071", "wire43069", "wire43065", "wire43059", "wire43057",
+  "wire43053", "wire43037", "wire43033", "wire43031", "wire43027", "wire43023", "wire43021", "wire43017",
+  "wire43015", "wire43013", "wire43011", "wire43002", "wire43000", "wire42996", "wire42973", "wire42972",
+  "wire42970", "wire42967", "wire42953", "wire42952", "wire42950", "wire42949", "wire42947", "wire42943",
+  "wire42941", "wire42935", "wire42930", "wire42913", "wire42911", "wire42910", "wire42904", "wire42900",
+  "wire42897", "wire42885", "wire42881", "wire42876", "wire42875", "wire42872", "wire42870", "wire42869",
+  "wire42858", "wire42856", "wire42851", "wire42844", "wire42834", "wire42833",
 ]
-reason = "legalizing revision B's new and resized cells moved these 647 start cells, which the ECO stage records; every other unchanged start cell stayed locked"
+reason = "legalizing revision B's new and resized cells moved or turned these 675 start cells, which the ECO stage records; every other unchanged start cell stayed locked"
 
 # Feed points as the specification's Power section states them: a bump every 50 um for each rail, the points on
 # the rail's M9 straps under each 16 um pad. Generated by flow/bump_sources.py from the top's floorplan.
