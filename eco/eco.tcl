@@ -341,11 +341,14 @@ if {[llength $lanes]} {
     source flow/lift_crossings.tcl
     set guides $build/route.guide
     write_guides $guides
-    lassign [lift_crossings $lanes $guides [lane_strap_columns $block $lanes]] lifted left moved
+    set columns [lane_strap_columns $block $lanes]
+    lassign [lift_crossings $lanes $guides $columns] lifted left moved
+    lassign [straighten_crossings $block $lanes $columns $guides] straightened blocked
     grt::clear_route_guides
     read_guides $guides
     puts "rfe: $lifted guides across the lanes moved to M7 ($moved of them off a strap column), $left horizontal ones\
         left below it"
+    puts "rfe: $straightened nets led round a lane straightened across it on M7, $blocked left"
     # Every signal net is then routed from these guides, its old wires destroyed. With the unchanged nets' wires
     # kept, the detailed router began from about 20,000 markers on top-14 and top-15, and on top-15 it stopped in
     # its third round with DRT-1231 on a pin of an unchanged cell, on another cell in each of its tries; the flow's

@@ -73,10 +73,13 @@ source flow/lift_crossings.tcl
 if {[llength $lanes]} {
     set guides $::env(RFE_BUILD)/reports/route.guide
     write_guides $guides
-    lassign [lift_crossings $lanes $guides [lane_strap_columns $block $lanes]] lifted left moved
+    set columns [lane_strap_columns $block $lanes]
+    lassign [lift_crossings $lanes $guides $columns] lifted left moved
+    lassign [straighten_crossings $block $lanes $columns $guides] straightened blocked
     grt::clear_route_guides
     read_guides $guides
     puts "rfe: $lifted guides across the lanes moved to M7 ($moved of them off a strap column), $left horizontal ones left below it"
+    puts "rfe: $straightened nets led round a lane straightened across it on M7, $blocked left"
 }
 
 check_antennas -report_file $::env(RFE_BUILD)/reports/grt_antennas.txt

@@ -151,3 +151,216 @@ proc lift_net_guides {block lanes columns nets} {
     }
     return [list [expr {[dict get $count lifted] + [dict get $count moved]}] [dict get $count left] [dict get $count moved]]
 }
+
+# Straighten the nets that the global router led round a lane instead of across it
+# On top-25's routed layout, 190 nets joined pins on opposite sides of a lane by 200 to 280 um of M4 and M5 round
+# its east or west edge, where the straight way across on M7 was 115 um: among them the wire to fill pair 0's clock
+# gate (243.6 um, 309.8 ps of slew at SS) and tree nets of clk's register tree, whose branches then differed by
+# 100 ps. Over the lanes the router sees only M7's tracks, and it led these nets round rather than overflow them.
+# A net is straightened when some lane lies between its pins with the pins' median x over it, its guides are over
+# 1.3 times as long as the straight way, and every pin's row reaches that x without crossing a lane: its guides
+# become its pins' own cells, a stack from each pin up to M6, legs on M4 and M6 in the pin's row to a column at
+# the median x, and one M7 guide up that column. A column on an M7 strap, or holding four M7 guides already,
+# gives way to the nearest free one.
+# Returns the counts of nets straightened and of those left because a pin's row crosses a lane.
+proc straighten_crossings {block lanes columns guides} {
+    set file [open $guides]
+    set lines [split [read $file] \n]
+    close $file
+    # Entries: name, then the guide lines between ( and )
+    set names {}
+    set entries [dict create]
+    set name ""
+    set cell 0
+    foreach line $lines {
+        if {$line eq "(" || $line eq ""} continue
+        if {$line eq ")"} {
+            set name ""
+            continue
+        }
+        if {[llength $line] == 5} {
+            dict lappend entries $name $line
+            if {!$cell} {
+                lassign $line x0 y0 x1 y1
+                set cell [expr {min($x1 - $x0, $y1 - $y0)}]
+                set origin_x [expr {$x0 % $cell}]
+                set origin_y [expr {$y0 % $cell}]
+            }
+            continue
+        }
+        set name $line
+        lappend names $name
+        dict set entries $name {}
+    }
+    if {!$cell} {
+        error "no guides in $guides"
+    }
+    # M7 guides already in each column
+    set used [dict create]
+    foreach name $names {
+        foreach guide [dict get $entries $name] {
+            lassign $guide x0 y0 x1 y1 layer
+            if {$layer eq "M7" && $y1 - $y0 > $x1 - $x0} {
+                dict incr used $x0
+            }
+        }
+    }
+    set straightened 0
+    set blocked 0
+    foreach name $names {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            set net [$block findNet [string map {\\ {}} $name]]
+        }
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        # Each pin's box, and its x and y at the middle of the cell where its guides begin: that of its lowest
+        # guide over the box, else the box's middle
+        set boxes {}
+        foreach iterm [$net getITerms] {
+            set box [$iterm getBBox]
+            lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+        foreach bterm [$net getBTerms] {
+            foreach bpin [$bterm getBPins] {
+                set box [$bpin getBBox]
+                lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                break
+            }
+        }
+        set pins {}
+        foreach box $boxes {
+            lassign $box bx0 by0 bx1 by1
+            set x [expr {($bx0 + $bx1) / 2}]
+            set y [expr {($by0 + $by1) / 2}]
+            set lowest 99
+            foreach guide [dict get $entries $name] {
+                lassign $guide x0 y0 x1 y1 layer
+                set level [string range $layer 1 end]
+                if {$x0 < $bx1 && $bx0 < $x1 && $y0 < $by1 && $by0 < $y1 && $level < $lowest} {
+                    set lowest $level
+                    set x [expr {(max($x0, $bx0) + min($x1, $bx1)) / 2}]
+                    set y [expr {(max($y0, $by0) + min($y1, $by1)) / 2}]
+                }
+            }
+            lappend pins [list $x $y]
+        }
+        if {[llength $pins] < 2} continue
+        set xs [lsort -integer [lmap pin $pins { lindex $pin 0 }]]
+        set ys [lmap pin $pins { lindex $pin 1 }]
+        set x_mid [lindex $xs [expr {[llength $xs] / 2}]]
+        set y_low [tcl::mathfunc::min {*}$ys]
+        set y_high [tcl::mathfunc::max {*}$ys]
+        set crosses 0
+        foreach lane $lanes {
+            lassign $lane a b c d
+            if {$y_low < $b && $y_high > $d && $a < $x_mid && $x_mid < $c} {
+                set crosses 1
+            }
+        }
+        if {!$crosses} continue
+        set straight [expr {$y_high - $y_low}]
+        foreach x $xs {
+            incr straight [expr {abs($x - $x_mid)}]
+        }
+        set length 0
+        foreach guide [dict get $entries $name] {
+            lassign $guide x0 y0 x1 y1 layer
+            if {$layer ne "M1"} {
+                incr length [expr {max($x1 - $x0, $y1 - $y0) - $cell}]
+            }
+        }
+        if {$length <= 1.3 * $straight} continue
+        # Every pin's row must reach the column outside the lanes
+        set reach 1
+        foreach pin $pins {
+            lassign $pin x y
+            foreach lane $lanes {
+                lassign $lane a b c d
+                if {$b < $y && $y < $d && min($x, $x_mid) < $c && $a < max($x, $x_mid)} {
+                    set reach 0
+                }
+            }
+        }
+        if {!$reach} {
+            incr blocked
+            continue
+        }
+        # The column: the median x's cell, or the nearest free one
+        set column [expr {$origin_x + (($x_mid - $origin_x) / $cell) * $cell}]
+        set chosen ""
+        for {set step 0} {$step <= 40 && $chosen eq ""} {incr step} {
+            foreach try [expr {$step ? [list [expr {$column - $step * $cell}] [expr {$column + $step * $cell}]] : [list $column]}] {
+                set free [expr {![dict exists $used $try] || [dict get $used $try] < 4}]
+                foreach span $columns {
+                    lassign $span left right
+                    if {$try < $right && $left < $try + $cell} {
+                        set free 0
+                    }
+                }
+                if {$free} {
+                    set chosen $try
+                    break
+                }
+            }
+        }
+        if {$chosen eq ""} {
+            incr blocked
+            continue
+        }
+        dict incr used $chosen
+        set row_low [expr {$origin_y + (($y_low - $origin_y) / $cell) * $cell}]
+        set row_high [expr {$origin_y + (($y_high - $origin_y) / $cell) * $cell}]
+        # The guides over each pin's box keep their part there, one cell round it, for pin access
+        set new {}
+        foreach guide [dict get $entries $name] {
+            lassign $guide x0 y0 x1 y1 layer
+            foreach box $boxes {
+                lassign $box bx0 by0 bx1 by1
+                set cx0 [expr {max($x0, $bx0 - $cell)}]
+                set cy0 [expr {max($y0, $by0 - $cell)}]
+                set cx1 [expr {min($x1, $bx1 + $cell)}]
+                set cy1 [expr {min($y1, $by1 + $cell)}]
+                if {$cx0 < $cx1 && $cy0 < $cy1} {
+                    lassign [odb_cell_of $cx0 $cy0 $origin_x $origin_y $cell] kx0 ky0
+                    lassign [odb_cell_of [expr {$cx1 - 1}] [expr {$cy1 - 1}] $origin_x $origin_y $cell] - - kx1 ky1
+                    lappend new [list $kx0 $ky0 $kx1 $ky1 $layer]
+                }
+            }
+        }
+        foreach pin $pins {
+            lassign $pin x y
+            lassign [odb_cell_of $x $y $origin_x $origin_y $cell] px0 py0 px1 py1
+            foreach layer {M1 M2 M3 M4 M5 M6} {
+                lappend new [list $px0 $py0 $px1 $py1 $layer]
+            }
+            set left [expr {min($px0, $chosen)}]
+            set right [expr {max($px1, $chosen + $cell)}]
+            foreach layer {M4 M6} {
+                lappend new [list $left $py0 $right $py1 $layer]
+            }
+            foreach layer {M4 M5 M6 M7} {
+                lappend new [list $chosen $py0 [expr {$chosen + $cell}] $py1 $layer]
+            }
+        }
+        lappend new [list $chosen $row_low [expr {$chosen + $cell}] [expr {$row_high + $cell}] M7]
+        dict set entries $name [lsort -unique $new]
+        incr straightened
+    }
+    set out {}
+    foreach name $names {
+        lappend out $name "("
+        lappend out {*}[dict get $entries $name]
+        lappend out ")"
+    }
+    set file [open $guides w]
+    puts $file [join $out \n]
+    close $file
+    return [list $straightened $blocked]
+}
+
+# The guide cell that holds a point
+proc odb_cell_of {x y origin_x origin_y cell} {
+    set x0 [expr {$origin_x + (($x - $origin_x) / $cell) * $cell}]
+    set y0 [expr {$origin_y + (($y - $origin_y) / $cell) * $cell}]
+    return [list $x0 $y0 [expr {$x0 + $cell}] [expr {$y0 + $cell}]]
+}
