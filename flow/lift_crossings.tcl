@@ -153,10 +153,11 @@ proc lift_net_guides {block lanes columns nets} {
 }
 
 # Straighten the nets that the global router led round a lane instead of across it
-# On top-25's routed layout, 190 nets joined pins on opposite sides of a lane by 200 to 280 um of M4 and M5 round
-# its east or west edge, where the straight way across on M7 was 115 um: among them the wire to fill pair 0's clock
-# gate (243.6 um, 309.8 ps of slew at SS) and tree nets of clk's register tree, whose branches then differed by
-# 100 ps. Over the lanes the router sees only M7's tracks, and it led these nets round rather than overflow them.
+# On top-25's detailed route, 174 nets were 200 um long or more and over 1.5 times their pins' half-perimeter, nearly
+# all two-pin nets between repeaters on opposite sides of a lane, led round its east or west edge on M4 and M5 where
+# the straight way across on M7 was about 115 um: among them the input wire of the buffer beside fill pair 0's clock
+# gate (243.8 um; 309.8 ps of slew at SS on the final layout). Over the lanes the router sees only M7's tracks, and
+# it led these nets round rather than overflow them. On trial 27a, this rule left 8 such nets and that wire 115.8 um.
 # A net is straightened when some lane lies between its pins with the pins' median x over it, its guides are over
 # 1.3 times as long as the straight way, and every pin's row reaches that x without crossing a lane: its guides
 # become its pins' own cells, a stack from each pin up to M6, legs on M4 and M6 in the pin's row to a column at

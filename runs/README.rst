@@ -438,6 +438,26 @@ taps and buffers included.
      - M2 25, M4 136, M6 121 (first global route)
      - 2 (router), 0 (deck)
      - 5,563
+   * - top-26
+     - 8d7a7f7, flow of cd4f8ac, the clean clone's own lane (views
+       byte-identical to lane-11's), built under ``make signoff``
+     - sign-off, after two closing rounds and the port-skew trim
+     - -59.1
+     - -400
+     - -0.2 (fast)
+     - M2 38, M4 108, M6 126 (first global route)
+     - 2 (router), 0 (deck)
+     - 5,554
+   * - top-27a (trial)
+     - top-25's tree stage, global route and later stages with the
+       crossings straightened (d81fc28)
+     - finish stage
+     - -136.9
+     - -1,644
+     - -61.3 (fast)
+     - as top-25 (the same global route)
+     - 2 (router)
+     - 
 
 Lane-1 to lane-4 and top-1 to top-3 ran on the RTL of their commit with
 the flow as it stood then; the records below say what changed between
@@ -494,6 +514,7 @@ Records:
 - ``top_seventh_route.rst``: edge-store beat flags, clock-gate wires, a second closing round and wider bank strips (top-21 to top-23)
 - ``top_eighth_route.rst``: lanes 1 and 2's banks facing west, the AXI4 master's flags beside their users, the top's tree moves, and the ``rtl`` check (top-24 and its trials)
 - ``top_ninth_route.rst``: the fill-data copies placed beside their lanes' pins, the scan limit that keeps them in pairs, and the flow's thread counts (top-25 and its trials)
+- ``top_tenth_route.rst``: ``make signoff`` from a clean clone (top-26, both revisions and the project's checks) and the crossings straightened over the lanes (trial 27a)
 
 Open at placement
 -----------------

@@ -359,3 +359,19 @@ from clean: setup -420.9 ps at SS and hold -56.4 ps at FF on 48 endpoints
 in the ECO's own extraction, 1,775 pins over the 75 ps transition limit,
 and 656 router markers. No sign-off run of it was made.
 
+
+The top's ECO on top-26
+-----------------------
+
+The clean clone's ``make signoff`` ran the top's ECO on top-26
+(``top_tenth_route.rst``): from setup -59.1 ps at SS and 3,098 pins over
+75 ps in the start layout's sign-off extraction, it repaired to +0.2 ps
+setup and +10.0 ps hold at FF in its own estimate, added 3,959 cells,
+resized 868, rewired 4,611, moved 647 start cells by its own count and
+routed every signal net again from the new guides (4 router markers after
+the last round, in 37 minutes). Its extraction gives setup -97.8 ps at SS
+(TNS -3,031 ps), hold -68.4 ps at FF on 12 endpoints and 1,299 pins over
+75 ps. Its first sign-off run failed the frozen check on 28 resized cells
+that legalizing had turned in place, which the stage's count left out;
+the stage now counts them, and the frozen list holds the 675 cells that
+``eco/moved_cells.tcl`` finds between the two layouts.

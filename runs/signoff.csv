@@ -35,15 +35,31 @@ rfe_top,bench_edge_latency_cycles,16
 rfe_top,bench_equal_vector_rows_per_kcycle,670
 rfe_top,bench_hit_latency_cycles,11
 rfe_top,bench_rows_per_kcycle,753
-rfe_top,cell_area_um2,5562.82
+rfe_top,cell_area_um2,5554.48
 rfe_top,core_area_um2,114452
 rfe_top,die_area_um2,115229
 rfe_top,excepted_endpoints,20
 rfe_top,exceptions,3
-rfe_top,hold_slack_ns,0.00051
+rfe_top,hold_slack_ns,-0.000179
 rfe_top,period_ns,0.909
-rfe_top,power_mw,195.412
-rfe_top,setup_slack_ns,-0.124199
+rfe_top,power_mw,195.414
+rfe_top,setup_slack_ns,-0.059128
 rfe_top,synth_cells,23516
 rfe_top,timed_endpoints,26144
-rfe_top,wire_length_um,546182
+rfe_top,wire_length_um,548012
+rfe_top-revb,bench_edge_latency_cycles,16
+rfe_top-revb,bench_equal_vector_rows_per_kcycle,670
+rfe_top-revb,bench_hit_latency_cycles,11
+rfe_top-revb,bench_rows_per_kcycle,753
+rfe_top-revb,cell_area_um2,6007.59
+rfe_top-revb,core_area_um2,114452
+rfe_top-revb,die_area_um2,115229
+rfe_top-revb,excepted_endpoints,20
+rfe_top-revb,exceptions,3
+rfe_top-revb,hold_slack_ns,-0.068378
+rfe_top-revb,period_ns,0.909
+rfe_top-revb,power_mw,195.741
+rfe_top-revb,setup_slack_ns,-0.097786
+rfe_top-revb,synth_cells,23516
+rfe_top-revb,timed_endpoints,26144
+rfe_top-revb,wire_length_um,573964

@@ -8,23 +8,28 @@ to the interpolation filter, one row per cycle from each of four lanes. It is
 built in the ASAP7 kit for 1.1 GHz: a top level `rfe_top` with four hardened
 lanes `rfe_lane`, 26 SRAMs in all.
 
-![Final top level (top-25): four lanes at the east, edge-store banks, bounds SRAMs and the keep-out in the west column](doc/images/rfe_top_final.png)
+![Final top level (top-26): four lanes at the east, edge-store banks, bounds SRAMs and the keep-out in the west column](doc/images/rfe_top_final.png)
 
-**The design is not signed off.** The lane's sign-off run on lane-11 gives
-SIGNOFF PASS, and a clean clone rebuilt the lane from synthesis with the
-same figures; the top's run on top-25 gives SIGNOFF OPEN, both revision B
-levels are open, and `make signoff` has not yet been run whole from a clean
-checkout. Every open item is
-listed in `signoff/pending` with its figure, and the table below gives the
-state of each target.
+**The design is not signed off.** `make signoff` has been run from a clean
+clone (`runs/top_tenth_route.rst`): it rebuilt the lane and the top from
+synthesis to GDS, ran the sign-off command on every level in both
+revisions and ran the project's own checks. The lane gives SIGNOFF PASS;
+the top, rebuilt there as top-26, gave SIGNOFF FAIL on its first recorded
+run, with hold and port skew missing by small amounts that no pending row
+yet covered, and gives SIGNOFF OPEN on the second, with those rows added;
+both revision B levels are open. Every open item is listed
+in `signoff/pending` with its figure, and the table below gives the state
+of each target.
 
 ## Targets and measured results
 
 Lane figures are from the sign-off run of lane-11 (RTL of commit d55f37f,
-lane-10's layout with the port-skew trim of `flow/port_skew.tcl`),
-recorded in `runs/signoff.csv`; top figures are from top-25 (RTL and flow
-of commit 8d7a7f7, lane-11's views), also recorded there,
-unless a row names another run.
+lane-10's layout with the port-skew trim of `flow/port_skew.tcl`), which
+the clean clone's rebuild repeats figure for figure; top figures are from
+top-26, the clean clone's rebuild of commit 8d7a7f7's design with the flow
+of cd4f8ac and the lane's views from the same clone (byte-identical to
+lane-11's). Both runs are recorded in `runs/signoff.csv`, unless a row
+names another run.
 
 | target | specification | measured | where |
 |---|---|---|---|
@@ -39,20 +44,20 @@ unless a row names another run.
 | lane hold buffers | under 10% of cell area | 7.22% | `make check-hold-rfe_lane` on lane-11 |
 | lane SLVT share | 35% of cells at most | 6.9% | `make check-slvt-rfe_lane` on lane-11 |
 | lane scan chains | at most 1,600 flops, every flop on a chain, shift through each | 4 chains of 1,382 to 1,383, all 5,531 flops, shift passes | `make check-scan-rfe_lane` on lane-11 |
-| top setup, SS, 27 ps uncertainty | slack at least 0 at 909 ps | -124.2 ps, 21 endpoints, TNS -0.66 ns (TT passes, +70.5 ps) | top-25 sign-off (top-24: -97.6 ps, 51 endpoints, TNS -1.19 ns) |
-| top hold, FF | slack at least 0 | +0.5 ps | top-25 sign-off (top-24: +1.7 ps) |
-| top DRC | clean | clean (0 deck markers judged) | top-25 sign-off (top-24: 2) |
-| top routing and LVS | clean | 2 router markers, both M6 shorts of one net against lane 1's obstruction on that lane's west edge, none between nets; LVS clean | top-25 sign-off (top-24: 11 markers, 7 shorts, 7 groups) |
-| top equiv, rtl, gatesim | clean, proved or passing | all pass; `rtl` pairs every register again since the AXI4 master's arrays are packed (commit 9a17d39) | top-25 sign-off (top-24: rtl failed on 3 outputs and 202 registers) |
-| top signal slew | 100 ps | 543 pins over at SS, up to 574.6 ps | top-25 sign-off (top-24: 568) |
-| top clock-pin slew at TT, port skew at SS | 60 ps, 45.45 ps | 124.1 ps (21 pins over), 45.36 ps (passes) | top-25 sign-off (top-24: 158.5 ps, 38.0 ps) |
-| top static drop, from the bumps | 2.0% of the supply | VDD 1.57%, VSS 1.51%, both pass (top-17: VSS 2.16% at a bounds SRAM) | top-25 sign-off |
-| top power on the workload, TT | stated, no limit | 195.4 mW, 184.8 mW of it in the lanes and SRAMs | top-25 sign-off |
-| top hold buffers, SLVT share | under 10%, 35% at most | 5.25%, 7.4% | `make check-hold-rfe_top`, `check-slvt-rfe_top` on top-25 |
-| top clock-tree slew, every corner and mode | the constraints' 100 ps | 309.8 ps at SS (`clkbuf_gate_337253/A`, the buffer beside fill pair 0's clock gate, fed across lane 1), 8 of 7,172 `clk` tree pins over; `lite_clk` within | `make check-clock-slew-rfe_top` on top-25 (top-24: 252.7 ps, 17 pins) |
-| top scan chains | at most 1,600 flops, shift through each | 3 `clk` chains of 1,595, 1,597 and 1,597 and one `lite_clk` chain of 100, with the lanes' 16; all 20 shift | `make check-scan-rfe_top` on top-25 |
-| flat timing, SS and FF | slack at least 0 | setup -124.2 ps at SS (the AXI4 master's `edge_beat_valid[0]` into lane 0's edge-store bank; -57.6 ps across a lane boundary), hold -6.8 ps at FF across a lane boundary (lane 0's `miss_slot` into the AXI4 master's slot queue), +16.3 ps at SS; SI checks left out while `scan_en` holds every SE pin at 0 | `make check-flat-timing` on top-25 and lane-11 (top-24: setup -107.6 ps, hold -14.2 ps) |
-| whole engine | 108,000 cells (plan) | 113,071 (the top's 21,647 and four lanes of 22,856) | top-25 sign-off |
+| top setup, SS, 27 ps uncertainty | slack at least 0 at 909 ps | -59.1 ps, 29 endpoints, TNS -0.40 ns (TT passes, +108.9 ps) | top-26 sign-off (top-25: -124.2 ps, 21 endpoints, TNS -0.66 ns) |
+| top hold, FF | slack at least 0 | -0.18 ps on 1 endpoint (a scan input in lane 3's edge store) | top-26 sign-off (top-25: +0.5 ps) |
+| top DRC | clean | clean (0 deck markers judged) | top-26 sign-off |
+| top routing and LVS | clean | 2 router markers, both M6 shorts of one net against lane 0's obstruction on that lane's west edge, none between nets; LVS clean | top-26 sign-off (top-25: the same 2 markers on lane 1's edge) |
+| top equiv, rtl, gatesim | clean, proved or passing | all pass | top-26 sign-off |
+| top signal slew | 100 ps | 593 pins over at SS, up to 598.4 ps | top-26 sign-off (top-25: 543) |
+| top clock-pin slew at TT, port skew at SS | 60 ps, 45.45 ps | 165.0 ps (29 pins over), 49.7 ps (4 of 395 port registers over, behind the dispatcher's request gate) | top-26 sign-off (top-25: 124.1 ps, 45.36 ps) |
+| top static drop, from the bumps | 2.0% of the supply | VDD 1.57%, VSS 1.51%, both pass (top-17: VSS 2.16% at a bounds SRAM) | top-26 sign-off |
+| top power on the workload, TT | stated, no limit | 195.4 mW, 184.8 mW of it in the lanes and SRAMs | top-26 sign-off |
+| top hold buffers, SLVT share | under 10%, 35% at most | 5.01%, 7.5% | `make project-checks` on top-26 |
+| top clock-tree slew, every corner and mode | the constraints' 100 ps | 234.7 ps at SS (`clkbuf_gate_337253/A`, the buffer beside fill pair 0's clock gate, whose input wire the router led round lane 1), 10 of 7,172 `clk` tree pins over; `lite_clk` within | `make project-checks` on top-26 (top-25: 309.8 ps, 8 pins) |
+| top scan chains | at most 1,600 flops, shift through each | 3 `clk` chains of 1,595, 1,597 and 1,597 and one `lite_clk` chain of 100, with the lanes' 16; all 20 shift | `make project-checks` on top-26 |
+| flat timing, SS and FF | slack at least 0 | setup -59.1 ps at SS (lane 0's edge-store `column` into the AXI4 master's `record_row`; -32.6 ps across a lane boundary), hold -7.6 ps at FF across a lane boundary (the `row_ready[0]` port into lane 0), +24.5 ps at SS; SI checks left out while `scan_en` holds every SE pin at 0 | `make project-checks` on top-26 with the clone's lane (top-25: setup -124.2 ps, hold -6.8 ps) |
+| whole engine | 108,000 cells (plan) | 113,071 (the top's 21,647 and four lanes of 22,856) | top-26 sign-off |
 | rows per 1,000 cycles (workload) | at least 3,257 | 753 at depth 6 (756 before the fill stage; 1,143 at depth 8 before it) | bench `test=workload`, `runs/size.rst` |
 | hit latency | 12 cycles at most | 11 cycles | bench `test=latency` |
 | edge-store latency | stated by the specification: 16 | 16 cycles | bench `test=latency` |
@@ -70,32 +75,46 @@ format: the model's port bound alone is about 2,420 rows per 1,000 cycles
 (`doc/throughput.rst`, design review R14). The queue depth was set to 6 by
 the size plan, which costs a third of the measured row rate.
 
-Top-25 is the thirteenth routed top (`runs/top_ninth_route.rst`, which also
-records its trials). Against top-24 (`runs/top_eighth_route.rst`) the
-floorplan places each fill-data copy for a pair of lanes in the two rows
-beside lane 1's or lane 2's fill pins, with its clock gate, and the AXI4
-master's per-lane pointers are packed arrays with each lane's full flag
-registered (commits 9a17d39, 0921190 and 8d7a7f7). Top-24 had kept lanes
-1 and 2's edge-store banks facing west, toward their edge stores, which
-the placer puts behind the banks (commit f566447); the plan's floorplan
-draws every bank with its pins facing east, and this deviation stands,
-taken because top-23's global route overflowed 301 times over lane 1's
-bank, the only horizontal layer there being M6. A copy for each lane was
-tried first: it put 5,109 registers on `clk` at the top, over what three
-scan chains of at most 1,600 hold. The fill-data paths that led top-24's
-misses no longer miss, the `rtl` check passes again, LVS and the deck are
-clean, and the router leaves 2 markers, both M6 shorts of one net against
-lane 1's obstruction on that lane's west edge. The recorded sign-off run
-gives SIGNOFF OPEN with 24 checks passing, hold among them (+0.5 ps at
-FF): setup misses at SS by 124.2 ps on 21 endpoints (TNS -0.66 ns, was
--1.19), led by the AXI4 master's `edge_beat_valid[0]` into lane 0's
-edge-store bank (9 endpoints), whose select net the second closing
-round's route took across lane 1's bank; that round's own estimate gave
-+10.0 ps. Its first recorded run gave SIGNOFF FAIL on four checks whose
-pending rows had nothing left under them; with those rows removed, the
-second gives the verdict above. Top-24's, top-23's, top-20's and top-17's
-sign-off runs stay
-recorded in their own files under `runs/`.
+Top-26 is the fourteenth routed top and the first that `make` built from
+a clean clone (`runs/top_tenth_route.rst`). Its RTL, floorplan and scripts
+are top-25's (`runs/top_ninth_route.rst`): each fill-data copy for a pair
+of lanes stands beside lane 1's or lane 2's fill pins with its clock gate,
+and the AXI4 master's per-lane pointers are packed arrays with each lane's
+full flag registered (commits 9a17d39, 0921190 and 8d7a7f7). Top-25's tree
+stage ran on the twelve threads that make then passed down from the
+detailed route; the clone's, on the six that commit cd4f8ac keeps private
+to it, mirrors 6 of 48,912 instances differently, and the layouts diverge
+from there. Lanes 1 and 2's edge-store banks face west, toward their edge
+stores, which the placer puts behind the banks (commit f566447); the
+plan's floorplan draws every bank with its pins facing east, and this
+deviation stands, taken because top-23's global route overflowed 301 times
+over lane 1's bank, the only horizontal layer there being M6. Top-26's
+first recorded sign-off run gave SIGNOFF FAIL with 23 checks passing: setup
+misses at SS by 59.1 ps on 29 endpoints (TNS -0.40 ns; top-25: -124.2 ps,
+-0.66 ns), led by lane 0's edge-store `column` into the AXI4 master's
+`record_row` registers; hold misses at FF by 0.18 ps on one endpoint, and
+port skew by 4.2 ps on 4 registers behind the dispatcher's request gate,
+which the port-skew trim could not reach. Those two had no pending row,
+and the run failed on them; with their rows added from it, the second
+recorded run gives SIGNOFF OPEN with the same 23 checks passing. LVS and the
+deck are clean and the router leaves 2 markers, both M6 shorts of one net
+against lane 0's obstruction. The clock-tree slew check measures 234.7 ps
+at the buffer beside fill pair 0's clock gate, whose input wire the router
+led 243 um round lane 1's east edge for 115 um between its pins. Top-25's,
+top-24's, top-23's, top-20's and top-17's sign-off runs stay recorded in
+their own files under `runs/`.
+
+Since top-26 the flow straightens the nets that the global router leads
+round a lane (commit d81fc28): over a lane it has M7's tracks only, and on
+top-25's routed layout 174 nets were routed 200 um long or more and over
+1.5 times their pins' half-perimeter, nearly all two-pin nets between repeaters on opposite
+sides of a lane, the clock-gate buffer's input among them. Trial 27a took
+top-25's tree stage through the global route, detailed route and finish
+stage with the change: 8 such nets are left, that buffer's input takes
+46.4 ps of slew at SS instead of 379.8 ps, and setup at the finish stage
+goes from -146.8 to -136.9 ps (TNS -1,764 to -1,644 ps). Top-26 and its
+sign-off runs were built before the change, and no layout with it has yet
+been through the closing rounds and a sign-off run.
 
 Revision B of the lane (10 ps of hold uncertainty, 75 ps of transition)
 was run again on lane-11 with its ECO's hold repair raised from 5 to 10 ps,
@@ -106,12 +125,23 @@ reads) gives SIGNOFF OPEN with 27
 checks passing, hold (+4.0 ps at FF),
 frozen and port skew among them; 5 pins of the frozen clock tree and 24
 signal pins stay over 75 ps at SS (`runs/revb.rst`, `signoff/pending`).
-The top's revision B ECO, run on top-15 with every signal
-net routed again, now reaches GDS, but its own extraction gives setup
--420.9 ps at SS, hold -56.4 ps at FF, 1,775 pins over 75 ps and 656 router
-markers, and it has no sign-off run yet (`runs/revb.rst`). The ECO has not
-been run on top-17, top-20, top-23, top-24 or top-25, and `signoff/rfe_top_revb.toml`
-still lists top-15's moved cells under `[frozen]`.
+The clean clone's lane ECO moved the same 34 start cells, and its
+sign-off run gives the same figures (SIGNOFF OPEN, 26 checks and the
+record written). The top's revision B ECO was run on top-26 in the clean
+clone (`runs/top_tenth_route.rst`): 3,959 cells added, 868 resized and
+675 start cells moved or turned (1.3%), with every signal net routed
+again. Its own extraction gives setup -97.8 ps at SS, hold -68.4 ps at FF
+and 1,299 pins over 75 ps, and the router leaves 4 markers, all M6 shorts
+against a lane's obstruction (top-15's ECO: -420.9 ps, -56.4 ps, 1,775
+pins and 656 markers, `runs/revb.rst`). Its first recorded sign-off run
+gives SIGNOFF FAIL with 22 checks passing: the frozen check failed on 28
+resized cells that legalizing had turned in place, which the ECO's own
+list of moved cells left out (the ECO now counts them, commit 0ddf21f,
+and `signoff/rfe_top_revb.toml` lists all 675), and its setup, hold,
+clock-pin slew, port skew, signal slew, routing and goal misses had no
+pending rows yet; their rows were added from it (commit d329000). Its
+second recorded run gives SIGNOFF OPEN with 23 checks passing, frozen
+among them.
 
 A clean clone of commit 237b87b rebuilt the lane with `make
 rfe_lane-signoff` (eight threads, beside other runs, about 95 minutes from
@@ -119,11 +149,14 @@ synthesis to the end of its sign-off run). The run gave SIGNOFF PASS with
 27 checks, and its figures equal the recorded ones (setup +15.9 ps, hold
 +5.3 ps, cell area 4,823.7 um2), so its record check passed; its lock
 check had no locked limits to compare in that clone. A second clean
-clone, of commit 8d7a7f7, rebuilt the lane under `make -k signoff` with
-lane views byte-identical to lane-11's and SIGNOFF PASS with 27 checks;
-its top was then rebuilt with the thread settings of commit cd4f8ac
-(`runs/top_ninth_route.rst`), and the top's part of `make signoff` has
-not yet reached its end from a clean clone. The lane's own sign-off run
+clone, made at commit 9a17d39 and moved on to 8d7a7f7 and cd4f8ac by
+fast-forward pulls, rebuilt the lane under `make -k signoff` with lane
+views byte-identical to lane-11's and SIGNOFF PASS with 27 checks, and
+then the top as top-26. Make went on from the last finished stage in the
+next session through every target of `make signoff`: both levels to GDS,
+each level's sign-off run in both revisions (recorded) and
+`make project-checks` (`runs/top_tenth_route.rst`, with the order, the
+commit at each step and the two runs repeated afterwards). The lane's own sign-off run
 was repeated on commit 8d7a7f7 (SIGNOFF PASS, 27 checks, the same
 figures, recorded), since its bench reads the top's RTL.
 
@@ -195,7 +228,7 @@ four-state run on 9a17d39; on 8d7a7f7 the top's sign-off run gave bench
 lane-11 are built from d55f37f's lane sources; top-15 is built from
 47160ee, top-17 from a316573, top-18 from 72873cd, top-19 from e20bd52,
 top-20 from 1b86ddf, top-21 to top-23 from 6f431c7, top-24 from
-94a0453 and top-25 from 8d7a7f7. A later RTL
+94a0453, and top-25 and top-26 from 8d7a7f7. A later RTL
 change needs a reason from a report, a review finding or a failing test,
 named in its commit message.
 
