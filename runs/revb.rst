@@ -375,3 +375,9 @@ the last round, in 37 minutes). Its extraction gives setup -97.8 ps at SS
 that legalizing had turned in place, which the stage's count left out;
 the stage now counts them, and the frozen list holds the 675 cells that
 ``eco/moved_cells.tcl`` finds between the two layouts.
+
+Its clock pins reach 299.8 ps of slew at TT (revision A: 165.0 ps), at
+``u_dispatch.disp_data[58]``: the ECO destroys the wires of every net and
+routes them again, the frozen tree's nets too, and that register's leaf
+net (``clknet_leaf_72_clk_regs``, 17 pins) went from 51.6 um of wire in
+top-26 to 200.2 um.

@@ -141,7 +141,9 @@ and `signoff/rfe_top_revb.toml` lists all 675), and its setup, hold,
 clock-pin slew, port skew, signal slew, routing and goal misses had no
 pending rows yet; their rows were added from it (commit d329000). Its
 second recorded run gives SIGNOFF OPEN with 23 checks passing, frozen
-among them.
+among them. The ECO routes every net again, the frozen tree's too: the
+leaf net behind revision B's worst clock pin (299.8 ps at TT, against
+revision A's 165.0 ps) went from 51.6 um of wire to 200.2 um.
 
 A clean clone of commit 237b87b rebuilt the lane with `make
 rfe_lane-signoff` (eight threads, beside other runs, about 95 minutes from
