@@ -228,13 +228,14 @@ up that column, moved to the nearest free column off the M7 straps and
 away from columns that already hold four M7 guides.
 
 Trial 27a ran top-25's tree-stage database through the global route with
-this change (six threads), then the detailed route (twelve) and the
-finish stage, in a folder of its own. Its first closing round, started on
-eight threads beside two sign-off runs, was killed by the kernel's
-out-of-memory killer in its detailed route's second round (21.8 GB) and
-was not started again; no closing round or sign-off run has been made on
-it. Its global route straightened 199 nets, and the closing round's own
-global route, before it was killed, 62 more.
+this change (six threads), then the detailed route (twelve), the finish
+stage and the first closing round, in a folder of its own. The closing
+round, first started on eight threads beside two sign-off runs, was
+killed by the kernel's out-of-memory killer in its detailed route's second
+round (21.8 GB), and ran again alone on twelve. Its global route
+straightened 199 nets, and the closing round's own global route 62 more.
+No second closing round, port-skew trim or sign-off run has been made on
+it.
 
 .. list-table::
    :header-rows: 1
@@ -269,6 +270,13 @@ global route, before it was killed, 62 more.
    * - hold at FF before the closing rounds
      - -60.5 ps
      - -61.3 ps
+   * - first closing round, extracted (top-26's in brackets)
+     - setup -70.0 ps (-101.4), TNS -844.3 ps (-1,623.3), hold -57.4 ps
+       at FF on 13 endpoints (-68.8 on 20), 550 slew violations (564),
+       2 router markers (0)
+     - setup -94.6 ps, TNS -1,111.5 ps, hold -50.6 ps at FF on 17
+       endpoints, 406 slew violations, 2 router markers; the gate
+       buffer's input at 46.4 ps
 
 Twelve clock nets are still routed over 1.5 times their half-perimeter,
 among them ``clknet_2_1_0_clk_regs`` (170.1 um for 99.8 um), on the branch

@@ -112,9 +112,12 @@ sides of a lane, the clock-gate buffer's input among them. Trial 27a took
 top-25's tree stage through the global route, detailed route and finish
 stage with the change: 8 such nets are left, that buffer's input takes
 46.4 ps of slew at SS instead of 379.8 ps, and setup at the finish stage
-goes from -146.8 to -136.9 ps (TNS -1,764 to -1,644 ps). Top-26 and its
-sign-off runs were built before the change, and no layout with it has yet
-been through the closing rounds and a sign-off run.
+goes from -146.8 to -136.9 ps (TNS -1,764 to -1,644 ps). After its first
+closing round the buffer's input stays at 46.4 ps, slew violations are 406
+(top-25: 550, top-26: 564), and setup is -94.6 ps, between top-25's
+-70.0 and top-26's -101.4 ps after the same round. Top-26 and its sign-off
+runs were built before the change, and no layout with it has yet been
+through the second closing round and a sign-off run.
 
 Revision B of the lane (10 ps of hold uncertainty, 75 ps of transition)
 was run again on lane-11 with its ECO's hold repair raised from 5 to 10 ps,
