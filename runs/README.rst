@@ -451,10 +451,10 @@ taps and buffers included.
    * - top-27a (trial)
      - top-25's tree stage, global route and later stages with the
        crossings straightened (d81fc28)
-     - finish stage
-     - -136.9
-     - -1,644
-     - -61.3 (fast)
+     - first closing round
+     - -94.6
+     - -1,112
+     - -50.6 (fast)
      - as top-25 (the same global route)
      - 2 (router)
      - 
