@@ -27,3 +27,7 @@ top_supply_layer = "M6"
 [power.macro_mw]
 fakeram_256x128 = 4.0
 fakeram7_64x28 = 1.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 21400
