@@ -206,8 +206,13 @@ The locked goal of 3,257 rows per 1,000 cycles is not reached. At depth 16
 the model gives 1,591 rows per 1,000 cycles on the pan and 1,473 on the
 harsher motion, 49% and 45% of the goal, short by 1,666 and 1,784.
 
-Three things limit it, in this order:
+Four things limit it, in this order:
 
+* Outstanding reads. The memory holds 16 reads, each for at least 100
+  cycles and its beats, and a block makes about four reads, 1.1 to 1.4 of
+  them one-beat edge column reads. Even with every miss hidden this caps
+  the rate at 2,213 on the pan and 2,147 on the harsher motion (see
+  Attempts).
 * Port bandwidth. At 3,257 rows per 1,000 cycles the port allows about
   17.8 beats per 8x8 block (16 samples per cycle, 4.4 samples per luma
   pixel). The workload fetches 2.85 lines per block on the pan and 2.68
@@ -571,6 +576,496 @@ Packed 10-bit samples would bring a line in 5 beats instead of 8, which
 lifts the port bound above the goal, but the model still gives 1,755 rows
 per 1,000 cycles at depth 16, held back by miss latency and the edge path.
 The design keeps P010.
+
+Attempts
+--------
+
+Three changes were tried in the model against the goal, each aimed at one of
+the limits that Goal names, and then all three together. None of them
+changes the memories, the 256-bit port, the memory's 16 outstanding reads or
+its 100-cycle latency. You select an attempt with ``--variant``::
+
+    python3 model/traffic.py --variant all --output build/model/attempts.rst
+    python3 model/traffic.py --variant packed --depths 6,8
+
+The first command gives every figure of the tables Attempts and Limits of
+the attempts below (8 pictures for each setting, about 4 minutes on two
+processes), and the model's figures in the calibration come from
+``--variant design --depths 4,6,8``. The ``design`` variant gives exactly the
+figures of Results.
+
+Calibration against the bench
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bench's workload run (``+test=workload``) was repeated with seeds 1 to 8
+on the RTL as built, at depth 6, and again at depths 4 and 8 with
+``LANE_QUEUE_DEPTH`` set in a copy of the lane package and nothing else
+changed. The bench was built with Verilator from the sources that
+``design.json`` lists, as the sign-off bench is. A run covers one 128-row
+tile row per lane (1,024 blocks), so the eight seeds are as large as the
+model's eight pictures. All 24 runs pass. The bench draws whole-sample
+vectors for its pan, the model draws them in 1/16 samples, and both stay
+within 32 samples.
+
+.. list-table:: Bench against model on the pan (rows per 1,000 cycles)
+   :header-rows: 1
+
+   * - depth
+     - bench, seeds 1 to 8
+     - bench, all seeds
+     - model
+     - bench / model
+   * - 4
+     - 604, 589, 590, 527, 536, 607, 577, 662
+     - 584
+     - 678
+     - 0.86
+   * - 6
+     - 753, 742, 734, 670, 646, 719, 709, 801
+     - 719
+     - 1,246
+     - 0.58
+   * - 8
+     - 1,141, 1,329, 1,270, 1,100, 1,153, 1,221, 1,209, 1,538
+     - 1,233
+     - 1,323
+     - 0.93
+
+The traffic agrees. At every depth the bench fetches 2.77 lines and makes
+1.30 edge reads per block, 23.5 beats in all, against the model's 2.85
+lines, 1.10 edge reads and 24.0 beats. The row rate agrees less well. The
+model is 16% optimistic at depth 4 and 7% at depth 8, but 73% at the built
+depth of 6, where the bench gains only 23% over depth 4 and the model 84%.
+The RTL thus has a loss at depth 6, the one depth of the three that is not a
+power of two, which the model does not have. It has not been traced. The
+model also leaves out the RTL's own limits on reads: at most 8 line reads
+outstanding for one lane, one fill in flight for each edge store, and a read
+counted as outstanding from its grant. It is pessimistic in one respect,
+because the RTL already has two hold registers where the design variant has
+one.
+
+A model figure is taken to reach the goal in the bench only if it still
+does after the best of the three ratios, 0.93, which needs 3,494 rows per
+1,000 cycles in the model. With the ratio of the built depth, 0.58, it
+would need 5,642.
+
+Read bound
+~~~~~~~~~~
+
+The memory holds at most 16 reads, and each is held from its issue to its
+last beat, 100 cycles plus its beats at the least. Over a block the reads
+may therefore hold at most 16 times the block's cycles. The read bound is
+the rate at which the reads of a block, each held for exactly its latency
+and beats, keep all 16 outstanding::
+
+    read bound = 58,000 x 16 / (sum over a block's reads of 100 + beats)
+
+At the goal a block may hold its reads for 285 cycles in all, which is
+fewer than three reads of any length. The design makes 3.95 reads per block
+on the pan and 4.09 on the harsher motion, 1.10 and 1.42 of them one-beat
+edge column reads, so its read bound is 2,213 and 2,147, below the port
+bound. No earlier start of the misses can pass it. Only fewer reads can.
+
+The attempts
+~~~~~~~~~~~~
+
+.. list-table:: What each attempt changes
+   :header-rows: 1
+
+   * - variant
+     - change
+     - within the memories and the port
+   * - ``packed``
+     - The reference pictures hold packed 10-bit samples. The line keeps its
+       shape of 32 x 4 samples, which is 1,280 bits, exactly 5 beats with no
+       zero bit on the port or the fill bus. A line read has ``axi_arlen``
+       4. Blocks are stored in raster order at 160 bytes each, and a page
+       of 4 KB holds 25 of them so that no read crosses a page. An edge row
+       piece is still 2 beats and a column sample 1 beat, as long as the
+       tile's columns start on a 32-sample boundary.
+     - The data banks keep 16 words of 8 samples a line. The fill stage
+       unpacks 3.2 words a beat, which needs a carry register of under 80
+       bits, not an SRAM. The shape keeps the line index and the footprint walk.
+   * - ``prefetch``
+     - After the lookahead has looked up the lines of a request, it looks
+       up the footprint of the next block in decode order (z-order within
+       the 64x64 superblock, superblocks in raster order within the tile),
+       with the request's own vector, and fetches each line of it that is
+       neither in the cache nor in the request. A prefetched line is not
+       pinned. It never replaces a pinned line or one still being filled.
+     - The prefetch takes only cycles in which no queued line needs the
+       tag SRAM, 0.23 accesses per lane cycle at depth 16 against 0.19 for
+       the design, so the one 64x28 tag SRAM serves it. Its reads go through
+       the lane's miss requester within the 16 outstanding reads.
+   * - ``edge``
+     - Edge-store fills start when a request reaches the lane, and a lane
+       has two hold registers.
+     - The edge-store banks are unchanged. A hold register is 320 flops.
+   * - ``edge_blocks``
+     - As ``edge``, and a column word of 8 rows is fetched as the two whole
+       blocks that hold it, 2 reads of a line's beats instead of 8
+       one-beat reads.
+     - The edge store keeps only the column's samples, as now. The reads
+       use the edge store's own ID.
+   * - ``combined``
+     - ``packed``, ``prefetch`` and ``edge_blocks`` together.
+     - as each of them
+   * - ``combined_pairs``
+     - As ``combined``, and when both lines of one line row miss, one read
+       of twice the beats fetches both, since they are side by side in
+       memory. A pair that would cross a 4 KB page is read as two.
+     - Each pair takes the same four tag cycles as two misses. The read is
+       an INCR burst of 10 beats, within the 16 outstanding reads.
+
+A lookahead that runs over more requests than the queue holds is not
+listed. In the model a queued request does nothing else until it reaches
+the head, so a queue of 6 with a lookahead over 10 more requests gives the
+design's figure at depth 16. Those requests need storage in the lane all
+the same, which is what the size plan counts for each queue entry.
+
+.. list-table:: Attempts (rows per 1,000 cycles)
+   :header-rows: 1
+
+   * - variant
+     - motion
+     - depth 4
+     - depth 6
+     - depth 8
+     - depth 12
+     - depth 16
+   * - design
+     - pan
+     - 678
+     - 1,246
+     - 1,323
+     - 1,515
+     - 1,591
+   * - design
+     - superblock
+     - 680
+     - 1,126
+     - 1,210
+     - 1,400
+     - 1,473
+   * - packed
+     - pan
+     - 688
+     - 1,358
+     - 1,449
+     - 1,673
+     - 1,755
+   * - packed
+     - superblock
+     - 690
+     - 1,201
+     - 1,294
+     - 1,506
+     - 1,587
+   * - prefetch
+     - pan
+     - 791
+     - 1,355
+     - 1,428
+     - 1,564
+     - 1,606
+   * - prefetch
+     - superblock
+     - 779
+     - 1,202
+     - 1,276
+     - 1,416
+     - 1,476
+   * - edge
+     - pan
+     - 701
+     - 1,290
+     - 1,369
+     - 1,589
+     - 1,675
+   * - edge
+     - superblock
+     - 714
+     - 1,243
+     - 1,335
+     - 1,581
+     - 1,675
+   * - edge_blocks
+     - pan
+     - 719
+     - 1,418
+     - 1,517
+     - 1,802
+     - 1,911
+   * - edge_blocks
+     - superblock
+     - 733
+     - 1,390
+     - 1,501
+     - 1,843
+     - 1,970
+   * - combined
+     - pan
+     - 884
+     - 1,747
+     - 1,882
+     - 2,174
+     - 2,272
+   * - combined
+     - superblock
+     - 901
+     - 1,689
+     - 1,819
+     - 2,157
+     - 2,272
+   * - combined_pairs
+     - pan
+     - 888
+     - 1,797
+     - 1,941
+     - 2,262
+     - 2,369
+   * - combined_pairs
+     - superblock
+     - 907
+     - 1,741
+     - 1,888
+     - 2,270
+     - 2,393
+
+.. list-table:: Limits of the attempts at depth 16
+   :header-rows: 1
+
+   * - variant
+     - motion
+     - lines per block
+     - of them prefetched
+     - reads per block
+     - of them edge reads
+     - beats per block
+     - port bound
+     - read bound
+     - tag accesses per lane cycle
+     - waiting for a line fill (%)
+     - waiting for edge words (%)
+     - queue empty or other (%)
+   * - design
+     - pan
+     - 2.85
+     - 0.00
+     - 3.95
+     - 1.10
+     - 24.0
+     - 2,420
+     - 2,213
+     - 0.19
+     - 35
+     - 24
+     - 2
+   * - design
+     - superblock
+     - 2.68
+     - 0.00
+     - 4.09
+     - 1.42
+     - 22.9
+     - 2,532
+     - 2,147
+     - 0.17
+     - 30
+     - 21
+     - 12
+   * - packed
+     - pan
+     - 2.85
+     - 0.00
+     - 3.95
+     - 1.10
+     - 15.4
+     - 3,762
+     - 2,260
+     - 0.21
+     - 28
+     - 26
+     - 3
+   * - packed
+     - superblock
+     - 2.68
+     - 0.00
+     - 4.09
+     - 1.42
+     - 14.9
+     - 3,900
+     - 2,187
+     - 0.18
+     - 25
+     - 22
+     - 13
+   * - prefetch
+     - pan
+     - 2.90
+     - 1.78
+     - 4.00
+     - 1.10
+     - 24.4
+     - 2,379
+     - 2,185
+     - 0.23
+     - 31
+     - 26
+     - 3
+   * - prefetch
+     - superblock
+     - 2.77
+     - 1.59
+     - 4.18
+     - 1.42
+     - 23.6
+     - 2,455
+     - 2,100
+     - 0.20
+     - 26
+     - 22
+     - 15
+   * - edge
+     - pan
+     - 2.85
+     - 0.00
+     - 3.95
+     - 1.10
+     - 24.0
+     - 2,420
+     - 2,213
+     - 0.20
+     - 38
+     - 19
+     - 2
+   * - edge
+     - superblock
+     - 2.68
+     - 0.00
+     - 4.09
+     - 1.42
+     - 22.9
+     - 2,532
+     - 2,147
+     - 0.19
+     - 35
+     - 16
+     - 7
+   * - edge_blocks
+     - pan
+     - 2.85
+     - 0.00
+     - 3.17
+     - 0.32
+     - 25.0
+     - 2,319
+     - 2,713
+     - 0.23
+     - 46
+     - 4
+     - 2
+   * - edge_blocks
+     - superblock
+     - 2.68
+     - 0.00
+     - 3.08
+     - 0.40
+     - 24.3
+     - 2,391
+     - 2,792
+     - 0.22
+     - 41
+     - 5
+     - 4
+   * - combined
+     - pan
+     - 2.90
+     - 1.78
+     - 3.22
+     - 0.32
+     - 15.9
+     - 3,639
+     - 2,743
+     - 0.32
+     - 35
+     - 5
+     - 3
+   * - combined
+     - superblock
+     - 2.77
+     - 1.59
+     - 3.17
+     - 0.40
+     - 15.7
+     - 3,701
+     - 2,787
+     - 0.31
+     - 31
+     - 6
+     - 6
+   * - combined_pairs
+     - pan
+     - 2.90
+     - 1.78
+     - 2.96
+     - 0.32
+     - 15.9
+     - 3,639
+     - 2,973
+     - 0.33
+     - 32
+     - 5
+     - 4
+   * - combined_pairs
+     - superblock
+     - 2.77
+     - 1.59
+     - 2.89
+     - 0.40
+     - 15.7
+     - 3,702
+     - 3,041
+     - 0.32
+     - 28
+     - 6
+     - 6
+
+Packed samples raise the port bound to 3,762 and 3,900, but the read bound
+stays at 2,260 and 2,187 because a block makes as many reads as before.
+The lanes still wait on line fills for 28% and 25% of their cycles at depth
+16 and on edge words for 26% and 22%.
+
+The prefetch gains most where the queue is short, 17% on the pan at depth 4
+and 9% at depth 6, and 1% or less at depth 16. It replaces lines that later
+blocks still need, which adds 0.05 to 0.09 lines per block, and it cannot
+pass the read bound of 2,185 and 2,100. On the harsher motion a vector
+changes at every superblock, so the prefetch fetches the wrong footprint
+there.
+
+Starting edge fills at dispatch with two hold registers cuts the lane cycles
+that wait for edge words from 24% to 19% on the pan and from 21% to 16% on
+the harsher motion. Reading column words as whole blocks gives the largest
+single gain, 1,911 and 1,970 at depth 16, because it removes 0.78 and 1.02
+reads per block and so raises the read bound to 2,713 and 2,792. It costs
+one to one and a half beats per block, and on P010 the port bound, 2,319 and
+2,391, becomes the nearer limit.
+
+Together the three give 2,272 rows per 1,000 cycles at depth 16 on both
+motions, 1,747 and 1,689 at the built depth of 6. The nearest limit is then
+the read bound of 2,743 and 2,787, and the lanes wait on line fills for a
+third of their cycles. Reading both lines of a line row at once raises the
+read bound to 2,973 and 3,041, but only 0.26 and 0.28 reads per block are
+saved, because most misses are a single line, and the rate rises to 2,369
+and 2,393.
+
+No attempt reaches the goal at any depth from 4 to 16, in the model or
+with the bench's optimism allowed for. The best, ``combined_pairs`` at
+depth 16, gives 2,393 rows per 1,000 cycles, 73% of the goal, against the
+3,494 that the bench would need. Every read bound above is below 3,257, so
+with 16 reads of 100 cycles the goal needs fewer than three reads per
+block, for example lines that hold more samples, fewer lines fetched per
+block, or edge data that comes with the lines.
 
 Model assumptions
 -----------------

@@ -75,9 +75,10 @@ def clamp(value, low, high):
 class Request:
     __slots__ = ("lane", "ref", "plane", "rows", "edge", "lines", "row_slots",
                  "row_banks", "looked", "pinned", "edge_issued", "edge_ready",
-                 "edge_words", "edge_pending", "next_row", "lines_done")
+                 "edge_words", "edge_pending", "next_row", "lines_done", "prefetch",
+                 "prefetch_done")
 
-    def __init__(self, lane, ref, plane, x, y, mv_x, mv_y, size, taps, bounds, index):
+    def __init__(self, lane, ref, plane, x, y, mv_x, mv_y, size, taps, bounds, index, prefetch=0):
         self.lane = lane
         self.ref = ref
         self.plane = plane
@@ -128,6 +129,17 @@ class Request:
                 self.row_banks.append(banks)
             if len(set(slot for _, slot in self.lines)) != len(self.lines):
                 raise ValueError("index function maps two lines of one footprint together")
+
+        # list the new lines of the same footprint moved along the decode order
+        self.prefetch = []
+        self.prefetch_done = 0
+        if self.edge is None and prefetch:
+            block = next_block(x, y, size, prefetch, (x_min, x_max, y_min, y_max), SUPERBLOCK >> (plane > 0))
+            if block is not None:
+                own = set(key for key, _ in self.lines)
+                lines = footprint_lines(ref, plane, block[0] + mv_x, block[1] + mv_y, size, taps,
+                                        (x_min, x_max, y_min, y_max), index)
+                self.prefetch = [(key, slot) for key, slot in lines if key not in own]
         self.looked = False
         self.pinned = []
         self.edge_issued = False
@@ -138,6 +150,44 @@ class Request:
         self.lines_done = 0
 
 
+# lines of a footprint at (x, y) before the taps, none for an edge footprint
+def footprint_lines(ref, plane, x, y, size, taps, bounds, index):
+    x_min, x_max, y_min, y_max = bounds
+    x0 = x - taps // 2 + 1
+    y0 = y - taps // 2 + 1
+    last = size + taps - 2
+    if y0 + last < y_min or y0 > y_max or x0 + last < x_min or x0 > x_max:
+        return []
+    left = clamp(x0, x_min, x_max) >> 5
+    right = clamp(x0 + last, x_min, x_max) >> 5
+    lines = []
+    for line_row in range(clamp(y0, y_min, y_max) >> 2, (clamp(y0 + last, y_min, y_max) >> 2) + 1):
+        for line_col in range(left, right + 1):
+            lines.append(((ref, plane, line_col, line_row), index(ref, plane, line_col, line_row)))
+    return lines
+
+
+# block that comes a number of blocks later in z-order, superblocks in raster order within the tile
+def next_block(x, y, size, ahead, bounds, superblock):
+    x_min, x_max, y_min, y_max = bounds
+    sb_x = x_min + (x - x_min) // superblock * superblock
+    sb_y = y_min + (y - y_min) // superblock * superblock
+    number = 0
+    for bit in range(3):
+        number |= ((x - sb_x) // size >> bit & 1) << (2 * bit) | ((y - sb_y) // size >> bit & 1) << (2 * bit + 1)
+    number += ahead
+    if number >= 64:
+        number -= 64
+        sb_x += superblock
+        if sb_x > x_max:
+            sb_x = x_min
+            sb_y += superblock
+            if sb_y > y_max:
+                return None
+    bx, by = z_order(number)
+    return sb_x + size * bx, sb_y + size * by
+
+
 def z_order(number):
     x = y = 0
     for bit in range(3):
@@ -146,7 +196,7 @@ def z_order(number):
     return x, y
 
 
-def make_workload(motion, seed, tile_rows, index, references=(0, 1)):
+def make_workload(motion, seed, tile_rows, index, references=(0, 1), prefetch=0):
     rng = random.Random(seed)
     pan = [(rng.randint(-512, 512), rng.randint(-512, 512)) for _ in range(2)]
     superblock_vectors = {}
@@ -181,9 +231,10 @@ def make_workload(motion, seed, tile_rows, index, references=(0, 1)):
             vx = base[0] + rng.randint(-16, 16)
             vy = base[1] + rng.randint(-16, 16)
             slot = references[ref]
-            requests.append(Request(lane, slot, 0, x, y, vx >> 4, vy >> 4, 8, 8, bounds, index))
+            requests.append(Request(lane, slot, 0, x, y, vx >> 4, vy >> 4, 8, 8, bounds, index, prefetch))
             for plane in (1, 2):
-                requests.append(Request(lane, slot, plane, x >> 1, y >> 1, vx >> 5, vy >> 5, 4, 4, bounds, index))
+                requests.append(Request(lane, slot, plane, x >> 1, y >> 1, vx >> 5, vy >> 5, 4, 4, bounds, index,
+                                        prefetch))
     return requests, len(blocks)
 
 
@@ -213,13 +264,15 @@ class Port:
                 ready, port_beats, lane_beats, target = queue.popleft()
                 start = max(now + self.latency, self.channel_free)
                 self.channel_free = start + port_beats
+                self.stats["read_floor"] += self.latency + port_beats
                 for beat in range(lane_beats):
                     self.events[start + TRANSPORT + beat * port_beats // lane_beats].append((target, beat))
                 self.events[start + port_beats].append((None, 0))
                 self.outstanding += 1
                 self.pointer = (requester + 1) % (2 * LANES)
-                kind = "cache_beats" if requester < LANES else "edge_beats"
-                self.stats[kind] += port_beats
+                kind = "cache" if requester < LANES else "edge"
+                self.stats[kind + "_beats"] += port_beats
+                self.stats[kind + "_reads"] += 1
                 return
 
 
@@ -235,11 +288,13 @@ class EdgeFill:
 
 
 class Lane:
-    def __init__(self, number, order, edge_mode, holds, port, stats, line_beats):
+    def __init__(self, number, order, edge_mode, holds, port, stats, line_beats, edge_blocks=False, pairs=False):
         self.number = number
+        self.pairs = pairs
         self.order = order
         self.edge_mode = edge_mode
         self.holds = holds
+        self.edge_blocks = edge_blocks
         self.port = port
         self.stats = stats
         self.line_beats = line_beats
@@ -248,6 +303,7 @@ class Lane:
         self.valid = [False] * SLOTS
         self.pins = [0] * SLOTS
         self.words = [0] * SLOTS
+        self.filling = [False] * SLOTS
         self.buffers = [collections.deque() for _ in range(4)]
         self.look_wait = 0
         self.parked = []
@@ -263,38 +319,103 @@ class Lane:
             self.edge_fetch(request, now)
 
     def fill_beat(self, slot, beat):
+        if isinstance(slot, tuple):
+            slot = slot[beat >> 3]
         half = beat & 1
         self.buffers[2 * half].append(slot)
         self.buffers[2 * half + 1].append(slot)
 
     # look up one line and pin it, or report a pinned slot
     def look_up(self, request, key, slot, now):
+        self.stats["tag_accesses"] += 1
         if self.tag[slot] == key:
             self.pins[slot] += 1
             self.stats["hits"] += 1
-        elif self.pins[slot] == 0:
-            self.tag[slot] = key
-            self.valid[slot] = False
-            self.words[slot] = 0
+        elif self.pins[slot] == 0 and not self.filling[slot]:
+            self.allocate(key, slot, now)
             self.pins[slot] = 1
-            self.port.request(self.number, now + TRANSPORT, self.line_beats, 8, (self, slot))
             self.stats["misses"] += 1
             if key in self.shadow:
                 self.stats["conflict_misses"] += 1
             elif key in self.seen:
                 self.stats["capacity_misses"] += 1
             self.seen.add(key)
-            self.look_wait = 1
         else:
             return False
         request.pinned.append(slot)
+        self.touch_shadow(key)
+        return True
+
+    def allocate(self, key, slot, now):
+        self.tag[slot] = key
+        self.valid[slot] = False
+        self.filling[slot] = True
+        self.words[slot] = 0
+        self.port.request(self.number, now + TRANSPORT, self.line_beats, 8, (self, slot))
+        self.stats["tag_accesses"] += 1
+        self.look_wait = 1
+
+    def free(self, key, slot):
+        return self.tag[slot] != key and self.pins[slot] == 0 and not self.filling[slot]
+
+    # Fetch two missing lines of one line row, side by side in memory, with
+    # one read of twice the beats. The two tag reads and writes take four
+    # cycles as before. A page holds 16 P010 lines or 25 packed ones, and a
+    # pair that would cross a page is read as two.
+    def pair(self, lines, position, now, request=None):
+        if position + 1 >= len(lines):
+            return False
+        (key, slot), (right_key, right_slot) = lines[position], lines[position + 1]
+        if right_key != key[:2] + (key[2] + 1, key[3]):
+            return False
+        if not (self.free(key, slot) and self.free(right_key, right_slot)):
+            return False
+        lines_per_page = 4096 // (32 * self.line_beats)
+        if key[2] // lines_per_page != (key[2] + 1) // lines_per_page:
+            return False
+        for line_key, line_slot in ((key, slot), (right_key, right_slot)):
+            self.tag[line_slot] = line_key
+            self.valid[line_slot] = False
+            self.filling[line_slot] = True
+            self.words[line_slot] = 0
+            self.stats["misses"] += 1
+            if request is not None:
+                self.pins[line_slot] = 1
+                request.pinned.append(line_slot)
+                if line_key in self.shadow:
+                    self.stats["conflict_misses"] += 1
+                elif line_key in self.seen:
+                    self.stats["capacity_misses"] += 1
+            self.seen.add(line_key)
+            self.touch_shadow(line_key)
+        self.port.request(self.number, now + TRANSPORT, 2 * self.line_beats, 16, (self, (slot, right_slot)))
+        self.stats["tag_accesses"] += 4
+        self.stats["pairs"] += 1
+        self.look_wait = 3
+        return True
+
+    def touch_shadow(self, key):
         if key in self.shadow:
             self.shadow.move_to_end(key)
         else:
             self.shadow[key] = True
             if len(self.shadow) > SLOTS:
                 self.shadow.popitem(last=False)
-        return True
+
+    # Look up a line of a predicted footprint without pinning it. A pinned
+    # slot or one still under fill is left alone, so the prefetch never waits.
+    def prefetch(self, key, slot, now):
+        self.stats["tag_accesses"] += 1
+        if self.tag[slot] == key:
+            self.stats["prefetch_hits"] += 1
+        elif self.pins[slot] == 0 and not self.filling[slot]:
+            self.allocate(key, slot, now)
+            self.stats["misses"] += 1
+            self.stats["prefetches"] += 1
+            self.seen.add(key)
+            self.touch_shadow(key)
+        else:
+            self.stats["prefetch_dropped"] += 1
 
     # take one tag access per cycle, two for a miss
     def lookahead(self, now):
@@ -311,6 +432,10 @@ class Lane:
                 continue
             key, slot = request.lines[request.lines_done]
             if self.order == "in_order":
+                if self.pairs and self.pair(request.lines, request.lines_done, now, request):
+                    request.lines_done += 2
+                    self.finish_if_looked(request)
+                    return
                 if self.look_up(request, key, slot, now):
                     request.lines_done += 1
                     self.finish_if_looked(request)
@@ -323,6 +448,18 @@ class Lane:
                 self.stats["lookahead_stalls"] += 1
             self.finish_if_looked(request)
             return
+
+        # give a cycle that no queued line needs to the prefetch
+        for request in self.queue:
+            if request.prefetch_done < len(request.prefetch):
+                if self.pairs and self.pair(request.prefetch, request.prefetch_done, now):
+                    request.prefetch_done += 2
+                    self.stats["prefetches"] += 2
+                    return
+                key, slot = request.prefetch[request.prefetch_done]
+                request.prefetch_done += 1
+                self.prefetch(key, slot, now)
+                return
 
     # retry the oldest parked line of each slot
     def retry_parked(self, now):
@@ -366,6 +503,16 @@ class Lane:
                 waiting.append(fill)
                 for key in keys:
                     self.edge_insert(key, fill)
+        elif self.edge_blocks:
+            # read the two whole blocks that hold a column word's eight rows
+            for word in missing:
+                key = (request.ref, request.plane, side, fixed, word)
+                fill = EdgeFill(2 * self.line_beats, [key])
+                for block in range(2):
+                    self.port.request(LANES + self.number, now + TRANSPORT, self.line_beats, self.line_beats,
+                                      (fill, self))
+                waiting.append(fill)
+                self.edge_insert(key, fill)
         else:
             for word in missing:
                 key = (request.ref, request.plane, side, fixed, word)
@@ -453,16 +600,19 @@ class Lane:
                 self.words[slot] += 1
                 if self.words[slot] == 16:
                     self.valid[slot] = True
+                    self.filling[slot] = False
 
 
 # Engine
 
 def simulate(depth=8, index_name="line", motion="pan", order="in_order", tile_rows=1, seed=1, line_beats=8,
-             references=(0, 1), edge_mode="demand", holds=1, memory_latency=MEMORY_LATENCY):
-    requests, blocks = make_workload(motion, seed, tile_rows, INDEX_FUNCTIONS[index_name], references)
+             references=(0, 1), edge_mode="demand", holds=1, memory_latency=MEMORY_LATENCY, prefetch=0,
+             edge_blocks=False, pairs=False):
+    requests, blocks = make_workload(motion, seed, tile_rows, INDEX_FUNCTIONS[index_name], references, prefetch)
     stats = collections.Counter()
     port = Port(stats, memory_latency)
-    lanes = [Lane(number, order, edge_mode, holds, port, stats, line_beats) for number in range(LANES)]
+    lanes = [Lane(number, order, edge_mode, holds, port, stats, line_beats, edge_blocks, pairs)
+             for number in range(LANES)]
     credits = [depth] * LANES
     arrivals = collections.defaultdict(list)
     next_request = 0
@@ -525,7 +675,20 @@ ROWS_PER_BLOCK = 58
 GOAL = 3257
 COUNTS = ("rows", "cycles", "blocks", "misses", "conflict_misses", "capacity_misses", "cache_beats",
           "edge_beats", "lookahead_stalls", "stall_fill", "stall_edge", "stall_buffer", "stall_empty",
-          "stall_lookahead", "dispatch_blocked", "edge_hits", "edge_misses")
+          "stall_lookahead", "dispatch_blocked", "edge_hits", "edge_misses", "cache_reads", "edge_reads",
+          "read_floor", "tag_accesses", "prefetches", "pairs")
+
+# Attempts on the goal, each a set of simulate() settings
+ATTEMPTS = {
+    "design": {},
+    "packed": {"line_beats": 5},
+    "prefetch": {"prefetch": 1},
+    "edge": {"edge_mode": "dispatch", "holds": 2},
+    "edge_blocks": {"edge_mode": "dispatch", "holds": 2, "edge_blocks": True},
+    "combined": {"line_beats": 5, "prefetch": 1, "edge_mode": "dispatch", "holds": 2, "edge_blocks": True},
+    "combined_pairs": {"line_beats": 5, "prefetch": 1, "edge_mode": "dispatch", "holds": 2, "edge_blocks": True,
+                       "pairs": True},
+}
 
 
 def run_case(case):
@@ -557,6 +720,11 @@ def combine(results):
         "edge_share": total["stall_edge"] / lane_cycles,
         "other_share": (total["stall_buffer"] + total["stall_empty"] + total["stall_lookahead"]) / lane_cycles,
         "blocks": blocks,
+        "reads_per_block": (total["cache_reads"] + total["edge_reads"]) / blocks,
+        "edge_reads_per_block": total["edge_reads"] / blocks,
+        "read_bound": 1000.0 * ROWS_PER_BLOCK * blocks * MAX_OUTSTANDING / max(total["read_floor"], 1),
+        "tag_use": total["tag_accesses"] / lane_cycles,
+        "prefetches_per_block": total["prefetches"] / blocks,
     }
 
 
@@ -568,13 +736,83 @@ def table(title, header, rows):
     return "\n".join(lines) + "\n"
 
 
+# run every picture of every setting, keyed by the sorted setting
+def run_settings(settings, arguments):
+    cases = [(setting, seed) for setting, pictures in settings for seed in range(1, pictures + 1)]
+    print(f"{len(settings)} settings, {len(cases)} runs on {arguments.threads} threads, "
+          f"{arguments.tile_rows} tile row(s) of {TILE} luma rows per lane and picture", flush=True)
+    start = time.time()
+    results = collections.defaultdict(list)
+    with multiprocessing.Pool(arguments.threads) as pool:
+        for done, (setting, result) in enumerate(pool.imap_unordered(run_case, cases), 1):
+            results[tuple(sorted(setting.items()))].append(result)
+            if done % 20 == 0 or done == len(cases):
+                print(f"  {done}/{len(cases)} runs, {time.time() - start:.0f} s", flush=True)
+    return results, start
+
+
+def write_report(report, arguments, start):
+    text = "\n".join(report)
+    print(text, flush=True)
+    if arguments.output:
+        with open(arguments.output, "w") as output:
+            output.write(text)
+    print(f"done in {time.time() - start:.0f} s", flush=True)
+
+
+# tabulate the chosen attempts against depth
+def attempts(arguments):
+    depths = tuple(int(depth) for depth in arguments.depths.split(","))
+    motions = ("pan", "superblock")
+    base = {"index_name": "line", "order": "in_order", "tile_rows": arguments.tile_rows}
+    names = list(ATTEMPTS) if "all" in arguments.variant else arguments.variant
+    settings = [(dict(base, motion=motion, depth=depth, **ATTEMPTS[name]), arguments.pictures)
+                for name in names for motion in motions for depth in depths]
+    results, start = run_settings(settings, arguments)
+
+    def figures(name, motion, depth):
+        return combine(results[tuple(sorted(dict(base, motion=motion, depth=depth, **ATTEMPTS[name]).items()))])
+
+    rows = []
+    for name in names:
+        for motion in motions:
+            rows.append([name, motion] + [f"{figures(name, motion, depth)['rows_per_kcycle']:,.0f}"
+                                          for depth in depths])
+    report = [table("Attempts (rows per 1,000 cycles)",
+                    ["variant", "motion"] + [f"depth {depth}" for depth in depths], rows)]
+
+    # list what bounds each attempt at the deepest queue
+    deepest = max(depths)
+    rows = []
+    for name in names:
+        for motion in motions:
+            f = figures(name, motion, deepest)
+            rows.append([name, motion, f"{f['lines_per_block']:.2f}", f"{f['prefetches_per_block']:.2f}",
+                         f"{f['reads_per_block']:.2f}", f"{f['edge_reads_per_block']:.2f}",
+                         f"{f['beats_per_block']:.1f}", f"{f['port_bound']:,.0f}", f"{f['read_bound']:,.0f}",
+                         f"{f['tag_use']:.2f}", f"{100 * f['fill_share']:.0f}", f"{100 * f['edge_share']:.0f}",
+                         f"{100 * f['other_share']:.0f}"])
+    report.append(table(f"Limits of the attempts at depth {deepest}",
+                        ["variant", "motion", "lines per block", "of them prefetched", "reads per block",
+                         "of them edge reads", "beats per block", "port bound", "read bound",
+                         "tag accesses per lane cycle", "waiting for a line fill (%)", "waiting for edge words (%)",
+                         "queue empty or other (%)"], rows))
+    write_report(report, arguments, start)
+
+
 def main():
     parser = argparse.ArgumentParser(description="Daventry-RFE throughput model")
     parser.add_argument("--pictures", type=int, default=8, help="pictures (seeds) for each setting")
     parser.add_argument("--tile-rows", type=int, default=1, help="128-row tile rows per lane and picture")
     parser.add_argument("--threads", type=int, default=2)
     parser.add_argument("--output", default=None, help="also write the tables to this file")
+    parser.add_argument("--variant", action="append", choices=list(ATTEMPTS) + ["all"],
+                        help="tabulate this attempt against depth instead of the design tables (repeatable)")
+    parser.add_argument("--depths", default="4,6,8,12,16", help="queue depths for --variant")
     arguments = parser.parse_args()
+    if arguments.variant:
+        attempts(arguments)
+        return
 
     depths = (4, 8, 12, 16)
     motions = ("pan", "superblock")
@@ -598,16 +836,7 @@ def main():
             settings.append((dict(base, motion=motion, depth=depth, references=(0, 2)), arguments.pictures))
             settings.append((dict(base, motion=motion, depth=depth, memory_latency=0), arguments.pictures))
 
-    cases = [(setting, seed) for setting, pictures in settings for seed in range(1, pictures + 1)]
-    print(f"{len(settings)} settings, {len(cases)} runs on {arguments.threads} threads, "
-          f"{arguments.tile_rows} tile row(s) of {TILE} luma rows per lane and picture", flush=True)
-    start = time.time()
-    results = collections.defaultdict(list)
-    with multiprocessing.Pool(arguments.threads) as pool:
-        for done, (setting, result) in enumerate(pool.imap_unordered(run_case, cases), 1):
-            results[tuple(sorted(setting.items()))].append(result)
-            if done % 20 == 0 or done == len(cases):
-                print(f"  {done}/{len(cases)} runs, {time.time() - start:.0f} s", flush=True)
+    results, start = run_settings(settings, arguments)
 
     def figures(**changes):
         return combine(results[tuple(sorted(dict(base, **changes).items()))])
@@ -668,13 +897,7 @@ def main():
                 ("references 0 and 2 (same bit 0)", {"references": (0, 2)}),
                 ("memory latency 0 instead of 100 cycles", {"memory_latency": 0})]
     report.append(table("What-if (rows per 1,000 cycles)", header, side_rows(variants)))
-
-    text = "\n".join(report)
-    print(text, flush=True)
-    if arguments.output:
-        with open(arguments.output, "w") as output:
-            output.write(text)
-    print(f"done in {time.time() - start:.0f} s", flush=True)
+    write_report(report, arguments, start)
 
 
 if __name__ == "__main__":
