@@ -99,8 +99,51 @@ check-flat-timing:
 
 # Every check in turn, failing at the end if any failed
 CHECKS_TARGETS = $(foreach level,$(CHECKS_LEVELS),check-scan-$(level) check-slvt-$(level) check-hold-$(level) \
-  check-clock-slew-$(level)) check-revb-sdc check-flat-timing
+  check-clock-slew-$(level)) check-revb-sdc check-flat-timing check-lane-abstract
 project-checks:
 	@failed=""; \
 	 for target in $(CHECKS_TARGETS); do $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; done; \
 	 if [ -n "$$failed" ]; then echo "project checks failed:$$failed"; exit 1; fi; echo "project checks passed"
+
+# Lane pin table in the integration notes, from the routed lane
+LANE_PINS_DATABASE ?= $(call checks_database,rfe_lane)
+.PHONY: lane-pin-table
+lane-pin-table:
+	@echo "lane pins: table of $(LANE_PINS_DATABASE)"
+	@$(PYTHON) checks/lane_pins.py $(LANE_PINS_DATABASE) build/checks/lane_pins/pin_table.rst doc/integration.rst \
+	  2>&1 | grep -v -E $(CHECKS_BANNER); exit $${PIPESTATUS[0]}
+
+# Lane timing views against the lane's own timing at each corner
+# Each corner is timed in a session of its own on the views' constraint copy and sign-off's parasitics, and again
+# only when an input is newer than its last timing. The inputs are tested in the recipe rather than named as
+# prerequisites, since make would otherwise rebuild the lane from a work tree newer than build/.
+# CHECKS_LANE_VIEWS points the comparison at other views without timing the lane again.
+CHECKS_LANE_VIEWS ?= build/rfe_lane/views
+LANE_ABSTRACT_INPUTS = checks/lane_abstract.tcl build/rfe_lane/final/6_final.odb build/rfe_lane/views/views.sdc
+
+# Time the lane at one corner: corner
+lane_abstract_timing = output=build/checks/lane_abstract/$(1).txt; \
+  spef=build/signoff/rfe_lane/parasitics/$(call checks_spef_corner,$(1)).spef; stale=0; \
+  for input in $(LANE_ABSTRACT_INPUTS) $$spef; do [ -f $$input ] && [ -f $$output ] && [ ! $$input -nt $$output ] || stale=1; done; \
+  if [ $$stale -eq 0 ]; then echo "lane_abstract: $(1) timing in $$output is current"; else \
+    mkdir -p build/checks/lane_abstract; rm -f $$output; \
+    CHECK_CORNER=$(1) CHECK_LIBS="$(call checks_libs,$(1),rfe_lane)" CHECK_DATABASE=build/rfe_lane/final/6_final.odb \
+    CHECK_SDC=build/rfe_lane/views/views.sdc CHECK_SPEF=$$spef CHECK_OUTPUT=$$output.part \
+    openroad -no_init -exit -threads 3 checks/lane_abstract.tcl 2>&1 | tee build/checks/lane_abstract/$(1).log \
+    | grep --line-buffered -E '^(PASS|FAIL|lane_abstract)'; \
+    if [ $${PIPESTATUS[0]} -eq 0 ]; then mv $$output.part $$output; \
+    else echo "see build/checks/lane_abstract/$(1).log"; status=1; fi; \
+  fi
+
+.PHONY: check-lane-abstract lane-abstract-table
+check-lane-abstract:
+	@echo "check: lane timing views in $(CHECKS_LANE_VIEWS) against the lane's own timing"
+	@status=0; $(foreach corner,slow typical fast,$(call lane_abstract_timing,$(corner));) \
+	 [ $$status -eq 0 ] || exit 1; \
+	 $(PYTHON) checks/lane_abstract.py --views $(CHECKS_LANE_VIEWS) --table build/checks/lane_abstract/table.rst
+
+lane-abstract-table:
+	@echo "lane timing views: tables of build/rfe_lane/views"
+	@status=0; $(foreach corner,slow typical fast,$(call lane_abstract_timing,$(corner));) \
+	 [ $$status -eq 0 ] || exit 1; \
+	 $(PYTHON) checks/lane_abstract.py --doc doc/integration.rst

@@ -11,6 +11,17 @@ read_sdc $::env(RFE_SDC)
 set_propagated_clock [all_clocks]
 read_spef $::env(RFE_SPEF)
 
+# Write the abstract once, and this corner's timing model, before any timing of the lane in this session
+# Timed first, the lane's outputs kept the constraints' 4 fF in their delays, and the model counted that load again
+# at the top: its clock-to-output arcs came out 9.7 to 14.5 ps late at SS and 5.2 to 6.4 ps late at FF against the
+# lane's own timing (lane-11's views, check-lane-abstract).
+set corner $::env(RFE_CORNER)
+if {$corner eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers $::env(RFE_BUILD)/views/rfe_lane.lef
+}
+set model $::env(RFE_BUILD)/views/rfe_lane_$corner.lib
+write_timing_model -library_name rfe_lane_$corner -cell_name rfe_lane $model
+
 # Write the mean clock arrival of the lane's registers at this corner
 # The lane's port budgets count from that mean, so the top delivers clk to the lane's pin earlier by it.
 set total 0.0
@@ -23,14 +34,6 @@ set file [open $::env(RFE_BUILD)/views/rfe_lane_$::env(RFE_CORNER)_latency.txt w
 puts $file [format %.1f $mean]
 close $file
 puts "rfe: $::env(RFE_CORNER) mean register clock arrival [format %.1f $mean] ps over [llength $pins] registers"
-
-# Write the abstract once, and this corner's timing model
-set corner $::env(RFE_CORNER)
-if {$corner eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers $::env(RFE_BUILD)/views/rfe_lane.lef
-}
-set model $::env(RFE_BUILD)/views/rfe_lane_$corner.lib
-write_timing_model -library_name rfe_lane_$corner -cell_name rfe_lane $model
 
 # Drop the checks on the scan inputs
 # They reach only SI pins, which are checked while scan_en is high, and the model keeps them although scan_en is held low.
