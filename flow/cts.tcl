@@ -81,6 +81,162 @@ puts "rfe: [llength $lane_pins] lane clock pins taken off the tree"
 clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
     -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 30 -repair_clock_nets
 
+# Regroup the registers under the leaf buffers of each subtree by place
+# The tree builder's leaf clusters can run far past its diameter: on top-26, clkbuf_3_6__f_u_dispatch.request_clock
+# drove seven registers spread over 82.5 um of the west column, and they took up to 165.0 ps of slew at their clock
+# pins at TT once routed, against 60 ps. The registers of all leaf buffers that share a grandparent net are cut into
+# as many groups by recursive bisection along the longer side, refined by k-means so that a thin tail of registers
+# gets leaves of its own, and each group goes to the nearest free leaf buffer, so the depth of each register stays
+# as built. Cut into equal counts alone, the request gate's twelve outlying registers stayed on one leaf 88 um long.
+proc bisect_sinks {sinks count} {
+    if {$count <= 1} {
+        return [list $sinks]
+    }
+    set xs [lmap sink $sinks { lindex $sink 0 }]
+    set ys [lmap sink $sinks { lindex $sink 1 }]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $sinks]
+    set first [expr {$count / 2}]
+    set cut [expr {int(round([llength $sorted] * double($first) / $count))}]
+    return [concat [bisect_sinks [lrange $sorted 0 [expr {$cut - 1}]] $first] \
+        [bisect_sinks [lrange $sorted $cut end] [expr {$count - $first}]]]
+}
+proc kmeans_sinks {sinks groups} {
+    set centers {}
+    foreach group $groups {
+        set count [llength $group]
+        lappend centers [list [expr {[tcl::mathop::+ {*}[lmap sink $group { lindex $sink 0 }]] / $count}] \
+            [expr {[tcl::mathop::+ {*}[lmap sink $group { lindex $sink 1 }]] / $count}]]
+    }
+    for {set round 0} {$round < 20} {incr round} {
+        set groups [lrepeat [llength $centers] {}]
+        foreach sink $sinks {
+            lassign $sink x y
+            set best 0
+            set best_distance inf
+            for {set index 0} {$index < [llength $centers]} {incr index} {
+                lassign [lindex $centers $index] center_x center_y
+                set distance [expr {abs($x - $center_x) + abs($y - $center_y)}]
+                if {$distance < $best_distance} {
+                    set best $index
+                    set best_distance $distance
+                }
+            }
+            lset groups $best [concat [lindex $groups $best] [list $sink]]
+        }
+        set moved 0
+        for {set index 0} {$index < [llength $centers]} {incr index} {
+            set group [lindex $groups $index]
+            if {![llength $group]} continue
+            set center [list [expr {[tcl::mathop::+ {*}[lmap sink $group { lindex $sink 0 }]] / [llength $group]}] \
+                [expr {[tcl::mathop::+ {*}[lmap sink $group { lindex $sink 1 }]] / [llength $group]}]]
+            if {$center ne [lindex $centers $index]} {
+                lset centers $index $center
+                set moved 1
+            }
+        }
+        if {!$moved} break
+    }
+    return $groups
+}
+proc leaf_sinks {inst} {
+    set sinks {}
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set load [$iterm getInst]
+        if {[string match clkload* [$load getName]]} continue
+        if {![regexp {^(SDFH|DFF)} [[$load getMaster] getName]]} {
+            return ""
+        }
+        set box [$load getBBox]
+        lappend sinks [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $iterm]
+    }
+    return $sinks
+}
+proc sinks_span {sinks} {
+    if {![llength $sinks]} {
+        return 0
+    }
+    set xs [lmap sink $sinks { lindex $sink 0 }]
+    set ys [lmap sink $sinks { lindex $sink 1 }]
+    return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+set subtrees [dict create]
+foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]] || [$inst findITerm Y] eq "NULL"} continue
+    if {[[$inst findITerm Y] getNet] eq "NULL" || [leaf_sinks $inst] eq ""} continue
+    set parent [[$inst findITerm A] getNet]
+    if {$parent eq "NULL"} continue
+    set grandparent $parent
+    foreach iterm [$parent getITerms] {
+        if {[$iterm isOutputSignal] && [[$iterm getInst] findITerm A] ne "NULL"} {
+            set above [[[$iterm getInst] findITerm A] getNet]
+            if {$above ne "NULL"} {
+                set grandparent $above
+            }
+        }
+    }
+    dict lappend subtrees [$grandparent getName] $inst
+}
+set regrouped 0
+set moved_sinks 0
+set worst_before 0
+set worst_after 0
+dict for {name leaves} $subtrees {
+    if {[llength $leaves] < 2} continue
+    set sinks {}
+    set before 0
+    foreach leaf $leaves {
+        set own [leaf_sinks $leaf]
+        set before [expr {max($before, [sinks_span $own])}]
+        set sinks [concat $sinks $own]
+    }
+    set groups [kmeans_sinks $sinks [bisect_sinks $sinks [llength $leaves]]]
+    set after 0
+    foreach group $groups {
+        set after [expr {max($after, [sinks_span $group])}]
+    }
+    set worst_before [expr {max($worst_before, $before)}]
+    if {$after >= $before} {
+        set worst_after [expr {max($worst_after, $before)}]
+        continue
+    }
+    set worst_after [expr {max($worst_after, $after)}]
+
+    # Give each group the nearest free leaf buffer, closest pairs first
+    set pairs {}
+    for {set index 0} {$index < [llength $groups]} {incr index} {
+        set group [lindex $groups $index]
+        set x [expr {[tcl::mathop::+ {*}[lmap sink $group { lindex $sink 0 }]] / max(1, [llength $group])}]
+        set y [expr {[tcl::mathop::+ {*}[lmap sink $group { lindex $sink 1 }]] / max(1, [llength $group])}]
+        foreach leaf $leaves {
+            lassign [$leaf getLocation] leaf_x leaf_y
+            lappend pairs [list [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}] $index $leaf]
+        }
+    }
+    set taken_groups {}
+    set taken_leaves {}
+    foreach pair [lsort -integer -index 0 $pairs] {
+        lassign $pair distance index leaf
+        if {$index in $taken_groups || $leaf in $taken_leaves} continue
+        lappend taken_groups $index
+        lappend taken_leaves $leaf
+        set net [[$leaf findITerm Y] getNet]
+        foreach sink [lindex $groups $index] {
+            set iterm [lindex $sink 2]
+            if {[$iterm getNet] ne $net} {
+                $iterm disconnect
+                $iterm connect $net
+                incr moved_sinks
+            }
+        }
+    }
+    incr regrouped
+}
+puts "rfe: $regrouped subtrees regrouped, $moved_sinks registers moved to another leaf buffer, widest leaf cluster\
+    [format %.1f [expr {$worst_before / double($dbu)}]] um before and [format %.1f [expr {$worst_after / double($dbu)}]] um after"
+
 # Move each buffer that drives registers up to 15 um toward the middle of its registers
 # The tree builder leaves leaf buffers at the branch points, up to 40 um from scattered registers under a gate,
 # and those long leaf wires gave 121 ps of slew at global route. Moved all the way, the worst was 71 ps, but two
@@ -115,20 +271,18 @@ foreach inst [$block getInsts] {
 }
 puts "rfe: $moved leaf buffers moved toward their registers"
 
-# At a level with lanes, move each buffer that drives other tree buffers up to 60 um toward the middle of their box
+# Move each buffer that drives other tree buffers up to 60 um toward the middle of their box
 # The tree builder leaves such buffers at its branch points. On top-17, clkbuf_3_3_0_clk_regs stood at the south
 # end of its 20 leaf buffers, which spread 75 um north along the west column, and the routed net had 2.6 kohm up
 # to the far ones: 286.6 ps of slew at their inputs at SS, where the placement estimate had it under 55 ps.
 # The tree builder's own delay buffers (delaybuf*) count among the tree buffers, and a buffer may go 60 um: in a
 # trial with lanes 1 and 2's edge-store banks facing west, clkbuf_2_0__f_clk stood in the strip east of lane 2's
 # bank, 73 um from the middle of its 14 leaf buffers west of it, and was passed over for a delay buffer among its
-# loads (244.5 ps at SS at the tree stage); moved, its net had 91.2 ps.
+# loads (244.5 ps at SS at the tree stage); moved, its net had 91.2 ps. The lane's tree had the same fault on
+# lane-11: clkbuf_3_4_0_clk_regs stood at the east end of its ten leaf buffers, 55 um from the far ones, and their
+# inputs took 96.9 ps at SS once routed, against revision B's 75 ps.
 set lifted 0
-set candidates {}
-if {[llength $lanes]} {
-    set candidates [$block getInsts]
-}
-foreach inst $candidates {
+foreach inst [$block getInsts] {
     if {![string match clkbuf_* [$inst getName]]} continue
     set net [[$inst findITerm Y] getNet]
     if {$net eq "NULL"} continue
