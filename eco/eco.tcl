@@ -139,7 +139,7 @@ if {[llength $weak_buffers]} {
 # Buffers are kept, not removed, because every start cell must stay in the layout.
 # Revision B repairs to 10 ps: the lane's ECO repaired to +5.0 ps at FF in its own estimate, and routing its 6,157
 # changed nets left -1.3 ps on one shift path once extracted.
-set hold_margin [expr {$revision eq "B" ? 10 : 5}]
+set hold_margin [expr {[string match B* $revision] ? 10 : 5}]
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -skip_buffer_removal
 report_figures "after hold repair"
 report_checks -path_delay min -group_path_count 20 -fields {slew cap} -digits 1 > $build/hold_after_repair.txt
@@ -349,20 +349,28 @@ if {[llength $lanes]} {
     puts "rfe: $lifted guides across the lanes moved to M7 ($moved of them off a strap column), $left horizontal ones\
         left below it"
     puts "rfe: $straightened nets led round a lane straightened across it on M7, $blocked left"
-    # Every signal net is then routed from these guides, its old wires destroyed. With the unchanged nets' wires
-    # kept, the detailed router began from about 20,000 markers on top-14 and top-15, and on top-15 it stopped in
-    # its third round with DRT-1231 on a pin of an unchanged cell, on another cell in each of its tries; the flow's
-    # own detailed route of top-15, from guides alone, began from 1,526.
+    # Every other signal net is then routed from these guides, its old wires destroyed. With the unchanged nets'
+    # wires kept, the detailed router began from about 20,000 markers on top-14 and top-15, and on top-15 it stopped
+    # in its third round with DRT-1231 on a pin of an unchanged cell, on another cell in each of its tries; the
+    # flow's own detailed route of top-15, from guides alone, began from 1,526.
+    # Keep the clock tree's wires where the ECO left its nets alone
+    # Routed again, the tree moved under the repairs: top-26's revision B ECO took the leaf net
+    # clknet_leaf_72_clk_regs from 51.6 to 200.2 um of wire (299.8 ps at a clock pin at TT), and on trial 27a the
+    # first closing round repaired hold to +5 ps on its start extraction and extracted -50.6 ps after routing.
     set destroyed 0
+    set kept 0
     foreach net [$block getNets] {
         if {[$net isSpecial]} continue
         set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-            incr destroyed
+        if {$wire eq "NULL"} continue
+        if {[$net getSigType] eq "CLOCK" && ![dict exists $changed [$net getName]]} {
+            incr kept
+            continue
         }
+        odb::dbWire_destroy $wire
+        incr destroyed
     }
-    puts "rfe: the wires of all $destroyed routed signal nets destroyed"
+    puts "rfe: the wires of $destroyed routed signal nets destroyed, those of $kept unchanged clock nets kept"
 } else {
     global_route -end_incremental -congestion_report_file $build/congestion.rpt
 }
