@@ -63,9 +63,9 @@ build/$(1)/final/6_final.gds: build/$(1)/final/6_final.odb flow/gds.py $(2)
 	 || { tail -n 30 build/$(1)/logs/6_gds.log; exit 1; }
 	@grep -h '^rfe:' build/$(1)/logs/6_gds.log || true
 
-# Picture of the final layout's cells
+# Picture of the final layout's cells, coloured by unit
 build/$(1)/final.png: build/$(1)/final/6_final.odb flow/image.py
-	$$(PYTHON_EXE) flow/image.py build/$(1)/final/6_final.def $$@ $(filter %.lef,$(3))
+	$$(PYTHON_EXE) flow/image.py build/$(1)/final/6_final.def $$@ $(filter %.lef,$(3)) $$($(1)_IMAGE_BLOCKS)
 
 doc/images/$(1)_final.png: build/$(1)/final.png
 	@mkdir -p doc/images
@@ -107,6 +107,10 @@ build/rfe_top/closing2/6_2_closing.odb: build/rfe_top/closing/6_2_closing.odb ec
 	 openroad -no_init -exit -threads 12 eco/eco.tcl > build/rfe_top/logs/6_2_closing2.log 2>&1 \
 	 || { tail -n 30 build/rfe_top/logs/6_2_closing2.log; exit 1; }
 	@grep -h '^rfe:' build/rfe_top/logs/6_2_closing2.log || true
+
+# The top's picture draws the cells of every lane from the lane's final layout
+rfe_top_IMAGE_BLOCKS = --block rfe_lane=build/rfe_lane/final/6_final.def
+build/rfe_top/final.png: build/rfe_lane/final/6_final.odb
 
 $(eval $(call rfe_backend,rfe_lane,,))
 $(eval $(call rfe_backend,rfe_top,build/rfe_lane/final/6_final.gds,build/rfe_lane/final/6_final.gds build/rfe_lane/views/rfe_lane.lef))
