@@ -581,6 +581,68 @@ proc mean_latency {pins} {
     return [expr {$total / max(1, [llength $pins])}]
 }
 
+# Delay each early clock gate's subtree toward the mean register latency, at a level with lanes
+# The tree builder balances gated against free branches coarsely. On top-27's tree the registers behind 117 of its
+# 168 clock gates arrived 24 to 59 ps before the mean of 541.5 ps at SS (placement estimate), and top-26's worst
+# setup path, from lane 0's edge-store column into the AXI4 master's record_row, lost 85 ps to its early capture
+# clock. A BUFx4 goes in front of each such gate's clock pin, round by round, until its registers are no more than
+# 10 ps early. Late subtrees (up to 79 ps, the edge-store tags beside lane 0) are left as built.
+proc gate_above {inst} {
+    set iterm [$inst findITerm CLK]
+    for {set depth 0} {$depth < 16 && $iterm ne "NULL"} {incr depth} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} break
+        set driver ""
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} {
+                set driver [$other getInst]
+            }
+        }
+        if {$driver eq ""} break
+        if {[string match ICG* [[$driver getMaster] getName]]} {
+            return $driver
+        }
+        set iterm [$driver findITerm A]
+    }
+    return ""
+}
+if {[llength $lanes]} {
+    set register_pins [all_registers -clock [get_clocks clk] -edge_triggered -clock_pins]
+    set target [mean_latency $register_pins]
+    set gated [dict create]
+    foreach pin $register_pins {
+        set gate [gate_above [[sta::sta_to_db_pin $pin] getInst]]
+        if {$gate ne ""} {
+            dict lappend gated [$gate getName] $pin
+        }
+    }
+    set delays 0
+    for {set round 0} {$round < 6} {incr round} {
+        set early 0
+        dict for {name pins} $gated {
+            if {[mean_latency $pins] >= $target - 10.0} continue
+            set gate [$block findInst $name]
+            lassign [$gate getLocation] x y
+            insert_buffer -load_pins [get_pins "$name/CLK"] \
+                -buffer_cell BUFx4_ASAP7_75t_L -buffer_name clkdelay_gate_$delays \
+                -location [list [expr {$x / double($dbu) - 1.0}] [expr {$y / double($dbu)}]]
+            incr delays
+            incr early
+        }
+        if {!$early} break
+        estimate_parasitics -placement
+    }
+    set spread {}
+    dict for {name pins} $gated {
+        lappend spread [expr {[mean_latency $pins] - $target}]
+    }
+    puts "rfe: $delays delay buffers before [dict size $gated] clock gates' clock pins, gated subtrees from\
+        [format %.1f [tcl::mathfunc::min {*}$spread]] to [format %.1f [tcl::mathfunc::max {*}$spread]] ps about the\
+        mean of [format %.1f $target] ps"
+    detailed_placement
+    estimate_parasitics -placement
+}
+
 # Deliver clk to each lane's pin early by the lane's mean register latency, so that the lanes' registers see the
 # top's mean clk latency, from which both levels' port budgets count
 # The tree builder left the lanes' pins 400 ps ahead of the top's registers, 75 ps more than the lane's own
