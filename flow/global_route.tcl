@@ -67,6 +67,54 @@ if {![llength $lanes]} {
     global_route -end_incremental -congestion_report_file $::env(RFE_BUILD)/reports/congestion_repair.rpt -allow_congestion
     estimate_parasitics -global_routing
     report_corners grt
+
+    # Size up each tree buffer whose net is over 60 ps on the routed estimate
+    # This comes after the repairs, since after replace_cell the routed estimate stood in a state that repair_design
+    # refused (EST-0104), with an incremental route or a whole one. The closing stage repairs what the new sizes
+    # change in setup and hold.
+    # The tree stage sizes to 55 ps on the placement estimate. On lane-11 four tree nets then took 59 to 97 ps at SS
+    # once extracted, against revision B's 75 ps, and this estimate gave each of them 10 to 16% more than the
+    # extraction (clknet_3_4_0_clk_regs: 52.4 ps from placement, 112.8 ps here, 96.9 ps extracted).
+    set clock_sizes {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+    set sized 0
+    global_route -start_incremental
+    for {set round 0} {$round < 3} {incr round} {
+        set changed 0
+        foreach inst [$block getInsts] {
+            if {![regexp {^(clkbuf|delaybuf)} [$inst getName]]} continue
+            set size [lsearch -exact $clock_sizes [[$inst getMaster] getName]]
+            if {$size < 0 || $size == [llength $clock_sizes] - 1} continue
+            set net [[$inst findITerm Y] getNet]
+            if {$net eq "NULL"} continue
+            set worst 0.0
+            foreach pin [get_pins -quiet -of_objects [get_nets [$net getName]] -filter "direction == input"] {
+                set worst [expr {max($worst, [get_property $pin slew_max])}]
+            }
+            if {$worst <= 60.0} continue
+            replace_cell [get_cells [$inst getName]] [lindex $clock_sizes [expr {$size + 1}]]
+            $inst setPlacementStatus PLACED
+            incr changed
+        }
+        if {!$changed} break
+        incr sized $changed
+        estimate_parasitics -global_routing
+    }
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $::env(RFE_BUILD)/reports/congestion_tree.rpt -allow_congestion
+    estimate_parasitics -global_routing
+    set over {}
+    foreach inst [$block getInsts] {
+        if {![regexp {^(clkbuf|delaybuf)} [$inst getName]]} continue
+        set net [[$inst findITerm Y] getNet]
+        if {$net eq "NULL"} continue
+        foreach pin [get_pins -quiet -of_objects [get_nets [$net getName]] -filter "direction == input"] {
+            if {[get_property $pin slew_max] > 60.0} {
+                lappend over "[get_full_name $pin] [format %.1f [get_property $pin slew_max]]"
+            }
+        }
+    }
+    puts "rfe: $sized tree buffers sized up on the routed estimate, [llength $over] tree pins still over 60 ps: [join [lrange $over 0 9] {, }]"
+    report_corners tree
 }
 
 source flow/lift_crossings.tcl
