@@ -56,6 +56,17 @@ foreach lane $lanes index {0 1 2 3} {
     place_macro -macro_name [$lane getName] -location [list $lane_x $y] -orientation R0
 }
 
+# Keep signal M6 0.2 um clear of each lane
+# The detailed router left M6 shorts against a lane's obstruction on top-25, top-26 and top-26's revision B, each
+# 21 nm inside the lane's west edge (x = 50.133 um against 50.112 um), where a net came down from its M7 crossing
+# beside the lane. The lanes' pins are on M4 and M5.
+set bloat [expr {round(0.2 * $dbu)}]
+foreach lane $lanes {
+    set box [$lane getBBox]
+    odb::dbObstruction_create $block [[$db getTech] findLayer M6] [expr {[$box xMin] - $bloat}] \
+        [expr {[$box yMin] - $bloat}] [expr {[$box xMax] + $bloat}] [expr {[$box yMax] + $bloat}]
+}
+
 # Put each edge-store bank beside its lane, lanes 0 and 3's pins facing east and lanes 1 and 2's facing west
 # The placer puts the edge stores of lanes 1 and 2 behind their banks, beside the AXI4 master and the dispatcher
 # (579 and 518 of their cells west of the banks on top-23's layout, 1 and 76 in the gaps beside the banks). With
