@@ -281,11 +281,21 @@ puts "rfe: $moved leaf buffers moved toward their registers"
 # loads (244.5 ps at SS at the tree stage); moved, its net had 91.2 ps. The lane's tree had the same fault on
 # lane-11: clkbuf_3_4_0_clk_regs stood at the east end of its ten leaf buffers, 55 um from the far ones, and their
 # inputs took 96.9 ps at SS once routed, against revision B's 75 ps.
+# A buffer that a clock gate drives stays beside the gate, whose ICGx1 drives no long wire: moved, the root of a
+# gated subtree in the lane trial of top-27's flow stood away from its gate, and the gate's output took 110.6 ps at
+# SS once routed.
 set lifted 0
 foreach inst [$block getInsts] {
     if {![string match clkbuf_* [$inst getName]]} continue
     set net [[$inst findITerm Y] getNet]
     if {$net eq "NULL"} continue
+    set gated 0
+    foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+        if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+            set gated 1
+        }
+    }
+    if {$gated} continue
     set xs {}
     set ys {}
     set others 0
