@@ -94,8 +94,11 @@ def read_def(path):
                     design["cells"].append((fields[1].replace("\\", ""), fields[2], int(found.group(2)),
                                             int(found.group(3)), found.group(4)))
 
-            # Placement blockages and layer blockages over the same area form the keep-out
+            # Placement blockages form the keep-out; layer blockages alone, such as the M6 clearance round the
+            # lanes, are left out
             elif section == "BLOCKAGES":
+                if "PLACEMENT" not in words:
+                    continue
                 for first, second in zip(*[iter(point.findall(text))] * 2):
                     box = (int(first[0]), int(first[1]), int(second[0]), int(second[1]))
                     if box not in design["keepouts"]:
