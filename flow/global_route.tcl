@@ -73,7 +73,7 @@ if {![llength $lanes]} {
     # refused (EST-0104), with an incremental route or a whole one. The closing stage repairs what the new sizes
     # change in setup and hold.
     # The tree stage sizes to 55 ps on the placement estimate. On lane-11 four tree nets then took 59 to 97 ps at SS
-    # once extracted, against revision B's 75 ps, and this estimate gave each of them 10 to 16% more than the
+    # once extracted, against revision B's 75 ps, and this estimate gave each of them 4 to 16% more than the
     # extraction (clknet_3_4_0_clk_regs: 52.4 ps from placement, 112.8 ps here, 96.9 ps extracted).
     set clock_sizes {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
     set sized 0

@@ -3,13 +3,15 @@ Runs
 
 Each row is one run of the flow on one level, from synthesis to the stage
 that it reached. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5%
-OCV, 10% on the SRAMs, 27 ps of setup uncertainty, ideal clocks and
-parasitics estimated from placement. Hold is at the slow corner only, with
-ideal clocks, so it says little before the tree is built. Overflow is the
-placer's final overflow with its routability estimate in parentheses (no
-global routing has run yet), and no run has reached detailed routing, so
-there is no DRC count. Area is the standard cells' area after placement,
-taps and buffers included.
+OCV, 10% on the SRAMs and 27 ps of setup uncertainty. Up to the placement
+rows (lane-1 to lane-6, top-1 to top-7b) clocks are ideal, parasitics are
+estimated from placement, hold is taken at the slow corner only, and the
+overflow is the placer's, with its routability estimate in parentheses.
+Later rows are described below the table: from the tree stage on, clocks
+are propagated, and from the first routed lane (lane-7d) on, the figures
+come from extraction of the routed layout, with the detailed router's
+markers and the kit deck's count in the DRC column. Area is the standard
+cells' area, taps and buffers included.
 
 .. list-table::
    :header-rows: 1
@@ -458,6 +460,26 @@ taps and buffers included.
      - as top-25 (the same global route)
      - 2 (router)
      - 
+   * - lane-12 (trial)
+     - d55f37f, lane-11's placement, flow of 74ba988 (leaf clusters
+       regrouped, tree buffers moved, tree sized on the routed estimate)
+     - sign-off, after the closing stage and the port-skew trim
+     - +15.3
+     - 0
+     - +3.4 (fast)
+     - 0 (global route)
+     - 0 (router), 0 (deck)
+     - 4,839
+   * - top-27
+     - 8d7a7f7, lane-11's layout with its views written again, flow of
+       b0ce78b
+     - sign-off, after two closing rounds and the port-skew trim
+     - -55.2
+     - -167
+     - +4.1 (fast)
+     - M2 34, M4 136, M6 85 (first global route; M3 64,908 and M5 8,997 over the lanes, top-26: 70,094 and 4,066)
+     - 0 (router), 0 (deck)
+     - 5,450
 
 Lane-1 to lane-4 and top-1 to top-3 ran on the RTL of their commit with
 the flow as it stood then; the records below say what changed between
@@ -515,6 +537,8 @@ Records:
 - ``top_eighth_route.rst``: lanes 1 and 2's banks facing west, the AXI4 master's flags beside their users, the top's tree moves, and the ``rtl`` check (top-24 and its trials)
 - ``top_ninth_route.rst``: the fill-data copies placed beside their lanes' pins, the scan limit that keeps them in pairs, and the flow's thread counts (top-25 and its trials)
 - ``top_tenth_route.rst``: ``make signoff`` from a clean clone (top-26, both revisions and the project's checks) and the crossings straightened over the lanes (trial 27a)
+- ``top_eleventh_route.rst``: the lane's views written before it is timed, the tree's leaf clusters regrouped and its gated subtrees delayed, the M6 clearance round the lanes, the clock wires kept through the closing rounds, and the lane's tree sized on its routed estimate (top-27, lane-12 trial)
+- ``rtl_changes.rst``: the ten RTL changes after the freeze, each with the run that asked for it
 
 Open at placement
 -----------------

@@ -35,18 +35,18 @@ rfe_top,bench_edge_latency_cycles,16
 rfe_top,bench_equal_vector_rows_per_kcycle,670
 rfe_top,bench_hit_latency_cycles,11
 rfe_top,bench_rows_per_kcycle,753
-rfe_top,cell_area_um2,5554.48
+rfe_top,cell_area_um2,5449.92
 rfe_top,core_area_um2,114452
 rfe_top,die_area_um2,115229
 rfe_top,excepted_endpoints,20
 rfe_top,exceptions,3
-rfe_top,hold_slack_ns,-0.000179
+rfe_top,hold_slack_ns,0.004091
 rfe_top,period_ns,0.909
-rfe_top,power_mw,195.414
-rfe_top,setup_slack_ns,-0.059128
+rfe_top,power_mw,194.323
+rfe_top,setup_slack_ns,-0.055248
 rfe_top,synth_cells,23516
 rfe_top,timed_endpoints,26144
-rfe_top,wire_length_um,548012
+rfe_top,wire_length_um,528102
 rfe_top-revb,bench_edge_latency_cycles,16
 rfe_top-revb,bench_equal_vector_rows_per_kcycle,670
 rfe_top-revb,bench_hit_latency_cycles,11

@@ -1,0 +1,72 @@
+RTL changes after the freeze
+===========================
+
+The RTL was frozen at commit d55f37f. Ten changes have been made since,
+each with its reason in its commit message. Commit 47160ee adds the fill
+transport stage to the top, after top-14's sign-off run missed setup by
+325.6 ps at SS on the fill paths. Commit a1dc196 opens the dispatcher's
+request gate on ``req_ready`` alone, after top-15's sign-off run missed
+setup by 96.4 ps at SS from ``req_valid`` to that gate's enable; the request
+register then also loads while no request is offered, and ``request_valid``
+still records the handshake. Commit da909ee gives each lane's slot and
+beat registers in the fill transport stage a clock gate of their own,
+after top-15's sign-off run measured 332.8 ps of clock slew at those
+registers and top-16's routed layout 730 ps of clock latency at FF. The
+next loads the AXI4 master's stage and AR registers through enables instead
+of clock gates, whose enables take ``axi_arready``: a tree-stage trial with
+the lanes off the top's tree missed setup there by 116.8 and 103.6 ps at
+SS, and by under 5 ps anywhere else. Commit 72873cd answers top-17's sign-off
+run, whose setup misses at SS were led by wires across the die: the
+dispatch data and the fill stage's data get one copy for each pair of lanes
+(-111.2 ps into lane 3, -142.4 ps into lane 0), each lane's ``ctl_idle`` is
+registered before the engine's idle flag (-97.6 ps into the register
+block's read-back), and the bounds table holds a register access beside
+its SRAMs from the claim on (-39.4 ps into their address pins). An
+assertion in the top checks that a clear reaches the lanes and edge stores
+only while each is idle. Commit e20bd52 loads the dispatch copies through
+enables instead of a clock gate each: on top-18's routed layout a copy
+spread along the west column, and its gate's subtree clocked it up to
+226 ps after the registers that feed it (hold -169.6 ps at FF before the
+closing stage). Commit 1b86ddf keeps the reset pipelines through flat
+synthesis, which had merged the four lanes' equal pipelines into one
+register driving every lane's ``rst_n``: lane 0's missed setup by 172.6 ps
+at SS on top-19's routed layout, and its closing stage could not repair
+it. Commit 6f431c7 registers each edge store's beat flag on its own in
+the AXI4 master, decoded from the read channel a cycle ahead, with the
+same value in the same cycle: decoded from ``beat_valid`` and ``beat_id``, it
+selected the write data of all four edge-store banks across the die
+(-190.3 ps at SS on top-20's sign-off run, -168.1 ps before its closing
+stage). A new assertion compares the register with that decode; it fires
+in the top smoke test when the decode is shifted by one store. Commit
+94a0453 keeps each ID's last-beat flag beside the AXI4 master's
+outstanding count and takes a granted lane's miss plane from a copy
+registered while the lane waited, after top-23's sign-off run missed setup
+at SS from ``beat_id`` into the outstanding count (-87.6 ps) and from lane
+0's ``miss_plane`` into ``record_stride`` (-62.6 ps); three assertions compare
+each new register with the value it replaces, and each fires in the top
+smoke test on a mutant. Commit 9a17d39 makes the AXI4 master's per-lane
+slot pointers, beat counts and miss-plane copies packed arrays, so that
+synthesis names their registers bit by bit and the sign-off ``rtl`` check
+pairs them again (on top-24 it left 34 unpaired), and loads each lane's
+full flag into a register from the pointers' next values, after top-24's
+first closing round missed setup at SS by 88.6 ps from lane 0's
+``slot_read`` through the full compare into the outstanding count; a new
+assertion compares the register with that compare, and fires in the top
+smoke test on a mutant that loads it from the write pointer's present
+value. The same commit gave each lane a fill-data copy of its own, which
+put 5,109 registers on ``clk`` at the top, over what its three ``clk`` scan
+chains of at most 1,600 hold; commit 0921190 returns to one copy for each
+pair of lanes, which the floorplan now places beside their pins (commit
+8d7a7f7 changes a comment only). After each of the five changes before
+9a17d39 the bench passed 16 of 16 at the same row rate and latencies,
+mutants 30 of 30 and 18 of 20, coverage 100%, and the four-state run and
+the top smoke test passed. On 9a17d39 and 0921190 the bench (16 of 16,
+same row rate and latencies) and the top smoke test passed, and the
+four-state run on 9a17d39; on 8d7a7f7 the top's sign-off run gave bench
+16 of 16, mutants 30 of 30 and 18 of 20 and coverage 100%. The lane's RTL is unchanged, and lane-10 and
+lane-11 are built from d55f37f's lane sources; top-15 is built from
+47160ee, top-17 from a316573, top-18 from 72873cd, top-19 from e20bd52,
+top-20 from 1b86ddf, top-21 to top-23 from 6f431c7, top-24 from
+94a0453, and top-25 and top-26 from 8d7a7f7. A later RTL
+change needs a reason from a report, a review finding or a failing test,
+named in its commit message.

@@ -8,28 +8,25 @@ to the interpolation filter, one row per cycle from each of four lanes. It is
 built in the ASAP7 kit for 1.1 GHz: a top level `rfe_top` with four hardened
 lanes `rfe_lane`, 26 SRAMs in all.
 
-![Final top level (top-26): four lanes at the east, edge-store banks, bounds SRAMs and the keep-out in the west column](doc/images/rfe_top_final.png)
+![Final top level (top-27), cells coloured by unit: four lanes at the east with their own contents, edge-store banks, bounds SRAMs and the keep-out in the west column](doc/images/rfe_top_final.png)
 
-**The design is not signed off.** `make signoff` has been run from a clean
-clone (`runs/top_tenth_route.rst`): it rebuilt the lane and the top from
-synthesis to GDS, ran the sign-off command on every level in both
-revisions and ran the project's own checks. The lane gives SIGNOFF PASS;
-the top, rebuilt there as top-26, gave SIGNOFF FAIL on its first recorded
-run, with hold and port skew missing by small amounts that no pending row
-yet covered, and gives SIGNOFF OPEN on the second, with those rows added;
-both revision B levels are open. Every open item is listed
-in `signoff/pending` with its figure, and the table below gives the state
-of each target.
+**The design is not signed off.** The lane gives SIGNOFF PASS. The top,
+rebuilt as top-27 (`runs/top_eleventh_route.rst`), misses setup at SS by
+55.2 ps on 14 endpoints, and clock-pin slew at TT, port-register skew and
+signal slew on 313 pins are open; hold, routing, DRC, LVS and drop pass.
+Both revision B levels are open. Every open item is listed in
+`signoff/pending` with its figure, and the table below gives the state of
+each target.
 
 ## Targets and measured results
 
 Lane figures are from the sign-off run of lane-11 (RTL of commit d55f37f,
-lane-10's layout with the port-skew trim of `flow/port_skew.tcl`), which
-the clean clone's rebuild repeats figure for figure; top figures are from
-top-26, the clean clone's rebuild of commit 8d7a7f7's design with the flow
-of cd4f8ac and the lane's views from the same clone (byte-identical to
-lane-11's). Both runs are recorded in `runs/signoff.csv`, unless a row
-names another run.
+lane-10's layout with the port-skew trim of `flow/port_skew.tcl`), repeated
+on commit 74ba988 with the specification's outline goal (SIGNOFF PASS, 28
+checks). Top figures are from top-27, built by `make rfe_top-gds` at commit
+b0ce78b on 8d7a7f7's design and lane-11's layout with views written again.
+Both runs are recorded in `runs/signoff.csv`, unless a row names another
+run.
 
 | target | specification | measured | where |
 |---|---|---|---|
@@ -40,202 +37,82 @@ names another run.
 | lane clock-pin slew at TT | 60 ps | 58.7 ps | lane-11 sign-off |
 | lane port-register skew at SS | 5% of the period, 45.45 ps | 40.1 ps (lane-10: 47.95 ps) | lane-11 sign-off, `runs/lane_port_skew.rst` |
 | lane static drop | 1.0% of the supply | 0.67% | lane-11 sign-off |
+| lane outline (goal) | die area at most 21,400 um2 | 20,344 um2 (184.68 x 110.16 um) | lane-11 sign-off on 74ba988 |
 | lane power on the workload, TT | stated, no limit | 37.1 mW, 32.5 mW of it in the SRAMs | lane-11 sign-off |
 | lane hold buffers | under 10% of cell area | 7.22% | `make check-hold-rfe_lane` on lane-11 |
+| lane timing views against the lane's own timing | every arc within 1 ps (`doc/integration.rst`) | all 2,308 arcs within 0.001 ps at each corner (lane-11's first views: clock-to-output up to 14.5 ps late) | `make check-lane-abstract` on lane-11 |
 | lane SLVT share | 35% of cells at most | 6.9% | `make check-slvt-rfe_lane` on lane-11 |
 | lane scan chains | at most 1,600 flops, every flop on a chain, shift through each | 4 chains of 1,382 to 1,383, all 5,531 flops, shift passes | `make check-scan-rfe_lane` on lane-11 |
-| top setup, SS, 27 ps uncertainty | slack at least 0 at 909 ps | -59.1 ps, 29 endpoints, TNS -0.40 ns (TT passes, +108.9 ps) | top-26 sign-off (top-25: -124.2 ps, 21 endpoints, TNS -0.66 ns) |
-| top hold, FF | slack at least 0 | -0.18 ps on 1 endpoint (a scan input in lane 3's edge store) | top-26 sign-off (top-25: +0.5 ps) |
-| top DRC | clean | clean (0 deck markers judged) | top-26 sign-off |
-| top routing and LVS | clean | 2 router markers, both M6 shorts of one net against lane 0's obstruction on that lane's west edge, none between nets; LVS clean | top-26 sign-off (top-25: the same 2 markers on lane 1's edge) |
-| top equiv, rtl, gatesim | clean, proved or passing | all pass | top-26 sign-off |
-| top signal slew | 100 ps | 593 pins over at SS, up to 598.4 ps | top-26 sign-off (top-25: 543) |
-| top clock-pin slew at TT, port skew at SS | 60 ps, 45.45 ps | 165.0 ps (29 pins over), 49.7 ps (4 of 395 port registers over, behind the dispatcher's request gate) | top-26 sign-off (top-25: 124.1 ps, 45.36 ps) |
-| top static drop, from the bumps | 2.0% of the supply | VDD 1.57%, VSS 1.51%, both pass (top-17: VSS 2.16% at a bounds SRAM) | top-26 sign-off |
-| top power on the workload, TT | stated, no limit | 195.4 mW, 184.8 mW of it in the lanes and SRAMs | top-26 sign-off |
-| top hold buffers, SLVT share | under 10%, 35% at most | 5.01%, 7.5% | `make project-checks` on top-26 |
-| top clock-tree slew, every corner and mode | the constraints' 100 ps | 234.7 ps at SS (`clkbuf_gate_337253/A`, the buffer beside fill pair 0's clock gate, whose input wire the router led round lane 1), 10 of 7,172 `clk` tree pins over; `lite_clk` within | `make project-checks` on top-26 (top-25: 309.8 ps, 8 pins) |
-| top scan chains | at most 1,600 flops, shift through each | 3 `clk` chains of 1,595, 1,597 and 1,597 and one `lite_clk` chain of 100, with the lanes' 16; all 20 shift | `make project-checks` on top-26 |
-| flat timing, SS and FF | slack at least 0 | setup -59.1 ps at SS (lane 0's edge-store `column` into the AXI4 master's `record_row`; -32.6 ps across a lane boundary), hold -7.6 ps at FF across a lane boundary (the `row_ready[0]` port into lane 0), +24.5 ps at SS; SI checks left out while `scan_en` holds every SE pin at 0 | `make project-checks` on top-26 with the clone's lane (top-25: setup -124.2 ps, hold -6.8 ps) |
-| whole engine | 108,000 cells (plan) | 113,071 (the top's 21,647 and four lanes of 22,856) | top-26 sign-off |
+| top setup, SS, 27 ps uncertainty | slack at least 0 at 909 ps | -55.2 ps, 14 endpoints, TNS -0.17 ns (TT passes, +121.6 ps) | top-27 sign-off (top-26: -59.1 ps, 29 endpoints, TNS -0.40 ns) |
+| top hold, FF | slack at least 0 | +4.1 ps | top-27 sign-off (top-26: -0.18 ps) |
+| top DRC | clean | clean (0 deck markers judged) | top-27 sign-off |
+| top routing and LVS | clean | 0 router markers, LVS clean | top-27 sign-off (top-26: 2 M6 shorts against lane 0's obstruction) |
+| top equiv, rtl, gatesim | clean, proved or passing | all pass | top-27 sign-off |
+| top signal slew | 100 ps | 313 pins over at SS, up to 284.7 ps | top-27 sign-off (top-26: 593, up to 598.4 ps) |
+| top clock-pin slew at TT, port skew at SS | 60 ps, 45.45 ps | 71.6 ps (1 pin over), 68.1 ps (5 of 395 port registers over, behind the dispatcher's request gate) | top-27 sign-off (top-26: 165.0 ps on 29 pins, 49.7 ps) |
+| top static drop, from the bumps | 2.0% of the supply | VDD 1.57%, VSS 1.51%, both pass | top-27 sign-off |
+| top power on the workload, TT | stated, no limit | 194.3 mW, 184.8 mW of it in the lanes and SRAMs | top-27 sign-off |
+| top hold buffers, SLVT share | under 10%, 35% at most | 4.30%, 7.4% | `make project-checks` on top-27 |
+| top clock-tree slew, every corner and mode | the constraints' 100 ps | 180.9 ps at SS (the root buffer of the dispatcher's request subtree, moved away from its clock gate), 10 of 7,440 `clk` tree pins over; `lite_clk` within | `make project-checks` on top-27 (top-26: 234.7 ps) |
+| top scan chains | at most 1,600 flops, shift through each | 3 `clk` chains of 1,595, 1,597 and 1,597 and one `lite_clk` chain of 100, with the lanes' 16; all 20 shift | `make project-checks` on top-27 |
+| flat timing, SS and FF | slack at least 0 | setup -55.2 ps at SS (-24.0 ps across a lane boundary), hold -8.9 ps at FF on the top's own `axi_rid[1]` port path, -0.9 ps across a lane boundary; SI checks left out while `scan_en` holds every SE pin at 0 | `make project-checks` on top-27 (top-26: setup -59.1 ps, hold -7.6 ps across a lane boundary) |
+| whole engine | 108,000 cells (plan) | 113,071 (the top's 21,647 and four lanes of 22,856) | top-27 sign-off |
 | rows per 1,000 cycles (workload) | at least 3,257 | 753 at depth 6 (756 before the fill stage; 1,143 at depth 8 before it) | bench `test=workload`, `runs/size.rst` |
 | hit latency | 12 cycles at most | 11 cycles | bench `test=latency` |
 | edge-store latency | stated by the specification: 16 | 16 cycles | bench `test=latency` |
 | lane size | 23,000 cells (plan) | 22,856 at depth 6 | `runs/size.rst` |
 | top's own size | 16,000 cells (plan) | 20,132 | `runs/size.rst` |
-| throughput model | 3,257 | 1,323 at depth 8, 1,591 at depth 16 | `doc/throughput.rst` |
+| throughput model | 3,257 | 1,323 at depth 8, 1,591 at depth 16; at most 2,393 at depth 16 with three attempts combined | `doc/throughput.rst`, Attempts |
 | bench | 12 runs, self-checking | all 12 pass | `make bench` |
 | coverage | 90% of lines and branches | 100% of both, top and lane, one exclusion with its reason | CI, `make coverage` |
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20; the three survivors change nothing that the specification states | CI, `make bench-mutants`, `runs/mutants.rst` |
 | Murphi models | no error | both pass, every planted fault found | `doc/models.rst` |
 | four-state reset run | no unknown control output | passes | `tests/xprop/run.sh` |
 
-The throughput goal is out of reach with this cache and the P010 picture
-format: the model's port bound alone is about 2,420 rows per 1,000 cycles
-(`doc/throughput.rst`, design review R14). The queue depth was set to 6 by
-the size plan, which costs a third of the measured row rate.
+The throughput goal is out of reach within the fixed memories and port.
+The memory's 16 outstanding reads of 100 cycles bound the design's four
+reads a block to about 2,213 rows per 1,000 cycles, below the port bound of
+about 2,420 with P010 pictures. Three attempts in the model (packed
+samples, prefetch along the decode order, edge fills at dispatch with whole
+column blocks) reach at most 2,393 together at depth 16, against 3,494 that
+the bench's measured ratio to the model asks for (`doc/throughput.rst`,
+Attempts). The queue depth was set to 6 by the size plan, which costs a
+third of the measured row rate.
 
-Top-26 is the fourteenth routed top and the first that `make` built from
-a clean clone (`runs/top_tenth_route.rst`). Its RTL, floorplan and scripts
-are top-25's (`runs/top_ninth_route.rst`): each fill-data copy for a pair
-of lanes stands beside lane 1's or lane 2's fill pins with its clock gate,
-and the AXI4 master's per-lane pointers are packed arrays with each lane's
-full flag registered (commits 9a17d39, 0921190 and 8d7a7f7). Top-25's tree
-stage ran on the twelve threads that make then passed down from the
-detailed route; the clone's, on the six that commit cd4f8ac keeps private
-to it, mirrors 6 of 48,912 instances differently, and the layouts diverge
-from there. Lanes 1 and 2's edge-store banks face west, toward their edge
-stores, which the placer puts behind the banks (commit f566447); the
-plan's floorplan draws every bank with its pins facing east, and this
-deviation stands, taken because top-23's global route overflowed 301 times
-over lane 1's bank, the only horizontal layer there being M6. Top-26's
-first recorded sign-off run gave SIGNOFF FAIL with 23 checks passing: setup
-misses at SS by 59.1 ps on 29 endpoints (TNS -0.40 ns; top-25: -124.2 ps,
--0.66 ns), led by lane 0's edge-store `column` into the AXI4 master's
-`record_row` registers; hold misses at FF by 0.18 ps on one endpoint, and
-port skew by 4.2 ps on 4 registers behind the dispatcher's request gate,
-which the port-skew trim could not reach. Those two had no pending row,
-and the run failed on them; with their rows added from it, the second
-recorded run gives SIGNOFF OPEN with the same 23 checks passing. LVS and the
-deck are clean and the router leaves 2 markers, both M6 shorts of one net
-against lane 0's obstruction. The clock-tree slew check measures 234.7 ps
-at the buffer beside fill pair 0's clock gate, whose input wire the router
-led 243 um round lane 1's east edge for 115 um between its pins. Top-25's,
-top-24's, top-23's, top-20's and top-17's sign-off runs stay recorded in
-their own files under `runs/`.
+Top-27 is the fifteenth routed top (`runs/top_eleventh_route.rst`). Against
+top-26 it has the lane's views written before the lane is timed (they had
+counted the outputs' 4 fF load twice), the tree's leaf clusters regrouped
+by place and its early clock gates delayed to the mean register latency,
+an M6 clearance round each lane, and closing rounds that keep the clock
+tree's wires. Its setup misses are now led by lane 0's edge-store busy
+flag into the register block's read-back, the clock-pin slew is down to
+one pin, and the router leaves no marker; the port-register skew got
+worse (68.1 ps), because the delayed gates include the dispatcher's
+request gate, whose registers are port registers. The history of the
+routed tops is in `runs/`.
 
-Since top-26 the flow straightens the nets that the global router leads
-round a lane (commit d81fc28): over a lane it has M7's tracks only, and on
-top-25's routed layout 174 nets were routed 200 um long or more and over
-1.5 times their pins' half-perimeter, nearly all two-pin nets between repeaters on opposite
-sides of a lane, the clock-gate buffer's input among them. Trial 27a took
-top-25's tree stage through the global route, detailed route and finish
-stage with the change: 8 such nets are left, that buffer's input takes
-46.4 ps of slew at SS instead of 379.8 ps, and setup at the finish stage
-goes from -146.8 to -136.9 ps (TNS -1,764 to -1,644 ps). After its first
-closing round the buffer's input stays at 46.4 ps, slew violations are 406
-(top-25: 550, top-26: 564), and setup is -94.6 ps, between top-25's
--70.0 and top-26's -101.4 ps after the same round. Top-26 and its sign-off
-runs were built before the change, and no layout with it has yet been
-through the second closing round and a sign-off run.
+A lane trial of the same flow (lane-12, `runs/top_eleventh_route.rst`)
+brought every tree buffer's input under 75 ps at SS, as revision B asks
+(lane-11: 96.9 ps), but moved a gated subtree's root away from its clock
+gate, whose output then took 110.6 ps; the flow no longer moves such
+buffers (commit 56bb78f), and the lane has not yet been built again with
+it.
 
-Revision B of the lane (10 ps of hold uncertainty, 75 ps of transition)
-was run again on lane-11 with its ECO's hold repair raised from 5 to 10 ps,
-and moved the same 34 start cells. Its recorded sign-off run (on commit
-a47bbf1, repeated on f566447 and on 8d7a7f7 with the same figures after
-the RTL changes of 94a0453 and 9a17d39, whose top RTL the lane's bench
-reads) gives SIGNOFF OPEN with 27
-checks passing, hold (+4.0 ps at FF),
-frozen and port skew among them; 5 pins of the frozen clock tree and 24
-signal pins stay over 75 ps at SS (`runs/revb.rst`, `signoff/pending`).
-The clean clone's lane ECO moved the same 34 start cells, and its
-sign-off run gives the same figures (SIGNOFF OPEN, 26 checks and the
-record written). The top's revision B ECO was run on top-26 in the clean
-clone (`runs/top_tenth_route.rst`): 3,959 cells added, 868 resized and
-675 start cells moved or turned (1.3%), with every signal net routed
-again. Its own extraction gives setup -97.8 ps at SS, hold -68.4 ps at FF
-and 1,299 pins over 75 ps, and the router leaves 4 markers, all M6 shorts
-against a lane's obstruction (top-15's ECO: -420.9 ps, -56.4 ps, 1,775
-pins and 656 markers, `runs/revb.rst`). Its first recorded sign-off run
-gives SIGNOFF FAIL with 22 checks passing: the frozen check failed on 28
-resized cells that legalizing had turned in place, which the ECO's own
-list of moved cells left out (the ECO now counts them, commit 0ddf21f,
-and `signoff/rfe_top_revb.toml` lists all 675), and its setup, hold,
-clock-pin slew, port skew, signal slew, routing and goal misses had no
-pending rows yet; their rows were added from it (commit d329000). Its
-second recorded run gives SIGNOFF OPEN with 23 checks passing, frozen
-among them. The ECO routes every net again, the frozen tree's too: the
-leaf net behind revision B's worst clock pin (299.8 ps at TT, against
-revision A's 165.0 ps) went from 51.6 um of wire to 200.2 um.
-
-A clean clone of commit 237b87b rebuilt the lane with `make
-rfe_lane-signoff` (eight threads, beside other runs, about 95 minutes from
-synthesis to the end of its sign-off run). The run gave SIGNOFF PASS with
-27 checks, and its figures equal the recorded ones (setup +15.9 ps, hold
-+5.3 ps, cell area 4,823.7 um2), so its record check passed; its lock
-check had no locked limits to compare in that clone. A second clean
-clone, made at commit 9a17d39 and moved on to 8d7a7f7 and cd4f8ac by
-fast-forward pulls, rebuilt the lane under `make -k signoff` with lane
-views byte-identical to lane-11's and SIGNOFF PASS with 27 checks, and
-then the top as top-26. Make went on from the last finished stage in the
-next session through every target of `make signoff`: both levels to GDS,
-each level's sign-off run in both revisions (recorded) and
-`make project-checks` (`runs/top_tenth_route.rst`, with the order, the
-commit at each step and the two runs repeated afterwards). The lane's own sign-off run
-was repeated on commit 8d7a7f7 (SIGNOFF PASS, 27 checks, the same
-figures, recorded), since its bench reads the top's RTL.
+The recorded lane (lane-11) was built before the tree-stage and
+global-route changes of this flow, so `make` from a clean clone now builds
+a different lane, and the top on it; neither has been built so. Revision B
+is recorded on lane-11 (SIGNOFF OPEN, 29 pins over 75 ps) and on top-26
+(SIGNOFF OPEN, 23 checks, `runs/revb.rst`). Its ECO now runs two rounds,
+the second on the first round's extraction, and keeps the wires of every
+clock net that it leaves alone (commit 56409b2); no revision B layout has
+been built with that change.
 
 ## RTL freeze
 
 The RTL was frozen at commit d55f37f. Ten changes have been made since,
-each with its reason in its commit message. Commit 47160ee adds the fill
-transport stage to the top, after top-14's sign-off run missed setup by
-325.6 ps at SS on the fill paths. Commit a1dc196 opens the dispatcher's
-request gate on `req_ready` alone, after top-15's sign-off run missed
-setup by 96.4 ps at SS from `req_valid` to that gate's enable; the request
-register then also loads while no request is offered, and `request_valid`
-still records the handshake. Commit da909ee gives each lane's slot and
-beat registers in the fill transport stage a clock gate of their own,
-after top-15's sign-off run measured 332.8 ps of clock slew at those
-registers and top-16's routed layout 730 ps of clock latency at FF. The
-next loads the AXI4 master's stage and AR registers through enables instead
-of clock gates, whose enables take `axi_arready`: a tree-stage trial with
-the lanes off the top's tree missed setup there by 116.8 and 103.6 ps at
-SS, and by under 5 ps anywhere else. Commit 72873cd answers top-17's sign-off
-run, whose setup misses at SS were led by wires across the die: the
-dispatch data and the fill stage's data get one copy for each pair of lanes
-(-111.2 ps into lane 3, -142.4 ps into lane 0), each lane's `ctl_idle` is
-registered before the engine's idle flag (-97.6 ps into the register
-block's read-back), and the bounds table holds a register access beside
-its SRAMs from the claim on (-39.4 ps into their address pins). An
-assertion in the top checks that a clear reaches the lanes and edge stores
-only while each is idle. Commit e20bd52 loads the dispatch copies through
-enables instead of a clock gate each: on top-18's routed layout a copy
-spread along the west column, and its gate's subtree clocked it up to
-226 ps after the registers that feed it (hold -169.6 ps at FF before the
-closing stage). Commit 1b86ddf keeps the reset pipelines through flat
-synthesis, which had merged the four lanes' equal pipelines into one
-register driving every lane's `rst_n`: lane 0's missed setup by 172.6 ps
-at SS on top-19's routed layout, and its closing stage could not repair
-it. Commit 6f431c7 registers each edge store's beat flag on its own in
-the AXI4 master, decoded from the read channel a cycle ahead, with the
-same value in the same cycle: decoded from `beat_valid` and `beat_id`, it
-selected the write data of all four edge-store banks across the die
-(-190.3 ps at SS on top-20's sign-off run, -168.1 ps before its closing
-stage). A new assertion compares the register with that decode; it fires
-in the top smoke test when the decode is shifted by one store. Commit
-94a0453 keeps each ID's last-beat flag beside the AXI4 master's
-outstanding count and takes a granted lane's miss plane from a copy
-registered while the lane waited, after top-23's sign-off run missed setup
-at SS from `beat_id` into the outstanding count (-87.6 ps) and from lane
-0's `miss_plane` into `record_stride` (-62.6 ps); three assertions compare
-each new register with the value it replaces, and each fires in the top
-smoke test on a mutant. Commit 9a17d39 makes the AXI4 master's per-lane
-slot pointers, beat counts and miss-plane copies packed arrays, so that
-synthesis names their registers bit by bit and the sign-off `rtl` check
-pairs them again (on top-24 it left 34 unpaired), and loads each lane's
-full flag into a register from the pointers' next values, after top-24's
-first closing round missed setup at SS by 88.6 ps from lane 0's
-`slot_read` through the full compare into the outstanding count; a new
-assertion compares the register with that compare, and fires in the top
-smoke test on a mutant that loads it from the write pointer's present
-value. The same commit gave each lane a fill-data copy of its own, which
-put 5,109 registers on `clk` at the top, over what its three `clk` scan
-chains of at most 1,600 hold; commit 0921190 returns to one copy for each
-pair of lanes, which the floorplan now places beside their pins (commit
-8d7a7f7 changes a comment only). After each of the five changes before
-9a17d39 the bench passed 16 of 16 at the same row rate and latencies,
-mutants 30 of 30 and 18 of 20, coverage 100%, and the four-state run and
-the top smoke test passed. On 9a17d39 and 0921190 the bench (16 of 16,
-same row rate and latencies) and the top smoke test passed, and the
-four-state run on 9a17d39; on 8d7a7f7 the top's sign-off run gave bench
-16 of 16, mutants 30 of 30 and 18 of 20 and coverage 100%. The lane's RTL is unchanged, and lane-10 and
-lane-11 are built from d55f37f's lane sources; top-15 is built from
-47160ee, top-17 from a316573, top-18 from 72873cd, top-19 from e20bd52,
-top-20 from 1b86ddf, top-21 to top-23 from 6f431c7, top-24 from
-94a0453, and top-25 and top-26 from 8d7a7f7. A later RTL
-change needs a reason from a report, a review finding or a failing test,
-named in its commit message.
+each answering a sign-off or closing run and named with its reason in its
+commit message and in `runs/rtl_changes.rst`. The lane's RTL is unchanged,
+and the top is built from commit 8d7a7f7.
 
 ## Using the repository
 
@@ -254,7 +131,8 @@ makes.
 | `make rfe_lane-place`, `make rfe_top-place` | synthesis, floorplan, placement and scan of a level |
 | `make rfe_lane-signoff`, `make rfe_top-signoff` | a level to GDS (tree, routing, fill, the closing stage) and its whole sign-off run |
 | `make signoff` | every level to GDS, both revisions, the sign-off command and the project's own checks |
-| `make project-checks` | scan shift, SLVT share, hold buffers, clock-tree slew, flat timing and the revision B SDC check |
+| `make project-checks` | scan shift, SLVT share, hold buffers, clock-tree slew, flat timing, the revision B SDC check and the lane's timing views against its own timing (`check-lane-abstract`) |
+| `make lane-pin-table`, `make lane-abstract-table` | the generated pin table and view comparison in `doc/integration.rst` |
 
 Build results go to `build/`. Runs are recorded in `runs/`. `make signoff SIGNOFF_FLAGS=--record`
 (or any sign-off target with it) also writes each run's figures to `runs/signoff.csv`.
