@@ -197,9 +197,15 @@ where the round had left +0.9 ps::
     rfe: no tree buffer left to trim above u_dispatch.request[67]$_DFF_P_/CLK
     rfe: worst deviation 149.8% of the bar at SS, 5 over; worst slacks setup/hold slow, setup/hold fast -55.2, 11.3, 187.0, -9.3 ps
 
-The request gate's registers are port registers, and the step that delays
-early clock gates takes the mean of every register as its target, not the
-mean of the port registers from which the skew bar counts.
+No delay buffer stands in front of the request gate, so the step that
+delays early gates did not move these registers. The tree stage had moved
+the subtree's root buffer, ``clkbuf_0_u_dispatch.request_clock``, toward
+its loads, to (46.1, 464.4) um, 44 um north of its ``ICGx1`` at
+(44.4, 420.7) um (top-26: 28 um), and the gate's output took 179.7 ps of
+slew at SS once routed (``make project-checks``, clock-tree slew). The
+regrouped leaves had drawn the root further toward the dense end of the
+request registers. The tree stage no longer moves a buffer that a clock
+gate drives (commit 56bb78f), as the lane trial below also asked.
 
 Sign-off
 --------

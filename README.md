@@ -87,9 +87,10 @@ an M6 clearance round each lane, and closing rounds that keep the clock
 tree's wires. Its setup misses are now led by lane 0's edge-store busy
 flag into the register block's read-back, the clock-pin slew is down to
 one pin, and the router leaves no marker; the port-register skew got
-worse (68.1 ps), because the delayed gates include the dispatcher's
-request gate, whose registers are port registers. The history of the
-routed tops is in `runs/`.
+worse (68.1 ps), because the tree stage moved the root buffer of the
+dispatcher's request subtree 44 um away from its clock gate, which the
+flow no longer does (commit 56bb78f). The history of the routed tops is
+in `runs/`.
 
 A lane trial of the same flow (lane-12, `runs/top_eleventh_route.rst`)
 brought every tree buffer's input under 75 ps at SS, as revision B asks
