@@ -309,9 +309,11 @@ repaired on lane-12's sign-off extraction and extracted setup +7.7 ps at
 SS, hold +0.8 ps at FF and 13 pins over 75 ps after routing its changed
 nets (lane-11's single round: +8.4 ps, +4.0 ps and 29 pins). Its second
 round, on the first round's extraction, added 121 cells, resized 5 and
-moved 4 start cells, and its detailed route began from 1,567 markers and
-had not ended when this record was written, so it has no extraction and no
-sign-off run.
+moved 4 start cells. Its detailed route began from 1,567 markers, was at
+150 when it stopped with DRT-1231 on a pin of ``u_queue.entries[134]``, an
+unchanged register, and the round's retry, which destroys that cell's nets
+and routes again, was stopped at the end of the session's time, so the round
+has no extraction and no sign-off run.
 
 ``make project-checks`` on top-27 passes the scan shift of all 20 chains,
 SLVT share (7.4%), hold buffers (4.30%), the revision B constraints and the
