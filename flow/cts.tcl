@@ -489,6 +489,15 @@ for {set round 0} {$round < ([llength $lanes] ? 0 : 8)} {incr round} {
         set far [lrange [lsort -real -decreasing -index 0 $loads] 0 [expr {[llength $loads] / 2 - 1}]]
         set x [expr {[tcl::mathop::+ {*}[lmap load $far { lindex $load 1 }]] / double([llength $far]) / $dbu}]
         set y [expr {[tcl::mathop::+ {*}[lmap load $far { lindex $load 2 }]] / double([llength $far]) / $dbu}]
+        # A single far load gets its buffer half way along the wire. Put at the load itself, the buffer left the
+        # driver's wire as long as before, and the next round split it again: in the lane trial of top-27's flow the
+        # port buffer's 107 um wire to clkbuf_0_clk got five BUFx12f stacked beside clkbuf_0_clk, 82 ps more
+        # insertion on that branch alone (tree-stage hold -136.9 ps, where lane-11 had -56.2 ps) and the mean
+        # register latency rose from 242.5 to 311.7 ps at SS on the placement estimate.
+        if {[llength $far] == 1} {
+            set x [expr {($x + $driver_x / double($dbu)) / 2.0}]
+            set y [expr {($y + $driver_y / double($dbu)) / 2.0}]
+        }
         set pins [lmap load $far { lindex $load 3 }]
         insert_buffer -load_pins $pins -buffer_cell BUFx12f_ASAP7_75t_L -buffer_name clkbuf_split_$split -location [list $x $y]
         incr split
