@@ -22,6 +22,7 @@ module rfe_bounds (
     CLAIM,
     GAP,
     TAKE,
+    READ,
     DONE
   } access_state_t;
 
@@ -45,7 +46,8 @@ module rfe_bounds (
         IDLE:    state <= access_valid ? CLAIM : IDLE;
         CLAIM:   state <= GAP;
         GAP:     state <= TAKE;
-        TAKE:    state <= DONE;
+        TAKE:    state <= READ;
+        READ:    state <= DONE;
         default: state <= IDLE;
       endcase
     end
@@ -93,8 +95,15 @@ module rfe_bounds (
     .rdata(read_y)
   );
 
-  // The read-back is on the SRAM output while the access is done, and the register block captures it
-  assign access_rdata = held_y ? read_y : read_x;
+  // The read-back is taken from the SRAM output beside the table, and the register block captures it while the access is done
+  // Taken from the SRAM output directly, the y table's read data crossed the die into the register block's read-back
+  // at -28.1 ps at SS in top-27's sign-off run. The SRAM output holds the access's word in READ, the cycle after TAKE,
+  // whatever the dispatcher reads in it, since a read there changes the output only after READ's closing edge.
+  always_ff @(posedge clk) begin
+    if (state == READ) begin
+      access_rdata <= held_y ? read_y : read_x;
+    end
+  end
 
   // Assertions wait for the first reset, because random-start runs begin
   // with arbitrary state. The flag is read by assertions only, so synthesis

@@ -359,8 +359,24 @@ module rfe_top (
   logic unused_inputs;
   assign unused_inputs = ^{axi_rlast, scan_in[3:0]};
 
+  // Each edge store's idle flag is registered beside it, as the lanes' are
+  // Lane 0's edge-store busy flag crossed the die into the register block's read-back: -55.2 ps at SS in top-27's
+  // sign-off run, the design's worst path. A store turns busy only by taking a lane's edge request, which the lane
+  // makes while it holds a queue entry, so the dispatcher's credits are short from before the store turns busy until
+  // after it; the engine is never seen idle a cycle late while a store is busy, and the clear's assertion below
+  // checks the stores' own flags.
+  logic [3:0] store_idle_seen;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      store_idle_seen <= 4'd0;
+    end else begin
+      store_idle_seen <= store_idle;
+    end
+  end
+
   // Nothing may be in flight for a clear
-  assign engine_idle = credits_full & (&lane_idle) & (&store_idle) & reads_none;
+  assign engine_idle = credits_full & (&lane_idle) & (&store_idle_seen) & reads_none;
 
   assign scan_out[3:0] = 4'd0;
 
@@ -592,6 +608,14 @@ module rfe_top (
     if (reset_seen && core_rst_n && ctl_clear) begin
       assert (&ctl_idle);
       assert (&store_idle);
+    end
+  end
+
+  // A store turns busy only while the dispatcher's credits are short, so the engine's idle flag is low in the cycle
+  // in which a store's registered idle flag still reads idle
+  always_ff @(posedge clk) begin
+    if (reset_seen && core_rst_n) begin
+      assert (!((|(store_idle_seen & ~store_idle)) && credits_full));
     end
   end
 

@@ -1,7 +1,7 @@
 RTL changes after the freeze
 ===========================
 
-The RTL was frozen at commit d55f37f. Ten changes have been made since,
+The RTL was frozen at commit d55f37f. Eleven changes have been made since,
 each with its reason in its commit message. Commit 47160ee adds the fill
 transport stage to the top, after top-14's sign-off run missed setup by
 325.6 ps at SS on the fill paths. Commit a1dc196 opens the dispatcher's
@@ -67,6 +67,20 @@ four-state run on 9a17d39; on 8d7a7f7 the top's sign-off run gave bench
 lane-11 are built from d55f37f's lane sources; top-15 is built from
 47160ee, top-17 from a316573, top-18 from 72873cd, top-19 from e20bd52,
 top-20 from 1b86ddf, top-21 to top-23 from 6f431c7, top-24 from
-94a0453, and top-25 and top-26 from 8d7a7f7. A later RTL
-change needs a reason from a report, a review finding or a failing test,
-named in its commit message.
+94a0453, and top-25 and top-26 from 8d7a7f7. The eleventh
+change answers top-27's sign-off run, whose two worst setup groups at SS
+ran from top units across the die into the register block's read-back:
+each edge store's idle flag is registered beside the store before the
+engine's idle flag, as the lanes' already are (-55.2 ps from lane 0's
+edge-store ``busy``), and the bounds table takes a register access's read
+data from its SRAM output into a register beside it, in a new ``READ`` state
+between ``TAKE`` and ``DONE`` (-28.1 ps from the y table's read data). A new
+assertion in the top checks that a store turns busy only while the
+dispatcher's credits are short, so that the engine is never seen idle a
+cycle late; it fires in the bench when ``credits_full`` is held high. The
+top smoke test's bounds read-backs against a request stream fail 22 checks
+when the read data is taken in ``TAKE`` instead. On the changed RTL the
+bench passed 16 of 16 at the same row rate and latencies, mutants 30 of 30
+and 18 of 20, coverage 100%, the four-state run and the top smoke test
+(2,126 checks) passed. A later RTL change needs a reason from a report, a
+review finding or a failing test, named in its commit message.
