@@ -352,6 +352,45 @@ foreach inst [expr {[llength $lanes] ? [$block getInsts] : {}}] {
         -buffer_name clkbuf_gate_[incr gate_splits] -location $location
     puts "rfe: [$inst getName] [format %.1f $distance] um from [[$driver getInst] getName], wire split at $location"
 }
+
+# At a level with lanes, do the same for each register that the tree builder hung on a net of tree buffers, over
+# 50 um from the net's driver
+# Such a register stands one buffer shallower than the registers under its sibling leaf buffers, and its branch
+# loads the whole net: on top-28's tree, clkbuf_4_15__f_clk_regs drove eight leaf buffers and an SRAM's buffer in
+# the west column and lane_fill_valid[0] 150 um east of it, and the placement estimate gave 260.2 ps at that
+# register's clock pin and up to 240.2 ps at the leaf buffers' inputs (top-27: lane_fill_valid[1] at 71.6 ps at TT
+# once routed, over the register limit of 60 ps). The buffer half way cuts the wire and puts the register at the
+# depth of its siblings' registers.
+set register_splits 0
+foreach inst [expr {[llength $lanes] ? [$block getInsts] : {}}] {
+    if {![regexp {^(clkbuf|delaybuf)_} [$inst getName]] || [$inst findITerm Y] eq "NULL"} continue
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL"} continue
+    set buffers 0
+    set registers {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set load [$iterm getInst]
+        if {[regexp {^(clkbuf|delaybuf)_} [$load getName]]} {
+            incr buffers
+        } elseif {[regexp {^(SDFH|DFF)} [[$load getMaster] getName]]} {
+            lappend registers $iterm
+        }
+    }
+    if {!$buffers} continue
+    lassign [[$inst findITerm Y] getAvgXY] found driver_x driver_y
+    foreach iterm $registers {
+        lassign [$iterm getAvgXY] found x y
+        set distance [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu)}]
+        if {$distance <= 50.0} continue
+        set location [list [expr {($x + $driver_x) / 2.0 / $dbu}] [expr {($y + $driver_y) / 2.0 / $dbu}]]
+        set name [[$iterm getInst] getName]
+        insert_buffer -load_pins [get_pins "$name/[[$iterm getMTerm] getName]"] -buffer_cell BUFx12f_ASAP7_75t_L \
+            -buffer_name clkbuf_register_[incr register_splits] -location $location
+        puts "rfe: $name [format %.1f $distance] um from [$inst getName], on a net of $buffers tree buffers,\
+            wire split at $location"
+    }
+}
 detailed_placement
 
 # Hang each SRAM on the net above the nearest leaf buffer, through a buffer of its own
