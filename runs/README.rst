@@ -470,6 +470,16 @@ cells' area, taps and buffers included.
      - 0 (global route)
      - 0 (router), 0 (deck)
      - 4,839
+   * - lane-13
+     - d55f37f, lane-11's placement, flow of 80f60d4 (lane-12's flow, no
+       clock gate's buffer moved, single-load splits half way)
+     - sign-off, PASS
+     - +10.7
+     - 0
+     - +5.6 (fast)
+     - 0 (global route)
+     - 0 (router; 227 markers of the tree's double-spacing rule), 0 (deck)
+     - 4,824
    * - top-27
      - 8d7a7f7, lane-11's layout with its views written again, flow of
        b0ce78b
