@@ -98,6 +98,33 @@ if {$::env(CHECK_CLOCKS) eq "propagated"} {
     puts "flat_timing: note, clocks are ideal because no tree is built yet"
 }
 
+# Report the mean clock arrival that the constraints' port budgets count from, over the top's own registers and over
+# the lanes' registers apart, and the register that they chose as the reference, since read flat the mean takes in
+# the lanes' registers, which the top's sign-off run sees only through the lanes' views
+if {$::env(CHECK_CLOCKS) eq "propagated"} {
+    foreach clock {clk lite_clk} {
+        lassign [::clock_arrival::measure $clock] name pins means
+        set sums {top 0.0 lanes 0.0}
+        set counts {top 0 lanes 0}
+        dict for {pin corners} $pins {
+            set part [expr {[string match u_lane* [sta::get_full_name $pin]] ? "lanes" : "top"}]
+            dict for {scene time} $corners {
+                dict set sums $part [expr {[dict get $sums $part] + $time}]
+                dict incr counts $part
+            }
+        }
+        set parts {}
+        foreach part {top lanes} {
+            set count [dict get $counts $part]
+            lappend parts [expr {$count ? [format "%s %.1f ps over %d" $part \
+                [sta::time_sta_ui [expr {[dict get $sums $part] / $count}]] $count] : "$part none"}]
+        }
+        set chosen [lsearch -inline -glob [array names ::clock_arrival::chosen] "$name,*"]
+        puts "flat_timing: $name mean register clock arrival [join $parts {, }], reference\
+            [expr {$chosen ne "" ? [lindex [split $chosen ,] 1] : "none"}]"
+    }
+}
+
 # Report the worst slack, and the worst paths across a lane boundary
 set boundary [get_pins -of_objects $lanes]
 set misses 0

@@ -490,6 +490,15 @@ cells' area, taps and buffers included.
      - M2 34, M4 136, M6 85 (first global route; M3 64,908 and M5 8,997 over the lanes, top-26: 70,094 and 4,066)
      - 0 (router), 0 (deck)
      - 5,450
+   * - top-28
+     - ea95839, lane-13's layout and views, flow of 1429250
+     - sign-off, after two closing rounds and the port-skew trim
+     - -5.9
+     - -16
+     - +2.8 (fast)
+     - M2 6, M4 28, M6 26 (first global route; M3 68,739 and M5 5,530 over the lanes)
+     - 0 (router), 0 (deck)
+     - 5,491
 
 Lane-1 to lane-4 and top-1 to top-3 ran on the RTL of their commit with
 the flow as it stood then; the records below say what changed between
@@ -548,7 +557,8 @@ Records:
 - ``top_ninth_route.rst``: the fill-data copies placed beside their lanes' pins, the scan limit that keeps them in pairs, and the flow's thread counts (top-25 and its trials)
 - ``top_tenth_route.rst``: ``make signoff`` from a clean clone (top-26, both revisions and the project's checks) and the crossings straightened over the lanes (trial 27a)
 - ``top_eleventh_route.rst``: the lane's views written before it is timed, the tree's leaf clusters regrouped and its gated subtrees delayed, the M6 clearance round the lanes, the clock wires kept through the closing rounds, and the lane's tree sized on its routed estimate (top-27, lane-12 trial)
-- ``rtl_changes.rst``: the ten RTL changes after the freeze, each with the run that asked for it
+- ``top_twelfth_route.rst``: the lane's tree rebuilt (lane-13, the splitting fault behind the trial's latency), two read-back registers, registers on the tree's trunk nets, and the cause of the top's signal slew (top-28)
+- ``rtl_changes.rst``: the eleven RTL changes after the freeze, each with the run that asked for it
 
 Open at placement
 -----------------

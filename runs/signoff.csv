@@ -19,34 +19,34 @@ rfe_lane-revb,bench_edge_latency_cycles,16
 rfe_lane-revb,bench_equal_vector_rows_per_kcycle,670
 rfe_lane-revb,bench_hit_latency_cycles,11
 rfe_lane-revb,bench_rows_per_kcycle,753
-rfe_lane-revb,cell_area_um2,4965.98
+rfe_lane-revb,cell_area_um2,4972.86
 rfe_lane-revb,core_area_um2,20027.1
 rfe_lane-revb,die_area_um2,20344.3
 rfe_lane-revb,excepted_endpoints,0
 rfe_lane-revb,exceptions,2
-rfe_lane-revb,hold_slack_ns,0.004049
+rfe_lane-revb,hold_slack_ns,0.009295
 rfe_lane-revb,period_ns,0.909
-rfe_lane-revb,power_mw,37.0683
-rfe_lane-revb,setup_slack_ns,0.008362
+rfe_lane-revb,power_mw,37.0483
+rfe_lane-revb,setup_slack_ns,0.013212
 rfe_lane-revb,synth_cells,24598
 rfe_lane-revb,timed_endpoints,23698
-rfe_lane-revb,wire_length_um,206593
+rfe_lane-revb,wire_length_um,206803
 rfe_top,bench_edge_latency_cycles,16
 rfe_top,bench_equal_vector_rows_per_kcycle,670
 rfe_top,bench_hit_latency_cycles,11
 rfe_top,bench_rows_per_kcycle,753
-rfe_top,cell_area_um2,5449.92
+rfe_top,cell_area_um2,5490.58
 rfe_top,core_area_um2,114452
 rfe_top,die_area_um2,115229
 rfe_top,excepted_endpoints,20
 rfe_top,exceptions,3
-rfe_top,hold_slack_ns,0.004091
+rfe_top,hold_slack_ns,0.002845
 rfe_top,period_ns,0.909
-rfe_top,power_mw,194.323
-rfe_top,setup_slack_ns,-0.055248
-rfe_top,synth_cells,23516
-rfe_top,timed_endpoints,26144
-rfe_top,wire_length_um,528102
+rfe_top,power_mw,195.398
+rfe_top,setup_slack_ns,-0.00589
+rfe_top,synth_cells,23587
+rfe_top,timed_endpoints,26276
+rfe_top,wire_length_um,519957
 rfe_top-revb,bench_edge_latency_cycles,16
 rfe_top-revb,bench_equal_vector_rows_per_kcycle,670
 rfe_top-revb,bench_hit_latency_cycles,11

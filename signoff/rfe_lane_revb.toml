@@ -10,14 +10,14 @@ gds = "build/rfe_lane_revb/final/6_final.gds"
 [frozen]
 start = "build/rfe_lane/final/6_final.odb"
 keep = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
-# The start cells that the ECO run on lane-11 moved (34), written by eco/frozen_except.py from the ECO stage's list
+# The start cells that the ECO run on lane-13 moved or turned (29), written by eco/frozen_except.py
 except = [
-  "_25261_", "_26206_", "_28130_", "_28140_", "_28377_", "_29067_", "_29253_", "_29316_", "_29793_", "_29949_",
-  "_30733_", "_31580_", "place11556", "_36980_", "_39325_", "_40448_", "hold16380", "hold16371", "hold16374",
-  "hold16261", "hold16264", "hold16059", "hold15928", "place13445", "place13512", "place12510", "place14434",
-  "hold16945", "hold16952", "hold17029", "hold17037", "hold17110", "hold17113", "wire20894",
+  "hold16540", "_26206_", "hold16594", "_28140_", "_28377_", "hold16719", "_29067_", "_29253_", "_29316_",
+  "_29793_", "_29949_", "_30733_", "place11556", "_33547_", "_35815_", "_35854_", "_36662_", "_36980_", "_39325_",
+  "place14338", "place14335", "_40448_", "hold16074", "hold16019", "place13286", "place13755", "hold16951",
+  "hold17145", "wire20910",
 ]
-reason = "legalizing revision B's new and resized cells moved these 34 start cells, which the ECO stage records; every other unchanged start cell stayed locked"
+reason = "legalizing revision B's new and resized cells moved or turned these 29 start cells, which the ECO stage records; every other unchanged start cell stayed locked"
 
 [[allow]]
 what = "constant_output"
