@@ -1,7 +1,7 @@
 RTL changes after the freeze
 ===========================
 
-The RTL was frozen at commit d55f37f. Eleven changes have been made since,
+The RTL was frozen at commit d55f37f. Twelve changes have been made since,
 each with its reason in its commit message. Commit 47160ee adds the fill
 transport stage to the top, after top-14's sign-off run missed setup by
 325.6 ps at SS on the fill paths. Commit a1dc196 opens the dispatcher's
@@ -84,3 +84,17 @@ bench passed 16 of 16 at the same row rate and latencies, mutants 30 of 30
 and 18 of 20, coverage 100%, the four-state run and the top smoke test
 (2,126 checks) passed. A later RTL change needs a reason from a report, a
 review finding or a failing test, named in its commit message.
+
+The twelfth change takes the bounds table's read data into its held write
+data register in ``READ`` instead of a register of its own: top-28, built
+on the eleventh, put 4,822 flops on the top's three ``clk`` chains, which
+its scan stage stitched at 1,606, 1,608 and 1,608 flops against the
+specification's 1,600 (``rfe: warning, chain 0 holds 1606 flops, over the
+limit of 1600``). A write is done at ``TAKE``'s edge, so the write data is
+free by ``READ``. With 28 flops fewer the three chains hold about 1,598
+each. The bench passed 16 of 16 at the same figures, mutants 30 of 30 and
+18 of 20, coverage 100%, the four-state run, and the top smoke test 2,126
+checks, which fail 22 when the read data is taken in ``TAKE`` instead. The
+same commit puts ``clk`` at mid-height on the west edge, as the floorplan
+plan has it (top-24 to top-28 had it 18.5 um lower, below the keep-out's
+port gap).

@@ -105,10 +105,13 @@ top-26 and has not been rebuilt on top-28.
 
 ## RTL freeze
 
-The RTL was frozen at commit d55f37f. Eleven changes have been made since,
+The RTL was frozen at commit d55f37f. Twelve changes have been made since,
 each answering a sign-off or closing run and named with its reason in its
-commit message and in `runs/rtl_changes.rst`. The lane's RTL is unchanged,
-and the top is built from commit ea95839.
+commit message and in `runs/rtl_changes.rst`. The lane's RTL is unchanged.
+Top-28 is built from the eleventh (commit ea95839); the twelfth, which
+brings the top's `clk` chains back under 1,600 flops, and the floorplan's
+`clk` pin at mid-height came after it and have not been built, so `make`
+from a clean clone now builds a top that differs from top-28.
 
 ## Using the repository
 
