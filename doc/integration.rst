@@ -497,17 +497,17 @@ Every arc is within the tolerance of 1 ps at every corner.
      - 794
      - 0
      - 0.000
-     - ``disp_data[12]``, fall
+     - ``disp_data[15]``, rise
    * - hold
      - 794
      - 0
      - 0.000
-     - ``disp_data[102]``, fall
+     - ``disp_data[128]``, rise
    * - clock to output
      - 720
      - 0
      - 0.000
-     - ``edge_req_fixed[12]``, fall
+     - ``edge_req_side[0]``, fall
 
 .. list-table:: Typical corner, TT.spef
    :header-rows: 1
@@ -522,17 +522,17 @@ Every arc is within the tolerance of 1 ps at every corner.
      - 794
      - 0
      - 0.000
-     - ``disp_data[5]``, rise
+     - ``disp_data[41]``, rise
    * - hold
      - 794
      - 0
      - 0.000
-     - ``disp_data[107]``, fall
+     - ``disp_data[114]``, fall
    * - clock to output
      - 720
      - 0
      - 0.000
-     - ``edge_req_high[0]``, rise
+     - ``row_data[115]``, fall
 
 .. list-table:: Fast corner, FF.spef
    :header-rows: 1
@@ -547,17 +547,17 @@ Every arc is within the tolerance of 1 ps at every corner.
      - 794
      - 0
      - 0.000
-     - ``ctl_clear``, rise
+     - ``disp_data[16]``, rise
    * - hold
      - 794
      - 0
      - 0.000
-     - ``disp_data[13]``, fall
+     - ``disp_data[101]``, fall
    * - clock to output
      - 720
      - 0
      - 0.000
-     - ``row_data[0]``, rise
+     - ``row_data[156]``, rise
 
 .. End of the lane timing view check.
 
