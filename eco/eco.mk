@@ -13,9 +13,9 @@ define rfe_eco_stage
 endef
 
 # Layout and GDS from revision A's final layout: level, lane libraries at the slow and fast corners, lane GDS and LEF
-# The first round repairs on revision A's extraction and times its new nets without wires. The second repairs what
-# routing left, on the first round's own extraction, and routes again only what it changes (at a level with lanes,
-# every signal net but the clock tree's). The lane's single round left 24 signal pins from 75.9 to 82.0 ps at SS,
+# The first round repairs on revision A's extraction and times its new nets without wires. The second and third repair
+# what routing left, each on the round before's own extraction, and route again only what they change (at a level
+# with lanes, every signal net but the clock tree's). The lane's single round left 24 signal pins from 75.9 to 82.0 ps at SS,
 # on nets that it had repaired to 67.5 ps before they had wires.
 define rfe_eco_level
 build/$(1)_revb/eco1/6_eco.odb: RFE_ECO_VARIABLES = RFE_INPUT=build/$(1)/final/6_final.odb RFE_REVISION=B \
@@ -25,12 +25,22 @@ build/$(1)_revb/eco1/6_eco.odb: build/$(1)/final/6_final.odb eco/eco.tcl flow/li
 	@mkdir -p build/$(1)_revb/eco1
 	$$(call rfe_eco_stage,$(1),eco/eco.tcl,build/$(1)_revb/logs/eco.log)
 
-build/$(1)_revb/final/6_final.odb: RFE_ECO_VARIABLES = RFE_INPUT=build/$(1)_revb/eco1/6_eco.odb RFE_REVISION=B2 \
-  RFE_OUTPUT=build/$(1)_revb/final/6_final.odb RFE_SDC=eco/constraints/$(1)_func.sdc RFE_BUILD=build/$(1)_revb/eco2 \
+build/$(1)_revb/eco2/6_eco.odb: RFE_ECO_VARIABLES = RFE_INPUT=build/$(1)_revb/eco1/6_eco.odb RFE_REVISION=B2 \
+  RFE_OUTPUT=build/$(1)_revb/eco2/6_eco.odb RFE_SDC=eco/constraints/$(1)_func.sdc RFE_BUILD=build/$(1)_revb/eco2 \
   RFE_SPEF_DIR=build/$(1)_revb/eco1 RFE_SLOW_LIBS="$$(RFE_SLOW_LIBS) $(2)" RFE_FAST_LIBS="$$(RFE_FAST_LIBS) $(3)"
-build/$(1)_revb/final/6_final.odb: build/$(1)_revb/eco1/6_eco.odb
+build/$(1)_revb/eco2/6_eco.odb: build/$(1)_revb/eco1/6_eco.odb
 	@mkdir -p build/$(1)_revb/eco2
 	$$(call rfe_eco_stage,$(1),eco/eco.tcl,build/$(1)_revb/logs/eco2.log)
+
+# A third round, as the second, on the second round's extraction
+# On lane-13 the second round left three signal pins over 75 ps at SS, by 0.17 to 0.38 ps, on nets that it had
+# repaired to 67.5 ps on the first round's extraction.
+build/$(1)_revb/final/6_final.odb: RFE_ECO_VARIABLES = RFE_INPUT=build/$(1)_revb/eco2/6_eco.odb RFE_REVISION=B3 \
+  RFE_OUTPUT=build/$(1)_revb/final/6_final.odb RFE_SDC=eco/constraints/$(1)_func.sdc RFE_BUILD=build/$(1)_revb/eco3 \
+  RFE_SPEF_DIR=build/$(1)_revb/eco2 RFE_SLOW_LIBS="$$(RFE_SLOW_LIBS) $(2)" RFE_FAST_LIBS="$$(RFE_FAST_LIBS) $(3)"
+build/$(1)_revb/final/6_final.odb: build/$(1)_revb/eco2/6_eco.odb
+	@mkdir -p build/$(1)_revb/eco3
+	$$(call rfe_eco_stage,$(1),eco/eco.tcl,build/$(1)_revb/logs/eco3.log)
 	RFE_START=build/$(1)/final/6_final.odb RFE_RESULT=$$@ RFE_OUT=build/$(1)_revb/moved.txt \
 	  openroad -no_init -exit eco/moved_cells.tcl > build/$(1)_revb/logs/moved.log 2>&1 \
 	  || { tail -n 20 build/$(1)_revb/logs/moved.log; exit 1; }
@@ -70,6 +80,7 @@ $(RFE_REVB_VIEWS) &: build/rfe_lane_revb/final/6_final.odb flow/lane_views.tcl c
 # The top's ECO routes on twelve threads, as the top's own detailed route does, the lane's on three; private, so that
 # the lane's ECO keeps three when make builds it for the top's
 build/rfe_top_revb/eco1/6_eco.odb: private RFE_ECO_THREADS = 12
+build/rfe_top_revb/eco2/6_eco.odb: private RFE_ECO_THREADS = 12
 build/rfe_top_revb/final/6_final.odb: private RFE_ECO_THREADS = 12
 
 # The top's sign-off run reads the lane's

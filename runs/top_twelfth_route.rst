@@ -384,3 +384,45 @@ Its sign-off run (recorded) gives SIGNOFF OPEN with 28 checks passing, open
 only on electrical: three signal pins over 75 ps at SS, by 0.17 to
 0.38 ps (``_39295_/B`` 75.38 ps); no pin of revision A's tree is over (lane-11's
 revision B: 29 pins up to 94.1 ps, five of them on the tree).
+
+After top-28
+------------
+
+Commit 3923413 brings the top's ``clk`` chains back under 1,600 flops and
+puts ``clk`` at mid-height. A top built from it by ``make`` (top-29, in a
+scratch checkout) stitched its three ``clk`` chains at 1,598 flops each and
+passes the floorplan check on its placement, ``clk at mid-height`` and the
+chain lengths included. Its stages so far:
+
+.. list-table:: Top-29 by stage (top-28 in parentheses)
+   :header-rows: 1
+
+   * - stage
+     - setup SS
+     - TNS
+     - hold FF
+   * - tree, after repair (placement estimate)
+     - +1.8 ps (-22.7)
+     - 0
+     - -24.5 ps (+9.2)
+   * - finish, extracted
+     - -99.1 ps (-70.1)
+     - -1,336 ps (-900)
+     - -74.7 ps (-26.6); -73.3 ps at SS too
+   * - first closing round, extracted
+     - -48.5 ps (-43.9)
+     - -414 ps (-109)
+     - -4.0 ps, 5 endpoints (-1.4 ps, 3)
+
+Its finish stage missed hold at SS and FF on the ``req_data`` ports into
+the dispatcher's request registers (-73.3 ps at SS), which the first
+closing round repaired, and setup from ``req_valid`` into the dispatcher's
+ready flag (-99.1 ps); the first round's detailed route left two markers.
+The run had not reached its second closing round at this record's last
+update, and it has no sign-off run.
+
+The revision B ECO now runs a third round, as the second, on the second
+round's extraction (``eco/eco.mk``). On lane-13's revision B it added 32
+cells and changed 438 nets; its detailed route stood at 15 markers after
+its fourth iteration at this record's last update, and it has no sign-off
+run. The recorded revision B of lane-13 above is the two-round ECO.

@@ -96,11 +96,13 @@ fault in the tree stage's net splitting that had added 82 ps to one branch
 of the lane trial was found and fixed. The history of the routed tops is in
 `runs/`.
 
-Revision B runs as a scripted ECO in two rounds on revision A's final
-layout, the second on the first round's extraction, keeping the wires of
-every clock net that it leaves alone. On lane-13 it moved 29 start cells
-(0.08%) and gives SIGNOFF OPEN only on 3 signal pins of up to 75.38 ps
-against 75 ps (`runs/top_twelfth_route.rst`). Revision B of the top is recorded on
+Revision B runs as a scripted ECO on revision A's final layout, each
+round after the first on the round before's extraction, keeping the wires
+of every clock net that it leaves alone. In two rounds on lane-13 it moved
+29 start cells (0.07%) and gives SIGNOFF OPEN only on 3 signal pins of up
+to 75.38 ps against 75 ps (`runs/top_twelfth_route.rst`). `make` now runs
+a third round for those pins; on lane-13 it had not finished routing at
+the last update of this file, and it has no sign-off run. Revision B of the top is recorded on
 top-26 and has not been rebuilt on top-28.
 
 ## RTL freeze
