@@ -413,16 +413,44 @@ chain lengths included. Its stages so far:
      - -48.5 ps (-43.9)
      - -414 ps (-109)
      - -4.0 ps, 5 endpoints (-1.4 ps, 3)
+   * - second closing round, extracted
+     - -116.8 ps (-5.9)
+     - -347 ps (-15.6)
+     - +3.2 ps (+2.8)
 
 Its finish stage missed hold at SS and FF on the ``req_data`` ports into
 the dispatcher's request registers (-73.3 ps at SS), which the first
 closing round repaired, and setup from ``req_valid`` into the dispatcher's
 ready flag (-99.1 ps); the first round's detailed route left two markers.
-The run had not reached its second closing round at this record's last
-update, and it has no sign-off run.
+Its second closing round extracted -116.8 ps after its own estimate of
+-18.3 ps and left one router marker, so top-29 is worse than top-28 on
+setup; the cause has not been traced, and the move of ``clk``, which
+changes the whole tree, is the first suspect. It has no sign-off run.
 
 The revision B ECO now runs a third round, as the second, on the second
 round's extraction (``eco/eco.mk``). On lane-13's revision B it added 32
-cells and changed 438 nets; its detailed route stood at 15 markers after
-its fourth iteration at this record's last update, and it has no sign-off
-run. The recorded revision B of lane-13 above is the two-round ECO.
+cells, changed 438 nets and moved no further start cell, and its detailed
+route ended with no marker after holding at 15 through its third to fifth
+iterations. Its sign-off run (recorded) gives SIGNOFF PASS with 29 checks:
+
+.. list-table:: Lane revision B, sign-off
+   :header-rows: 1
+
+   * - figure
+     - two rounds
+     - three rounds
+   * - setup, SS
+     - +13.2 ps
+     - +13.4 ps
+   * - hold, FF (10 ps uncertainty)
+     - +9.3 ps
+     - +8.1 ps
+   * - signal pins over 75 ps, SS
+     - 3, up to 75.38 ps
+     - 0
+   * - start cells moved or turned
+     - 29
+     - 29
+   * - verdict
+     - OPEN, 28 checks
+     - PASS, 29 checks

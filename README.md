@@ -16,9 +16,9 @@ OPEN with 26 checks passing: it misses setup at SS by 5.9 ps on 3
 endpoints, and signal slew is over on 333 pins; hold, clock-pin slew,
 port-register skew, routing, DRC, LVS and drop pass. Its three `clk` scan
 chains hold 1,606 to 1,608 flops against the specification's 1,600, and
-the project's clock-tree slew and flat timing checks fail. Revision B of the lane
-misses its 75 ps slew limit on 3 pins by under 0.4 ps; revision B of the
-top has not been rebuilt on top-28. Every open item is listed in
+the project's clock-tree slew and flat timing checks fail. Revision B of the
+lane gives SIGNOFF PASS (29 checks); revision B of the top has not been
+rebuilt on top-28. Every open item is listed in
 `signoff/pending` with its figure, and the table below gives the state of
 each target.
 
@@ -96,14 +96,15 @@ fault in the tree stage's net splitting that had added 82 ps to one branch
 of the lane trial was found and fixed. The history of the routed tops is in
 `runs/`.
 
-Revision B runs as a scripted ECO on revision A's final layout, each
-round after the first on the round before's extraction, keeping the wires
-of every clock net that it leaves alone. In two rounds on lane-13 it moved
-29 start cells (0.07%) and gives SIGNOFF OPEN only on 3 signal pins of up
-to 75.38 ps against 75 ps (`runs/top_twelfth_route.rst`). `make` now runs
-a third round for those pins; on lane-13 it had not finished routing at
-the last update of this file, and it has no sign-off run. Revision B of the top is recorded on
-top-26 and has not been rebuilt on top-28.
+Revision B runs as a scripted ECO in three rounds on revision A's final
+layout, each round after the first on the round before's extraction,
+keeping the wires of every clock net that it leaves alone. On lane-13 it
+moved 29 start cells (0.07%); after two rounds 3 signal pins stood 0.17 to
+0.38 ps over 75 ps, and after the third the lane's revision B gives SIGNOFF
+PASS with 29 checks, setup +13.4 ps at SS and hold +8.1 ps at FF with
+revision B's 10 ps hold uncertainty (`runs/top_twelfth_route.rst`, recorded in
+`runs/signoff.csv`). Revision B of the top is recorded on top-26 and has
+not been rebuilt on top-28.
 
 ## RTL freeze
 
