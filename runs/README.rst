@@ -499,6 +499,15 @@ cells' area, taps and buffers included.
      - M2 6, M4 28, M6 26 (first global route; M3 68,739 and M5 5,530 over the lanes)
      - 0 (router), 0 (deck)
      - 5,491
+   * - top-29 (trial)
+     - 3923413, lane-13's layout and views, in a scratch checkout
+     - second closing round, not signed off
+     - -116.8
+     - -347
+     - +3.2 (fast)
+     - not read
+     - 1 (router, second closing round)
+     - not read
 
 Lane-1 to lane-4 and top-1 to top-3 ran on the RTL of their commit with
 the flow as it stood then; the records below say what changed between

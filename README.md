@@ -113,8 +113,11 @@ each answering a sign-off or closing run and named with its reason in its
 commit message and in `runs/rtl_changes.rst`. The lane's RTL is unchanged.
 Top-28 is built from the eleventh (commit ea95839); the twelfth, which
 brings the top's `clk` chains back under 1,600 flops, and the floorplan's
-`clk` pin at mid-height came after it and have not been built, so `make`
-from a clean clone now builds a top that differs from top-28.
+`clk` pin at mid-height came after it, so `make` from a clean clone now
+builds a top that differs from top-28. Built so in a scratch checkout
+(top-29), that top has 1,598 flops a chain and `clk` at mid-height, but
+missed setup by 116.8 ps after its closing rounds; it has no sign-off run
+(`runs/top_twelfth_route.rst`).
 
 ## Using the repository
 
