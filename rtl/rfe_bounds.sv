@@ -66,22 +66,7 @@ module rfe_bounds (
       held_write <= access_write;
       held_y <= access_y;
       held_entry <= access_entry;
-    end
-  end
-
-  // The held write data, and then the read-back
-  // The read-back is taken from the SRAM output into this register beside the table, and the register block
-  // captures it while the access is done. Taken from the SRAM output directly, the y table's read data crossed the
-  // die into the register block's read-back at -28.1 ps at SS in top-27's sign-off run. The SRAM output holds the
-  // access's word in READ, the cycle after TAKE, whatever the dispatcher reads in it, since a read there changes the
-  // output only after READ's closing edge. A write is done at TAKE's edge, so the write data is free by READ; a
-  // register of its own for the read data put 28 more flops on the top's three clk chains, which then held 1,606 to
-  // 1,608 flops against the specification's 1,600 (top-28).
-  always_ff @(posedge clk) begin
-    if (state == CLAIM) begin
       held_wdata <= access_wdata;
-    end else if (state == READ) begin
-      held_wdata <= held_y ? read_y : read_x;
     end
   end
 
@@ -110,7 +95,15 @@ module rfe_bounds (
     .rdata(read_y)
   );
 
-  assign access_rdata = held_wdata;
+  // The read-back is taken from the SRAM output beside the table, and the register block captures it while the access is done
+  // Taken from the SRAM output directly, the y table's read data crossed the die into the register block's read-back
+  // at -28.1 ps at SS in top-27's sign-off run. The SRAM output holds the access's word in READ, the cycle after TAKE,
+  // whatever the dispatcher reads in it, since a read there changes the output only after READ's closing edge.
+  always_ff @(posedge clk) begin
+    if (state == READ) begin
+      access_rdata <= held_y ? read_y : read_x;
+    end
+  end
 
   // Assertions wait for the first reset, because random-start runs begin
   // with arbitrary state. The flag is read by assertions only, so synthesis

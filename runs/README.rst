@@ -501,7 +501,7 @@ cells' area, taps and buffers included.
      - 5,491
    * - top-29 (trial)
      - 3923413, lane-13's layout and views, in a scratch checkout
-     - second closing round, not signed off
+     - second closing round, then the sign-off run's slack and clock checks alone (not recorded); reverted
      - -116.8
      - -347
      - +3.2 (fast)

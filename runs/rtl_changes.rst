@@ -1,7 +1,7 @@
 RTL changes after the freeze
 ===========================
 
-The RTL was frozen at commit d55f37f. Twelve changes have been made since,
+The RTL was frozen at commit d55f37f. Eleven changes stand since,
 each with its reason in its commit message. Commit 47160ee adds the fill
 transport stage to the top, after top-14's sign-off run missed setup by
 325.6 ps at SS on the fill paths. Commit a1dc196 opens the dispatcher's
@@ -98,3 +98,15 @@ checks, which fail 22 when the read data is taken in ``TAKE`` instead. The
 same commit puts ``clk`` at mid-height on the west edge, as the floorplan
 plan has it (top-24 to top-28 had it 18.5 um lower, below the keep-out's
 port gap).
+
+The twelfth change has been reverted, with the ``clk`` move. A top built
+from them in a scratch checkout (top-29) had its chains at 1,598 flops and
+passed the floorplan check, but its sign-off checks of slack and clocks,
+run on their own, missed setup by 116.8 ps at SS from
+``u_bounds.u_x_table.u_ram/rd_out[6]`` into the merged register, which now
+also drives the register block's read-back and so was placed away from the
+SRAMs, and port-register skew by up to 51.4 ps at FF on 67 of 394
+registers (``u_dispatch.request[41]``) under the tree that the moved ``clk``
+gave. The eleven changes stand, with the top's ``clk`` chains at 1,606 to
+1,608 flops; bringing them under 1,600 needs another way than this
+register, or 22 flops fewer elsewhere in the top.

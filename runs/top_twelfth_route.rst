@@ -454,3 +454,14 @@ iterations. Its sign-off run (recorded) gives SIGNOFF PASS with 29 checks:
    * - verdict
      - OPEN, 28 checks
      - PASS, 29 checks
+
+Top-29's sign-off checks of slack, clocks and electrical, run on their own
+on its final layout (not recorded), give setup -116.8 ps at SS on 16
+endpoints from ``u_bounds.u_x_table.u_ram/rd_out[6]`` into the merged
+read-back register, which also drives the register block's read-back and
+was placed away from the SRAMs; port-register skew over the limit at TT
+(14 registers, 46.0 ps) and FF (67 registers, 51.4 ps, at
+``u_dispatch.request[41]``), where its port-skew trim at SS had found 92
+over before and none after; and 385 signal pins over 100 ps. Both changes
+of commit 3923413 were reverted, so that ``make`` builds top-28 again, and
+the chain lengths and the ``clk`` pin stay open in ``signoff/pending``.

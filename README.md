@@ -108,16 +108,14 @@ not been rebuilt on top-28.
 
 ## RTL freeze
 
-The RTL was frozen at commit d55f37f. Twelve changes have been made since,
-each answering a sign-off or closing run and named with its reason in its
-commit message and in `runs/rtl_changes.rst`. The lane's RTL is unchanged.
-Top-28 is built from the eleventh (commit ea95839); the twelfth, which
-brings the top's `clk` chains back under 1,600 flops, and the floorplan's
-`clk` pin at mid-height came after it, so `make` from a clean clone now
-builds a top that differs from top-28. Built so in a scratch checkout
-(top-29), that top has 1,598 flops a chain and `clk` at mid-height, but
-missed setup by 116.8 ps after its closing rounds; it has no sign-off run
-(`runs/top_twelfth_route.rst`).
+The RTL was frozen at commit d55f37f. Eleven changes stand since, each
+answering a sign-off or closing run and named with its reason in its
+commit message and in `runs/rtl_changes.rst`. The lane's RTL is unchanged,
+and the top is built from commit ea95839. A twelfth change, which brought
+the top's `clk` chains under 1,600 flops, and a move of the `clk` pin to
+mid-height were built once in a scratch checkout (top-29) and reverted: the
+merged register missed setup by 116.8 ps and the moved tree missed port
+skew (`runs/rtl_changes.rst`).
 
 ## Using the repository
 
