@@ -424,8 +424,8 @@ closing round repaired, and setup from ``req_valid`` into the dispatcher's
 ready flag (-99.1 ps); the first round's detailed route left two markers.
 Its second closing round extracted -116.8 ps after its own estimate of
 -18.3 ps and left one router marker, so top-29 is worse than top-28 on
-setup; the cause has not been traced, and the move of ``clk``, which
-changes the whole tree, is the first suspect. It has no sign-off run.
+setup; the sign-off checks below name the paths. It has no full sign-off
+run.
 
 The revision B ECO now runs a third round, as the second, on the second
 round's extraction (``eco/eco.mk``). On lane-13's revision B it added 32
