@@ -128,6 +128,7 @@ if {[llength $lanes]} {
     read_guides $guides
     puts "rfe: $lifted guides across the lanes moved to M7 ($moved of them off a strap column), $left horizontal ones left below it"
     puts "rfe: $straightened nets led round a lane straightened across it on M7, $blocked left"
+    puts "rfe: [space_crossings $block $lanes $guides] nets across the lanes kept a free M7 track from their neighbours"
 }
 
 check_antennas -report_file $::env(RFE_BUILD)/reports/grt_antennas.txt

@@ -365,3 +365,69 @@ proc odb_cell_of {x y origin_x origin_y cell} {
     set y0 [expr {$origin_y + (($y - $origin_y) / $cell) * $cell}]
     return [list $x0 $y0 [expr {$x0 + $cell}] [expr {$y0 + $cell}]]
 }
+
+# Keep a free M7 track on each side of every crossing over a lane
+# On top-28's final layout 142 of the 410 nets that cross a lane were over 100 ps at SS. The detailed router packs
+# the crossings on neighbouring M7 tracks: net42240 (118 um on M7, BUFx4f) held 32.6 fF, 27.0 fF of it coupled to
+# the crossings on its two sides, and took 195.1 ps at its load, where net37640 (115 um, BUFx6f) held 12.8 fF with
+# no neighbour and took 46.8 ps. A BUFx16f in place of the BUFx4f gave 127.1 ps, so the neighbours, not the driver,
+# set these slews. The rule is the layers' own spacing, and three times it on M7, which leaves one track empty.
+# Assigned after the last global route, since the global router drops a rule that its congestion cannot take.
+# Returns the number of nets given the rule.
+proc space_crossings {block lanes guides} {
+    set tech [[$block getDataBase] getTech]
+    set rule [$block findNonDefaultRule rfe_crossing]
+    if {$rule eq "NULL"} {
+        set spacing {}
+        set width {}
+        foreach layer [$tech getLayers] {
+            if {[$layer getType] ne "ROUTING"} continue
+            lappend width [$layer getName] [expr {[$layer getWidth] / double([$tech getDbUnitsPerMicron])}]
+            set space [expr {[$layer getSpacing] / double([$tech getDbUnitsPerMicron])}]
+            if {[$layer getName] eq "M7"} {
+                set space [expr {3 * $space}]
+            }
+            lappend spacing [$layer getName] $space
+        }
+        create_ndr -name rfe_crossing -spacing $spacing -width $width
+        set rule [$block findNonDefaultRule rfe_crossing]
+        if {$rule eq "NULL"} {
+            error "the crossing rule was not made"
+        }
+    }
+    set inside [lane_insides $lanes]
+    set file [open $guides]
+    set name ""
+    set crossing {}
+    while {[gets $file line] >= 0} {
+        if {$line in {( )} || $line eq ""} continue
+        if {[llength $line] == 1} {
+            set name $line
+            continue
+        }
+        lassign $line x0 y0 x1 y1 layer
+        if {$layer ne "M7" || [dict exists $crossing $name]} continue
+        foreach box $inside {
+            lassign $box a b c d
+            if {$x0 < $c && $a < $x1 && $y0 < $d && $b < $y1} {
+                dict set crossing $name 1
+                break
+            }
+        }
+    }
+    close $file
+    set count 0
+    foreach name [dict keys $crossing] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            set net [$block findNet [string map {\\ {}} $name]]
+        }
+        if {$net eq "NULL"} {
+            error "the guides name $name, which is not a net of the layout"
+        }
+        if {[$net getSigType] ne "SIGNAL"} continue
+        $net setNonDefaultRule $rule
+        incr count
+    }
+    return $count
+}
