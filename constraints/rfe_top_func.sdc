@@ -85,3 +85,13 @@ set_output_delay {*}$lite -min 0 [get_ports {scan_out[3]}]
 # The scan outputs carry each chain's last flop, which has no function while scan_en is low, and the tester
 # reads them in shift mode only, where they are timed. Their setup is left out here, and their hold is kept.
 set_false_path -setup -to [get_ports scan_out*]
+
+# The bounds tables' write data has two clk cycles from the register block's W register to the SRAMs' data pins
+# The W register takes no new beat from before a write's access until its acknowledge, and rfe_bounds writes a
+# table only in TAKE, at least three clk cycles after the access began (CLAIM, GAP, TAKE); rfe_bounds asserts
+# that the word is steady from CLAIM to TAKE. The path runs from the AXI4-Lite ports at the die's south end to the
+# tables at its north end. Hold stays at the capture edge of the single-cycle check.
+set bounds_tables [get_cells {u_bounds.u_x_table.u_ram u_bounds.u_y_table.u_ram}]
+set write_data [get_cells {u_regs.w_data*}]
+set_multicycle_path -setup -end 2 -from $write_data -to $bounds_tables
+set_multicycle_path -hold -end 1 -from $write_data -to $bounds_tables

@@ -35,7 +35,6 @@ module rfe_bounds (
   logic          held_write;
   logic          held_y;
   logic [5:0]    held_entry;
-  logic [27:0]   held_wdata;
 
   // Step a register access through the gap that req_ready leaves
   always_ff @(posedge clk) begin
@@ -61,12 +60,16 @@ module rfe_bounds (
   // north end; its word address reached the SRAMs' address pins directly at -39.4 ps at SS in top-17's sign-off
   // run. The register block keeps the access steady until it sees access_done, so the copy taken in CLAIM is the
   // access that TAKE serves.
+  // The write data is not copied: it goes only to the SRAMs' data pins, whose one capture is at TAKE's closing edge,
+  // and the register block's W register holds it from before the access until its acknowledge, so the constraints
+  // give that path two cycles (an assertion below checks it steady from CLAIM to TAKE). Its 28-flop copy had put the
+  // top's clk scan chains at 1,606 to 1,608 flops with the read-back register beside the SRAMs (top-28), over the
+  // specification's 1,600 a chain.
   always_ff @(posedge clk) begin
     if (state == CLAIM) begin
       held_write <= access_write;
       held_y <= access_y;
       held_entry <= access_entry;
-      held_wdata <= access_wdata;
     end
   end
 
@@ -82,7 +85,7 @@ module rfe_bounds (
     .ce(x_ce),
     .we(take_x & held_write),
     .addr(address),
-    .wdata(held_wdata),
+    .wdata(access_wdata),
     .rdata(read_x)
   );
 
@@ -91,7 +94,7 @@ module rfe_bounds (
     .ce(y_ce),
     .we(take_y & held_write),
     .addr(address),
-    .wdata(held_wdata),
+    .wdata(access_wdata),
     .rdata(read_y)
   );
 
@@ -113,6 +116,18 @@ module rfe_bounds (
   always_ff @(posedge clk) begin
     if (!reg_rst_n) begin
       reset_seen <= 1'b1;
+    end
+  end
+
+  // The write data's two-cycle path: the word that the SRAMs take in TAKE is the one offered in CLAIM
+  logic [27:0] wdata_in_claim;
+
+  always_ff @(posedge clk) begin
+    if (state == CLAIM) begin
+      wdata_in_claim <= access_wdata;
+    end
+    if (reset_seen && reg_rst_n && (state == GAP || state == TAKE) && held_write) begin
+      assert (access_wdata == wdata_in_claim);
     end
   end
 
