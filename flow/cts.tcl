@@ -619,6 +619,60 @@ foreach inst [$block getInsts] {
     }
 }
 puts "rfe: $resized tree buffers sized up, [llength $over] clock nets still over 55 ps: [join $over {, }]"
+
+# At a level with lanes, a net of register and gate clock pins that is still over 55 ps behind the largest buffer
+# gives its far clock pins to a BUFx12f at their middle; those registers then arrive one buffer later, which the
+# gate and port balancing below takes into account.
+# On top-30's tree stage the lite_clk net clknet_3_6__leaf_lite_clk took 88.2 ps from a BUFx24 at eleven AXI4-Lite
+# registers against the die's south edge, 80 um from it, while no other register clock pin was over 40.1 ps
+# (top-28's tree: 56.8 ps at most).
+set leaf_splits 0
+if {[llength $lanes]} {
+    estimate_parasitics -placement
+    foreach inst [$block getInsts] {
+        if {![string match clkbuf_* [$inst getName]]} continue
+        if {[[$inst getMaster] getName] ne [lindex $clock_sizes end]} continue
+        set net [[$inst findITerm Y] getNet]
+        if {$net eq "NULL" || [clock_net_slew [$net getName]] <= 55.0} continue
+        # Clock pins, and the tree builder's dummy loads (clkload), only
+        set leaf 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            if {[[$iterm getMTerm] getName] ne "CLK" && ![string match clkload* [[$iterm getInst] getName]]} {
+                set leaf 0
+            }
+        }
+        if {!$leaf} continue
+        lassign [$inst getLocation] driver_x driver_y
+        set loads {}
+        foreach pin [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"] {
+            lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+            lappend loads [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $x $y $pin]
+        }
+        if {[llength $loads] < 2} continue
+        # The clock pins farther than half the farthest one's distance: on that net every register stood 78 to 88 um
+        # from the driver and the dummy load 44 um, so the farther half of the pins by count left the near half as
+        # far as before (82.2 ps)
+        set reach [tcl::mathfunc::max {*}[lmap load $loads { lindex $load 0 }]]
+        set far {}
+        foreach load $loads {
+            if {[lindex $load 0] > 0.5 * $reach && [get_name [lindex $load 3]] eq "CLK"} {
+                lappend far $load
+            }
+        }
+        if {![llength $far]} continue
+        set x [expr {[tcl::mathop::+ {*}[lmap load $far { lindex $load 1 }]] / double([llength $far]) / $dbu}]
+        set y [expr {[tcl::mathop::+ {*}[lmap load $far { lindex $load 2 }]] / double([llength $far]) / $dbu}]
+        set before [clock_net_slew [$net getName]]
+        insert_buffer -load_pins [lmap load $far { lindex $load 3 }] -buffer_cell BUFx12f_ASAP7_75t_L \
+            -buffer_name clkbuf_leafsplit_$leaf_splits -location [list $x $y]
+        incr leaf_splits
+        estimate_parasitics -placement
+        puts "rfe: [$net getName] split, [llength $far] of [llength $loads] clock pins to clkbuf_leafsplit_[expr {$leaf_splits - 1}],\
+            [format %.1f $before] ps before, [format %.1f [clock_net_slew [$net getName]]] ps after"
+    }
+}
+puts "rfe: $leaf_splits register clock nets split at the largest driver"
 detailed_placement
 estimate_parasitics -placement
 report_cts
