@@ -335,13 +335,17 @@ check_placement -verbose
 puts "rfe: global route from [clock format [clock seconds] -format %T]"
 if {[llength $lanes]} {
     pin_access
-    # Without the non-default rules, which the global router would drop one net at a time once its iterations end
-    # (flow/global_route.tcl); the tree's nets take theirs back, and this round's crossings the crossing rule, below
-    source flow/lift_crossings.tcl
-    set held_rules [dict filter [hold_rules $block] script {name rule} { expr {$rule ne "rfe_crossing"} }]
+    # Without the crossings' spacing rule of the round before, which the global router would drop one net at a
+    # time once its iterations end (flow/global_route.tcl); the crossings of this round take it again below
+    foreach net [$block getNets] {
+        if {[$net getNonDefaultRule] ne "NULL" && [[$net getNonDefaultRule] getName] eq "rfe_crossing"} {
+            $net setNonDefaultRule NULL
+        }
+    }
     # M2 at 0.6, as in the flow's global route at such a level (flow/global_route.tcl)
     set_global_routing_layer_adjustment M2 0.6
     global_route -congestion_iterations 10 -allow_congestion -congestion_report_file $build/congestion.rpt
+    source flow/lift_crossings.tcl
     set guides $build/route.guide
     write_guides $guides
     set columns [lane_strap_columns $block $lanes]
@@ -353,7 +357,6 @@ if {[llength $lanes]} {
         left below it"
     puts "rfe: $straightened nets led round a lane straightened across it on M7, $blocked left"
     puts "rfe: [space_crossings $block $lanes $guides] nets across the lanes kept a free M7 track from their neighbours"
-    puts "rfe: non-default rule given back to [restore_rules $block $held_rules] nets for the detailed route"
     # Every other signal net is then routed from these guides, its old wires destroyed. With the unchanged nets'
     # wires kept, the detailed router began from about 20,000 markers on top-14 and top-15, and on top-15 it stopped
     # in its third round with DRT-1231 on a pin of an unchanged cell, on another cell in each of its tries; the

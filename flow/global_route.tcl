@@ -17,12 +17,16 @@ foreach inst [$block getInsts] {
 }
 # At such a level the M3 overflow over the lanes cannot be routed away, and once its iterations end the router
 # drops the tree's non-default rule one clock net at a time and starts them again (four rounds seen on the top),
-# so the rule is taken off every net beforehand, and given back for the detailed route below.
-source flow/lift_crossings.tcl
-set held_rules {}
+# so the rule is taken off every net beforehand.
 if {[llength $lanes]} {
-    set held_rules [hold_rules $block]
-    puts "rfe: non-default rule taken off [dict size $held_rules] nets for the global route"
+    set plain 0
+    foreach net [$block getNets] {
+        if {[$net getNonDefaultRule] ne "NULL"} {
+            $net setNonDefaultRule NULL
+            incr plain
+        }
+    }
+    puts "rfe: non-default rule taken off $plain nets"
 }
 # At such a level, nets that cross a lane ran their legs between repeaters and crossing on M2 (top-15: 23.7 mm of
 # M2 and 7.1 of M4 in the crossing nets' horizontal guides, legs up to 62 um and 150 to 210 ps a crossing at SS).
@@ -113,6 +117,7 @@ if {![llength $lanes]} {
     report_corners tree
 }
 
+source flow/lift_crossings.tcl
 if {[llength $lanes]} {
     set guides $::env(RFE_BUILD)/reports/route.guide
     write_guides $guides
@@ -124,7 +129,6 @@ if {[llength $lanes]} {
     puts "rfe: $lifted guides across the lanes moved to M7 ($moved of them off a strap column), $left horizontal ones left below it"
     puts "rfe: $straightened nets led round a lane straightened across it on M7, $blocked left"
     puts "rfe: [space_crossings $block $lanes $guides] nets across the lanes kept a free M7 track from their neighbours"
-    puts "rfe: non-default rule given back to [restore_rules $block $held_rules] nets for the detailed route"
 }
 
 check_antennas -report_file $::env(RFE_BUILD)/reports/grt_antennas.txt

@@ -431,32 +431,3 @@ proc space_crossings {block lanes guides} {
     }
     return $count
 }
-
-# Take every net's non-default rule off for a global route, and return the rule names by net
-proc hold_rules {block} {
-    set held {}
-    foreach net [$block getNets] {
-        set rule [$net getNonDefaultRule]
-        if {$rule ne "NULL"} {
-            dict set held [$net getName] [$rule getName]
-            $net setNonDefaultRule NULL
-        }
-    }
-    return $held
-}
-
-# Give the held rules back to the nets that are still in the layout, and return their number
-# The top's tree was routed without its rule from the first routed top (top-13) to top-28, since the global route
-# stage took it off every net: top-28's final layout had 14 tree pins over 100 ps at SS, up to 139.4 ps at the leaf
-# buffers on the fourth-level nets, whose BUFx24 drivers were already the largest size.
-proc restore_rules {block held} {
-    set count 0
-    dict for {name rule_name} $held {
-        set net [$block findNet $name]
-        set rule [$block findNonDefaultRule $rule_name]
-        if {$net eq "NULL" || $rule eq "NULL"} continue
-        $net setNonDefaultRule $rule
-        incr count
-    }
-    return $count
-}
