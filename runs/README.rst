@@ -508,6 +508,33 @@ cells' area, taps and buffers included.
      - not read
      - 1 (router, second closing round)
      - not read
+   * - top-30 (stopped)
+     - 3d33fa8 and f102e1f (write-data copy removed, crossings spaced), lane-13's layout and views, in a scratch checkout
+     - first detailed route, stopped when top-31 superseded it
+     - -7.2 (tree stage)
+     - -7
+     - +8.9 (fast, tree stage)
+     - not read
+     - not read
+     - 
+   * - top-31 (stopped)
+     - 93161cc (top-30 with the tree's rule given back and the lite_clk leaf split), top-30's placement
+     - first detailed route, stopped at 70% of its first round after 21 minutes
+     - -87.4 (global route estimate)
+     - -1,052
+     - -175.3 (fast, global route estimate)
+     - not read
+     - not read
+     - 
+   * - top-32
+     - c402c81 (top-31 without the tree's rule), top-31's tree stage
+     - finish stage (extracted); stopped in its first closing round's detailed route, without a sign-off run
+     - -79.2
+     - -719
+     - -29.8 (fast)
+     - not read
+     - 0 (router, flow's detailed route)
+     - not read
 
 Lane-1 to lane-4 and top-1 to top-3 ran on the RTL of their commit with
 the flow as it stood then; the records below say what changed between
@@ -567,7 +594,8 @@ Records:
 - ``top_tenth_route.rst``: ``make signoff`` from a clean clone (top-26, both revisions and the project's checks) and the crossings straightened over the lanes (trial 27a)
 - ``top_eleventh_route.rst``: the lane's views written before it is timed, the tree's leaf clusters regrouped and its gated subtrees delayed, the M6 clearance round the lanes, the clock wires kept through the closing rounds, and the lane's tree sized on its routed estimate (top-27, lane-12 trial)
 - ``top_twelfth_route.rst``: the lane's tree rebuilt (lane-13, the splitting fault behind the trial's latency), two read-back registers, registers on the tree's trunk nets, and the cause of the top's signal slew (top-28)
-- ``rtl_changes.rst``: the eleven RTL changes after the freeze, each with the run that asked for it
+- ``top_thirteenth_route.rst``: top-28's signal slew by kind of net, the crossings' spacing rule, the tree's rule given back and taken off again, the lite_clk leaf split, and the chains under 1,600 (top-30 to top-32)
+- ``rtl_changes.rst``: the thirteen RTL changes after the freeze, each with the run that asked for it
 
 Open at placement
 -----------------

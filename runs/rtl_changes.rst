@@ -1,5 +1,5 @@
 RTL changes after the freeze
-===========================
+============================
 
 The RTL was frozen at commit d55f37f. Eleven changes stand since,
 each with its reason in its commit message. Commit 47160ee adds the fill
@@ -110,3 +110,30 @@ registers (``u_dispatch.request[41]``) under the tree that the moved ``clk``
 gave. The eleven changes stand, with the top's ``clk`` chains at 1,606 to
 1,608 flops; bringing them under 1,600 needs another way than this
 register, or 22 flops fewer elsewhere in the top.
+
+The thirteenth change (commit 3d33fa8) removes the bounds table's 28-flop
+copy of the register write data instead. The copy was taken in ``CLAIM``
+beside the SRAMs, for timing alone: the register block's W register
+already holds the word from before the access until its acknowledge,
+since it takes no new beat while a write is in flight. The SRAMs' data pins
+now take the W register directly, over the die from the AXI4-Lite ports at
+its south end, and the constraints give that path two ``clk`` cycles (the
+word is launched at least a ``lite_clk`` cycle before the request crosses,
+and taken in ``TAKE``, three cycles after the access begins). A new
+assertion in ``rfe_bounds`` checks the word steady from ``CLAIM`` to
+``TAKE`` on writes; with the table's write data flipped in ``CLAIM`` (a
+mutant in the top's wiring) it fires in all 12 bench runs. The bench does
+not show a W beat arriving during a bounds write: with the W register
+freed at the request's issue, or the table fed from the W port, the bench
+still passes 16 of 16, since its AXI4-Lite master waits for each write's
+response before the next, so the assertion is checked there only on the
+protocol that the bench drives. A first attempt in the same session kept
+the read-back register out instead and gave the SRAM output to the
+register block as a two-cycle path, with the dispatcher's reads held off
+for one more cycle; the bench failed it at once (``regs``, ``reset_core``
+and ``reset_lite``), since the project's SRAM model (``tb/models``) makes
+the output unknown after a cycle without a read, and it was not
+committed. On the changed RTL the bench passed 16 of 16 at the same row
+rate and latencies, and the four-state run and the top smoke test (2,126
+checks) passed; the scan stage of top-30 stitched the three ``clk`` chains
+at 1,598 flops each.

@@ -11,16 +11,19 @@ lanes `rfe_lane`, 26 SRAMs in all.
 ![Final top level (top-28), cells coloured by unit: four lanes at the east with their own contents, edge-store banks, bounds SRAMs and the keep-out in the west column](doc/images/rfe_top_final.png)
 
 **The design is not signed off.** The lane gives SIGNOFF PASS (lane-13).
-The top, rebuilt as top-28 (`runs/top_twelfth_route.rst`), gives SIGNOFF
-OPEN with 26 checks passing: it misses setup at SS by 5.9 ps on 3
-endpoints, and signal slew is over on 333 pins; hold, clock-pin slew,
-port-register skew, routing, DRC, LVS and drop pass. Its three `clk` scan
-chains hold 1,606 to 1,608 flops against the specification's 1,600, and
-the project's clock-tree slew and flat timing checks fail. Revision B of the
-lane gives SIGNOFF PASS (29 checks); revision B of the top has not been
-rebuilt on top-28. Every open item is listed in
-`signoff/pending` with its figure, and the table below gives the state of
-each target.
+The top's recorded sign-off run is still top-28's (`runs/top_twelfth_route.rst`):
+SIGNOFF OPEN with 26 checks passing, setup missed at SS by 5.9 ps on 3
+endpoints and signal slew over on 333 pins; hold, clock-pin slew,
+port-register skew, routing, DRC, LVS and drop pass. `make` at this
+commit builds top-32 instead, whose RTL brings the three `clk` scan chains
+to 1,598 flops and whose flow spaces the wires that cross the lanes and
+splits a far lite_clk leaf net; top-32 was stopped in its first closing
+round and has no sign-off run (`runs/top_thirteenth_route.rst`). The
+project's clock-tree slew and flat timing checks fail on top-28, and `clk`
+stands off mid-height. Revision B of the lane gives SIGNOFF PASS (29
+checks); revision B of the top is recorded on top-26 only. Every open
+item is listed in `signoff/pending` with its figure, and the table below
+gives the state of each target.
 
 ## Targets and measured results
 
@@ -57,7 +60,7 @@ recorded in `runs/signoff.csv`, unless a row names another run.
 | top power on the workload, TT | stated, no limit | 195.4 mW, 184.7 mW of it in the lanes and SRAMs | top-28 sign-off |
 | top hold buffers, SLVT share | under 10%, 35% at most | 3.71%, 3.6% | `make project-checks` on top-28 |
 | top clock-tree slew, every corner and mode | the constraints' 100 ps | 139.4 ps at SS at a leaf buffer's input on a fourth-level net of the register tree, 14 of 7,291 `clk` tree pins over; `lite_clk` within (80.8 ps) | `make project-checks` on top-28 (top-27: 180.9 ps) |
-| top scan chains | at most 1,600 flops, shift through each | 3 `clk` chains of 1,606, 1,608 and 1,608, over the 1,600 (`make rfe_top-check` fails on them), and one `lite_clk` chain of 100, with the lanes' 16; all 20 shift | `make project-checks` on top-28 |
+| top scan chains | at most 1,600 flops, shift through each | top-28: 3 `clk` chains of 1,606, 1,608 and 1,608, over the 1,600, and one `lite_clk` chain of 100, with the lanes' 16; all 20 shift. Top-32: 3 `clk` chains of 1,598 and one of 100, within the limit (`make rfe_top-check` then fails only on the `clk` pin's place) | `make project-checks` on top-28; `make rfe_top-check` on top-32's placement |
 | flat timing, SS and FF | slack at least 0 | setup -37.3 ps at SS across lane 3's boundary (the top's own run: -5.9 ps on the same pin), hold -5.2 ps at FF from `row_ready[0]` into lane 0; SI checks left out while `scan_en` holds every SE pin at 0 | `make project-checks` on top-28 |
 | whole engine | 108,000 cells (plan) | 113,134 (the top's 21,710 and four lanes of 22,856) | top-28 sign-off |
 | rows per 1,000 cycles (workload) | at least 3,257 | 753 at depth 6 (756 before the fill stage; 1,143 at depth 8 before it) | bench `test=workload`, `runs/size.rst` |
@@ -96,6 +99,20 @@ fault in the tree stage's net splitting that had added 82 ps to one branch
 of the lane trial was found and fixed. The history of the routed tops is in
 `runs/`.
 
+Top-32 (`runs/top_thirteenth_route.rst`) answers top-28's signal slew by
+kind of net. 142 of the 216 nets over the limit crossed a lane on M7, where
+the detailed router had packed the crossings on neighbouring tracks and
+each took most of its capacitance from its two neighbours; every crossing
+now keeps a free M7 track on each side, and after top-32's first detailed
+route 44 of its 413 crossings were over 100 ps at SS, against 118 of 410 at
+the same stage of top-28. The other 69 nets run into lane 0's and lane
+1's west pins through the 8.1 um strip between each lane and its
+edge-store bank, where the global router leads them two to three times
+their length; that needs a floorplan change and is open. Top-32's
+detailed routes took four to six times top-28's CPU time, for a cause not
+yet traced, and it was stopped in its first closing round without a
+sign-off run.
+
 Revision B runs as a scripted ECO in three rounds on revision A's final
 layout, each round after the first on the round before's extraction,
 keeping the wires of every clock net that it leaves alone. On lane-13 it
@@ -103,19 +120,22 @@ moved 29 start cells (0.07%); after two rounds 3 signal pins stood 0.17 to
 0.38 ps over 75 ps, and after the third the lane's revision B gives SIGNOFF
 PASS with 29 checks, setup +13.4 ps at SS and hold +8.1 ps at FF with
 revision B's 10 ps hold uncertainty (`runs/top_twelfth_route.rst`, recorded in
-`runs/signoff.csv`). Revision B of the top is recorded on top-26 and has
-not been rebuilt on top-28.
+`runs/signoff.csv`). Revision B of the top is recorded on top-26. Its
+first round on top-28, run with the crossings' spacing rule, extracted
+setup -136.4 ps at SS and 1,073 slew violations over 75 ps, and stopped
+there; it has not been run on top-32.
 
 ## RTL freeze
 
-The RTL was frozen at commit d55f37f. Eleven changes stand since, each
+The RTL was frozen at commit d55f37f. Twelve changes stand since, each
 answering a sign-off or closing run and named with its reason in its
-commit message and in `runs/rtl_changes.rst`. The lane's RTL is unchanged,
-and the top is built from commit ea95839. A twelfth change, which brought
-the top's `clk` chains under 1,600 flops, and a move of the `clk` pin to
-mid-height were built once in a scratch checkout (top-29) and reverted: the
-merged register missed setup by 116.8 ps and the moved tree missed port
-skew (`runs/rtl_changes.rst`).
+commit message and in `runs/rtl_changes.rst`. The lane's RTL is unchanged.
+Top-28 is built from commit ea95839; `make` at this commit builds the top
+from commit 3d33fa8, which removes the bounds table's copy of the register
+write data and gives that path two cycles in the constraints, with an
+assertion, so that the top's `clk` chains hold 1,598 flops each. An
+earlier attempt at the chains, which also moved the `clk` pin to
+mid-height, was built once in a scratch checkout (top-29) and reverted.
 
 ## Using the repository
 
