@@ -141,10 +141,12 @@ own time:
      - 5:39:14, 29:39
      - 8:28:47, 44:44
 
-The cause has not been traced. One difference stands out: in the fast
-route the rule was made by ``create_ndr`` in the routing session itself,
-while top-32's routes read it from the database that the global route
-stage wrote; whether the rule reads back the same has not been checked.
+The cause has not been traced. In the fast route the rule was made by
+``create_ndr`` in the routing session itself, while top-32's routes read it
+from the database that the global route stage wrote; read back from
+top-32's global-route database, its widths, spacings and hard-spacing flag
+equal those of a rule that ``create_ndr`` makes afresh, and its vias were
+not compared.
 
 The tree stage: the lite_clk leaf split
 ---------------------------------------
