@@ -192,7 +192,7 @@ Top-32
 Top-32 is ``make`` at commit c402c81 from top-31's tree stage (the same
 commit's tree stage, since c402c81 changes the routing scripts only), in a
 scratch checkout. It was stopped in its first closing round's detailed route, whose
-first four rounds took 99 minutes (51 markers left), since its
+first five rounds took 2 hours 2 minutes (13 markers left), since its
 slow detailed routes left no time for the second closing round and a
 sign-off run. It has no sign-off run, and the figures below are the flow's
 own, each from the stage's extraction.
