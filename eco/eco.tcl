@@ -335,17 +335,19 @@ check_placement -verbose
 puts "rfe: global route from [clock format [clock seconds] -format %T]"
 if {[llength $lanes]} {
     pin_access
-    # Without the crossings' spacing rule of the round before, which the global router would drop one net at a
-    # time once its iterations end (flow/global_route.tcl); the crossings of this round take it again below
+    # Without the crossings' spacing rule that top-32's layout carried (flow/lift_crossings.tcl), which the global
+    # router would drop one net at a time once its iterations end; every other M7 track over the lanes is blocked
+    # in its place, where the layout does not have those obstructions already
     foreach net [$block getNets] {
         if {[$net getNonDefaultRule] ne "NULL" && [[$net getNonDefaultRule] getName] eq "rfe_crossing"} {
             $net setNonDefaultRule NULL
         }
     }
+    source flow/lift_crossings.tcl
+    puts "rfe: [block_alternate_tracks $block $lanes] M7 tracks over the lanes blocked, every other one"
     # M2 at 0.6, as in the flow's global route at such a level (flow/global_route.tcl)
     set_global_routing_layer_adjustment M2 0.6
     global_route -congestion_iterations 10 -allow_congestion -congestion_report_file $build/congestion.rpt
-    source flow/lift_crossings.tcl
     set guides $build/route.guide
     write_guides $guides
     set columns [lane_strap_columns $block $lanes]
@@ -356,7 +358,6 @@ if {[llength $lanes]} {
     puts "rfe: $lifted guides across the lanes moved to M7 ($moved of them off a strap column), $left horizontal ones\
         left below it"
     puts "rfe: $straightened nets led round a lane straightened across it on M7, $blocked left"
-    puts "rfe: [space_crossings $block $lanes $guides] nets across the lanes kept a free M7 track from their neighbours"
     # Every other signal net is then routed from these guides, its old wires destroyed. With the unchanged nets'
     # wires kept, the detailed router began from about 20,000 markers on top-14 and top-15, and on top-15 it stopped
     # in its third round with DRT-1231 on a pin of an unchanged cell, on another cell in each of its tries; the

@@ -35,6 +35,10 @@ if {[llength $lanes]} {
 if {[llength $lanes]} {
     set_global_routing_layer_adjustment M2 0.6
 }
+source flow/lift_crossings.tcl
+if {[llength $lanes]} {
+    puts "rfe: [block_alternate_tracks $block $lanes] M7 tracks over the lanes blocked, every other one"
+}
 global_route -congestion_iterations [expr {[llength $lanes] ? 10 : 50}] \
     -congestion_report_file $::env(RFE_BUILD)/reports/congestion.rpt -allow_congestion -verbose
 estimate_parasitics -global_routing
@@ -117,7 +121,6 @@ if {![llength $lanes]} {
     report_corners tree
 }
 
-source flow/lift_crossings.tcl
 if {[llength $lanes]} {
     set guides $::env(RFE_BUILD)/reports/route.guide
     write_guides $guides
@@ -128,7 +131,6 @@ if {[llength $lanes]} {
     read_guides $guides
     puts "rfe: $lifted guides across the lanes moved to M7 ($moved of them off a strap column), $left horizontal ones left below it"
     puts "rfe: $straightened nets led round a lane straightened across it on M7, $blocked left"
-    puts "rfe: [space_crossings $block $lanes $guides] nets across the lanes kept a free M7 track from their neighbours"
 }
 
 check_antennas -report_file $::env(RFE_BUILD)/reports/grt_antennas.txt

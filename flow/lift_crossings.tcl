@@ -366,68 +366,67 @@ proc odb_cell_of {x y origin_x origin_y cell} {
     return [list $x0 $y0 [expr {$x0 + $cell}] [expr {$y0 + $cell}]]
 }
 
-# Keep a free M7 track on each side of every crossing over a lane
+# Keep a free M7 track on each side of every crossing over a lane, by blocking every other M7 track over each lane
 # On top-28's final layout 142 of the 410 nets that cross a lane were over 100 ps at SS. The detailed router packs
 # the crossings on neighbouring M7 tracks: net42240 (118 um on M7, BUFx4f) held 32.6 fF, 27.0 fF of it coupled to
 # the crossings on its two sides, and took 195.1 ps at its load, where net37640 (115 um, BUFx6f) held 12.8 fF with
 # no neighbour and took 46.8 ps. A BUFx16f in place of the BUFx4f gave 127.1 ps, so the neighbours, not the driver,
-# set these slews. The rule is the layers' own spacing, and three times it on M7, which leaves one track empty.
-# Assigned after the last global route, since the global router drops a rule that its congestion cannot take.
-# Returns the number of nets given the rule.
-proc space_crossings {block lanes guides} {
+# set these slews. A non-default rule with three times M7's spacing on the crossing nets (top-32) kept the tracks
+# beside them free, but the detailed router then took four times as long: on top-32's global route, the first
+# round ran 40% of its work in 10.9 minutes with the rule and in 4.0 without it, seven threads each, side by side.
+# An obstruction one track wide on every other M7 track over the lanes leaves the same free track beside each
+# crossing, at no cost to the router; the crossings need under a fifth of the M7 tracks over a lane. On top-32's
+# global route with the rule taken off and these obstructions in its place, the detailed route ran at top-28's pace
+# (first round 1:15 hours of cpu time, against 1:11 for top-28 and 5:21 with the rule) and ended with no marker, and
+# 59 of the 413 crossings were over 100 ps at SS at the finish stage, against 44 with the rule and 118 of 410 on
+# top-28's layout, which had neither. Tracks under the supply straps are left alone. The obstructions stay in the database, so that each later global route sees
+# half of M7's capacity over the lanes. Returns the number of tracks blocked, 0 where they already are.
+proc block_alternate_tracks {block lanes} {
     set tech [[$block getDataBase] getTech]
-    set rule [$block findNonDefaultRule rfe_crossing]
-    if {$rule eq "NULL"} {
-        set spacing {}
-        set width {}
-        foreach layer [$tech getLayers] {
-            if {[$layer getType] ne "ROUTING"} continue
-            lappend width [$layer getName] [expr {[$layer getWidth] / double([$tech getDbUnitsPerMicron])}]
-            set space [expr {[$layer getSpacing] / double([$tech getDbUnitsPerMicron])}]
-            if {[$layer getName] eq "M7"} {
-                set space [expr {3 * $space}]
-            }
-            lappend spacing [$layer getName] $space
-        }
-        create_ndr -name rfe_crossing -spacing $spacing -width $width
-        set rule [$block findNonDefaultRule rfe_crossing]
-        if {$rule eq "NULL"} {
-            error "the crossing rule was not made"
-        }
-    }
-    set inside [lane_insides $lanes]
-    set file [open $guides]
-    set name ""
-    set crossing {}
-    while {[gets $file line] >= 0} {
-        if {$line in {( )} || $line eq ""} continue
-        if {[llength $line] == 1} {
-            set name $line
-            continue
-        }
-        lassign $line x0 y0 x1 y1 layer
-        if {$layer ne "M7" || [dict exists $crossing $name]} continue
-        foreach box $inside {
-            lassign $box a b c d
-            if {$x0 < $c && $a < $x1 && $y0 < $d && $b < $y1} {
-                dict set crossing $name 1
-                break
+    set layer [$tech findLayer M7]
+    foreach obstruction [$block getObstructions] {
+        set box [$obstruction getBBox]
+        if {[$box getTechLayer] ne $layer} continue
+        foreach lane $lanes {
+            lassign $lane x0 y0 x1 y1
+            if {[$box xMin] >= $x0 && [$box xMax] <= $x1 && [$box yMin] == $y0 && [$box yMax] == $y1} {
+                return 0
             }
         }
     }
-    close $file
+    set grid [$block findTrackGrid $layer]
+    set half [expr {[$layer getWidth] / 2}]
+    set space [$layer getSpacing]
+    set straps {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {POWER GROUND}} continue
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia] || [$box getTechLayer] ne $layer} continue
+                lappend straps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
     set count 0
-    foreach name [dict keys $crossing] {
-        set net [$block findNet $name]
-        if {$net eq "NULL"} {
-            set net [$block findNet [string map {\\ {}} $name]]
+    foreach lane $lanes {
+        lassign $lane x0 y0 x1 y1
+        set index 0
+        foreach x [$grid getGridX] {
+            if {$x - $half < $x0 || $x + $half > $x1} continue
+            incr index
+            if {$index % 2} continue
+            set clear 1
+            foreach strap $straps {
+                lassign $strap a b c d
+                if {$x - $half - $space < $c && $a < $x + $half + $space && $y0 < $d && $b < $y1} {
+                    set clear 0
+                    break
+                }
+            }
+            if {!$clear} continue
+            odb::dbObstruction_create $block $layer [expr {$x - $half}] $y0 [expr {$x + $half}] $y1
+            incr count
         }
-        if {$net eq "NULL"} {
-            error "the guides name $name, which is not a net of the layout"
-        }
-        if {[$net getSigType] ne "SIGNAL"} continue
-        $net setNonDefaultRule $rule
-        incr count
     }
     return $count
 }
