@@ -76,10 +76,24 @@ foreach lane $lanes {
 # Facing west on the same placement database, that global route's overflow over the bank fell to 98 (M4 95 and
 # M6 51 in all, against 177 and 186). Lanes 0 and 3's edge stores stand mostly in the gaps north and south of
 # their banks and in the strip beside the lane, and keep the plan's east-facing pins.
-set bank_x [expr {round(($lane_x - 8.0 - $bank_width) / 0.216) * 0.216}]
-foreach bank $edge_banks y $lane_y index {0 1 2 3} {
+# Lanes 0 and 1's banks stand further west, so that the strip between bank and lane is wider: on top-28's final
+# layout 69 of the 216 nets over 100 ps of slew ran into lane 0's and lane 1's 354 west pins on M4, or between
+# repeaters beside them, through strips 8.1 um wide, routed two to three times their half-perimeter (43 of them at
+# lane 0, 22 at lane 1). Lane 1's bank goes 6 um west (a 14.1 um strip); lane 0's bank keeps 6 um from the bounds
+# SRAMs west of it, which stand against the die's west edge (a 10.6 um strip).
+set bank_x {}
+foreach index {0 1 2 3} {
+    set gap [expr {$index in {0 1} ? 14.0 : 8.0}]
+    set x [expr {$lane_x - $gap - $bank_width}]
+    if {$index == 0} {
+        set x [expr {max($x, 2.16 + $bounds_width + 6.0)}]
+    }
+    lappend bank_x [expr {round($x / 0.216) * 0.216}]
+}
+foreach bank $edge_banks y $lane_y x $bank_x index {0 1 2 3} {
     set y [expr {round(($y + ($lane_height - $bank_height) / 2) / 0.27) * 0.27}]
-    place_macro -macro_name [$bank getName] -location [list $bank_x $y] -orientation [expr {$index in {1 2} ? "R0" : "MY"}]
+    place_macro -macro_name [$bank getName] -location [list $x $y] -orientation [expr {$index in {1 2} ? "R0" : "MY"}]
+    puts "rfe: [$bank getName] at x = [format %.2f $x] um, [format %.2f [expr {$lane_x - $x - $bank_width}]] um from its lane"
 }
 
 # Put the bounds SRAMs in the north-west under the request pins, pins facing the dispatcher, the pair centred on
