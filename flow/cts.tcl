@@ -237,6 +237,81 @@ dict for {name leaves} $subtrees {
 puts "rfe: $regrouped subtrees regrouped, $moved_sinks registers moved to another leaf buffer, widest leaf cluster\
     [format %.1f [expr {$worst_before / double($dbu)}]] um before and [format %.1f [expr {$worst_after / double($dbu)}]] um after"
 
+# Give a lone register far from its leaf buffer to the nearest leaf buffer at the same depth of the same tree
+# The regrouping above gives a thin tail of registers a leaf of its own, and the leaf that is left for it may stand
+# far away: on top-33's tree clkbuf_leaf_106_clk_regs drove one register 90 um from it (65.7 ps at its clock pin
+# at the tree stage and 124.0 ps at global route). Moving that leaf toward it instead put the long wire on the net
+# above, at a BUFx24 leaf input (115.8 ps at the tree stage). The emptied leaf buffer is removed.
+proc tree_depth {inst} {
+    set depth 0
+    set net [[$inst findITerm A] getNet]
+    while {$net ne "NULL" && $depth < 40} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || [$driver findITerm A] eq "NULL"} {
+            return [list $depth [$net getName]]
+        }
+        incr depth
+        set net [[$driver findITerm A] getNet]
+    }
+    return [list $depth ""]
+}
+set leaves {}
+foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]] || [$inst findITerm Y] eq "NULL" || [$inst findITerm A] eq "NULL"} continue
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL"} continue
+    set registers {}
+    set others 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        if {[string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+            lappend registers $iterm
+        } else {
+            incr others
+        }
+    }
+    if {[llength $registers] && !$others} {
+        lappend leaves [list $inst $registers [tree_depth $inst]]
+    }
+}
+set lone 0
+foreach leaf $leaves {
+    lassign $leaf inst registers depth
+    if {[llength $registers] != 1 || ![llength $lanes]} continue
+    set register [lindex $registers 0]
+    lassign [$register getAvgXY] found x y
+    lassign [$inst getLocation] leaf_x leaf_y
+    set distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
+    if {$distance <= 30 * $dbu} continue
+    set best ""
+    set best_distance $distance
+    foreach other $leaves {
+        lassign $other other_inst other_registers other_depth
+        if {$other_inst eq $inst || $other_depth ne $depth || [llength $other_registers] < 2} continue
+        lassign [$other_inst getLocation] other_x other_y
+        set other_distance [expr {abs($x - $other_x) + abs($y - $other_y)}]
+        if {$other_distance < $best_distance / 2} {
+            set best $other_inst
+            set best_distance $other_distance
+        }
+    }
+    if {$best eq ""} continue
+    $register disconnect
+    $register connect [[$best findITerm Y] getNet]
+    set empty [[$inst findITerm Y] getNet]
+    puts "rfe: [[$register getInst] getName] from [$inst getName] ([format %.1f [expr {$distance / double($dbu)}]] um) to\
+        [$best getName] ([format %.1f [expr {$best_distance / double($dbu)}]] um), depth [lindex $depth 0]"
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $empty
+    incr lone
+}
+puts "rfe: $lone lone registers given to a nearer leaf buffer"
+
 # Move each buffer that drives registers up to 15 um toward the middle of its registers
 # The tree builder leaves leaf buffers at the branch points, up to 40 um from scattered registers under a gate,
 # and those long leaf wires gave 121 ps of slew at global route. Moved all the way, the worst was 71 ps, but two
