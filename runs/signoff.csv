@@ -35,18 +35,19 @@ rfe_top,bench_edge_latency_cycles,16
 rfe_top,bench_equal_vector_rows_per_kcycle,670
 rfe_top,bench_hit_latency_cycles,11
 rfe_top,bench_rows_per_kcycle,753
-rfe_top,cell_area_um2,5490.58
+rfe_top,cell_area_um2,5432.77
 rfe_top,core_area_um2,114452
 rfe_top,die_area_um2,115229
-rfe_top,excepted_endpoints,20
-rfe_top,exceptions,3
-rfe_top,hold_slack_ns,0.002845
+rfe_top,excepted_endpoints,132
+rfe_top,exceptions,5
+rfe_top,hold_slack_ns,0.00088
+rfe_top,multicycles,3
 rfe_top,period_ns,0.909
-rfe_top,power_mw,195.398
-rfe_top,setup_slack_ns,-0.00589
-rfe_top,synth_cells,23587
-rfe_top,timed_endpoints,26276
-rfe_top,wire_length_um,519957
+rfe_top,power_mw,193.992
+rfe_top,setup_slack_ns,-0.024977
+rfe_top,synth_cells,23505
+rfe_top,timed_endpoints,26164
+rfe_top,wire_length_um,518784
 rfe_top-revb,bench_edge_latency_cycles,16
 rfe_top-revb,bench_equal_vector_rows_per_kcycle,670
 rfe_top-revb,bench_hit_latency_cycles,11
