@@ -535,6 +535,15 @@ cells' area, taps and buffers included.
      - not read
      - 0 (router, flow's detailed route)
      - not read
+   * - top-33
+     - 3d33fa8, lane-13's layout and views, flow of 5a30c34 (built in a scratch checkout, judged in the project's build folder)
+     - sign-off, after two closing rounds and the port-skew trim
+     - -25.0
+     - -230
+     - +0.9 (fast)
+     - M2 13, M4 16, M6 19 (first global route; M3 68,932 and M5 4,777 over the lanes)
+     - 0 (router), 0 (deck)
+     - 5,433
 
 Lane-1 to lane-4 and top-1 to top-3 ran on the RTL of their commit with
 the flow as it stood then; the records below say what changed between
@@ -595,6 +604,7 @@ Records:
 - ``top_eleventh_route.rst``: the lane's views written before it is timed, the tree's leaf clusters regrouped and its gated subtrees delayed, the M6 clearance round the lanes, the clock wires kept through the closing rounds, and the lane's tree sized on its routed estimate (top-27, lane-12 trial)
 - ``top_twelfth_route.rst``: the lane's tree rebuilt (lane-13, the splitting fault behind the trial's latency), two read-back registers, registers on the tree's trunk nets, and the cause of the top's signal slew (top-28)
 - ``top_thirteenth_route.rst``: top-28's signal slew by kind of net, the crossings' spacing rule, the tree's rule given back and taken off again, the lite_clk leaf split, and the chains under 1,600 (top-30 to top-32)
+- ``top_fourteenth_route.rst``: why top-32's routes were slow, the crossings spaced by M7 obstructions, wider strips beside lanes 0 and 1, lone registers in the tree, top-33's sign-off run, and the incremental closing round tried on it (top-33)
 - ``rtl_changes.rst``: the thirteen RTL changes after the freeze, each with the run that asked for it
 
 Open at placement

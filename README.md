@@ -8,30 +8,27 @@ to the interpolation filter, one row per cycle from each of four lanes. It is
 built in the ASAP7 kit for 1.1 GHz: a top level `rfe_top` with four hardened
 lanes `rfe_lane`, 26 SRAMs in all.
 
-![Final top level (top-28), cells coloured by unit: four lanes at the east with their own contents, edge-store banks, bounds SRAMs and the keep-out in the west column](doc/images/rfe_top_final.png)
+![Final top level (top-33), cells coloured by unit: four lanes at the east with their own contents, edge-store banks, bounds SRAMs and the keep-out in the west column](doc/images/rfe_top_final.png)
 
-**The design is not signed off.** The lane gives SIGNOFF PASS (lane-13).
-The top's recorded sign-off run is still top-28's (`runs/top_twelfth_route.rst`):
-SIGNOFF OPEN with 26 checks passing, setup missed at SS by 5.9 ps on 3
-endpoints and signal slew over on 333 pins; hold, clock-pin slew,
-port-register skew, routing, DRC, LVS and drop pass. `make` at this
-commit builds top-32 instead, whose RTL brings the three `clk` scan chains
-to 1,598 flops and whose flow spaces the wires that cross the lanes and
-splits a far lite_clk leaf net; top-32 was stopped in its first closing
-round and has no sign-off run (`runs/top_thirteenth_route.rst`). The
-project's clock-tree slew and flat timing checks fail on top-28, and `clk`
-stands off mid-height. Revision B of the lane gives SIGNOFF PASS (29
-checks); revision B of the top is recorded on top-26 only. Every open
-item is listed in `signoff/pending` with its figure, and the table below
-gives the state of each target.
+**The design is not signed off.** The lane gives SIGNOFF PASS (lane-13,
+judged again at commit 5a30c34). The top's recorded sign-off run is
+top-33's, built by `make` at commit 5a30c34 (`runs/top_fourteenth_route.rst`):
+SIGNOFF OPEN, setup missed at SS by 25.0 ps on 18 endpoints and 112 signal
+pins over 100 ps at SS; hold, clock-pin slew, port-register skew, routing,
+DRC, LVS, drop and the levels check pass. The project's clock-tree slew and
+flat timing checks fail, and `clk` stands off mid-height. Revision B of the
+lane gives SIGNOFF PASS (29 checks); revision B of the top is recorded on
+top-26 only. Every open item is listed in `signoff/pending` with its
+figure, and the table below gives the state of each target.
 
 ## Targets and measured results
 
 Lane figures are from the sign-off run of lane-13, which `make` rebuilt
 from its tree stage at commit 80f60d4 on lane-11's placement (RTL of
-commit d55f37f). Top figures are from top-28, built by `make` at commit
-1429250 on the RTL of commit ea95839 and lane-13's layout. Both runs are
-recorded in `runs/signoff.csv`, unless a row names another run.
+commit d55f37f), judged again at commit 5a30c34 with the same figures.
+Top figures are from top-33, built by `make` at commit 5a30c34 on the RTL
+of commit 3d33fa8 and lane-13's layout. Both runs are recorded in
+`runs/signoff.csv`, unless a row names another run.
 
 | target | specification | measured | where |
 |---|---|---|---|
@@ -49,20 +46,20 @@ recorded in `runs/signoff.csv`, unless a row names another run.
 | lane timing views against the lane's own timing | every arc within 1 ps (`doc/integration.rst`) | all 2,308 arcs within 1 ps at each corner | `make check-lane-abstract` on lane-13 |
 | lane SLVT share | 35% of cells at most | 6.7% | `make check-slvt-rfe_lane` on lane-13 |
 | lane scan chains | at most 1,600 flops, every flop on a chain, shift through each | 4 chains of 1,382 to 1,383, all 5,531 flops, shift passes | `make check-scan-rfe_lane` on lane-13 |
-| top setup, SS, 27 ps uncertainty | slack at least 0 at 909 ps | -5.9 ps, 3 endpoints, TNS -15.7 ps (TT passes, +116.2 ps) | top-28 sign-off (top-27: -55.2 ps, 14 endpoints) |
-| top hold, FF | slack at least 0 | +2.8 ps | top-28 sign-off |
-| top DRC | clean | clean (0 deck markers judged) | top-28 sign-off |
-| top routing and LVS | clean | 0 router markers, LVS clean | top-28 sign-off |
-| top equiv, rtl, gatesim | clean, proved or passing | all pass | top-28 sign-off |
-| top signal slew | 100 ps | 333 pins over at SS, up to 317.5 ps | top-28 sign-off (top-27: 313, up to 284.7 ps) |
-| top clock-pin slew at TT, port skew at SS | 60 ps, 45.45 ps | 55.7 ps, 29.2 ps, both pass | top-28 sign-off (top-27: 71.6 ps on 1 pin, 68.1 ps) |
-| top static drop, from the bumps | 2.0% of the supply | VDD 1.57%, VSS 1.51%, both pass | top-28 sign-off |
-| top power on the workload, TT | stated, no limit | 195.4 mW, 184.7 mW of it in the lanes and SRAMs | top-28 sign-off |
-| top hold buffers, SLVT share | under 10%, 35% at most | 3.71%, 3.6% | `make project-checks` on top-28 |
-| top clock-tree slew, every corner and mode | the constraints' 100 ps | 139.4 ps at SS at a leaf buffer's input on a fourth-level net of the register tree, 14 of 7,291 `clk` tree pins over; `lite_clk` within (80.8 ps) | `make project-checks` on top-28 (top-27: 180.9 ps) |
-| top scan chains | at most 1,600 flops, shift through each | top-28: 3 `clk` chains of 1,606, 1,608 and 1,608, over the 1,600, and one `lite_clk` chain of 100, with the lanes' 16; all 20 shift. Top-32: 3 `clk` chains of 1,598 and one of 100, within the limit (`make rfe_top-check` then fails only on the `clk` pin's place) | `make project-checks` on top-28; `make rfe_top-check` on top-32's placement |
-| flat timing, SS and FF | slack at least 0 | setup -37.3 ps at SS across lane 3's boundary (the top's own run: -5.9 ps on the same pin), hold -5.2 ps at FF from `row_ready[0]` into lane 0; SI checks left out while `scan_en` holds every SE pin at 0 | `make project-checks` on top-28 |
-| whole engine | 108,000 cells (plan) | 113,134 (the top's 21,710 and four lanes of 22,856) | top-28 sign-off |
+| top setup, SS, 27 ps uncertainty | slack at least 0 at 909 ps | -25.0 ps, 18 endpoints, TNS -229.8 ps (TT passes, +101.2 ps) | top-33 sign-off (top-28: -5.9 ps, 3 endpoints) |
+| top hold, FF | slack at least 0 | +0.9 ps | top-33 sign-off |
+| top DRC | clean | clean (0 deck markers judged) | top-33 sign-off |
+| top routing and LVS | clean | 0 router markers, LVS clean | top-33 sign-off |
+| top equiv, rtl, gatesim | clean, proved or passing | all pass | top-33 sign-off |
+| top signal slew | 100 ps | 112 pins over at SS, up to 248.7 ps; 40 at TT, 24 at FF | top-33 sign-off (top-28: 333, up to 317.5 ps) |
+| top clock-pin slew at TT, port skew at SS | 60 ps, 45.45 ps | 33.1 ps, 40.4 ps, both pass | top-33 sign-off (top-28: 55.7 ps, 29.2 ps) |
+| top static drop, from the bumps | 2.0% of the supply | VDD 1.57%, VSS 1.52%, both pass | top-33 sign-off |
+| top power on the workload, TT | stated, no limit | 194.0 mW | top-33 sign-off |
+| top hold buffers, SLVT share | under 10%, 35% at most | 5.25%, 8.0% | `make project-checks` on top-33 |
+| top clock-tree slew, every corner and mode | the constraints' 100 ps | 135.3 ps at SS, 4 of 7,315 `clk` tree pins over on three nets that the router led round the keep-out and lane 0's edge-store bank; `lite_clk` within (82.0 ps) | `make project-checks` on top-33 (top-28: 139.4 ps on 14 pins) |
+| top scan chains | at most 1,600 flops, shift through each | 3 `clk` chains of 1,598 and one `lite_clk` chain of 100, with the lanes' 16; all 20 shift | `make project-checks` on top-33 |
+| flat timing, SS and FF | slack at least 0 | setup -30.2 ps at SS from lane 3's `miss_valid` (the top's own run: -25.0 ps on the same path), hold -4.5 ps at FF from the dispatcher into lane 0's `request[31]`; SI checks left out while `scan_en` holds every SE pin at 0 | `make project-checks` on top-33 (top-28: -37.3 and -5.2 ps) |
+| whole engine | 108,000 cells (plan) | 113,067 (the top's 21,643 and four lanes of 22,856) | top-33 sign-off |
 | rows per 1,000 cycles (workload) | at least 3,257 | 753 at depth 6 (756 before the fill stage; 1,143 at depth 8 before it) | bench `test=workload`, `runs/size.rst` |
 | hit latency | 12 cycles at most | 11 cycles | bench `test=latency` |
 | edge-store latency | stated by the specification: 16 | 16 cycles | bench `test=latency` |
@@ -85,53 +82,34 @@ the bench's measured ratio to the model asks for (`doc/throughput.rst`,
 Attempts). The queue depth was set to 6 by the size plan, which costs a
 third of the measured row rate.
 
-Top-28 is the sixteenth routed top (`runs/top_twelfth_route.rst`). Against
-top-27 it registers two status and table read-backs beside their sources
-(the two worst setup groups, -55.2 and -28.1 ps), keeps each clock gate's
-subtree root beside the gate, and splits the tree's wire to a register
-that the tree builder hung on a trunk net far from its driver. Its setup
-miss went from -55.2 ps on 14 endpoints to -5.9 ps on 3, and clock-pin
-slew and port skew now pass. Signal slew is the open class: its worst nets
-are long detours on M3 between repeaters, which a larger driver does not
-cure. The lane was rebuilt as lane-13 from its tree stage: every pin of
-its tree is within revision B's 75 ps at SS (lane-11: 96.9 ps), after a
-fault in the tree stage's net splitting that had added 82 ps to one branch
-of the lane trial was found and fixed. The history of the routed tops is in
-`runs/`.
-
-Top-32 (`runs/top_thirteenth_route.rst`) answers top-28's signal slew by
-kind of net. 142 of the 216 nets over the limit crossed a lane on M7, where
-the detailed router had packed the crossings on neighbouring tracks and
-each took most of its capacitance from its two neighbours; every crossing
-now keeps a free M7 track on each side, and after top-32's first detailed
-route 44 of its 413 crossings were over 100 ps at SS, against 118 of 410 at
-the same stage of top-28. The other 69 nets run into lane 0's and lane
-1's west pins through the 8.1 um strip between each lane and its
-edge-store bank, where the global router leads them two to three times
-their length; that needs a floorplan change and is open. Top-32's
-detailed routes took four to six times top-28's CPU time, for a cause not
-yet traced, and it was stopped in its first closing round without a
-sign-off run.
+Top-33 is the eighteenth routed top (`runs/top_fourteenth_route.rst`; the
+earlier tops are in `runs/`). Every other M7 track over the lanes is
+blocked, so that each net that crosses a lane keeps a free track beside it
+(a non-default rule did the same on top-32 but slowed the detailed router
+fourfold); the strips between lanes 0 and 1 and their edge-store banks are
+wider; and the tree stage gives a lone register far from its leaf buffer to
+a nearer leaf. Against top-28, signal pins over 100 ps at SS fell from 333
+to 112 and the clock-pin slew at TT from 55.7 to 33.1 ps, while the setup
+miss grew from -5.9 to -25.0 ps: each closing round repairs on its estimate
+and then routes every signal net again. A third, incremental round, which
+routes only the nets that it changes, is being tried and is not in the
+flow.
 
 Revision B runs as a scripted ECO in three rounds on revision A's final
 layout, each round after the first on the round before's extraction,
 keeping the wires of every clock net that it leaves alone. On lane-13 it
-moved 29 start cells (0.07%); after two rounds 3 signal pins stood 0.17 to
-0.38 ps over 75 ps, and after the third the lane's revision B gives SIGNOFF
-PASS with 29 checks, setup +13.4 ps at SS and hold +8.1 ps at FF with
-revision B's 10 ps hold uncertainty (`runs/top_twelfth_route.rst`, recorded in
-`runs/signoff.csv`). Revision B of the top is recorded on top-26. Its
-first round on top-28, run with the crossings' spacing rule, extracted
-setup -136.4 ps at SS and 1,073 slew violations over 75 ps, and stopped
-there; it has not been run on top-32.
+moved 29 start cells (0.07%), and the lane's revision B gives SIGNOFF PASS
+with 29 checks, setup +13.4 ps at SS and hold +8.1 ps at FF with revision
+B's 10 ps hold uncertainty (`runs/top_twelfth_route.rst`, recorded in
+`runs/signoff.csv`). Revision B of the top is recorded on top-26; it has
+not been run on top-33.
 
 ## RTL freeze
 
-The RTL was frozen at commit d55f37f. Twelve changes stand since, each
+The RTL was frozen at commit d55f37f. Thirteen changes stand since, each
 answering a sign-off or closing run and named with its reason in its
 commit message and in `runs/rtl_changes.rst`. The lane's RTL is unchanged.
-Top-28 is built from commit ea95839; `make` at this commit builds the top
-from commit 3d33fa8, which removes the bounds table's copy of the register
+Top-33 is built from commit 3d33fa8, which removes the bounds table's copy of the register
 write data and gives that path two cycles in the constraints, with an
 assertion, so that the top's `clk` chains hold 1,598 flops each. An
 earlier attempt at the chains, which also moved the `clk` pin to
