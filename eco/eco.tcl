@@ -112,9 +112,16 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Remove the decap and fill, and open the incremental global route at a level without lanes
+# Remove the decap and fill, and open the incremental global route at a level without lanes, or in an incremental
+# round at a level with them
 remove_fillers
-if {![llength $lanes]} {
+set incremental [expr {[llength $lanes] && [info exists ::env(RFE_INCREMENTAL)] && $::env(RFE_INCREMENTAL)}]
+if {![llength $lanes] || $incremental} {
+    if {$incremental} {
+        source flow/lift_crossings.tcl
+        puts "rfe: [block_alternate_tracks $block $lanes] M7 tracks over the lanes blocked, every other one"
+        set_global_routing_layer_adjustment M2 0.6
+    }
     global_route -start_incremental
 }
 
@@ -332,8 +339,27 @@ check_placement -verbose
 # top-14, where each was stopped. There, every net is routed globally as in the global route stage, with its ten
 # iterations, and the guides across the lanes go up to M7. On top-14 the detailed route that followed undid most
 # of the repairs' setup gain (-75.9 ps estimated, -325.6 ps extracted).
+# A round with RFE_INCREMENTAL=1 at such a level keeps every unchanged net's wires instead, and routes the changed
+# nets alone: the global route opened before the repairs is closed incrementally, and its guides are lifted and
+# straightened as in a full round. The full rounds route every signal net again, which moved top-33's setup from
+# +10.2 ps in its first closing round's estimate to -62.3 ps extracted. Guides made from each changed net's pins'
+# box without a global route left the detailed router 118,275 markers after its first round on top-33. No rule of
+# the flow sets RFE_INCREMENTAL yet: its tries on top-33 are in runs/top_fourteenth_route.rst.
 puts "rfe: global route from [clock format [clock seconds] -format %T]"
-if {[llength $lanes]} {
+if {$incremental} {
+    global_route -end_incremental -allow_congestion -congestion_report_file $build/congestion.rpt
+    # The guides are lifted and straightened through a guide file, as in a full round: with only the changed nets'
+    # guides lifted from the database, top-33's second try lifted none, and a new crossing took 445 ps on 61.9 fF.
+    set guides $build/route.guide
+    write_guides $guides
+    set columns [lane_strap_columns $block $lanes]
+    lassign [lift_crossings $lanes $guides $columns] lifted left moved
+    lassign [straighten_crossings $block $lanes $columns $guides] straightened blocked
+    grt::clear_route_guides
+    read_guides $guides
+    puts "rfe: incremental global route of the changed nets, $lifted guides across the lanes moved to M7 ($moved off\
+        a strap column), $left left below it, $straightened nets straightened; every other net's wires kept"
+} elseif {[llength $lanes]} {
     pin_access
     # Without the crossings' spacing rule that top-32's layout carried (flow/lift_crossings.tcl), which the global
     # router would drop one net at a time once its iterations end; every other M7 track over the lanes is blocked

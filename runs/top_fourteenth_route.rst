@@ -322,8 +322,8 @@ resized, 175 rewired, 45 start cells moved, 4,368 nets changed, setup
      - setup -213.2 ps at SS, TNS -3,074.0 ps, hold +5.2 ps at FF, 137 slew violations
    * - 3
      - as 2, the guides then lifted to M7 over the lanes and straightened through a guide file, as in a full round
-     - see below
-     - see below
+     - stopped after 28 minutes with DRT-1231 on one cell's pin (``u_dispatch.disp_data[292]``); its nets' wires destroyed and routed again: 4,699 markers after the first round, 132 after the twelfth (42 metal spacing, 37 shorts, 28 cut spacing; 43 of them touch VDD or VSS)
+     - setup -16.4 ps at SS, TNS -63.9 ps, hold +5.8 ps at FF, 107 slew violations
 
 In try 2 no guide of a changed net was lifted to M7, and new repeater nets
 of the fill data into lane 3 took 445 ps on 61.9 fF (``wire42647`` to
@@ -331,3 +331,11 @@ of the fill data into lane 3 took 445 ps on 61.9 fF (``wire42647`` to
 ``u_lane3/fill_data[24]``). In try 3 the guide file again had no guide to
 lift, and 63 nets that the incremental route had led round a lane were
 straightened across it.
+
+Against the second round's extraction (setup -25.0 ps, TNS -246.5 ps,
+112 slew violations), try 3 kept most of its estimate's gain in TNS, and
+still lost 26 ps of setup against its estimate of +10.0 ps (its repairs
+time their new nets without wires, as every round does; which paths lost
+it was not read). Its 132 markers leave it short of a
+routed layout, so it has no sign-off run, and no rule of the flow uses the
+incremental round yet (``eco/eco.tcl``, ``RFE_INCREMENTAL``).
