@@ -92,8 +92,8 @@ a nearer leaf. Against top-28, signal pins over 100 ps at SS fell from 333
 to 112 and the clock-pin slew at TT from 55.7 to 33.1 ps, while the setup
 miss grew from -5.9 to -25.0 ps: each closing round repairs on its estimate
 and then routes every signal net again. A third, incremental round, which
-routes only the nets that it changes, is being tried and is not in the
-flow.
+routes only the nets that it changes, was tried on top-33: it extracted
+setup -16.4 ps but left 132 router markers, and is not in the flow yet.
 
 Revision B runs as a scripted ECO in three rounds on revision A's final
 layout, each round after the first on the round before's extraction,
