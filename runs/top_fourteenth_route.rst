@@ -339,3 +339,13 @@ time their new nets without wires, as every round does; which paths lost
 it was not read). Its 132 markers leave it short of a
 routed layout, so it has no sign-off run, and no rule of the flow uses the
 incremental round yet (``eco/eco.tcl``, ``RFE_INCREMENTAL``).
+
+A last trial took try 3's layout, destroyed the wires of the 82 signal
+nets that its 132 markers named, and ran the detailed router again (twelve
+threads): 636 markers after the first round, none after the fourth. The
+flow's corner report on that layout's extraction (``report_corners`` of
+``flow/corners.tcl``) read setup -12.6 ps at SS, TNS -12.6 ps, 105 slew
+violations and a clock-pin slew of 42.9 ps; it read hold -13.1 ps at FF,
+where try 3's own report had +5.8 ps, and the difference between the two
+reports was not traced. The layout had no port-skew trim and no sign-off
+run.
