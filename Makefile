@@ -4,7 +4,7 @@ SHELL := /bin/bash
 PYTHON ?= python3
 SIGNOFF ?= signoff
 
-.PHONY: handoff all test xprop model model-test bench bench-mutants coverage coverage-top coverage-lane lane-ci top-ci early-ci signoff clean
+.PHONY: handoff all test xprop assertions model model-test bench bench-mutants coverage coverage-top coverage-lane lane-ci top-ci early-ci signoff clean
 
 all: flow-lane flow-top
 
@@ -25,6 +25,10 @@ model:
 # Four-state reset simulation in Icarus
 xprop:
 	tests/xprop/run.sh
+
+# The bench's runs with the RTL's assertions on, which the sign-off command's bench does not evaluate
+assertions:
+	tests/assert/run.sh
 
 # Bench on the RTL, through the sign-off command
 bench:
@@ -53,15 +57,18 @@ top-ci: build/rfe_lane/early/rfe_lane_slow.lib
 	$(SIGNOFF) run signoff/rfe_top.toml --early build/rfe_top/synth/1_synth.v --out build/signoff/early_top
 
 # Everything that CI runs
-test: model-test xprop bench-mutants coverage lane-ci top-ci
+test: model-test xprop assertions bench-mutants coverage lane-ci top-ci
 
 clean:
 	rm -rf build/rfe_lane build/rfe_top build/signoff build/model
 
 # Hand-off views of both levels and both revisions
+# A lane's abstract and timing models are copies of its checked views (check-lane-abstract), which the top was built
+# and timed with. A top's are written in the same way: with its revision's own constraints, without a driving cell on
+# the clock ports, which write_timing_model counts into every arc, and without the scan inputs' checks.
 HANDOFF_LEVELS = rfe_lane rfe_top rfe_lane_revb rfe_top_revb
 
-handoff: $(foreach level,$(HANDOFF_LEVELS),build/$(level)/final/6_final.gds)
+handoff: $(foreach level,$(HANDOFF_LEVELS),build/$(level)/final/6_final.gds) $(RFE_VIEWS) $(RFE_REVB_VIEWS) flow/handoff.tcl flow/scan_checks.tcl
 	@mkdir -p build/handoff
 	@for level in $(HANDOFF_LEVELS); do \
 	  base=$${level%_revb}; mode_dir=constraints; [ "$$level" != "$$base" ] && mode_dir=eco/constraints; \
@@ -69,11 +76,21 @@ handoff: $(foreach level,$(HANDOFF_LEVELS),build/$(level)/final/6_final.gds)
 	  cp build/$$level/final/6_final.spef build/handoff/$$level.spef; \
 	  cp $$mode_dir/$${base}_func.sdc build/handoff/$${level}_func.sdc; \
 	  cp $$mode_dir/$${base}_shift.sdc build/handoff/$${level}_shift.sdc; \
+	  sdc=build/handoff/$${level}_views.sdc; \
+	  sed '/^set_driving_cell/s/\[all_inputs\]/[all_inputs -no_clocks]/' constraints/$${base}_func.sdc > $$sdc; \
+	  grep -q 'all_inputs -no_clocks' $$sdc || { echo "no driving cell line in constraints/$${base}_func.sdc"; exit 1; }; \
+	  [ "$$level" = "$$base" ] || grep -v '^source ' eco/constraints/$${base}_func.sdc >> $$sdc; \
+	  model=1; \
+	  if [ "$$base" = rfe_lane ]; then \
+	    model=0; cp build/$$level/views/rfe_lane.lef build/handoff/$$level.lef; \
+	    for corner in slow typical fast; do cp build/$$level/views/rfe_lane_$$corner.lib build/handoff/$${level}_$$corner.lib; done; \
+	  fi; \
 	  for corner in slow typical fast; do \
+	    [ $$model -eq 1 ] || [ $$corner = slow ] || continue; \
 	    case $$corner in slow) libs="$(RFE_SLOW_LIBS)";; typical) libs="$(RFE_TYPICAL_LIBS)";; fast) libs="$(RFE_FAST_LIBS)";; esac; \
 	    [ "$$base" = rfe_top ] && libs="$$libs build/$${level/rfe_top/rfe_lane}/views/rfe_lane_$$corner.lib"; \
-	    RFE_LIBS="$$libs" RFE_CORNER=$$corner RFE_LEVEL=$$base RFE_NAME=$$level RFE_OUT=build/handoff \
-	    RFE_INPUT=build/$$level/final/6_final.odb RFE_SPEF=build/$$level/final/6_final.spef RFE_SDC=constraints/$${base}_func.sdc \
+	    RFE_LIBS="$$libs" RFE_CORNER=$$corner RFE_LEVEL=$$base RFE_NAME=$$level RFE_OUT=build/handoff RFE_MODEL=$$model \
+	    RFE_INPUT=build/$$level/final/6_final.odb RFE_SPEF=build/$$level/final/6_final.spef RFE_SDC=$$sdc \
 	    openroad -no_init -exit -threads $(RFE_THREADS) flow/handoff.tcl > build/handoff/$${level}_$$corner.log 2>&1 \
 	    || { tail -n 20 build/handoff/$${level}_$$corner.log; exit 1; }; \
 	    grep -h '^rfe:' build/handoff/$${level}_$$corner.log; \

@@ -422,6 +422,27 @@ module rfe_top (
     );
   end
 
+  // Rows stop at the reset's first edge
+  // A lane's registers are reset two edges after the top's reset stage, at the end of u_reset_lane, so a lane could
+  // offer rows in the two cycles after the first edge at which rst_n is low. Each lane's row_valid leaves through a
+  // gate on a reset stage of its own, which samples rst_n as the top's stage does: low from the cycle after that
+  // edge until rst_n is high again, by which time the lane is in reset and holds row_valid low until its release.
+  // Stages of their own, so that each gate stands beside its lane's row ports and not at the top's reset fan-out.
+  logic [3:0] lane_row_valid;
+  logic [3:0] row_rst_n;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_row_gate
+    rfe_reset_pipe #(
+      .STAGES(1)
+    ) u_reset_rows (
+      .clk(clk),
+      .rst_n_in(rst_n),
+      .rst_n_out(row_rst_n[lane])
+    );
+
+    assign row_valid[lane] = lane_row_valid[lane] & row_rst_n[lane];
+  end
+
   // Lanes, each on its own four scan chains
   rfe_lane u_lane0 (
     .clk(clk),
@@ -458,7 +479,7 @@ module rfe_top (
     .edge_req_high(edge_req_high[13:0]),
     .edge_data_valid(edge_data_valid[0]),
     .edge_data(edge_data[79:0]),
-    .row_valid(row_valid[0]),
+    .row_valid(lane_row_valid[0]),
     .row_ready(row_ready[0]),
     .row_data(row_data[239:0]),
     .row_tag(row_tag[11:0]),
@@ -500,7 +521,7 @@ module rfe_top (
     .edge_req_high(edge_req_high[27:14]),
     .edge_data_valid(edge_data_valid[1]),
     .edge_data(edge_data[159:80]),
-    .row_valid(row_valid[1]),
+    .row_valid(lane_row_valid[1]),
     .row_ready(row_ready[1]),
     .row_data(row_data[479:240]),
     .row_tag(row_tag[23:12]),
@@ -542,7 +563,7 @@ module rfe_top (
     .edge_req_high(edge_req_high[41:28]),
     .edge_data_valid(edge_data_valid[2]),
     .edge_data(edge_data[239:160]),
-    .row_valid(row_valid[2]),
+    .row_valid(lane_row_valid[2]),
     .row_ready(row_ready[2]),
     .row_data(row_data[719:480]),
     .row_tag(row_tag[35:24]),
@@ -584,7 +605,7 @@ module rfe_top (
     .edge_req_high(edge_req_high[55:42]),
     .edge_data_valid(edge_data_valid[3]),
     .edge_data(edge_data[319:240]),
-    .row_valid(row_valid[3]),
+    .row_valid(lane_row_valid[3]),
     .row_ready(row_ready[3]),
     .row_data(row_data[959:720]),
     .row_tag(row_tag[47:36]),
@@ -604,9 +625,19 @@ module rfe_top (
 
   // A clear reaches the lanes only while each of them is idle, and the edge stores only while each is idle, as the
   // drain rules in the specification state; the engine's idle flag reads the lanes' flags a cycle late
+  // The resets are independent: a register reset's flush counts a core reset as drained, so its clear may meet a
+  // lane that its reset pipeline still holds, or the lane in the cycle after its release, when the lane's registered
+  // idle flag still has its reset value. The lane's reset empties it, so such a clear is harmless; only those
+  // lanes are exempt, and every other clear is checked. The flags are read by assertions only, as reset_seen is.
+  bit [3:0] lane_rst_seen = 4'd0;
+
+  always_ff @(posedge clk) begin
+    lane_rst_seen <= lane_rst_n;
+  end
+
   always_ff @(posedge clk) begin
     if (reset_seen && core_rst_n && ctl_clear) begin
-      assert (&ctl_idle);
+      assert (&(ctl_idle | ~lane_rst_n | ~lane_rst_seen));
       assert (&store_idle);
     end
   end

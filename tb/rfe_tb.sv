@@ -189,6 +189,7 @@ module rfe_tb;
   int core_low_samples = 0;
   int lite_low_samples = 0;
   int core_high_samples = 0;
+  logic [3:0] rows_at_reset_edge = '0;
   longint core_resets = 0;
   longint lite_resets = 0;
   bit scramble = 0;
@@ -708,8 +709,10 @@ module rfe_tb;
         if (axi_rready)
           fail("axi_rready high while rst_n is low");
       end
-      // The reset reaches the lanes through the reset pipeline, so rows stop from its fourth cycle
-      if (core_low_samples >= 4 && row_valid != 0)
+      // Rows are transferred up to the reset's first edge and never after it
+      if (core_low_samples == 1)
+        rows_at_reset_edge = row_valid & row_ready;
+      if (core_low_samples >= 2 && row_valid != 0)
         fail($sformatf("row_valid %b in cycle %0d of the core reset", row_valid, core_low_samples));
     end else begin
       core_low_samples = 0;
@@ -1708,7 +1711,31 @@ module rfe_tb;
 
   task automatic test_reset_core();
     logic [31:0] value;
+    longint start;
     bring_up();
+
+    // The Interface's Resets: rows of requests accepted before a core reset are never returned. A row waits at
+    // each lane with row_ready low; row_ready rises in the cycle in which rst_n falls, so a row is transferred at
+    // the reset's first edge, and the monitor fails any row_valid in a later cycle of the reset.
+    $display("reset_core: a row waiting at every lane as the reset's first edge comes");
+    write_bounds(0, 0, 4095, 0, 4095);
+    row_ready_mode = 4;
+    for (int lane = 0; lane < 4; lane++)
+      send(make_request(64 + 64 * lane, 64, 0, 0, 3, 3, 3, 0, 0, 0, lane));
+    start = cycle;
+    while (row_valid != 4'hF && cycle - start < 5000)
+      @(posedge clk);
+    if (row_valid != 4'hF)
+      fail($sformatf("rows waiting at lanes %b only, 5000 cycles after the requests", row_valid));
+    cycles(3);
+    row_ready_mode = 0;
+    core_reset_remaining = 16;
+    wait_core_reset_done();
+    if (rows_at_reset_edge != 4'hF)
+      fail($sformatf("rows transferred at the reset's first edge at lanes %b, expected every lane",
+                     rows_at_reset_edge));
+    row_ready_mode = 0;
+    wait_drained();
     standard_tiles();
 
     $display("reset_core: in mid-traffic");
@@ -1897,6 +1924,39 @@ module rfe_tb;
       cycles(20);
       check_register(STATUS, 32'h0, 32'h7, "STATUS once the engine is empty after both resets");
       restore();
+      wait_drained();
+    end
+
+    // The resets may overlap: a core reset that begins 6 clk cycles into a register reset of an idle engine. The
+    // register reset's flush ends while the lanes are still held by their reset pipelines, so its clear meets
+    // lanes in reset; every port is then to behave as specified.
+    $display("reset_both: a core reset 6 clk cycles into a register reset of an idle engine");
+    begin
+      logic [31:0] value;
+      longint start;
+      wait_idle();
+      @(negedge clk);
+      lite_reset_remaining = 8;
+      // lite_rst_n is driven low at a lite_clk edge D and seen low from the clk edge after it; rst_n is driven low
+      // at D + 5 and sampled low from D + 6. The counts are set between edges, so that the monitor reads them at
+      // the next edge in any process order.
+      @(posedge clk);
+      while (lite_rst_n)
+        @(posedge clk);
+      cycles(3);
+      @(negedge clk);
+      core_reset_remaining = 16;
+      wait_core_reset_done();
+      wait_lite_reset_done();
+      configure(0);
+      start = cycle;
+      value = 32'h4;
+      while (value[2] && cycle - start < 2000)
+        lite_read(STATUS, value);
+      if (value[2])
+        fail("STATUS.flushing still set 2000 cycles after both resets");
+      set_enable(1);
+      random_traffic(100);
       wait_drained();
     end
   endtask
