@@ -41,13 +41,18 @@ build/$(1)_revb/final/6_final.odb: RFE_ECO_VARIABLES = RFE_INPUT=build/$(1)_revb
 build/$(1)_revb/final/6_final.odb: build/$(1)_revb/eco2/6_eco.odb
 	@mkdir -p build/$(1)_revb/eco3
 	$$(call rfe_eco_stage,$(1),eco/eco.tcl,build/$(1)_revb/logs/eco3.log)
-	RFE_START=build/$(1)/final/6_final.odb RFE_RESULT=$$@ RFE_OUT=build/$(1)_revb/moved.txt \
+
+# Revision A's cells moved or turned over all three rounds, held to the 3% that an ECO may move at a level
+build/$(1)_revb/moved.txt: build/$(1)_revb/final/6_final.odb eco/moved_cells.tcl
+	@echo "$(1): revision B, cells moved since revision A"
+	@RFE_START=build/$(1)/final/6_final.odb RFE_RESULT=$$< RFE_OUT=$$@.part \
 	  openroad -no_init -exit eco/moved_cells.tcl > build/$(1)_revb/logs/moved.log 2>&1 \
 	  || { tail -n 20 build/$(1)_revb/logs/moved.log; exit 1; }
-	@grep -h '^rfe:' build/$(1)_revb/logs/moved.log || true
+	@grep -h '^rfe:' build/$(1)_revb/logs/moved.log
+	@mv $$@.part $$@
 
 # Stream the GDS
-build/$(1)_revb/final/6_final.gds: build/$(1)_revb/final/6_final.odb flow/gds.py $(4)
+build/$(1)_revb/final/6_final.gds: build/$(1)_revb/final/6_final.odb build/$(1)_revb/moved.txt flow/gds.py $(4)
 	@echo "$(1): revision B, GDS"
 	@$$(PYTHON_EXE) flow/gds.py $(1) build/$(1)_revb/final/6_final.def $$@ $(4) > build/$(1)_revb/logs/gds.log 2>&1 \
 	 || { tail -n 30 build/$(1)_revb/logs/gds.log; exit 1; }
@@ -68,7 +73,7 @@ $(eval $(call rfe_eco_level,rfe_top,build/rfe_lane_revb/views/rfe_lane_slow.lib,
 RFE_REVB_VIEWS = build/rfe_lane_revb/views/rfe_lane.lef $(foreach corner,slow typical fast,build/rfe_lane_revb/views/rfe_lane_$(corner).lib)
 $(RFE_REVB_VIEWS): RFE_ECO_VARIABLES = RFE_INPUT=build/rfe_lane_revb/final/6_final.odb \
   RFE_SPEF=build/rfe_lane_revb/final/6_final.spef RFE_SDC=build/rfe_lane_revb/views/views.sdc
-$(RFE_REVB_VIEWS) &: build/rfe_lane_revb/final/6_final.odb flow/lane_views.tcl constraints/rfe_lane_func.sdc eco/constraints/rfe_lane_func.sdc
+$(RFE_REVB_VIEWS) &: build/rfe_lane_revb/final/6_final.odb flow/lane_views.tcl flow/scan_checks.tcl constraints/rfe_lane_func.sdc eco/constraints/rfe_lane_func.sdc
 	@mkdir -p build/rfe_lane_revb/views
 	sed '/^set_driving_cell/s/\[all_inputs\]/[all_inputs -no_clocks]/' constraints/rfe_lane_func.sdc > build/rfe_lane_revb/views/views.sdc
 	grep -q 'all_inputs -no_clocks' build/rfe_lane_revb/views/views.sdc

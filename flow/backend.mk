@@ -119,7 +119,7 @@ $(eval $(call rfe_backend,rfe_top,build/rfe_lane/final/6_final.gds,build/rfe_lan
 # With several corners loaded, the fast view would get the slow corner's clock-to-output and hide hold misses at the top.
 # write_timing_model counts the clock port's driving cell into every arc, so the views read a copy of the
 # constraints without one on clk.
-$(RFE_VIEWS) &: build/rfe_lane/final/6_final.odb flow/lane_views.tcl constraints/rfe_lane_func.sdc
+$(RFE_VIEWS) &: build/rfe_lane/final/6_final.odb flow/lane_views.tcl flow/scan_checks.tcl constraints/rfe_lane_func.sdc
 	@mkdir -p build/rfe_lane/views
 	sed '/^set_driving_cell/s/\[all_inputs\]/[all_inputs -no_clocks]/' constraints/rfe_lane_func.sdc > build/rfe_lane/views/views.sdc
 	grep -q 'all_inputs -no_clocks' build/rfe_lane/views/views.sdc

@@ -36,30 +36,11 @@ close $file
 puts "rfe: $::env(RFE_CORNER) mean register clock arrival [format %.1f $mean] ps over [llength $pins] registers"
 
 # Drop the checks on the scan inputs
-# They reach only SI pins, which are checked while scan_en is high, and the model keeps them although scan_en is held low.
-set file [open $model]
-set lines [split [read $file] \n]
-close $file
-set kept {}
-set removed 0
-set scan_input 0
-for {set index 0} {$index < [llength $lines]} {incr index} {
-    set line [lindex $lines $index]
-    if {[regexp {^\s*pin\("([^"\[]*)} $line -> pin]} {
-        set scan_input [expr {$pin eq "scan_in"}]
-    }
-    if {$scan_input && [string trim $line] eq "timing() \{"} {
-        set indent [string range $line 0 [expr {[string first t $line] - 1}]]
-        while {[lindex $lines $index] ne "$indent\}"} { incr index }
-        incr removed
-        continue
-    }
-    lappend kept $line
-}
-set file [open $model w]
-puts -nonewline $file [join $kept \n]
-close $file
+source [file join [file dirname [info script]] scan_checks.tcl]
+set removed [drop_scan_input_checks $model]
 
 # Report the clock insertion that the top must lead by
-set insertion [regexp -all {_clock_tree_path;} [join $kept \n]]
+set file [open $model]
+set insertion [regexp -all {_clock_tree_path;} [read $file]]
+close $file
 puts "rfe: $corner model with $insertion clock insertion arcs, $removed scan input checks removed"
