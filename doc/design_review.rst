@@ -118,8 +118,8 @@ plusargs (``test=NAME``).
        32 x 32 quadrants.
      - high
      - Open. The model gives 1,591 rows per 1,000 cycles at depth 16 and
-       a port bound of about 2,420; the bench gives 756 at the built depth
-       of 6. The picture format is the decoder's, and the SRAM sizes are the
+       a port bound of about 2,420; the bench gives 719 over pictures 1 to
+       8 at the built depth of 6. The picture format is the decoder's, and the SRAM sizes are the
        requirements'.
      - :doc:`throughput`; ``test=workload``
    * - R15

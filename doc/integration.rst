@@ -81,13 +81,14 @@ new value.
 Give the two references of a bi-predicted block reference slots that differ
 in bit 0, for example list 0 in even slots and list 1 in odd ones. The cache
 index keeps such references apart. Two references that agree in bit 0 share
-half of the cache, which costs about half of the row rate on the throughput
-workload (:doc:`throughput`).
+half of the cache, which costs about half of the row rate at depth 6 and
+about two thirds at depth 16 (:doc:`throughput`).
 
 A register reset alone clears the configuration and ``CTRL.enable``.
 Requests that were accepted before it still return all their rows with
 their tags, but with undefined samples. Wait for ``STATUS.flushing`` to
-fall, rewrite the configuration, and set ``CTRL.enable`` again.
+fall, rewrite the configuration and any bounds entry whose write had no
+response, and set ``CTRL.enable`` again.
 
 Memory
 ------
@@ -96,8 +97,8 @@ Reference pictures are stored in P010 containers, in blocks of 32 by 4
 samples of 256 bytes, in raster block order for each plane. Every read is a
 burst of 32-byte beats: 8 beats for a cache line, 2 or 1 for the edge
 stores. At most 16 reads are outstanding, and reads of one ID must be
-returned in order. ``axi_rready`` is high whenever the engine is out of
-reset, so the memory side never waits on the engine.
+returned in order. ``axi_rready`` is high from the second cycle after
+``rst_n`` rises, so the memory side never waits on the engine.
 
 Row port
 --------

@@ -66,7 +66,7 @@ Top-level ports
    * - ``axi_rvalid``, ``axi_rready``
      - in, out
      - 1, 1
-     - read data handshake; ``axi_rready`` is high whenever ``rst_n`` is released
+     - read data handshake; ``axi_rready`` is high from the second cycle after ``rst_n`` rises
    * - ``axi_rdata``
      - in
      - 256
@@ -216,8 +216,9 @@ Every read is an INCR burst of 32-byte beats. A cache line read has
 ``axi_arlen`` 7 and a 256-byte aligned address. Edge-store reads have
 ``axi_arlen`` 1 (a row piece of 32 samples) or 0 (one beat for one column
 sample). At most 16 reads are outstanding. Each requester uses its own ID
-and has its reads returned in order. ``axi_rready`` stays high whenever
-``rst_n`` is released, so the memory side never has to wait.
+and has its reads returned in order. ``axi_rready`` is high from the second
+cycle after ``rst_n`` rises, so the memory side never has to wait. No read
+can be outstanding before then.
 
 Every read holds at least one sample inside the tile of the request that
 caused it. A cache line is a whole block, which may also hold samples beside
@@ -251,8 +252,10 @@ response is OKAY. Addresses not listed read zero and ignore writes.
    * - 0x004
      - ``STATUS``
      - 0x4
-     - bit 0 ``busy`` (RO): a request or a read is in flight; bit 1 ``invalidating`` (RO);
-       bit 2 ``flushing`` (RO); bit 8 ``axi_error`` (W1C); bit 9 ``bad_plane`` (W1C)
+     - bit 0 ``busy`` (RO): a request or a read is in flight, and for up to 2 ``clk``
+       cycles after the last row transfer and read beat; bit 1 ``invalidating`` (RO):
+       reads 0, since accesses complete in order; bit 2 ``flushing`` (RO);
+       bit 8 ``axi_error`` (W1C); bit 9 ``bad_plane`` (W1C)
    * - 0x008
      - ``PARAM``
      - 
@@ -286,9 +289,11 @@ response is OKAY. Addresses not listed read zero and ignore writes.
      - kept
      - bits 13:0 ``y_min``, bits 29:16 ``y_max``
 
-``STATUS`` reads 0x4 after a register reset because the caches are flushed
-then (see Resets). The bounds table is held in SRAM and has no reset value.
-Its read-back returns zero in bits 15:14 and 31:30.
+On an idle engine, ``STATUS`` is 0x4 from a register reset until the flush
+ends (see Resets). ``busy`` trails the last transfer because it is made from
+registered idle flags of the lanes and edge stores. The bounds table is held
+in SRAM and has no reset value. Its read-back returns zero in bits 15:14 and
+31:30.
 
 Ordering rules
 --------------
@@ -307,6 +312,10 @@ resource.
        and one accepted after the B transfer uses the new value. A request
        accepted in between uses one or the other. Each request reads
        ``BOUNDS_X`` and ``BOUNDS_Y`` once, in one cycle.
+   * - configuration write against a request that uses it
+     - Software must not write ``LUMA_STRIDE``, ``CHROMA_STRIDE``,
+       ``CB_OFFSET``, ``CR_OFFSET`` or the ``REF_BASE`` of a slot while a
+       request that uses it is in flight.
    * - bounds read-back against requests
      - The read-back returns the value last written. It delays requests by
        at most two cycles and changes no row.
@@ -322,8 +331,12 @@ resource.
      - Writing ``CTRL.invalidate`` holds ``req_ready`` low, waits until every
        accepted request has returned all its rows and no read is
        outstanding, then empties every cache and edge store and gives the B
-       response. Requests accepted before the write see the old pictures,
-       requests accepted after the response see the new ones. The B response
+       response. ``req_ready`` falls within 4 ``clk`` cycles of the write
+       being served, once its AW and W are in and every earlier access has
+       completed. Requests accepted until then see the old pictures, and
+       requests accepted after the response see the new ones. A second
+       invalidate is served after the first one's B, and requests accepted
+       between the two see the pictures after the first. The B response
        waits for ``row_ready`` where rows are still to be returned.
    * - edge fill against edge reads
      - An edge store serves a word only once it holds the word for the same
@@ -343,26 +356,42 @@ Both resets are synchronous. ``rst_n`` must be held low for at least 16
 ``clk`` cycles and ``lite_rst_n`` for at least 8 ``lite_clk`` cycles. The
 lengths are derived in the specification.
 
+A reset takes effect at the first rising edge of its clock at which it is
+low. A request taken at that edge of a core reset, or an AXI4-Lite address
+or data transfer taken at that edge of a register reset, is dropped with the
+work in flight. A response transferred at that edge stands. From the next
+cycle of a core reset, ``req_ready``, ``axi_arvalid``, ``axi_rready`` and
+every ``row_valid`` are low, until the times given below. From the next
+cycle of a register reset, so are ``lite_awready``, ``lite_wready``,
+``lite_arready``, ``lite_bvalid`` and ``lite_rvalid``, until ``lite_rst_n``
+is high again. An AXI4-Lite access in progress at a register reset gets no
+response.
+
 A core reset alone empties the dispatcher, every lane's queue, row pipeline
-and cache, the edge stores and the AXI4 read master. Rows of requests
-accepted before it are never returned. The configuration registers, the
-bounds table and ``CTRL.enable`` keep their values, and an AXI4-Lite access
-in progress completes normally. ``req_ready`` is low while ``rst_n`` is low
-and for 4 cycles after it rises, while the reset is released through the
-lanes. ``axi_arvalid`` and ``axi_rready`` are low from the second cycle of
-the reset, and every ``row_valid`` from the fourth, because the reset
-reaches the lanes through the reset pipeline. The memory side drops the reads
-that were outstanding.
+and cache, the edge stores and the AXI4 read master. Rows are transferred
+up to that edge and never after it. The configuration registers, the bounds
+table and ``CTRL.enable`` keep their values, and an AXI4-Lite access in
+progress completes normally. A core reset keeps ``STATUS.axi_error`` and
+``STATUS.bad_plane``. ``req_ready`` stays low for 4 cycles after ``rst_n``
+rises, while the reset is released through the lanes, and ``axi_rready`` is
+high from the second cycle after ``rst_n`` rises. The memory side drops the
+reads that were outstanding.
 
 A register reset alone clears the AXI4-Lite slave, the configuration
-registers and ``CTRL.enable``. ``lite_awready``, ``lite_wready`` and
-``lite_arready`` are low and ``lite_bvalid`` and ``lite_rvalid`` are low
-while ``lite_rst_n`` is low. Requests accepted before it still return all
-their rows with their tags, but their sample values are left open, because
-their remaining reads use the cleared registers. The engine then flushes:
-once those requests are done and no read is outstanding, every cache and
-edge store is emptied, and ``STATUS.flushing`` falls. ``req_ready`` stays
-low while ``CTRL.enable`` is clear, while a flush or an invalidate is in
+registers and ``CTRL.enable``, so a write to them that is in progress has
+no lasting effect. A bounds write in progress may or may not take effect.
+The table writes the entry whole if its SRAM write falls on or before the
+first ``clk`` edge after the reset takes effect, and keeps the old value
+otherwise. Software must write that entry again.
+
+``req_ready`` falls within 4 ``clk`` cycles of the first ``clk`` edge at
+which ``lite_rst_n`` is low, and requests accepted until then are treated
+like those accepted before the reset. Such requests still return all their
+rows with their tags, but their sample values are left open, because their
+remaining reads use the cleared registers. The engine then flushes: once
+those requests are done and no read is outstanding, every cache and edge
+store is emptied, and ``STATUS.flushing`` falls. ``req_ready`` stays low
+while ``CTRL.enable`` is clear, while a flush or an invalidate is in
 progress, and while any lane is in reset. Requests accepted after software
 sets ``enable`` again see only data read with the new configuration.
 
@@ -371,9 +400,13 @@ Both resets together leave the engine empty and disabled.
 Timing at the ports
 -------------------
 
-The first row of a request is at the ``row_`` ports in cycle 11 when the
-request goes to an idle lane and every line that it needs is held in the
-cache, and in cycle 12 at the latest. A request whose footprint lies wholly
-outside its tile is served from the edge store. Its first row is at the
-ports in cycle 16 when its words are held in the store. Each lane returns
-one row per cycle while its lines are held and ``row_ready`` is high.
+When a request goes to an idle lane and every line that it needs is held in
+the cache, its first row is at the ``row_`` ports in cycle 10 when its
+clamped columns lie in one line column (32 samples), in cycle 11 when they
+span two, and in cycle 12 at the latest. A request whose footprint lies
+wholly outside its tile is served from the edge store. Its first row is at
+the ports in cycle 12 + n, where n is the number of 8-sample edge words that
+it needs, when its words are held in the store. The words are counted on
+8-sample boundaries along the edge, so n is 1 to 4, and 1 for a corner
+footprint. Each lane returns one row per cycle while its lines are held and
+``row_ready`` is high.

@@ -75,54 +75,73 @@ Hit pipeline
 ------------
 
 Cycle 0 is the cycle in which ``req_valid`` and ``req_ready`` are both high.
+A footprint whose clamped columns lie in one 32-sample line column needs one
+tag, so it skips the right tag read and compare and is one cycle shorter.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 20 70
+   :widths: 12 12 16 60
 
-   * - cycle
+   * - cycle, one line column
+     - cycle, two line columns
      - unit
      - stage
    * - 0
+     - 0
      - dispatch
      - request captured in the request register
    * - 1
+     - 1
      - bounds
      - bounds SRAM read
    * - 2
+     - 2
      - dispatch
      - bounds data captured, lane select, dispatch register
    * - 3
+     - 3
      - lane
      - lane input register, chroma bounds halved, queue bypass
    * - 4
+     - 4
      - lane
      - footprint corners, first tag read
-   * - 5
+   * - 
+     - 5
      - lane
      - right tag read
-   * - 6
+   * - 5
+     - 6
      - lane
      - left tag compare
-   * - 7
+   * - 
+     - 7
      - lane
-     - right compare, hit forwarded to the row stream, bank read
-   * - 8
+     - right tag compare
+   * - 6
+     - 7
+     - lane
+     - hit forwarded to the row stream, bank read
+   * - 7
+     - 8
      - lane
      - bank data captured
-   * - 9
+   * - 8
+     - 9
      - lane
      - merge stage 1
-   * - 10
+   * - 9
+     - 10
      - lane
      - merge stage 2 into the output register
-   * - 11
+   * - 10
+     - 11
      - 
      - first row at the ``row_`` ports
 
-The requirement is 12 cycles. The spare cycle is kept for a transport stage
-on the dispatch bus, which the top's floorplan may need for lane 3 at about
-350 um from the dispatcher.
+The requirement is 12 cycles. The spare cycle of the two-column case is kept
+for a transport stage on the dispatch bus, which the top's floorplan may
+need for lane 3 at about 350 um from the dispatcher.
 
 Memories
 --------

@@ -196,8 +196,9 @@ rows and depth 8 gives 17% fewer on the pan. Depth 4 halves the rate again,
 because a queue of four requests empties while the dispatcher waits for a
 credit of another lane. The depth built is set by the size plan instead:
 ``LANE_QUEUE_DEPTH`` is 6, the depth nearest 23,000 lane cells
-(``runs/size.rst``). The bench's workload run gives 756 rows per 1,000
-cycles at depth 6 and 1,143 at depth 8.
+(``runs/size.rst``). The bench's workload run gives 719 rows per 1,000
+cycles at depth 6 over pictures 1 to 8, with single pictures from 646 to
+801, and 1,233 at depth 8 (see Calibration against the bench).
 
 Goal
 ----
@@ -598,14 +599,15 @@ Calibration against the bench
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The bench's workload run (``+test=workload``) was repeated with seeds 1 to 8
-on the RTL as built, at depth 6, and again at depths 4 and 8 with
+at depth 6 on the RTL as it stands, and at depths 4 and 8 with
 ``LANE_QUEUE_DEPTH`` set in a copy of the lane package and nothing else
-changed. The bench was built with Verilator from the sources that
-``design.json`` lists, as the sign-off bench is. A run covers one 128-row
-tile row per lane (1,024 blocks), so the eight seeds are as large as the
-model's eight pictures. All 24 runs pass. The bench draws whole-sample
-vectors for its pan, the model draws them in 1/16 samples, and both stay
-within 32 samples.
+changed. Seed n gives picture n. The bench was built with Verilator from the
+sources that ``design.json`` lists, as the sign-off bench is. A run covers
+one 128-row tile row per lane (1,024 blocks), so the eight seeds are as
+large as the model's eight pictures. All 24 runs pass. The all-seeds figure
+is the rows of the eight runs over their cycles. The bench draws
+whole-sample vectors for its pan, the model draws them in 1/16 samples, and
+both stay within 32 samples.
 
 .. list-table:: Bench against model on the pan (rows per 1,000 cycles)
    :header-rows: 1

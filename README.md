@@ -60,9 +60,9 @@ of commit 3d33fa8 and lane-13's layout. Both runs are recorded in
 | top scan chains | at most 1,600 flops, shift through each | 3 `clk` chains of 1,598 and one `lite_clk` chain of 100, with the lanes' 16; all 20 shift | `make project-checks` on top-33 |
 | flat timing, SS and FF | slack at least 0 | setup -30.2 ps at SS from lane 3's `miss_valid` (the top's own run: -25.0 ps on the same path), hold -4.5 ps at FF from the dispatcher into lane 0's `request[31]`; SI checks left out while `scan_en` holds every SE pin at 0 | `make project-checks` on top-33 (top-28: -37.3 and -5.2 ps) |
 | whole engine | 108,000 cells (plan) | 113,067 (the top's 21,643 and four lanes of 22,856) | top-33 sign-off |
-| rows per 1,000 cycles (workload) | at least 3,257 | 753 at depth 6 (756 before the fill stage; 1,143 at depth 8 before it) | bench `test=workload`, `runs/size.rst` |
-| hit latency | 12 cycles at most | 11 cycles | bench `test=latency` |
-| edge-store latency | stated by the specification: 16 | 16 cycles | bench `test=latency` |
+| rows per 1,000 cycles (workload) | at least 3,257 | 719 at depth 6 over pictures 1 to 8; single pictures range from 646 to 801 | bench `test=workload`, seeds 1 to 8 (Throughput, Calibration against the bench) |
+| hit latency | 12 cycles at most | 10 or 11 cycles, for footprints in one or two line columns | bench `test=latency` |
+| edge-store latency | stated by the specification: 12 + n for n edge words | 12 + n cycles, 13 to 16 | bench `test=latency` |
 | lane size | 23,000 cells (plan) | 22,856 at depth 6 | `runs/size.rst` |
 | top's own size | 16,000 cells (plan) | 20,132 | `runs/size.rst` |
 | throughput model | 3,257 | 1,323 at depth 8, 1,591 at depth 16; at most 2,393 at depth 16 with three attempts combined | `doc/throughput.rst`, Attempts |
@@ -79,8 +79,9 @@ about 2,420 with P010 pictures. Three attempts in the model (packed
 samples, prefetch along the decode order, edge fills at dispatch with whole
 column blocks) reach at most 2,393 together at depth 16, against 3,494 that
 the bench's measured ratio to the model asks for (`doc/throughput.rst`,
-Attempts). The queue depth was set to 6 by the size plan, which costs a
-third of the measured row rate.
+Attempts). The queue depth was set to 6 by the size plan, which costs about
+two fifths of the row rate that the bench measures at depth 8 (719 against
+1,233 rows per 1,000 cycles over pictures 1 to 8).
 
 Top-33 is the eighteenth routed top (`runs/top_fourteenth_route.rst`; the
 earlier tops are in `runs/`). Every other M7 track over the lanes is
