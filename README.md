@@ -128,12 +128,13 @@ makes.
 
 | command | what it does |
 |---|---|
-| `make test` | the CI checks: model tests, the four-state reset run, the bench with mutants and both levels' coverage through `signoff`, the lane through global placement and chain stitching with its floorplan check and early sign-off run, and the top's early sign-off run on a netlist synthesized against the placed lane's views |
+| `make test` | the CI checks: model tests, the four-state reset run, the bench's runs with the RTL's assertions on (`make assertions`, since the sign-off bench builds without them), the bench with mutants and both levels' coverage through `signoff`, the lane through global placement and chain stitching with its floorplan check and early sign-off run, and the top's early sign-off run on a netlist synthesized against the placed lane's views |
 | `make model` | the Murphi models and the throughput model (not in CI) |
 | `make rfe_lane-place`, `make rfe_top-place` | synthesis, floorplan, placement and scan of a level |
-| `make rfe_lane-signoff`, `make rfe_top-signoff` | a level to GDS (tree, routing, fill, the closing stage) and its whole sign-off run |
+| `make rfe_lane-signoff`, `make rfe_top-signoff` | a level to GDS (tree, routing, fill, the closing stage, the port-skew trim) and its whole sign-off run |
 | `make signoff` | every level to GDS, both revisions, the sign-off command and the project's own checks |
-| `make project-checks` | scan shift, SLVT share, hold buffers, clock-tree slew, flat timing, the revision B SDC check and the lane's timing views against its own timing (`check-lane-abstract`) |
+| `make project-checks` | scan shift, SLVT share and hold buffers at both levels of both revisions, clock-tree slew, flat timing, the revision B SDC check, and both lane revisions' timing views against their own timing (`check-lane-abstract`) |
+| `make handoff` | GDS, SPEF, netlists, SDC and timing views of both levels and both revisions in `build/handoff`: the lanes' checked views, and the tops' written the same way from each revision's constraints |
 | `make lane-pin-table`, `make lane-abstract-table` | the generated pin table and view comparison in `doc/integration.rst` |
 
 Build results go to `build/`. Runs are recorded in `runs/`. `make signoff SIGNOFF_FLAGS=--record`
