@@ -47,7 +47,10 @@ endef
 
 define rfe_level
 # Synthesis through ORFS
-build/$(1)/synth/1_synth.v: $$($(1)_RTL) flow/$(1)/config.mk constraints/$(1)_func.sdc | $(2)
+# The lane's abstract is a real prerequisite: the synthesized database carries the lane's master from it into the
+# floorplan. Synthesized against the placed lane's abstract, whose clk pin still stands across the lane's edge, the
+# top's global route stopped with DRT-0073 on lanes 0 and 1's clk pins (top-34's first build).
+build/$(1)/synth/1_synth.v: $$($(1)_RTL) flow/$(1)/config.mk constraints/$(1)_func.sdc $(filter %.lef,$(2)) | $(filter-out %.lef,$(2))
 	@mkdir -p build/$(1)/synth
 	$$(RFE_ORFS) DESIGN_CONFIG=$$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$$(CURDIR)/build/$(1)/orfs synth
 	cp build/$(1)/orfs/results/asap7/$(1)/base/1_2_yosys.v $$@
