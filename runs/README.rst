@@ -605,7 +605,7 @@ Records:
 - ``top_twelfth_route.rst``: the lane's tree rebuilt (lane-13, the splitting fault behind the trial's latency), two read-back registers, registers on the tree's trunk nets, and the cause of the top's signal slew (top-28)
 - ``top_thirteenth_route.rst``: top-28's signal slew by kind of net, the crossings' spacing rule, the tree's rule given back and taken off again, the lite_clk leaf split, and the chains under 1,600 (top-30 to top-32)
 - ``top_fourteenth_route.rst``: why top-32's routes were slow, the crossings spaced by M7 obstructions, wider strips beside lanes 0 and 1, lone registers in the tree, top-33's sign-off run, and the incremental closing round tried on it (top-33)
-- ``rtl_changes.rst``: the thirteen RTL changes after the freeze, each with the run that asked for it
+- ``rtl_changes.rst``: the fourteen RTL changes after the freeze, each with the run or finding that asked for it
 
 Open at placement
 -----------------

@@ -137,3 +137,29 @@ committed. On the changed RTL the bench passed 16 of 16 at the same row
 rate and latencies, and the four-state run and the top smoke test (2,126
 checks) passed; the scan stage of top-30 stitched the three ``clk`` chains
 at 1,598 flops each.
+
+The fourteenth change (commit 8891247) stops the rows at a core reset's
+first edge. The interface allows no row of a request accepted before the
+reset to be returned, and the AXI rules want every valid low while reset
+is sampled low. ``rst_n`` reached a lane's registers through the top's
+reset stage and the lane's two-stage pipeline, so a lane went on offering
+rows at the two edges after the first edge at which ``rst_n`` was low, and
+the top passed its ``row_valid`` to the port unchanged. Each lane's
+``row_valid`` now leaves through an AND gate with a one-stage reset register
+of its own (``g_row_gate[L].u_reset_rows``), which samples ``rst_n`` as the
+top's stage does and stands apart from the top's reset fan-out. The bench's
+monitor had allowed ``row_valid`` up to the third cycle of a reset; it now
+fails any from the second, and ``test=reset_core`` begins with a row waiting
+at every lane as ``rst_n`` falls and ``row_ready`` rises. Before the change
+that run failed (``row_valid 1111 in cycle 2 of the core reset``), and so
+did ``reset_both``; after it the sign-off bench passed 16 of 16 at the same
+row rate and latencies. The same commit mends the clear assertion in
+``rfe_top``, which fired when a register reset's flush ended while the lanes
+were still held by their reset pipelines (a core reset 6 ``clk`` cycles
+into a register reset of an idle engine, now the end of ``reset_both``);
+it changes no gate. The sign-off bench does not build with assertions, so
+``make assertions`` runs the bench's twelve runs with Verilator's
+``--assert``: ``reset_both`` failed on the assertion before the change and
+all twelve pass after it. The top's scan stage stitched the four new
+registers into the ``clk`` chains, which hold 1,598, 1,600 and 1,600 flops
+against the limit of 1,600.

@@ -1,0 +1,94 @@
+Nineteenth routed top (top-34) and lane-14: rows stop at a core reset's first edge
+====================================================================================
+
+Both levels were built again by ``make`` from an empty build folder, on the
+RTL of 8891247, which gates each lane's ``row_valid`` with a reset register
+of its own (``rtl_changes.rst``, the fourteenth change). The lane's RTL is
+unchanged. Figures are at the slow corner unless a corner is named.
+
+Lane-14
+-------
+
+Lane-14 ran every stage from synthesis at the flow of c6aac2d. Its
+placement, tree and routes came out as lane-13's did, within a few cells,
+and its sign-off run gives SIGNOFF PASS:
+
+.. list-table:: Lane sign-off runs
+   :header-rows: 1
+
+   * - figure
+     - lane-13
+     - lane-14
+   * - setup slack, SS
+     - +10.7 ps
+     - +11.3 ps
+   * - hold slack, FF
+     - +5.6 ps
+     - +5.0 ps
+   * - clock-pin slew, TT
+     - 50.3 ps
+     - 50.3 ps
+   * - port skew, SS
+     - 39.9 ps
+     - 39.9 ps
+   * - drop
+     - 0.67%
+     - 0.67%
+   * - router markers (LEF rules), deck markers
+     - 0, 0
+     - 0, 0
+
+The closing stage's detailed route stopped once with DRT-1231 on
+``u_output.g_entry[2].stored_data[44]``, destroyed that cell's wires as the
+stage does, and ended its second try with 219 router markers from the
+third round to the twelfth: 210 metal spacing, 8 cut spacing and one short.
+154 of them name a clock net, whose double-spacing rule the router applies.
+The sign-off run's router check, which runs afresh with the LEF's rules
+alone, found none, and the deck none.
+
+A stage that destroys the wires of the signal nets that such markers name
+and routes them again in a session of its own was tried on this layout: 17
+signal nets were named, and the detailed router, which started from every
+net's guides, took about ten minutes a round on four threads over the whole
+lane. It was stopped in its second round once the sign-off run had passed,
+and is not in the flow.
+
+Top-34's first build
+--------------------
+
+The top was first synthesized against the placed lane's abstract
+(``build/rfe_lane/early``, as CI does), so that its synthesis could run
+beside the lane's routing, and then taken on to the tree stage by ``make``,
+which took the synthesized netlist as current. Its global route stopped in
+pin access::
+
+    [ERROR DRT-0073] No access point for u_lane0/clk (rfe_lane).
+    [ERROR DRT-0073] No access point for u_lane1/clk (rfe_lane).
+
+Trials on the tree stage's database showed that the failure did not depend
+on the supply straps over the pins (removed: same errors), on the tree's
+rule on the lanes' clock nets (taken off: same), on the neighbouring
+``disp_data`` pins (disconnected: same), or on the thread count, and that it
+stood already on the floorplan's database. The synthesized database carries
+the lane's master into the floorplan, and the placed lane's abstract keeps
+the pin as the pin placer drew it, across the lane's edge
+(``RECT -0.012 54.984 0.012 55.176``); the tree stage redraws it inside the
+edge, and only the final abstract has the redrawn pin
+(``RECT 0 55.056 0.084 55.08``), which commit 289f19a found the top needs.
+Since 24fe626 the top's synthesis takes the lane's abstract as a real
+prerequisite, so ``make`` synthesizes the top again whenever the abstract
+is newer. Synthesized against the final views, top-34 passed pin access.
+
+Hand-off views and the move limit
+---------------------------------
+
+``flow/handoff.tcl`` with a model written (as for the tops) was run on
+lane-14's final layout with the views' constraint copy: its slow model
+matched ``build/rfe_lane/views/rfe_lane_slow.lib`` line for line apart from
+the date lines, and its abstract matched byte for byte. ``make handoff``
+was not run, since it needs all four levels.
+
+``eco/moved_cells.tcl`` was run on a bad input, lane-14's tree stage
+against its final layout: 10,884 of 37,043 cells moved or turned (29.38%),
+and it stopped with an error, as it is to when an ECO's rounds together
+pass 3%.

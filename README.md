@@ -23,29 +23,29 @@ figure, and the table below gives the state of each target.
 
 ## Targets and measured results
 
-Lane figures are from the sign-off run of lane-13, which `make` rebuilt
-from its tree stage at commit 80f60d4 on lane-11's placement (RTL of
-commit d55f37f), judged again at commit 5a30c34 with the same figures.
+Lane figures are from the sign-off run of lane-14, which `make` built
+from an empty build folder at commit c6aac2d on the RTL of commit 8891247
+(`runs/top_fifteenth_route.rst`).
 Top figures are from top-33, built by `make` at commit 5a30c34 on the RTL
 of commit 3d33fa8 and lane-13's layout. Both runs are recorded in
 `runs/signoff.csv`, unless a row names another run.
 
 | target | specification | measured | where |
 |---|---|---|---|
-| lane setup, SS 0.63 V 100 C, 5% OCV, 27 ps uncertainty | slack at least 0 at 909 ps | +10.7 ps | lane-13 sign-off |
-| lane hold, FF, 5 ps uncertainty | slack at least 0 | +5.6 ps | lane-13 sign-off |
-| lane DRC, LVS, routing, equiv, rtl, gatesim | clean | all pass, 0 router markers against the LEF's rules, 0 deck markers judged | lane-13 sign-off |
-| lane signal slew | 100 ps | passes at every corner | lane-13 sign-off |
-| lane clock-pin slew at TT | 60 ps | 50.3 ps | lane-13 sign-off |
-| lane clock tree at SS, every pin | 75 ps (revision B keeps revision A's tree) | 73.2 ps, none of 7,291 pins over | `make check-clock-slew-rfe_lane` on lane-13 (lane-11: 96.9 ps) |
-| lane port-register skew at SS | 5% of the period, 45.45 ps | 39.9 ps | lane-13 sign-off |
-| lane static drop | 1.0% of the supply | 0.67% | lane-13 sign-off |
-| lane outline (goal) | die area at most 21,400 um2 | 20,344 um2 (184.68 x 110.16 um) | lane-13 sign-off |
-| lane power on the workload, TT | stated, no limit | 37.0 mW, 32.5 mW of it in the SRAMs | lane-13 sign-off |
-| lane hold buffers | under 10% of cell area | 7.26% | `make check-hold-rfe_lane` on lane-13 |
-| lane timing views against the lane's own timing | every arc within 1 ps (`doc/integration.rst`) | all 2,308 arcs within 1 ps at each corner | `make check-lane-abstract` on lane-13 |
-| lane SLVT share | 35% of cells at most | 6.7% | `make check-slvt-rfe_lane` on lane-13 |
-| lane scan chains | at most 1,600 flops, every flop on a chain, shift through each | 4 chains of 1,382 to 1,383, all 5,531 flops, shift passes | `make check-scan-rfe_lane` on lane-13 |
+| lane setup, SS 0.63 V 100 C, 5% OCV, 27 ps uncertainty | slack at least 0 at 909 ps | +11.3 ps | lane-14 sign-off |
+| lane hold, FF, 5 ps uncertainty | slack at least 0 | +5.0 ps | lane-14 sign-off |
+| lane DRC, LVS, routing, equiv, rtl, gatesim | clean | all pass, 0 router markers against the LEF's rules, 0 deck markers judged | lane-14 sign-off |
+| lane signal slew | 100 ps | passes at every corner | lane-14 sign-off |
+| lane clock-pin slew at TT | 60 ps | 50.3 ps | lane-14 sign-off |
+| lane clock tree at SS, every pin | 75 ps (revision B keeps revision A's tree) | 72.5 ps, none of 7,291 pins over | `make check-clock-slew-rfe_lane` on lane-14 (lane-13: 73.2 ps) |
+| lane port-register skew at SS | 5% of the period, 45.45 ps | 39.9 ps | lane-14 sign-off |
+| lane static drop | 1.0% of the supply | 0.67% | lane-14 sign-off |
+| lane outline (goal) | die area at most 21,400 um2 | 20,344 um2 (184.68 x 110.16 um) | lane-14 sign-off |
+| lane power on the workload, TT | stated, no limit | 37.0 mW, 32.5 mW of it in the SRAMs | lane-14 sign-off |
+| lane hold buffers | under 10% of cell area | 7.26% | `make check-hold-rfe_lane` on lane-14 |
+| lane timing views against the lane's own timing | every arc within 1 ps (`doc/integration.rst`) | all 2,308 arcs within 1 ps at each corner | `make check-lane-abstract` on lane-14 |
+| lane SLVT share | 35% of cells at most | 6.7% | `make check-slvt-rfe_lane` on lane-14 |
+| lane scan chains | at most 1,600 flops, every flop on a chain, shift through each | 4 chains of 1,382 to 1,383, all 5,531 flops, shift passes | `make check-scan-rfe_lane` on lane-14 |
 | top setup, SS, 27 ps uncertainty | slack at least 0 at 909 ps | -25.0 ps, 18 endpoints, TNS -229.8 ps (TT passes, +101.2 ps) | top-33 sign-off (top-28: -5.9 ps, 3 endpoints) |
 | top hold, FF | slack at least 0 | +0.9 ps | top-33 sign-off |
 | top DRC | clean | clean (0 deck markers judged) | top-33 sign-off |
