@@ -92,3 +92,68 @@ was not run, since it needs all four levels.
 against its final layout: 10,884 of 37,043 cells moved or turned (29.38%),
 and it stopped with an error, as it is to when an ECO's rounds together
 pass 3%.
+
+Top-34
+------
+
+Synthesized again against lane-14's final views, top-34 was placed with the
+four row-gate registers on the ``clk`` chains (1,598, 1,600 and 1,600
+flops, the limit being 1,600) and went through its tree, global route,
+detailed route and finish stages:
+
+.. list-table:: Top-34 by stage (SS setup, FF hold; estimates before the finish stage)
+   :header-rows: 1
+
+   * - stage
+     - setup
+     - TNS
+     - hold, FF
+     - slew violations
+   * - placement
+     - +23.7 ps
+     - 0
+     - 
+     - 
+   * - tree
+     - -9.9 ps
+     - -58.1 ps
+     - +9.4 ps
+     - 403
+   * - global route
+     - -161.0 ps
+     - -7,212.3 ps
+     - -61.0 ps
+     - 662
+   * - finish (extracted)
+     - -178.1 ps
+     - -8,577.8 ps
+     - -58.7 ps
+     - 550
+
+Top-33 ended its finish stage at -52.6 ps. The worst path of top-34's
+finish stage stays inside the AXI4 master, but it is the clock that
+fails it, not the data::
+
+    782.8  782.8   clock network delay (propagated)
+           782.8 ^ u_axi.miss_plane_near[1]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
+      ...  five BUFx3 placement repeaters, 31.5 fF and 140.5 ps on one net
+          1596.0   data arrival time
+    550.4 1459.4   clock network delay (propagated)
+          1453.0 ^ u_axi.record_stride[0]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
+          -178.1   slack (VIOLATED)
+
+The launch register's clock arrives 155 ps after the tree stage's mean of
+628.0 ps for the top's registers, and the capture register's 78 ps before
+it. Why that register's leaf stands so late was not traced in this
+session.
+
+The first closing round ended its repairs on its estimate at hold +3.1 ps
+at FF and 37 slew violations, but setup only at -89.8 ps (TNS -301.6 ps),
+and its detailed route of every signal net was killed by the kernel after
+43 minutes, at 34 GB, while the lane's revision B ECO ran beside it::
+
+    Out of memory: Killed process 31883 (openroad.bin) total-vm:44673120kB, anon-rss:34158088kB
+
+The top has no final layout from this session, so it has no sign-off run on the
+RTL of 8891247, and its revision B was not run. The README and the pending
+rows give top-33's figures, on the RTL of 3d33fa8, as the last top judged.

@@ -10,16 +10,20 @@ lanes `rfe_lane`, 26 SRAMs in all.
 
 ![Final top level (top-33), cells coloured by unit: four lanes at the east with their own contents, edge-store banks, bounds SRAMs and the keep-out in the west column](doc/images/rfe_top_final.png)
 
-**The design is not signed off.** The lane gives SIGNOFF PASS (lane-13,
-judged again at commit 5a30c34). The top's recorded sign-off run is
-top-33's, built by `make` at commit 5a30c34 (`runs/top_fourteenth_route.rst`):
-SIGNOFF OPEN, setup missed at SS by 25.0 ps on 18 endpoints and 112 signal
-pins over 100 ps at SS; hold, clock-pin slew, port-register skew, routing,
-DRC, LVS, drop and the levels check pass. The project's clock-tree slew and
-flat timing checks fail, and `clk` stands off mid-height. Revision B of the
-lane gives SIGNOFF PASS (29 checks); revision B of the top is recorded on
-top-26 only. Every open item is listed in `signoff/pending` with its
-figure, and the table below gives the state of each target.
+**The design is not signed off.** The lane gives SIGNOFF PASS (lane-14,
+built by `make` from an empty build folder on the RTL of commit 8891247,
+which stops the rows at a core reset's first edge). The top was not taken
+to a final layout on that RTL: top-34's first closing round was killed for
+want of memory, with setup at -178.1 ps after its finish stage
+(`runs/top_fifteenth_route.rst`). The last top judged is top-33, on the
+RTL of commit 3d33fa8, before that change: SIGNOFF OPEN, setup missed at SS
+by 25.0 ps on 18 endpoints and 112 signal pins over 100 ps at SS; hold,
+clock-pin slew, port-register skew, routing, DRC, LVS, drop and the levels
+check passed. On top-33 the project's clock-tree slew and flat timing
+checks failed, and `clk` stands off mid-height on top-34's placement too.
+Revision B of the top is recorded on top-26 only. Every open item is listed
+in `signoff/pending` with its figure, and the table below gives the state
+of each target.
 
 ## Targets and measured results
 
@@ -27,8 +31,8 @@ Lane figures are from the sign-off run of lane-14, which `make` built
 from an empty build folder at commit c6aac2d on the RTL of commit 8891247
 (`runs/top_fifteenth_route.rst`).
 Top figures are from top-33, built by `make` at commit 5a30c34 on the RTL
-of commit 3d33fa8 and lane-13's layout. Both runs are recorded in
-`runs/signoff.csv`, unless a row names another run.
+of commit 3d33fa8 and lane-13's layout, the last top judged. Both runs are
+recorded in `runs/signoff.csv`, unless a row names another run.
 
 | target | specification | measured | where |
 |---|---|---|---|
@@ -95,6 +99,9 @@ miss grew from -5.9 to -25.0 ps: each closing round repairs on its estimate
 and then routes every signal net again. A third, incremental round, which
 routes only the nets that it changes, was tried on top-33: it extracted
 setup -16.4 ps but left 132 router markers, and is not in the flow yet.
+Top-34, on the current RTL, ended its finish stage at -178.1 ps, where a
+register of the AXI4 master takes its clock 155 ps after the top's mean
+(`runs/top_fifteenth_route.rst`).
 
 Revision B runs as a scripted ECO in three rounds on revision A's final
 layout, each round after the first on the round before's extraction,
@@ -107,12 +114,17 @@ not been run on top-33.
 
 ## RTL freeze
 
-The RTL was frozen at commit d55f37f. Thirteen changes stand since, each
-answering a sign-off or closing run and named with its reason in its
-commit message and in `runs/rtl_changes.rst`. The lane's RTL is unchanged.
-Top-33 is built from commit 3d33fa8, which removes the bounds table's copy of the register
+The RTL was frozen at commit d55f37f. Fourteen changes stand since, each
+answering a sign-off or closing run or a finding against the interface,
+and named with its reason in its commit message and in
+`runs/rtl_changes.rst`. The lane's RTL is unchanged. Top-33 is built from
+commit 3d33fa8, which removes the bounds table's copy of the register
 write data and gives that path two cycles in the constraints, with an
-assertion, so that the top's `clk` chains hold 1,598 flops each. An
+assertion, so that the top's `clk` chains hold 1,598 flops each. The
+fourteenth change (commit 8891247) gates each lane's `row_valid` with a
+reset register of its own, so that no row is transferred after a core
+reset's first edge; its four registers bring two of the `clk` chains to
+the limit of 1,600 flops. An
 earlier attempt at the chains, which also moved the `clk` pin to
 mid-height, was built once in a scratch checkout (top-29) and reverted.
 
