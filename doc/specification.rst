@@ -203,6 +203,10 @@ Both resets are synchronous, because the kit's scan flops have no
 asynchronous reset. The core reset passes through a reset pipeline in the
 top and a second one in each lane, so that each copy drives a local set of
 flops. ``req_ready`` stays low until the last stage has released every lane.
+A lane's registers are reset two edges after the top's stage, so each
+lane's ``row_valid`` leaves the top through a gate on a one-stage reset
+register of its own, which holds it low from the cycle after the first edge
+at which ``rst_n`` is low.
 
 The configuration registers, the enable bit, the bounds table and the
 clock-domain half of a register access belong to the register reset. A core

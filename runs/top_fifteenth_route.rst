@@ -144,8 +144,23 @@ fails it, not the data::
 
 The launch register's clock arrives 155 ps after the tree stage's mean of
 628.0 ps for the top's registers, and the capture register's 78 ps before
-it. Why that register's leaf stands so late was not traced in this
-session.
+it. The launch clock path, read on the finish stage's layout and
+extraction::
+
+    534.4 ^ clkbuf_3_5_1_clk_regs/Y (BUFx12f_ASAP7_75t_L)
+    557.4 ^ wire37659/Y (BUFx10_ASAP7_75t_SL)     33.2 fF
+    628.9 ^ wire37658/Y (BUFx12f_ASAP7_75t_SL)    18.2 fF, 71.5 ps
+    669.8 ^ wire37657/Y (BUFx12f_ASAP7_75t_SL)
+    733.9 ^ clkbuf_4_11__f_clk_regs/Y (BUFx16f_ASAP7_75t_L)   11 loads, 64.0 ps
+    782.4 ^ clkbuf_leaf_102_clk_regs/Y (BUFx8_ASAP7_75t_L)    15 loads
+
+The branch under ``clkbuf_4_11__f_clk_regs`` reaches the north end of the
+west column, where the bounds SRAMs and lane 0's edge-store bank take
+their clocks from its leaves too, through three repeaters that the wire
+repair put on the tree (199.5 ps from ``clkbuf_3_5_1_clk_regs`` to the
+branch buffer's output). The capture register hangs on another branch.
+How the tree came to route the AXI4 master's register through that branch
+was not traced.
 
 The first closing round ended its repairs on its estimate at hold +3.1 ps
 at FF and 37 slew violations, but setup only at -89.8 ps (TNS -301.6 ps),
