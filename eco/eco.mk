@@ -39,7 +39,7 @@ build/$(1)_revb/final/6_final.odb: RFE_ECO_VARIABLES = RFE_INPUT=build/$(1)_revb
   RFE_OUTPUT=build/$(1)_revb/final/6_final.odb RFE_SDC=eco/constraints/$(1)_func.sdc RFE_BUILD=build/$(1)_revb/eco3 \
   RFE_SPEF_DIR=build/$(1)_revb/eco2 RFE_SLOW_LIBS="$$(RFE_SLOW_LIBS) $(2)" RFE_FAST_LIBS="$$(RFE_FAST_LIBS) $(3)"
 build/$(1)_revb/final/6_final.odb: build/$(1)_revb/eco2/6_eco.odb
-	@mkdir -p build/$(1)_revb/eco3
+	@mkdir -p build/$(1)_revb/eco3 build/$(1)_revb/final
 	$$(call rfe_eco_stage,$(1),eco/eco.tcl,build/$(1)_revb/logs/eco3.log)
 
 # Revision A's cells moved or turned over all three rounds, held to the 3% that an ECO may move at a level
