@@ -172,3 +172,42 @@ and its detailed route of every signal net was killed by the kernel after
 The top has no final layout from this session, so it has no sign-off run on the
 RTL of 8891247, and its revision B was not run. The README and the pending
 rows give top-33's figures, on the RTL of 3d33fa8, as the last top judged.
+
+Lane-14's revision B
+--------------------
+
+The lane's revision B ECO ran on lane-14's final layout on three threads,
+beside the top:
+
+.. list-table:: Lane-14's revision B rounds (own extraction, SS setup, FF hold with 10 ps uncertainty)
+   :header-rows: 1
+
+   * - round
+     - cells added, resized
+     - start cells moved or turned
+     - setup
+     - hold
+     - slew violations (75 ps)
+   * - first
+     - 1,785, 61
+     - 29 of 38,261 (0.08%)
+     - -2.1 ps
+     - +3.2 ps
+     - 14
+   * - second
+     - 186, 7
+     - 3 of 40,046 (0.01%)
+     - +14.0 ps
+     - +9.0 ps
+     - 0
+
+The third round routed to no marker and then stopped on writing its
+database, because no rule had made ``build/rfe_lane_revb/final`` in an
+empty build folder::
+
+    Error: eco.tcl, 487 Failed to open 'build/rfe_lane_revb/final/6_final.odb.1' for writing
+
+Earlier builds had found the folder in place. The rule makes it since
+commit f838f00, and the round was started again, too late to end before
+this record, so lane-14's revision B has no sign-off run, no move
+count over all rounds and no project checks.
