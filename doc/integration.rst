@@ -22,7 +22,12 @@ Hand-off views
    * - ``rfe_top.lef``, ``rfe_lane.lef``
      - abstracts with pins on the top's routing layers, M8 and M9 supply straps
    * - ``*_slow.lib``, ``*_typical.lib``, ``*_fast.lib``
-     - timing views, each written in a session with its corner alone
+     - timing views, each written in a session with its corner alone, from
+       its revision's own functional constraints without a driving cell on
+       the clock ports and without the scan inputs' checks; the lane's are
+       the views that the top was built and timed with, and
+       ``check-lane-abstract`` compares both lane revisions' views with
+       the lane's own timing
    * - ``*.v``
      - final netlists with scan chains
    * - ``*.spef``
