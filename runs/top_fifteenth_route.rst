@@ -159,8 +159,13 @@ west column, where the bounds SRAMs and lane 0's edge-store bank take
 their clocks from its leaves too, through three repeaters that the wire
 repair put on the tree (199.5 ps from ``clkbuf_3_5_1_clk_regs`` to the
 branch buffer's output). The capture register hangs on another branch.
-How the tree came to route the AXI4 master's register through that branch
-was not traced.
+The launch register is one of the AXI4 master's registers that stand
+beside a lane's miss pins: it is placed at (46.6, 455.2) um beside lane 0,
+and ``clkbuf_leaf_102_clk_regs`` beside it clocks 15 such registers. The
+capture register ``u_axi.record_stride[0]`` stands at (14.6, 146.1) um, so
+the data crosses 340 um of the west column through the five placement
+repeaters as well. Whether top-33 had the same path, and with what clock,
+was not read.
 
 The first closing round ended its repairs on its estimate at hold +3.1 ps
 at FF and 37 slew violations, but setup only at -89.8 ps (TNS -301.6 ps),
