@@ -93,6 +93,9 @@ build/rfe_top/5_2_route.odb: private rfe_top_THREADS = 12
 build/rfe_top/6_1_finish.odb: private rfe_top_THREADS = 12
 build/rfe_top/closing/6_2_closing.odb: private rfe_top_THREADS = 12
 
+# The top's closing routes end after six rounds (eco/eco.tcl, route_changed)
+build/rfe_top/closing/6_2_closing.odb build/rfe_top/closing2/6_2_closing.odb: private export RFE_ROUTE_ITERATIONS = 6
+
 # The top's closing stage runs twice, the second round on the first round's extraction
 # A round's repairs time their new nets without wires, since the start layout's extraction cannot be mixed with
 # estimates, and the round then routes every signal net again. Top-20's one round estimated +7.5 ps at SS and
