@@ -216,3 +216,46 @@ Earlier builds had found the folder in place. The rule makes it since
 commit f838f00, and the round was started again, too late to end before
 this record, so lane-14's revision B has no sign-off run, no move
 count over all rounds and no project checks.
+
+Lane-14's revision B, third round and sign-off
+----------------------------------------------
+
+The third round was run again from the second round's layout by ``make``,
+on three threads, alone on the machine. It added 34 cells, moved no start
+cell, routed to no marker (51 minutes from its global route to the end of
+its detailed route) and extracted setup +13.7 ps at SS and hold +8.1 ps
+at FF with revision B's 10 ps hold uncertainty. ``eco/moved_cells.tcl``,
+now a rule ahead of the GDS, counted 30 of revision A's 38,261 cells moved
+or turned over all three rounds (0.08%).
+
+The first sign-off run failed in ``frozen`` alone: its except list was
+still lane-13's 29 cells, and lane-14's rounds had also moved
+``place12883``. The list was written again by ``eco/frozen_except.py`` from
+the move count over all rounds (30 cells), and the second run, recorded in
+``runs/signoff.csv``, gives SIGNOFF PASS with 29 checks:
+
+.. list-table:: Lane-14's revision B, sign-off run and project checks
+   :header-rows: 1
+
+   * - figure
+     - result
+   * - setup slack, SS
+     - +13.7 ps (``u_merge.first_take_bank[0]`` to ``u_merge.second_rotated[161]``)
+   * - hold slack, FF, 10 ps uncertainty
+     - +8.1 ps, on a shift path (``u_queue.entries[168]`` to ``u_queue.entries[39]/SI``)
+   * - signal slew, every corner
+     - 0 pins over 75 ps, worst 72.9 ps at SS
+   * - clock-pin slew, TT; port skew, SS
+     - 49.8 ps; 39.6 ps
+   * - drop
+     - 0.67%
+   * - router markers (LEF rules), deck markers
+     - 0, 0
+   * - scan shift (``make check-scan-rfe_lane_revb``)
+     - 4 chains of 1,382 to 1,383 flops, every output matches
+   * - SLVT share (``make check-slvt-rfe_lane_revb``)
+     - 6.6% of 36,218 cells
+   * - hold buffers (``make check-hold-rfe_lane_revb``)
+     - 8.89% of cell area
+   * - revision B's views against its own timing (``make check-lane-abstract``)
+     - every arc within 1 ps at each corner, as revision A's
