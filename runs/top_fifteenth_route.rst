@@ -221,7 +221,7 @@ Lane-14's revision B, third round and sign-off
 ----------------------------------------------
 
 The third round was run again from the second round's layout by ``make``,
-on three threads, alone on the machine. It added 34 cells, moved no start
+on three threads, with no other route beside it. It added 34 cells, moved no start
 cell, routed to no marker (51 minutes from its global route to the end of
 its detailed route) and extracted setup +13.7 ps at SS and hold +8.1 ps
 at FF with revision B's 10 ps hold uncertainty. ``eco/moved_cells.tcl``,
