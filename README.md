@@ -21,8 +21,8 @@ by 25.0 ps on 18 endpoints and 112 signal pins over 100 ps at SS; hold,
 clock-pin slew, port-register skew, routing, DRC, LVS, drop and the levels
 check passed. On top-33 the project's clock-tree slew and flat timing
 checks failed, and `clk` stands off mid-height on top-34's placement too.
-Revision B of the lane gave SIGNOFF PASS on lane-13 and is not yet judged
-on lane-14; revision B of the top is recorded on top-26 only. Every open item is listed
+Revision B of the lane gives SIGNOFF PASS on lane-14; revision B of the
+top is recorded on top-26 only. Every open item is listed
 in `signoff/pending` with its figure, and the table below gives the state
 of each target.
 
@@ -108,14 +108,12 @@ Revision B runs as a scripted ECO in three rounds on revision A's final
 layout, each round after the first on the round before's extraction,
 keeping the wires of every clock net that it leaves alone. `make` stops
 before revision B's GDS when revision A's cells moved or turned over all
-rounds exceed 3% of a level's cells. On lane-13 it moved 29 start cells
-(0.07%), and the lane's revision B gave SIGNOFF PASS with 29 checks, setup
-+13.4 ps at SS and hold +8.1 ps at FF with revision B's 10 ps hold
-uncertainty (`runs/top_twelfth_route.rst`, recorded in
-`runs/signoff.csv`). On lane-14 its first two rounds moved 29 and 3 start
-cells and extracted setup +14.0 ps and hold +9.0 ps, but its third round
-has not written a layout yet, so lane-14's revision B is not judged
-(`runs/top_fifteenth_route.rst`). Revision B of the top is recorded on
+rounds exceed 3% of a level's cells. On lane-14 its three rounds moved 30
+of revision A's 38,261 cells (0.08%), and the lane's revision B gives
+SIGNOFF PASS with 29 checks, setup +13.7 ps at SS and hold +8.1 ps at FF
+with revision B's 10 ps hold uncertainty; its scan, SLVT (6.6%),
+hold-buffer (8.89%) and view checks pass (`runs/top_fifteenth_route.rst`,
+recorded in `runs/signoff.csv`). Revision B of the top is recorded on
 top-26; it has not been run on top-33 or top-34.
 
 ## RTL freeze
