@@ -88,7 +88,8 @@ build/rfe_top_revb/eco1/6_eco.odb: private RFE_ECO_THREADS = 12
 build/rfe_top_revb/eco2/6_eco.odb: private RFE_ECO_THREADS = 12
 build/rfe_top_revb/final/6_final.odb: private RFE_ECO_THREADS = 12
 
-# The top's rounds route every signal net again, as its closing rounds do, and end after six rounds as those do
+# The top's rounds route every signal net again, as its closing rounds do, and end as those do with the first
+# stubborn-tiles round (eco/eco.tcl, route_changed)
 # (eco/eco.tcl, route_changed)
 build/rfe_top_revb/eco1/6_eco.odb build/rfe_top_revb/eco2/6_eco.odb build/rfe_top_revb/final/6_final.odb: \
   private export RFE_ROUTE_ITERATIONS = 6

@@ -93,7 +93,8 @@ build/rfe_top/5_2_route.odb: private rfe_top_THREADS = 12
 build/rfe_top/6_1_finish.odb: private rfe_top_THREADS = 12
 build/rfe_top/closing/6_2_closing.odb: private rfe_top_THREADS = 12
 
-# The top's closing routes end after six rounds (eco/eco.tcl, route_changed)
+# The top's closing routes end with their first stubborn-tiles round, the seventh (eco/eco.tcl, route_changed)
+# That round took the router to 42.8 GB on top-34, of the machine's 47 GB, so nothing else may run beside a top route.
 build/rfe_top/closing/6_2_closing.odb build/rfe_top/closing2/6_2_closing.odb: private export RFE_ROUTE_ITERATIONS = 6
 
 # The top's closing stage runs twice, the second round on the first round's extraction
