@@ -410,11 +410,12 @@ if {$incremental} {
     global_route -end_incremental -congestion_report_file $build/congestion.rpt
 }
 puts "rfe: detailed route from [clock format [clock seconds] -format %T]"
-# At most 12 rounds, as in the flow's detailed route, or the rounds that RFE_ROUTE_ITERATIONS gives
-# The top's closing routes end after their sixth round (make sets it): in top-34's first closing round the router
-# left two shorts (M6, M7) from its fifth round on, and its first stubborn-tiles round, the seventh, then took it from
-# 25 GB to 42 GB, where the kernel killed it alone on the machine. Markers that a capped route leaves are in
-# route_drc.rpt and go to the sign-off run's router check.
+# -droute_end_iter 12, as in the flow's detailed route, or the value that RFE_ROUTE_ITERATIONS gives
+# At the top, make gives 6, with which the router ends after its seventh round, the first of its stubborn-tiles rounds.
+# In top-34's first closing round the router left two shorts (M6, M7) from its fifth round on, and the seventh took it
+# from 25 GB to 42.8 GB of the machine's 47 GB (killed at 41.8 GB with the lane's sign-off run beside it); the later
+# stubborn-tiles rounds are not run. Markers that the route leaves are in route_drc.rpt and go to the sign-off run's
+# router check.
 # The detailed router can stop with DRT-1231 on a pin without an access point, on a net that was not changed (top-14's
 # revision B ECO, u_axi.g_queue[2].g_entry[4].entry_slot[3]/SE). The wires of every net on such a pin's cell are then
 # destroyed too and the route runs again, at most three times; any other error stops the stage.
