@@ -259,3 +259,121 @@ the move count over all rounds (30 cells), and the second run, recorded in
      - 8.89% of cell area
    * - revision B's views against its own timing (``make check-lane-abstract``)
      - every arc within 1 ps at each corner, as revision A's
+
+Top-34's closing rounds and sign-off
+------------------------------------
+
+The first closing round was started again from the finish stage by
+``make``, beside the lane's revision B sign-off run and project checks but
+no other route. Its repairs came out as before (setup -89.8 ps at SS on its
+estimate, hold +3.1 ps at FF), and its detailed route left two shorts (M6
+and M7) from its fifth round on. In its seventh round, the first of the
+router's stubborn-tiles rounds, the router grew from 25 GB to 41.8 GB and
+the kernel killed it::
+
+    Out of memory: Killed process 6941 (openroad.bin) total-vm:44782076kB, anon-rss:41810316kB
+
+Since 24431cd the top's closing rounds (and its revision B rounds, 19b3578)
+pass ``-droute_end_iter 6`` to the router, which still ran that seventh
+round, so the setting ends the route after it rather than after the
+twelfth. Run again with nothing beside it, the round's route peaked at
+42.8 GB of the machine's 47 GB, in the seventh round, and ended with one
+marker. So nothing may run beside a top route.
+
+.. list-table:: Top-34's closing rounds (own extraction unless an estimate is named; SS setup, FF hold)
+   :header-rows: 1
+
+   * - round
+     - setup, estimate after repair
+     - setup, extracted
+     - TNS, extracted
+     - hold, extracted
+     - slew violations, extracted
+     - router markers, peak memory
+   * - first
+     - -89.8 ps
+     - -107.3 ps
+     - -4,046.3 ps
+     - -31.9 ps on 11
+     - 224
+     - 1 (M6 short against an obstruction beside lane 1, net32062), 42.8 GB
+   * - second
+     - -103.3 ps
+     - -114.2 ps
+     - -1,450.7 ps
+     - +0.3 ps
+     - 109
+     - 1 (M7 short, net45280 and net45290), 42.2 GB
+
+The port-skew trim swapped eight tree buffers to SLVT and ended at 190.5%
+of the bar at SS, with 41 port registers over, since no tree buffer above
+``u_dispatch.credit[0][2]`` was left to trim.
+
+The sign-off run (recorded in ``runs/signoff.csv``) gives SIGNOFF FAIL:
+23 checks pass; routing, lvs and clocks fail, and slack, electrical and
+goals are open on their pending rows.
+
+.. list-table:: Top-34's sign-off run
+   :header-rows: 1
+
+   * - figure
+     - top-34
+     - top-33
+   * - setup slack, SS
+     - -104.6 ps, 46 of 11,983 endpoints, TNS -1.429 ns
+     - -25.0 ps, 18 endpoints, TNS -229.8 ps
+   * - setup slack, TT and FF
+     - +105.6 ps, +155.5 ps
+     - +101.2 ps, +157.2 ps
+   * - hold slack, FF
+     - +3.3 ps
+     - +0.9 ps
+   * - signal slew over 100 ps, SS / TT / FF
+     - 109 (up to 212.4 ps) / 28 / 12
+     - 112 (up to 248.7 ps) / 40 / 24
+   * - clock-pin slew, TT
+     - 42.2 ps
+     - 33.1 ps
+   * - port skew, SS
+     - 86.6 ps, 41 of 398 over
+     - 40.4 ps
+   * - router and LVS
+     - one M7 short (net45280 to net45290 at 152.784, 420.720 um)
+     - clean
+   * - DRC (deck)
+     - clean
+     - clean
+   * - drop, VDD / VSS
+     - 1.57% / 1.52%
+     - 1.57% / 1.52%
+   * - power on the workload, TT
+     - 194.8 mW
+     - 194.0 mW
+
+The worst setup path runs from the dispatcher into lane 3, and again it is
+the launch clock that fails it::
+
+    0.5617 ^ clkbuf_4_9__f_clk_regs/Y (BUFx24_ASAP7_75t_L)
+    0.5860 ^ wire37675/Y (BUFx10_ASAP7_75t_SL)     27.8 fF
+    0.6473 ^ wire37674/Y (BUFx12f_ASAP7_75t_SL)
+    0.6907 ^ wire37673/Y (BUFx12f_ASAP7_75t_L)
+    0.7428 ^ clkbuf_leaf_50_clk_regs/Y (BUFx8_ASAP7_75t_L)   24 loads
+    0.7461 ^ u_dispatch.disp_data[219]$_DFFE_PP_/CLK
+    1.1029 v u_lane3/disp_data[67] (rfe_lane)     six repeaters
+           -0.1046   slack (VIOLATED)
+
+The port registers' mean clock arrival is 612.2 ps; the dispatcher's
+registers in the north-west hang on level-4 branches of the register tree
+that reach them through three wire repeaters each, as the AXI4 master's
+miss registers did at the finish stage (``clkbuf_4_11__f_clk_regs``). The
+same branches make the port-skew miss. The tree stage's own estimate had
+the launch register of the finish stage's worst path at 689.3 ps against
+the mean of 628.0 ps, and the global route's at 788.6 ps.
+
+The data path of the finish stage's worst path grew from 11.3 fF at
+placement to 33.3 fF at global route on one net, from ``place33887`` to
+``place33886``. Its guides were read: the net, 61 um long in the strip
+between lane 0 and its edge-store bank, was led north round the bank's end
+and south again down its west side on M3, about 200 um. The global route's
+congestion report lists no overflow in that strip (x 40 to 50 um, y 360 to
+465 um), so why the router left it was not traced.
