@@ -554,14 +554,14 @@ cells' area, taps and buffers included.
      - 0 (router against the LEF's rules; 219 markers of the closing stage's own route, 154 of them on clock nets), 0 (deck)
      - 4,823
    * - top-34
-     - 8891247 (rows gated at a core reset's first edge), lane-14's layout and views, flow of 24fe626
-     - first closing round, killed by the kernel for want of memory in its detailed route; no sign-off run
-     - -178.1 (finish stage, extracted)
-     - -8,578
-     - -58.7 (fast, finish stage)
+     - 8891247 (rows gated at a core reset's first edge), lane-14's layout and views, flow of 24fe626 to the finish stage and of 24431cd for the closing rounds
+     - sign-off, after two closing rounds and the port-skew trim
+     - -104.6
+     - -1,429
+     - +3.3 (fast)
      - M2 8, M4 17, M6 39 (first global route; M3 67,207 and M5 5,325 over the lanes)
-     - 0 (router, flow's detailed route)
-     - not read
+     - 1 (router, an M7 short between two nets; the sign-off run's router check and LVS find it too), 0 (deck)
+     - 5,645
 
 Lane-1 to lane-4 and top-1 to top-3 ran on the RTL of their commit with
 the flow as it stood then; the records below say what changed between
@@ -623,7 +623,7 @@ Records:
 - ``top_twelfth_route.rst``: the lane's tree rebuilt (lane-13, the splitting fault behind the trial's latency), two read-back registers, registers on the tree's trunk nets, and the cause of the top's signal slew (top-28)
 - ``top_thirteenth_route.rst``: top-28's signal slew by kind of net, the crossings' spacing rule, the tree's rule given back and taken off again, the lite_clk leaf split, and the chains under 1,600 (top-30 to top-32)
 - ``top_fourteenth_route.rst``: why top-32's routes were slow, the crossings spaced by M7 obstructions, wider strips beside lanes 0 and 1, lone registers in the tree, top-33's sign-off run, and the incremental closing round tried on it (top-33)
-- ``top_fifteenth_route.rst``: lane-14 and top-34 on the RTL that stops rows at a core reset's first edge, the top synthesized against the placed lane's abstract, and the first closing round killed for memory (lane-14, top-34)
+- ``top_fifteenth_route.rst``: lane-14 and top-34 on the RTL that stops rows at a core reset's first edge, the top synthesized against the placed lane's abstract, the closing rounds and the router's memory, top-34's sign-off run and its late north-west tree branches, and lane-14's revision B signed off (lane-14, top-34)
 - ``rtl_changes.rst``: the fourteen RTL changes after the freeze, each with the run or finding that asked for it
 
 Open at placement

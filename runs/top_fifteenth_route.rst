@@ -377,3 +377,47 @@ between lane 0 and its edge-store bank, was led north round the bank's end
 and south again down its west side on M3, about 200 um. The global route's
 congestion report lists no overflow in that strip (x 40 to 50 um, y 360 to
 465 um), so why the router left it was not traced.
+
+Where the north-west branches lose their time
+---------------------------------------------
+
+A copy of the tree stage's script with a latency report after each of its
+steps (not in the flow) was run on top-34's placed database, on six threads
+as ``make`` runs the stage, and wrote the same tree stage figures as the
+flow's own (setup -208.9 ps at SS and hold -240.0 ps at FF before repair).
+The mean clock arrival at SS, on the placement estimate, of the
+registers north of y = 280 um (1,976 after the tree builder) and south of
+y = 250 um (2,516):
+
+.. list-table:: Register clock arrival by half of the die, tree stage of top-34 (SS, estimate)
+   :header-rows: 1
+
+   * - after
+     - north
+     - south
+   * - the tree builder
+     - 590.1 ps
+     - 551.2 ps
+   * - regrouping and moving leaf and tree buffers
+     - 587.5 ps
+     - 550.2 ps
+   * - clock-gate wire splits
+     - 637.7 ps
+     - 593.3 ps
+   * - tree buffer sizing, and the constraints read with propagated clocks
+     - 642.9 ps
+     - 599.0 ps
+
+So the tree builder itself leaves the north 39 ps later than the south, and
+the later steps add to both halves alike. The ``clk`` port stands at
+y = 221.8 um, 18.5 um below mid-height, which the floorplan check lists.
+Once routed, the gap grows: on the final layout the clock net from
+``wire37658`` (46.98, 319.95) to ``wire37657`` (47.9, 372.9) um, 53 um
+apart in the strip between lane 1 and lane 0's edge-store bank, was routed
+as a staircase of M4, M5 and M6 pieces west to x = 33 um and back, not on
+a straight vertical track, and took 71.5 ps at SS at the finish stage. The
+strip's vertical tracks carry the dispatch and fill buses and the
+crossings to the lanes' west pins as well. How the long branch nets of the
+register tree could keep straight tracks (routed ahead of the signal nets
+on a track of their own, or a trunk that rises above the level-3 buffers so
+that the tree builder balances it) was not tried.

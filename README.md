@@ -8,19 +8,20 @@ to the interpolation filter, one row per cycle from each of four lanes. It is
 built in the ASAP7 kit for 1.1 GHz: a top level `rfe_top` with four hardened
 lanes `rfe_lane`, 26 SRAMs in all.
 
-![Final top level (top-33), cells coloured by unit: four lanes at the east with their own contents, edge-store banks, bounds SRAMs and the keep-out in the west column](doc/images/rfe_top_final.png)
+![Final top level (top-34), cells coloured by unit: four lanes at the east with their own contents, edge-store banks, bounds SRAMs and the keep-out in the west column](doc/images/rfe_top_final.png)
 
 **The design is not signed off.** The lane gives SIGNOFF PASS (lane-14,
 built by `make` from an empty build folder on the RTL of commit 8891247,
-which stops the rows at a core reset's first edge). The top was not taken
-to a final layout on that RTL: top-34's first closing round was killed for
-want of memory, with setup at -178.1 ps after its finish stage
-(`runs/top_fifteenth_route.rst`). The last top judged is top-33, on the
-RTL of commit 3d33fa8, before that change: SIGNOFF OPEN, setup missed at SS
-by 25.0 ps on 18 endpoints and 112 signal pins over 100 ps at SS; hold,
-clock-pin slew, port-register skew, routing, DRC, LVS, drop and the levels
-check passed. On top-33 the project's clock-tree slew and flat timing
-checks failed, and `clk` stands off mid-height on top-34's placement too.
+which stops the rows at a core reset's first edge). The top on that RTL,
+top-34, gives SIGNOFF FAIL (`runs/top_fifteenth_route.rst`): setup is
+missed at SS by 104.6 ps on 46 endpoints, port-register skew by 41.2 ps,
+109 signal pins are over 100 ps at SS, and one short between two nets over
+lane 0 fails routing and LVS; hold, clock-pin slew, DRC, drop, equiv, rtl,
+gatesim and the levels check pass. The worst paths start at registers in
+the north-west, the dispatcher's and the AXI4 master's, which the register
+tree clocks through long branches up to 134 ps after the port registers'
+mean. On top-34 the project's clock-tree slew and flat-timing checks fail,
+and `clk` stands off mid-height; its scan, SLVT and hold-buffer checks pass.
 Revision B of the lane gives SIGNOFF PASS on lane-14; revision B of the
 top is recorded on top-26 only. Every open item is listed
 in `signoff/pending` with its figure, and the table below gives the state
@@ -31,9 +32,10 @@ of each target.
 Lane figures are from the sign-off run of lane-14, which `make` built
 from an empty build folder at commit c6aac2d on the RTL of commit 8891247
 (`runs/top_fifteenth_route.rst`).
-Top figures are from top-33, built by `make` at commit 5a30c34 on the RTL
-of commit 3d33fa8 and lane-13's layout, the last top judged. Both runs are
-recorded in `runs/signoff.csv`, unless a row names another run.
+Top figures are from top-34, built by `make` on the same RTL and lane-14's
+layout (flow of commit 24fe626 to its finish stage, of 24431cd for its
+closing rounds). Both runs are recorded in `runs/signoff.csv`, unless a row
+names another run.
 
 | target | specification | measured | where |
 |---|---|---|---|
@@ -51,20 +53,20 @@ recorded in `runs/signoff.csv`, unless a row names another run.
 | lane timing views against the lane's own timing | every arc within 1 ps (`doc/integration.rst`) | all 2,308 arcs within 1 ps at each corner | `make check-lane-abstract` on lane-14 |
 | lane SLVT share | 35% of cells at most | 6.7% | `make check-slvt-rfe_lane` on lane-14 |
 | lane scan chains | at most 1,600 flops, every flop on a chain, shift through each | 4 chains of 1,382 to 1,383, all 5,531 flops, shift passes | `make check-scan-rfe_lane` on lane-14 |
-| top setup, SS, 27 ps uncertainty | slack at least 0 at 909 ps | -25.0 ps, 18 endpoints, TNS -229.8 ps (TT passes, +101.2 ps) | top-33 sign-off (top-28: -5.9 ps, 3 endpoints) |
-| top hold, FF | slack at least 0 | +0.9 ps | top-33 sign-off |
-| top DRC | clean | clean (0 deck markers judged) | top-33 sign-off |
-| top routing and LVS | clean | 0 router markers, LVS clean | top-33 sign-off |
-| top equiv, rtl, gatesim | clean, proved or passing | all pass | top-33 sign-off |
-| top signal slew | 100 ps | 112 pins over at SS, up to 248.7 ps; 40 at TT, 24 at FF | top-33 sign-off (top-28: 333, up to 317.5 ps) |
-| top clock-pin slew at TT, port skew at SS | 60 ps, 45.45 ps | 33.1 ps, 40.4 ps, both pass | top-33 sign-off (top-28: 55.7 ps, 29.2 ps) |
-| top static drop, from the bumps | 2.0% of the supply | VDD 1.57%, VSS 1.52%, both pass | top-33 sign-off |
-| top power on the workload, TT | stated, no limit | 194.0 mW | top-33 sign-off |
-| top hold buffers, SLVT share | under 10%, 35% at most | 5.25%, 8.0% | `make project-checks` on top-33 |
-| top clock-tree slew, every corner and mode | the constraints' 100 ps | 135.3 ps at SS, 4 of 7,315 `clk` tree pins over on three nets that the router led round the keep-out and lane 0's edge-store bank; `lite_clk` within (82.0 ps) | `make project-checks` on top-33 (top-28: 139.4 ps on 14 pins) |
-| top scan chains | at most 1,600 flops, shift through each | 3 `clk` chains of 1,598 and one `lite_clk` chain of 100, with the lanes' 16; all 20 shift | `make project-checks` on top-33 |
-| flat timing, SS and FF | slack at least 0 | setup -30.2 ps at SS from lane 3's `miss_valid` (the top's own run: -25.0 ps on the same path), hold -4.5 ps at FF from the dispatcher into lane 0's `request[31]`; SI checks left out while `scan_en` holds every SE pin at 0 | `make project-checks` on top-33 (top-28: -37.3 and -5.2 ps) |
-| whole engine | 108,000 cells (plan) | 113,067 (the top's 21,643 and four lanes of 22,856) | top-33 sign-off |
+| top setup, SS, 27 ps uncertainty | slack at least 0 at 909 ps | -104.6 ps, 46 endpoints, TNS -1.429 ns (TT passes, +105.6 ps) | top-34 sign-off (top-33: -25.0 ps, 18 endpoints) |
+| top hold, FF | slack at least 0 | +3.3 ps | top-34 sign-off |
+| top DRC | clean | clean (0 deck markers judged) | top-34 sign-off |
+| top routing and LVS | clean | one M7 short, between net45280 and net45290 over lane 0, in the router check and LVS | top-34 sign-off (top-33: clean) |
+| top equiv, rtl, gatesim | clean, proved or passing | all pass | top-34 sign-off |
+| top signal slew | 100 ps | 109 pins over at SS, up to 212.4 ps; 28 at TT, 12 at FF | top-34 sign-off (top-33: 112, up to 248.7 ps) |
+| top clock-pin slew at TT, port skew at SS | 60 ps, 45.45 ps | 42.2 ps, passes; 86.6 ps, 41 of 398 port registers over | top-34 sign-off (top-33: 33.1 ps, 40.4 ps) |
+| top static drop, from the bumps | 2.0% of the supply | VDD 1.57%, VSS 1.52%, both pass | top-34 sign-off |
+| top power on the workload, TT | stated, no limit | 194.8 mW | top-34 sign-off |
+| top hold buffers, SLVT share | under 10%, 35% at most | 7.56%, 7.2% | project checks on top-34 |
+| top clock-tree slew, every corner and mode | the constraints' 100 ps | 139.7 ps at SS at `wire37658/A`, 4 of 7,475 `clk` tree pins over, on a branch net up the west column that the router led west and back in steps; `lite_clk` within (54.9 ps) | project checks on top-34 (top-33: 135.3 ps on 4 pins) |
+| top scan chains | at most 1,600 flops, shift through each | 3 `clk` chains of 1,598, 1,600 and 1,600 and one `lite_clk` chain of 100, with the lanes' 16; all 20 shift | project checks on top-34 |
+| flat timing, SS and FF | slack at least 0 | setup -132.2 ps at SS from the dispatcher into lane 3 (the top's own run: -104.6 ps from the same register), hold -9.5 ps at FF from the `axi_rid[3]` port into the AXI4 master and -1.6 ps across a lane boundary; SI checks left out while `scan_en` holds every SE pin at 0 | project checks on top-34 (top-33: -30.2 and -4.5 ps) |
+| whole engine | 108,000 cells (plan) | 113,086 (the top's 21,662 and four lanes of 22,856) | top-34 and lane-14 sign-off, size check |
 | rows per 1,000 cycles (workload) | at least 3,257 | 719 at depth 6 over pictures 1 to 8; single pictures range from 646 to 801 | bench `test=workload`, seeds 1 to 8 (Throughput, Calibration against the bench) |
 | hit latency | 12 cycles at most | 10 or 11 cycles, for footprints in one or two line columns | bench `test=latency` |
 | edge-store latency | stated by the specification: 12 + n for n edge words | 12 + n cycles, 13 to 16 | bench `test=latency` |
@@ -88,21 +90,22 @@ Attempts). The queue depth was set to 6 by the size plan, which costs about
 two fifths of the row rate that the bench measures at depth 8 (719 against
 1,233 rows per 1,000 cycles over pictures 1 to 8).
 
-Top-33 is the eighteenth routed top (`runs/top_fourteenth_route.rst`; the
+Top-34 is the nineteenth routed top (`runs/top_fifteenth_route.rst`; the
 earlier tops are in `runs/`). Every other M7 track over the lanes is
 blocked, so that each net that crosses a lane keeps a free track beside it
 (a non-default rule did the same on top-32 but slowed the detailed router
 fourfold); the strips between lanes 0 and 1 and their edge-store banks are
 wider; and the tree stage gives a lone register far from its leaf buffer to
-a nearer leaf. Against top-28, signal pins over 100 ps at SS fell from 333
-to 112 and the clock-pin slew at TT from 55.7 to 33.1 ps, while the setup
-miss grew from -5.9 to -25.0 ps: each closing round repairs on its estimate
-and then routes every signal net again. A third, incremental round, which
-routes only the nets that it changes, was tried on top-33: it extracted
-setup -16.4 ps but left 132 router markers, and is not in the flow yet.
-Top-34, on the current RTL, ended its finish stage at -178.1 ps, where a
-register of the AXI4 master takes its clock 155 ps after the top's mean
-(`runs/top_fifteenth_route.rst`).
+a nearer leaf. Each closing round repairs on its estimate and then routes
+every signal net again; on top-34 the first repaired setup to -89.8 ps and
+extracted -107.3 ps, the second -103.3 and -114.2 ps. The top's detailed
+routes peak at 42.8 GB in the router's first stubborn-tiles round, of the
+machine's 47 GB, so the flow ends them after that round and nothing may run
+beside them. Top-33, on the RTL before the row gate, had missed setup by
+25.0 ps at sign-off with a clean route; top-34's worst paths start at the
+north-west registers, whose clock comes from level-4 branches of the
+register tree through three wire repeaters each, up to 134 ps after the
+port registers' mean.
 
 Revision B runs as a scripted ECO in three rounds on revision A's final
 layout, each round after the first on the round before's extraction,
