@@ -276,7 +276,8 @@ the kernel killed it::
 Since 24431cd the top's closing rounds (and its revision B rounds, 19b3578)
 pass ``-droute_end_iter 6`` to the router, which still ran that seventh
 round, so the setting ends the route after it rather than after the
-twelfth. Run again with nothing beside it, the round's route peaked at
+twelfth. Run again, with the lane's second sign-off run ending during its
+first rounds and nothing beside it after that, the round's route peaked at
 42.8 GB of the machine's 47 GB, in the seventh round, and ended with one
 marker. So nothing may run beside a top route.
 
