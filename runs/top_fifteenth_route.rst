@@ -422,3 +422,23 @@ crossings to the lanes' west pins as well. How the long branch nets of the
 register tree could keep straight tracks (routed ahead of the signal nets
 on a track of their own, or a trunk that rises above the level-3 buffers so
 that the tree builder balances it) was not tried.
+
+Top-34's revision B, first round
+--------------------------------
+
+The first revision B round was started on top-34's final layout and the
+sign-off run's extraction, with nothing beside it. On revision B's
+constraints it started at setup -85.3 ps at SS, hold -1.7 ps at FF on 3
+endpoints and 2,653 slew violations (against revision B's 75 ps), and its
+repairs reached setup -67.2 ps (TNS -205.1 ps) on its estimate, hold
++6.3 ps at FF and 75 slew violations, with 3,941 cells added and 743
+resized. Its legalization, with every unchanged start cell locked, then
+stopped::
+
+    [INFO DPL-0035]  place33326
+    [ERROR DPL-0036] Detailed placement failed.
+
+``place33326`` is a BUFx3 at (47.6, 416.6) um in the strip between lane 0
+and its edge-store bank, which the round had resized. The round wrote no
+layout, and the second and third rounds, revision B's sign-off run and
+``make handoff`` were not run.

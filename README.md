@@ -117,7 +117,10 @@ SIGNOFF PASS with 29 checks, setup +13.7 ps at SS and hold +8.1 ps at FF
 with revision B's 10 ps hold uncertainty; its scan, SLVT (6.6%),
 hold-buffer (8.89%) and view checks pass (`runs/top_fifteenth_route.rst`,
 recorded in `runs/signoff.csv`). Revision B of the top is recorded on
-top-26; it has not been run on top-33 or top-34.
+top-26. On top-34 its first round repaired hold to +6.3 ps at FF and setup
+to -67.2 ps on its estimate, and then stopped in legalization (DPL-0036),
+where a buffer that it had resized in the strip beside lane 0 found no
+place among the locked start cells.
 
 ## RTL freeze
 
