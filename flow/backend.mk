@@ -23,7 +23,7 @@ define rfe_backend
 build/$(1)/4_cts.odb: build/$(1)/3_place.odb flow/cts.tcl flow/corners.tcl
 	$$(call rfe_corner_stage,$(1),flow/cts.tcl,$$<,$$@,0)
 
-build/$(1)/5_1_grt.odb: build/$(1)/4_cts.odb flow/global_route.tcl flow/lift_crossings.tcl flow/corners.tcl
+build/$(1)/5_1_grt.odb: build/$(1)/4_cts.odb flow/global_route.tcl flow/clock_balance.tcl flow/lift_crossings.tcl flow/corners.tcl
 	$$(call rfe_corner_stage,$(1),flow/global_route.tcl,$$<,$$@,1)
 
 build/$(1)/5_2_route.odb: build/$(1)/5_1_grt.odb flow/detail_route.tcl flow/corners.tcl

@@ -121,6 +121,32 @@ if {![llength $lanes]} {
     report_corners tree
 }
 
+# Balance the register tree on this estimate at a level with lanes
+if {[llength $lanes]} {
+    source flow/clock_balance.tcl
+    set lane_insts {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq "rfe_lane"} {
+            lappend lane_insts $inst
+        }
+    }
+    set file [open build/rfe_lane/views/rfe_lane_slow_latency.txt]
+    set lane_latency [string trim [read $file]]
+    close $file
+    cb_spread "global route, before balancing:"
+    set balanced [balance_register_tree $block [$block findNet clk]]
+    puts "rfe: $balanced delay buffers ahead of early branches of the clk tree, mean shift\
+        [format %.1f $::cb_shift] ps planned"
+    deliver_lanes $block $lane_insts $lane_latency 20.0
+    deliver_lite_clk $block 20.0
+    detailed_placement
+    global_route -congestion_iterations 10 -congestion_report_file $::env(RFE_BUILD)/reports/congestion_balance.rpt \
+        -allow_congestion -verbose
+    estimate_parasitics -global_routing
+    cb_spread "global route, balanced:"
+    report_corners balanced
+}
+
 if {[llength $lanes]} {
     set guides $::env(RFE_BUILD)/reports/route.guide
     write_guides $guides

@@ -348,7 +348,9 @@ foreach bterm [$block getBTerms] {
 # No port stands beside the keep-out, whose blockage on M1 to M7 gave the AXI ports there the west column's
 # worst global-route congestion (first global route against the lane's final views).
 set port_gap [list [expr {$keepout_y - 4.0}] [expr {$keepout_y + $keepout_size + 4.0}]]
-place_pin -pin_name clk -layer M4 -location [list 0 [expr {[lindex $port_gap 0] - 2.0}]] -pin_size {0.024 0.192}
+# clk enters at mid-height, as the plan's floorplan has it, west of the keep-out; below the port gap it stood 18.5 um
+# from mid-height, and the floorplan check failed on it from top-24 to top-34 (top-29 alone had it at mid-height).
+place_pin -pin_name clk -layer M4 -location [list 0 [expr {$die_height / 2.0}]] -pin_size {0.024 0.192}
 # rst_n enters just north of the keep-out's port gap, beside the dispatcher's req_ready register, which takes it
 # directly, and the AXI4 master, whose AR valid and R ready take it too. From the north end of the west edge it ran
 # 183 um to req_ready on top-23's layout: -78.9 ps at SS in its sign-off run.
