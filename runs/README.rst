@@ -562,6 +562,24 @@ cells' area, taps and buffers included.
      - M2 8, M4 17, M6 39 (first global route; M3 67,207 and M5 5,325 over the lanes)
      - 1 (router, an M7 short between two nets; the sign-off run's router check and LVS find it too), 0 (deck)
      - 5,645
+   * - lane-15
+     - 8891247 (lane RTL unchanged), flow of 0ab6cd5, from an empty build folder
+     - sign-off, PASS
+     - +10.7
+     - 0
+     - +5.6 (fast)
+     - 0 (global route)
+     - 0 (router against the LEF's rules; 227 markers of the closing stage's own route), 0 (deck)
+     - 4,824
+   * - top-35
+     - 8891247, lane-15's layout and views, flow of 6a0f557 (clk at mid-height, register tree balanced at global route)
+     - sign-off, FAIL (hold -0.9 ps at SS on one endpoint)
+     - -64.9
+     - -716
+     - +4.5 (fast)
+     - see ``top_sixteenth_route.rst``
+     - 0 (router), 0 (deck)
+     - 5,648
 
 Lane-1 to lane-4 and top-1 to top-3 ran on the RTL of their commit with
 the flow as it stood then; the records below say what changed between
@@ -624,6 +642,7 @@ Records:
 - ``top_thirteenth_route.rst``: top-28's signal slew by kind of net, the crossings' spacing rule, the tree's rule given back and taken off again, the lite_clk leaf split, and the chains under 1,600 (top-30 to top-32)
 - ``top_fourteenth_route.rst``: why top-32's routes were slow, the crossings spaced by M7 obstructions, wider strips beside lanes 0 and 1, lone registers in the tree, top-33's sign-off run, and the incremental closing round tried on it (top-33)
 - ``top_fifteenth_route.rst``: lane-14 and top-34 on the RTL that stops rows at a core reset's first edge, the top synthesized against the placed lane's abstract, the closing rounds and the router's memory, top-34's sign-off run and its late north-west tree branches, and lane-14's revision B signed off (lane-14, top-34)
+- ``top_sixteenth_route.rst``: lane-15 rebuilt and signed off, top-35 with clk at mid-height and the register tree balanced on the global route's estimate, its closing rounds and sign-off run (lane-15, top-35)
 - ``rtl_changes.rst``: the fourteen RTL changes after the freeze, each with the run or finding that asked for it
 
 Open at placement

@@ -35,19 +35,19 @@ rfe_top,bench_edge_latency_cycles,16
 rfe_top,bench_equal_vector_rows_per_kcycle,670
 rfe_top,bench_hit_latency_cycles,11
 rfe_top,bench_rows_per_kcycle,753
-rfe_top,cell_area_um2,5644.75
+rfe_top,cell_area_um2,5647.96
 rfe_top,core_area_um2,114452
 rfe_top,die_area_um2,115229
 rfe_top,excepted_endpoints,132
 rfe_top,exceptions,5
-rfe_top,hold_slack_ns,0.0033
+rfe_top,hold_slack_ns,-0.000894
 rfe_top,multicycles,3
 rfe_top,period_ns,0.909
-rfe_top,power_mw,194.805
-rfe_top,setup_slack_ns,-0.104588
+rfe_top,power_mw,195.821
+rfe_top,setup_slack_ns,-0.064865
 rfe_top,synth_cells,23539
 rfe_top,timed_endpoints,26180
-rfe_top,wire_length_um,529679
+rfe_top,wire_length_um,531356
 rfe_top-revb,bench_edge_latency_cycles,16
 rfe_top-revb,bench_equal_vector_rows_per_kcycle,670
 rfe_top-revb,bench_hit_latency_cycles,11

@@ -1,0 +1,227 @@
+Twentieth routed top (top-35) and lane-15: clk at mid-height, the register tree balanced at global route
+==========================================================================================================
+
+Both levels were built by ``make`` from an empty build folder on the RTL
+of 8891247. The lane (lane-15) ran the flow of 0ab6cd5, the top (top-35)
+that of 6a0f557, which puts ``clk`` at mid-height and balances the
+register tree on the global route's estimate. Figures are at the slow
+corner unless a corner is named.
+
+Lane-15
+-------
+
+The lane's RTL and flow are those of lane-14. Its sign-off run (recorded
+in ``runs/signoff.csv``) gives SIGNOFF PASS with 28 checks:
+
+.. list-table:: Lane sign-off runs
+   :header-rows: 1
+
+   * - figure
+     - lane-13
+     - lane-14
+     - lane-15
+   * - setup slack, SS
+     - +10.7 ps
+     - +11.3 ps
+     - +10.7 ps
+   * - hold slack, FF
+     - +5.6 ps
+     - +5.0 ps
+     - +5.6 ps
+   * - cell area
+     - 
+     - 4,823.44 um2
+     - 4,823.52 um2
+
+Its closing route again ended with 227 markers from the third round to the
+twelfth, most of them between a clock net with the tree's double-spacing
+rule and a supply net; the sign-off run's router check and the deck find
+none.
+
+Global route stage with the balance
+-----------------------------------
+
+The balance in ``flow/global_route.tcl`` runs only at a level with lanes.
+The lane's global route stage was run again with the new script, on eight
+threads as ``make`` runs it: its DEF and every net's guides came out the
+same as those of the lane's own stage, and so did its report lines, so the
+lane's later stages were kept.
+
+Top-35's synthesis ran beside the lane's closing stage, against an
+abstract written from the lane's finish stage by ``flow/lane_views.tcl``.
+That abstract and the final one are the same byte for byte, and the
+synthesis reads the lane's Liberty view only as an order-only
+prerequisite, so the synthesized netlist was kept.
+
+Floorplan and tree
+------------------
+
+With ``clk`` at mid-height, west of the keep-out, the floorplan check on
+top-35's placement passes with no miss (``clk at mid-height: 0.00 um``).
+Placement ended at setup +49.9 ps (top-34: +23.7 ps). The tree stage
+ended at setup -20.9 ps with 420 slew violations after its repairs
+(top-34: -9.9 ps and 403). The stage's sizing by depth left the tree's
+upper ``clk`` branch with 15 BUFx24 leaf buffers on one BUFx12f
+(``clkbuf_2_0_0_clk``), 182.9 ps of slew at their inputs on the
+placement estimate.
+
+Balancing the register tree
+---------------------------
+
+Before the balance, the global route's estimate put the ``clk`` registers
+from 590.7 to 817.6 ps (1% to 99%), with a mean of 641.6 ps, so the late
+tail stood 176 ps after the mean (top-34's global route: the finish
+stage's worst launch register at 788.6 ps against a tree-stage mean of
+628.0 ps).
+
+The balance went through these tries before the one in the flow:
+
+.. list-table:: Tries of the balance on top-35's global route
+   :header-rows: 1
+
+   * - try
+     - result
+   * - ``insert_buffer`` for each delay buffer
+     - stopped with SIGFPE in the legalizer (``pointOffMacro``), which no
+       legalization in the session had set up
+   * - ``insert_buffer`` inside an incremental global route
+     - each buffer routed the dirty nets again among the top's congested
+       ones, over a minute a buffer; stopped after 18 minutes
+   * - the estimate inside an incremental route after a full one
+     - EST-0005 (no global route to estimate from)
+   * - buffers put in through the database, branches of 24 sinks and up
+     - 78 buffers, the mean moved from 641.6 to 878.9 ps, 1% to 99% from
+       749.9 to 915.9 ps; the lanes' and lite_clk's targets counted the
+       shift twice, so each lane pin got 16 to 20 buffers; stage estimate
+       setup -268.3 ps, hold -252.5 ps
+   * - the same, branches of 100 sinks and up, targets from the new mean
+       (in the flow)
+     - 56 buffers, 8 to 12 at each lane pin and 12 on lite_clk; 1% to 99%
+       from 824.0 to 918.1 ps, mean 880.9 ps; stage estimate setup
+       -158.4 ps (TNS -5,043.5 ps), hold -104.6 ps, against -245.5 ps
+       (TNS -11,058.0 ps) and -119.4 ps before the balance
+
+Extracted at the finish stage, the balanced tree reads differently:
+
+.. list-table:: clk register arrival at SS by band of the die, top-35's finish stage (extracted)
+   :header-rows: 1
+
+   * - y (um)
+     - registers
+     - mean
+   * - 0 to 100
+     - 27
+     - 892.0 ps
+   * - 100 to 200
+     - 1,558
+     - 880.9 ps
+   * - 200 to 280
+     - 1,236
+     - 887.7 ps
+   * - 280 to 380
+     - 1,531
+     - 852.5 ps
+   * - 380 to 500
+     - 456
+     - 841.4 ps
+
+The north now arrives about 40 ps before the south, so the global route's
+estimate had overstated the north-west branches, and the balance delayed
+the rest of the tree past them. The 1% to 99% spread is 783.8 to 912.0 ps
+(128 ps). The lanes' pins, delivered with the new buffers timed on the old
+nets' estimate, arrive from 54 ps early (lane 0, 498.4 ps) to 39 ps late
+(lane 3, 590.8 ps) against their target of 552.3 ps.
+
+The finish stage extracted setup -170.4 ps (TNS -5,627.0 ps; top-34:
+-178.1 and -8,577.8 ps) and hold -69.7 ps at FF (top-34: -58.7 ps). Its
+worst path runs from the ``rst_n`` port into the dispatcher's
+``req_ready``, whose clock arrives at 711.5 ps against the 892.7 ps from
+which the port budgets count::
+
+    892.7  892.7   clock network delay (propagated)
+          1731.2   data arrival time
+    711.5 1620.5   clock network delay (propagated)
+          1593.5 ^ u_dispatch.req_ready$_SDFF_PN0_/CLK (SDFHx1_ASAP7_75t_R)
+          -170.4   slack (VIOLATED)
+
+Closing rounds
+--------------
+
+.. list-table:: Top-35's closing rounds (own extraction unless an estimate is named; SS setup, FF hold)
+   :header-rows: 1
+
+   * - round
+     - setup, estimate after repair
+     - setup, extracted
+     - TNS, extracted
+     - hold, extracted
+     - slew violations, extracted
+     - router markers
+   * - first
+     - -16.0 ps
+     - -45.9 ps
+     - -812.7 ps
+     - -21.4 ps on 14
+     - 199
+     - 24, all on net42864 (M6 shorts with VDD, VSS and lane 0 at x = 141.9 um, y = 372 to 464 um)
+   * - second
+     - -8.3 ps
+     - -56.2 ps
+     - -520.7 ps
+     - +3.2 ps
+     - 130
+     - 0
+
+Top-34's rounds extracted -107.3 and -114.2 ps (TNS -4,046.3 and
+-1,450.7 ps). The first round's 24 markers all name one net, routed on M6
+across lane 0's M6 straps and obstruction; the second round, which routes
+every signal net again, left none.
+
+The port-skew trim started at 279.2% of the bar at SS with 9 port
+registers over. It named no tree buffer left to trim above the lanes'
+row-gate reset register ``g_row_gate[1].u_reset_rows.rst_n_out`` in the
+east strip (997.6 ps at the finish stage, the latest ``clk`` register). It
+swapped one tree buffer to SLVT and
+ended at 268.9%, with setup at -75.1 ps in its own timing.
+
+Sign-off run
+------------
+
+The sign-off run (recorded in ``runs/signoff.csv``) gives SIGNOFF FAIL
+with 23 checks passing. Routing and LVS fail only on the pending rows of
+top-34's short, which nothing fails under any more.
+
+.. list-table:: Top sign-off runs
+   :header-rows: 1
+
+   * - figure
+     - top-34
+     - top-35
+   * - setup slack, SS
+     - -104.6 ps, 46 endpoints, TNS -1.429 ns
+     - -64.9 ps, 59 endpoints, TNS -0.716 ns (``rst_n`` into ``g_row_gate[1].u_reset_rows.rst_n_out``)
+   * - hold slack
+     - +3.3 ps at FF
+     - -0.9 ps at SS on one endpoint (``req_data[70]`` into ``u_dispatch.request[70]``), FF passes
+   * - signal slew over 100 ps, SS / TT / FF
+     - 109 / 28 / 12
+     - 130 (up to 349.4 ps at ``wire37636/A``) / 52 / 34
+   * - clock-pin slew, TT
+     - 42.2 ps
+     - 80.5 ps at ``lane_fill_valid[1]``, 1 of 4,898 pins
+   * - port skew, SS
+     - 86.6 ps, 41 over
+     - 122.2 ps, 9 over
+   * - router and LVS
+     - one M7 short
+     - clean
+   * - DRC, drop VDD / VSS, power at TT
+     - clean, 1.57% / 1.52%, 194.8 mW
+     - clean, 1.57% / 1.52%, 195.8 mW
+
+Top-35's project checks: SLVT 6.9% and hold buffers 7.29% pass. Its
+clock-tree slew, scan and flat-timing checks, the layout picture, both
+revision B levels and ``make handoff`` were not run in its session.
+``make check-lane-abstract`` stops on the missing revision B lane. Lane-15's
+SLVT (6.7%), hold-buffer (7.26%), scan and clock-tree slew (73.2 ps at SS)
+checks pass.

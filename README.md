@@ -10,37 +10,39 @@ lanes `rfe_lane`, 26 SRAMs in all.
 
 ![Final top level (top-34), cells coloured by unit: four lanes at the east with their own contents, edge-store banks, bounds SRAMs and the keep-out in the west column](doc/images/rfe_top_final.png)
 
-**The design is not signed off.** The lane gives SIGNOFF PASS (lane-14,
+**The design is not signed off.** The lane gives SIGNOFF PASS (lane-15,
 built by `make` from an empty build folder on the RTL of commit 8891247,
 which stops the rows at a core reset's first edge). The top on that RTL,
-top-34, gives SIGNOFF FAIL (`runs/top_fifteenth_route.rst`): setup is
-missed at SS by 104.6 ps on 46 endpoints, port-register skew by 41.2 ps,
-109 signal pins are over 100 ps at SS, and one short between two nets over
-lane 0 fails routing and LVS; hold, clock-pin slew, DRC, drop, equiv, rtl,
-gatesim and the levels check pass. The worst paths start at registers in
-the north-west, the dispatcher's and the AXI4 master's, which the register
-tree clocks through long branches up to 134 ps after the port registers'
-mean. On top-34 the project's clock-tree slew and flat-timing checks fail,
-and `clk` stands off mid-height; its scan, SLVT and hold-buffer checks pass.
-Revision B of the lane gives SIGNOFF PASS on lane-14; revision B of the
+top-35, gives SIGNOFF FAIL (`runs/top_sixteenth_route.rst`): setup is
+missed at SS by 64.9 ps on 59 endpoints and hold at SS by 0.9 ps on one,
+port-register skew by 76.8 ps, the clock-pin slew at TT by 20.5 ps on one
+register, and 130 signal pins are over 100 ps at SS; routing and LVS are
+clean, and equiv, rtl, gatesim, drop and the levels check pass. Top-35
+puts `clk` at mid-height, so its floorplan check passes, and balances the
+register tree on the global route's estimate. That estimate overstated
+the north-west branches, so once extracted the north arrives about 40 ps
+before the south and ports into registers off the new mean miss. Its
+SLVT share (6.9%) and hold buffers (7.29%) pass; its clock-tree slew,
+scan and flat-timing checks were not run. Revision B of the lane gave
+SIGNOFF PASS on lane-14 and was not rebuilt on lane-15; revision B of the
 top is recorded on top-26 only. Every open item is listed
 in `signoff/pending` with its figure, and the table below gives the state
 of each target.
 
 ## Targets and measured results
 
-Lane figures are from the sign-off run of lane-14, which `make` built
-from an empty build folder at commit c6aac2d on the RTL of commit 8891247
-(`runs/top_fifteenth_route.rst`).
-Top figures are from top-34, built by `make` on the same RTL and lane-14's
-layout (flow of commit 24fe626 to its finish stage, of 24431cd for its
-closing rounds). Both runs are recorded in `runs/signoff.csv`, unless a row
-names another run.
+Lane figures are from the sign-off run of lane-15, which `make` built
+from an empty build folder at commit 0ab6cd5 on the RTL of commit 8891247;
+rows that name lane-14 are from that build of the same RTL and flow
+(`runs/top_fifteenth_route.rst`). Top figures are from top-35, built by
+`make` on the same RTL and lane-15's layout with the flow of commit
+6a0f557 (`runs/top_sixteenth_route.rst`). Both runs are recorded in
+`runs/signoff.csv`, unless a row names another run.
 
 | target | specification | measured | where |
 |---|---|---|---|
-| lane setup, SS 0.63 V 100 C, 5% OCV, 27 ps uncertainty | slack at least 0 at 909 ps | +11.3 ps | lane-14 sign-off |
-| lane hold, FF, 5 ps uncertainty | slack at least 0 | +5.0 ps | lane-14 sign-off |
+| lane setup, SS 0.63 V 100 C, 5% OCV, 27 ps uncertainty | slack at least 0 at 909 ps | +10.7 ps | lane-15 sign-off |
+| lane hold, FF, 5 ps uncertainty | slack at least 0 | +5.6 ps | lane-15 sign-off |
 | lane DRC, LVS, routing, equiv, rtl, gatesim | clean | all pass, 0 router markers against the LEF's rules, 0 deck markers judged | lane-14 sign-off |
 | lane signal slew | 100 ps | passes at every corner | lane-14 sign-off |
 | lane clock-pin slew at TT | 60 ps | 50.3 ps | lane-14 sign-off |
@@ -53,19 +55,19 @@ names another run.
 | lane timing views against the lane's own timing | every arc within 1 ps (`doc/integration.rst`) | all 2,308 arcs within 1 ps at each corner | `make check-lane-abstract` on lane-14 |
 | lane SLVT share | 35% of cells at most | 6.7% | `make check-slvt-rfe_lane` on lane-14 |
 | lane scan chains | at most 1,600 flops, every flop on a chain, shift through each | 4 chains of 1,382 to 1,383, all 5,531 flops, shift passes | `make check-scan-rfe_lane` on lane-14 |
-| top setup, SS, 27 ps uncertainty | slack at least 0 at 909 ps | -104.6 ps, 46 endpoints, TNS -1.429 ns (TT passes, +105.6 ps) | top-34 sign-off (top-33: -25.0 ps, 18 endpoints) |
-| top hold, FF | slack at least 0 | +3.3 ps | top-34 sign-off |
-| top DRC | clean | clean (0 deck markers judged) | top-34 sign-off |
-| top routing and LVS | clean | one M7 short, between net45280 and net45290 over lane 0, in the router check and LVS | top-34 sign-off (top-33: clean) |
-| top equiv, rtl, gatesim | clean, proved or passing | all pass | top-34 sign-off |
-| top signal slew | 100 ps | 109 pins over at SS, up to 212.4 ps; 28 at TT, 12 at FF | top-34 sign-off (top-33: 112, up to 248.7 ps) |
-| top clock-pin slew at TT, port skew at SS | 60 ps, 45.45 ps | 42.2 ps, passes; 86.6 ps, 41 of 398 port registers over | top-34 sign-off (top-33: 33.1 ps, 40.4 ps) |
-| top static drop, from the bumps | 2.0% of the supply | VDD 1.57%, VSS 1.52%, both pass | top-34 sign-off |
-| top power on the workload, TT | stated, no limit | 194.8 mW | top-34 sign-off |
-| top hold buffers, SLVT share | under 10%, 35% at most | 7.56%, 7.2% | project checks on top-34 |
-| top clock-tree slew, every corner and mode | the constraints' 100 ps | 139.7 ps at SS at `wire37658/A`, 4 of 7,475 `clk` tree pins over, on a branch net up the west column that the router led west and back in steps; `lite_clk` within (54.9 ps) | project checks on top-34 (top-33: 135.3 ps on 4 pins) |
-| top scan chains | at most 1,600 flops, shift through each | 3 `clk` chains of 1,598, 1,600 and 1,600 and one `lite_clk` chain of 100, with the lanes' 16; all 20 shift | project checks on top-34 |
-| flat timing, SS and FF | slack at least 0 | setup -132.2 ps at SS from the dispatcher into lane 3 (the top's own run: -104.6 ps from the same register), hold -9.5 ps at FF from the `axi_rid[3]` port into the AXI4 master and -1.6 ps across a lane boundary; SI checks left out while `scan_en` holds every SE pin at 0 | project checks on top-34 (top-33: -30.2 and -4.5 ps) |
+| top setup, SS, 27 ps uncertainty | slack at least 0 at 909 ps | -64.9 ps, 59 endpoints, TNS -0.716 ns, from `rst_n` into the lanes' row-gate reset register | top-35 sign-off (top-34: -104.6 ps) |
+| top hold, FF (and SS) | slack at least 0 | FF passes; -0.9 ps at SS on one endpoint (`req_data[70]`) | top-35 sign-off (top-34: +3.3 ps) |
+| top DRC | clean | clean (0 deck markers judged) | top-35 sign-off |
+| top routing and LVS | clean | clean; the run fails both only on the pending rows of top-34's short, which this commit removes | top-35 sign-off (top-34: one M7 short) |
+| top equiv, rtl, gatesim | clean, proved or passing | all pass | top-35 sign-off |
+| top signal slew | 100 ps | 130 pins over at SS, up to 349.4 ps; 52 at TT, 34 at FF | top-35 sign-off (top-34: 109, up to 212.4 ps) |
+| top clock-pin slew at TT, port skew at SS | 60 ps, 45.45 ps | 80.5 ps on one register; 122.2 ps, 9 of 398 port registers over | top-35 sign-off (top-34: 42.2 ps, 86.6 ps) |
+| top static drop, from the bumps | 2.0% of the supply | VDD 1.57%, VSS 1.52%, both pass | top-35 sign-off |
+| top power on the workload, TT | stated, no limit | 195.8 mW | top-35 sign-off |
+| top hold buffers, SLVT share | under 10%, 35% at most | 7.29%, 6.9% | project checks on top-35 |
+| top clock-tree slew, every corner and mode | the constraints' 100 ps | 139.7 ps at SS at `wire37658/A`, 4 of 7,475 `clk` tree pins over, on a branch net up the west column that the router led west and back in steps; `lite_clk` within (54.9 ps) | project checks on top-34 (not run on top-35) (top-33: 135.3 ps on 4 pins) |
+| top scan chains | at most 1,600 flops, shift through each | 3 `clk` chains of 1,598, 1,600 and 1,600 and one `lite_clk` chain of 100, with the lanes' 16; all 20 shift | project checks on top-34 (not run on top-35) |
+| flat timing, SS and FF | slack at least 0 | setup -132.2 ps at SS from the dispatcher into lane 3 (the top's own run: -104.6 ps from the same register), hold -9.5 ps at FF from the `axi_rid[3]` port into the AXI4 master and -1.6 ps across a lane boundary; SI checks left out while `scan_en` holds every SE pin at 0 | project checks on top-34 (not run on top-35) (top-33: -30.2 and -4.5 ps) |
 | whole engine | 108,000 cells (plan) | 113,086 (the top's 21,662 and four lanes of 22,856) | top-34 and lane-14 sign-off, size check |
 | rows per 1,000 cycles (workload) | at least 3,257 | 719 at depth 6 over pictures 1 to 8; single pictures range from 646 to 801 | bench `test=workload`, seeds 1 to 8 (Throughput, Calibration against the bench) |
 | hit latency | 12 cycles at most | 10 or 11 cycles, for footprints in one or two line columns | bench `test=latency` |
