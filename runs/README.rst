@@ -576,7 +576,7 @@ cells' area, taps and buffers included.
      - sign-off, FAIL (hold -0.9 ps at SS on one endpoint)
      - -64.9
      - -716
-     - +4.5 (fast)
+     - -0.9 (slow; fast passes)
      - see ``top_sixteenth_route.rst``
      - 0 (router), 0 (deck)
      - 5,648
