@@ -1,7 +1,8 @@
 # Revision B ECO
 
-# Three, so that the lane's ECO runs beside the top's twelve-thread stages on the machine's 15 cores
-RFE_ECO_THREADS ?= 3
+# Twelve at both levels, as the top's detailed route: a top route leaves no memory for another run beside it, and the
+# top's revision B waits for the lane's views
+RFE_ECO_THREADS ?= 12
 
 # Run one OpenROAD session on a revision B level: level, script, log, more variables beside RFE_ECO_VARIABLES
 define rfe_eco_stage
@@ -82,15 +83,8 @@ $(RFE_REVB_VIEWS) &: build/rfe_lane_revb/final/6_final.odb flow/lane_views.tcl f
 	$(call rfe_eco_stage,rfe_lane,flow/lane_views.tcl,build/rfe_lane_revb/logs/views_typical.log,RFE_CORNER=typical RFE_LIBS="$(RFE_TYPICAL_LIBS)")
 	$(call rfe_eco_stage,rfe_lane,flow/lane_views.tcl,build/rfe_lane_revb/logs/views_fast.log,RFE_CORNER=fast RFE_LIBS="$(RFE_FAST_LIBS)")
 
-# The top's ECO routes on twelve threads, as the top's own detailed route does, the lane's on three; private, so that
-# the lane's ECO keeps three when make builds it for the top's
-build/rfe_top_revb/eco1/6_eco.odb: private RFE_ECO_THREADS = 12
-build/rfe_top_revb/eco2/6_eco.odb: private RFE_ECO_THREADS = 12
-build/rfe_top_revb/final/6_final.odb: private RFE_ECO_THREADS = 12
-
 # The top's rounds route every signal net again, as its closing rounds do, and end as those do with the first
 # stubborn-tiles round (eco/eco.tcl, route_changed)
-# (eco/eco.tcl, route_changed)
 build/rfe_top_revb/eco1/6_eco.odb build/rfe_top_revb/eco2/6_eco.odb build/rfe_top_revb/final/6_final.odb: \
   private export RFE_ROUTE_ITERATIONS = 6
 

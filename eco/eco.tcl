@@ -201,7 +201,38 @@ foreach inst [$block getInsts] {
         lappend locked $inst
     }
 }
-detailed_placement
+if {[catch {detailed_placement} message]} {
+    # With every unchanged start cell locked, a resized cell in a full strip can find no site (DPL-0036 on top-34's
+    # first round, a BUFx3 beside lane 0). Free the start cells within 5 um of a new or resized cell and legalize
+    # again; the move count below still holds the level to 3%.
+    puts "rfe: legalization with the start cells locked failed: $message"
+    set bin [ord::microns_to_dbu 5.0]
+    set near {}
+    foreach inst [concat $added $resized] {
+        lassign [$inst getLocation] x y
+        set gx [expr {$x / $bin}]
+        set gy [expr {$y / $bin}]
+        for {set dx -1} {$dx <= 1} {incr dx} {
+            for {set dy -1} {$dy <= 1} {incr dy} {
+                dict set near [expr {$gx + $dx}],[expr {$gy + $dy}] 1
+            }
+        }
+    }
+    set still {}
+    set freed 0
+    foreach inst $locked {
+        lassign [$inst getLocation] x y
+        if {[dict exists $near [expr {$x / $bin}],[expr {$y / $bin}]]} {
+            $inst setPlacementStatus PLACED
+            incr freed
+        } else {
+            lappend still $inst
+        }
+    }
+    set locked $still
+    puts "rfe: $freed start cells near new or resized cells freed, legalizing again"
+    detailed_placement
+}
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
