@@ -10,14 +10,14 @@ gds = "build/rfe_lane_revb/final/6_final.gds"
 [frozen]
 start = "build/rfe_lane/final/6_final.odb"
 keep = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
-# The start cells that the ECO run on lane-14 moved or turned (30), written by eco/frozen_except.py
+# The start cells that the ECO run on lane-15 moved or turned (29), written by eco/frozen_except.py
 except = [
   "hold16540", "_26206_", "hold16594", "_28140_", "_28377_", "hold16719", "_29067_", "_29253_", "_29316_",
   "_29793_", "_29949_", "_30733_", "place11556", "_33547_", "_35815_", "_35854_", "_36662_", "_36980_", "_39325_",
-  "place14338", "place14335", "_40448_", "place12883", "hold16074", "hold16019", "place13286", "place13755",
-  "hold16951", "hold17145", "wire20910",
+  "place14338", "place14335", "_40448_", "hold16074", "hold16019", "place13286", "place13755", "hold16951",
+  "hold17145", "wire20910",
 ]
-reason = "legalizing revision B's new and resized cells moved or turned these 30 start cells, which the ECO stage records; every other unchanged start cell stayed locked"
+reason = "legalizing revision B's new and resized cells moved or turned these 29 start cells, which the ECO stage records; every other unchanged start cell stayed locked"
 
 [[allow]]
 what = "constant_output"
