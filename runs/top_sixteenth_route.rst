@@ -219,9 +219,98 @@ top-34's short, which nothing fails under any more.
      - clean, 1.57% / 1.52%, 194.8 mW
      - clean, 1.57% / 1.52%, 195.8 mW
 
-Top-35's project checks: SLVT 6.9% and hold buffers 7.29% pass. Its
-clock-tree slew, scan and flat-timing checks, the layout picture, both
-revision B levels and ``make handoff`` were not run in its session.
-``make check-lane-abstract`` stops on the missing revision B lane. Lane-15's
-SLVT (6.7%), hold-buffer (7.26%), scan and clock-tree slew (73.2 ps at SS)
-checks pass.
+Project checks
+--------------
+
+Top-35's SLVT share (6.9%) and hold buffers (7.29%) pass, as do
+lane-15's SLVT (6.7%), hold-buffer (7.26%), scan and clock-tree slew
+(73.2 ps at SS) checks. The remaining checks were run in the next session,
+by ``make`` on the same build folder:
+
+.. list-table:: Top-35's project checks after its session
+   :header-rows: 1
+
+   * - check
+     - result
+   * - clock-tree slew (``make check-clock-slew-rfe_top``)
+     - FAIL: 25 of 7,599 ``clk`` tree pins over 100 ps at SS, 23 at TT,
+       20 at FF, in both modes; worst 349.4 ps at ``wire37636/A``;
+       ``lite_clk`` within (75.1 ps at SS)
+   * - scan shift (``make check-scan-rfe_top``)
+     - PASS: 3 ``clk`` chains of 1,598, 1,600 and 1,600 and one
+       ``lite_clk`` chain of 100, with the lanes' 16; all 20 shift
+   * - flat timing, SS (``make check-flat-timing``)
+     - FAIL: setup -67.4 ps from ``rst_n`` into
+       ``g_row_gate[1].u_reset_rows.rst_n_out``, -30.9 ps across a lane
+       boundary (``u_regs.ctl_clear`` into lane 0's ``clear``); hold
+       -6.0 ps from lane 0's ``u_lookup.miss_slot[2]`` into the AXI4
+       master's queue entry
+   * - flat timing, FF
+     - FAIL: setup +137.9 ps; hold -11.3 ps from ``row_ready[2]`` into
+       lane 2's ``u_output.skid_read[0]``, -10.1 ps from the top's
+       ``lane_fill_data[216]`` register into lane 1's fill stage
+
+``wire37636`` is the second of three wire repeaters that placement put on
+the register tree's branch up the west column::
+
+    clkbuf_3_5_1_clk_regs  BUFx12f   (108.4, 243.0) um
+    wire37637              BUFx12f   ( 99.0, 243.0) um
+    wire37636              BUFx12f   ( 47.0, 324.5) um   349.4 ps at A
+    wire37635              BUFx12f   ( 47.0, 378.8) um
+    clkbuf_4_10__f_clk_regs, clkbuf_4_11__f_clk_regs
+
+Its input net spans 133 um, across the strip beside lane 0's edge-store
+bank, where top-34's worst tree pin (139.7 ps, ``wire37658/A``) also
+stood. The next 24 pins are the leaf buffers of the register block's clock
+gates (up to 170.2 ps), which ``clkbuf_2_0_0_clk`` at (44.1, 152.8) um
+drives with 15 BUFx24 leaves and a delay buffer. Neither net's route was
+read.
+
+Lane-15's revision B
+--------------------
+
+``make rfe_lane-revb`` ran the lane's three ECO rounds on lane-15's final
+layout, on twelve threads (commit 222c6f1), with nothing else routing
+beside it:
+
+.. list-table:: Lane-15's revision B rounds (own extraction, SS setup, FF hold with 10 ps uncertainty)
+   :header-rows: 1
+
+   * - round
+     - cells added, resized
+     - start cells moved or turned
+     - setup
+     - hold
+     - slew violations (75 ps)
+     - detailed route
+   * - first
+     - 1,788, 61
+     - 28 of 38,262 (0.07%)
+     - -4.2 ps
+     - +3.4 ps
+     - 12
+     - 0 markers, 21 minutes
+   * - second
+     - 170, 5
+     - 2 of 40,050
+     - +13.2 ps
+     - +9.3 ps
+     - 3
+     - 0 markers, 15 minutes
+   * - third
+     - 32, 1
+     - 0 of 40,220
+     - +13.4 ps
+     - +8.1 ps
+     - 0
+     - 0 markers, 17 minutes
+
+``eco/moved_cells.tcl`` counted 29 of revision A's 38,262 cells moved or
+turned over all three rounds (0.08%). The [frozen] except list was written
+from that count by ``eco/frozen_except.py``, and the sign-off run,
+recorded in ``runs/signoff.csv``, gives SIGNOFF PASS with 29 checks:
+setup +13.4 ps at SS, hold +8.1 ps at FF with revision B's 10 ps hold
+uncertainty, port skew 39.8 ps, clock-pin slew 49.6 ps at TT, drop 0.67%.
+Its scan shift (4 chains), SLVT share (6.7%) and hold buffers (8.87% of
+cell area) pass, and ``make check-lane-abstract`` finds every arc of both
+lane revisions' views within 1 ps of their own timing at each corner.

@@ -8,7 +8,7 @@ to the interpolation filter, one row per cycle from each of four lanes. It is
 built in the ASAP7 kit for 1.1 GHz: a top level `rfe_top` with four hardened
 lanes `rfe_lane`, 26 SRAMs in all.
 
-![Final top level (top-34), cells coloured by unit: four lanes at the east with their own contents, edge-store banks, bounds SRAMs and the keep-out in the west column](doc/images/rfe_top_final.png)
+![Final top level (top-35), cells coloured by unit: four lanes at the east with their own contents, edge-store banks, bounds SRAMs and the keep-out in the west column](doc/images/rfe_top_final.png)
 
 **The design is not signed off.** The lane gives SIGNOFF PASS (lane-15,
 built by `make` from an empty build folder on the RTL of commit 8891247,
@@ -22,10 +22,11 @@ puts `clk` at mid-height, so its floorplan check passes, and balances the
 register tree on the global route's estimate. That estimate overstated
 the north-west branches, so once extracted the north arrives about 40 ps
 before the south and ports into registers off the new mean miss. Its
-SLVT share (6.9%) and hold buffers (7.29%) pass; its clock-tree slew,
-scan and flat-timing checks were not run. Revision B of the lane gave
-SIGNOFF PASS on lane-14 and was not rebuilt on lane-15; revision B of the
-top is recorded on top-26 only. Every open item is listed
+SLVT share (6.9%), hold buffers (7.29%) and scan shift pass; its
+clock-tree slew check fails at 349.4 ps on the register tree's branch up
+the west column, and flat timing fails as the top's own run does.
+Revision B of the lane, built on lane-15, gives SIGNOFF PASS; revision B
+of the top is recorded on top-26 only. Every open item is listed
 in `signoff/pending` with its figure, and the table below gives the state
 of each target.
 
@@ -43,18 +44,18 @@ rows that name lane-14 are from that build of the same RTL and flow
 |---|---|---|---|
 | lane setup, SS 0.63 V 100 C, 5% OCV, 27 ps uncertainty | slack at least 0 at 909 ps | +10.7 ps | lane-15 sign-off |
 | lane hold, FF, 5 ps uncertainty | slack at least 0 | +5.6 ps | lane-15 sign-off |
-| lane DRC, LVS, routing, equiv, rtl, gatesim | clean | all pass, 0 router markers against the LEF's rules, 0 deck markers judged | lane-14 sign-off |
-| lane signal slew | 100 ps | passes at every corner | lane-14 sign-off |
-| lane clock-pin slew at TT | 60 ps | 50.3 ps | lane-14 sign-off |
-| lane clock tree at SS, every pin | 75 ps (revision B keeps revision A's tree) | 72.5 ps, none of 7,291 pins over | `make check-clock-slew-rfe_lane` on lane-14 (lane-13: 73.2 ps) |
-| lane port-register skew at SS | 5% of the period, 45.45 ps | 39.9 ps | lane-14 sign-off |
-| lane static drop | 1.0% of the supply | 0.67% | lane-14 sign-off |
-| lane outline (goal) | die area at most 21,400 um2 | 20,344 um2 (184.68 x 110.16 um) | lane-14 sign-off |
+| lane DRC, LVS, routing, equiv, rtl, gatesim | clean | all pass, 0 router markers against the LEF's rules, 0 deck markers judged | lane-15 sign-off |
+| lane signal slew | 100 ps | passes at every corner | lane-15 sign-off |
+| lane clock-pin slew at TT | 60 ps | 50.3 ps | lane-15 sign-off |
+| lane clock tree at SS, every pin | 75 ps (revision B keeps revision A's tree) | 73.2 ps, none of 7,291 pins over | `make check-clock-slew-rfe_lane` on lane-15 (lane-14: 72.5 ps) |
+| lane port-register skew at SS | 5% of the period, 45.45 ps | 39.9 ps | lane-15 sign-off |
+| lane static drop | 1.0% of the supply | 0.67% | lane-15 sign-off |
+| lane outline (goal) | die area at most 21,400 um2 | 20,344 um2 (184.68 x 110.16 um) | lane-15 sign-off |
 | lane power on the workload, TT | stated, no limit | 37.0 mW, 32.5 mW of it in the SRAMs | lane-14 sign-off |
-| lane hold buffers | under 10% of cell area | 7.26% | `make check-hold-rfe_lane` on lane-14 |
-| lane timing views against the lane's own timing | every arc within 1 ps (`doc/integration.rst`) | all 2,308 arcs within 1 ps at each corner | `make check-lane-abstract` on lane-14 |
-| lane SLVT share | 35% of cells at most | 6.7% | `make check-slvt-rfe_lane` on lane-14 |
-| lane scan chains | at most 1,600 flops, every flop on a chain, shift through each | 4 chains of 1,382 to 1,383, all 5,531 flops, shift passes | `make check-scan-rfe_lane` on lane-14 |
+| lane hold buffers | under 10% of cell area | 7.26% | `make check-hold-rfe_lane` on lane-15 |
+| lane timing views against the lane's own timing | every arc within 1 ps (`doc/integration.rst`) | every arc within 1 ps at each corner, both revisions | `make check-lane-abstract` on lane-15 |
+| lane SLVT share | 35% of cells at most | 6.7% | `make check-slvt-rfe_lane` on lane-15 |
+| lane scan chains | at most 1,600 flops, every flop on a chain, shift through each | 4 chains of 1,382 to 1,383, all 5,531 flops, shift passes | `make check-scan-rfe_lane` on lane-15 |
 | top setup, SS, 27 ps uncertainty | slack at least 0 at 909 ps | -64.9 ps, 59 endpoints, TNS -0.716 ns, from `rst_n` into the lanes' row-gate reset register | top-35 sign-off (top-34: -104.6 ps) |
 | top hold, FF (and SS) | slack at least 0 | FF passes; -0.9 ps at SS on one endpoint (`req_data[70]`) | top-35 sign-off (top-34: +3.3 ps) |
 | top DRC | clean | clean (0 deck markers judged) | top-35 sign-off |
@@ -65,9 +66,9 @@ rows that name lane-14 are from that build of the same RTL and flow
 | top static drop, from the bumps | 2.0% of the supply | VDD 1.57%, VSS 1.52%, both pass | top-35 sign-off |
 | top power on the workload, TT | stated, no limit | 195.8 mW | top-35 sign-off |
 | top hold buffers, SLVT share | under 10%, 35% at most | 7.29%, 6.9% | project checks on top-35 |
-| top clock-tree slew, every corner and mode | the constraints' 100 ps | 139.7 ps at SS at `wire37658/A`, 4 of 7,475 `clk` tree pins over, on a branch net up the west column that the router led west and back in steps; `lite_clk` within (54.9 ps) | project checks on top-34 (not run on top-35) (top-33: 135.3 ps on 4 pins) |
-| top scan chains | at most 1,600 flops, shift through each | 3 `clk` chains of 1,598, 1,600 and 1,600 and one `lite_clk` chain of 100, with the lanes' 16; all 20 shift | project checks on top-34 (not run on top-35) |
-| flat timing, SS and FF | slack at least 0 | setup -132.2 ps at SS from the dispatcher into lane 3 (the top's own run: -104.6 ps from the same register), hold -9.5 ps at FF from the `axi_rid[3]` port into the AXI4 master and -1.6 ps across a lane boundary; SI checks left out while `scan_en` holds every SE pin at 0 | project checks on top-34 (not run on top-35) (top-33: -30.2 and -4.5 ps) |
+| top clock-tree slew, every corner and mode | the constraints' 100 ps | 349.4 ps at SS at `wire37636/A`, 25 of 7,599 `clk` tree pins over, on the register tree's branch up the west column and the register block's clock-gate leaves; `lite_clk` within (75.1 ps) | `make check-clock-slew-rfe_top` on top-35 (top-34: 139.7 ps on 4 pins) |
+| top scan chains | at most 1,600 flops, shift through each | 3 `clk` chains of 1,598, 1,600 and 1,600 and one `lite_clk` chain of 100, with the lanes' 16; all 20 shift | `make check-scan-rfe_top` on top-35 |
+| flat timing, SS and FF | slack at least 0 | setup -67.4 ps at SS from `rst_n` into the row-gate reset register (the top's own run: -64.9 ps), -30.9 ps across a lane boundary; hold -6.0 ps at SS and -11.3 ps at FF, from `row_ready[2]` into lane 2; SI checks left out while `scan_en` holds every SE pin at 0 | `make check-flat-timing` on top-35 and lane-15 (top-34: -132.2 and -9.5 ps) |
 | whole engine | 108,000 cells (plan) | 113,086 (the top's 21,662 and four lanes of 22,856) | top-34 and lane-14 sign-off, size check |
 | rows per 1,000 cycles (workload) | at least 3,257 | 719 at depth 6 over pictures 1 to 8; single pictures range from 646 to 801 | bench `test=workload`, seeds 1 to 8 (Throughput, Calibration against the bench) |
 | hit latency | 12 cycles at most | 10 or 11 cycles, for footprints in one or two line columns | bench `test=latency` |
