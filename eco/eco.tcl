@@ -203,8 +203,8 @@ foreach inst [$block getInsts] {
 }
 if {[catch {detailed_placement} message]} {
     # With every unchanged start cell locked, a resized cell in a full strip can find no site (DPL-0036 on top-34's
-    # first round, a BUFx3 beside lane 0). Free the start cells within 5 um of a new or resized cell and legalize
-    # again; the move count below still holds the level to 3%.
+    # first round, a BUFx3 beside lane 0). Free the start cells in the 5 um bins round each new or resized cell (its
+    # own and the eight beside it) and legalize again; the move count below still holds the level to 3%.
     puts "rfe: legalization with the start cells locked failed: $message"
     set bin [ord::microns_to_dbu 5.0]
     set near {}

@@ -580,6 +580,24 @@ cells' area, taps and buffers included.
      - see ``top_sixteenth_route.rst``
      - 0 (router), 0 (deck)
      - 5,648
+   * - lane-15 revision B
+     - as lane-15; three ECO rounds of commit 222c6f1 on its final layout
+     - sign-off, PASS
+     - +13.4
+     - 0
+     - +8.1 (fast, 10 ps uncertainty)
+     - not read
+     - 0 (router), 0 (deck)
+     - 4,975
+   * - top-35 revision B
+     - as top-35, with lane-15's revision B views; three ECO rounds of commit 222c6f1 on its final layout
+     - sign-off, FAIL
+     - -147.3
+     - -9,976
+     - +5.4 (10 ps uncertainty)
+     - not read
+     - 0 (router), 0 (deck)
+     - 6,489
 
 Lane-1 to lane-4 and top-1 to top-3 ran on the RTL of their commit with
 the flow as it stood then; the records below say what changed between
@@ -642,7 +660,7 @@ Records:
 - ``top_thirteenth_route.rst``: top-28's signal slew by kind of net, the crossings' spacing rule, the tree's rule given back and taken off again, the lite_clk leaf split, and the chains under 1,600 (top-30 to top-32)
 - ``top_fourteenth_route.rst``: why top-32's routes were slow, the crossings spaced by M7 obstructions, wider strips beside lanes 0 and 1, lone registers in the tree, top-33's sign-off run, and the incremental closing round tried on it (top-33)
 - ``top_fifteenth_route.rst``: lane-14 and top-34 on the RTL that stops rows at a core reset's first edge, the top synthesized against the placed lane's abstract, the closing rounds and the router's memory, top-34's sign-off run and its late north-west tree branches, and lane-14's revision B signed off (lane-14, top-34)
-- ``top_sixteenth_route.rst``: lane-15 rebuilt and signed off, top-35 with clk at mid-height and the register tree balanced on the global route's estimate, its closing rounds and sign-off run (lane-15, top-35)
+- ``top_sixteenth_route.rst``: lane-15 rebuilt and signed off, top-35 with clk at mid-height and the register tree balanced on the global route's estimate, its closing rounds and sign-off run, its project checks, and both levels' revision B (lane-15, top-35)
 - ``rtl_changes.rst``: the fourteen RTL changes after the freeze, each with the run or finding that asked for it
 
 Open at placement

@@ -52,15 +52,16 @@ rfe_top-revb,bench_edge_latency_cycles,16
 rfe_top-revb,bench_equal_vector_rows_per_kcycle,670
 rfe_top-revb,bench_hit_latency_cycles,11
 rfe_top-revb,bench_rows_per_kcycle,753
-rfe_top-revb,cell_area_um2,6007.59
+rfe_top-revb,cell_area_um2,6488.77
 rfe_top-revb,core_area_um2,114452
 rfe_top-revb,die_area_um2,115229
-rfe_top-revb,excepted_endpoints,20
-rfe_top-revb,exceptions,3
-rfe_top-revb,hold_slack_ns,-0.068378
+rfe_top-revb,excepted_endpoints,132
+rfe_top-revb,exceptions,5
+rfe_top-revb,hold_slack_ns,0.005407
+rfe_top-revb,multicycles,3
 rfe_top-revb,period_ns,0.909
-rfe_top-revb,power_mw,195.741
-rfe_top-revb,setup_slack_ns,-0.097786
-rfe_top-revb,synth_cells,23516
-rfe_top-revb,timed_endpoints,26144
-rfe_top-revb,wire_length_um,573964
+rfe_top-revb,power_mw,196.337
+rfe_top-revb,setup_slack_ns,-0.147271
+rfe_top-revb,synth_cells,23539
+rfe_top-revb,timed_endpoints,26180
+rfe_top-revb,wire_length_um,574963

@@ -314,3 +314,95 @@ uncertainty, port skew 39.8 ps, clock-pin slew 49.6 ps at TT, drop 0.67%.
 Its scan shift (4 chains), SLVT share (6.7%) and hold buffers (8.87% of
 cell area) pass, and ``make check-lane-abstract`` finds every arc of both
 lane revisions' views within 1 ps of their own timing at each corner.
+
+Top-35's revision B
+-------------------
+
+``make rfe_top-revb`` then ran the top's three ECO rounds on top-35's final
+layout and lane-15's revision B views, on twelve threads, with the lane's
+revision B sign-off run and project checks beside the first round's repairs
+and CI in a clean clone beside the third round's route. Each round repairs on
+the round before's extraction and then routes every signal net again.
+
+.. list-table:: Top-35's revision B rounds (SS setup, FF hold with 10 ps uncertainty, slew violations at 75 ps)
+   :header-rows: 1
+
+   * - round
+     - start: setup, hold, slew
+     - cells added, resized
+     - start cells moved or turned
+     - setup, estimate after repair
+     - extracted: setup (TNS), hold, slew
+     - detailed route
+   * - first
+     - -58.4 ps, -0.6 ps on 6, 2,700
+     - 4,366, 730
+     - 496 of 52,831 (0.94%)
+     - -20.6 ps
+     - -143.5 ps (-3.32 ns), -7.4 ps on 5, 1,144
+     - 0 markers, 31 minutes, 25.3 GB peak
+   * - second
+     - as the first's extraction
+     - 1,663, 662
+     - 360 of 57,197 (0.63%)
+     - -42.2 ps
+     - -127.9 ps (-8.29 ns), +5.5 ps, 866
+     - 0 markers, 32 minutes, 25.6 GB peak
+   * - third
+     - as the second's extraction
+     - 1,355, 484
+     - 314 of 58,860 (0.53%)
+     - -17.4 ps
+     - -147.3 ps (-10.01 ns), +6.8 ps, 844
+     - 0 markers, 31 minutes
+
+In the third round, legalization with every unchanged start cell locked
+failed with DPL-0036 on two cells (``load_slew45438`` and ``wire52318``).
+The fallback of commit 222c6f1 freed the 37,486 start cells that stand in
+the 5 um bins round a new or resized cell and legalized again, and the
+legalizer then moved 314 of them. ``eco/moved_cells.tcl`` counted 822 of
+revision A's 52,831 cells moved or turned over all rounds (1.56%), under
+the 3% limit, and the [frozen] except list was written from that count.
+
+Every round repaired setup to within 42 ps on its estimate and lost 86 to
+130 ps once every signal net was routed again and extracted: the repairs
+judge new nets without wires, and the router takes the nets of the whole
+die again, so the round's own repairs do not survive its route. Hold was
+repaired and held (+6.8 ps at FF); setup and slew were not.
+
+The sign-off run, recorded in ``runs/signoff.csv``, gives SIGNOFF FAIL
+with 25 checks passing:
+
+.. list-table:: Top-35's revision B, sign-off run and project checks
+   :header-rows: 1
+
+   * - figure
+     - result
+   * - setup slack, SS
+     - -147.3 ps, 244 of 11,983 endpoints, TNS -9.98 ns
+       (``u_dispatch.disp_data[68]`` into lane 1's ``disp_data[68]``)
+   * - hold slack, 10 ps uncertainty
+     - +5.4 ps, every corner passes
+   * - signal slew over 75 ps, SS / TT / FF
+     - 844 (up to 513.9 ps at ``wire52409/A``) / 382 / 269
+   * - clock-pin slew, TT; port skew, SS
+     - 78.8 ps at ``lane_fill_valid[1]``, 1 pin; 113.8 ps, 8 of 398 over
+       (``g_row_gate[1].u_reset_rows.rst_n_out``), both revision A's misses
+       on the frozen tree
+   * - routing, LVS, DRC, frozen
+     - clean, clean, clean (0 deck markers judged), passes with the 822
+       cells listed
+   * - drop, power at TT
+     - 1.58%, 196.3 mW
+   * - scan shift (``make check-scan-rfe_top_revb``)
+     - 20 chains, every output matches
+   * - SLVT share, hold buffers
+     - 6.7% of 49,889 cells; 8.16% of cell area
+   * - revision B constraints (``make check-revb-sdc``)
+     - passes
+
+The run failed routing and hold only on the pending rows of top-26's
+revision B, which nothing fails under any more, so those rows were
+removed; the other revision B rows now give these figures. ``make
+handoff`` then wrote the GDS, SPEF, netlists, constraints and timing
+views of all four levels to ``build/handoff`` with no error.

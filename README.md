@@ -25,8 +25,11 @@ before the south and ports into registers off the new mean miss. Its
 SLVT share (6.9%), hold buffers (7.29%) and scan shift pass; its
 clock-tree slew check fails at 349.4 ps on the register tree's branch up
 the west column, and flat timing fails as the top's own run does.
-Revision B of the lane, built on lane-15, gives SIGNOFF PASS; revision B
-of the top is recorded on top-26 only. Every open item is listed
+Revision B of the lane, built on lane-15, gives SIGNOFF PASS. Revision B
+of the top, built on top-35, gives SIGNOFF FAIL: hold passes, but setup
+is missed by 147.3 ps and 844 pins are over its 75 ps slew limit, since
+each of its rounds loses 86 to 130 ps of setup once every signal net is
+routed again. `make handoff` writes all four levels. Every open item is listed
 in `signoff/pending` with its figure, and the table below gives the state
 of each target.
 
@@ -59,7 +62,7 @@ rows that name lane-14 are from that build of the same RTL and flow
 | top setup, SS, 27 ps uncertainty | slack at least 0 at 909 ps | -64.9 ps, 59 endpoints, TNS -0.716 ns, from `rst_n` into the lanes' row-gate reset register | top-35 sign-off (top-34: -104.6 ps) |
 | top hold, FF (and SS) | slack at least 0 | FF passes; -0.9 ps at SS on one endpoint (`req_data[70]`) | top-35 sign-off (top-34: +3.3 ps) |
 | top DRC | clean | clean (0 deck markers judged) | top-35 sign-off |
-| top routing and LVS | clean | clean; the run fails both only on the pending rows of top-34's short, which this commit removes | top-35 sign-off (top-34: one M7 short) |
+| top routing and LVS | clean | clean; the run failed both only on the pending rows of top-34's short, since removed | top-35 sign-off (top-34: one M7 short) |
 | top equiv, rtl, gatesim | clean, proved or passing | all pass | top-35 sign-off |
 | top signal slew | 100 ps | 130 pins over at SS, up to 349.4 ps; 52 at TT, 34 at FF | top-35 sign-off (top-34: 109, up to 212.4 ps) |
 | top clock-pin slew at TT, port skew at SS | 60 ps, 45.45 ps | 80.5 ps on one register; 122.2 ps, 9 of 398 port registers over | top-35 sign-off (top-34: 42.2 ps, 86.6 ps) |
@@ -69,7 +72,7 @@ rows that name lane-14 are from that build of the same RTL and flow
 | top clock-tree slew, every corner and mode | the constraints' 100 ps | 349.4 ps at SS at `wire37636/A`, 25 of 7,599 `clk` tree pins over, on the register tree's branch up the west column and the register block's clock-gate leaves; `lite_clk` within (75.1 ps) | `make check-clock-slew-rfe_top` on top-35 (top-34: 139.7 ps on 4 pins) |
 | top scan chains | at most 1,600 flops, shift through each | 3 `clk` chains of 1,598, 1,600 and 1,600 and one `lite_clk` chain of 100, with the lanes' 16; all 20 shift | `make check-scan-rfe_top` on top-35 |
 | flat timing, SS and FF | slack at least 0 | setup -67.4 ps at SS from `rst_n` into the row-gate reset register (the top's own run: -64.9 ps), -30.9 ps across a lane boundary; hold -6.0 ps at SS and -11.3 ps at FF, from `row_ready[2]` into lane 2; SI checks left out while `scan_en` holds every SE pin at 0 | `make check-flat-timing` on top-35 and lane-15 (top-34: -132.2 and -9.5 ps) |
-| whole engine | 108,000 cells (plan) | 113,086 (the top's 21,662 and four lanes of 22,856) | top-34 and lane-14 sign-off, size check |
+| whole engine | 108,000 cells (plan) | 113,086 (the top's 21,662 and four lanes of 22,856) | top-35 and lane-15 sign-off, size check |
 | rows per 1,000 cycles (workload) | at least 3,257 | 719 at depth 6 over pictures 1 to 8; single pictures range from 646 to 801 | bench `test=workload`, seeds 1 to 8 (Throughput, Calibration against the bench) |
 | hit latency | 12 cycles at most | 10 or 11 cycles, for footprints in one or two line columns | bench `test=latency` |
 | edge-store latency | stated by the specification: 12 + n for n edge words | 12 + n cycles, 13 to 16 | bench `test=latency` |
@@ -93,37 +96,46 @@ Attempts). The queue depth was set to 6 by the size plan, which costs about
 two fifths of the row rate that the bench measures at depth 8 (719 against
 1,233 rows per 1,000 cycles over pictures 1 to 8).
 
-Top-34 is the nineteenth routed top (`runs/top_fifteenth_route.rst`; the
+Top-35 is the twentieth routed top (`runs/top_sixteenth_route.rst`; the
 earlier tops are in `runs/`). Every other M7 track over the lanes is
 blocked, so that each net that crosses a lane keeps a free track beside it
 (a non-default rule did the same on top-32 but slowed the detailed router
 fourfold); the strips between lanes 0 and 1 and their edge-store banks are
-wider; and the tree stage gives a lone register far from its leaf buffer to
-a nearer leaf. Each closing round repairs on its estimate and then routes
-every signal net again; on top-34 the first repaired setup to -89.8 ps and
-extracted -107.3 ps, the second -103.3 and -114.2 ps. The top's detailed
-routes peak at 42.8 GB in the router's first stubborn-tiles round, of the
-machine's 47 GB, so the flow ends them after that round and nothing may run
-beside them. Top-33, on the RTL before the row gate, had missed setup by
-25.0 ps at sign-off with a clean route; top-34's worst paths start at the
-north-west registers, whose clock comes from level-4 branches of the
-register tree through three wire repeaters each, up to 134 ps after the
-port registers' mean.
+wider; the tree stage gives a lone register far from its leaf buffer to a
+nearer leaf; `clk` enters at mid-height; and the global route stage
+balances the register tree's early branches on its own estimate. Each
+closing round repairs on its estimate and then routes every signal net
+again; on top-35 the first repaired setup to -16.0 ps and extracted
+-45.9 ps, the second -8.3 and -56.2 ps (top-34: -107.3 and -114.2 ps). The
+top's detailed routes peak at 42.8 GB in the router's first stubborn-tiles
+round, of the machine's 47 GB, so the flow ends them after that round and
+nothing may run beside them. Top-33, on the RTL before the row gate, had
+missed setup by 25.0 ps at sign-off with a clean route. Top-35's misses
+come from the balance: its estimate overstated the north-west branches, so
+once extracted the north arrives about 40 ps before the south and the
+registers that ports feed stand off the new mean; and the branch up the
+west column still crosses the strip beside lane 0's edge-store bank
+through three wire repeaters, where the clock-tree slew check reads
+349.4 ps.
 
 Revision B runs as a scripted ECO in three rounds on revision A's final
 layout, each round after the first on the round before's extraction,
 keeping the wires of every clock net that it leaves alone. `make` stops
 before revision B's GDS when revision A's cells moved or turned over all
-rounds exceed 3% of a level's cells. On lane-14 its three rounds moved 30
-of revision A's 38,261 cells (0.08%), and the lane's revision B gives
-SIGNOFF PASS with 29 checks, setup +13.7 ps at SS and hold +8.1 ps at FF
-with revision B's 10 ps hold uncertainty; its scan, SLVT (6.6%),
-hold-buffer (8.89%) and view checks pass (`runs/top_fifteenth_route.rst`,
-recorded in `runs/signoff.csv`). Revision B of the top is recorded on
-top-26. On top-34 its first round repaired hold to +6.3 ps at FF and setup
-to -67.2 ps on its estimate, and then stopped in legalization (DPL-0036),
-where a buffer that it had resized in the strip beside lane 0 found no
-place among the locked start cells.
+rounds exceed 3% of a level's cells. On lane-15 its three rounds moved 29
+of revision A's 38,262 cells (0.08%), and the lane's revision B gives
+SIGNOFF PASS with 29 checks, setup +13.4 ps at SS and hold +8.1 ps at FF
+with revision B's 10 ps hold uncertainty; its scan, SLVT (6.7%),
+hold-buffer (8.87%) and view checks pass. On top-35 the rounds moved 822
+of 52,831 cells (1.56%) and repaired setup to -20.6, -42.2 and -17.4 ps on
+their estimates, but the top's rounds route every signal net again, and
+each extracted 86 to 130 ps worse (-143.5, -127.9, -147.3 ps). The top's
+revision B gives SIGNOFF FAIL with 25 checks passing: setup -147.3 ps at
+SS on 244 endpoints, hold +5.4 ps, 844 pins over 75 ps, and revision A's
+clock-pin slew and port skew on the frozen tree; routing, LVS, DRC and the
+frozen check pass, and its scan, SLVT (6.7%) and hold-buffer (8.16%)
+checks pass (`runs/top_sixteenth_route.rst`, recorded in
+`runs/signoff.csv`).
 
 ## RTL freeze
 
