@@ -403,6 +403,10 @@ with 25 checks passing:
 
 The run failed routing and hold only on the pending rows of top-26's
 revision B, which nothing fails under any more, so those rows were
-removed; the other revision B rows now give these figures. ``make
+removed; the other revision B rows now give these figures. A run of
+the sign-off command's lock, parasitics, slack, routing, clocks and
+electrical checks alone on the same layout, not recorded, then found every
+miss under its row (slack, clocks and electrical open) and routing
+passing. ``make
 handoff`` then wrote the GDS, SPEF, netlists, constraints and timing
 views of all four levels to ``build/handoff`` with no error.
