@@ -410,3 +410,19 @@ miss under its row (slack, clocks and electrical open) and routing
 passing. ``make
 handoff`` then wrote the GDS, SPEF, netlists, constraints and timing
 views of all four levels to ``build/handoff`` with no error.
+
+An incremental revision B round, tried on top-35
+------------------------------------------------
+
+A first revision B round that keeps every unchanged net's wires
+(``RFE_INCREMENTAL=1`` in ``eco/eco.tcl``, run by hand into a scratch
+folder on twelve threads, on the same inputs as ``make``'s first round)
+made the same repairs (4,366 cells added, 730 resized, 496 start cells
+moved, setup -20.6 ps at SS on its estimate). Its incremental global route
+took 22 minutes and lifted 2 guides to M7 and straightened 197 nets. The
+detailed router then stopped twice with DRT-1231 on a pin of a cell whose
+nets had not changed (``g_lane[1].u_edge_store.assembly[20]`` after
+11 minutes, ``u_dispatch.disp_data[260]`` after 35 more, with 8,376 markers
+after its second round), and its third try began from 30,600 markers. It
+was stopped there, 80 minutes in, to land the session, so it has no
+routed layout and no extraction.
