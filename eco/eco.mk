@@ -18,6 +18,11 @@ endef
 # what routing left, each on the round before's own extraction, and route again only what they change (at a level
 # with lanes, every signal net but the clock tree's). The lane's single round left 24 signal pins from 75.9 to 82.0 ps at SS,
 # on nets that it had repaired to 67.5 ps before they had wires.
+# At the top, each round's layout goes through flow/reroute_markers.tcl before the next round reads it, as in its
+# closing rounds (flow/backend.mk), so the third round writes its own folder and the reroute writes the final layout.
+rfe_eco_next = build/$(1)_revb/eco$(2)/$(if $(filter rfe_top,$(1)),6_rerouted,6_eco).odb
+rfe_eco_third = $(if $(filter rfe_top,$(1)),build/$(1)_revb/eco3/6_eco.odb,build/$(1)_revb/final/6_final.odb)
+
 define rfe_eco_level
 build/$(1)_revb/eco1/6_eco.odb: RFE_ECO_VARIABLES = RFE_INPUT=build/$(1)/final/6_final.odb RFE_REVISION=B \
   RFE_OUTPUT=build/$(1)_revb/eco1/6_eco.odb RFE_SDC=eco/constraints/$(1)_func.sdc RFE_BUILD=build/$(1)_revb/eco1 \
@@ -26,20 +31,20 @@ build/$(1)_revb/eco1/6_eco.odb: build/$(1)/final/6_final.odb eco/eco.tcl flow/li
 	@mkdir -p build/$(1)_revb/eco1
 	$$(call rfe_eco_stage,$(1),eco/eco.tcl,build/$(1)_revb/logs/eco.log)
 
-build/$(1)_revb/eco2/6_eco.odb: RFE_ECO_VARIABLES = RFE_INPUT=build/$(1)_revb/eco1/6_eco.odb RFE_REVISION=B2 \
+build/$(1)_revb/eco2/6_eco.odb: RFE_ECO_VARIABLES = RFE_INPUT=$(call rfe_eco_next,$(1),1) RFE_REVISION=B2 \
   RFE_OUTPUT=build/$(1)_revb/eco2/6_eco.odb RFE_SDC=eco/constraints/$(1)_func.sdc RFE_BUILD=build/$(1)_revb/eco2 \
   RFE_SPEF_DIR=build/$(1)_revb/eco1 RFE_SLOW_LIBS="$$(RFE_SLOW_LIBS) $(2)" RFE_FAST_LIBS="$$(RFE_FAST_LIBS) $(3)"
-build/$(1)_revb/eco2/6_eco.odb: build/$(1)_revb/eco1/6_eco.odb
+build/$(1)_revb/eco2/6_eco.odb: $(call rfe_eco_next,$(1),1)
 	@mkdir -p build/$(1)_revb/eco2
 	$$(call rfe_eco_stage,$(1),eco/eco.tcl,build/$(1)_revb/logs/eco2.log)
 
 # A third round, as the second, on the second round's extraction
 # On lane-13 the second round left three signal pins over 75 ps at SS, by 0.17 to 0.38 ps, on nets that it had
 # repaired to 67.5 ps on the first round's extraction.
-build/$(1)_revb/final/6_final.odb: RFE_ECO_VARIABLES = RFE_INPUT=build/$(1)_revb/eco2/6_eco.odb RFE_REVISION=B3 \
-  RFE_OUTPUT=build/$(1)_revb/final/6_final.odb RFE_SDC=eco/constraints/$(1)_func.sdc RFE_BUILD=build/$(1)_revb/eco3 \
+$(call rfe_eco_third,$(1)): RFE_ECO_VARIABLES = RFE_INPUT=$(call rfe_eco_next,$(1),2) RFE_REVISION=B3 \
+  RFE_OUTPUT=$(call rfe_eco_third,$(1)) RFE_SDC=eco/constraints/$(1)_func.sdc RFE_BUILD=build/$(1)_revb/eco3 \
   RFE_SPEF_DIR=build/$(1)_revb/eco2 RFE_SLOW_LIBS="$$(RFE_SLOW_LIBS) $(2)" RFE_FAST_LIBS="$$(RFE_FAST_LIBS) $(3)"
-build/$(1)_revb/final/6_final.odb: build/$(1)_revb/eco2/6_eco.odb
+$(call rfe_eco_third,$(1)): $(call rfe_eco_next,$(1),2)
 	@mkdir -p build/$(1)_revb/eco3 build/$(1)_revb/final
 	$$(call rfe_eco_stage,$(1),eco/eco.tcl,build/$(1)_revb/logs/eco3.log)
 
@@ -85,8 +90,18 @@ $(RFE_REVB_VIEWS) &: build/rfe_lane_revb/final/6_final.odb flow/lane_views.tcl f
 
 # The top's rounds route every signal net again, as its closing rounds do, and end as those do with the first
 # stubborn-tiles round (eco/eco.tcl, route_changed)
-build/rfe_top_revb/eco1/6_eco.odb build/rfe_top_revb/eco2/6_eco.odb build/rfe_top_revb/final/6_final.odb: \
+build/rfe_top_revb/eco1/6_eco.odb build/rfe_top_revb/eco2/6_eco.odb build/rfe_top_revb/eco3/6_eco.odb: \
   private export RFE_ROUTE_ITERATIONS = 6
+
+# The nets that each top round's markers name are routed again
+RFE_TOP_REVB_SLOW = $(RFE_SLOW_LIBS) build/rfe_lane_revb/views/rfe_lane_slow.lib
+RFE_TOP_REVB_FAST = $(RFE_FAST_LIBS) build/rfe_lane_revb/views/rfe_lane_fast.lib
+$(eval $(call rfe_top_reroute,build/rfe_top_revb/eco1,build/rfe_top_revb/eco1/6_eco.odb,\
+  build/rfe_top_revb/eco1/6_rerouted.odb,eco/constraints/rfe_top_func.sdc,$(RFE_TOP_REVB_SLOW),$(RFE_TOP_REVB_FAST)))
+$(eval $(call rfe_top_reroute,build/rfe_top_revb/eco2,build/rfe_top_revb/eco2/6_eco.odb,\
+  build/rfe_top_revb/eco2/6_rerouted.odb,eco/constraints/rfe_top_func.sdc,$(RFE_TOP_REVB_SLOW),$(RFE_TOP_REVB_FAST)))
+$(eval $(call rfe_top_reroute,build/rfe_top_revb/eco3,build/rfe_top_revb/eco3/6_eco.odb,\
+  build/rfe_top_revb/final/6_final.odb,eco/constraints/rfe_top_func.sdc,$(RFE_TOP_REVB_SLOW),$(RFE_TOP_REVB_FAST)))
 
 # The top's sign-off run reads the lane's
 rfe_top-revb-signoff: rfe_lane-revb-signoff

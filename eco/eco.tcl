@@ -146,7 +146,12 @@ if {[llength $weak_buffers]} {
 # Buffers are kept, not removed, because every start cell must stay in the layout.
 # Revision B repairs to 10 ps: the lane's ECO repaired to +5.0 ps at FF in its own estimate, and routing its 6,157
 # changed nets left -1.3 ps on one shift path once extracted.
+# The top's closing rounds take theirs from RFE_HOLD_MARGIN_ECO, which make sets (flow/backend.mk).
 set hold_margin [expr {[string match B* $revision] ? 10 : 5}]
+if {[info exists ::env(RFE_HOLD_MARGIN_ECO)]} {
+    set hold_margin $::env(RFE_HOLD_MARGIN_ECO)
+}
+puts "rfe: hold repaired to $hold_margin ps"
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -skip_buffer_removal
 report_figures "after hold repair"
 report_checks -path_delay min -group_path_count 20 -fields {slew cap} -digits 1 > $build/hold_after_repair.txt
@@ -445,13 +450,14 @@ puts "rfe: detailed route from [clock format [clock seconds] -format %T]"
 # At the top, make gives 6, with which the router ends after its seventh round, the first of its stubborn-tiles rounds.
 # In top-34's first closing round the router left two shorts (M6, M7) from its fifth round on, and the seventh took it
 # from 25 GB to 42.8 GB of the machine's 47 GB (killed at 41.8 GB with the lane's sign-off run beside it); the later
-# stubborn-tiles rounds are not run. Markers that the route leaves are in route_drc.rpt and go to the sign-off run's
-# router check.
+# stubborn-tiles rounds are not run. Markers that the route leaves are in route_drc.rpt, from which the top's next
+# stage, flow/reroute_markers.tcl, routes their nets again.
 # The detailed router can stop with DRT-1231 on a pin without an access point, on a net that was not changed (top-14's
 # revision B ECO, u_axi.g_queue[2].g_entry[4].entry_slot[3]/SE). The wires of every net on such a pin's cell are then
 # destroyed too and the route runs again, at most three times; any other error stops the stage.
 proc route_changed {build} {
     set block [ord::get_db_block]
+    file delete -force $build/route_drc.rpt
     for {set try 1} {$try <= 3} {incr try} {
         set log $build/detailed_route_$try.log
         set command [list detailed_route -output_drc $build/route_drc.rpt -output_maze $build/maze.log \
@@ -496,12 +502,13 @@ proc route_changed {build} {
 }
 route_changed $build
 check_antennas -report_file $build/antennas.txt
-set markers 0
-if {[file exists $build/route_drc.rpt]} {
-    set file [open $build/route_drc.rpt]
-    set markers [regexp -all -line {^\s*violation type} [read $file]]
-    close $file
+# A route that ends clean may write no report: an empty one then stands for it, for the stage that reroutes markers
+if {![file exists $build/route_drc.rpt]} {
+    close [open $build/route_drc.rpt w]
 }
+set file [open $build/route_drc.rpt]
+set markers [regexp -all -line {^\s*violation type} [read $file]]
+close $file
 puts "rfe: detailed route left $markers violations, [clock format [clock seconds] -format %T]"
 
 # Join the supplies

@@ -97,14 +97,39 @@ build/rfe_top/closing/6_2_closing.odb: private rfe_top_THREADS = 12
 # That round took the router to 42.8 GB on top-34, of the machine's 47 GB, so nothing else may run beside a top route.
 build/rfe_top/closing/6_2_closing.odb build/rfe_top/closing2/6_2_closing.odb: private export RFE_ROUTE_ITERATIONS = 6
 
+# The top's closing rounds repair hold to 15 ps, where a level without lanes repairs to 5 (eco/eco.tcl)
+# Each top round routes every signal net again after its repairs, which are timed on the start layout's extraction
+# with the new nets unwired. Top-35's first round repaired hold to +5 ps and extracted -21.4 ps at FF; its second
+# repaired to +5 ps again and its sign-off run read -0.9 ps at SS (runs/top_sixteenth_route.rst).
+build/rfe_top/closing/6_2_closing.odb build/rfe_top/closing2/6_2_closing.odb: private export RFE_HOLD_MARGIN_ECO = 15
+
+# Route again the nets that a top route's markers name, on twelve threads: round folder, input layout, output layout
+# A top round's route ends after its seventh round and can leave shorts: top-35's first closing round left 24 markers
+# on one net routed on M6 across lane 0's straps and obstruction (runs/top_sixteenth_route.rst). The stage stops
+# where a short is left after three tries, and its output layout carries its own extraction for the next stage.
+define rfe_top_reroute
+$(3): $(2) flow/reroute_markers.tcl flow/corners.tcl $(4)
+	@mkdir -p $(1)/reroute
+	@echo "rfe_top: $$(patsubst build/%,%,$$@) from $$(patsubst build/%,%,$$<), markers rerouted"
+	@RFE_MARKERS=$(1)/route_drc.rpt RFE_INPUT=$$< RFE_OUTPUT=$$@ RFE_BUILD=$(1)/reroute RFE_LAYERS=$$(rfe_top_LAYERS) \
+	 RFE_SLOW_LIBS="$(5)" RFE_FAST_LIBS="$(6)" RFE_SDC=$(4) RFE_DONT_USE="$$(RFE_DONT_USE)" \
+	 openroad -no_init -exit -threads 12 flow/reroute_markers.tcl > $(1)/reroute.log 2>&1 \
+	 || { tail -n 30 $(1)/reroute.log; exit 1; }
+	@grep -h '^rfe:' $(1)/reroute.log
+endef
+$(eval $(call rfe_top_reroute,build/rfe_top/closing,build/rfe_top/closing/6_2_closing.odb,\
+  build/rfe_top/closing/6_2_rerouted.odb,constraints/rfe_top_func.sdc,$(rfe_top_LIBS),$(rfe_top_FAST_LIBS)))
+$(eval $(call rfe_top_reroute,build/rfe_top/closing2,build/rfe_top/closing2/6_2_closing.odb,\
+  build/rfe_top/closing2/6_2_rerouted.odb,constraints/rfe_top_func.sdc,$(rfe_top_LIBS),$(rfe_top_FAST_LIBS)))
+
 # The top's closing stage runs twice, the second round on the first round's extraction
 # A round's repairs time their new nets without wires, since the start layout's extraction cannot be mixed with
 # estimates, and the round then routes every signal net again. Top-20's one round estimated +7.5 ps at SS and
 # extracted -190.3 ps, through a repeater that it had added on a 33.5 fF net.
-rfe_top_CLOSED = build/rfe_top/closing2/6_2_closing.odb
-build/rfe_top/closing2/6_2_closing.odb: build/rfe_top/closing/6_2_closing.odb eco/eco.tcl flow/lift_crossings.tcl constraints/rfe_top_func.sdc
+rfe_top_CLOSED = build/rfe_top/closing2/6_2_rerouted.odb
+build/rfe_top/closing2/6_2_closing.odb: build/rfe_top/closing/6_2_rerouted.odb eco/eco.tcl flow/lift_crossings.tcl constraints/rfe_top_func.sdc
 	@mkdir -p build/rfe_top/closing2
-	@echo "rfe_top: closing2/6_2_closing.odb from closing/6_2_closing.odb, second closing round"
+	@echo "rfe_top: closing2/6_2_closing.odb from closing/6_2_rerouted.odb, second closing round"
 	@RFE_REVISION=A2 RFE_BUILD=build/rfe_top/closing2 RFE_LAYERS=$(rfe_top_LAYERS) RFE_DONT_USE="$(RFE_DONT_USE)" \
 	 RFE_INPUT=$< RFE_OUTPUT=$@ RFE_SDC=constraints/rfe_top_func.sdc RFE_SPEF_DIR=build/rfe_top/closing2 \
 	 RFE_SLOW_LIBS="$(rfe_top_LIBS)" RFE_FAST_LIBS="$(rfe_top_FAST_LIBS)" \
