@@ -20,7 +20,7 @@ define rfe_corner_stage
 endef
 
 define rfe_backend
-build/$(1)/4_cts.odb: build/$(1)/3_place.odb flow/cts.tcl flow/corners.tcl
+build/$(1)/4_cts.odb: build/$(1)/3_place.odb flow/cts.tcl flow/corners.tcl flow/mirror.tcl flow/mirror_session.tcl
 	$$(call rfe_corner_stage,$(1),flow/cts.tcl,$$<,$$@,0)
 
 build/$(1)/5_1_grt.odb: build/$(1)/4_cts.odb flow/global_route.tcl flow/clock_balance.tcl flow/lift_crossings.tcl flow/corners.tcl
@@ -98,15 +98,16 @@ build/rfe_top/closing/6_2_closing.odb: private rfe_top_THREADS = 12
 build/rfe_top/closing/6_2_closing.odb build/rfe_top/closing2/6_2_closing.odb: private export RFE_ROUTE_ITERATIONS = 6
 
 # The top's closing rounds repair hold to 15 ps, where a level without lanes repairs to 5 (eco/eco.tcl)
-# Each top round routes every signal net again after its repairs, which are timed on the start layout's extraction
-# with the new nets unwired. Top-35's first round repaired hold to +5 ps and extracted -21.4 ps at FF; its second
-# repaired to +5 ps again and its sign-off run read -0.9 ps at SS (runs/top_sixteenth_route.rst).
+# A top round times its repairs on the start layout's extraction with the new nets unwired, and then routes every
+# signal net again. Top-35's rounds each repaired hold to +5 ps and extracted -21.4 ps at FF (the first) and +3.2 ps
+# (the second), and its sign-off run read -0.9 ps at SS (runs/top_sixteenth_route.rst).
 build/rfe_top/closing/6_2_closing.odb build/rfe_top/closing2/6_2_closing.odb: private export RFE_HOLD_MARGIN_ECO = 15
 
-# Route again the nets that a top route's markers name, on twelve threads: round folder, input layout, output layout
-# A top round's route ends after its seventh round and can leave shorts: top-35's first closing round left 24 markers
-# on one net routed on M6 across lane 0's straps and obstruction (runs/top_sixteenth_route.rst). The stage stops
-# where a short is left after three tries, and its output layout carries its own extraction for the next stage.
+# Route again the nets that a top route's markers name, on twelve threads: round folder, input layout, output layout,
+# constraints, and the libraries at the slow and fast corners
+# A top round's route ends after its seventh round and can leave shorts, such as an M6 net across a lane's straps
+# and obstruction (top-35's first closing round, runs/top_sixteenth_route.rst). The stage stops where a short is
+# left after three tries, and its layout carries its own extraction for the next stage.
 define rfe_top_reroute
 $(3): $(2) flow/reroute_markers.tcl flow/corners.tcl $(4)
 	@mkdir -p $(1)/reroute

@@ -959,7 +959,8 @@ unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $::env(RFE_HOLD_MARGIN) -max_buffer_percent 20
 repair_design -slew_margin 10 -cap_margin 10
 detailed_placement
-optimize_mirroring
+source flow/mirror.tcl
+optimize_mirroring_apart
 check_placement -verbose
 estimate_parasitics -placement
 report_corners cts

@@ -16,7 +16,8 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 10 -repair_tns 100
 detailed_placement
-optimize_mirroring
+source flow/mirror.tcl
+optimize_mirroring_apart
 check_placement -verbose
 
 # Report timing at the slow corner in functional mode

@@ -67,7 +67,7 @@ build/$(1)/3_1_global.odb: build/$(1)/2_floorplan.odb flow/global_place.tcl
 build/$(1)/3_2_scan.odb: build/$(1)/3_1_global.odb flow/scan_stitch.tcl
 	$$(call rfe_stage,$(1),flow/scan_stitch.tcl,$$<,$$@)
 
-build/$(1)/3_place.odb: build/$(1)/3_2_scan.odb flow/detail_place.tcl
+build/$(1)/3_place.odb: build/$(1)/3_2_scan.odb flow/detail_place.tcl flow/mirror.tcl flow/mirror_session.tcl
 	$$(call rfe_stage,$(1),flow/detail_place.tcl,$$<,$$@)
 
 build/$(1)/placed.png: build/$(1)/3_place.odb flow/image.tcl flow/image.py
