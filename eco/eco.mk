@@ -18,10 +18,10 @@ endef
 # what routing left, each on the round before's own extraction, and route again only what they change (at a level
 # with lanes, every signal net but the clock tree's). The lane's single round left 24 signal pins from 75.9 to 82.0 ps at SS,
 # on nets that it had repaired to 67.5 ps before they had wires.
-# At the top, each round's layout goes through flow/reroute_markers.tcl before the next round reads it, as in its
-# closing rounds (flow/backend.mk), so the third round writes its own folder and the reroute writes the final layout.
-rfe_eco_next = build/$(1)_revb/eco$(2)/$(if $(filter rfe_top,$(1)),6_rerouted,6_eco).odb
-rfe_eco_third = $(if $(filter rfe_top,$(1)),build/$(1)_revb/eco3/6_eco.odb,build/$(1)_revb/final/6_final.odb)
+# Each round's layout goes through flow/reroute_markers.tcl before the next round reads it, as in the closing rounds
+# (flow/backend.mk), so the third round writes its own folder and the reroute writes the final layout.
+rfe_eco_next = build/$(1)_revb/eco$(2)/6_rerouted.odb
+rfe_eco_third = build/$(1)_revb/eco3/6_eco.odb
 
 define rfe_eco_level
 build/$(1)_revb/eco1/6_eco.odb: RFE_ECO_VARIABLES = RFE_INPUT=build/$(1)/final/6_final.odb RFE_REVISION=B \
@@ -93,15 +93,19 @@ $(RFE_REVB_VIEWS) &: build/rfe_lane_revb/final/6_final.odb flow/lane_views.tcl f
 build/rfe_top_revb/eco1/6_eco.odb build/rfe_top_revb/eco2/6_eco.odb build/rfe_top_revb/eco3/6_eco.odb: \
   private export RFE_ROUTE_ITERATIONS = 6
 
-# The nets that each top round's markers name are routed again
+# The nets that each round's markers name are routed again
 RFE_TOP_REVB_SLOW = $(RFE_SLOW_LIBS) build/rfe_lane_revb/views/rfe_lane_slow.lib
 RFE_TOP_REVB_FAST = $(RFE_FAST_LIBS) build/rfe_lane_revb/views/rfe_lane_fast.lib
-$(eval $(call rfe_top_reroute,build/rfe_top_revb/eco1,build/rfe_top_revb/eco1/6_eco.odb,\
-  build/rfe_top_revb/eco1/6_rerouted.odb,eco/constraints/rfe_top_func.sdc,$(RFE_TOP_REVB_SLOW),$(RFE_TOP_REVB_FAST)))
-$(eval $(call rfe_top_reroute,build/rfe_top_revb/eco2,build/rfe_top_revb/eco2/6_eco.odb,\
-  build/rfe_top_revb/eco2/6_rerouted.odb,eco/constraints/rfe_top_func.sdc,$(RFE_TOP_REVB_SLOW),$(RFE_TOP_REVB_FAST)))
-$(eval $(call rfe_top_reroute,build/rfe_top_revb/eco3,build/rfe_top_revb/eco3/6_eco.odb,\
-  build/rfe_top_revb/final/6_final.odb,eco/constraints/rfe_top_func.sdc,$(RFE_TOP_REVB_SLOW),$(RFE_TOP_REVB_FAST)))
+define rfe_eco_reroutes
+$$(eval $$(call rfe_reroute,$(1),build/$(1)_revb/eco1,build/$(1)_revb/eco1/6_eco.odb,\
+  build/$(1)_revb/eco1/6_rerouted.odb,eco/constraints/$(1)_func.sdc,$(2),$(3),$$(RFE_ECO_THREADS)))
+$$(eval $$(call rfe_reroute,$(1),build/$(1)_revb/eco2,build/$(1)_revb/eco2/6_eco.odb,\
+  build/$(1)_revb/eco2/6_rerouted.odb,eco/constraints/$(1)_func.sdc,$(2),$(3),$$(RFE_ECO_THREADS)))
+$$(eval $$(call rfe_reroute,$(1),build/$(1)_revb/eco3,build/$(1)_revb/eco3/6_eco.odb,\
+  build/$(1)_revb/final/6_final.odb,eco/constraints/$(1)_func.sdc,$(2),$(3),$$(RFE_ECO_THREADS)))
+endef
+$(eval $(call rfe_eco_reroutes,rfe_lane,$(RFE_SLOW_LIBS),$(RFE_FAST_LIBS)))
+$(eval $(call rfe_eco_reroutes,rfe_top,$(RFE_TOP_REVB_SLOW),$(RFE_TOP_REVB_FAST)))
 
 # The top's sign-off run reads the lane's
 rfe_top-revb-signoff: rfe_lane-revb-signoff

@@ -450,8 +450,8 @@ puts "rfe: detailed route from [clock format [clock seconds] -format %T]"
 # At the top, make gives 6, with which the router ends after its seventh round, the first of its stubborn-tiles rounds.
 # In top-34's first closing round the router left two shorts (M6, M7) from its fifth round on, and the seventh took it
 # from 25 GB to 42.8 GB of the machine's 47 GB (killed at 41.8 GB with the lane's sign-off run beside it); the later
-# stubborn-tiles rounds are not run. Markers that the route leaves are in route_drc.rpt, from which the top's next
-# stage, flow/reroute_markers.tcl, routes their nets again.
+# stubborn-tiles rounds are not run. Markers that the route leaves are in route_drc.rpt, from which the next stage,
+# flow/reroute_markers.tcl, routes their nets again.
 # The detailed router can stop with DRT-1231 on a pin without an access point, on a net that was not changed (top-14's
 # revision B ECO, u_axi.g_queue[2].g_entry[4].entry_slot[3]/SE). The wires of every net on such a pin's cell are then
 # destroyed too and the route runs again, at most three times; any other error stops the stage.

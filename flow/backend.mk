@@ -103,25 +103,30 @@ build/rfe_top/closing/6_2_closing.odb build/rfe_top/closing2/6_2_closing.odb: pr
 # (the second), and its sign-off run read -0.9 ps at SS (runs/top_sixteenth_route.rst).
 build/rfe_top/closing/6_2_closing.odb build/rfe_top/closing2/6_2_closing.odb: private export RFE_HOLD_MARGIN_ECO = 15
 
-# Route again the nets that a top route's markers name, on twelve threads: round folder, input layout, output layout,
-# constraints, and the libraries at the slow and fast corners
-# A top round's route ends after its seventh round and can leave shorts, such as an M6 net across a lane's straps
-# and obstruction (top-35's first closing round, runs/top_sixteenth_route.rst). The stage stops where a short is
-# left after three tries, and its layout carries its own extraction for the next stage.
-define rfe_top_reroute
-$(3): $(2) flow/reroute_markers.tcl flow/corners.tcl $(4)
-	@mkdir -p $(1)/reroute
-	@echo "rfe_top: $$(patsubst build/%,%,$$@) from $$(patsubst build/%,%,$$<), markers rerouted"
-	@RFE_MARKERS=$(1)/route_drc.rpt RFE_INPUT=$$< RFE_OUTPUT=$$@ RFE_BUILD=$(1)/reroute RFE_LAYERS=$$(rfe_top_LAYERS) \
-	 RFE_SLOW_LIBS="$(5)" RFE_FAST_LIBS="$(6)" RFE_SDC=$(4) RFE_DONT_USE="$$(RFE_DONT_USE)" \
-	 openroad -no_init -exit -threads 12 flow/reroute_markers.tcl > $(1)/reroute.log 2>&1 \
-	 || { tail -n 30 $(1)/reroute.log; exit 1; }
-	@grep -h '^rfe:' $(1)/reroute.log
+# Route again the nets that a route's markers name: level, round folder, input layout, output layout, constraints,
+# the libraries at the slow and fast corners, and the thread count
+# A closing or revision B round's route can end with shorts: the top's routes end after the router's seventh round,
+# and top-35's first closing round left 24 markers on one net routed on M6 across lane 0's straps and obstruction; a
+# lane build's closing route ended its twelve rounds with a short between two signal nets on M2
+# (runs/reproducibility.rst). The stage stops where a short is left after three tries, and its layout carries its own
+# extraction for the next stage.
+define rfe_reroute
+$(4): $(3) flow/reroute_markers.tcl flow/corners.tcl $(5)
+	@mkdir -p $(2)/reroute
+	@echo "$(1): $$(patsubst build/%,%,$$@) from $$(patsubst build/%,%,$$<), markers rerouted"
+	@RFE_MARKERS=$(2)/route_drc.rpt RFE_INPUT=$$< RFE_OUTPUT=$$@ RFE_BUILD=$(2)/reroute RFE_LAYERS=$$($(1)_LAYERS) \
+	 RFE_SLOW_LIBS="$(6)" RFE_FAST_LIBS="$(7)" RFE_SDC=$(5) RFE_DONT_USE="$$(RFE_DONT_USE)" \
+	 openroad -no_init -exit -threads $(8) flow/reroute_markers.tcl > $(2)/reroute.log 2>&1 \
+	 || { tail -n 30 $(2)/reroute.log; exit 1; }
+	@grep -h '^rfe:' $(2)/reroute.log
 endef
-$(eval $(call rfe_top_reroute,build/rfe_top/closing,build/rfe_top/closing/6_2_closing.odb,\
-  build/rfe_top/closing/6_2_rerouted.odb,constraints/rfe_top_func.sdc,$(rfe_top_LIBS),$(rfe_top_FAST_LIBS)))
-$(eval $(call rfe_top_reroute,build/rfe_top/closing2,build/rfe_top/closing2/6_2_closing.odb,\
-  build/rfe_top/closing2/6_2_rerouted.odb,constraints/rfe_top_func.sdc,$(rfe_top_LIBS),$(rfe_top_FAST_LIBS)))
+rfe_lane_CLOSED = build/rfe_lane/closing/6_2_rerouted.odb
+$(eval $(call rfe_reroute,rfe_lane,build/rfe_lane/closing,build/rfe_lane/closing/6_2_closing.odb,\
+  build/rfe_lane/closing/6_2_rerouted.odb,constraints/rfe_lane_func.sdc,$(rfe_lane_LIBS),$(rfe_lane_FAST_LIBS),$(RFE_THREADS)))
+$(eval $(call rfe_reroute,rfe_top,build/rfe_top/closing,build/rfe_top/closing/6_2_closing.odb,\
+  build/rfe_top/closing/6_2_rerouted.odb,constraints/rfe_top_func.sdc,$(rfe_top_LIBS),$(rfe_top_FAST_LIBS),12))
+$(eval $(call rfe_reroute,rfe_top,build/rfe_top/closing2,build/rfe_top/closing2/6_2_closing.odb,\
+  build/rfe_top/closing2/6_2_rerouted.odb,constraints/rfe_top_func.sdc,$(rfe_top_LIBS),$(rfe_top_FAST_LIBS),12))
 
 # The top's closing stage runs twice, the second round on the first round's extraction
 # A round's repairs time their new nets without wires, since the start layout's extraction cannot be mixed with

@@ -60,8 +60,10 @@ proc count_markers {markers} {
 }
 
 # Pick each marker's signal nets
-# Clock nets are left alone where a marker also names a signal net, since moving the tree's wires moves its skew;
-# a marker between clock nets alone takes them.
+# Clock nets are left alone where a marker also names a signal net, since moving the tree's wires moves its skew,
+# and are taken only by a short that names no signal net. The lane's closing routes leave about 200 spacing markers
+# between clock nets, routed with the tree's double-spacing rule, and the supplies, which the sign-off run's router
+# check, held to the LEF's own rules, does not count.
 proc marker_nets {block markers} {
     set named {}
     foreach marker $markers {
@@ -103,7 +105,7 @@ proc marker_nets {block markers} {
                 lappend signal $net
             }
         }
-        if {![llength $signal]} {
+        if {![llength $signal] && $type eq "Short"} {
             set signal $clock
         }
         foreach net $signal {
