@@ -598,6 +598,15 @@ cells' area, taps and buffers included.
      - not read
      - 0 (router), 0 (deck)
      - 6,489
+   * - lane-16
+     - 8891247, flow of 977aeb3 (cells mirrored in a session of their own), from an empty build folder
+     - closing stage (closing extraction's figures); not signed off
+     - +10.7
+     - 0
+     - +5.5 (fast)
+     - not read
+     - 227 (the closing route's markers, one a short between two signal nets on M2), deck not run
+     - not read
 
 Lane-1 to lane-4 and top-1 to top-3 ran on the RTL of their commit with
 the flow as it stood then; the records below say what changed between
@@ -661,6 +670,7 @@ Records:
 - ``top_fourteenth_route.rst``: why top-32's routes were slow, the crossings spaced by M7 obstructions, wider strips beside lanes 0 and 1, lone registers in the tree, top-33's sign-off run, and the incremental closing round tried on it (top-33)
 - ``top_fifteenth_route.rst``: lane-14 and top-34 on the RTL that stops rows at a core reset's first edge, the top synthesized against the placed lane's abstract, the closing rounds and the router's memory, top-34's sign-off run and its late north-west tree branches, and lane-14's revision B signed off (lane-14, top-34)
 - ``top_sixteenth_route.rst``: lane-15 rebuilt and signed off, top-35 with clk at mid-height and the register tree balanced on the global route's estimate, its closing rounds and sign-off run, its project checks, and both levels' revision B (lane-15, top-35)
+- ``reproducibility.rst``: where two runs of one stage part (the tree stage's mirroring), the lane's stages repeated on one input, and the reroute of the markers that closing routes leave (lane-16)
 - ``rtl_changes.rst``: the fourteen RTL changes after the freeze, each with the run or finding that asked for it
 
 Open at placement

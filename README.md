@@ -33,6 +33,22 @@ routed again. `make handoff` writes all four levels. Every open item is listed
 in `signoff/pending` with its figure, and the table below gives the state
 of each target.
 
+A build of a commit did not reproduce the recorded figures: lane-14 and
+lane-15, on the same lane RTL and flow, came out slightly apart, and the
+top amplifies such differences through its closing rounds. Two runs of
+the lane's tree stage on one input mirrored different chained hold
+buffers, so the placement and tree stages now mirror cells in an OpenROAD
+session of their own, and two runs of each lane stage from synthesis to
+global route then gave the same layout (`runs/reproducibility.rst`). Every
+closing and revision B round is now followed by a stage that routes again
+the nets of the markers that its route left, and stops on a short left
+after three tries: top-35's first closing round had left 24 markers on
+one net, and lane-16's closing route a short between two signal nets. The
+top's closing rounds repair hold to 15 ps. Lane-16 was built with the
+first change and ran to its closing stage; no top has been built with
+these changes, so the top's figures below are top-35's, from the flow
+before them, and a build of the present flow will not reproduce them.
+
 ## Targets and measured results
 
 Lane figures are from the sign-off run of lane-15, which `make` built
@@ -168,7 +184,7 @@ makes.
 | `make test` | the CI checks: model tests, the four-state reset run, the bench's runs with the RTL's assertions on (`make assertions`, since the sign-off bench builds without them), the bench with mutants and both levels' coverage through `signoff`, the lane through global placement and chain stitching with its floorplan check and early sign-off run, and the top's early sign-off run on a netlist synthesized against the placed lane's views |
 | `make model` | the Murphi models and the throughput model (not in CI) |
 | `make rfe_lane-place`, `make rfe_top-place` | synthesis, floorplan, placement and scan of a level |
-| `make rfe_lane-signoff`, `make rfe_top-signoff` | a level to GDS (tree, routing, fill, the closing stage, the port-skew trim) and its whole sign-off run |
+| `make rfe_lane-signoff`, `make rfe_top-signoff` | a level to GDS (tree, routing, fill, the closing stage and its marker reroute, once at the lane and twice at the top, the port-skew trim) and its whole sign-off run |
 | `make signoff` | every level to GDS, both revisions, the sign-off command and the project's own checks |
 | `make project-checks` | scan shift, SLVT share and hold buffers at both levels of both revisions, clock-tree slew, flat timing, the revision B SDC check, and both lane revisions' timing views against their own timing (`check-lane-abstract`) |
 | `make handoff` | GDS, SPEF, netlists, SDC and timing views of both levels and both revisions in `build/handoff`: the lanes' checked views, and the tops' written the same way from each revision's constraints |
