@@ -123,7 +123,9 @@ Lane-16 ran to its closing stage with the flow of commit 977aeb3 from an
 empty build folder: setup +10.7 ps at SS and hold +5.5 ps at FF on the
 closing stage's own extraction, within 0.1 ps of lane-15's sign-off run
 (+10.7 and +5.6 ps). Its closing layout had the short above, so
-its trim and views were made but it was not signed off; the reroute stage
-then ran on that closing layout. No top has been built with these changes:
+its trim and views were made but it was not signed off. The reroute stage
+then read the closing route's 227 markers, found the one short and named
+19 signal nets to route again; its first route had not ended the router's
+first round after 28 minutes, and this record has no result of it. No top has been built with these changes:
 top-35's figures, from the flow before them, stay the top's last sign-off
 run, and a build of the present flow will not reproduce them.
