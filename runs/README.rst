@@ -599,14 +599,14 @@ cells' area, taps and buffers included.
      - 0 (router), 0 (deck)
      - 6,489
    * - lane-16
-     - 8891247, flow of 977aeb3 (cells mirrored in a session of their own), from an empty build folder
-     - closing stage (closing extraction's figures); not signed off
-     - +10.7
+     - 8891247, flow of 977aeb3 (cells mirrored in a session of their own) with the marker reroute of 4ac63ea, from an empty build folder
+     - sign-off, PASS
+     - +10.0
      - 0
      - +5.5 (fast)
      - not read
-     - 227 (the closing route's markers, one a short between two signal nets on M2), deck not run
-     - not read
+     - 0 (router against the LEF's rules; the reroute stage left 0 of the closing route's 227 markers), 0 (deck)
+     - 4,824
 
 Lane-1 to lane-4 and top-1 to top-3 ran on the RTL of their commit with
 the flow as it stood then; the records below say what changed between

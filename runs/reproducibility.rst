@@ -116,16 +116,36 @@ The top's closing rounds also repair hold to 15 ps where they repaired to
 from its repair's estimate: top-35's first round by -26.4 ps at FF and its
 second by -1.8 ps, and its sign-off run read -0.9 ps at SS.
 
+Lane-16's reroute and sign-off
+------------------------------
+
+The reroute stage read lane-16's 227 closing markers, named 19 signal
+nets and routed them in one try, on eight threads beside the top's
+placement: after 4 minutes of pin access, the router walked the whole die
+in its first two rounds (15.3 and 15.0 minutes, 238 and 121 markers) and
+reached 0 markers in its fourth round, the short and the spacing markers
+gone, in 39.2 minutes (40.8 in all, 15.6 GB peak). Its own extraction read
+setup +10.0 ps at SS and hold +5.5 ps at FF. The port-skew trim then
+swapped one tree buffer (``delaybuf_5_clk`` to SLVT), and the abstract
+written from the final layout was byte for byte the one written from the
+finish stage, which the top's placement had read.
+
+A probe of the router's single-step mode on the same 19 nets
+(``detailed_route -single_step_dr``, then a first step with rip-up mode 3,
+six threads) had covered 30% of the die after 5.8 minutes, about the pace
+of the stock first round, and was stopped there; the stage keeps the stock
+rounds.
+
+``make rfe_lane-signoff`` on lane-16 gives SIGNOFF PASS with 29 checks,
+and its record check passes against lane-15's record: setup +10.0 ps at
+SS (lane-15: +10.7), hold +5.5 ps at FF (+5.6), port-register skew
+40.3 ps, clock-pin slew 50.3 ps at TT, drop 0.67%, cell area 4,823.5 um2,
+routing clean (0 opens, shorts or rule violations) and the deck's judged
+rules clean on 46 of the die's 228 windows.
+
 State
 -----
 
-Lane-16 ran to its closing stage with the flow of commit 977aeb3 from an
-empty build folder: setup +10.7 ps at SS and hold +5.5 ps at FF on the
-closing stage's own extraction, within 0.1 ps of lane-15's sign-off run
-(+10.7 and +5.6 ps). Its closing layout had the short above, so
-its trim and views were made but it was not signed off. The reroute stage
-then read the closing route's 227 markers, found the one short and named
-19 signal nets to route again; its first route had not ended the router's
-first round after 28 minutes, and this record has no result of it. No top has been built with these changes:
+No top has been built with these changes:
 top-35's figures, from the flow before them, stay the top's last sign-off
 run, and a build of the present flow will not reproduce them.

@@ -44,10 +44,13 @@ closing and revision B round is now followed by a stage that routes again
 the nets of the markers that its route left, and stops on a short left
 after three tries: top-35's first closing round had left 24 markers on
 one net, and lane-16's closing route a short between two signal nets. The
-top's closing rounds repair hold to 15 ps. Lane-16 was built with the
-first change and ran to its closing stage; no top has been built with
-these changes, so the top's figures below are top-35's, from the flow
-before them, and a build of the present flow will not reproduce them.
+top's closing rounds repair hold to 15 ps. Lane-16, built with these
+changes from an empty build folder, gives SIGNOFF PASS within lane-15's
+record (setup +10.0 ps at SS, hold +5.5 ps at FF); its reroute stage took
+the closing route's 227 markers, the short among them, to none. No top has
+been built with these changes yet, so the top's figures below are
+top-35's, from the flow before them, and a build of the present flow will
+not reproduce them.
 
 ## Targets and measured results
 
