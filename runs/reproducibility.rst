@@ -141,7 +141,10 @@ and its record check passes against lane-15's record: setup +10.0 ps at
 SS (lane-15: +10.7), hold +5.5 ps at FF (+5.6), port-register skew
 40.3 ps, clock-pin slew 50.3 ps at TT, drop 0.67%, cell area 4,823.5 um2,
 routing clean (0 opens, shorts or rule violations) and the deck's judged
-rules clean on 46 of the die's 228 windows.
+rules clean on 46 of the die's 228 windows. The lane's project checks on
+lane-16's final layout pass: scan shift through all four chains (5,531
+flops), SLVT share 6.7%, hold buffers 7.26% of cell area, and the clock
+tree's worst pin slew at SS 70.6 ps (``make check-clock-slew-rfe_lane``).
 
 State
 -----
