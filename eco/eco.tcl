@@ -170,6 +170,16 @@ if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < 10.0} {
 unset_case_analysis [get_ports scan_en]
 report_figures "after setup repair"
 
+# Repair hold once more where the setup repair took it back, in the top's last closing round (RFE_HOLD_AFTER_SETUP)
+# Top-36's first closing round repaired hold to +15.0 ps at SS and -6.1 ps at FF on its estimate, and its setup
+# repair then took hold to -27.0 ps at SS and -23.2 ps at FF on 14 endpoints. The last round's hold is the one that
+# the trim and the sign-off run inherit, so that round repairs it again, with setup held at 0 ps.
+if {[info exists ::env(RFE_HOLD_AFTER_SETUP)] && $::env(RFE_HOLD_AFTER_SETUP)} {
+    puts "rfe: hold repaired again to $hold_margin ps after the setup repair"
+    repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -skip_buffer_removal
+    report_figures "after the second hold repair"
+}
+
 # Sort the cells into new, resized and rewired
 set added {}
 set resized {}

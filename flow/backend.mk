@@ -102,6 +102,8 @@ build/rfe_top/closing/6_2_closing.odb build/rfe_top/closing2/6_2_closing.odb: pr
 # signal net again. Top-35's rounds each repaired hold to +5 ps and extracted -21.4 ps at FF (the first) and +3.2 ps
 # (the second), and its sign-off run read -0.9 ps at SS (runs/top_sixteenth_route.rst).
 build/rfe_top/closing/6_2_closing.odb build/rfe_top/closing2/6_2_closing.odb: private export RFE_HOLD_MARGIN_ECO = 15
+# The last closing round repairs hold again after its setup repair (eco/eco.tcl)
+build/rfe_top/closing2/6_2_closing.odb: private export RFE_HOLD_AFTER_SETUP = 1
 
 # Route again the nets that a route's markers name: level, round folder, input layout, output layout, constraints,
 # the libraries at the slow and fast corners, and the thread count
