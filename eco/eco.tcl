@@ -170,10 +170,11 @@ if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < 10.0} {
 unset_case_analysis [get_ports scan_en]
 report_figures "after setup repair"
 
-# Repair hold once more where the setup repair took it back, in the top's last closing round (RFE_HOLD_AFTER_SETUP)
-# Top-36's first closing round repaired hold to +15.0 ps at SS and -6.1 ps at FF on its estimate, and its setup
-# repair then took hold to -27.0 ps at SS and -23.2 ps at FF on 14 endpoints. The last round's hold is the one that
-# the trim and the sign-off run inherit, so that round repairs it again, with setup held at 0 ps.
+# Repair hold once more after the setup repair, in the top's last closing round (RFE_HOLD_AFTER_SETUP)
+# The setup repair sizes and buffers paths without regard to hold, so it can take endpoints that the hold repair above
+# brought to the margin back below zero. The last round's hold is the one that the port-skew trim and the sign-off run
+# inherit, so that round repairs hold again to the same margin, with a setup margin of 0 ps so that no setup endpoint
+# is made to fail. The lane's rounds and the revision B rounds do not set it.
 if {[info exists ::env(RFE_HOLD_AFTER_SETUP)] && $::env(RFE_HOLD_AFTER_SETUP)} {
     puts "rfe: hold repaired again to $hold_margin ps after the setup repair"
     repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -skip_buffer_removal

@@ -607,6 +607,15 @@ cells' area, taps and buffers included.
      - not read
      - 0 (router against the LEF's rules; the reroute stage left 0 of the closing route's 227 markers), 0 (deck)
      - 4,824
+   * - top-36
+     - 8891247, lane-16's layout and views, flow of 5d33af1 (cells mirrored in a session of their own, hold repaired to 15 ps in the closing rounds)
+     - first closing round's detailed route, stopped by the session's end
+     - -158.4 (finish)
+     - -10,004 (finish)
+     - -140.0 (slow, finish)
+     - not read
+     - 4 (router, finish stage)
+     - 4,895 (placement)
 
 Lane-1 to lane-4 and top-1 to top-3 ran on the RTL of their commit with
 the flow as it stood then; the records below say what changed between
@@ -671,6 +680,7 @@ Records:
 - ``top_fifteenth_route.rst``: lane-14 and top-34 on the RTL that stops rows at a core reset's first edge, the top synthesized against the placed lane's abstract, the closing rounds and the router's memory, top-34's sign-off run and its late north-west tree branches, and lane-14's revision B signed off (lane-14, top-34)
 - ``top_sixteenth_route.rst``: lane-15 rebuilt and signed off, top-35 with clk at mid-height and the register tree balanced on the global route's estimate, its closing rounds and sign-off run, its project checks, and both levels' revision B (lane-15, top-35)
 - ``reproducibility.rst``: where two runs of one stage part (the tree stage's mirroring), the lane's stages repeated on one input, and the reroute of the markers that closing routes leave (lane-16)
+- ``top_seventeenth_route.rst``: top-36 on lane-16 with the present flow, placement to the first closing round, which the session's end stopped in its detailed route (top-36)
 - ``rtl_changes.rst``: the fourteen RTL changes after the freeze, each with the run or finding that asked for it
 
 Open at placement
