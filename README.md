@@ -10,47 +10,36 @@ lanes `rfe_lane`, 26 SRAMs in all.
 
 ![Final top level (top-35), cells coloured by unit: four lanes at the east with their own contents, edge-store banks, bounds SRAMs and the keep-out in the west column](doc/images/rfe_top_final.png)
 
-**The design is not signed off.** The lane gives SIGNOFF PASS (lane-15,
-built by `make` from an empty build folder on the RTL of commit 8891247,
-which stops the rows at a core reset's first edge). The top on that RTL,
-top-35, gives SIGNOFF FAIL (`runs/top_sixteenth_route.rst`): setup is
+**The design is not signed off, and the top of this commit has not been
+built through sign-off.** The last top whose layout was finished is top-35,
+built with the flow of commit 6a0f557 on lane-15 and the RTL of commit
+8891247 (`runs/top_sixteenth_route.rst`). It gives SIGNOFF FAIL: setup is
 missed at SS by 64.9 ps on 59 endpoints and hold at SS by 0.9 ps on one,
 port-register skew by 76.8 ps, the clock-pin slew at TT by 20.5 ps on one
-register, and 130 signal pins are over 100 ps at SS; routing and LVS are
-clean, and equiv, rtl, gatesim, drop and the levels check pass. Top-35
-puts `clk` at mid-height, so its floorplan check passes, and balances the
-register tree on the global route's estimate. That estimate overstated
-the north-west branches, so once extracted the north arrives about 40 ps
-before the south and ports into registers off the new mean miss. Its
-SLVT share (6.9%), hold buffers (7.29%) and scan shift pass; its
-clock-tree slew check fails at 349.4 ps on the register tree's branch up
-the west column, and flat timing fails as the top's own run does.
-Revision B of the lane, built on lane-15, gives SIGNOFF PASS. Revision B
-of the top, built on top-35, gives SIGNOFF FAIL: hold passes, but setup
-is missed by 147.3 ps and 844 pins are over its 75 ps slew limit, since
-each of its rounds loses 86 to 130 ps of setup once every signal net is
-routed again. `make handoff` writes all four levels. Every open item is listed
-in `signoff/pending` with its figure, and the table below gives the state
-of each target.
+register, and 130 signal pins are over 100 ps at SS; its routing and LVS
+are clean, and equiv, rtl, gatesim, drop and the levels check pass. The
+top's rows in `signoff/pending` and its records in `runs/signoff.csv` are
+top-35's, so they do not cover a build of this commit: `make signoff` from
+an empty build folder at commit f214b9b, whose flow was top-35's, failed
+as well on hold at TT (-6.8 ps from `axi_arready` into
+`u_axi.record_valid`, in both modes) and at FF (-8.4 ps on 3 endpoints),
+on the records (cell area 5,761 against 5,648 um2, setup -96.5 against
+-64.9 ps), on LVS (4 shorts) and on routing (27 short markers on M6 and
+15 on M7), which no pending row names. The flow has changed since then:
+cells are mirrored in an OpenROAD session of their own, every closing and
+revision B round is followed by a stage that routes again the nets that
+its markers name and stops on a short that is left, the top's closing
+rounds repair hold to 15 ps, and the last of them repairs hold again after
+its setup repair. The one top built with this flow, top-36, stopped in its
+first closing round (`runs/top_seventeenth_route.rst`). Revision B of the
+top was built on top-35 only; it gives SIGNOFF FAIL (setup -147.3 ps at
+SS, 844 pins over its 75 ps slew limit).
 
-A build of a commit did not reproduce the recorded figures: lane-14 and
-lane-15, on the same lane RTL and flow, came out slightly apart, and the
-top amplifies such differences through its closing rounds. Two runs of
-the lane's tree stage on one input mirrored different chained hold
-buffers, so the placement and tree stages now mirror cells in an OpenROAD
-session of their own, and two runs of each lane stage from synthesis to
-global route then gave the same layout (`runs/reproducibility.rst`). Every
-closing and revision B round is now followed by a stage that routes again
-the nets of the markers that its route left, and stops on a short left
-after three tries: top-35's first closing round had left 24 markers on
-one net, and lane-16's closing route a short between two signal nets. The
-top's closing rounds repair hold to 15 ps. Lane-16, built with these
-changes from an empty build folder, gives SIGNOFF PASS within lane-15's
-record (setup +10.0 ps at SS, hold +5.5 ps at FF); its reroute stage took
-the closing route's 227 markers, the short among them, to none. No top has
-been built with these changes yet, so the top's figures below are
-top-35's, from the flow before them, and a build of the present flow will
-not reproduce them.
+The lane gives SIGNOFF PASS: lane-16, built by `make` from an empty build
+folder with this flow on the RTL of commit 8891247, within lane-15's
+record (setup +10.0 ps at SS, hold +5.5 ps at FF;
+`runs/reproducibility.rst`). Revision B of the lane was built on lane-15
+only, with the flow before these changes, and gives SIGNOFF PASS.
 
 ## Targets and measured results
 
@@ -59,8 +48,9 @@ from an empty build folder at commit 0ab6cd5 on the RTL of commit 8891247;
 rows that name lane-14 are from that build of the same RTL and flow
 (`runs/top_fifteenth_route.rst`). Top figures are from top-35, built by
 `make` on the same RTL and lane-15's layout with the flow of commit
-6a0f557 (`runs/top_sixteenth_route.rst`). Both runs are recorded in
-`runs/signoff.csv`, unless a row names another run.
+6a0f557 (`runs/top_sixteenth_route.rst`), not with this commit's flow.
+Both runs are recorded in `runs/signoff.csv`, unless a row names another
+run.
 
 | target | specification | measured | where |
 |---|---|---|---|
@@ -79,9 +69,9 @@ rows that name lane-14 are from that build of the same RTL and flow
 | lane SLVT share | 35% of cells at most | 6.7% | `make check-slvt-rfe_lane` on lane-15 |
 | lane scan chains | at most 1,600 flops, every flop on a chain, shift through each | 4 chains of 1,382 to 1,383, all 5,531 flops, shift passes | `make check-scan-rfe_lane` on lane-15 |
 | top setup, SS, 27 ps uncertainty | slack at least 0 at 909 ps | -64.9 ps, 59 endpoints, TNS -0.716 ns, from `rst_n` into the lanes' row-gate reset register | top-35 sign-off (top-34: -104.6 ps) |
-| top hold, FF (and SS) | slack at least 0 | FF passes; -0.9 ps at SS on one endpoint (`req_data[70]`) | top-35 sign-off (top-34: +3.3 ps) |
+| top hold, FF (and SS) | slack at least 0 | FF passes; -0.9 ps at SS on one endpoint (`req_data[70]`) | top-35 sign-off (a build of commit f214b9b from an empty build folder: -8.4 ps at FF on 3 endpoints, -6.8 ps at TT) |
 | top DRC | clean | clean (0 deck markers judged) | top-35 sign-off |
-| top routing and LVS | clean | clean; the run failed both only on the pending rows of top-34's short, since removed | top-35 sign-off (top-34: one M7 short) |
+| top routing and LVS | clean | clean | top-35 sign-off (a build of commit f214b9b from an empty build folder: 27 short markers on M6 and 15 on M7, 4 LVS shorts) |
 | top equiv, rtl, gatesim | clean, proved or passing | all pass | top-35 sign-off |
 | top signal slew | 100 ps | 130 pins over at SS, up to 349.4 ps; 52 at TT, 34 at FF | top-35 sign-off (top-34: 109, up to 212.4 ps) |
 | top clock-pin slew at TT, port skew at SS | 60 ps, 45.45 ps | 80.5 ps on one register; 122.2 ps, 9 of 398 port registers over | top-35 sign-off (top-34: 42.2 ps, 86.6 ps) |
