@@ -105,33 +105,33 @@ Attempts). The queue depth was set to 6 by the size plan, which costs about
 two fifths of the row rate that the bench measures at depth 8 (719 against
 1,233 rows per 1,000 cycles over pictures 1 to 8).
 
-Top-35 is the twentieth routed top (`runs/top_sixteenth_route.rst`; the
-earlier tops are in `runs/`). Every other M7 track over the lanes is
-blocked, so that each net that crosses a lane keeps a free track beside it
-(a non-default rule did the same on top-32 but slowed the detailed router
-fourfold); the strips between lanes 0 and 1 and their edge-store banks are
-wider; the tree stage gives a lone register far from its leaf buffer to a
-nearer leaf; `clk` enters at mid-height; and the global route stage
-balances the register tree's early branches on its own estimate. Each
-closing round repairs on its estimate and then routes every signal net
-again; on top-35 the first repaired setup to -16.0 ps and extracted
--45.9 ps, the second -8.3 and -56.2 ps (top-34: -107.3 and -114.2 ps). The
-top's detailed routes peak at 42.8 GB in the router's first stubborn-tiles
-round, of the machine's 47 GB, so the flow ends them after that round and
-nothing may run beside them. Top-33, on the RTL before the row gate, had
-missed setup by 25.0 ps at sign-off with a clean route. Top-35's misses
-come from the balance: its estimate overstated the north-west branches, so
-once extracted the north arrives about 40 ps before the south and the
-registers that ports feed stand off the new mean; and the branch up the
-west column still crosses the strip beside lane 0's edge-store bank
-through three wire repeaters, where the clock-tree slew check reads
-349.4 ps.
+The top's floorplan and flow (each top's run record is in `runs/`): every
+other M7 track over the lanes is blocked, so that each net that crosses a
+lane keeps a free track beside it (a non-default rule did the same on
+top-32 but slowed the detailed router fourfold); the strips between lanes
+0 and 1 and their edge-store banks are wider; the tree stage gives a lone
+register far from its leaf buffer to a nearer leaf; `clk` enters at
+mid-height; and the global route stage balances the register tree's early
+branches on its own estimate. Each closing round repairs on its estimate
+and then routes every signal net again, so its extraction can part from
+its estimate by tens of picoseconds (top-35's rounds repaired setup to
+-16.0 and -8.3 ps and extracted -45.9 and -56.2 ps). The top's detailed
+routes peak at 42.8 GB in the router's first stubborn-tiles round, of the
+machine's 47 GB, so the flow ends them after that round and nothing may
+run beside them. Top-35's misses come from the balance: its estimate
+overstated the north-west branches, so once extracted the north arrives
+about 40 ps before the south and the registers that ports feed stand off
+the new mean; and the branch up the west column crosses the strip beside
+lane 0's edge-store bank through three wire repeaters, where the
+clock-tree slew check reads 349.4 ps.
 
 Revision B runs as a scripted ECO in three rounds on revision A's final
 layout, each round after the first on the round before's extraction,
-keeping the wires of every clock net that it leaves alone. `make` stops
-before revision B's GDS when revision A's cells moved or turned over all
-rounds exceed 3% of a level's cells. On lane-15 its three rounds moved 29
+keeping the wires of every clock net that it leaves alone, and each round
+is followed by the marker reroute stage. `make` stops before revision B's
+GDS when revision A's cells moved or turned over all rounds exceed 3% of
+a level's cells. Both revision B builds so far ran before the marker
+reroute stage existed. On lane-15 its three rounds moved 29
 of revision A's 38,262 cells (0.08%), and the lane's revision B gives
 SIGNOFF PASS with 29 checks, setup +13.4 ps at SS and hold +8.1 ps at FF
 with revision B's 10 ps hold uncertainty; its scan, SLVT (6.7%),
