@@ -1,0 +1,44 @@
+A build of the present flow from an empty build folder (lane-17)
+================================================================
+
+Lane-17 was built by ``make rfe_lane-signoff SIGNOFF_FLAGS=--record`` from
+an empty build folder at commit 88d0d2d, whose build inputs are those of
+the delivered commit, on the RTL of 8891247 and the flow of lane-16
+(``reproducibility.rst``) with the top's second hold repair of 5d33af1,
+which the lane's rounds do not set. Figures are each stage's own report
+lines, at SS unless a corner is named.
+
+Lane stages
+-----------
+
+.. list-table:: Lane-17's stages
+   :header-rows: 1
+
+   * - stage
+     - ended
+     - figures
+   * - synthesis to placement
+     - 06:37
+     - 24,603 instances, 5,531 flops in four chains of 1,382 to 1,383;
+       8,345 cells mirrored in a session of their own; placed setup
+       +35.8 ps, hold +16.0 ps, cell area 4,328 um2
+   * - clock tree
+     - 06:42
+     - 9,916 cells mirrored in a session of their own (lane-16: 9,916);
+       setup +23.3 ps, hold +4.5 ps at FF, clock-pin slew 51.3 ps
+   * - global route
+     - 06:57
+     - setup -5.3 ps, hold -0.9 ps at FF, TNS -12.1 ps
+   * - detailed route
+     - 07:59
+     - 62 minutes on eight threads; markers after each round 8,785,
+       1,024, 668, 13, 4, 4 and 0, as lane-16's
+   * - finish
+     - 08:01
+     - extracted: setup +10.0 ps, hold +3.2 ps at FF
+   * - closing round
+     - 09:27
+     - 8 cells added, 1 resized, none of 38,254 moved; the route stopped
+       once with DRT-1231 on ``u_output.g_entry[2].stored_data[44]``, as
+       lane-16's did, and ended with 227 markers, as lane-16's did;
+       extracted setup +10.7 ps, hold +5.5 ps at FF
