@@ -2,8 +2,8 @@ A build of the present flow from an empty build folder (lane-17)
 ================================================================
 
 Lane-17 was built by ``make rfe_lane-signoff SIGNOFF_FLAGS=--record`` from
-an empty build folder at commit 88d0d2d, whose build inputs are those of
-the delivered commit, on the RTL of 8891247 and the flow of lane-16
+an empty build folder, on build inputs that are those of commit 88d0d2d
+and of every later commit of this record, on the RTL of 8891247 and the flow of lane-16
 (``reproducibility.rst``) with the top's second hold repair of 5d33af1,
 which the lane's rounds do not set. Figures are each stage's own report
 lines, at SS unless a corner is named.
@@ -42,3 +42,55 @@ Lane stages
        once with DRT-1231 on ``u_output.g_entry[2].stored_data[44]``, as
        lane-16's did, and ended with 227 markers, as lane-16's did;
        extracted setup +10.7 ps, hold +5.5 ps at FF
+   * - marker reroute
+     - 10:14
+     - 227 markers, one of them a short, named 19 signal nets; one try
+       took them to 0 markers in 44.4 minutes (45.8 in all); setup
+       +10.0 ps, hold +5.5 ps at FF
+   * - port-skew trim
+     - 10:16
+     - ``delaybuf_5_clk`` swapped to SLVT, as on lane-16; worst port
+       register at 88.7% of the bar at SS
+
+Lane-17's sign-off run
+----------------------
+
+``make rfe_lane-signoff SIGNOFF_FLAGS=--record`` gave SIGNOFF PASS with 28
+checks (frozen, antenna, rebuilt, levels, faults and record not
+applicable, the last since the run writes the record). Its figures,
+written to ``signoff.csv``, against lane-16's sign-off run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - lane-16
+     - lane-17
+   * - setup at SS
+     - +10.0 ps
+     - +10.0 ps (9.974)
+   * - hold at FF
+     - +5.5 ps
+     - +5.5 ps (5.457)
+   * - port-register skew at SS
+     - 40.3 ps
+     - 40.3 ps, 0 of 1,782 over 45.45 ps
+   * - clock-pin slew at TT
+     - 50.3 ps
+     - 50.3 ps
+   * - static drop
+     - 0.67%
+     - VDD 0.67%, VSS 0.67%
+   * - cell area
+     - 4,823.5 um2
+     - 4,823.5 um2
+   * - wire length
+     - 206,020 um
+     - 206,024 um
+   * - power on the workload, TT
+     - 37.03 mW
+     - 37.03 mW
+
+Routing, LVS and DRC pass. The two builds repeat each other's detailed
+route marker counts, the closing route's DRT-1231 stop and its 227
+markers, and the reroute's 19 nets; their wire lengths part by 4 um.

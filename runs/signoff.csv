@@ -8,13 +8,13 @@ rfe_lane,core_area_um2,20027.1
 rfe_lane,die_area_um2,20344.3
 rfe_lane,excepted_endpoints,0
 rfe_lane,exceptions,2
-rfe_lane,hold_slack_ns,0.005636
+rfe_lane,hold_slack_ns,0.005457
 rfe_lane,period_ns,0.909
-rfe_lane,power_mw,37.0323
-rfe_lane,setup_slack_ns,0.010677
+rfe_lane,power_mw,37.0321
+rfe_lane,setup_slack_ns,0.009974
 rfe_lane,synth_cells,24598
 rfe_lane,timed_endpoints,23698
-rfe_lane,wire_length_um,206029
+rfe_lane,wire_length_um,206024
 rfe_lane-revb,bench_edge_latency_cycles,16
 rfe_lane-revb,bench_equal_vector_rows_per_kcycle,670
 rfe_lane-revb,bench_hit_latency_cycles,11

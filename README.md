@@ -35,18 +35,19 @@ first closing round (`runs/top_seventeenth_route.rst`). Revision B of the
 top was built on top-35 only; it gives SIGNOFF FAIL (setup -147.3 ps at
 SS, 844 pins over its 75 ps slew limit).
 
-The lane gives SIGNOFF PASS: lane-16, built by `make` from an empty build
-folder with this flow on the RTL of commit 8891247, within lane-15's
-record (setup +10.0 ps at SS, hold +5.5 ps at FF;
-`runs/reproducibility.rst`). Revision B of the lane was built on lane-15
-only, with the flow before these changes, and gives SIGNOFF PASS.
+The lane gives SIGNOFF PASS: lane-17, built by `make` from an empty build
+folder with this commit's flow on the RTL of commit 8891247 (setup
++10.0 ps at SS, hold +5.5 ps at FF; `runs/clean_build.rst`). Revision B
+of the lane was built on lane-15 only, with the flow before the marker
+reroute and the mirroring session, and gives SIGNOFF PASS.
 
 ## Targets and measured results
 
-Lane figures are from the sign-off run of lane-15, which `make` built
-from an empty build folder at commit 0ab6cd5 on the RTL of commit 8891247;
-rows that name lane-14 are from that build of the same RTL and flow
-(`runs/top_fifteenth_route.rst`). Top figures are from top-35, built by
+Lane figures are from the sign-off run of lane-17, which `make` built
+from an empty build folder with this commit's flow on the RTL of commit
+8891247 (`runs/clean_build.rst`); rows that name lane-15 or lane-14 are
+from earlier builds of the same RTL (`runs/top_sixteenth_route.rst`,
+`runs/top_fifteenth_route.rst`). Top figures are from top-35, built by
 `make` on the same RTL and lane-15's layout with the flow of commit
 6a0f557 (`runs/top_sixteenth_route.rst`), not with this commit's flow.
 Both runs are recorded in `runs/signoff.csv`, unless a row names another
@@ -54,16 +55,16 @@ run.
 
 | target | specification | measured | where |
 |---|---|---|---|
-| lane setup, SS 0.63 V 100 C, 5% OCV, 27 ps uncertainty | slack at least 0 at 909 ps | +10.7 ps | lane-15 sign-off |
-| lane hold, FF, 5 ps uncertainty | slack at least 0 | +5.6 ps | lane-15 sign-off |
-| lane DRC, LVS, routing, equiv, rtl, gatesim | clean | all pass, 0 router markers against the LEF's rules, 0 deck markers judged | lane-15 sign-off |
-| lane signal slew | 100 ps | passes at every corner | lane-15 sign-off |
-| lane clock-pin slew at TT | 60 ps | 50.3 ps | lane-15 sign-off |
+| lane setup, SS 0.63 V 100 C, 5% OCV, 27 ps uncertainty | slack at least 0 at 909 ps | +10.0 ps | lane-17 sign-off |
+| lane hold, FF, 5 ps uncertainty | slack at least 0 | +5.5 ps | lane-17 sign-off |
+| lane DRC, LVS, routing, equiv, rtl, gatesim | clean | all pass, 0 router markers against the LEF's rules, 0 deck markers judged | lane-17 sign-off |
+| lane signal slew | 100 ps | passes at every corner | lane-17 sign-off |
+| lane clock-pin slew at TT | 60 ps | 50.3 ps | lane-17 sign-off |
 | lane clock tree at SS, every pin | 75 ps (revision B keeps revision A's tree) | 73.2 ps, none of 7,291 pins over | `make check-clock-slew-rfe_lane` on lane-15 (lane-14: 72.5 ps) |
-| lane port-register skew at SS | 5% of the period, 45.45 ps | 39.9 ps | lane-15 sign-off |
-| lane static drop | 1.0% of the supply | 0.67% | lane-15 sign-off |
-| lane outline (goal) | die area at most 21,400 um2 | 20,344 um2 (184.68 x 110.16 um) | lane-15 sign-off |
-| lane power on the workload, TT | stated, no limit | 37.0 mW, 32.5 mW of it in the SRAMs | lane-14 sign-off |
+| lane port-register skew at SS | 5% of the period, 45.45 ps | 40.3 ps | lane-17 sign-off |
+| lane static drop | 1.0% of the supply | 0.67% | lane-17 sign-off |
+| lane outline (goal) | die area at most 21,400 um2 | 20,344 um2 (184.68 x 110.16 um) | lane-17 sign-off |
+| lane power on the workload, TT | stated, no limit | 37.0 mW | lane-17 sign-off (lane-14: 32.5 mW of it in the SRAMs) |
 | lane hold buffers | under 10% of cell area | 7.26% | `make check-hold-rfe_lane` on lane-15 |
 | lane timing views against the lane's own timing | every arc within 1 ps (`doc/integration.rst`) | every arc within 1 ps at each corner, both revisions | `make check-lane-abstract` on lane-15 |
 | lane SLVT share | 35% of cells at most | 6.7% | `make check-slvt-rfe_lane` on lane-15 |
