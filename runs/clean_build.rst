@@ -94,3 +94,42 @@ written to ``signoff.csv``, against lane-16's sign-off run:
 Routing, LVS and DRC pass. The two builds repeat each other's detailed
 route marker counts, the closing route's DRT-1231 stop and its 227
 markers, and the reroute's 19 nets; their wire lengths part by 4 um.
+
+The top on lane-17 (top-37), as far as it ran
+---------------------------------------------
+
+``make build/rfe_top/final/6_final.gds`` started on lane-17's final layout
+and views at 10:40, and the lane's revision B ECO beside it (below). The
+top cannot reach sign-off within the session: top-36's stages from
+placement to the finish stage took about four hours and its two closing
+rounds take about three more.
+
+.. list-table:: Top-37's stages against top-36's (SS setup; hold at FF unless named)
+   :header-rows: 1
+
+   * - stage
+     - top-36 (lane-16)
+     - top-37 (lane-17)
+   * - placement
+     - setup +49.9 ps, hold +16.3 ps, cell area 4,895 um2
+     - setup +23.9 ps, hold +16.4 ps, cell area 4,899 um2; 14,165 cells
+       mirrored
+   * - tree
+     - setup -21.8 ps, 420 slew violations, clock-pin slew 98.4 ps
+     - setup -13.7 ps (TNS -64.0 ps), hold +9.0 ps, 405 slew
+       violations, clock-pin slew 103.2 ps; 16,308 cells mirrored
+   * - global route, before the balance: ``clk`` registers 1% to 99%,
+       mean
+     - 591.9 to 815.3 ps, 645.6 ps
+     - 600.5 to 788.3 ps, 650.5 ps
+   * - global route, balanced: setup (TNS), hold
+     - -131.1 ps (-7,611.3 ps), -104.6 ps
+     - -212.0 ps (-4,930.1 ps), -94.5 ps at SS and -85.4 ps at FF
+
+The balance put 51 delay buffers ahead of early ``clk`` branches and 6 to
+8 on each lane's clock pin, toward a lane target of 468.9 ps (top-36: 62,
+and 11 each toward 499.1 ps), and moved the registers' mean from 650.5 to
+839.7 ps. Top-37's global placement read -36.2 ps where the two tops'
+lanes differ only in the abstract and views written from lane-16's and
+lane-17's final layouts; the two views were not compared. Its detailed
+route started at 11:21 on twelve threads.
