@@ -616,6 +616,15 @@ cells' area, taps and buffers included.
      - not read
      - 0 (router against the LEF's rules; the reroute stage left 0 of the closing route's 227 markers), 0 (deck)
      - 4,824
+   * - top-37
+     - 8891247, lane-17's layout and views, flow of 88d0d2d, from an empty build folder
+     - detailed route, stopped with DRT-0229 in guide processing
+     - -212.0 (global route)
+     - -4,930 (global route)
+     - -94.5 (slow, global route)
+     - not read
+     - not routed
+     - 4,899 (placement)
    * - top-36
      - 8891247, lane-16's layout and views, flow of 5d33af1 (cells mirrored in a session of their own, hold repaired to 15 ps in the closing rounds)
      - first closing round's detailed route, stopped by the session's end
@@ -690,7 +699,7 @@ Records:
 - ``top_sixteenth_route.rst``: lane-15 rebuilt and signed off, top-35 with clk at mid-height and the register tree balanced on the global route's estimate, its closing rounds and sign-off run, its project checks, and both levels' revision B (lane-15, top-35)
 - ``reproducibility.rst``: where two runs of one stage part (the tree stage's mirroring), the lane's stages repeated on one input, and the reroute of the markers that closing routes leave (lane-16)
 - ``top_seventeenth_route.rst``: top-36 on lane-16 with the present flow, placement to the first closing round, which the session's end stopped in its detailed route (top-36)
-- ``clean_build.rst``: the present flow from an empty build folder: lane-17 and its sign-off run (lane-17)
+- ``clean_build.rst``: the present flow from an empty build folder: lane-17 and its sign-off run, and top-37, whose detailed route stopped with DRT-0229 (lane-17, top-37)
 - ``rtl_changes.rst``: the fourteen RTL changes after the freeze, each with the run or finding that asked for it
 
 Open at placement

@@ -131,5 +131,23 @@ The balance put 51 delay buffers ahead of early ``clk`` branches and 6 to
 and 11 each toward 499.1 ps), and moved the registers' mean from 650.5 to
 839.7 ps. Top-37's global placement read -36.2 ps where the two tops'
 lanes differ only in the abstract and views written from lane-16's and
-lane-17's final layouts; the two views were not compared. Its detailed
-route started at 11:21 on twelve threads.
+lane-17's final layouts; the two views were not compared.
+
+Top-37's detailed route stopped
+-------------------------------
+
+The detailed route started at 11:21 on twelve threads. After 4.1 minutes
+of pin access it read the global route's 438,774 guides and stopped in
+their post-processing, at 11:26, with ``[ERROR DRT-0229] genGuides_split
+split_indices is empty on M5``, so ``make`` ended with no routed layout.
+Top-36's detailed route, on lane-16 and the same flow, had not stopped
+there. The error names no net. A read of the global route's database
+(``5_1_grt.odb``) found its 19,504 M5 guides each one gcell (570 database
+units) wide and on the gcell grid, but for 99 in the last row and column
+at the die's north and east edges, which stop at the die's edge; no M4 or
+M6 guide off those edges spans more than one gcell row. The guides that
+the global route stage edits (377 moved to M7 across the lanes, 211 nets
+straightened across them on M7, 12 left) were not yet compared with
+top-36's, and the cause was not found. No top of the present flow has
+therefore been routed from an empty build folder; the top's stages after
+global route, its sign-off run and its project checks were not run.

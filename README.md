@@ -30,8 +30,13 @@ cells are mirrored in an OpenROAD session of their own, every closing and
 revision B round is followed by a stage that routes again the nets that
 its markers name and stops on a short that is left, the top's closing
 rounds repair hold to 15 ps, and the last of them repairs hold again after
-its setup repair. The one top built with this flow, top-36, stopped in its
-first closing round (`runs/top_seventeenth_route.rst`). Revision B of the
+its setup repair. Of the two tops built with this flow, top-36 (on
+lane-16) was stopped in its first closing round by a session's end
+(`runs/top_seventeenth_route.rst`), and top-37 (on lane-17, from an empty
+build folder) stopped at the start of its detailed route with DRT-0229 in
+the router's guide processing, whose cause was not found
+(`runs/clean_build.rst`): a build of this commit's top does not get past
+its detailed route. Revision B of the
 top was built on top-35 only; it gives SIGNOFF FAIL (setup -147.3 ps at
 SS, 844 pins over its 75 ps slew limit).
 
