@@ -344,7 +344,7 @@ proc straighten_crossings {block lanes columns guides} {
             }
         }
         lappend new [list $chosen $row_low [expr {$chosen + $cell}] [expr {$row_high + $cell}] M7]
-        dict set entries $name [lsort -unique $new]
+        dict set entries $name [drop_floating_guides [lsort -unique $new] $boxes $cell]
         incr straightened
     }
     set out {}
@@ -357,6 +357,50 @@ proc straighten_crossings {block lanes columns guides} {
     puts $file [join $out \n]
     close $file
     return [list $straightened $blocked]
+}
+
+# Drop the guides above M1 that share no cell with a guide one layer below or above and cover no pin's box, until
+# none is left: the detailed router stops on such a guide (DRT-0229, split_indices is empty). A part kept for pin
+# access one cell beside a pin's box can be one: on top-37, net38094's M5 part one cell east of its pin's cell, whose
+# M4 and M6 parts had gone to the straightened legs, stopped the detailed route in its guide processing.
+proc drop_floating_guides {guides boxes cell} {
+    while 1 {
+        set cells [dict create]
+        foreach guide $guides {
+            lassign $guide x0 y0 x1 y1 layer
+            for {set x $x0} {$x < $x1} {incr x $cell} {
+                for {set y $y0} {$y < $y1} {incr y $cell} {
+                    dict set cells "$layer $x $y" 1
+                }
+            }
+        }
+        set kept {}
+        foreach guide $guides {
+            lassign $guide x0 y0 x1 y1 layer
+            set level [string range $layer 1 end]
+            set joined [expr {$level <= 1}]
+            foreach box $boxes {
+                lassign $box bx0 by0 bx1 by1
+                if {$x0 < $bx1 && $bx0 < $x1 && $y0 < $by1 && $by0 < $y1} {
+                    set joined 1
+                }
+            }
+            for {set x $x0} {$x < $x1 && !$joined} {incr x $cell} {
+                for {set y $y0} {$y < $y1 && !$joined} {incr y $cell} {
+                    if {[dict exists $cells "M[expr {$level - 1}] $x $y"] || [dict exists $cells "M[expr {$level + 1}] $x $y"]} {
+                        set joined 1
+                    }
+                }
+            }
+            if {$joined} {
+                lappend kept $guide
+            }
+        }
+        if {[llength $kept] == [llength $guides]} {
+            return $kept
+        }
+        set guides $kept
+    }
 }
 
 # The guide cell that holds a point

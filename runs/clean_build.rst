@@ -151,3 +151,36 @@ straightened across them on M7, 12 left) were not yet compared with
 top-36's, and the cause was not found. No top of the present flow has
 therefore been routed from an empty build folder; the top's stages after
 global route, its sign-off run and its project checks were not run.
+
+The stop's cause and its mend
+-----------------------------
+
+A second read of top-37's global route database, for M5 guides that share
+no gcell with a guide of their net on M4 or M6 and cover none of its pins
+(the router's condition for DRT-0229), found one: ``net38094``, a two-pin
+net between the repeaters ``wire38095`` and ``wire38096``, which
+``straighten_crossings`` (``flow/lift_crossings.tcl``) had led across lane
+territory on M7 at x = 146.49 um. The stage keeps each original guide's
+part within one gcell of a pin's box, for pin access; the M5 part at
+(152.76, 237.69) to (153.33, 239.40) um lay one gcell east of the pin's
+cell, and the M4 and M6 parts beside it had gone to the new legs. The
+stage now drops such a guide from a straightened net, again until none is
+left (``drop_floating_guides``). The lane's global route does not run this
+code (it has no hardened lanes, and its log has no lifting lines), so
+lane-17's stages stand. The top's global route was started again on
+top-37's tree database at 13:13 with the mend; whether its detailed route
+passes the guide processing was not known when this record was written.
+
+Lane-17's revision B
+--------------------
+
+``make rfe_lane-revb-signoff SIGNOFF_FLAGS=--record`` ran from 10:40 to
+13:11 beside the top's stages. Its three rounds moved or turned 31 of
+revision A's 38,262 cells (0.08%); each marker reroute found no marker.
+The sign-off run gave SIGNOFF FAIL with 28 checks passing: ``frozen``
+failed its placement item on 2 changes that its except list, written
+from lane-15's revision B (29 cells), does not name (``_29814_`` moved
+from x 81.972 to 81.756 um and ``place11557`` from 92.016 to 91.962 um).
+Setup +14.3 ps at SS, hold +8.3 ps at FF with revision B's 10 ps hold
+uncertainty, cell area 4,977.1 um2, power 37.05 mW; routing, LVS and DRC
+pass. The lane's project checks were started after it.

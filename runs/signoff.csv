@@ -19,18 +19,18 @@ rfe_lane-revb,bench_edge_latency_cycles,16
 rfe_lane-revb,bench_equal_vector_rows_per_kcycle,670
 rfe_lane-revb,bench_hit_latency_cycles,11
 rfe_lane-revb,bench_rows_per_kcycle,753
-rfe_lane-revb,cell_area_um2,4975.24
+rfe_lane-revb,cell_area_um2,4977.09
 rfe_lane-revb,core_area_um2,20027.1
 rfe_lane-revb,die_area_um2,20344.3
 rfe_lane-revb,excepted_endpoints,0
 rfe_lane-revb,exceptions,2
-rfe_lane-revb,hold_slack_ns,0.008051
+rfe_lane-revb,hold_slack_ns,0.008266
 rfe_lane-revb,period_ns,0.909
-rfe_lane-revb,power_mw,37.0487
-rfe_lane-revb,setup_slack_ns,0.013386
+rfe_lane-revb,power_mw,37.048
+rfe_lane-revb,setup_slack_ns,0.014334
 rfe_lane-revb,synth_cells,24598
 rfe_lane-revb,timed_endpoints,23698
-rfe_lane-revb,wire_length_um,206830
+rfe_lane-revb,wire_length_um,206826
 rfe_top,bench_edge_latency_cycles,16
 rfe_top,bench_equal_vector_rows_per_kcycle,670
 rfe_top,bench_hit_latency_cycles,11

@@ -36,15 +36,20 @@ lane-16) was stopped in its first closing round by a session's end
 build folder) stopped at the start of its detailed route with DRT-0229 in
 the router's guide processing, whose cause was not found
 (`runs/clean_build.rst`): a build of this commit's top does not get past
-its detailed route. Revision B of the
+its detailed route. The guide that stopped it was found, and the global
+route stage now drops such guides (`flow/lift_crossings.tcl`); the top
+with that mend had not reached its detailed route when this README was
+written. Revision B of the
 top was built on top-35 only; it gives SIGNOFF FAIL (setup -147.3 ps at
 SS, 844 pins over its 75 ps slew limit).
 
 The lane gives SIGNOFF PASS: lane-17, built by `make` from an empty build
 folder with this commit's flow on the RTL of commit 8891247 (setup
 +10.0 ps at SS, hold +5.5 ps at FF; `runs/clean_build.rst`). Revision B
-of the lane was built on lane-15 only, with the flow before the marker
-reroute and the mirroring session, and gives SIGNOFF PASS.
+of the lane on lane-17 gives SIGNOFF FAIL on one check, `frozen`: its
+rounds moved 31 of revision A's 38,262 cells (0.08%), two of them beyond
+the except list written from lane-15's revision B (29 cells); setup
++14.3 ps at SS and hold +8.3 ps at FF pass (`signoff/pending`).
 
 ## Targets and measured results
 
@@ -136,8 +141,8 @@ layout, each round after the first on the round before's extraction,
 keeping the wires of every clock net that it leaves alone, and each round
 is followed by the marker reroute stage. `make` stops before revision B's
 GDS when revision A's cells moved or turned over all rounds exceed 3% of
-a level's cells. Both revision B builds so far ran before the marker
-reroute stage existed. On lane-15 its three rounds moved 29
+a level's cells. Lane-15's and top-35's revision B ran before the marker
+reroute stage existed, and lane-17's with it. On lane-15 its three rounds moved 29
 of revision A's 38,262 cells (0.08%), and the lane's revision B gives
 SIGNOFF PASS with 29 checks, setup +13.4 ps at SS and hold +8.1 ps at FF
 with revision B's 10 ps hold uncertainty; its scan, SLVT (6.7%),
