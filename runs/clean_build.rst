@@ -168,8 +168,12 @@ stage now drops such a guide from a straightened net, again until none is
 left (``drop_floating_guides``). The lane's global route does not run this
 code (it has no hardened lanes, and its log has no lifting lines), so
 lane-17's stages stand. The top's global route was started again on
-top-37's tree database at 13:13 with the mend; whether its detailed route
-passes the guide processing was not known when this record was written.
+top-37's tree database at 13:13 with the mend and gave the same report
+lines (balanced setup -212.0 ps, 377 guides lifted, 211 nets
+straightened, 12 left). Its detailed route, started at 13:31, passed the
+guide processing and began its first optimization round at about 13:40,
+where the first try had stopped with DRT-0229. The session's end stops it
+there, so top-37 has no routed layout.
 
 Lane-17's revision B
 --------------------

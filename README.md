@@ -37,9 +37,9 @@ build folder) stopped at the start of its detailed route with DRT-0229 in
 the router's guide processing, whose cause was not found
 (`runs/clean_build.rst`): a build of this commit's top does not get past
 its detailed route. The guide that stopped it was found, and the global
-route stage now drops such guides (`flow/lift_crossings.tcl`); the top
-with that mend had not reached its detailed route when this README was
-written. Revision B of the
+route stage now drops such guides (`flow/lift_crossings.tcl`); with that
+mend, top-37's detailed route passed the guide processing and began
+routing, but was not run to its end. Revision B of the
 top was built on top-35 only; it gives SIGNOFF FAIL (setup -147.3 ps at
 SS, 844 pins over its 75 ps slew limit).
 
