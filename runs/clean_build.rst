@@ -171,7 +171,7 @@ lane-17's stages stand. The top's global route was started again on
 top-37's tree database at 13:13 with the mend and gave the same report
 lines (balanced setup -212.0 ps, 377 guides lifted, 211 nets
 straightened, 12 left). Its detailed route, started at 13:31, passed the
-guide processing and began its first optimization round at about 13:40,
+guide processing (438,773 guides, one fewer than the first try's 438,774) and began its first optimization round at about 13:40,
 where the first try had stopped with DRT-0229. The session's end stops it
 there, so top-37 has no routed layout.
 
